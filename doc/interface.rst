@@ -1,0 +1,248 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst    Ports, registers and access rules
+.. ----------------------------------------------------------------------------
+
+=====================================
+Itacare-SRU DSP Core: Interface
+=====================================
+
+1. Top Ports
+============
+
+Every port of ``itacare`` is listed below. Inputs on ``clk_core`` and
+``clk_host`` are sampled on the rising edge, and outputs change after it.
+
+.. table::
+
+   =======================================  ===  =====  ======  =========================================
+   Port                                     Dir  Width  Clock   Function
+   =======================================  ===  =====  ======  =========================================
+   ``clk_core``                             in   1              Core clock, 140 MHz
+   ``clk_host``                             in   1              Host clock, 25 MHz
+   ``clk_scan``                             in   1              Scan clock, 25 MHz
+   ``rst_core_n``                           in   1      async   Core reset, active low
+   ``rst_host_n``                           in   1      async   Host reset, active low
+   ``afe_P_rx_data``                        in   14     core    Receive sample of partition P
+   ``afe_P_rx_valid``                       in   1      core    Receive strobe, one cycle a symbol
+   ``afe_P_tx_data``                        out  12     core    Transmit sample, register output
+   ``afe_P_tx_req``                         in   1      core    Transmit sample taken, four a symbol
+   ``phase_cmd``                            out  12     core    Sampling phase command
+   ``phase_valid``                          out  1      core    Command valid, one cycle
+   ``host_req``                             in   1      host    Request level
+   ``host_we``                              in   1      host    Write when 1
+   ``host_addr``                            in   16     host    Register address
+   ``host_wdata``                           in   32     host    Write data
+   ``host_rdata``                           out  32     host    Read data, valid while ``host_ack`` is 1
+   ``host_ack``                             out  1      host    Acknowledge level
+   ``test_mode``                            in   1      static  Test mode
+   ``scan_en``                              in   1      scan    Scan shift enable
+   ``scan_in``                              in   20     scan    Scan chain inputs
+   ``scan_out``                             out  20     scan    Scan chain outputs
+   =======================================  ===  =====  ======  =========================================
+
+``P`` is ``n0``, ``n1``, ``c0`` or ``c1``. Scan chains 3 to 0 are the top's,
+7 to 4 ``u_trx_n0``, 11 to 8 ``u_trx_n1``, 15 to 12 ``u_trx_c0`` and 19 to 16
+``u_trx_c1``.
+
+2. Partition Ports
+==================
+
+The partition ``trx`` has the ports below. All are on ``clk_core``.
+
+.. table::
+
+   ===================  ===  =====  ==================================================
+   Port                 Dir  Width  Function
+   ===================  ===  =====  ==================================================
+   ``clk_core``         in   1      Core clock (``clk_scan`` in test mode)
+   ``rst_core_n``       in   1      Synchronized core reset, active low
+   ``cfg_customer``     in   1      Strap: 0 network side, 1 customer side
+   ``afe_rx_data``      in   14     Receive sample
+   ``afe_rx_valid``     in   1      Receive strobe
+   ``afe_tx_data``      out  12     Transmit sample, register output
+   ``afe_tx_req``       in   1      Transmit sample taken
+   ``rx_bits``          out  4      Decoded nibble, bit 3 first in time
+   ``rx_bits_valid``    out  1      Nibble valid, one cycle a symbol
+   ``tx_bits``          in   4      Nibble to transmit
+   ``tx_bits_req``      out  1      Nibble request, one cycle a symbol
+   ``reg_req``          in   1      Register request, one cycle
+   ``reg_we``           in   1      Write when 1
+   ``reg_addr``         in   10     Register address
+   ``reg_wdata``        in   16     Write data
+   ``reg_rdata``        out  16     Read data, held from ``reg_ack`` to the next
+   ``reg_ack``          out  1      Acknowledge, one cycle
+   ``ted_value``        out  16     Timing error
+   ``ted_valid``        out  1      Timing error valid, one cycle
+   ``mbist_start``      in   1      Start BIST, one cycle
+   ``mbist_done``       out  1      BIST finished, held until the next start
+   ``mbist_fail``       out  1      BIST found a mismatch, with ``mbist_done``
+   ``test_mode``        in   1      Test mode
+   ``scan_en``          in   1      Scan shift enable
+   ``scan_in``          in   4      Scan chain inputs
+   ``scan_out``         out  4      Scan chain outputs
+   ===================  ===  =====  ==================================================
+
+The top samples ``tx_bits_req`` and presents the nibble on ``tx_bits`` from the
+third cycle after the request. The partition samples it in the fourth.
+
+The register bus carries one request at a time. ``reg_req`` is a one-cycle
+pulse with ``reg_we``, ``reg_addr`` and ``reg_wdata``. The partition answers
+with a one-cycle ``reg_ack`` at least two cycles later. The top raises no new
+request before the acknowledge.
+
+3. Registers
+============
+
+3.1 Address Map
+---------------
+
+Host addresses select a level by bits [15:12]. Top registers are 32 bits wide.
+Partition registers are 16 bits wide, are reached with ``host_addr[9:0]`` as
+``reg_addr``, use ``host_wdata[15:0]``, and read back with
+``host_rdata[31:16]`` zero.
+
+.. table::
+
+   ================  ==================
+   ``addr[15:12]``   Level
+   ================  ==================
+   0                 Top
+   1                 ``u_trx_n0``
+   2                 ``u_trx_n1``
+   3                 ``u_trx_c0``
+   4                 ``u_trx_c1``
+   other             None: reads zero, writes dropped
+   ================  ==================
+
+Within a level, an address without a register reads zero and drops writes.
+
+3.2 Partition Registers
+-----------------------
+
+.. table::
+
+   =======  ===============  ====  =======  ===========================================
+   Address  Name             Type  Reset    Fields
+   =======  ===============  ====  =======  ===========================================
+   0x000    ID               RO    0x7258   Partition identifier
+   0x001    CONTROL          RW    0x0000   [0] enable, [1] data_mode, [2] adapt_ffe,
+                                            [3] adapt_echo, [4] adapt_fbf,
+                                            [5] ted_enable
+   0x002    STATUS           RO/W1C 0x0000  [0] clear_busy, [1] bist_busy, [2] stopped,
+                                            [3] lock, [4] refused (sticky, write 1
+                                            clears), [5] tx_underrun (sticky, write 1
+                                            clears)
+   0x003    MU               RW    0x294C   [4:0] mu_ffe, [9:5] mu_echo,
+                                            [14:10] mu_fbf
+   0x004    SYMBOL_CYCLES    RO/W  0x0000   Most cycles from a strobe to the end of its
+                                            work; any write clears it
+   0x005    OVERRUN          RO/W  0x0000   Count of early strobes, saturating; any
+                                            write clears it
+   0x006    LOCK_THRESHOLD   RW    0x0040   Lock while the error magnitude is below
+   0x007    ERROR_LEVEL      RO    0x7FFF   Running error magnitude ``m``
+   0x008    COEF_SELECT      RW    0x0000   [9:8] memory (0 echo, 1 feedback filter,
+                                            2 FFE), [7:0] word
+   0x009    COEF_LOW         RW    0x0000   Read: load the word into the holding
+                                            register, return bits [15:0].
+                                            Write: holding bits [15:0]
+   0x00A    COEF_HIGH        RW    0x0000   Read: holding bits [31:16].
+                                            Write: store {wdata, holding[15:0]}
+   0x00B    SYMBOL_COUNT     RO    0x0000   Symbols processed, low 16 bits
+   0x00C    LAST_ERROR       RO    0x0000   ``e`` of the last symbol
+   =======  ===============  ====  =======  ===========================================
+
+An FFE word is ``{c_k, 8'h00}``; a write ignores its low 8 bits. Word indexes
+beyond a memory's size read zero and drop writes (FFE above 15).
+
+3.3 Top Registers
+-----------------
+
+.. table::
+
+   =======  ===============  ====  ==========  ========================================
+   Address  Name             Type  Reset       Fields
+   =======  ===============  ====  ==========  ========================================
+   0x000    ID               RO    0x49544131  Top identifier
+   0x001    CONTROL          RW    0x00000000  [0] loop_enable, [1] frame_enable
+   0x002    MBIST            RW    0x00000000  Write [0] = 1: start (reads 0).
+                                               [1] busy, [2] done, [3] fail,
+                                               [11:4] fail of n0, n1, c0, c1,
+                                               jb0 to jb3
+   0x003    LOOP_GAIN        RW    0x00200184 [4:0] kp, [9:5] ki, [15:10] unused,
+                                               [21:16] step limit
+   0x004    LOOP_PHASE       RO    0x00000000  Phase accumulator, 24 bits
+   0x005    LOOP_FREQ        RO    0x00000000  Frequency integrator, 24 bits
+   0x006    JB_START         RW    0x00000080  Jitter buffer start level, words
+   0x008+d  FRAME_STATUS[d]  RO    0x00000000  [0] in_sync, [15:8] sync losses,
+                                               [31:16] CRC errors
+   0x00C+d  JB_STATUS[d]     RO    0x00000000  [8:0] fill, [19:12] overflows,
+                                               [27:20] underflows
+   =======  ===============  ====  ==========  ========================================
+
+Direction ``d`` is 0 for pair 0 downstream (``u_trx_n0`` to ``u_trx_c0``), 1
+for pair 0 upstream, 2 for pair 1 downstream and 3 for pair 1 upstream.
+
+4. Access Rules
+===============
+
+4.1 Host Handshake
+------------------
+
+The host raises ``host_req`` with ``host_we``, ``host_addr`` and
+``host_wdata`` stable, waits for ``host_ack``, lowers ``host_req`` and waits
+for ``host_ack`` to fall before the next request. ``host_rdata`` is valid while
+``host_ack`` is 1. The host side registers the host inputs once. A request
+enters the crossing when the host side sees ``host_req`` high and the returned
+acknowledge low. It then loads the command, address and write data, which have
+no reset, and raises its request towards the core.
+
+4.2 Outcomes Where Requests Meet
+--------------------------------
+
+The table gives the outcome wherever two events meet on one register, memory
+or the crossing.
+
+.. table::
+
+   ==================================================  ============================================
+   Case                                                Outcome
+   ==================================================  ============================================
+   Host withdraws a request before its acknowledge     The request stays raised towards the core.
+                                                       If the core has performed it, it completes;
+                                                       its acknowledge is discarded and not shown
+                                                       on ``host_ack``. If not, it is performed
+                                                       when the core takes it. No new request
+                                                       starts until that acknowledge has fallen.
+   ``rst_host_n`` during a request                     The host side returns to idle, with no
+                                                       request raised. Command registers keep
+                                                       their values. A request the core has
+                                                       already taken completes there, and its
+                                                       acknowledge is discarded. The first new
+                                                       request starts once the old acknowledge
+                                                       has fallen.
+   ``rst_core_n`` during a request                     The core side and partitions reset. A
+                                                       request still raised by the host side is
+                                                       taken as new once the clear pass has ended,
+                                                       and is performed then.
+   Access in the first cycle after either reset ends  Accepted by the host side at once; served
+                                                       by the core side after its clear pass.
+   Host coefficient write against a coefficient        The write is served only in the host slot,
+   update                                              so it is never overwritten by a write-back.
+                                                       The next pass adapts from the written value.
+   Coefficient read of a tap that adapts between       The low-half read loads all 32 bits, so the
+   the two halves                                      two halves come from one word.
+   Coefficient access during BIST                      Refused: acknowledged, reads zero, write
+                                                       dropped, STATUS refused set.
+   Two hosts writes of COEF_LOW before COEF_HIGH       The last low half is stored.
+   BIST start during traffic                           The sequencer stops at the next symbol
+                                                       boundary; BIST then takes the SRAMs.
+                                                       Receive strobes are ignored until the
+                                                       clear pass after BIST ends.
+   Jitter buffer write when full                       Dropped, overflow counted.
+   Jitter buffer read when empty                       Not started, all-ones nibbles sent,
+                                                       underflow counted.
+   Jitter buffer write and read of one address         Cannot occur: full and empty use issued
+                                                       pointers.
+   Strobe before the previous symbol's work ends       Captured, counted in OVERRUN, processed
+                                                       after the previous symbol.
+   ==================================================  ============================================

@@ -1,0 +1,539 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst    Itacare-SRU design specification
+.. ----------------------------------------------------------------------------
+
+========================================
+Itacare-SRU DSP Core: Design Specification
+========================================
+
+1. Design
+=========
+
+Itacare-SRU is the DSP core of a two-pair SHDSL regenerator. It sits mid-span
+and regenerates up to 5,696 kb/s of payload per pair in both directions, on
+TC-PAM32 at 1,426 kbaud. It is built in IHP SG13G2 for a 140 MHz core clock.
+
+The design has two levels. The transceiver partition ``trx`` is hardened once
+and placed four times: as the network side and the customer side of pair 0
+(``u_trx_n0``, ``u_trx_c0``) and of pair 1 (``u_trx_n1``, ``u_trx_c1``). The
+top ``itacare`` holds the four partitions, the shared timing loop, four frame
+regenerators, four jitter buffers, memory BIST, test control and the host
+register port.
+
+Payload flows as follows in each direction of a pair. The receiving partition
+equalizes and decodes the line signal into a 4-bit payload nibble per symbol.
+The frame regenerator finds the frame, checks its CRC and writes the payload
+into the jitter buffer. On the other side, the frame regenerator builds a new
+frame around the payload read from the jitter buffer, and the transmitting
+partition encodes it onto its line. The network-side partitions also report a
+timing error, and the timing loop at the top turns it into the phase command
+that steers the sampling phase of every AFE.
+
+A symbol period is 98.18 core cycles. Each partition finishes the work of a
+symbol within 96 cycles of its receive strobe.
+
+2. Clocks, Resets and Modes
+===========================
+
+2.1 Clocks
+----------
+
+The top has three clock inputs. Each clock is named after its port in the
+constraints and the sign-off limits.
+
+.. table::
+
+   ============  =========  ========  ============  ==================================
+   Clock         Frequency  Period    Modes         Source
+   ============  =========  ========  ============  ==================================
+   ``clk_core``  140 MHz    7.142 ns  func          Synthesizer, west edge of keep-out
+   ``clk_host``  25 MHz     40 ns     func          Host, south edge, asynchronous
+   ``clk_scan``  25 MHz     40 ns     shift,        Tester, south edge
+                                      capture
+   ============  =========  ========  ============  ==================================
+
+Setup uncertainty is 0.2 ns and hold uncertainty 0.05 ns on every clock. In
+test mode (``test_mode`` = 1) ``clk_scan`` replaces ``clk_core`` and
+``clk_host`` through two clock muxes ahead of the tree roots.
+
+2.2 Modes
+---------
+
+Three timing modes are signed off at the top and two at the partition.
+
+.. table::
+
+   =========  =============  ===========  ==========================================
+   Mode       ``test_mode``  ``scan_en``  Timed as
+   =========  =============  ===========  ==========================================
+   func       0              0            ``clk_core`` and ``clk_host``, asynchronous
+   shift      1              1            ``clk_scan`` on every register
+   capture    1              0            ``clk_scan`` on every register, top only
+   =========  =============  ===========  ==========================================
+
+In capture mode the paths between the two functional domains are ordinary
+single-clock paths, because both trees are fed from ``clk_scan``. The partition
+differs between func and capture only in its period, so it is signed off in
+func and shift. In the partition's shift mode the clock on port ``clk_core`` is
+named ``clk_scan``.
+
+2.3 Resets
+----------
+
+Each domain has its own active-low reset input. It is asserted asynchronously
+and released through a two-stage synchronizer in its own domain. In test mode
+both synchronized resets are held inactive, so scan patterns control every
+register.
+
+.. table::
+
+   ==============  ==========  ===============================================
+   Reset           Domain      What it resets
+   ==============  ==========  ===============================================
+   ``rst_core_n``  clk_core    Core side of the register port, the register
+                               file, timing loop, frame regenerators, jitter
+                               buffers, BIST, and the four partitions through
+                               their own ``rst_core_n`` port
+   ``rst_host_n``  clk_host    Host side of the register port only
+   ==============  ==========  ===============================================
+
+A reset of one domain alone leaves the other domain running. The effect on a
+register access in flight is given in the interface specification, section 4.
+
+2.4 Clear Pass
+--------------
+
+The SRAMs have no reset. After every release of the core reset, and after every
+BIST run, each level writes zero to every word of each of its SRAMs through
+port B, one word a cycle, addresses 0 to 255. The pass takes 256 cycles. Until
+it ends, no port accepts a transfer: receive strobes are ignored,
+``afe_tx_data`` is held at zero, ``ted_valid``, ``rx_bits_valid`` and
+``tx_bits_req`` stay low, and register requests wait.
+
+3. Partition
+============
+
+3.1 Data Flow
+-------------
+
+The receive path of the partition is shown below as equations. The index ``n``
+counts symbols, and symbol ``n`` starts with its receive strobe.
+
+* Echo cancellation: ``xc[n] = sat16(x[n] - E[n])``, where ``x`` is the AFE
+  sample and ``E`` the echo replica.
+* Feed-forward equalizer: ``z[n] = (c0 * xc[n] + F[n]) >>> 12``, where ``F[n]``
+  is the partial sum of the 15 older taps.
+* Activation mode: ``y[n] = sat16(z[n] - B[n])``, with ``B`` the DFE sum, and
+  a plain PAM32 slicer.
+* Data mode: ``y[n] = z[n]`` wrapped to 14 bits (modulo 64 symbol units), with
+  a modulo slicer, because the far end precodes.
+* Decision ``d[n]``, error ``e[n] = y[n] - 256 * d[n]``.
+
+``E[n]``, ``F[n]`` and ``B[n]`` are computed during symbol ``n - 1``. Only the
+newest FFE tap, the subtractions, the slicer and the timing error detector run
+after the strobe. The echo canceller, the feedback filter and the FFE update
+their coefficients with the previous symbol's error ``e[n-1]`` (delayed LMS),
+so their passes start at the strobe and need nothing from the current sample.
+
+3.2 Number Formats
+------------------
+
+Symbol values are held in a Q8.8 format in which one symbol unit is 256.
+PAM32 levels are the odd integers from -31 to +31, held as 6-bit two's
+complement values ``d`` and scaled as ``256 * d``. ``>>>`` is an arithmetic
+right shift (rounding towards minus infinity), ``sat16`` saturates to a signed
+16-bit value and ``wrap14`` keeps the low 14 bits and sign-extends them.
+
+.. table::
+
+   ===========  =====  ======================================================
+   Signal       Bits   Format
+   ===========  =====  ======================================================
+   ``x``        14     AFE receive sample, two's complement
+   ``xc``       16     Echo-cancelled sample, AFE units
+   ``E``        16     Echo replica, AFE units
+   ``c_k``      24     FFE coefficient, Q4.20; ``c_k[23:8]`` (Q4.12) multiplies
+   ``F``        36     FFE partial sum, AFE units times Q4.12
+   ``y``, ``e`` 16     Q8.8 symbol units
+   ``d``        6      PAM32 level, odd, -31 to +31
+   ``h_k``      32     Echo coefficient word; ``h_k[31:16]`` multiplies
+   ``b_k``      26     DFE coefficient, word bits [31:6]; ``b_k[25:10]`` (Q8.8) multiplies
+   ``p_k``      32     Precoder coefficient word; ``p_k[31:16]`` (Q8.8) multiplies
+   ``v``, ``t`` 16     Transmitted symbol value, Q8.8, within 14-bit range
+   ``ted``      16     Timing error
+   ===========  =====  ======================================================
+
+3.3 Slicers
+-----------
+
+The plain slicer (activation mode) takes ``y`` and gives
+``d = clamp(2 * floor(y / 512) + 1, -31, 31)`` and
+``e = sat16(y - 256 * d)``.
+
+The modulo slicer (data mode) takes ``yw = wrap14(y)`` and applies the same
+formula to ``yw``. The error is ``e = yw - 256 * d``. Because ``yw`` lies in
+[-8192, 8191], the clamp only acts at the edges of the range.
+
+3.4 Echo Canceller
+------------------
+
+The echo canceller has 90 taps ``h_0`` to ``h_89`` in words 0 to 89 of its
+coefficient SRAM (two-port 256x32). Its history SRAM (two-port 256x16) is a
+circular buffer of transmitted symbol values ``t``. During symbol ``n`` the
+write pointer ``wp`` addresses ``t[n]``, and ``t[n-j]`` lies at
+``(wp - j) mod 256``.
+
+During symbol ``n`` the pass computes, for ``k`` = 0 to 89:
+
+* ``h_k <= h_k + ((e[n-1] * t[n-2-k]) >>> mu_echo)`` when echo adaptation is
+  on, with the product taken as a signed 32-bit value and the sum wrapping in
+  32 bits;
+* ``E[n+1] = sat16((sum over k of h_k[31:16] * t[n-k]) >>> 14)``, using the
+  coefficient as read, before its update.
+
+The replica register changes only at the end of the pass. At cycle 94 the
+value ``t[n+1]``, which the feedback filter has produced, is written at
+``wp + 1``, and the pointer advances.
+
+3.5 Feed-Forward Equalizer
+--------------------------
+
+The FFE has 16 coefficient registers ``c_0`` to ``c_15`` (24 bits, Q4.20) and
+a line of 18 echo-cancelled samples ``xl_0`` to ``xl_17``. The AFE delivers
+64 LSB for each symbol unit, so after reset ``c_0`` is 4.0 (``0x400000``) and
+the others are zero. When ``xc[n]`` is ready
+it is shifted in, so ``xl_0 = xc[n]`` and ``xl_j = xc[n-j]``.
+
+During symbol ``n``, for ``k`` = 0 to 15 in order:
+
+* ``c_k <= c_k - ((e[n-1] * xl_{k+1}) >>> mu_ffe)`` when FFE adaptation is on,
+  wrapping in 24 bits (``e[n-1]`` is the error of symbol ``n - 1`` and
+  ``xl_{k+1}`` is ``xc[n-1-k]``);
+* ``F[n+1] = sum over k = 1..15 of c_k[23:8] * xl_{k-1}``, using the updated
+  coefficients.
+
+``c_0[23:8]`` is the value used at the next strobe.
+
+3.6 Feedback Filter and Precoder
+--------------------------------
+
+``FBF_TAPS`` (``N``, 48 to 80) sets the length of both sets. The coefficient
+SRAM (two-port 256x32) holds the DFE set in words 0 to ``N`` and the far-end
+precoder set in words 128 to ``127 + N``.
+
+A DFE word holds ``b_{j+1}`` in bits [31:6] and a past decision in bits [5:0].
+At the start of symbol ``n`` word ``j`` holds ``d[n-1-j]``, which makes the
+decision history a delay line that moves one place with each pass. Word ``N``
+carries history only.
+
+In activation mode the pass reads words ``j`` = 0 to ``N`` and writes back
+words 0 to ``N - 1``:
+
+* the new history of word ``j`` is ``d[n]`` for ``j`` = 0, otherwise the old
+  history of word ``j - 1``;
+* ``b_{j+1} <= b_{j+1} + ((e[n-1] * d_{j+1}) >>> mu_fbf)`` when DFE adaptation
+  is on, where ``d_{j+1}`` is the old history of word ``j + 1``, that is
+  ``d[n-2-j]``, and the sum wraps in 26 bits;
+* ``B[n+1] = sat16(sum over j of b_{j+1}[25:10] * dnew_j)``, using the
+  coefficient as read and the new history ``dnew_j``, which is ``d[n-j]``.
+
+In data mode the DFE set is not used and ``B`` is zero. The precoder pass reads
+words ``128 + j`` for ``j`` = 0 to ``N - 1`` and the history stream
+``t[n-j]`` from the echo canceller, and forms the next transmitted value from
+the next mapped level ``a[n+1]``:
+
+* ``S = (sum over j of p_{j+1}[31:16] * t[n-j]) >>> 8``
+* ``v[n+1] = wrap14(256 * a[n+1] - S)``
+
+The precoder set is written by the host and is not adapted. In activation mode
+``v[n+1] = 256 * a[n+1]``. ``v[n+1]`` goes to the transmit path and to the echo
+history as ``t[n+1]``.
+
+3.7 Timing Error Detector
+-------------------------
+
+The detector is of the Mueller and Muller type:
+``ted[n] = sat16((y[n] * d[n-1] - y[n-1] * d[n]) >>> 5)``, with ``y`` the
+slicer input (wrapped in data mode). Only a network-side partition
+(``cfg_customer`` = 0) drives ``ted_valid``, and only while its error is
+usable: the partition is enabled, in data mode, with TED output enabled, and
+in lock.
+
+Lock follows a running error magnitude ``m <= m + ((|e| - m) >>> 6)``, updated
+each symbol (16 bits, reset to ``0x7FFF``). Lock holds while ``m`` is below
+the lock threshold register. A receiver that is retraining or has lost its
+line therefore stops reporting, and the timing loop stops using it.
+
+3.8 Trellis Decoder
+-------------------
+
+The code is a 16-state systematic feedback code of rate 1/2 on the lowest
+payload bit. The encoder state is ``s[3:0]``. For input bit ``b0`` the coded
+bits are ``y1 = b0`` and ``y0 = s[0]``, and the next state is
+``{s[0], s[3], s[2] ^ b0, s[1] ^ s[0]}`` (bits 3 down to 0).
+
+A symbol carries the nibble ``{b3, b2, b1, b0}``. Its level index is
+``m = {b3, b2, b1, y1, y0}`` and its level ``a = 2m - 31``. The coset of a
+level is ``m[1:0]``.
+
+The decoder runs a Viterbi search on ``yw`` in data mode. For each coset ``c``
+it finds the nearest coset point modulo 64 symbol units, whose spacing is 8
+units, and takes the distance ``|dist|`` in units of 1/32 symbol, saturated to
+7 bits, as the branch metric. The three uncoded bits of that point are kept
+with the decisions. Path metrics are 12 bits, and the smallest metric is
+subtracted from all after each symbol. A tie between the two branches into a
+state selects ``b0 = 0``. Trace-back starts from the state with the smallest
+metric (the lowest index among equals) and outputs the nibble of the symbol 32
+symbols back. The output bits are then descrambled.
+
+3.9 Scramblers
+--------------
+
+Scramblers are self-synchronizing and work on the serial bit stream, with
+``b3`` of each nibble first. The downstream direction (network to customer)
+uses ``1 + x^-18 + x^-23``, and the upstream direction ``1 + x^-5 + x^-23``. A
+network-side partition therefore descrambles with the downstream polynomial and
+scrambles with the upstream one; a customer-side partition does the reverse.
+The scrambler output is ``o = i ^ s[17] ^ s[22]`` (or ``s[4] ^ s[22]``), and
+``o`` is shifted into ``s``. The descrambler output is ``i ^ r[17] ^ r[22]``,
+and the received bit is shifted into ``r``. Both registers reset to zero.
+
+3.10 Transmit Path
+------------------
+
+At each strobe the transmit path requests one nibble from the top with a
+one-cycle ``tx_bits_req`` in cycle 0 and samples ``tx_bits`` in cycle 4. It
+scrambles the nibble, encodes ``b0``, maps the level ``a`` and passes it to the
+feedback filter, which returns ``v``. Values ``v`` wait in a four-entry
+symbol queue for the shaping filter.
+
+The shaping filter interpolates by four with the 32 taps below, in phases
+0 to 3 of each symbol. The output for phase ``p`` after symbol ``m`` has
+entered is ``sat12((sum over i = 0..7 of g[4i + p] * v[m-i]) >>> 13)``.
+Phase 3 is the on-time sample and equals ``v[m-3] >>> 3``.
+
+.. table::
+
+   =====  ====================================================
+   Phase  Taps ``g[4i + p]``, i = 0 to 7
+   =====  ====================================================
+   0      -1, 19, -79, 281, 913, -143, 41, -6
+   1      -4, 40, -150, 627, 627, -150, 40, -4
+   2      -6, 41, -143, 913, 281, -79, 19, -1
+   3      0, 0, 0, 1024, 0, 0, 0, 0
+   =====  ====================================================
+
+The AFE takes ``afe_tx_data`` in the cycle in which it raises ``afe_tx_req``.
+From the next cycle the partition presents the next sample. A new symbol enters
+the filter with phase 0. If the queue is empty then, zero enters and an
+underrun is counted. The phase count starts at 0 when the partition is enabled.
+
+3.11 Symbol Schedule
+--------------------
+
+Cycle 0 is the cycle after the clock edge that samples ``afe_rx_valid`` high
+into the port register. Memory reads are issued in cycle ``k`` (address on the
+pins), the data is captured in a register row beside the macro's pins at the
+end of cycle ``k + 1``, and used in cycle ``k + 2``. A 16x16 multiply takes two
+register stages.
+
+.. table::
+
+   ======================  ===========  =====  ==================================
+   Pass                    Start cycle  Depth  Last cycle
+   ======================  ===========  =====  ==================================
+   Echo-cancelled sample   0            1      1 (``xc[n]`` ready)
+   Receive result          0            6      6 (``y``, ``d``, ``e``)
+   Timing error            6            2      8 (``ted_*`` port register)
+   FFE pass, 16 taps       2            5      22
+   Transmit nibble         0            6      7 (``a[n+1]``)
+   DFE pass, N + 1 reads   4            5      ``N + 9`` (89 at N = 80)
+   Precoder pass, N reads  0            6      ``N + 7`` (``v[n+1]``)
+   Echo pass, 90 taps      0            5      94 (last write-back)
+   History write           94           1      94
+   Decoder ACS and trace   7            60     67 (``rx_bits_valid``)
+   ======================  ===========  =====  ==================================
+
+The work of a symbol ends at cycle 94 in every mode, so ``symbol_cycles``, the
+count of cycles from cycle 0 to the last write-back inclusive, is 95. Cycles 95
+onward, until the next strobe, are the host slot: no read-modify-write of any
+coefficient memory is in flight there.
+
+A strobe that arrives before the work of the previous symbol has ended is still
+captured. It is counted in the overrun register, and its symbol starts when the
+previous one ends. The timing loop limits its phase step so that the strobe
+interval stays at 96 cycles or more.
+
+3.12 Coefficient Access
+-----------------------
+
+The host reaches a coefficient through the partition's 16-bit register bus and
+a 32-bit holding register. A read of the low half loads the whole word into the
+holding register, so a tap that adapts between the two halves is never torn.
+A write of the high half stores the whole word. An access that needs a memory
+or an FFE coefficient waits for the next host slot, or is served at once when
+the partition is idle (not enabled). During BIST a coefficient access is
+refused: it is acknowledged at once, a read returns zero, a write is dropped and
+the refusal is flagged in the status register.
+
+3.13 Memory BIST
+----------------
+
+``mbist_start`` asks the sequencer to stop at the next symbol boundary. The
+BIST engine then takes the three SRAMs through their BIST ports. It holds
+``MEN`` and ``BIST_MEN`` low on both ports for one cycle before and one cycle
+after each change of ``BIST_EN``, as the macro datasheet requires. It runs
+March C- (``{w0}; up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); {r0}``) on
+port A, then on port B, on all three SRAMs together, comparing each read with
+the expected pattern. Afterwards it releases the SRAMs, the clear pass runs,
+``mbist_done`` rises with ``mbist_fail`` set on any mismatch, and the
+partition returns to idle with ``enable`` cleared.
+
+3.14 Partition Units
+--------------------
+
+.. table::
+
+   ====================  ===========  ============================================
+   Unit                  Instance     Function
+   ====================  ===========  ============================================
+   ``rx_front``          u_rx         Port registers, echo subtraction, newest FFE
+                                      tap, DFE subtraction, slicers, error, timing
+                                      error detector, lock
+   ``ffe``               u_ffe        FFE coefficients, sample line, partial sum
+   ``echo_canceller``    u_echo       Echo pass, coefficient and history SRAMs
+   ``feedback_filter``   u_fbf        DFE and precoder passes, coefficient SRAM
+   ``trellis_decoder``   u_dec        Viterbi decoder, descrambler, ``rx_bits``
+   ``tx_path``           u_tx         Nibble request, scrambler, encoder, mapper,
+                                      symbol queue, shaping filter
+   ``symbol_sequencer``  u_seq        Strobe handling, cycle count, clear pass,
+                                      stop for BIST, clock-gate enables
+   ``trx_regs``          u_regs       Register target, holding register
+   ``trx_mbist``         u_mbist      March engine on the three SRAMs
+   ====================  ===========  ============================================
+
+4. Top
+======
+
+4.1 Timing Loop
+---------------
+
+The timing loop takes ``ted_value`` from ``u_trx_n0`` and ``u_trx_n1`` through
+an input register in the northeast region. A pair is usable while its
+``ted_valid`` has been seen within the last 200 cycles. ``nu`` is the count of
+usable pairs.
+
+Each ``ted_valid`` from a usable pair updates the loop once, with the error
+``err`` and the gains divided by ``nu``, so the loop gain is the same with one
+pair or two. With no usable pair, a local tick every 98 cycles advances the
+phase by the held frequency term alone.
+
+* ``f <= f + ((err >>> ki) / nu)`` (frequency integrator, 24 bits)
+* ``step = clamp(((err >>> kp) + (f >>> 8)) / nu, -limit, limit)``
+* ``phase <= phase + step`` (24 bits, of which the top 12 are the command)
+
+Division by ``nu`` = 2 is an arithmetic shift by one. ``phase_cmd`` is
+``phase[23:12]`` and ``phase_valid`` pulses for one cycle with each update. One
+symbol period is 4,096 command steps. The default step limit of 32 steps, at up
+to two updates a symbol, moves a strobe by at most 1.5 cycles a symbol, which
+keeps every strobe interval at 96 cycles or more.
+
+The loop delay is counted from the cycle in which a network-side partition
+samples ``afe_rx_valid`` to the cycle in which ``phase_valid`` carries a
+command that includes that error. Its budget is 30 cycles.
+
+.. table::
+
+   ===============================================================  ======
+   Segment                                                          Cycles
+   ===============================================================  ======
+   Partition, ``afe_rx_*`` port register to ``ted_*`` port register  14
+   Top, unbuffered route to the loop input register                  1
+   Loop filter, phase accumulator, limit, ``phase_*`` register       6
+   Margin                                                            9
+   Total                                                            30
+   ===============================================================  ======
+
+The design uses 8 of the partition's 14 cycles.
+
+4.2 Frame Format
+----------------
+
+A frame lasts 2 ms, 2,852 symbols or 2,852 nibbles. Its overhead of 16 bits a
+frame is 8 kb/s, so the payload rate is exactly 5,696 kb/s.
+
+.. table::
+
+   ==============  =================================================
+   Nibbles         Content
+   ==============  =================================================
+   0 and 1         Sync word ``0xB1``, nibble 0 holds bits 7 to 4
+   2 to 2849       Payload, 2,848 nibbles (11,392 bits)
+   2850            Overhead bits [1:0], then CRC bits [5:4]
+   2851            CRC bits [3:0]
+   ==============  =================================================
+
+The CRC-6 uses ``x^6 + x + 1``, register reset to zero at nibble 2, and covers
+the payload and the two overhead bits, most significant bit of each nibble
+first. Overhead bit 1 is the section error flag, and bit 0 is passed through.
+
+4.3 Frame Regenerator
+---------------------
+
+Each regenerator serves one direction of one pair. Its receive side hunts for
+the sync word at nibble boundaries. Each match opens a candidate, up to 16 at a
+time, and a candidate whose sync word appears again 2,852 nibbles later sets
+the frame in sync. In sync, two missing sync words in a row drop it back to the
+hunt. In sync, the payload nibbles are packed four to a word into the jitter
+buffer and the CRC is checked. A CRC error is counted and sets the section
+error flag in the next frame that the transmit side starts.
+
+The transmit side answers each ``tx_bits_req`` of its partition with a nibble
+of its own frame, presented from the third cycle after the request until the
+next request. Payload comes from the jitter buffer once it has reached its
+start level, and is all ones before that and whenever the buffer is empty.
+
+4.4 Jitter Buffer
+-----------------
+
+The jitter buffer is a FIFO of 256 16-bit words in a two-port 256x16 SRAM,
+written on port B and read on port A. A read is started when the buffer has
+reached the start level (default 128 words) and continues while it is not
+empty. A write to a full buffer is dropped and counted, and a read from an empty
+one is not started and counted. The full and empty tests use the pointers of
+issued accesses, so no port reads an address in the same cycle as the other
+port writes it.
+
+4.5 Register Port
+-----------------
+
+The host port is a four-phase request and acknowledge interface on
+``clk_host``. Its command, address and write-data registers have no reset and
+load only when a new request starts, so they stay stable through a host reset.
+The request, once raised towards the core, is held until its acknowledge
+returns, even if the host withdraws it. An acknowledge is passed to the host
+only for a request that is still raised, and the next request starts only
+after the previous acknowledge has fallen. The interface specification,
+section 4, gives the full rules.
+
+Core-domain requests go to the register file, which serves the top's registers
+and forwards partition addresses over a 16-bit register bus. Partitions
+``u_trx_n1`` and ``u_trx_c1`` are served from the southwest region. A single
+pipelined bus runs up the centre channel to a bus stage in the northeast region
+for ``u_trx_n0`` and ``u_trx_c0``.
+
+4.6 Memory BIST Control
+-----------------------
+
+A write of the start bit starts every partition's BIST engine and runs March
+C- on the four jitter-buffer SRAMs, as in section 3.13. The status register
+shows busy, done and a fail bit for each of the eight engines. The jitter
+buffers are cleared afterwards.
+
+4.7 Test Control
+----------------
+
+``test_mode`` selects ``clk_scan`` through the two clock muxes and holds both
+synchronized resets inactive. ``scan_en`` drives the test enable of every clock
+gate and the scan enable of every register. Each partition has four chains,
+and the top four of its own, with at most 1,000 registers a chain.

@@ -1,0 +1,88 @@
+// -----------------------------------------------------------------------------
+// sram_2p_256x16.sv    Two-port 256x16 SRAM wrapper
+// -----------------------------------------------------------------------------
+
+module sram_2p_256x16 (
+    input  logic        clk,
+
+    input  logic        a_men,
+    input  logic        a_ren,
+    input  logic        a_wen,
+    input  logic [7:0]  a_addr,
+    input  logic [15:0] a_din,
+    output logic [15:0] a_dout,
+
+    input  logic        b_men,
+    input  logic        b_ren,
+    input  logic        b_wen,
+    input  logic [7:0]  b_addr,
+    input  logic [15:0] b_din,
+    output logic [15:0] b_dout,
+
+    input  logic        bist_en,
+    input  logic        bist_a_men,
+    input  logic        bist_a_ren,
+    input  logic        bist_a_wen,
+    input  logic [7:0]  bist_a_addr,
+    input  logic [15:0] bist_a_din,
+    input  logic        bist_b_men,
+    input  logic        bist_b_ren,
+    input  logic        bist_b_wen,
+    input  logic [7:0]  bist_b_addr,
+    input  logic [15:0] bist_b_din
+);
+
+    // Full-word writes only, delay setting tied as the datasheet requires
+    RM_IHPSG13_2P_256x16_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (a_men),
+        .A_WEN       (a_wen),
+        .A_REN       (a_ren),
+        .A_ADDR      (a_addr),
+        .A_DIN       (a_din),
+        .A_DLY       (1'b1),
+        .A_DOUT      (a_dout),
+        .A_BM        ({16{1'b1}}),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_en),
+        .A_BIST_MEN  (bist_a_men),
+        .A_BIST_WEN  (bist_a_wen),
+        .A_BIST_REN  (bist_a_ren),
+        .A_BIST_ADDR (bist_a_addr),
+        .A_BIST_DIN  (bist_a_din),
+        .A_BIST_BM   ({16{1'b1}}),
+        .B_CLK       (clk),
+        .B_MEN       (b_men),
+        .B_WEN       (b_wen),
+        .B_REN       (b_ren),
+        .B_ADDR      (b_addr),
+        .B_DIN       (b_din),
+        .B_DLY       (1'b1),
+        .B_DOUT      (b_dout),
+        .B_BM        ({16{1'b1}}),
+        .B_BIST_CLK  (clk),
+        .B_BIST_EN   (bist_en),
+        .B_BIST_MEN  (bist_b_men),
+        .B_BIST_WEN  (bist_b_wen),
+        .B_BIST_REN  (bist_b_ren),
+        .B_BIST_ADDR (bist_b_addr),
+        .B_BIST_DIN  (bist_b_din),
+        .B_BIST_BM   ({16{1'b1}})
+    );
+
+    // BIST_EN change rule of the macro datasheet
+    logic bist_en_last;
+
+    always_ff @(posedge clk) begin
+        bist_en_last <= bist_en;
+    end
+
+    property quiet_around_bist_change;
+        @(posedge clk) (bist_en != bist_en_last) |->
+            !(a_men || b_men || bist_a_men || bist_b_men) && $past(!(a_men || b_men || bist_a_men || bist_b_men));
+    endproperty
+
+    assert property (quiet_around_bist_change)
+        else $error("SRAM enabled within one cycle of a BIST_EN change");
+
+endmodule
