@@ -132,7 +132,7 @@ Within a level, an address without a register reads zero and drops writes.
                                             [3] lock, [4] refused (sticky, write 1
                                             clears), [5] tx_underrun (sticky, write 1
                                             clears)
-   0x003    MU               RW    0x294C   [4:0] mu_ffe, [9:5] mu_echo,
+   0x003    MU               RW    0x18AC   [4:0] mu_ffe, [9:5] mu_echo,
                                             [14:10] mu_fbf
    0x004    SYMBOL_CYCLES    RO/W  0x0000   Most cycles from a strobe to the end of its
                                             work; any write clears it
@@ -152,7 +152,8 @@ Within a level, an address without a register reads zero and drops writes.
    =======  ===============  ====  =======  ===========================================
 
 An FFE word is ``{c_k, 8'h00}``; a write ignores its low 8 bits. Word indexes
-beyond a memory's size read zero and drop writes (FFE above 15).
+beyond a memory's size read zero and drop writes (FFE above 15), and memory
+select 3 reads zero and drops writes with a two-cycle acknowledge.
 
 3.3 Top Registers
 -----------------
@@ -231,9 +232,17 @@ or the crossing.
                                                        The next pass adapts from the written value.
    Coefficient read of a tap that adapts between       The low-half read loads all 32 bits, so the
    the two halves                                      two halves come from one word.
-   Coefficient access during BIST                      Refused: acknowledged, reads zero, write
-                                                       dropped, STATUS refused set.
-   Two hosts writes of COEF_LOW before COEF_HIGH       The last low half is stored.
+   Coefficient access during BIST                      Refused: acknowledged, reads zero (and
+                                                       loads zero into the holding register),
+                                                       write dropped, STATUS refused set. An
+                                                       access already waiting in an engine when
+                                                       BIST starts completes after the clear pass.
+   Host write of SYMBOL_CYCLES or OVERRUN in the       The clear wins over the update.
+   cycle of an update
+   Sticky STATUS event in the cycle of a write-one-    The event wins; the bit stays set.
+   to-clear
+   Host write of CONTROL in the cycle BIST ends        The BIST's clear of ``enable`` wins.
+   Two writes of COEF_LOW before COEF_HIGH       The last low half is stored.
    BIST start during traffic                           The sequencer stops at the next symbol
                                                        boundary; BIST then takes the SRAMs.
                                                        Receive strobes are ignored until the

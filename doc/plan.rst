@@ -199,7 +199,7 @@ value ``t[n+1]``, which the feedback filter has produced, is written at
 --------------------------
 
 The FFE has 16 coefficient registers ``c_0`` to ``c_15`` (24 bits, Q4.20) and
-a line of 18 echo-cancelled samples ``xl_0`` to ``xl_17``. The AFE delivers
+a line of 17 echo-cancelled samples ``xl_0`` to ``xl_16``. The AFE delivers
 64 LSB for each symbol unit, so after reset ``c_0`` is 4.0 (``0x400000``) and
 the others are zero. When ``xc[n]`` is ready
 it is shifted in, so ``xl_0 = xc[n]`` and ``xl_j = xc[n-j]``.
@@ -226,8 +226,8 @@ At the start of symbol ``n`` word ``j`` holds ``d[n-1-j]``, which makes the
 decision history a delay line that moves one place with each pass. Word ``N``
 carries history only.
 
-In activation mode the pass reads words ``j`` = 0 to ``N`` and writes back
-words 0 to ``N - 1``:
+In activation mode the pass reads and writes back words ``j`` = 0 to ``N``,
+word ``N`` with its history alone:
 
 * the new history of word ``j`` is ``d[n]`` for ``j`` = 0, otherwise the old
   history of word ``j - 1``;
@@ -260,8 +260,11 @@ usable: the partition is enabled, in data mode, with TED output enabled, and
 in lock.
 
 Lock follows a running error magnitude ``m <= m + ((|e| - m) >>> 6)``, updated
-each symbol (16 bits, reset to ``0x7FFF``). Lock holds while ``m`` is below
-the lock threshold register. A receiver that is retraining or has lost its
+each symbol in cycle 6 (16 bits, reset to ``0x7FFF``, with ``|e|`` and the
+difference taken in 17 bits). Lock holds while ``m`` is below the lock
+threshold register, and ``ted_valid`` of symbol ``n`` uses ``m`` after its
+update with ``e[n]``. The mode bits are taken at the strobe and hold for the
+whole symbol. A receiver that is retraining or has lost its
 line therefore stops reporting, and the timing loop stops using it.
 
 3.8 Trellis Decoder
@@ -276,15 +279,21 @@ A symbol carries the nibble ``{b3, b2, b1, b0}``. Its level index is
 ``m = {b3, b2, b1, y1, y0}`` and its level ``a = 2m - 31``. The coset of a
 level is ``m[1:0]``.
 
-The decoder runs a Viterbi search on ``yw`` in data mode. For each coset ``c``
-it finds the nearest coset point modulo 64 symbol units, whose spacing is 8
-units, and takes the distance ``|dist|`` in units of 1/32 symbol, saturated to
-7 bits, as the branch metric. The three uncoded bits of that point are kept
-with the decisions. Path metrics are 12 bits, and the smallest metric is
-subtracted from all after each symbol. A tie between the two branches into a
+The decoder runs a Viterbi search on ``yw`` in data mode. For each coset
+``c`` the distance to the nearest coset point modulo 64 symbol units is
+``dist``, the low 11 bits of ``yw - 256 * (2c - 31)`` taken as a signed value
+(-1024 to 1023, since the coset points lie 8 units apart). The branch metric is
+``min(|dist| >> 3, 127)``, in units of 1/32 symbol. The three uncoded bits of
+the nearest point are kept with the decisions, and a sample exactly half-way
+between two points takes the upper one. Path metrics are 12 bits. The smallest
+metric of the previous symbol is subtracted from the branch sums, which keeps
+the spread of the metrics below 512. A tie between the two branches into a
 state selects ``b0 = 0``. Trace-back starts from the state with the smallest
-metric (the lowest index among equals) and outputs the nibble of the symbol 32
-symbols back. The output bits are then descrambled.
+metric (the lowest index among equals), and the output at symbol ``n`` is the
+nibble of symbol ``n - 32``, so the first output follows the 33rd data-mode
+symbol. The output bits are then descrambled. Path metrics, the symbol count
+and the descrambler restart whenever the partition is not accepting strobes in
+data mode, so each entry into data mode starts afresh.
 
 3.9 Scramblers
 --------------
@@ -310,7 +319,10 @@ symbol queue for the shaping filter.
 The shaping filter interpolates by four with the 32 taps below, in phases
 0 to 3 of each symbol. The output for phase ``p`` after symbol ``m`` has
 entered is ``sat12((sum over i = 0..7 of g[4i + p] * v[m-i]) >>> 13)``.
-Phase 3 is the on-time sample and equals ``v[m-3] >>> 3``.
+Phase 3 is the on-time sample and equals ``v[m-3] >>> 3``. The partition
+works at any phase between its strobes and the transmit requests. The
+testbench raises ``afe_tx_req`` in the 20th, 44th, 68th and 92nd cycle after
+each ``afe_rx_valid``, the timing that the reference model assumes.
 
 .. table::
 
@@ -324,9 +336,14 @@ Phase 3 is the on-time sample and equals ``v[m-3] >>> 3``.
    =====  ====================================================
 
 The AFE takes ``afe_tx_data`` in the cycle in which it raises ``afe_tx_req``.
-From the next cycle the partition presents the next sample. A new symbol enters
-the filter with phase 0. If the queue is empty then, zero enters and an
-underrun is counted. The phase count starts at 0 when the partition is enabled.
+From the next cycle the partition presents the next sample. Requests must be
+at least 12 cycles apart. A new symbol enters the filter when its phase-0
+sample is prepared, that is when the partition is enabled and when the AFE
+takes a phase-3 sample. If the queue is empty then, zero enters and an underrun
+is counted, so an underrun is always counted at enable. A value that finds the
+queue full is dropped. The phase count starts at 0 when the partition is
+enabled. ``afe_tx_data`` is zero while the partition is not enabled, is stopped
+for BIST, or is in the clear pass.
 
 3.11 Symbol Schedule
 --------------------
@@ -348,19 +365,25 @@ register stages.
    FFE pass, 16 taps       2            5      22
    Transmit nibble         0            6      7 (``a[n+1]``)
    DFE pass, N + 1 reads   4            5      ``N + 9`` (89 at N = 80)
-   Precoder pass, N reads  0            6      ``N + 7`` (``v[n+1]``)
+   Precoder pass, N reads  1            5      ``N + 6`` (``v[n+1]``)
    Echo pass, 90 taps      0            5      94 (last write-back)
    History write           94           1      94
-   Decoder ACS and trace   7            60     67 (``rx_bits_valid``)
+   Decoder ACS and trace   7            52     59 (``rx_bits_valid``)
    ======================  ===========  =====  ==================================
+
+No memory read is issued in cycle 0, because the strobe is known only in that
+cycle. The echo canceller keeps tap 0 and the history values ``t[n]``,
+``t[n-1]`` and ``t[n-2]`` in registers and reads its memories from cycle 1.
+The precoder reads its ``N`` words in cycles 1 to ``N``.
 
 The work of a symbol ends at cycle 94 in every mode, so ``symbol_cycles``, the
 count of cycles from cycle 0 to the last write-back inclusive, is 95. Cycles 95
 onward, until the next strobe, are the host slot: no read-modify-write of any
 coefficient memory is in flight there.
 
-A strobe that arrives before the work of the previous symbol has ended is still
-captured. It is counted in the overrun register, and its symbol starts when the
+A strobe in the first cycle after the work has ended (cycle 95) is not an
+overrun, and its symbol starts one cycle later. A strobe that arrives before
+the work of the previous symbol has ended is still captured. It is counted in the overrun register, and its symbol starts when the
 previous one ends. The timing loop limits its phase step so that the strobe
 interval stays at 96 cycles or more.
 
@@ -379,7 +402,8 @@ the refusal is flagged in the status register.
 3.13 Memory BIST
 ----------------
 
-``mbist_start`` asks the sequencer to stop at the next symbol boundary. The
+``mbist_start`` asks the sequencer to stop at the next symbol boundary, or at
+the end of a clear pass in progress. The
 BIST engine then takes the three SRAMs through their BIST ports. It holds
 ``MEN`` and ``BIST_MEN`` low on both ports for one cycle before and one cycle
 after each change of ``BIST_EN``, as the macro datasheet requires. It runs
