@@ -1,0 +1,267 @@
+# -----------------------------------------------------------------------------
+# top.py    Timing loop, frame regenerator and jitter buffer models
+# -----------------------------------------------------------------------------
+
+from .coding import crc6_nibble
+from .fixed import wrap
+
+# -----------------------------------------------------------------------------
+# Frame format
+# -----------------------------------------------------------------------------
+
+FRAME_NIBBLES = 2852
+PAYLOAD_FIRST = 2
+PAYLOAD_LAST = 2849
+PAYLOAD_NIBBLES = PAYLOAD_LAST - PAYLOAD_FIRST + 1
+SYNC_HIGH = 0xB
+SYNC_LOW = 0x1
+IDLE_NIBBLE = 0xF
+CANDIDATES = 16
+
+
+class FrameTransmitter:
+    """Builds frames around payload nibbles taken from a source."""
+
+    def __init__(self, payload):
+        self.payload = payload
+        self.position = 0
+        self.crc = 0
+        self.section_error = 0
+        self.pass_through = 0
+        self.frame_overhead = (0, 0)
+        self.corrupt_crc = False
+
+    def next(self):
+        position = self.position
+        self.position = (position + 1) % FRAME_NIBBLES
+
+        if position == 0:
+            self.frame_overhead = (self.section_error, self.pass_through)
+            self.section_error = 0
+            return SYNC_HIGH
+        if position == 1:
+            return SYNC_LOW
+        if position <= PAYLOAD_LAST:
+            if position == PAYLOAD_FIRST:
+                self.crc = 0
+            nibble = self.payload()
+            self.crc = crc6_nibble(self.crc, nibble)
+            return nibble
+
+        crc = crc6_nibble(self.crc, (self.frame_overhead[0] << 1) | self.frame_overhead[1], 2)
+        if self.corrupt_crc:
+            crc ^= 0x01
+        if position == PAYLOAD_LAST + 1:
+            return (self.frame_overhead[0] << 3) | (self.frame_overhead[1] << 2) | (crc >> 4)
+        self.corrupt_crc = False
+        return crc & 0xF
+
+    def restart(self):
+        self.position = 0
+
+# -----------------------------------------------------------------------------
+# Jitter buffer
+# -----------------------------------------------------------------------------
+
+
+class JitterBuffer:
+    def __init__(self, start_level=128, size=256):
+        self.start_level = start_level
+        self.size = size
+        self.words = []
+        self.started = False
+        self.overflows = 0
+        self.underflows = 0
+
+    def write(self, word):
+        if len(self.words) >= self.size:
+            self.overflows += 1
+            return
+        self.words.append(word & 0xFFFF)
+
+    def read(self):
+        if not self.started and len(self.words) >= self.start_level:
+            self.started = True
+        if not self.started:
+            return None
+        if not self.words:
+            self.underflows += 1
+            return None
+        return self.words.pop(0)
+
+    def fill(self):
+        return len(self.words)
+
+# -----------------------------------------------------------------------------
+# Frame regenerator
+# -----------------------------------------------------------------------------
+
+
+class FrameReceiver:
+    """Hunts for the frame in the received nibbles and checks its CRC."""
+
+    def __init__(self, buffer):
+        self.buffer = buffer
+        self.in_sync = False
+        self.candidates = []
+        self.position = 0
+        self.previous = None
+        self.misses = 0
+        self.losses = 0
+        self.crc_errors = 0
+        self.crc = 0
+        self.received_crc = 0
+        self.overhead = 0
+        self.packed = 0
+        self.packed_count = 0
+        self.section_error = 0
+        self.pass_through = 0
+        self.count = 0
+        self.sync_events = []
+
+    def receive(self, nibble):
+        previous = self.previous
+        self.previous = nibble
+        match = previous == SYNC_HIGH and nibble == SYNC_LOW
+        self.count += 1
+
+        if not self.in_sync:
+            self._hunt(match)
+            return
+
+        self.position += 1
+        if self.position == FRAME_NIBBLES:
+            self.position = 0
+        position = self.position
+
+        if position == 1:
+            if match:
+                self.misses = 0
+            else:
+                self.misses += 1
+                if self.misses == 2:
+                    self.in_sync = False
+                    self.losses += 1
+                    self.sync_events.append(("loss", self.count - 1))
+                    self.candidates = []
+            return
+        if position == 0:
+            return
+
+        if position <= PAYLOAD_LAST:
+            if position == PAYLOAD_FIRST:
+                self.crc = 0
+                self.packed_count = 0
+            self.crc = crc6_nibble(self.crc, nibble)
+            self.packed = ((self.packed << 4) | nibble) & 0xFFFF
+            self.packed_count += 1
+            if self.packed_count % 4 == 0:
+                self.buffer.write(self.packed)
+            return
+
+        if position == PAYLOAD_LAST + 1:
+            self.overhead = nibble >> 2
+            self.crc = crc6_nibble(self.crc, self.overhead, 2)
+            self.received_crc = (nibble & 0x3) << 4
+            return
+
+        self.received_crc |= nibble
+        self.pass_through = self.overhead & 1
+        if self.received_crc != self.crc:
+            self.crc_errors += 1
+            self.section_error = 1
+
+    def _hunt(self, match):
+        kept = []
+        confirmed = False
+        for age in self.candidates:
+            age += 1
+            if age == FRAME_NIBBLES:
+                if match:
+                    confirmed = True
+                continue
+            kept.append(age)
+        if confirmed:
+            self.in_sync = True
+            self.misses = 0
+            self.position = 1
+            self.candidates = []
+            self.sync_events.append(("sync", self.count - 1))
+            return
+        self.candidates = kept
+        if match and len(self.candidates) < CANDIDATES:
+            self.candidates.append(0)
+
+
+class FrameRegenerator:
+    """One direction of a pair: receive side, jitter buffer, transmit side."""
+
+    def __init__(self, start_level=128):
+        self.buffer = JitterBuffer(start_level)
+        self.receiver = FrameReceiver(self.buffer)
+        self.nibbles = []
+        self.transmitter = FrameTransmitter(self._payload)
+
+    def _payload(self):
+        if not self.nibbles:
+            word = self.buffer.read()
+            if word is None:
+                word = 0xFFFF
+            self.nibbles = [(word >> shift) & 0xF for shift in (12, 8, 4, 0)]
+        return self.nibbles.pop(0)
+
+    def receive(self, nibble):
+        self.receiver.receive(nibble)
+        if self.receiver.section_error:
+            self.transmitter.section_error = 1
+            self.receiver.section_error = 0
+        self.transmitter.pass_through = self.receiver.pass_through
+
+    def transmit(self):
+        return self.transmitter.next()
+
+# -----------------------------------------------------------------------------
+# Timing loop
+# -----------------------------------------------------------------------------
+
+LOOP_GAIN_RESET = 0x00200184
+USABLE_CYCLES = 200
+TICK_CYCLES = 98
+PHASE_BITS = 24
+
+
+def loop_fields(gain):
+    return gain & 0x1F, (gain >> 5) & 0x1F, (gain >> 16) & 0x3F
+
+
+class TimingLoop:
+    def __init__(self, gain=LOOP_GAIN_RESET):
+        self.kp, self.ki, self.limit = loop_fields(gain)
+        self.frequency = 0
+        self.phase = 0
+        self.seen = [None, None]
+        self.last_update = 0
+
+    def usable(self, cycle):
+        return sum(1 for seen in self.seen
+                   if seen is not None and cycle - seen < USABLE_CYCLES)
+
+    def _advance(self, step):
+        step = max(-self.limit, min(self.limit, step))
+        self.phase = wrap(self.phase + step, PHASE_BITS)
+        return (self.phase >> 12) & 0xFFF
+
+    def ted(self, cycle, pair, error):
+        """Update from one timing error, return the phase command."""
+        self.seen[pair] = cycle
+        shift = self.usable(cycle) - 1
+        self.frequency = wrap(self.frequency + ((error >> self.ki) >> shift), PHASE_BITS)
+        self.last_update = cycle
+        return self._advance(((error >> self.kp) + (self.frequency >> 8)) >> shift)
+
+    def tick(self, cycle):
+        """Local tick while no pair is usable, or None when not due."""
+        if self.usable(cycle) or cycle - self.last_update < TICK_CYCLES:
+            return None
+        self.last_update = cycle
+        return self._advance(self.frequency >> 8)
