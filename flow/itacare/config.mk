@@ -1,0 +1,79 @@
+# -----------------------------------------------------------------------------
+# config.mk    Top-level flow settings
+# -----------------------------------------------------------------------------
+
+export PROJECT_DIR      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_LEVEL_DIR   := $(PROJECT_DIR)/flow/itacare
+export FLOW_COMMON_DIR  := $(PROJECT_DIR)/flow/common
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME          = itacare
+export DESIGN_NICKNAME      = itacare
+export PLATFORM             = ihp-sg13g2
+export WORK_HOME            = $(PROJECT_DIR)/build/flow/itacare
+export SYNTH_NETLIST_FILES  = $(WORK_HOME)/synth/itacare.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/itacare.sdc
+
+# -----------------------------------------------------------------------------
+# Partition, memories and corners
+# -----------------------------------------------------------------------------
+
+PARTITION_DIR               = $(PROJECT_DIR)/build/flow/trx/abstract
+SRAM_DIR                    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM                        = RM_IHPSG13_2P_256x16_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_DIR)/trx.lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_DIR)/trx_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_DIR)/trx_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS              = slow fast
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+export DIE_ASPECT           = 1.5
+export EDGE_MARGIN          = 30
+export REGION_MARGIN        = 10
+export CHANNEL_WIDTH        = 40
+export KEEP_OUT_SIZE        = 400
+
+export PRE_FLOORPLAN_TCL    = $(FLOW_LEVEL_DIR)/floorplan.tcl
+export REMOVE_ABC_BUFFERS   = 1
+export POST_FLOORPLAN_TCL   = $(FLOW_LEVEL_DIR)/partitions.tcl
+export IO_CONSTRAINTS       = $(FLOW_LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO     = 8 4
+export TAPCELL_TCL          = $(FLOW_LEVEL_DIR)/regions.tcl
+export PDN_TCL              = $(FLOW_LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_LEVEL_DIR)/supply_pins.tcl
+
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = TopMetal1
+export IO_PLACER_H          = Metal3
+export IO_PLACER_V          = Metal2
+
+# -----------------------------------------------------------------------------
+# Placement and scan
+# -----------------------------------------------------------------------------
+
+# Placement by timing rebuffered the reset and BIST nets through both regions
+# (setup -15.9 ns at global placement, against -1.5 ns without it), because
+# the top's buffers can stand only in the regions.
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_LEVEL_DIR)/direct_nets.tcl
+
+export SCAN_CHAINS            = 4
+export SCAN_CHAIN_FIRST       = 0
+export SCAN_CHAIN_LIMIT       = 1000
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(FLOW_COMMON_DIR)/place_report.tcl

@@ -1,0 +1,73 @@
+# -----------------------------------------------------------------------------
+# pdn.tcl    Top-level power grid
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_LEVEL_DIR)/geometry.tcl
+
+set core        [[ord::get_db_block] getCoreArea]
+set core_bottom [expr { [$core yMin] / double($geometry_dbu) }]
+
+# -----------------------------------------------------------------------------
+# Supply connections
+# -----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+
+# TopMetal1 carries north-south current in the margins, channels and
+# regions. Straps over a partition or the keep-out are taken out later.
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 60.00 -offset 20.00 -extend_to_boundary
+
+# Edge rails collect the taps: south along the whole edge, north up to the
+# keep-out. Each pair sits between the die edge and the partitions.
+set rail_width   7.00
+set rail_spacing 2.00
+set core_top     [expr { [$core yMax] / double($geometry_dbu) }]
+set south_rail   [expr { $edge / 2.0 - ($rail_width + $rail_spacing) / 2.0 - $core_bottom }]
+set north_rail   [expr { min($die_height - $edge / 2.0, $core_top - $rail_width) - ($rail_width + $rail_spacing) / 2.0 - $core_bottom }]
+foreach offset [list $south_rail $north_rail] {
+    add_pdn_stripe -grid core -layer TopMetal2 -width $rail_width -spacing $rail_spacing \
+        -pitch [expr { $die_height / 2.0 }] -offset $offset -number_of_straps 1 -extend_to_boundary
+}
+
+# TopMetal2 straps cross the whole die, partitions included, and land on the
+# partitions' full-height TopMetal1 supply pins.
+set strap_pitch  80.00
+set strap_first  [expr { $edge + $channel - $core_bottom }]
+set strap_count  [expr { int(($die_height - 2 * ($edge + $channel)) / $strap_pitch) }]
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.00 -pitch $strap_pitch -offset $strap_first \
+    -number_of_straps $strap_count -extend_to_boundary
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# -----------------------------------------------------------------------------
+# Partition grid
+# -----------------------------------------------------------------------------
+
+define_pdn_grid -name partition -macro -cells {trx} -voltage_domains CORE -grid_over_pg_pins
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# -----------------------------------------------------------------------------
+# SRAM grid
+# -----------------------------------------------------------------------------
+
+# As in the partition: Metal5 stripes cross the SRAMs' Metal4 supply pins.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_256x16_c2_bm_bist} -voltage_domains CORE -halo {2 2}
+add_pdn_stripe -grid sram -layer Metal5 -width 2.00 -pitch 10.08 -offset 2.00
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

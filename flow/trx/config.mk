@@ -1,0 +1,75 @@
+# -----------------------------------------------------------------------------
+# config.mk    Transceiver partition flow settings
+# -----------------------------------------------------------------------------
+
+export PROJECT_DIR      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_LEVEL_DIR   := $(PROJECT_DIR)/flow/trx
+export FLOW_COMMON_DIR  := $(PROJECT_DIR)/flow/common
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME          = trx
+export DESIGN_NICKNAME      = trx
+export PLATFORM             = ihp-sg13g2
+export WORK_HOME            = $(PROJECT_DIR)/build/flow/trx
+export SYNTH_NETLIST_FILES  = $(WORK_HOME)/synth/trx.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/trx.sdc
+
+# -----------------------------------------------------------------------------
+# Memories and corners
+# -----------------------------------------------------------------------------
+
+SRAM_DIR                    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS                       = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS              = slow fast
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The growth covers the clock tree and repair (15%) and the spare cells (2%).
+# The scan swap is counted apart, and the aspect is that of the planned
+# outline, around which the top's 3:2 die is built.
+export TARGET_UTILIZATION   = 52
+export PLACED_AREA_GROWTH   = 1.17
+export CORE_MARGIN          = 5
+export OUTLINE_ASPECT       = 1.904
+
+export PRE_FLOORPLAN_TCL    = $(FLOW_LEVEL_DIR)/floorplan.tcl
+export REMOVE_ABC_BUFFERS   = 1
+export POST_FLOORPLAN_TCL   = $(FLOW_COMMON_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS       = $(FLOW_LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_LEVEL_DIR)/macros.tcl
+export TAPCELL_TCL          = $(FLOW_LEVEL_DIR)/rows.tcl
+export PDN_TCL              = $(FLOW_LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_LEVEL_DIR)/supply_pins.tcl
+export MACRO_PLACE_HALO     = 8 4
+
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export IO_PLACER_H          = Metal3
+export IO_PLACER_V          = Metal2
+
+# -----------------------------------------------------------------------------
+# Placement and scan
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export SCAN_CHAINS            = 4
+export SCAN_CHAIN_FIRST       = 0
+export SCAN_CHAIN_LIMIT       = 1000
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(FLOW_COMMON_DIR)/place_report.tcl

@@ -1,0 +1,80 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl    Partition outline from the synthesized area
+# -----------------------------------------------------------------------------
+
+set block      [ord::get_db_block]
+set db         [ord::get_db]
+set dbu        [$block getDbUnitsPerMicron]
+set site       [[$db findLib sg13g2_stdcell] findSite CoreSite]
+set site_width [expr { [$site getWidth] / double($dbu) }]
+set row_height [expr { [$site getHeight] / double($dbu) }]
+
+# -----------------------------------------------------------------------------
+# Measured area
+# -----------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+set scan_area  0.0
+set registers  0
+
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr { [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+    if { [$master isBlock] } {
+        set macro_area [expr { $macro_area + $area }]
+        continue
+    }
+    set cell_area [expr { $cell_area + $area }]
+    if { [regexp {^sg13g2_df(rbp|rbpq)_(\d)$} [$master getName] -> kind drive] } {
+        set twin [$db findMaster sg13g2_sdf${kind}_$drive]
+        set scan_area [expr { $scan_area + [$twin getWidth] * [$twin getHeight] / double($dbu * $dbu) - $area }]
+        incr registers
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# The scan swap, the clock tree, repair and spare cells come after this step,
+# so the core is sized for the cells as they will stand when routed.
+set growth     $::env(PLACED_AREA_GROWTH)
+set target     [expr { $::env(TARGET_UTILIZATION) / 100.0 }]
+set placed     [expr { ($cell_area + $scan_area) * $growth }]
+set core_area  [expr { ($placed + $macro_area) / $target }]
+
+# The core is a whole number of sites and rows, and so are the margins, so
+# that the rows start at the core's corner.
+set aspect      $::env(OUTLINE_ASPECT)
+set margin_x    [expr { ceil($::env(CORE_MARGIN) / $site_width) * $site_width }]
+set margin_y    [expr { ceil($::env(CORE_MARGIN) / $row_height) * $row_height }]
+set core_width  [expr { ceil(sqrt($core_area * $aspect) / $site_width) * $site_width }]
+set core_height [expr { ceil($core_area / $core_width / $row_height) * $row_height }]
+set die_width   [expr { $core_width + 2 * $margin_x }]
+set die_height  [expr { $core_height + 2 * $margin_y }]
+
+proc microns { value } {
+    return [format %.3f $value]
+}
+set ::env(DIE_AREA)  [list 0 0 [microns $die_width] [microns $die_height]]
+set ::env(CORE_AREA) [list [microns $margin_x] [microns $margin_y] \
+    [microns [expr { $margin_x + $core_width }]] [microns [expr { $margin_y + $core_height }]]]
+
+# -----------------------------------------------------------------------------
+# Record
+# -----------------------------------------------------------------------------
+
+set record [open $::env(REPORTS_DIR)/floorplan_outline.txt w]
+puts $record [format "%-28s %12.0f um2" "synthesized cells"         $cell_area]
+puts $record [format "%-28s %12.0f um2" "scan swap ($registers)"    $scan_area]
+puts $record [format "%-28s %12.2f"     "growth to routing"          $growth]
+puts $record [format "%-28s %12.0f um2" "planned cells"              $placed]
+puts $record [format "%-28s %12.0f um2" "macros"                     $macro_area]
+puts $record [format "%-28s %12.1f %%"  "target utilization"         $::env(TARGET_UTILIZATION)]
+puts $record [format "%-28s %12.2f x %.2f um" "core" $core_width $core_height]
+puts $record [format "%-28s %12.2f x %.2f um" "die"  $die_width  $die_height]
+puts $record [format "%-28s %12.1f %%"  "utilization after synthesis" \
+    [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]
+close $record
+puts [format "Outline: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]

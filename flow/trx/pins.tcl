@@ -1,0 +1,89 @@
+# -----------------------------------------------------------------------------
+# pins.tcl    Partition pins by interface
+# -----------------------------------------------------------------------------
+
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set die        [$block getDieArea]
+set die_width  [expr { [$die xMax] / double($dbu) }]
+set die_height [expr { [$die yMax] / double($dbu) }]
+
+# Pins stand on every sixth Metal3 track, so the top's wires can reach them
+# with room to spare.
+set pitch      2.88
+set layer      Metal3
+set inset      24.0
+
+# Bus bits in order, lowest first.
+proc port_bits { pattern } {
+    set block [ord::get_db_block]
+    set bits {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if { [string match $pattern $name] } {
+            regexp {\[(\d+)\]$} $name -> index
+            if { ![info exists index] } { set index 0 }
+            lappend bits [list $index $name]
+            unset index
+        }
+    }
+    return [lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }]
+}
+
+proc place_column { names layer x y_start step } {
+    set y $y_start
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+        set y [expr { $y + $step }]
+    }
+    return $y
+}
+
+# -----------------------------------------------------------------------------
+# West, centred: AFE sample ports
+# -----------------------------------------------------------------------------
+
+set afe [concat [port_bits afe_rx_data*] [port_bits afe_rx_valid] [port_bits afe_tx_data*] [port_bits afe_tx_req]]
+set afe_start [expr { round(($die_height - ([llength $afe] - 1) * $pitch) / 2.0 / 0.48) * 0.48 }]
+place_column $afe $layer 0 $afe_start $pitch
+
+# -----------------------------------------------------------------------------
+# East, north corner: data bits, register bus, BIST and scan
+# -----------------------------------------------------------------------------
+
+set north [concat \
+    [port_bits rx_bits*] [port_bits rx_bits_valid] [port_bits tx_bits*] [port_bits tx_bits_req] \
+    [port_bits reg_req] [port_bits reg_we] [port_bits reg_addr*] [port_bits reg_wdata*] \
+    [port_bits reg_rdata*] [port_bits reg_ack] \
+    [port_bits mbist_start] [port_bits mbist_done] [port_bits mbist_fail] \
+    [port_bits scan_in*] [port_bits scan_out*] [port_bits scan_en] [port_bits test_mode]]
+set north_start [expr { floor(($die_height - $inset) / 0.48) * 0.48 }]
+place_column $north $layer $die_width $north_start -$pitch
+
+# -----------------------------------------------------------------------------
+# East, south corner: timing error
+# -----------------------------------------------------------------------------
+
+set ted [concat [port_bits ted_value*] [port_bits ted_valid]]
+place_column $ted $layer $die_width [expr { ceil($inset / 0.48) * 0.48 }] $pitch
+
+# -----------------------------------------------------------------------------
+# East, centred: clock, reset and strap
+# -----------------------------------------------------------------------------
+
+set centre [concat [port_bits clk_core] [port_bits rst_core_n] [port_bits cfg_customer]]
+set centre_start [expr { round(($die_height - 2 * 4 * $pitch) / 2.0 / 0.48) * 0.48 }]
+place_column $centre $layer $die_width $centre_start [expr { 4 * $pitch }]
+
+# -----------------------------------------------------------------------------
+# Check
+# -----------------------------------------------------------------------------
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} } { continue }
+    if { [$bterm getFirstPinPlacementStatus] in {NONE UNPLACED} } { lappend unplaced [$bterm getName] }
+}
+if { [llength $unplaced] } {
+    utl::error FLW 903 "Pins with no planned place: [join $unplaced {, }]"
+}
