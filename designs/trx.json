@@ -1,0 +1,79 @@
+{
+  "top": "trx",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/sync_cell.sv",
+    "rtl/common/sram_2p_256x16.sv",
+    "rtl/common/sram_2p_256x32.sv",
+    "rtl/trx/pipelined_multiplier.sv",
+    "rtl/trx/rx_front.sv",
+    "rtl/trx/ffe.sv",
+    "rtl/trx/echo_canceller.sv",
+    "rtl/trx/feedback_filter.sv",
+    "rtl/trx/trellis_decoder.sv",
+    "rtl/trx/tx_encoder.sv",
+    "rtl/trx/tx_symbol_queue.sv",
+    "rtl/trx/tx_shaping_filter.sv",
+    "rtl/trx/tx_path.sv",
+    "rtl/trx/symbol_sequencer.sv",
+    "rtl/trx/trx_regs.sv",
+    "rtl/trx/trx_mbist.sv",
+    "rtl/trx/trx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 7.142, "target_ns": 7.142}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "itacare_tb",
+    "files": [
+      "rtl/top/test_ctrl.sv",
+      "rtl/top/host_port.sv",
+      "rtl/top/reg_file.sv",
+      "rtl/top/reg_bus_stage.sv",
+      "rtl/top/timing_loop.sv",
+      "rtl/top/frame_regen.sv",
+      "rtl/top/jitter_buffer.sv",
+      "rtl/top/mbist_ctrl.sv",
+      "rtl/top/itacare.sv",
+      "tb/itacare_tb_pkg.sv",
+      "tb/itacare_tb_afe.sv",
+      "tb/itacare_tb_receiver.sv",
+      "tb/itacare_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.u_trx_n0",
+    "plusargs": [
+      "+test=workload",
+      "+test=activation",
+      "+test=min_interval",
+      "+test=host_reset",
+      "+test=core_reset",
+      "+test=coef_access",
+      "+test=bist",
+      "+test=jitter",
+      "+test=frame_errors",
+      "+test=pair_retrain",
+      "+test=host_withdraw"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/trx/config.mk",
+    "sdc": ["constraints/trx.sdc"]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
