@@ -336,8 +336,8 @@ each ``afe_rx_valid``, the timing that the reference model assumes.
    =====  ====================================================
 
 The AFE takes ``afe_tx_data`` in the cycle in which it raises ``afe_tx_req``.
-From the next cycle the partition presents the next sample. Requests must be
-at least 12 cycles apart. A new symbol enters the filter when its phase-0
+The partition presents the next sample from the 12th cycle after the request,
+so requests must be at least 12 cycles apart. A new symbol enters the filter when its phase-0
 sample is prepared, that is when the partition is enabled and when the AFE
 takes a phase-3 sample. If the queue is empty then, zero enters and an underrun
 is counted, so an underrun is always counted at enable. A value that finds the

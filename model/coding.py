@@ -132,11 +132,12 @@ class ViterbiDecoder:
         for coset in range(4):
             branch[coset], uncoded[coset] = coset_point(yw, coset)
 
-        zero = self.metrics[PREDECESSOR[0]] + branch[BRANCH_COSET[0]]
-        one = self.metrics[PREDECESSOR[1]] + branch[BRANCH_COSET[1]]
+        # previous minimum taken off the branch sums
+        floor = self.metrics.min()
+        zero = self.metrics[PREDECESSOR[0]] + branch[BRANCH_COSET[0]] - floor
+        one = self.metrics[PREDECESSOR[1]] + branch[BRANCH_COSET[1]] - floor
         choice = (one < zero).astype(np.int64)
         metrics = np.where(choice == 1, one, zero)
-        metrics -= metrics.min()
         assert metrics.max() < (1 << METRIC_BITS)
         self.metrics = metrics
 

@@ -2,14 +2,11 @@
 # convergence.py    Adaptation and framing figures on the generated lines
 # -----------------------------------------------------------------------------
 
-import argparse
-
 import numpy as np
 
 from . import gen_vectors, line, trx
 from .top import FrameRegenerator, FrameTransmitter
 
-MU_DEFAULT = trx.MU_DEFAULT
 ADAPT_ALL = trx.ENABLE | trx.ADAPT_FFE | trx.ADAPT_ECHO | trx.ADAPT_FBF | trx.TED_ENABLE
 
 
@@ -19,14 +16,13 @@ def own_transmit(symbols):
     return [frame.next() for _ in range(symbols)]
 
 
-def run(port, mode, mu=MU_DEFAULT, round_updates=False, far=None, samples=None):
+def run(port, mode, far=None, samples=None):
     data_mode = mode != "activation"
     if samples is None:
         symbols = gen_vectors.DATA_SYMBOLS if data_mode else gen_vectors.ACTIVATION_SYMBOLS
         far, samples = gen_vectors.far_end_line(port, data_mode, symbols,
                                                 gen_vectors.NOISE_SEED[mode])
-    partition = trx.Partition(customer=line.customer_port(port), round_updates=round_updates)
-    partition.mu = mu
+    partition = trx.Partition(customer=line.customer_port(port))
     partition.write_precoder(line.precoder_words(port, partition.taps))
     partition.set_control(ADAPT_ALL | (trx.DATA_MODE if data_mode else 0))
     records = line.run_partition(partition, samples, own_transmit(len(samples)))
@@ -74,11 +70,11 @@ def frame_figures(records):
 # -----------------------------------------------------------------------------
 
 
-def report(round_updates=False):
+def report():
     for mode in ("data", "activation"):
-        print("%s mode, MU 0x%04x%s" % (mode, MU_DEFAULT, ", rounded updates" if round_updates else ""))
+        print("%s mode, MU 0x%04x" % (mode, trx.MU_RESET))
         for port in line.PORTS:
-            partition, records, far = run(port, mode, round_updates=round_updates)
+            partition, records, far = run(port, mode)
             last, count = last_decision_error(records, far)
             length = len(records)
             print("  %s  decision errors %4d, error-free from symbol %4d, lock at %4d, "
@@ -100,19 +96,11 @@ def report(round_updates=False):
                          " ".join(str(value) for value in line.CHANNEL[port])))
 
     far, samples = gen_vectors.errors_line(gen_vectors.ERRORS_PORT)
-    partition, records, far = run(gen_vectors.ERRORS_PORT, "errors", far=far, samples=samples,
-                                  round_updates=round_updates)
+    partition, records, far = run(gen_vectors.ERRORS_PORT, "errors", far=far, samples=samples)
     sync, losses, crc, fill = frame_figures(records)
     print("errors scenario on %s: frame events %s, sync losses %d, CRC errors %d"
           % (gen_vectors.ERRORS_PORT, sync, losses, crc))
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Adaptation and framing figures")
-    parser.add_argument("--round-updates", action="store_true")
-    arguments = parser.parse_args()
-    report(arguments.round_updates)
-
-
 if __name__ == "__main__":
-    main()
+    report()

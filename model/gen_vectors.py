@@ -143,7 +143,7 @@ def generate(output):
                   "Frame %d carries a wrong CRC. Symbols %d to %d are zero (line cut), and the far end"
                   % (ERRORS_CRC_FRAME, ERRORS_CUT_START, ERRORS_CUT_START + ERRORS_CUT_LENGTH - 1),
                   "restarts its frame after the cut, so the receiver loses sync and regains it.",
-                  "Model receiver, data mode from reset, MU 0x%04x, echo of echo_taps.hex." % trx.MU_DEFAULT,
+                  "Model receiver, data mode from reset, MU 0x%04x, echo of echo_taps.hex." % trx.MU_RESET,
                   "Frame events in decoded nibbles: %s." % events,
                   "Expected sync losses %d, CRC errors %d." % (losses, crc_errors),
                   "Noise seed %d, otherwise as line_%s_data.hex." % (NOISE_SEED["errors"], ERRORS_PORT)],

@@ -14,11 +14,10 @@ from .fixed import sat, sat16, wrap, wrap14, wrap_array
 
 ECHO_TAPS = 90
 FFE_TAPS = 16
-SAMPLE_LINE = 18
+SAMPLE_LINE = FFE_TAPS + 1
 HISTORY_WORDS = 256
 PRECODER_BASE = 128
 
-MU_RESET = 0x294C
 LOCK_THRESHOLD_RESET = 0x0040
 ERROR_LEVEL_RESET = 0x7FFF
 FFE_MAIN_RESET = 0x400000
@@ -46,9 +45,7 @@ def mu_word(ffe, echo, fbf):
     return (fbf << 10) | (echo << 5) | ffe
 
 
-# Proposed MU reset value. Steps above 6 on the DFE let every idle tap settle
-# at -1 or -2, because each update rounds towards minus infinity.
-MU_DEFAULT = mu_word(ffe=12, echo=5, fbf=6)
+MU_RESET = mu_word(ffe=12, echo=5, fbf=6)
 
 
 def slice_level(y):
@@ -84,12 +81,9 @@ class Symbol:
 
 
 class Partition:
-    def __init__(self, customer=False, fbf_taps=64, write_last_history=False,
-                 round_updates=False):
+    def __init__(self, customer=False, fbf_taps=64):
         self.customer = customer
         self.taps = fbf_taps
-        self.write_last_history = write_last_history
-        self.round_updates = round_updates
 
         self.control = 0
         self.mu = MU_RESET
@@ -126,9 +120,11 @@ class Partition:
     # -------------------------------------------------------------------------
 
     def set_control(self, value):
-        # The decoder refills its 32 symbols after every change of mode.
-        if (value ^ self.control) & DATA_MODE:
+        # The decoder and descrambler restart whenever strobes are not taken
+        # in data mode, so every entry into data mode refills 32 symbols.
+        if (value & (ENABLE | DATA_MODE)) != (ENABLE | DATA_MODE):
             self.decoder = ViterbiDecoder()
+            self.descrambler = Descrambler(receive_tap(self.customer))
         self.control = value
 
     def write_precoder(self, words):
@@ -146,11 +142,6 @@ class Partition:
         for coefficient, decision in zip(self.dfe, self.decisions):
             words.append(((int(coefficient) & 0x3FFFFFF) << 6) | (int(decision) & 0x3F))
         return words
-
-    def _scaled(self, product, shift):
-        if self.round_updates and shift:
-            product = product + (1 << (shift - 1))
-        return product >> shift
 
     def lock(self):
         return self.error_level < self.lock_threshold
@@ -191,7 +182,7 @@ class Partition:
         self.line[1:] = self.line[:-1]
         self.line[0] = xc
         if self.control & ADAPT_FFE:
-            update = self._scaled(error * self.line[1:FFE_TAPS + 1], mu_ffe)
+            update = (error * self.line[1:FFE_TAPS + 1]) >> mu_ffe
             self.ffe = wrap_array(self.ffe - update, 24)
         self.partial_sum = int(np.dot(self.ffe[1:] >> 8, self.line[:FFE_TAPS - 1]))
 
@@ -201,23 +192,16 @@ class Partition:
         older = self.history[(now - 2 - np.arange(ECHO_TAPS)) % HISTORY_WORDS]
         replica = sat16(int(np.dot(self.echo >> 16, recent)) >> 14)
         if self.control & ADAPT_ECHO:
-            self.echo = wrap_array(self.echo + self._scaled(error * older, mu_echo), 32)
+            self.echo = wrap_array(self.echo + ((error * older) >> mu_echo), 32)
 
         # DFE pass, activation only
         feedback = 0
         if not data_mode:
-            old = self.decisions.copy()
-            new = old.copy()
-            new[0] = d
-            new[1:self.taps] = old[:self.taps - 1]
-
-            # Word N is not written back, so its history stays zero and b_N
-            # never adapts unless the last word is shifted as well.
-            if self.write_last_history:
-                new[self.taps] = old[self.taps - 1]
+            old = self.decisions
+            new = np.concatenate(([d], old[:-1]))
             feedback = sat16(int(np.dot(self.dfe[:self.taps] >> 10, new[:self.taps])))
             if self.control & ADAPT_FBF:
-                update = self._scaled(error * old[1:self.taps + 1], mu_fbf)
+                update = (error * old[1:self.taps + 1]) >> mu_fbf
                 self.dfe[:self.taps] = wrap_array(self.dfe[:self.taps] + update, 26)
             self.decisions = new
 

@@ -207,33 +207,22 @@ module tx_shaping_filter (
     // -------------------------------------------------------------------------
 
     logic signed [14:0] scaled;
-    logic        [11:0] next_sample;
 
     assign scaled = accumulator[27:13];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            next_sample <= 12'd0;
+            afe_tx_data <= 12'd0;
         end else if (!run) begin
-            next_sample <= 12'd0;
+            afe_tx_data <= 12'd0;
         end else if (sum_done) begin
             if (scaled > 15'sd2047) begin
-                next_sample <= 12'h7FF;
+                afe_tx_data <= 12'h7FF;
             end else if (scaled < -15'sd2048) begin
-                next_sample <= 12'h800;
+                afe_tx_data <= 12'h800;
             end else begin
-                next_sample <= scaled[11:0];
+                afe_tx_data <= scaled[11:0];
             end
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            afe_tx_data <= 12'd0;
-        end else if (!run) begin
-            afe_tx_data <= 12'd0;
-        end else if (afe_tx_req && run_last) begin
-            afe_tx_data <= next_sample;
         end
     end
 

@@ -16,7 +16,9 @@ CASES = os.path.join(os.path.dirname(__file__), "..", "cases")
 
 
 def differing_files(first, second):
-    names = sorted(os.listdir(first))
+    # other tests keep their own inputs in subfolders of the cases
+    names = sorted({name for folder in (first, second) for name in os.listdir(folder)
+                    if name.endswith(".hex")})
     match, mismatch, errors = filecmp.cmpfiles(first, second, names, shallow=False)
     return mismatch + errors
 
@@ -82,6 +84,41 @@ def test_partition_decodes_data_line():
     assert convergence.last_decision_error(records, far) == (-1, 0)
     assert convergence.nibble_errors(records, far) == 0
     assert records[31].rx_nibble is None and records[32].rx_nibble is not None
+
+
+def test_register_defaults():
+    partition = trx.Partition()
+    assert partition.mu == 0x18AC
+    assert trx.mu_fields(partition.mu) == (12, 5, 6)
+    assert partition.ffe_words()[0] == 0x40000000
+
+
+def test_dfe_history_reaches_last_word():
+    far, samples = gen_vectors.far_end_line("n0", False, 200, gen_vectors.NOISE_SEED["activation"])
+    partition = trx.Partition()
+    partition.set_control(trx.ENABLE | trx.ADAPT_FBF)
+    records = line.run_partition(partition, samples, [0xF] * len(samples))
+    decisions = [record.d for record in records]
+    taps = partition.taps
+    assert [int(value) for value in partition.decisions] == decisions[:-taps - 2:-1]
+    assert partition.dfe[taps - 1] != 0
+
+
+def test_decoder_restarts_outside_data_mode():
+    far, samples = gen_vectors.far_end_line("n0", True, 200, gen_vectors.NOISE_SEED["data"])
+    partition = trx.Partition()
+    partition.write_precoder(line.precoder_words("n0", partition.taps))
+    partition.set_control(trx.ENABLE | trx.DATA_MODE)
+    nibbles = convergence.own_transmit(len(samples))
+    first = [partition.step(int(x), nibbles[index]).rx_nibble
+             for index, x in enumerate(samples[:100])]
+    partition.set_control(trx.DATA_MODE)
+    assert partition.descrambler.state == 0 and partition.decoder.count == 0
+    partition.set_control(trx.ENABLE | trx.DATA_MODE)
+    second = [partition.step(int(x), nibbles[100 + index]).rx_nibble
+              for index, x in enumerate(samples[100:])]
+    assert first[31] is None and first[32] is not None
+    assert second[:32] == [None] * 32 and second[32] is not None
 
 # -----------------------------------------------------------------------------
 # Framing
