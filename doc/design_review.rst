@@ -11,7 +11,8 @@ Itacare-SRU DSP Core: Design Review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was read from the plan
-later. Each finding below has a failing case worked through the plan. The
+later. A change of the architecture after design work started (R11) was
+reviewed the same way. Each finding below has a failing case worked through the plan. The
 table gives its severity, the fix now in the specification, and the testbench
 run or layout run that covers it. A finding marked open has no passing run yet.
 
@@ -54,4 +55,7 @@ run or layout run that covers it. A finding marked open has no passing run yet.
    C3    Host reset just before the core capture clears    Serious   Host-side command, address and write data registers   Bench run ``host_withdraw``                 open
          command bits over unequal paths, and the core               have no reset and load only when a request starts
          writes a wrong register
+   R11   The partition holds 4,530 registers against      Minor     Five scan chains in each partition (ports             Floorplan check of the stitched chains      open
+         about 3,300 planned, so four chains exceed the              ``scan_in[4:0]``), 24 at the top
+         1,000-register limit by 13%
    ====  ================================================  ========  ====================================================  ==========================================  ======

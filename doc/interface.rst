@@ -36,12 +36,12 @@ Every port of ``itacare`` is listed below. Inputs on ``clk_core`` and
    ``host_ack``                             out  1      host    Acknowledge level
    ``test_mode``                            in   1      static  Test mode
    ``scan_en``                              in   1      scan    Scan shift enable
-   ``scan_in``                              in   20     scan    Scan chain inputs
-   ``scan_out``                             out  20     scan    Scan chain outputs
+   ``scan_in``                              in   24     scan    Scan chain inputs
+   ``scan_out``                             out  24     scan    Scan chain outputs
    =======================================  ===  =====  ======  =========================================
 
 ``P`` is ``n0``, ``n1``, ``c0`` or ``c1``. Scan chains 3 to 0 are the top's,
-7 to 4 ``u_trx_n0``, 11 to 8 ``u_trx_n1``, 15 to 12 ``u_trx_c0`` and 19 to 16
+8 to 4 ``u_trx_n0``, 13 to 9 ``u_trx_n1``, 18 to 14 ``u_trx_c0`` and 23 to 19
 ``u_trx_c1``.
 
 2. Partition Ports
@@ -78,8 +78,8 @@ The partition ``trx`` has the ports below. All are on ``clk_core``.
    ``mbist_fail``       out  1      BIST found a mismatch, with ``mbist_done``
    ``test_mode``        in   1      Test mode
    ``scan_en``          in   1      Scan shift enable
-   ``scan_in``          in   4      Scan chain inputs
-   ``scan_out``         out  4      Scan chain outputs
+   ``scan_in``          in   5      Scan chain inputs
+   ``scan_out``         out  5      Scan chain outputs
    ===================  ===  =====  ==================================================
 
 The top samples ``tx_bits_req`` and presents the nibble on ``tx_bits`` from the
@@ -173,14 +173,14 @@ select 3 reads zero and drops writes with a two-cycle acknowledge.
                                                [21:16] step limit
    0x004    LOOP_PHASE       RO    0x00000000  Phase accumulator, 24 bits
    0x005    LOOP_FREQ        RO    0x00000000  Frequency integrator, 24 bits
-   0x006    JB_START         RW    0x00000080  Jitter buffer start level, words
+   0x006    JB_START         RW    0x00000080  [8:0] jitter buffer start level, words
    0x008+d  FRAME_STATUS[d]  RO    0x00000000  [0] in_sync, [15:8] sync losses,
                                                [31:16] CRC errors
    0x00C+d  JB_STATUS[d]     RO    0x00000000  [8:0] fill, [19:12] overflows,
                                                [27:20] underflows
    =======  ===============  ====  ==========  ========================================
 
-Direction ``d`` is 0 for pair 0 downstream (``u_trx_n0`` to ``u_trx_c0``), 1
+All counters saturate. Direction ``d`` is 0 for pair 0 downstream (``u_trx_n0`` to ``u_trx_c0``), 1
 for pair 0 upstream, 2 for pair 1 downstream and 3 for pair 1 upstream.
 
 4. Access Rules
@@ -214,6 +214,12 @@ or the crossing.
                                                        on ``host_ack``. If not, it is performed
                                                        when the core takes it. No new request
                                                        starts until that acknowledge has fallen.
+                                                       Because the host inputs are registered
+                                                       once, a request withdrawn less than one
+                                                       host cycle before its acknowledge arrives
+                                                       may still see ``host_ack``; the host's
+                                                       rule of waiting for ``host_ack`` to fall
+                                                       keeps this harmless.
    ``rst_host_n`` during a request                     The host side returns to idle, with no
                                                        request raised. Command registers keep
                                                        their values. A request the core has
@@ -225,8 +231,10 @@ or the crossing.
                                                        request still raised by the host side is
                                                        taken as new once the clear pass has ended,
                                                        and is performed then.
-   Access in the first cycle after either reset ends  Accepted by the host side at once; served
-                                                       by the core side after its clear pass.
+   Access in the first cycle after either reset ends  Taken by the host side once the returned
+                                                       acknowledge is seen low, two to three host
+                                                       cycles after a host reset; served by the
+                                                       core side after its clear pass.
    Host coefficient write against a coefficient        The write is served only in the host slot,
    update                                              so it is never overwritten by a write-back.
                                                        The next pass adapts from the written value.

@@ -456,7 +456,11 @@ phase by the held frequency term alone.
 * ``step = clamp(((err >>> kp) + (f >>> 8)) / nu, -limit, limit)``
 * ``phase <= phase + step`` (24 bits, of which the top 12 are the command)
 
-Division by ``nu`` = 2 is an arithmetic shift by one. ``phase_cmd`` is
+The step uses the updated ``f``. A pair counts as usable for 200 cycles,
+counting the cycle of its error. The local tick comes when no pair is usable
+and 98 cycles have passed since the last update. Errors of both pairs in one
+cycle are applied ``u_trx_n0`` first, then ``u_trx_n1``, each with its own
+``phase_valid``. Division by ``nu`` = 2 is an arithmetic shift by one. ``phase_cmd`` is
 ``phase[23:12]`` and ``phase_valid`` pulses for one cycle with each update. One
 symbol period is 4,096 command steps. The default step limit of 32 steps, at up
 to two updates a symbol, moves a strobe by at most 1.5 cycles a symbol, which
@@ -497,9 +501,12 @@ frame is 8 kb/s, so the payload rate is exactly 5,696 kb/s.
    2851            CRC bits [3:0]
    ==============  =================================================
 
-The CRC-6 uses ``x^6 + x + 1``, register reset to zero at nibble 2, and covers
-the payload and the two overhead bits, most significant bit of each nibble
-first. Overhead bit 1 is the section error flag, and bit 0 is passed through.
+The CRC-6 uses ``x^6 + x + 1``, register reset to zero at nibble 2, with no
+inversion, and covers the payload and the two overhead bits, most significant
+bit of each nibble first. A frame of all-ones payload with overhead bits 00 has
+the CRC ``0x13``. Overhead bit 1 is the section error flag, and bit 0 is passed
+through: the transmit side latches both at the start of each frame, bit 0 from
+nibble 2850 of the last received frame.
 
 4.3 Frame Regenerator
 ---------------------
@@ -515,15 +522,20 @@ error flag in the next frame that the transmit side starts.
 The transmit side answers each ``tx_bits_req`` of its partition with a nibble
 of its own frame, presented from the third cycle after the request until the
 next request. Payload comes from the jitter buffer once it has reached its
-start level, and is all ones before that and whenever the buffer is empty.
+start level, and is all ones before that and whenever the buffer is empty. The
+SRAM read cannot meet the third-cycle presentation, so each payload word is
+fetched one symbol ahead of its first nibble. While ``frame_enable`` is 0 the
+transmit side sends all-ones nibbles and its frame restarts at nibble 0, and
+the jitter buffer is emptied.
 
 4.4 Jitter Buffer
 -----------------
 
 The jitter buffer is a FIFO of 256 16-bit words in a two-port 256x16 SRAM,
-written on port B and read on port A. A read is started when the buffer has
-reached the start level (default 128 words) and continues while it is not
-empty. A write to a full buffer is dropped and counted, and a read from an empty
+written on port B and read on port A. Reading starts when the buffer has
+reached the start level (default 128 words) and, once started, continues;
+every read of an empty buffer counts as an underflow. Accesses during the
+clear pass or BIST are dropped without counting. A write to a full buffer is dropped and counted, and a read from an empty
 one is not started and counted. The full and empty tests use the pointers of
 issued accesses, so no port reads an address in the same cycle as the other
 port writes it.
@@ -559,5 +571,7 @@ buffers are cleared afterwards.
 
 ``test_mode`` selects ``clk_scan`` through the two clock muxes and holds both
 synchronized resets inactive. ``scan_en`` drives the test enable of every clock
-gate and the scan enable of every register. Each partition has four chains,
-and the top four of its own, with at most 1,000 registers a chain.
+gate and the scan enable of every register. Each partition has five chains,
+and the top four of its own, with at most 1,000 registers a chain. The
+partition was planned at about 3,300 registers and was built with 4,530, so it
+takes a fifth chain.

@@ -35,10 +35,10 @@ module trx #(
 
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic        test_mode,
-    input  logic [3:0]  scan_in,
+    input  logic [4:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic        scan_en,
-    output logic [3:0]  scan_out
+    output logic [4:0]  scan_out
 );
 
     // -------------------------------------------------------------------------
@@ -453,6 +453,6 @@ module trx #(
     // -------------------------------------------------------------------------
 
     // Chains are stitched after placement and replace this tie
-    assign scan_out = 4'd0;
+    assign scan_out = 5'd0;
 
 endmodule

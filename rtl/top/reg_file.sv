@@ -1,0 +1,256 @@
+// -----------------------------------------------------------------------------
+// reg_file.sv    Top registers and partition register bus
+// -----------------------------------------------------------------------------
+
+module reg_file (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             scan_en,
+
+    input  logic             bus_req,
+    input  logic             bus_we,
+    input  logic [15:0]      bus_addr,
+    input  logic [31:0]      bus_wdata,
+    output logic             bus_ack,
+    output logic [31:0]      bus_rdata,
+
+    output logic             part_we,
+    output logic [9:0]       part_addr,
+    output logic [15:0]      part_wdata,
+    output logic             n1_req,
+    output logic             c1_req,
+    input  logic             n1_ack,
+    input  logic [15:0]      n1_rdata,
+    input  logic             c1_ack,
+    input  logic [15:0]      c1_rdata,
+    output logic             ne_req,
+    output logic             ne_sel,
+    input  logic             ne_ack,
+    input  logic [15:0]      ne_rdata,
+
+    output logic             loop_enable,
+    output logic             frame_enable,
+    output logic [4:0]       loop_kp,
+    output logic [4:0]       loop_ki,
+    output logic [5:0]       loop_limit,
+    output logic [8:0]       jb_start,
+
+    output logic             mbist_start,
+    input  logic             mbist_busy,
+    input  logic             mbist_done,
+    input  logic             mbist_fail,
+    input  logic [7:0]       mbist_fails,
+
+    input  logic [23:0]      loop_phase,
+    input  logic [23:0]      loop_freq,
+    input  logic [3:0]       frame_in_sync,
+    input  logic [3:0][7:0]  frame_losses,
+    input  logic [3:0][15:0] frame_crc_errors,
+    input  logic [3:0][8:0]  jb_fill,
+    input  logic [3:0][7:0]  jb_overflows,
+    input  logic [3:0][7:0]  jb_underflows
+);
+
+    localparam logic [31:0] TOP_ID = 32'h4954_4131;
+
+    localparam logic [11:0] ADDR_ID        = 12'h000;
+    localparam logic [11:0] ADDR_CONTROL   = 12'h001;
+    localparam logic [11:0] ADDR_MBIST     = 12'h002;
+    localparam logic [11:0] ADDR_LOOP_GAIN = 12'h003;
+    localparam logic [11:0] ADDR_PHASE     = 12'h004;
+    localparam logic [11:0] ADDR_FREQ      = 12'h005;
+    localparam logic [11:0] ADDR_JB_START  = 12'h006;
+
+    logic [3:0]  level;
+    logic [11:0] offset;
+    logic        top_access;
+    logic        none_access;
+    logic        sw_access;
+    logic        ne_access;
+    logic        top_write;
+    logic        sw_wait;
+    logic        ne_wait;
+    logic        sw_done;
+    logic        ne_done;
+    logic        respond;
+    logic [31:0] top_rdata;
+    logic [31:0] response_data;
+    logic        gclk_part;
+    logic        gclk_rdata;
+
+    // -------------------------------------------------------------------------
+    // Address decode
+    // -------------------------------------------------------------------------
+
+    assign level  = bus_addr[15:12];
+    assign offset = bus_addr[11:0];
+
+    assign top_access  = bus_req && (level == 4'd0);
+    assign ne_access   = bus_req && (level == 4'd1 || level == 4'd3);
+    assign sw_access   = bus_req && (level == 4'd2 || level == 4'd4);
+    assign none_access = bus_req && (level > 4'd4);
+    assign top_write   = top_access && bus_we;
+
+    // -------------------------------------------------------------------------
+    // Configuration registers
+    // -------------------------------------------------------------------------
+
+    // These registers stay on the free clock because their reset values are
+    // not zero, and a register behind a closed gate sees no edge in reset.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loop_enable  <= 1'b0;
+            frame_enable <= 1'b0;
+            loop_kp      <= 5'd4;
+            loop_ki      <= 5'd12;
+            loop_limit   <= 6'd32;
+            jb_start     <= 9'd128;
+        end else if (top_write) begin
+            if (offset == ADDR_CONTROL) begin
+                loop_enable  <= bus_wdata[0];
+                frame_enable <= bus_wdata[1];
+            end
+
+            if (offset == ADDR_LOOP_GAIN) begin
+                loop_kp    <= bus_wdata[4:0];
+                loop_ki    <= bus_wdata[9:5];
+                loop_limit <= bus_wdata[21:16];
+            end
+
+            if (offset == ADDR_JB_START) begin
+                jb_start <= bus_wdata[8:0];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mbist_start <= 1'b0;
+        end else begin
+            mbist_start <= top_write && (offset == ADDR_MBIST) && bus_wdata[0];
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Partition register bus
+    // -------------------------------------------------------------------------
+
+    // n1 and c1 are served here, n0 and c0 through the northeast bus stage,
+    // which shares the command fields and adds one cycle each way.
+    clock_gate u_cg_part (
+        .clk         (clk),
+        .enable      (sw_access || ne_access),
+        .test_enable (scan_en),
+        .gclk        (gclk_part)
+    );
+
+    always_ff @(posedge gclk_part or negedge rst_n) begin
+        if (!rst_n) begin
+            part_we    <= 1'b0;
+            part_addr  <= '0;
+            part_wdata <= '0;
+            ne_sel     <= 1'b0;
+        end else begin
+            part_we    <= bus_we;
+            part_addr  <= bus_addr[9:0];
+            part_wdata <= bus_wdata[15:0];
+            ne_sel     <= (level == 4'd3);
+        end
+    end
+
+    // wait for the partition acknowledge
+    assign sw_done = sw_wait && (n1_ack || c1_ack);
+    assign ne_done = ne_wait && ne_ack;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            n1_req  <= 1'b0;
+            c1_req  <= 1'b0;
+            ne_req  <= 1'b0;
+            sw_wait <= 1'b0;
+            ne_wait <= 1'b0;
+        end else begin
+            n1_req <= sw_access && (level == 4'd2);
+            c1_req <= sw_access && (level == 4'd4);
+            ne_req <= ne_access;
+
+            if (sw_access) begin
+                sw_wait <= 1'b1;
+            end else if (sw_done) begin
+                sw_wait <= 1'b0;
+            end
+
+            if (ne_access) begin
+                ne_wait <= 1'b1;
+            end else if (ne_done) begin
+                ne_wait <= 1'b0;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Read data and acknowledge
+    // -------------------------------------------------------------------------
+
+    // top register read
+    always_comb begin
+        top_rdata = '0;
+        case (offset)
+            ADDR_ID:        top_rdata = TOP_ID;
+            ADDR_CONTROL:   top_rdata = {30'd0, frame_enable, loop_enable};
+            ADDR_MBIST:     top_rdata = {20'd0, mbist_fails, mbist_fail, mbist_done, mbist_busy, 1'b0};
+            ADDR_LOOP_GAIN: top_rdata = {10'd0, loop_limit, 6'd0, loop_ki, loop_kp};
+            ADDR_PHASE:     top_rdata = {8'd0, loop_phase};
+            ADDR_FREQ:      top_rdata = {8'd0, loop_freq};
+            ADDR_JB_START:  top_rdata = {23'd0, jb_start};
+            12'h008,
+            12'h009,
+            12'h00A,
+            12'h00B:        top_rdata = {frame_crc_errors[offset[1:0]], frame_losses[offset[1:0]], 7'd0, frame_in_sync[offset[1:0]]};
+            12'h00C,
+            12'h00D,
+            12'h00E,
+            12'h00F:        top_rdata = {4'd0, jb_underflows[offset[1:0]], jb_overflows[offset[1:0]], 3'd0, jb_fill[offset[1:0]]};
+            default:        top_rdata = '0;
+        endcase
+    end
+
+    // response source
+    always_comb begin
+        if (top_access && !bus_we) begin
+            response_data = top_rdata;
+        end else if (sw_done) begin
+            response_data = {16'd0, c1_ack ? c1_rdata : n1_rdata};
+        end else if (ne_done) begin
+            response_data = {16'd0, ne_rdata};
+        end else begin
+            response_data = '0;
+        end
+    end
+
+    assign respond = top_access || none_access || sw_done || ne_done;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bus_ack <= 1'b0;
+        end else begin
+            bus_ack <= respond;
+        end
+    end
+
+    clock_gate u_cg_rdata (
+        .clk         (clk),
+        .enable      (respond),
+        .test_enable (scan_en),
+        .gclk        (gclk_rdata)
+    );
+
+    always_ff @(posedge gclk_rdata or negedge rst_n) begin
+        if (!rst_n) begin
+            bus_rdata <= '0;
+        end else begin
+            bus_rdata <= response_data;
+        end
+    end
+
+endmodule
