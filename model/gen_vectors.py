@@ -14,7 +14,7 @@ from .top import IDLE_NIBBLE
 
 DATA_SYMBOLS = 9000
 ACTIVATION_SYMBOLS = 3000
-FBF_TAPS = 64
+FBF_TAPS = 80
 
 NOISE_SEED = {"data": 100, "activation": 200, "errors": 300}
 

@@ -81,7 +81,7 @@ class Symbol:
 
 
 class Partition:
-    def __init__(self, customer=False, fbf_taps=64):
+    def __init__(self, customer=False, fbf_taps=80):
         self.customer = customer
         self.taps = fbf_taps
 

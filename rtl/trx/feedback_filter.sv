@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module feedback_filter #(
-    parameter int FBF_TAPS = 64
+    parameter int FBF_TAPS = 80
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module trx #(
-    parameter int FBF_TAPS = 64
+    parameter int FBF_TAPS = 80
 ) (
     input  logic        clk_core,
     input  logic        rst_core_n,

@@ -21,7 +21,7 @@ from model.fixed import sat  # noqa: E402
 CASES = os.path.join(ROOT, "tests", "cases")
 DEFAULT_BUILD = os.path.join(ROOT, "build", "rtl_model")
 
-FBF_TAPS = 64
+FBF_TAPS = 80
 LEAD_CYCLES = 40
 ECHO_SHIFT = 10
 ADAPT_ALL = trx.ADAPT_FFE | trx.ADAPT_ECHO | trx.ADAPT_FBF | trx.TED_ENABLE
