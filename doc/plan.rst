@@ -217,7 +217,9 @@ During symbol ``n``, for ``k`` = 0 to 15 in order:
 3.6 Feedback Filter and Precoder
 --------------------------------
 
-``FBF_TAPS`` (``N``, 48 to 80) sets the length of both sets. The coefficient
+``FBF_TAPS`` (``N``, 48 to 80) sets the length of both sets. It is 80, because
+the first synthesis gave 21,460, 21,484 and 21,437 cells at 48, 64 and 80 taps
+and 80 lies nearest the planned 18,000. The coefficient
 SRAM (two-port 256x32) holds the DFE set in words 0 to ``N`` and the far-end
 precoder set in words 128 to ``127 + N``.
 
