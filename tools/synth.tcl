@@ -9,6 +9,7 @@
 set top       ""
 set sdc       ""
 set out       ""
+set stages    ""
 set blocks    {}
 set blackbox  {}
 set kept      {}
@@ -20,6 +21,7 @@ while { [llength $argv] } {
         -top      { set argv [lassign $argv top] }
         -sdc      { set argv [lassign $argv sdc] }
         -out      { set argv [lassign $argv out] }
+        -stages   { set argv [lassign $argv stages] }
         -block    { set argv [lassign $argv value]; lappend blocks $value }
         -blackbox { set argv [lassign $argv value]; lappend blackbox $value }
         -keep     { set argv [lassign $argv value]; lappend kept $value }
@@ -112,7 +114,13 @@ if { [llength $clock_cells] } { set_dont_touch $clock_cells }
 # Build and reports
 # -----------------------------------------------------------------------------
 
-synthesize -effort high
+# The stage files guide the equivalence check from the RTL to the netlist.
+if { $stages ne "" } {
+    file delete -force $stages
+    synthesize -effort high -stages $stages
+} else {
+    synthesize -effort high
+}
 
 if { [llength $kept] } {
     write_netlist -flat -paths $out/$top.v
