@@ -349,11 +349,13 @@ def check_utilization(report, level, design, masters, sites, config):
             cells += area
     growth, stage = 1.0, "routed"
     if not design["routed"]:
-        growth, stage = number(config, "PLACED_AREA_GROWTH"), "placed, grown by PLACED_AREA_GROWTH"
+        growth, stage = number(config, "PLACED_AREA_GROWTH"), "placed, grown to routing by PLACED_AREA_GROWTH"
         if growth is None:
             return report.result("utilization", ["the DEF is not routed and config.mk sets no PLACED_AREA_GROWTH to project it"], "")
-    # Utilization counts logic, buffers, tree and spare cells with the macros;
-    # fill and decap are left out.
+    # Utilization counts standard cells other than fill and decap (class CORE
+    # SPACER), taps included, with the macros, over the core. A placed layout
+    # already holds its scan, placement and spare cells, so it is grown only
+    # by PLACED_AREA_GROWTH, the floorplan's growth from placement to routing.
     value = 100.0 * (cells * growth + macros) / core_area
     text = f"{value:.1f}% ({stage} from {100.0 * (cells + macros) / core_area:.1f}%: cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2)"
     faults = [] if abs(value - target) <= UTILIZATION_TOLERANCE else [f"{text}, the plan's target is {target:g} +- {UTILIZATION_TOLERANCE:g}"]

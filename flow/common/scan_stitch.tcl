@@ -4,9 +4,42 @@
 
 set block       [ord::get_db_block]
 set db          [ord::get_db]
-set chain_count $::env(SCAN_CHAINS)
-set first_port  $::env(SCAN_CHAIN_FIRST)
 set chain_limit $::env(SCAN_CHAIN_LIMIT)
+
+# -----------------------------------------------------------------------------
+# Chains of this level
+# -----------------------------------------------------------------------------
+
+# Each scan_in bit that reaches no hardened block, through port buffers
+# too, starts a chain of this level; the others pass through to the
+# partitions' own chains.
+proc reaches_block { net } {
+    set waiting [list $net]
+    while { [llength $waiting] } {
+        set waiting [lassign $waiting net]
+        foreach iterm [$net getITerms] {
+            if { ![$iterm isInputSignal] } { continue }
+            set inst [$iterm getInst]
+            if { [[$inst getMaster] isBlock] } { return 1 }
+            if { [regexp {^sg13g2_buf_} [[$inst getMaster] getName]] } {
+                lappend waiting [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return 0
+}
+
+set chain_ports {}
+foreach bterm [$block getBTerms] {
+    if { ![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] } { continue }
+    set net [$bterm getNet]
+    if { $net eq "NULL" || ![reaches_block $net] } { lappend chain_ports $index }
+}
+set chain_ports [lsort -integer $chain_ports]
+set chain_count [llength $chain_ports]
+if { $chain_count == 0 } {
+    utl::error FLW 925 "No scan_in bit is free for a chain of this level."
+}
 
 # -----------------------------------------------------------------------------
 # Helpers
@@ -150,7 +183,7 @@ set lockups      0
 
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set members  [lindex $chains $chain]
-    set port     [expr { $first_port + $chain }]
+    set port     [lindex $chain_ports $chain]
     set previous [scan_port_net scan_in\[$port\]]
     set previous_domain ""
     set previous_inst   ""
@@ -213,3 +246,9 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 close $report
 
 puts "Scan: $register_count registers in $chain_count chains of up to $chain_length, $lockups lock-up latches"
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_COMMON_DIR)/port_buffers.tcl

@@ -18,6 +18,7 @@ export PLATFORM             = ihp-sg13g2
 export WORK_HOME            = $(PROJECT_DIR)/build/flow/itacare
 export SYNTH_NETLIST_FILES  = $(WORK_HOME)/synth/itacare.v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/itacare.sdc
+export FLOW_SDC_FILE        = $(PROJECT_DIR)/constraints/itacare.sdc
 
 # -----------------------------------------------------------------------------
 # Partition, memories and corners
@@ -31,7 +32,7 @@ export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_DIR)/trx.l
 export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_DIR)/trx_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_DIR)/trx_fast.lib
-export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PARTITION_DIR)/trx_typ.lib
 export CORNERS              = slow fast
 
 # -----------------------------------------------------------------------------
@@ -45,6 +46,7 @@ export CHANNEL_WIDTH        = 40
 export KEEP_OUT_SIZE        = 400
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_LEVEL_DIR)/floorplan.tcl
+export MAKE_TRACKS          = $(FLOW_COMMON_DIR)/tracks.tcl
 export REMOVE_ABC_BUFFERS   = 1
 export POST_FLOORPLAN_TCL   = $(FLOW_LEVEL_DIR)/partitions.tcl
 export IO_CONSTRAINTS       = $(FLOW_LEVEL_DIR)/pins.tcl
@@ -70,10 +72,19 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
-export PRE_GLOBAL_PLACE_TCL   = $(FLOW_LEVEL_DIR)/direct_nets.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_LEVEL_DIR)/afe_buffers.tcl
 
-export SCAN_CHAINS            = 4
-export SCAN_CHAIN_FIRST       = 0
+# The top's own chains are the scan_in bits that reach no partition.
 export SCAN_CHAIN_LIMIT       = 1000
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON_DIR)/scan_stitch.tcl
+
+# Spare groups stand in the two regions, the only rows of top cells. Their
+# share is of the routed cell area, foretold by the growth from placement.
+export SPARE_AREA_SHARE       = 0.02
+export PLACED_AREA_GROWTH     = 1.05
+export SPARE_GRID             = 200
+export SPARE_REGIONS          = northeast southwest
+export PRE_RESIZE_TCL         = $(FLOW_COMMON_DIR)/spare_cells.tcl
 export POST_RESIZE_TCL        = $(FLOW_COMMON_DIR)/place_report.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON_DIR)/place_repair.tcl
+export PLACE_SETUP_MARGIN     = 0.3

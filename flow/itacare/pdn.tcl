@@ -28,17 +28,28 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# TopMetal1 carries north-south current in the margins, channels and
-# regions. Straps over a partition or the keep-out are taken out later.
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 60.00 -offset 20.00 -extend_to_boundary
+# TopMetal1 carries north-south current in the channels and regions, between
+# the two side margins. The grid leaves out straps over a partition, and
+# those in the keep-out are taken out later.
+set inner_width [expr { $die_width - 2 * $edge_x }]
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 60.00 -offset [expr { $edge_x + 20.0 }] \
+    -number_of_straps [expr { int(($inner_width - 40.0) / 60.0) }] -extend_to_boundary
+
+# Each side margin gets one pair of its own, which also feeds the rows of
+# the AFE port buffers there.
+set pair_width   4.00
+set pair_spacing 4.00
+set pair_offset  [expr { ($edge_x - 2 * $pair_width - $pair_spacing) / 2.0 }]
+add_pdn_stripe -grid core -layer TopMetal1 -width $pair_width -spacing $pair_spacing \
+    -pitch [expr { $die_width - $edge_x }] -offset $pair_offset -number_of_straps 2 -extend_to_boundary
 
 # Edge rails collect the taps: south along the whole edge, north up to the
 # keep-out. Each pair sits between the die edge and the partitions.
 set rail_width   7.00
 set rail_spacing 2.00
 set core_top     [expr { [$core yMax] / double($geometry_dbu) }]
-set south_rail   [expr { $edge / 2.0 - ($rail_width + $rail_spacing) / 2.0 - $core_bottom }]
-set north_rail   [expr { min($die_height - $edge / 2.0, $core_top - $rail_width) - ($rail_width + $rail_spacing) / 2.0 - $core_bottom }]
+set south_rail   [expr { $edge_y / 2.0 - ($rail_width + $rail_spacing) / 2.0 - $core_bottom }]
+set north_rail   [expr { min($die_height - $edge_y / 2.0, $core_top - $rail_width) - ($rail_width + $rail_spacing) / 2.0 - $core_bottom }]
 foreach offset [list $south_rail $north_rail] {
     add_pdn_stripe -grid core -layer TopMetal2 -width $rail_width -spacing $rail_spacing \
         -pitch [expr { $die_height / 2.0 }] -offset $offset -number_of_straps 1 -extend_to_boundary
@@ -47,8 +58,8 @@ foreach offset [list $south_rail $north_rail] {
 # TopMetal2 straps cross the whole die, partitions included, and land on the
 # partitions' full-height TopMetal1 supply pins.
 set strap_pitch  80.00
-set strap_first  [expr { $edge + $channel - $core_bottom }]
-set strap_count  [expr { int(($die_height - 2 * ($edge + $channel)) / $strap_pitch) }]
+set strap_first  [expr { $edge_y + $channel_y - $core_bottom }]
+set strap_count  [expr { int(($die_height - 2 * ($edge_y + $channel_y)) / $strap_pitch) }]
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.00 -pitch $strap_pitch -offset $strap_first \
     -number_of_straps $strap_count -extend_to_boundary
 

@@ -10,18 +10,38 @@ set site  [[$geometry_db findLib sg13g2_stdcell] findSite CoreSite]
 set core  [$block getCoreArea]
 
 # -----------------------------------------------------------------------------
-# Rows in the regions only
+# Rows in the regions and the AFE strips only
 # -----------------------------------------------------------------------------
 
-# Top-level cells stand only in the two regions, so rows elsewhere would
-# only carry rails into the channels and the keep-out.
+# Top-level cells stand only in the two regions and, for the AFE port
+# buffers, in strips of the die margin beside each partition's AFE pins.
 foreach row [$block getRows] {
     odb::dbRow_destroy $row
 }
+
+# An AFE strip spans the partition's AFE pins and one row beyond them.
+set row_um [expr { [$site getHeight] / double($dbu) }]
+set strip_boxes [dict create]
+dict for { name span } $afe_strips {
+    set inst   [$block findInst $name]
+    set bottom ""
+    set top    ""
+    foreach iterm [$inst getITerms] {
+        if { ![string match afe_* [[$iterm getMTerm] getName]] } { continue }
+        set box [$iterm getBBox]
+        set low  [expr { [$box yMin] / double($dbu) }]
+        set high [expr { [$box yMax] / double($dbu) }]
+        set bottom [expr { $bottom eq "" ? $low : min($bottom, $low) }]
+        set top    [expr { $top eq "" ? $high : max($top, $high) }]
+    }
+    lassign $span left right
+    dict set strip_boxes $name [list $left [expr { $bottom - $row_um }] $right [expr { $top + $row_um }]]
+}
+
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 set count 0
-dict for { name box } $regions {
+dict for { name box } [dict merge $regions $strip_boxes] {
     lassign $box left bottom right top
     set x0 [expr { [$core xMin] + int(ceil((round($left * $dbu) - [$core xMin]) / double($site_width))) * $site_width }]
     set x1 [expr { [$core xMin] + int(floor((round($right * $dbu) - [$core xMin]) / double($site_width))) * $site_width }]
@@ -34,7 +54,7 @@ dict for { name box } $regions {
         incr count
     }
 }
-puts "Rows: $count in the regions"
+puts "Rows: $count in the regions and AFE strips"
 
 cut_rows -halo_width_x 8 -halo_width_y 4
 
@@ -72,13 +92,25 @@ dict for { name box } $regions {
     puts "Region $name: $members cells"
 }
 
+# The AFE strips hold the AFE port buffers alone.
+dict for { name box } $strip_boxes {
+    lassign $box left bottom right top
+    set region [odb::dbRegion_create $block ${name}_afe]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr { round($left * $dbu) }] [expr { round($bottom * $dbu) }] \
+        [expr { round($right * $dbu) }] [expr { round($top * $dbu) }]
+    odb::dbGroup_create $region ${name}_afe
+}
+
 # -----------------------------------------------------------------------------
 # Hard blockages: channels and keep-out
 # -----------------------------------------------------------------------------
 
-foreach box [concat $channels [list $keep_out_box]] {
+lassign $keep_out_box left bottom right top
+set keep_out_blockage [list [expr { $left - $keep_out_margin }] [expr { $bottom - $keep_out_margin }] $right $top]
+foreach box [concat $channels [list $keep_out_blockage]] {
     lassign $box left bottom right top
     odb::dbBlockage_create $block [expr { round($left * $dbu) }] [expr { round($bottom * $dbu) }] \
         [expr { round($right * $dbu) }] [expr { round($top * $dbu) }]
 }
-puts "Blockages: [llength $channels] channels and the keep-out"
+puts "Blockages: [llength $channels] channels and the keep-out with $keep_out_margin um beyond it"

@@ -43,6 +43,14 @@ foreach name {VDD VSS} {
 }
 puts "Keep-out: $clipped supply shapes clipped"
 
+# The router keeps signal wires out of the keep-out on every signal layer.
+set obstructed {}
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] $keep_left $keep_bottom $keep_right $keep_top
+    lappend obstructed $name
+}
+puts "Keep-out: routing obstructions on [join $obstructed {, }]"
+
 # -----------------------------------------------------------------------------
 # Taps: three on each edge rail
 # -----------------------------------------------------------------------------

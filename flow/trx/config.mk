@@ -19,6 +19,10 @@ export WORK_HOME            = $(PROJECT_DIR)/build/flow/trx
 export SYNTH_NETLIST_FILES  = $(WORK_HOME)/synth/trx.v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/trx.sdc
 
+# The flow drops SDC_FILE after synthesis; the clock-tree step sources the
+# constraints again under this name.
+export FLOW_SDC_FILE        = $(PROJECT_DIR)/constraints/trx.sdc
+
 # -----------------------------------------------------------------------------
 # Memories and corners
 # -----------------------------------------------------------------------------
@@ -37,15 +41,19 @@ export CORNERS              = slow fast
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The growth covers the clock tree and repair (15%) and the spare cells (2%).
-# The scan swap is counted apart, and the aspect is that of the planned
-# outline, around which the top's 3:2 die is built.
+# Utilization counts standard cells other than fill and decap, with the
+# macros, over the core. The two growths are measured on the last run: from
+# the scan-swapped netlist to the legal placement (placement buffers, setup
+# repair, spare cells), and from there to routing (clock tree, hold and
+# timing repair).
 export TARGET_UTILIZATION   = 52
-export PLACED_AREA_GROWTH   = 1.17
+export NETLIST_AREA_GROWTH  = 1.08
+export PLACED_AREA_GROWTH   = 1.04
 export CORE_MARGIN          = 5
 export OUTLINE_ASPECT       = 1.904
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_LEVEL_DIR)/floorplan.tcl
+export MAKE_TRACKS          = $(FLOW_COMMON_DIR)/tracks.tcl
 export REMOVE_ABC_BUFFERS   = 1
 export POST_FLOORPLAN_TCL   = $(FLOW_COMMON_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS       = $(FLOW_LEVEL_DIR)/pins.tcl
@@ -61,15 +69,41 @@ export IO_PLACER_H          = Metal3
 export IO_PLACER_V          = Metal2
 
 # -----------------------------------------------------------------------------
-# Placement and scan
+# Placement, scan and spare cells
 # -----------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-export SCAN_CHAINS            = 4
-export SCAN_CHAIN_FIRST       = 0
+# Chains follow the scan_in ports of the RTL.
 export SCAN_CHAIN_LIMIT       = 1000
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON_DIR)/scan_stitch.tcl
+
+export SPARE_AREA_SHARE       = 0.02
+export SPARE_GRID             = 200
+export PRE_RESIZE_TCL         = $(FLOW_COMMON_DIR)/spare_cells.tcl
 export POST_RESIZE_TCL        = $(FLOW_COMMON_DIR)/place_report.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON_DIR)/place_repair.tcl
+export PLACE_SETUP_MARGIN     = 0.3
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree too. The trunk gets its own
+# rule after the tree is built, so the builder applies none.
+export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+export PRE_CTS_TCL            = $(FLOW_COMMON_DIR)/sram_clocks_off.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/clock_tree.tcl
+
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.1
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_COMMON_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_COMMON_DIR)/route_report.tcl

@@ -37,12 +37,16 @@ foreach inst [$block getInsts] {
 # Outline
 # -----------------------------------------------------------------------------
 
-# The scan swap, the clock tree, repair and spare cells come after this step,
-# so the core is sized for the cells as they will stand when routed.
-set growth     $::env(PLACED_AREA_GROWTH)
+# Utilization counts standard cells (taps included, fill and decap not)
+# with the macros, over the core. The scan swap is measured from the twin
+# cells; the two growths are measured on the last routed run, one up to the
+# legal placement and one from there to routing, so neither is counted twice.
+set netlist_growth $::env(NETLIST_AREA_GROWTH)
+set placed_growth  $::env(PLACED_AREA_GROWTH)
 set target     [expr { $::env(TARGET_UTILIZATION) / 100.0 }]
-set placed     [expr { ($cell_area + $scan_area) * $growth }]
-set core_area  [expr { ($placed + $macro_area) / $target }]
+set placed     [expr { ($cell_area + $scan_area) * $netlist_growth }]
+set routed     [expr { $placed * $placed_growth }]
+set core_area  [expr { ($routed + $macro_area) / $target }]
 
 # The core is a whole number of sites and rows, and so are the margins, so
 # that the rows start at the core's corner.
@@ -66,15 +70,17 @@ set ::env(CORE_AREA) [list [microns $margin_x] [microns $margin_y] \
 # -----------------------------------------------------------------------------
 
 set record [open $::env(REPORTS_DIR)/floorplan_outline.txt w]
-puts $record [format "%-28s %12.0f um2" "synthesized cells"         $cell_area]
-puts $record [format "%-28s %12.0f um2" "scan swap ($registers)"    $scan_area]
-puts $record [format "%-28s %12.2f"     "growth to routing"          $growth]
-puts $record [format "%-28s %12.0f um2" "planned cells"              $placed]
-puts $record [format "%-28s %12.0f um2" "macros"                     $macro_area]
-puts $record [format "%-28s %12.1f %%"  "target utilization"         $::env(TARGET_UTILIZATION)]
-puts $record [format "%-28s %12.2f x %.2f um" "core" $core_width $core_height]
-puts $record [format "%-28s %12.2f x %.2f um" "die"  $die_width  $die_height]
-puts $record [format "%-28s %12.1f %%"  "utilization after synthesis" \
-    [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]
+puts $record [format "%-30s %12.0f um2" "synthesized cells"          $cell_area]
+puts $record [format "%-30s %12.0f um2" "scan swap ($registers)"     $scan_area]
+puts $record [format "%-30s %12.3f"     "growth to legal placement"  $netlist_growth]
+puts $record [format "%-30s %12.0f um2" "placed cells, planned"      $placed]
+puts $record [format "%-30s %12.3f"     "growth to routing"          $placed_growth]
+puts $record [format "%-30s %12.0f um2" "routed cells, planned"      $routed]
+puts $record [format "%-30s %12.0f um2" "macros"                     $macro_area]
+puts $record [format "%-30s %12.1f %%"  "target utilization"         $::env(TARGET_UTILIZATION)]
+puts $record [format "%-30s %12.2f x %.2f um" "core" $core_width $core_height]
+puts $record [format "%-30s %12.2f x %.2f um" "die"  $die_width  $die_height]
+puts $record [format "%-30s %12.1f %%"  "placed utilization, planned" \
+    [expr { 100.0 * ($placed + $macro_area) / ($core_width * $core_height) }]]
 close $record
 puts [format "Outline: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]

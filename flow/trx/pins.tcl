@@ -8,11 +8,17 @@ set die        [$block getDieArea]
 set die_width  [expr { [$die xMax] / double($dbu) }]
 set die_height [expr { [$die yMax] / double($dbu) }]
 
-# Pins stand on every sixth Metal3 track, so the top's wires can reach them
-# with room to spare.
-set pitch      2.88
+# Pins stand on every seventh Metal3 track, so the top's wires can reach
+# them with room to spare.
 set layer      Metal3
+set grid       [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+set ::track    [expr { ([lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]) / double($dbu) }]
+set pitch      [expr { 7 * $::track }]
 set inset      24.0
+
+proc on_track { y } {
+    return [expr { round($y / $::track) * $::track }]
+}
 
 # Bus bits in order, lowest first.
 proc port_bits { pattern } {
@@ -44,7 +50,7 @@ proc place_column { names layer x y_start step } {
 # -----------------------------------------------------------------------------
 
 set afe [concat [port_bits afe_rx_data*] [port_bits afe_rx_valid] [port_bits afe_tx_data*] [port_bits afe_tx_req]]
-set afe_start [expr { round(($die_height - ([llength $afe] - 1) * $pitch) / 2.0 / 0.48) * 0.48 }]
+set afe_start [on_track [expr { ($die_height - ([llength $afe] - 1) * $pitch) / 2.0 }]]
 place_column $afe $layer 0 $afe_start $pitch
 
 # -----------------------------------------------------------------------------
@@ -57,7 +63,7 @@ set north [concat \
     [port_bits reg_rdata*] [port_bits reg_ack] \
     [port_bits mbist_start] [port_bits mbist_done] [port_bits mbist_fail] \
     [port_bits scan_in*] [port_bits scan_out*] [port_bits scan_en] [port_bits test_mode]]
-set north_start [expr { floor(($die_height - $inset) / 0.48) * 0.48 }]
+set north_start [on_track [expr { $die_height - $inset }]]
 place_column $north $layer $die_width $north_start -$pitch
 
 # -----------------------------------------------------------------------------
@@ -65,14 +71,14 @@ place_column $north $layer $die_width $north_start -$pitch
 # -----------------------------------------------------------------------------
 
 set ted [concat [port_bits ted_value*] [port_bits ted_valid]]
-place_column $ted $layer $die_width [expr { ceil($inset / 0.48) * 0.48 }] $pitch
+place_column $ted $layer $die_width [on_track $inset] $pitch
 
 # -----------------------------------------------------------------------------
 # East, centred: clock, reset and strap
 # -----------------------------------------------------------------------------
 
 set centre [concat [port_bits clk_core] [port_bits rst_core_n] [port_bits cfg_customer]]
-set centre_start [expr { round(($die_height - 2 * 4 * $pitch) / 2.0 / 0.48) * 0.48 }]
+set centre_start [on_track [expr { ($die_height - 2 * 4 * $pitch) / 2.0 }]]
 place_column $centre $layer $die_width $centre_start [expr { 4 * $pitch }]
 
 # -----------------------------------------------------------------------------

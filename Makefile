@@ -1,0 +1,199 @@
+# -----------------------------------------------------------------------------
+# Makefile    Synthesis, layout, views and landing checks
+# -----------------------------------------------------------------------------
+
+PROJECT_DIR := $(CURDIR)
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD       := build/flow
+STAMPS      := $(BUILD)/stamps
+KIT_DIR     := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS       := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+results      = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+COMMON_RTL  := $(sort $(wildcard rtl/common/*.sv))
+TRX_RTL     := $(COMMON_RTL) $(sort $(wildcard rtl/trx/*.sv))
+TOP_RTL     := $(TRX_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+COMMON_FLOW := $(sort $(wildcard flow/common/*.tcl))
+TRX_FLOW    := $(COMMON_FLOW) $(sort $(wildcard flow/trx/*.tcl flow/trx/*.mk))
+TOP_FLOW    := $(COMMON_FLOW) $(sort $(wildcard flow/itacare/*.tcl flow/itacare/*.mk))
+
+SLOW_LIBS   := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+BASE_LEFS   := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+               $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+
+TRX_NETLIST := $(BUILD)/trx/synth/trx.v
+TRX_PLACED  := $(call results,trx)/3_place.def
+TRX_VIEWS   := $(BUILD)/trx/abstract
+TOP_NETLIST := $(BUILD)/itacare/synth/itacare.v
+TOP_PLACED  := $(call results,itacare)/3_place.def
+
+# Views come from the placed partition until it is routed; hand-off views
+# are made with TRX_VIEW_SOURCE=6_final.
+TRX_VIEW_SOURCE ?= 3_place
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage's stamp holds the hashes of its inputs and is rewritten only when
+# one of them changes, so a stage is redone for new content, never for a new
+# date. The stages it follows come first, so their outputs exist to be hashed.
+# $(call stamp,NAME,INPUTS,EARLIER STAGES)
+define stamp
+$(STAMPS)/$(1).sha256: $(3) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+done = $(STAMPS)/$(1).done
+
+.PHONY: FORCE
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Partition
+# -----------------------------------------------------------------------------
+
+.PHONY: synth-trx place-trx views-trx equiv-trx global-route-trx final-trx
+
+$(eval $(call stamp,synth-trx,$(TRX_RTL) constraints/trx.sdc $(SYNTH_FILES)))
+$(call done,synth-trx): $(STAMPS)/synth-trx.sha256
+	$(call synthesize,trx,constraints/trx.sdc,$(BUILD)/trx/synth,,$(TRX_RTL)) > $(BUILD)/trx_synth.log
+	@touch $@
+synth-trx: $(call done,synth-trx)
+
+$(eval $(call stamp,place-trx,$(TRX_NETLIST) $(TRX_FLOW) constraints/trx.sdc $(TOOL_SETTINGS),$(call done,synth-trx)))
+$(call done,place-trx): $(STAMPS)/place-trx.sha256
+	$(call layout,trx,$(LAYOUT_TO_PLACE)) > $(BUILD)/trx_place.log
+	@touch $@
+place-trx: $(call done,place-trx)
+
+$(eval $(call stamp,global-route-trx,$(TRX_PLACED) $(TRX_FLOW) constraints/trx.sdc $(TOOL_SETTINGS),$(call done,place-trx)))
+$(call done,global-route-trx): $(STAMPS)/global-route-trx.sha256
+	$(call layout,trx,$(LAYOUT_TO_GRT)) > $(BUILD)/trx_global_route.log
+	@touch $@
+global-route-trx: $(call done,global-route-trx)
+
+$(eval $(call stamp,final-trx,$(call results,trx)/5_1_grt.def $(TRX_FLOW) $(TOOL_SETTINGS),$(call done,global-route-trx)))
+$(call done,final-trx): $(STAMPS)/final-trx.sha256
+	$(call layout,trx,$(LAYOUT_TO_FINAL)) > $(BUILD)/trx_final.log
+	@touch $@
+final-trx: $(call done,final-trx)
+
+# Each view is written in a session of its own with one corner loaded, from
+# constraints without the driving cells, which name the slow library and
+# would enter every arc of the model.
+TRX_VIEW_DB    := $(call results,trx)/$(TRX_VIEW_SOURCE).odb
+TRX_VIEW_DEF   := $(call results,trx)/$(TRX_VIEW_SOURCE).def
+TRX_VIEW_STAGE := $(if $(filter 6_final,$(TRX_VIEW_SOURCE)),final-trx,place-trx)
+
+$(eval $(call stamp,views-trx,$(TRX_VIEW_DEF) flow/trx/abstract.tcl constraints/trx.sdc $(TOOL_SETTINGS),$(call done,$(TRX_VIEW_STAGE))))
+$(call done,views-trx): $(STAMPS)/views-trx.sha256
+	@mkdir -p $(TRX_VIEWS)
+	grep -v '^\s*set_driving_cell' constraints/trx.sdc > $(TRX_VIEWS)/trx_views.sdc
+	for view in lef slow typ fast; do \
+	    ABSTRACT_VIEW=$$view ABSTRACT_SOURCE=$(TRX_VIEW_DB) ABSTRACT_DIR=$(TRX_VIEWS) \
+	    ABSTRACT_SDC=$(TRX_VIEWS)/trx_views.sdc \
+	        $(call layout_script,flow/trx/abstract.tcl) > $(BUILD)/trx_views_$$view.log; \
+	done
+	@touch $@
+views-trx: $(call done,views-trx)
+
+$(eval $(call stamp,equiv-trx,$(call results,trx)/3_place.v $(TRX_RTL) $(EQUIV_FILES),$(call done,place-trx)))
+$(call done,equiv-trx): $(STAMPS)/equiv-trx.sha256
+	$(call equivalence,trx,$(BUILD)/trx/equiv,$(call results,trx)/3_place.odb,$(TRX_RTL),$(SLOW_LIBS),$(BUILD)/trx/synth/stages)
+	@touch $@
+equiv-trx: $(call done,equiv-trx)
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+
+.PHONY: synth-itacare place-itacare
+
+TOP_KEEP := frame_regen jitter_buffer timing_loop host_port reg_file reg_bus_stage mbist_ctrl test_ctrl
+
+$(eval $(call stamp,synth-itacare,$(TOP_RTL) constraints/itacare.sdc $(TRX_VIEWS)/trx_slow.lib $(SYNTH_FILES),$(call done,views-trx)))
+$(call done,synth-itacare): $(STAMPS)/synth-itacare.sha256
+	$(call synthesize,itacare,constraints/itacare.sdc,$(BUILD)/itacare/synth,\
+	    -block $(TRX_VIEWS)/trx_slow.lib -blackbox trx $(foreach unit,$(TOP_KEEP),-keep $(unit)),$(TOP_RTL)) \
+	    > $(BUILD)/itacare_synth.log
+	@touch $@
+synth-itacare: $(call done,synth-itacare)
+
+$(eval $(call stamp,place-itacare,$(TOP_NETLIST) $(TRX_VIEWS)/trx.lef $(TRX_VIEWS)/trx_fast.lib $(TOP_FLOW) constraints/itacare.sdc $(TOOL_SETTINGS),$(call done,synth-itacare)))
+$(call done,place-itacare): $(STAMPS)/place-itacare.sha256
+	$(call layout,itacare,$(LAYOUT_TO_PLACE)) > $(BUILD)/itacare_place.log
+	@touch $@
+place-itacare: $(call done,place-itacare)
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+.PHONY: pictures
+
+# One picture for each stage that has been built
+TRX_STAGE_DEFS = $(wildcard $(foreach stage,3_place 5_1_grt 6_final,$(call results,trx)/$(stage).def))
+
+pictures: place-trx
+	$(foreach def,$(TRX_STAGE_DEFS),\
+	    $(call picture,$(BASE_LEFS),$(def),$(BUILD)/trx_$(basename $(notdir $(def))).png) > /dev/null;)
+	$(if $(wildcard $(TOP_PLACED)),\
+	    $(call picture,$(BASE_LEFS) $(TRX_VIEWS)/trx.lef,$(TOP_PLACED),$(BUILD)/itacare_3_place.png) > /dev/null)
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+.PHONY: bench early floorplan-check model-test ci clean
+
+bench:
+	signoff run signoff/trx.toml --only lock,design,bench --out build/signoff/trx.bench
+	signoff run signoff/itacare.toml --only lock,design,bench --out build/signoff/itacare.bench
+
+# The top is not placed in these checks, so its early run reads its
+# synthesized netlist and the views of the placed partition.
+early: place-trx synth-itacare
+	signoff run signoff/trx.toml --early $(TRX_PLACED)
+	signoff run signoff/itacare.toml --early $(TOP_NETLIST)
+
+floorplan-check: place-trx
+	python3 scripts/check_floorplan.py --level trx --config flow/trx/config.mk --def $(TRX_PLACED)
+	python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk \
+	    $(if $(wildcard $(TOP_PLACED)),--def $(TOP_PLACED) --lef $(TRX_VIEWS)/trx.lef)
+
+model-test:
+	python3 -m pytest -q tests/model tests/scripts tests/rtl_model
+
+# Landing checks in their order
+ci:
+	$(MAKE) bench
+	$(MAKE) synth-trx
+	$(MAKE) place-trx
+	$(MAKE) equiv-trx
+	$(MAKE) synth-itacare
+	$(MAKE) early
+	$(MAKE) floorplan-check
+	$(MAKE) model-test
+
+clean:
+	rm -rf $(BUILD)

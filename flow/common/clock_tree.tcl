@@ -1,0 +1,160 @@
+# -----------------------------------------------------------------------------
+# clock_tree.tcl    SRAM clocks, trunk rule and repair behind the tree
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Tree nets
+# -----------------------------------------------------------------------------
+
+# The tree is walked from each clock port through buffers and inverters. A
+# leaf net drives a register, latch, clock gate or macro; the nets above the
+# leaves form the trunk.
+proc tree_cell { inst } {
+    return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+set leaves {}
+set trunk  {}
+set waiting {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        if { $bterm ne "NULL" && [$bterm getNet] ne "NULL" } { lappend waiting [$bterm getNet] }
+    }
+}
+set seen [dict create]
+while { [llength $waiting] } {
+    set waiting [lassign $waiting net]
+    if { [dict exists $seen [$net getName]] } { continue }
+    dict set seen [$net getName] 1
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } { continue }
+        set inst [$iterm getInst]
+        if { [tree_cell $inst] } {
+            foreach output [$inst getITerms] {
+                if { [$output isOutputSignal] && [$output getNet] ne "NULL" } { lappend waiting [$output getNet] }
+            }
+        } else {
+            incr sinks
+        }
+    }
+    if { $sinks } { lappend leaves $net } else { lappend trunk $net }
+}
+
+proc net_driver { net } {
+    foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } { return $iterm }
+    }
+    return ""
+}
+
+proc fanout { net } {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } { incr count }
+    }
+    return $count
+}
+
+proc centre { box } {
+    return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# -----------------------------------------------------------------------------
+
+# Each SRAM gets a buffer of its own beside the nearest leaf buffer, fed
+# from that buffer's input, so its clock arrives with the registers' and
+# no leaf exceeds the fanout limit.
+set by_macro [dict create]
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    dict lappend by_macro $inst_name $pin_name
+}
+set hung 0
+dict for { inst_name pins } $by_macro {
+    set inst  [$block findInst $inst_name]
+    set boxes [lmap pin $pins { [$inst findITerm $pin] getBBox }]
+    set x [expr { [tcl::mathop::+ {*}[lmap box $boxes { lindex [centre $box] 0 }]] / [llength $boxes] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap box $boxes { lindex [centre $box] 1 }]] / [llength $boxes] }]
+
+    set best ""
+    foreach leaf $leaves {
+        set driver [net_driver $leaf]
+        if { $driver eq "" } { continue }
+        set buffer [$driver getInst]
+        if { ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]] } { continue }
+        set input ""
+        foreach iterm [$buffer getITerms] {
+            if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } { set input [$iterm getNet] }
+        }
+        if { $input eq "" || [fanout $input] >= 8 } { continue }
+        lassign [centre [$buffer getBBox]] bx by
+        set distance [expr { hypot($bx - $x, $by - $y) }]
+        if { $best eq "" || $distance < [lindex $best 0] } {
+            set best [list $distance $buffer $input]
+        }
+    }
+    if { $best eq "" } {
+        utl::error FLW 950 "No leaf of the clock tree can take the clock of $inst_name."
+    }
+    lassign $best distance leaf_buffer parent
+
+    set master [$leaf_buffer getMaster]
+    set buffer [odb::dbInst_create $block $master ${inst_name}_clock_buffer]
+    set net    [odb::dbNet_create $block ${inst_name}_clock]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if { [$iterm isInputSignal] } { $iterm connect $parent }
+        if { [$iterm isOutputSignal] } { $iterm connect $net }
+    }
+    foreach pin $pins {
+        [$inst findITerm $pin] connect $net
+    }
+    lassign [$leaf_buffer getLocation] lx ly
+    $buffer setLocation $lx $ly
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM clock: %s on %s beside %s, %.0f um from its pins" \
+        $inst_name [$parent getName] [$leaf_buffer getName] [expr { $distance / double($dbu) }]]
+    lappend leaves $net
+    incr hung
+}
+
+# -----------------------------------------------------------------------------
+# Trunk rule
+# -----------------------------------------------------------------------------
+
+# The trunk runs at double width and spacing; leaf nets keep the default
+# rule, so the registers' pins stay easy to reach.
+create_ndr -name clock_trunk -width {Metal3:Metal5 *2} -spacing {Metal3:Metal5 *2}
+foreach net $trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "Clock tree: [llength $trunk] trunk nets under the trunk rule, [llength $leaves] leaf nets, $hung SRAMs hung on leaves"
+
+# -----------------------------------------------------------------------------
+# Constraints behind the tree, then repair
+# -----------------------------------------------------------------------------
+
+# Port budgets now count from the tree's mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_COMMON_DIR)/stage_report.tcl
+stage_report $::env(REPORTS_DIR)/4_cts_timing.txt "Clock tree and repair, estimated parasitics"
