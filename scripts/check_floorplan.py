@@ -17,11 +17,10 @@ from pathlib import Path
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 LEVELS = {
-    "trx": {"top_layer": "Metal5", "supply_layer": "TopMetal1", "utilization": 52.0, "keepout": None},
-    "itacare": {"top_layer": "TopMetal1", "supply_layer": "TopMetal2", "utilization": None, "keepout": 400.0},
+    "trx": {"top_layer": "Metal5", "supply_layer": "TopMetal1", "utilization": 52.0, "keepout": None, "chains": 5},
+    "itacare": {"top_layer": "TopMetal1", "supply_layer": "TopMetal2", "utilization": None, "keepout": 400.0, "chains": 4},
 }
 UTILIZATION_TOLERANCE = 2.0
-CHAINS = 4
 CHAIN_LIMIT = 1000
 
 # Ports by pattern: the edge, and the third of that edge where they stand.
@@ -300,16 +299,14 @@ def check_settings(report, level, config):
         faults.append(f"MAX_ROUTING_LAYER is {config.get('MAX_ROUTING_LAYER')}, the plan routes up to {target['top_layer']}")
     if config.get("MIN_ROUTING_LAYER") not in LAYERS[:2]:
         faults.append(f"MIN_ROUTING_LAYER is {config.get('MIN_ROUTING_LAYER')}, not Metal1 or Metal2")
-    chains, limit = number(config, "SCAN_CHAINS"), number(config, "SCAN_CHAIN_LIMIT")
-    if chains != CHAINS:
-        faults.append(f"SCAN_CHAINS is {config.get('SCAN_CHAINS')}, the plan has {CHAINS} chains")
+    limit = number(config, "SCAN_CHAIN_LIMIT")
     if limit is None or limit > CHAIN_LIMIT:
         faults.append(f"SCAN_CHAIN_LIMIT is {config.get('SCAN_CHAIN_LIMIT')}, at most {CHAIN_LIMIT} registers a chain")
     if target["utilization"] is not None:
         setting = number(config, "TARGET_UTILIZATION") or number(config, "CORE_UTILIZATION")
         if setting is None or abs(setting - target["utilization"]) > UTILIZATION_TOLERANCE:
             faults.append(f"the utilization setting is {setting}, the plan's is {target['utilization']:g} +- {UTILIZATION_TOLERANCE:g}")
-    report.result("settings", faults, f"routing up to {config.get('MAX_ROUTING_LAYER')}, {CHAINS} chains of at most {config.get('SCAN_CHAIN_LIMIT')}")
+    report.result("settings", faults, f"routing up to {config.get('MAX_ROUTING_LAYER')}, chains of at most {config.get('SCAN_CHAIN_LIMIT')}")
 
 
 def size_of(design, masters, name):
@@ -486,7 +483,7 @@ def check_keepout(report, level, design, masters):
     report.result("keep-out", sorted(set(faults)), f"{side:g} x {side:g} um at the northeast corner is clear")
 
 
-def check_chains(report, design, masters):
+def check_chains(report, level, design, masters):
     components, nets = design["components"], design["nets"]
     net_of = {}
     for net, members in nets.items():
@@ -554,8 +551,8 @@ def check_chains(report, design, masters):
             chains.append((port, len(registers)))
     if not chains:
         return report.result("scan chains", [f"no chain is stitched ({len(scan)} scan registers, {len(plain)} other registers)"], "")
-    if len(chains) != CHAINS:
-        faults.append(f"{len(chains)} chains, the plan has {CHAINS}")
+    if len(chains) != LEVELS[level]["chains"]:
+        faults.append(f"{len(chains)} chains, the plan has {LEVELS[level]['chains']}")
     faults += [f"the chain from {port} holds {length} registers, over {CHAIN_LIMIT}" for port, length in chains if length > CHAIN_LIMIT]
     lengths = ", ".join(str(length) for _, length in chains)
     report.result("scan chains", faults, f"{len(chains)} chains of {lengths} registers")
@@ -605,7 +602,7 @@ def main():
     check_macros(report, args.level, design, masters, sites)
     check_layers(report, args.level, design)
     check_keepout(report, args.level, design, masters)
-    check_chains(report, design, masters)
+    check_chains(report, args.level, design, masters)
     return int(report.failed)
 
 
