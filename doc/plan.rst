@@ -81,7 +81,12 @@ named ``clk_scan``.
 ----------
 
 Each domain has its own active-low reset input. It is asserted asynchronously
-and released through a two-stage synchronizer in its own domain. In test mode
+and released through a two-stage synchronizer in its own domain. The core
+reset has one synchronizer in each top region (``u_test.u_rst_sw`` in the
+southwest, ``u_rst_ne`` in the northeast), so no reset release crosses the die
+in one cycle. The northeast one resets the pair-0 units, the timing loop and
+``u_trx_n0`` and ``u_trx_c0``; the southwest one the rest. Both release in the
+same cycle, since they sample the same input on the same clock. In test mode
 both synchronized resets are held inactive, so scan patterns control every
 register.
 
@@ -555,7 +560,11 @@ after the previous acknowledge has fallen. The interface specification,
 section 4, gives the full rules.
 
 Core-domain requests go to the register file, which serves the top's registers
-and forwards partition addresses over a 16-bit register bus. Partitions
+and forwards partition addresses over a 16-bit register bus. The status of the
+northeast units (frame status, jitter-buffer status, loop phase and frequency)
+is read through the northeast bus stage as well, and configuration enters the
+northeast through a local register, so every path between the two regions runs
+from a register to a register with no logic on either side. Partitions
 ``u_trx_n1`` and ``u_trx_c1`` are served from the southwest region. A single
 pipelined bus runs up the centre channel to a bus stage in the northeast region
 for ``u_trx_n0`` and ``u_trx_c0``.
@@ -564,7 +573,10 @@ for ``u_trx_n0`` and ``u_trx_c0``.
 -----------------------
 
 A write of the start bit starts every partition's BIST engine and runs March
-C- on the four jitter-buffer SRAMs, as in section 3.13. The status register
+C- on the four jitter-buffer SRAMs, as in section 3.13. Each jitter buffer
+registers the BIST controls at its entry and compares its own reads, and
+returns a registered mismatch flag, so the BIST controller in the southwest
+drives the northeast SRAMs without a path across the die in one cycle. The status register
 shows busy, done and a fail bit for each of the eight engines. The jitter
 buffers are cleared afterwards.
 

@@ -67,9 +67,9 @@ reason = "command, address and write data are held from the request's start and 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_host_n"]
-to     = ["u_test.*"]
+to     = ["u_test.*", "u_rst_ne.*"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer, one for the host domain and one for each core region"
 
 [[crossing]]
 scheme = "static"

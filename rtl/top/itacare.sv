@@ -50,7 +50,8 @@ module itacare (
 
     logic             clk;
     logic             clk_host_int;
-    logic             rst_n;
+    logic             rst_sw_n;
+    logic             rst_ne_n;
     logic             rst_host_sync_n;
 
     logic [3:0][3:0]  rx_bits;
@@ -62,9 +63,12 @@ module itacare (
     logic [3:0][15:0] reg_rdata;
     logic [3:0][15:0] ted_value;
     logic [3:0]       ted_valid;
-    logic [3:0]       trx_mbist_start;
-    logic [3:0]       trx_mbist_done;
-    logic [3:0]       trx_mbist_fail;
+    logic [3:0]       mbist_trx_start;
+    logic [3:0]       mbist_trx_done;
+    logic [3:0]       mbist_trx_fail;
+    logic [1:0]       ne_mbist_start;
+    logic [1:0]       ne_mbist_done;
+    logic [1:0]       ne_mbist_fail;
 
     logic             bus_req;
     logic             bus_we;
@@ -72,15 +76,16 @@ module itacare (
     logic [31:0]      bus_wdata;
     logic             bus_ack;
     logic [31:0]      bus_rdata;
-    logic             core_ready;
+    logic             jb_ready;
 
     logic             part_we;
     logic [9:0]       part_addr;
     logic [15:0]      part_wdata;
     logic             ne_req;
     logic             ne_sel;
+    logic             ne_status;
     logic             ne_ack;
-    logic [15:0]      ne_rdata;
+    logic [31:0]      ne_rdata;
     logic             ne_we;
     logic [9:0]       ne_addr;
     logic [15:0]      ne_wdata;
@@ -112,8 +117,7 @@ module itacare (
     logic [3:0][7:0]  jb_overflows;
     logic [3:0][7:0]  jb_underflows;
     logic [3:0]       jb_clear_active;
-    logic [3:0][15:0] jb_a_dout;
-    logic [3:0][15:0] jb_b_dout;
+    logic [3:0]       jb_mismatch;
 
     logic             jb_hold;
     logic             jb_clear;
@@ -125,7 +129,7 @@ module itacare (
     logic             bist_b_ren;
     logic             bist_b_wen;
     logic [7:0]       bist_addr;
-    logic [15:0]      bist_din;
+    logic             bist_pattern;
 
     // -------------------------------------------------------------------------
     // Test control
@@ -140,8 +144,18 @@ module itacare (
         .test_mode       (test_mode),
         .clk_core_int    (clk),
         .clk_host_int    (clk_host_int),
-        .rst_core_sync_n (rst_n),
+        .rst_core_sync_n (rst_sw_n),
         .rst_host_sync_n (rst_host_sync_n)
+    );
+
+    // Pair 0's units and partitions take the core reset from a synchronizer
+    // of their own in the northeast region, so that no reset crosses the die
+    // after its release.
+    reset_sync u_rst_ne (
+        .clk        (clk),
+        .rst_n      (rst_core_n),
+        .test_mode  (test_mode),
+        .rst_sync_n (rst_ne_n)
     );
 
     // The top chains are stitched after synthesis.
@@ -153,7 +167,7 @@ module itacare (
 
     trx u_trx_n0 (
         .clk_core      (clk),
-        .rst_core_n    (rst_n),
+        .rst_core_n    (rst_ne_n),
         .cfg_customer  (1'b0),
         .afe_rx_data   (afe_n0_rx_data),
         .afe_rx_valid  (afe_n0_rx_valid),
@@ -171,9 +185,9 @@ module itacare (
         .reg_ack       (reg_ack[N0]),
         .ted_value     (ted_value[N0]),
         .ted_valid     (ted_valid[N0]),
-        .mbist_start   (trx_mbist_start[N0]),
-        .mbist_done    (trx_mbist_done[N0]),
-        .mbist_fail    (trx_mbist_fail[N0]),
+        .mbist_start   (ne_mbist_start[0]),
+        .mbist_done    (ne_mbist_done[0]),
+        .mbist_fail    (ne_mbist_fail[0]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[8:4]),
@@ -182,7 +196,7 @@ module itacare (
 
     trx u_trx_n1 (
         .clk_core      (clk),
-        .rst_core_n    (rst_n),
+        .rst_core_n    (rst_sw_n),
         .cfg_customer  (1'b0),
         .afe_rx_data   (afe_n1_rx_data),
         .afe_rx_valid  (afe_n1_rx_valid),
@@ -200,9 +214,9 @@ module itacare (
         .reg_ack       (reg_ack[N1]),
         .ted_value     (ted_value[N1]),
         .ted_valid     (ted_valid[N1]),
-        .mbist_start   (trx_mbist_start[N1]),
-        .mbist_done    (trx_mbist_done[N1]),
-        .mbist_fail    (trx_mbist_fail[N1]),
+        .mbist_start   (mbist_trx_start[N1]),
+        .mbist_done    (mbist_trx_done[N1]),
+        .mbist_fail    (mbist_trx_fail[N1]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[13:9]),
@@ -211,7 +225,7 @@ module itacare (
 
     trx u_trx_c0 (
         .clk_core      (clk),
-        .rst_core_n    (rst_n),
+        .rst_core_n    (rst_ne_n),
         .cfg_customer  (1'b1),
         .afe_rx_data   (afe_c0_rx_data),
         .afe_rx_valid  (afe_c0_rx_valid),
@@ -229,9 +243,9 @@ module itacare (
         .reg_ack       (reg_ack[C0]),
         .ted_value     (ted_value[C0]),
         .ted_valid     (ted_valid[C0]),
-        .mbist_start   (trx_mbist_start[C0]),
-        .mbist_done    (trx_mbist_done[C0]),
-        .mbist_fail    (trx_mbist_fail[C0]),
+        .mbist_start   (ne_mbist_start[1]),
+        .mbist_done    (ne_mbist_done[1]),
+        .mbist_fail    (ne_mbist_fail[1]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[18:14]),
@@ -240,7 +254,7 @@ module itacare (
 
     trx u_trx_c1 (
         .clk_core      (clk),
-        .rst_core_n    (rst_n),
+        .rst_core_n    (rst_sw_n),
         .cfg_customer  (1'b1),
         .afe_rx_data   (afe_c1_rx_data),
         .afe_rx_valid  (afe_c1_rx_valid),
@@ -258,9 +272,9 @@ module itacare (
         .reg_ack       (reg_ack[C1]),
         .ted_value     (ted_value[C1]),
         .ted_valid     (ted_valid[C1]),
-        .mbist_start   (trx_mbist_start[C1]),
-        .mbist_done    (trx_mbist_done[C1]),
-        .mbist_fail    (trx_mbist_fail[C1]),
+        .mbist_start   (mbist_trx_start[C1]),
+        .mbist_done    (mbist_trx_done[C1]),
+        .mbist_fail    (mbist_trx_fail[C1]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[23:19]),
@@ -271,13 +285,11 @@ module itacare (
     // Register port
     // -------------------------------------------------------------------------
 
-    assign core_ready = !(|jb_clear_active);
-
     host_port u_host (
         .clk_host   (clk_host_int),
         .rst_host_n (rst_host_sync_n),
         .clk_core   (clk),
-        .rst_core_n (rst_n),
+        .rst_core_n (rst_sw_n),
         .scan_en    (scan_en),
         .host_req   (host_req),
         .host_we    (host_we),
@@ -285,7 +297,7 @@ module itacare (
         .host_wdata (host_wdata),
         .host_rdata (host_rdata),
         .host_ack   (host_ack),
-        .core_ready (core_ready),
+        .core_ready (jb_ready),
         .bus_req    (bus_req),
         .bus_we     (bus_we),
         .bus_addr   (bus_addr),
@@ -296,7 +308,7 @@ module itacare (
 
     reg_file u_regs (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (rst_sw_n),
         .scan_en          (scan_en),
         .bus_req          (bus_req),
         .bus_we           (bus_we),
@@ -315,6 +327,7 @@ module itacare (
         .c1_rdata         (reg_rdata[C1]),
         .ne_req           (ne_req),
         .ne_sel           (ne_sel),
+        .ne_status        (ne_status),
         .ne_ack           (ne_ack),
         .ne_rdata         (ne_rdata),
         .loop_enable      (loop_enable),
@@ -328,36 +341,43 @@ module itacare (
         .mbist_done       (mbist_done),
         .mbist_fail       (mbist_fail),
         .mbist_fails      (mbist_fails),
-        .loop_phase       (loop_phase),
-        .loop_freq        (loop_freq),
-        .frame_in_sync    (frame_in_sync),
-        .frame_losses     (frame_losses),
-        .frame_crc_errors (frame_crc_errors),
-        .jb_fill          (jb_fill),
-        .jb_overflows     (jb_overflows),
-        .jb_underflows    (jb_underflows)
+        .frame_in_sync    (frame_in_sync[3:2]),
+        .frame_losses     (frame_losses[3:2]),
+        .frame_crc_errors (frame_crc_errors[3:2]),
+        .jb_fill          (jb_fill[3:2]),
+        .jb_overflows     (jb_overflows[3:2]),
+        .jb_underflows    (jb_underflows[3:2])
     );
 
     reg_bus_stage u_bus_ne (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .bus_req   (ne_req),
-        .bus_sel   (ne_sel),
-        .bus_we    (part_we),
-        .bus_addr  (part_addr),
-        .bus_wdata (part_wdata),
-        .bus_ack   (ne_ack),
-        .bus_rdata (ne_rdata),
-        .n0_req    (reg_req[N0]),
-        .c0_req    (reg_req[C0]),
-        .reg_we    (ne_we),
-        .reg_addr  (ne_addr),
-        .reg_wdata (ne_wdata),
-        .n0_ack    (reg_ack[N0]),
-        .n0_rdata  (reg_rdata[N0]),
-        .c0_ack    (reg_ack[C0]),
-        .c0_rdata  (reg_rdata[C0])
+        .clk              (clk),
+        .rst_n            (rst_ne_n),
+        .scan_en          (scan_en),
+        .bus_req          (ne_req),
+        .bus_sel          (ne_sel),
+        .bus_status       (ne_status),
+        .bus_we           (part_we),
+        .bus_addr         (part_addr),
+        .bus_wdata        (part_wdata),
+        .bus_ack          (ne_ack),
+        .bus_rdata        (ne_rdata),
+        .n0_req           (reg_req[N0]),
+        .c0_req           (reg_req[C0]),
+        .reg_we           (ne_we),
+        .reg_addr         (ne_addr),
+        .reg_wdata        (ne_wdata),
+        .n0_ack           (reg_ack[N0]),
+        .n0_rdata         (reg_rdata[N0]),
+        .c0_ack           (reg_ack[C0]),
+        .c0_rdata         (reg_rdata[C0]),
+        .loop_phase       (loop_phase),
+        .loop_freq        (loop_freq),
+        .frame_in_sync    (frame_in_sync[1:0]),
+        .frame_losses     (frame_losses[1:0]),
+        .frame_crc_errors (frame_crc_errors[1:0]),
+        .jb_fill          (jb_fill[1:0]),
+        .jb_overflows     (jb_overflows[1:0]),
+        .jb_underflows    (jb_underflows[1:0])
     );
 
     // -------------------------------------------------------------------------
@@ -366,7 +386,7 @@ module itacare (
 
     timing_loop u_loop (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (rst_ne_n),
         .scan_en      (scan_en),
         .loop_enable  (loop_enable),
         .kp           (loop_kp),
@@ -391,7 +411,7 @@ module itacare (
 
     frame_regen u_fr0 (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (rst_ne_n),
         .scan_en       (scan_en),
         .enable        (frame_enable),
         .rx_bits       (rx_bits[N0]),
@@ -409,40 +429,37 @@ module itacare (
     );
 
     jitter_buffer u_jb0 (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .scan_en      (scan_en),
-        .enable       (frame_enable),
-        .hold         (jb_hold),
-        .clear_req    (jb_clear),
-        .start_level  (jb_start),
-        .clear_active (jb_clear_active[0]),
-        .wr_req       (jb_wr_req[0]),
-        .wr_data      (jb_wr_data[0]),
-        .rd_req       (jb_rd_req[0]),
-        .rd_valid     (jb_rd_valid[0]),
-        .rd_data      (jb_rd_data[0]),
-        .fill         (jb_fill[0]),
-        .overflows    (jb_overflows[0]),
-        .underflows   (jb_underflows[0]),
-        .bist_en      (bist_en),
-        .bist_a_men   (bist_a_men),
-        .bist_a_ren   (bist_a_ren),
-        .bist_a_wen   (bist_a_wen),
-        .bist_a_addr  (bist_addr),
-        .bist_a_din   (bist_din),
-        .bist_b_men   (bist_b_men),
-        .bist_b_ren   (bist_b_ren),
-        .bist_b_wen   (bist_b_wen),
-        .bist_b_addr  (bist_addr),
-        .bist_b_din   (bist_din),
-        .a_dout_q     (jb_a_dout[0]),
-        .b_dout_q     (jb_b_dout[0])
+        .clk           (clk),
+        .rst_n         (rst_ne_n),
+        .scan_en       (scan_en),
+        .enable        (frame_enable),
+        .hold          (jb_hold),
+        .clear_req     (jb_clear),
+        .start_level   (jb_start),
+        .clear_active  (jb_clear_active[0]),
+        .wr_req        (jb_wr_req[0]),
+        .wr_data       (jb_wr_data[0]),
+        .rd_req        (jb_rd_req[0]),
+        .rd_valid      (jb_rd_valid[0]),
+        .rd_data       (jb_rd_data[0]),
+        .fill          (jb_fill[0]),
+        .overflows     (jb_overflows[0]),
+        .underflows    (jb_underflows[0]),
+        .bist_en       (bist_en),
+        .bist_a_men    (bist_a_men),
+        .bist_a_ren    (bist_a_ren),
+        .bist_a_wen    (bist_a_wen),
+        .bist_b_men    (bist_b_men),
+        .bist_b_ren    (bist_b_ren),
+        .bist_b_wen    (bist_b_wen),
+        .bist_addr     (bist_addr),
+        .bist_pattern  (bist_pattern),
+        .bist_mismatch (jb_mismatch[0])
     );
 
     frame_regen u_fr1 (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (rst_ne_n),
         .scan_en       (scan_en),
         .enable        (frame_enable),
         .rx_bits       (rx_bits[C0]),
@@ -460,40 +477,37 @@ module itacare (
     );
 
     jitter_buffer u_jb1 (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .scan_en      (scan_en),
-        .enable       (frame_enable),
-        .hold         (jb_hold),
-        .clear_req    (jb_clear),
-        .start_level  (jb_start),
-        .clear_active (jb_clear_active[1]),
-        .wr_req       (jb_wr_req[1]),
-        .wr_data      (jb_wr_data[1]),
-        .rd_req       (jb_rd_req[1]),
-        .rd_valid     (jb_rd_valid[1]),
-        .rd_data      (jb_rd_data[1]),
-        .fill         (jb_fill[1]),
-        .overflows    (jb_overflows[1]),
-        .underflows   (jb_underflows[1]),
-        .bist_en      (bist_en),
-        .bist_a_men   (bist_a_men),
-        .bist_a_ren   (bist_a_ren),
-        .bist_a_wen   (bist_a_wen),
-        .bist_a_addr  (bist_addr),
-        .bist_a_din   (bist_din),
-        .bist_b_men   (bist_b_men),
-        .bist_b_ren   (bist_b_ren),
-        .bist_b_wen   (bist_b_wen),
-        .bist_b_addr  (bist_addr),
-        .bist_b_din   (bist_din),
-        .a_dout_q     (jb_a_dout[1]),
-        .b_dout_q     (jb_b_dout[1])
+        .clk           (clk),
+        .rst_n         (rst_ne_n),
+        .scan_en       (scan_en),
+        .enable        (frame_enable),
+        .hold          (jb_hold),
+        .clear_req     (jb_clear),
+        .start_level   (jb_start),
+        .clear_active  (jb_clear_active[1]),
+        .wr_req        (jb_wr_req[1]),
+        .wr_data       (jb_wr_data[1]),
+        .rd_req        (jb_rd_req[1]),
+        .rd_valid      (jb_rd_valid[1]),
+        .rd_data       (jb_rd_data[1]),
+        .fill          (jb_fill[1]),
+        .overflows     (jb_overflows[1]),
+        .underflows    (jb_underflows[1]),
+        .bist_en       (bist_en),
+        .bist_a_men    (bist_a_men),
+        .bist_a_ren    (bist_a_ren),
+        .bist_a_wen    (bist_a_wen),
+        .bist_b_men    (bist_b_men),
+        .bist_b_ren    (bist_b_ren),
+        .bist_b_wen    (bist_b_wen),
+        .bist_addr     (bist_addr),
+        .bist_pattern  (bist_pattern),
+        .bist_mismatch (jb_mismatch[1])
     );
 
     frame_regen u_fr2 (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (rst_sw_n),
         .scan_en       (scan_en),
         .enable        (frame_enable),
         .rx_bits       (rx_bits[N1]),
@@ -511,40 +525,37 @@ module itacare (
     );
 
     jitter_buffer u_jb2 (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .scan_en      (scan_en),
-        .enable       (frame_enable),
-        .hold         (jb_hold),
-        .clear_req    (jb_clear),
-        .start_level  (jb_start),
-        .clear_active (jb_clear_active[2]),
-        .wr_req       (jb_wr_req[2]),
-        .wr_data      (jb_wr_data[2]),
-        .rd_req       (jb_rd_req[2]),
-        .rd_valid     (jb_rd_valid[2]),
-        .rd_data      (jb_rd_data[2]),
-        .fill         (jb_fill[2]),
-        .overflows    (jb_overflows[2]),
-        .underflows   (jb_underflows[2]),
-        .bist_en      (bist_en),
-        .bist_a_men   (bist_a_men),
-        .bist_a_ren   (bist_a_ren),
-        .bist_a_wen   (bist_a_wen),
-        .bist_a_addr  (bist_addr),
-        .bist_a_din   (bist_din),
-        .bist_b_men   (bist_b_men),
-        .bist_b_ren   (bist_b_ren),
-        .bist_b_wen   (bist_b_wen),
-        .bist_b_addr  (bist_addr),
-        .bist_b_din   (bist_din),
-        .a_dout_q     (jb_a_dout[2]),
-        .b_dout_q     (jb_b_dout[2])
+        .clk           (clk),
+        .rst_n         (rst_sw_n),
+        .scan_en       (scan_en),
+        .enable        (frame_enable),
+        .hold          (jb_hold),
+        .clear_req     (jb_clear),
+        .start_level   (jb_start),
+        .clear_active  (jb_clear_active[2]),
+        .wr_req        (jb_wr_req[2]),
+        .wr_data       (jb_wr_data[2]),
+        .rd_req        (jb_rd_req[2]),
+        .rd_valid      (jb_rd_valid[2]),
+        .rd_data       (jb_rd_data[2]),
+        .fill          (jb_fill[2]),
+        .overflows     (jb_overflows[2]),
+        .underflows    (jb_underflows[2]),
+        .bist_en       (bist_en),
+        .bist_a_men    (bist_a_men),
+        .bist_a_ren    (bist_a_ren),
+        .bist_a_wen    (bist_a_wen),
+        .bist_b_men    (bist_b_men),
+        .bist_b_ren    (bist_b_ren),
+        .bist_b_wen    (bist_b_wen),
+        .bist_addr     (bist_addr),
+        .bist_pattern  (bist_pattern),
+        .bist_mismatch (jb_mismatch[2])
     );
 
     frame_regen u_fr3 (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (rst_sw_n),
         .scan_en       (scan_en),
         .enable        (frame_enable),
         .rx_bits       (rx_bits[C1]),
@@ -562,35 +573,32 @@ module itacare (
     );
 
     jitter_buffer u_jb3 (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .scan_en      (scan_en),
-        .enable       (frame_enable),
-        .hold         (jb_hold),
-        .clear_req    (jb_clear),
-        .start_level  (jb_start),
-        .clear_active (jb_clear_active[3]),
-        .wr_req       (jb_wr_req[3]),
-        .wr_data      (jb_wr_data[3]),
-        .rd_req       (jb_rd_req[3]),
-        .rd_valid     (jb_rd_valid[3]),
-        .rd_data      (jb_rd_data[3]),
-        .fill         (jb_fill[3]),
-        .overflows    (jb_overflows[3]),
-        .underflows   (jb_underflows[3]),
-        .bist_en      (bist_en),
-        .bist_a_men   (bist_a_men),
-        .bist_a_ren   (bist_a_ren),
-        .bist_a_wen   (bist_a_wen),
-        .bist_a_addr  (bist_addr),
-        .bist_a_din   (bist_din),
-        .bist_b_men   (bist_b_men),
-        .bist_b_ren   (bist_b_ren),
-        .bist_b_wen   (bist_b_wen),
-        .bist_b_addr  (bist_addr),
-        .bist_b_din   (bist_din),
-        .a_dout_q     (jb_a_dout[3]),
-        .b_dout_q     (jb_b_dout[3])
+        .clk           (clk),
+        .rst_n         (rst_sw_n),
+        .scan_en       (scan_en),
+        .enable        (frame_enable),
+        .hold          (jb_hold),
+        .clear_req     (jb_clear),
+        .start_level   (jb_start),
+        .clear_active  (jb_clear_active[3]),
+        .wr_req        (jb_wr_req[3]),
+        .wr_data       (jb_wr_data[3]),
+        .rd_req        (jb_rd_req[3]),
+        .rd_valid      (jb_rd_valid[3]),
+        .rd_data       (jb_rd_data[3]),
+        .fill          (jb_fill[3]),
+        .overflows     (jb_overflows[3]),
+        .underflows    (jb_underflows[3]),
+        .bist_en       (bist_en),
+        .bist_a_men    (bist_a_men),
+        .bist_a_ren    (bist_a_ren),
+        .bist_a_wen    (bist_a_wen),
+        .bist_b_men    (bist_b_men),
+        .bist_b_ren    (bist_b_ren),
+        .bist_b_wen    (bist_b_wen),
+        .bist_addr     (bist_addr),
+        .bist_pattern  (bist_pattern),
+        .bist_mismatch (jb_mismatch[3])
     );
 
     // -------------------------------------------------------------------------
@@ -598,31 +606,44 @@ module itacare (
     // -------------------------------------------------------------------------
 
     mbist_ctrl u_mbist (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .scan_en     (scan_en),
-        .start       (mbist_start),
-        .busy        (mbist_busy),
-        .done        (mbist_done),
-        .fail        (mbist_fail),
-        .fails       (mbist_fails),
-        .trx_start   (trx_mbist_start),
-        .trx_done    (trx_mbist_done),
-        .trx_fail    (trx_mbist_fail),
-        .jb_hold     (jb_hold),
-        .jb_clear    (jb_clear),
-        .jb_clearing (|jb_clear_active),
-        .bist_en     (bist_en),
-        .bist_a_men  (bist_a_men),
-        .bist_a_ren  (bist_a_ren),
-        .bist_a_wen  (bist_a_wen),
-        .bist_b_men  (bist_b_men),
-        .bist_b_ren  (bist_b_ren),
-        .bist_b_wen  (bist_b_wen),
-        .bist_addr   (bist_addr),
-        .bist_din    (bist_din),
-        .jb_a_dout   (jb_a_dout),
-        .jb_b_dout   (jb_b_dout)
+        .clk             (clk),
+        .rst_n           (rst_sw_n),
+        .scan_en         (scan_en),
+        .start           (mbist_start),
+        .busy            (mbist_busy),
+        .done            (mbist_done),
+        .fail            (mbist_fail),
+        .fails           (mbist_fails),
+        .trx_start       (mbist_trx_start),
+        .trx_done        (mbist_trx_done),
+        .trx_fail        (mbist_trx_fail),
+        .jb_hold         (jb_hold),
+        .jb_clear        (jb_clear),
+        .jb_clear_active (jb_clear_active),
+        .jb_ready        (jb_ready),
+        .bist_en         (bist_en),
+        .bist_a_men      (bist_a_men),
+        .bist_a_ren      (bist_a_ren),
+        .bist_a_wen      (bist_a_wen),
+        .bist_b_men      (bist_b_men),
+        .bist_b_ren      (bist_b_ren),
+        .bist_b_wen      (bist_b_wen),
+        .bist_addr       (bist_addr),
+        .bist_pattern    (bist_pattern),
+        .jb_mismatch     (jb_mismatch)
+    );
+
+    // BIST handshakes of the northeast partitions are registered on their
+    // side of the die. The southwest partitions connect directly.
+    bist_stage u_bist_ne (
+        .clk       (clk),
+        .rst_n     (rst_ne_n),
+        .start_in  ({mbist_trx_start[C0], mbist_trx_start[N0]}),
+        .start_out (ne_mbist_start),
+        .done_in   (ne_mbist_done),
+        .fail_in   (ne_mbist_fail),
+        .done_out  ({mbist_trx_done[C0], mbist_trx_done[N0]}),
+        .fail_out  ({mbist_trx_fail[C0], mbist_trx_fail[N0]})
     );
 
 endmodule

@@ -27,15 +27,12 @@ module jitter_buffer (
     input  logic        bist_a_men,
     input  logic        bist_a_ren,
     input  logic        bist_a_wen,
-    input  logic [7:0]  bist_a_addr,
-    input  logic [15:0] bist_a_din,
     input  logic        bist_b_men,
     input  logic        bist_b_ren,
     input  logic        bist_b_wen,
-    input  logic [7:0]  bist_b_addr,
-    input  logic [15:0] bist_b_din,
-    output logic [15:0] a_dout_q,
-    output logic [15:0] b_dout_q
+    input  logic [7:0]  bist_addr,
+    input  logic        bist_pattern,
+    output logic        bist_mismatch
 );
 
     logic [8:0]  write_pointer;
@@ -62,6 +59,30 @@ module jitter_buffer (
     logic [15:0] b_dout;
 
     logic        enabled;
+    logic        held;
+    logic        clear_start;
+    logic [8:0]  start_copy;
+
+    logic        bist_en_pin;
+    logic        bist_a_men_pin;
+    logic        bist_a_ren_pin;
+    logic        bist_a_wen_pin;
+    logic        bist_b_men_pin;
+    logic        bist_b_ren_pin;
+    logic        bist_b_wen_pin;
+    logic [7:0]  bist_addr_pin;
+    logic        bist_pattern_pin;
+    logic        bist_a_read;
+    logic        bist_b_read;
+    logic        compare_a_row;
+    logic        compare_b_row;
+    logic        compare_a;
+    logic        compare_b;
+    logic        expected_row;
+    logic        expected;
+    logic [15:0] a_dout_q;
+    logic [15:0] b_dout_q;
+    logic        gclk_bist_pins;
     logic        a_capture;
     logic        b_capture;
     logic        read_capture;
@@ -71,17 +92,27 @@ module jitter_buffer (
     logic        gclk_b_row;
 
     // -------------------------------------------------------------------------
-    // Enable
+    // Control entry registers
     // -------------------------------------------------------------------------
 
-    // The enable is registered here because it comes across the die from the
-    // register file.
+    // Configuration and BIST control come across the die to two of the four
+    // buffers, so every buffer takes them into registers before any logic.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            enabled <= 1'b0;
+            enabled     <= 1'b0;
+            held        <= 1'b0;
+            clear_start <= 1'b0;
         end else begin
-            enabled <= enable;
+            enabled     <= enable;
+            held        <= hold;
+            clear_start <= clear_req;
         end
+    end
+
+    // The start level loads in every cycle, reset included, so it needs no
+    // reset of its own.
+    always_ff @(posedge clk) begin
+        start_copy <= start_level;
     end
 
     // -------------------------------------------------------------------------
@@ -93,7 +124,7 @@ module jitter_buffer (
     assign fill  = write_pointer - read_pointer;
     assign full  = fill[8];
     assign empty = (fill == 9'd0);
-    assign open  = enabled && !hold && !clear_active;
+    assign open  = enabled && !held && !clear_start && !clear_active;
 
     // accesses issued and dropped
     assign write_issue = open && wr_req && !full;
@@ -101,7 +132,7 @@ module jitter_buffer (
 
     // Reading starts once the fill reaches the start level and then goes on,
     // so every read of an empty buffer counts.
-    assign reading     = started || (fill >= start_level);
+    assign reading     = started || (fill >= start_copy);
     assign read_issue  = open && rd_req && reading && !empty;
     assign read_miss   = open && rd_req && reading && empty;
 
@@ -123,7 +154,7 @@ module jitter_buffer (
                 read_pointer <= read_pointer + 9'd1;
             end
 
-            if (fill >= start_level) begin
+            if (fill >= start_copy) begin
                 started <= 1'b1;
             end
         end
@@ -156,7 +187,7 @@ module jitter_buffer (
         if (!rst_n) begin
             clear_active <= 1'b1;
             clear_addr   <= '0;
-        end else if (clear_req) begin
+        end else if (clear_start) begin
             clear_active <= 1'b1;
             clear_addr   <= '0;
         end else if (clear_active) begin
@@ -220,6 +251,44 @@ module jitter_buffer (
         end
     end
 
+    // BIST pins, one cycle behind the controller
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_en_pin    <= 1'b0;
+            bist_a_men_pin <= 1'b0;
+            bist_a_ren_pin <= 1'b0;
+            bist_a_wen_pin <= 1'b0;
+            bist_b_men_pin <= 1'b0;
+            bist_b_ren_pin <= 1'b0;
+            bist_b_wen_pin <= 1'b0;
+        end else begin
+            bist_en_pin    <= bist_en;
+            bist_a_men_pin <= bist_a_men;
+            bist_a_ren_pin <= bist_a_ren;
+            bist_a_wen_pin <= bist_a_wen;
+            bist_b_men_pin <= bist_b_men;
+            bist_b_ren_pin <= bist_b_ren;
+            bist_b_wen_pin <= bist_b_wen;
+        end
+    end
+
+    clock_gate u_cg_bist_pins (
+        .clk         (clk),
+        .enable      (bist_en_pin),
+        .test_enable (scan_en),
+        .gclk        (gclk_bist_pins)
+    );
+
+    always_ff @(posedge gclk_bist_pins or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_addr_pin    <= '0;
+            bist_pattern_pin <= 1'b0;
+        end else begin
+            bist_addr_pin    <= bist_addr;
+            bist_pattern_pin <= bist_pattern;
+        end
+    end
+
     // -------------------------------------------------------------------------
     // SRAM
     // -------------------------------------------------------------------------
@@ -238,22 +307,25 @@ module jitter_buffer (
         .b_addr      (b_addr),
         .b_din       (b_din),
         .b_dout      (b_dout),
-        .bist_en     (bist_en),
-        .bist_a_men  (bist_a_men),
-        .bist_a_ren  (bist_a_ren),
-        .bist_a_wen  (bist_a_wen),
-        .bist_a_addr (bist_a_addr),
-        .bist_a_din  (bist_a_din),
-        .bist_b_men  (bist_b_men),
-        .bist_b_ren  (bist_b_ren),
-        .bist_b_wen  (bist_b_wen),
-        .bist_b_addr (bist_b_addr),
-        .bist_b_din  (bist_b_din)
+        .bist_en     (bist_en_pin),
+        .bist_a_men  (bist_a_men_pin),
+        .bist_a_ren  (bist_a_ren_pin),
+        .bist_a_wen  (bist_a_wen_pin),
+        .bist_a_addr (bist_addr_pin),
+        .bist_a_din  ({16{bist_pattern_pin}}),
+        .bist_b_men  (bist_b_men_pin),
+        .bist_b_ren  (bist_b_ren_pin),
+        .bist_b_wen  (bist_b_wen_pin),
+        .bist_b_addr (bist_addr_pin),
+        .bist_b_din  ({16{bist_pattern_pin}})
     );
 
     // -------------------------------------------------------------------------
     // Read data rows
     // -------------------------------------------------------------------------
+
+    assign bist_a_read = bist_en_pin && bist_a_men_pin && bist_a_ren_pin;
+    assign bist_b_read = bist_en_pin && bist_b_men_pin && bist_b_ren_pin;
 
     // The rows take the macro outputs with no logic in between, because the
     // read access leaves little of the period.
@@ -264,9 +336,9 @@ module jitter_buffer (
             read_capture <= 1'b0;
             rd_valid     <= 1'b0;
         end else begin
-            a_capture    <= (a_men && a_ren) || (bist_en && bist_a_men && bist_a_ren);
-            b_capture    <= bist_en && bist_b_men && bist_b_ren;
-            read_capture <= a_men && a_ren && !bist_en;
+            a_capture    <= (a_men && a_ren) || bist_a_read;
+            b_capture    <= bist_b_read;
+            read_capture <= a_men && a_ren && !bist_en_pin;
             rd_valid     <= read_capture;
         end
     end
@@ -302,5 +374,34 @@ module jitter_buffer (
     end
 
     assign rd_data = a_dout_q;
+
+    // -------------------------------------------------------------------------
+    // BIST compare
+    // -------------------------------------------------------------------------
+
+    // March C- uses solid backgrounds, so the controller sends one pattern
+    // bit, and during a read that bit is the expected value. A read on the
+    // pins in cycle k is in its row register in cycle k + 2, and a mismatch
+    // leaves here as a registered pulse in cycle k + 3.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            compare_a_row <= 1'b0;
+            compare_b_row <= 1'b0;
+            compare_a     <= 1'b0;
+            compare_b     <= 1'b0;
+            expected_row  <= 1'b0;
+            expected      <= 1'b0;
+            bist_mismatch <= 1'b0;
+        end else begin
+            compare_a_row <= bist_a_read;
+            compare_b_row <= bist_b_read;
+            compare_a     <= compare_a_row;
+            compare_b     <= compare_b_row;
+            expected_row  <= bist_pattern_pin;
+            expected      <= expected_row;
+            bist_mismatch <= (compare_a && (a_dout_q != {16{expected}})) ||
+                             (compare_b && (b_dout_q != {16{expected}}));
+        end
+    end
 
 endmodule

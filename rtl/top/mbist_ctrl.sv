@@ -3,35 +3,35 @@
 // -----------------------------------------------------------------------------
 
 module mbist_ctrl (
-    input  logic            clk,
-    input  logic            rst_n,
-    input  logic            scan_en,
+    input  logic       clk,
+    input  logic       rst_n,
+    input  logic       scan_en,
 
-    input  logic            start,
-    output logic            busy,
-    output logic            done,
-    output logic            fail,
-    output logic [7:0]      fails,
+    input  logic       start,
+    output logic       busy,
+    output logic       done,
+    output logic       fail,
+    output logic [7:0] fails,
 
-    output logic [3:0]      trx_start,
-    input  logic [3:0]      trx_done,
-    input  logic [3:0]      trx_fail,
+    output logic [3:0] trx_start,
+    input  logic [3:0] trx_done,
+    input  logic [3:0] trx_fail,
 
-    output logic            jb_hold,
-    output logic            jb_clear,
-    input  logic            jb_clearing,
+    output logic       jb_hold,
+    output logic       jb_clear,
+    input  logic [3:0] jb_clear_active,
+    output logic       jb_ready,
 
-    output logic            bist_en,
-    output logic            bist_a_men,
-    output logic            bist_a_ren,
-    output logic            bist_a_wen,
-    output logic            bist_b_men,
-    output logic            bist_b_ren,
-    output logic            bist_b_wen,
-    output logic [7:0]      bist_addr,
-    output logic [15:0]     bist_din,
-    input  logic [3:0][15:0] jb_a_dout,
-    input  logic [3:0][15:0] jb_b_dout
+    output logic       bist_en,
+    output logic       bist_a_men,
+    output logic       bist_a_ren,
+    output logic       bist_a_wen,
+    output logic       bist_b_men,
+    output logic       bist_b_ren,
+    output logic       bist_b_wen,
+    output logic [7:0] bist_addr,
+    output logic       bist_pattern,
+    input  logic [3:0] jb_mismatch
 );
 
     typedef enum logic [2:0] {
@@ -53,9 +53,13 @@ module mbist_ctrl (
     logic [7:0]  address;
     logic        second_op;
     logic        port_b;
-    logic [3:0]  trx_seen;
+    logic [3:0]  trx_done_in;
+    logic [3:0]  trx_fail_in;
     logic [3:0]  trx_done_last;
+    logic [3:0]  trx_seen;
     logic [3:0]  trx_fail_seen;
+    logic [3:0]  clearing;
+    logic [3:0]  mismatch;
     logic [3:0]  jb_fail;
 
     logic        launch;
@@ -68,16 +72,6 @@ module mbist_ctrl (
     logic        last_address;
     logic        step_address;
     logic        march_end;
-
-    logic        check_pins;
-    logic        check_row;
-    logic        check;
-    logic        expect_pins;
-    logic        expect_row;
-    logic        expected;
-    logic        port_pins;
-    logic        port_row;
-    logic        port_check;
 
     logic        gclk_march;
 
@@ -144,8 +138,13 @@ module mbist_ctrl (
                     end
                 end
 
+                // The buffers see the clear two cycles after it leaves, and
+                // their clear flags come back one cycle later, so the flags
+                // are read from the fourth cycle on.
                 CLEAR: begin
-                    if (!jb_clearing && !jb_clear) begin
+                    if (wait_count != 2'd3) begin
+                        wait_count <= wait_count + 2'd1;
+                    end else if (!(|clearing)) begin
                         state <= FINISH;
                     end
                 end
@@ -166,6 +165,31 @@ module mbist_ctrl (
     end
 
     // -------------------------------------------------------------------------
+    // Return registers
+    // -------------------------------------------------------------------------
+
+    // Results and clear flags from the northeast cross the die, so every one
+    // of them lands in a register here before any logic. The clear flags
+    // reset to one like the buffers' own.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trx_done_in <= '0;
+            trx_fail_in <= '0;
+            clearing    <= '1;
+            mismatch    <= '0;
+        end else begin
+            trx_done_in <= trx_done;
+            trx_fail_in <= trx_fail;
+            clearing    <= jb_clear_active;
+            mismatch    <= jb_mismatch;
+        end
+    end
+
+    // The clear flags return late, so the clear state itself also holds off
+    // register requests at the start of the clear pass.
+    assign jb_ready = !(|clearing) && (state != CLEAR);
+
+    // -------------------------------------------------------------------------
     // Partition engines
     // -------------------------------------------------------------------------
 
@@ -177,14 +201,14 @@ module mbist_ctrl (
             trx_seen      <= '0;
             trx_fail_seen <= '0;
         end else begin
-            trx_done_last <= trx_done;
+            trx_done_last <= trx_done_in;
             for (int k = 0; k < 4; k++) begin
                 if (launch) begin
                     trx_seen[k]      <= 1'b0;
                     trx_fail_seen[k] <= 1'b0;
-                end else if (busy && trx_done[k] && !trx_done_last[k]) begin
+                end else if (busy && trx_done_in[k] && !trx_done_last[k]) begin
                     trx_seen[k]      <= 1'b1;
-                    trx_fail_seen[k] <= trx_fail[k];
+                    trx_fail_seen[k] <= trx_fail_in[k];
                 end
             end
         end
@@ -252,56 +276,31 @@ module mbist_ctrl (
     // pin registers
     always_ff @(posedge gclk_march or negedge rst_n) begin
         if (!rst_n) begin
-            bist_a_men <= 1'b0;
-            bist_a_ren <= 1'b0;
-            bist_a_wen <= 1'b0;
-            bist_b_men <= 1'b0;
-            bist_b_ren <= 1'b0;
-            bist_b_wen <= 1'b0;
-            bist_addr  <= '0;
-            bist_din   <= '0;
+            bist_a_men   <= 1'b0;
+            bist_a_ren   <= 1'b0;
+            bist_a_wen   <= 1'b0;
+            bist_b_men   <= 1'b0;
+            bist_b_ren   <= 1'b0;
+            bist_b_wen   <= 1'b0;
+            bist_addr    <= '0;
+            bist_pattern <= 1'b0;
         end else begin
-            bist_a_men <= marching && !port_b;
-            bist_a_ren <= marching && !port_b && op_read;
-            bist_a_wen <= marching && !port_b && op_write;
-            bist_b_men <= marching && port_b;
-            bist_b_ren <= marching && port_b && op_read;
-            bist_b_wen <= marching && port_b && op_write;
-            bist_addr  <= address;
-            bist_din   <= {16{pattern}};
+            bist_a_men   <= marching && !port_b;
+            bist_a_ren   <= marching && !port_b && op_read;
+            bist_a_wen   <= marching && !port_b && op_write;
+            bist_b_men   <= marching && port_b;
+            bist_b_ren   <= marching && port_b && op_read;
+            bist_b_wen   <= marching && port_b && op_write;
+            bist_addr    <= address;
+            bist_pattern <= pattern;
         end
     end
 
     // -------------------------------------------------------------------------
-    // Compare
+    // Jitter-buffer results
     // -------------------------------------------------------------------------
 
-    // A read on the pins in cycle k is taken into the buffer's row register
-    // at the end of cycle k + 1 and compared in cycle k + 2.
-    always_ff @(posedge gclk_march or negedge rst_n) begin
-        if (!rst_n) begin
-            check_pins  <= 1'b0;
-            check_row   <= 1'b0;
-            check       <= 1'b0;
-            expect_pins <= 1'b0;
-            expect_row  <= 1'b0;
-            expected    <= 1'b0;
-            port_pins   <= 1'b0;
-            port_row    <= 1'b0;
-            port_check  <= 1'b0;
-        end else begin
-            check_pins  <= marching && op_read;
-            check_row   <= check_pins;
-            check       <= check_row;
-            expect_pins <= pattern;
-            expect_row  <= expect_pins;
-            expected    <= expect_row;
-            port_pins   <= port_b;
-            port_row    <= port_pins;
-            port_check  <= port_row;
-        end
-    end
-
+    // Each buffer compares its own reads and returns a mismatch pulse.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             jb_fail <= '0;
@@ -309,7 +308,7 @@ module mbist_ctrl (
             for (int k = 0; k < 4; k++) begin
                 if (launch) begin
                     jb_fail[k] <= 1'b0;
-                end else if (check && ((port_check ? jb_b_dout[k] : jb_a_dout[k]) != {16{expected}})) begin
+                end else if (mismatch[k]) begin
                     jb_fail[k] <= 1'b1;
                 end
             end

@@ -25,8 +25,9 @@ module reg_file (
     input  logic [15:0]      c1_rdata,
     output logic             ne_req,
     output logic             ne_sel,
+    output logic             ne_status,
     input  logic             ne_ack,
-    input  logic [15:0]      ne_rdata,
+    input  logic [31:0]      ne_rdata,
 
     output logic             loop_enable,
     output logic             frame_enable,
@@ -41,14 +42,12 @@ module reg_file (
     input  logic             mbist_fail,
     input  logic [7:0]       mbist_fails,
 
-    input  logic [23:0]      loop_phase,
-    input  logic [23:0]      loop_freq,
-    input  logic [3:0]       frame_in_sync,
-    input  logic [3:0][7:0]  frame_losses,
-    input  logic [3:0][15:0] frame_crc_errors,
-    input  logic [3:0][8:0]  jb_fill,
-    input  logic [3:0][7:0]  jb_overflows,
-    input  logic [3:0][7:0]  jb_underflows
+    input  logic [3:2]       frame_in_sync,
+    input  logic [3:2][7:0]  frame_losses,
+    input  logic [3:2][15:0] frame_crc_errors,
+    input  logic [3:2][8:0]  jb_fill,
+    input  logic [3:2][7:0]  jb_overflows,
+    input  logic [3:2][7:0]  jb_underflows
 );
 
     localparam logic [31:0] TOP_ID = 32'h4954_4131;
@@ -63,6 +62,8 @@ module reg_file (
 
     logic [3:0]  level;
     logic [11:0] offset;
+    logic        northeast_status;
+    logic        status_access;
     logic        top_access;
     logic        none_access;
     logic        sw_access;
@@ -72,11 +73,14 @@ module reg_file (
     logic        ne_wait;
     logic        sw_done;
     logic        ne_done;
+    logic        ne_ack_seen;
+    logic [31:0] ne_rdata_seen;
     logic        respond;
     logic [31:0] top_rdata;
     logic [31:0] response_data;
     logic        gclk_part;
     logic        gclk_rdata;
+    logic        gclk_ne_rdata;
 
     // -------------------------------------------------------------------------
     // Address decode
@@ -85,11 +89,17 @@ module reg_file (
     assign level  = bus_addr[15:12];
     assign offset = bus_addr[11:0];
 
-    assign top_access  = bus_req && (level == 4'd0);
-    assign ne_access   = bus_req && (level == 4'd1 || level == 4'd3);
-    assign sw_access   = bus_req && (level == 4'd2 || level == 4'd4);
-    assign none_access = bus_req && (level > 4'd4);
-    assign top_write   = top_access && bus_we;
+    // Status of pair 0 and of the timing loop is read in the northeast.
+    assign northeast_status = (offset == ADDR_PHASE) || (offset == ADDR_FREQ) ||
+                              (offset == 12'h008) || (offset == 12'h009) ||
+                              (offset == 12'h00C) || (offset == 12'h00D);
+
+    assign status_access = bus_req && (level == 4'd0) && !bus_we && northeast_status;
+    assign top_access    = bus_req && (level == 4'd0) && !status_access;
+    assign ne_access     = bus_req && (level == 4'd1 || level == 4'd3 || status_access);
+    assign sw_access     = bus_req && (level == 4'd2 || level == 4'd4);
+    assign none_access   = bus_req && (level > 4'd4);
+    assign top_write     = top_access && bus_we;
 
     // -------------------------------------------------------------------------
     // Configuration registers
@@ -135,8 +145,8 @@ module reg_file (
     // Partition register bus
     // -------------------------------------------------------------------------
 
-    // n1 and c1 are served here, n0 and c0 through the northeast bus stage,
-    // which shares the command fields and adds one cycle each way.
+    // n1 and c1 are served here. n0, c0 and the status of pair 0 are served
+    // through the northeast bus stage, which shares the command fields.
     clock_gate u_cg_part (
         .clk         (clk),
         .enable      (sw_access || ne_access),
@@ -150,17 +160,44 @@ module reg_file (
             part_addr  <= '0;
             part_wdata <= '0;
             ne_sel     <= 1'b0;
+            ne_status  <= 1'b0;
         end else begin
             part_we    <= bus_we;
             part_addr  <= bus_addr[9:0];
             part_wdata <= bus_wdata[15:0];
             ne_sel     <= (level == 4'd3);
+            ne_status  <= (level == 4'd0);
+        end
+    end
+
+    // The northeast response is taken into registers before any logic,
+    // because it has crossed the die.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ne_ack_seen <= 1'b0;
+        end else begin
+            ne_ack_seen <= ne_ack;
+        end
+    end
+
+    clock_gate u_cg_ne_rdata (
+        .clk         (clk),
+        .enable      (ne_ack),
+        .test_enable (scan_en),
+        .gclk        (gclk_ne_rdata)
+    );
+
+    always_ff @(posedge gclk_ne_rdata or negedge rst_n) begin
+        if (!rst_n) begin
+            ne_rdata_seen <= '0;
+        end else begin
+            ne_rdata_seen <= ne_rdata;
         end
     end
 
     // wait for the partition acknowledge
     assign sw_done = sw_wait && (n1_ack || c1_ack);
-    assign ne_done = ne_wait && ne_ack;
+    assign ne_done = ne_wait && ne_ack_seen;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -200,17 +237,11 @@ module reg_file (
             ADDR_CONTROL:   top_rdata = {30'd0, frame_enable, loop_enable};
             ADDR_MBIST:     top_rdata = {20'd0, mbist_fails, mbist_fail, mbist_done, mbist_busy, 1'b0};
             ADDR_LOOP_GAIN: top_rdata = {10'd0, loop_limit, 6'd0, loop_ki, loop_kp};
-            ADDR_PHASE:     top_rdata = {8'd0, loop_phase};
-            ADDR_FREQ:      top_rdata = {8'd0, loop_freq};
             ADDR_JB_START:  top_rdata = {23'd0, jb_start};
-            12'h008,
-            12'h009,
-            12'h00A,
-            12'h00B:        top_rdata = {frame_crc_errors[offset[1:0]], frame_losses[offset[1:0]], 7'd0, frame_in_sync[offset[1:0]]};
-            12'h00C,
-            12'h00D,
-            12'h00E,
-            12'h00F:        top_rdata = {4'd0, jb_underflows[offset[1:0]], jb_overflows[offset[1:0]], 3'd0, jb_fill[offset[1:0]]};
+            12'h00A:        top_rdata = {frame_crc_errors[2], frame_losses[2], 7'd0, frame_in_sync[2]};
+            12'h00B:        top_rdata = {frame_crc_errors[3], frame_losses[3], 7'd0, frame_in_sync[3]};
+            12'h00E:        top_rdata = {4'd0, jb_underflows[2], jb_overflows[2], 3'd0, jb_fill[2]};
+            12'h00F:        top_rdata = {4'd0, jb_underflows[3], jb_overflows[3], 3'd0, jb_fill[3]};
             default:        top_rdata = '0;
         endcase
     end
@@ -222,7 +253,7 @@ module reg_file (
         end else if (sw_done) begin
             response_data = {16'd0, c1_ack ? c1_rdata : n1_rdata};
         end else if (ne_done) begin
-            response_data = {16'd0, ne_rdata};
+            response_data = ne_rdata_seen;
         end else begin
             response_data = '0;
         end

@@ -38,24 +38,20 @@ module test_ctrl (
     // Reset synchronizers
     // -------------------------------------------------------------------------
 
-    // Test mode holds both resets inactive so that scan patterns alone set
-    // every register, including the synchronizer stages.
-    logic core_reset_in_n;
+    // The core reset has one synchronizer a region, and this one serves the
+    // southwest. Test mode holds both resets inactive so that scan patterns
+    // alone set every register, including the synchronizer stages.
     logic host_reset_in_n;
-    logic core_reset_sync_n;
     logic host_reset_sync_n;
 
-    assign core_reset_in_n = rst_core_n | test_mode;
-    assign host_reset_in_n = rst_host_n | test_mode;
-
-    sync_cell #(
-        .RESET_VALUE (1'b0)
-    ) u_sync_core (
-        .clk   (clk_core_int),
-        .rst_n (core_reset_in_n),
-        .d     (1'b1),
-        .q     (core_reset_sync_n)
+    reset_sync u_rst_sw (
+        .clk        (clk_core_int),
+        .rst_n      (rst_core_n),
+        .test_mode  (test_mode),
+        .rst_sync_n (rst_core_sync_n)
     );
+
+    assign host_reset_in_n = rst_host_n | test_mode;
 
     sync_cell #(
         .RESET_VALUE (1'b0)
@@ -66,7 +62,6 @@ module test_ctrl (
         .q     (host_reset_sync_n)
     );
 
-    assign rst_core_sync_n = core_reset_sync_n | test_mode;
     assign rst_host_sync_n = host_reset_sync_n | test_mode;
 
 endmodule

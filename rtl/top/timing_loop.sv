@@ -28,6 +28,11 @@ module timing_loop (
     localparam logic [7:0]  AGE_START     = 8'(USABLE_CYCLES - 1);
     localparam logic [6:0]  TICK_DUE      = 7'(TICK_CYCLES);
 
+    logic               enabled;
+    logic [4:0]         kp_copy;
+    logic [4:0]         ki_copy;
+    logic [5:0]         limit_copy;
+
     logic               valid_n0;
     logic               valid_n1;
     logic signed [15:0] error_n0;
@@ -78,6 +83,27 @@ module timing_loop (
     logic               gclk_stage3;
     logic               gclk_phase;
     logic               gclk_command;
+
+    // -------------------------------------------------------------------------
+    // Configuration copies
+    // -------------------------------------------------------------------------
+
+    // The configuration comes across the die from the register file, so it
+    // is copied here before use. The gains and limit load in every cycle,
+    // reset included, and need no reset of their own.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enabled <= 1'b0;
+        end else begin
+            enabled <= loop_enable;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        kp_copy    <= kp;
+        ki_copy    <= ki;
+        limit_copy <= limit;
+    end
 
     // -------------------------------------------------------------------------
     // Loop input register
@@ -173,12 +199,12 @@ module timing_loop (
         end
     end
 
-    assign take_update = loop_enable && (valid_n0 || valid_n1 || pending_n1);
-    assign take_tick   = loop_enable && !usable_n0 && !usable_n1 && since_update == TICK_DUE;
+    assign take_update = enabled && (valid_n0 || valid_n1 || pending_n1);
+    assign take_tick   = enabled && !usable_n0 && !usable_n1 && since_update == TICK_DUE;
 
     // gains, and the integral term divided by the usable count
-    assign proportional = error >>> kp;
-    assign integral     = (error >>> ki) >>> (usable_n0 && usable_n1);
+    assign proportional = error >>> kp_copy;
+    assign integral     = (error >>> ki_copy) >>> (usable_n0 && usable_n1);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -186,7 +212,7 @@ module timing_loop (
             stage1_update  <= 1'b0;
             stage1_tick    <= 1'b0;
         end else begin
-            pending_n1 <= loop_enable && valid_n0 && valid_n1;
+            pending_n1 <= enabled && valid_n0 && valid_n1;
             stage1_update  <= take_update;
             stage1_tick    <= take_tick;
         end
@@ -219,7 +245,7 @@ module timing_loop (
     // The limit test is moved ahead as offsets added to the proportional
     // term, so stage 3 holds one carry chain. With halving, step > limit
     // means sum > 2 * limit + 1 and step < -limit means sum < -2 * limit.
-    assign limit_wide   = 18'(signed'({1'b0, limit}));
+    assign limit_wide   = 18'(signed'({1'b0, limit_copy}));
     assign above_offset = stage1_halve ? -(2 * limit_wide + 18'sd2) : -(limit_wide + 18'sd1);
     assign below_offset = stage1_halve ? 2 * limit_wide : limit_wide;
 
