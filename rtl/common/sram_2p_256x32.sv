@@ -4,6 +4,7 @@
 
 module sram_2p_256x32 (
     input  logic        clk,
+    input  logic        rst_n,
 
     input  logic        a_men,
     input  logic        a_ren,
@@ -78,7 +79,7 @@ module sram_2p_256x32 (
     end
 
     property quiet_around_bist_change;
-        @(posedge clk) (bist_en != bist_en_last) |->
+        @(posedge clk) disable iff (!rst_n) (bist_en != bist_en_last) |->
             !(a_men || b_men || bist_a_men || bist_b_men) && $past(!(a_men || b_men || bist_a_men || bist_b_men));
     endproperty
 

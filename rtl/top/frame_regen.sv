@@ -173,6 +173,7 @@ module frame_regen (
 
     clock_gate u_cg_candidates (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (|candidate_open),
         .test_enable (scan_en),
         .gclk        (gclk_candidates)
@@ -255,6 +256,7 @@ module frame_regen (
     // payload words, first nibble in the high bits
     clock_gate u_cg_pack (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (payload),
         .test_enable (scan_en),
         .gclk        (gclk_pack)
@@ -368,6 +370,7 @@ module frame_regen (
 
     clock_gate u_cg_tx_word (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (tx_fetch || rd_valid),
         .test_enable (scan_en),
         .gclk        (gclk_tx_word)

@@ -119,6 +119,7 @@ module host_port (
     // it may capture them, even across a host reset.
     clock_gate u_cg_cmd (
         .clk         (clk_host),
+        .rst_n       (1'b1),
         .enable      (request_start),
         .test_enable (scan_en),
         .gclk        (gclk_cmd)
@@ -133,6 +134,7 @@ module host_port (
     // read data towards the host
     clock_gate u_cg_host_rdata (
         .clk         (clk_host),
+        .rst_n       (1'b1),
         .enable      (ack_pass),
         .test_enable (scan_en),
         .gclk        (gclk_host_rdata)
@@ -193,6 +195,7 @@ module host_port (
     // command capture
     clock_gate u_cg_capture (
         .clk         (clk_core),
+        .rst_n       (1'b1),
         .enable      (take),
         .test_enable (scan_en),
         .gclk        (gclk_capture)
@@ -214,6 +217,7 @@ module host_port (
     // acknowledge is crossing to the host.
     clock_gate u_cg_core_rdata (
         .clk         (clk_core),
+        .rst_n       (1'b1),
         .enable      (finish),
         .test_enable (scan_en),
         .gclk        (gclk_core_rdata)

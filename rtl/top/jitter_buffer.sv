@@ -218,6 +218,7 @@ module jitter_buffer (
 
     clock_gate u_cg_a_pins (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (read_issue),
         .test_enable (scan_en),
         .gclk        (gclk_a_pins)
@@ -233,6 +234,7 @@ module jitter_buffer (
 
     clock_gate u_cg_b_pins (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (write_issue || clear_active),
         .test_enable (scan_en),
         .gclk        (gclk_b_pins)
@@ -274,6 +276,7 @@ module jitter_buffer (
 
     clock_gate u_cg_bist_pins (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (bist_en_pin),
         .test_enable (scan_en),
         .gclk        (gclk_bist_pins)
@@ -295,6 +298,7 @@ module jitter_buffer (
 
     sram_2p_256x16 u_ram (
         .clk         (clk),
+        .rst_n       (rst_n),
         .a_men       (a_men),
         .a_ren       (a_ren),
         .a_wen       (1'b0),
@@ -345,6 +349,7 @@ module jitter_buffer (
 
     clock_gate u_cg_a_row (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (a_capture),
         .test_enable (scan_en),
         .gclk        (gclk_a_row)
@@ -352,6 +357,7 @@ module jitter_buffer (
 
     clock_gate u_cg_b_row (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (b_capture),
         .test_enable (scan_en),
         .gclk        (gclk_b_row)

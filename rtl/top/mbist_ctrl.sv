@@ -240,6 +240,7 @@ module mbist_ctrl (
 
     clock_gate u_cg_march (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (busy),
         .test_enable (scan_en),
         .gclk        (gclk_march)

@@ -63,6 +63,7 @@ module reg_bus_stage (
 
     clock_gate u_cg_request (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (bus_req),
         .test_enable (scan_en),
         .gclk        (gclk_request)
@@ -139,6 +140,7 @@ module reg_bus_stage (
 
     clock_gate u_cg_response (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (response),
         .test_enable (scan_en),
         .gclk        (gclk_response)

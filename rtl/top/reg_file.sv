@@ -149,6 +149,7 @@ module reg_file (
     // through the northeast bus stage, which shares the command fields.
     clock_gate u_cg_part (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (sw_access || ne_access),
         .test_enable (scan_en),
         .gclk        (gclk_part)
@@ -182,6 +183,7 @@ module reg_file (
 
     clock_gate u_cg_ne_rdata (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (ne_ack),
         .test_enable (scan_en),
         .gclk        (gclk_ne_rdata)
@@ -271,6 +273,7 @@ module reg_file (
 
     clock_gate u_cg_rdata (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (respond),
         .test_enable (scan_en),
         .gclk        (gclk_rdata)

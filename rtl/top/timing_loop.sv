@@ -121,6 +121,7 @@ module timing_loop (
 
     clock_gate u_cg_input_n0 (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (ted_n0_valid),
         .test_enable (scan_en),
         .gclk        (gclk_input_n0)
@@ -128,6 +129,7 @@ module timing_loop (
 
     clock_gate u_cg_input_n1 (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (ted_n1_valid),
         .test_enable (scan_en),
         .gclk        (gclk_input_n1)
@@ -221,6 +223,7 @@ module timing_loop (
     // A local tick steps by the frequency term alone, without division.
     clock_gate u_cg_stage1 (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (take_update || take_tick),
         .test_enable (scan_en),
         .gclk        (gclk_stage1)
@@ -251,6 +254,7 @@ module timing_loop (
 
     clock_gate u_cg_stage2 (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (stage1_update),
         .test_enable (scan_en),
         .gclk        (gclk_stage2)
@@ -266,6 +270,7 @@ module timing_loop (
 
     clock_gate u_cg_stage2_terms (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (stage1_update || stage1_tick),
         .test_enable (scan_en),
         .gclk        (gclk_stage2_terms)
@@ -322,6 +327,7 @@ module timing_loop (
 
     clock_gate u_cg_stage3 (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (stage2_valid),
         .test_enable (scan_en),
         .gclk        (gclk_stage3)
@@ -349,6 +355,7 @@ module timing_loop (
 
     clock_gate u_cg_phase (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (stage3_valid),
         .test_enable (scan_en),
         .gclk        (gclk_phase)
@@ -376,6 +383,7 @@ module timing_loop (
 
     clock_gate u_cg_command (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (stage4_valid),
         .test_enable (scan_en),
         .gclk        (gclk_command)

@@ -213,6 +213,7 @@ module echo_canceller (
 
     clock_gate u_read_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (host_read_returned),
         .test_enable (scan_en),
         .gclk        (read_clk)
@@ -355,6 +356,7 @@ module echo_canceller (
 
     sram_2p_256x32 u_coef_ram (
         .clk         (clk),
+        .rst_n       (rst_n),
         .a_men       (coef_a_men),
         .a_ren       (coef_a_men),
         .a_wen       (1'b0),
@@ -382,6 +384,7 @@ module echo_canceller (
 
     sram_2p_256x16 u_hist_ram (
         .clk         (clk),
+        .rst_n       (rst_n),
         .a_men       (hist_a_men),
         .a_ren       (hist_a_men),
         .a_wen       (1'b0),
@@ -415,6 +418,7 @@ module echo_canceller (
 
     clock_gate u_pass_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (active),
         .test_enable (scan_en),
         .gclk        (pass_clk)

@@ -192,6 +192,7 @@ module feedback_filter #(
 
     clock_gate u_read_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (host_read_returned),
         .test_enable (scan_en),
         .gclk        (read_clk)
@@ -268,6 +269,7 @@ module feedback_filter #(
 
     sram_2p_256x32 u_coef_ram (
         .clk         (clk),
+        .rst_n       (rst_n),
         .a_men       (coef_a_men),
         .a_ren       (coef_a_men),
         .a_wen       (1'b0),
@@ -301,6 +303,7 @@ module feedback_filter #(
 
     clock_gate u_pass_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (active),
         .test_enable (scan_en),
         .gclk        (pass_clk)
@@ -484,7 +487,7 @@ module feedback_filter #(
 
     // The decision must be ready before its first use in cycle 7
     property decision_in_time;
-        @(posedge clk) d_valid |-> active && cycle <= 7'd6;
+        @(posedge clk) disable iff (!rst_n) d_valid |-> active && cycle <= 7'd6;
     endproperty
 
     assert property (decision_in_time)

@@ -74,6 +74,7 @@ module ffe (
 
     clock_gate u_sample_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (xc_valid),
         .test_enable (scan_en),
         .gclk        (sample_clk)
@@ -153,6 +154,7 @@ module ffe (
 
         clock_gate u_coef_gate (
             .clk         (clk),
+            .rst_n       (rst_n),
             .enable      (coef_enable[k]),
             .test_enable (scan_en),
             .gclk        (coef_clk[k])
@@ -181,6 +183,7 @@ module ffe (
 
     clock_gate u_read_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (host_serve),
         .test_enable (scan_en),
         .gclk        (read_clk)
@@ -213,6 +216,7 @@ module ffe (
 
     clock_gate u_pass_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (busy),
         .test_enable (scan_en),
         .gclk        (pass_clk)
@@ -261,6 +265,7 @@ module ffe (
 
     clock_gate u_accumulate_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (accumulate_enable),
         .test_enable (scan_en),
         .gclk        (accumulate_clk)

@@ -90,6 +90,7 @@ module rx_front (
 
     clock_gate u_input_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (sym_start),
         .test_enable (scan_en),
         .gclk        (input_clk)
@@ -97,6 +98,7 @@ module rx_front (
 
     clock_gate u_product_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (stage[1] | stage[2]),
         .test_enable (scan_en),
         .gclk        (product_clk)
@@ -104,6 +106,7 @@ module rx_front (
 
     clock_gate u_ffe_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (stage[3]),
         .test_enable (scan_en),
         .gclk        (ffe_clk)
@@ -111,6 +114,7 @@ module rx_front (
 
     clock_gate u_slicer_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (stage[4]),
         .test_enable (scan_en),
         .gclk        (slicer_clk)
@@ -118,6 +122,7 @@ module rx_front (
 
     clock_gate u_decision_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (stage[5]),
         .test_enable (scan_en),
         .gclk        (decision_clk)
@@ -125,6 +130,7 @@ module rx_front (
 
     clock_gate u_detector_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (stage[6]),
         .test_enable (scan_en),
         .gclk        (detector_clk)
@@ -132,6 +138,7 @@ module rx_front (
 
     clock_gate u_ted_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (ted_usable),
         .test_enable (scan_en),
         .gclk        (ted_clk)

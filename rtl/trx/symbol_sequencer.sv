@@ -88,6 +88,7 @@ module symbol_sequencer (
 
     clock_gate u_count_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (count_enable),
         .test_enable (scan_en),
         .gclk        (count_gclk)

@@ -84,6 +84,7 @@ module trellis_decoder (
 
     clock_gate u_work_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (work_enable),
         .test_enable (scan_en),
         .gclk        (work_clk)
@@ -126,6 +127,7 @@ module trellis_decoder (
 
     clock_gate u_history_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (start),
         .test_enable (scan_en),
         .gclk        (history_clk)
@@ -183,6 +185,7 @@ module trellis_decoder (
 
     clock_gate u_offset_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (cycle == 6'(BRANCH_CYCLE)),
         .test_enable (scan_en),
         .gclk        (offset_clk)
@@ -228,6 +231,7 @@ module trellis_decoder (
 
     clock_gate u_acs_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (acs_active),
         .test_enable (scan_en),
         .gclk        (acs_clk)
@@ -265,6 +269,7 @@ module trellis_decoder (
 
     clock_gate u_metric_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (trace_first),
         .test_enable (scan_en),
         .gclk        (metric_clk)

@@ -265,6 +265,7 @@ module trx_mbist (
 
     clock_gate u_capture_a_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (capture_a),
         .test_enable (scan_en),
         .gclk        (capture_a_gclk)
@@ -272,6 +273,7 @@ module trx_mbist (
 
     clock_gate u_capture_b_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (capture_b),
         .test_enable (scan_en),
         .gclk        (capture_b_gclk)

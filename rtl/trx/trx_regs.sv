@@ -88,6 +88,7 @@ module trx_regs (
 
     clock_gate u_request_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (reg_req),
         .test_enable (scan_en),
         .gclk        (request_gclk)
@@ -215,6 +216,7 @@ module trx_regs (
 
     clock_gate u_holding_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (holding_load),
         .test_enable (scan_en),
         .gclk        (holding_gclk)
@@ -338,6 +340,7 @@ module trx_regs (
 
     clock_gate u_count_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (sym_start),
         .test_enable (scan_en),
         .gclk        (count_gclk)

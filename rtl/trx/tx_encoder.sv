@@ -24,6 +24,7 @@ module tx_encoder (
 
     clock_gate u_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (nibble_valid),
         .test_enable (scan_en),
         .gclk        (gclk)

@@ -99,6 +99,7 @@ module tx_shaping_filter (
 
     clock_gate u_line_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (entry | run_end),
         .test_enable (scan_en),
         .gclk        (line_gclk)
@@ -141,6 +142,7 @@ module tx_shaping_filter (
 
     clock_gate u_mac_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (start | issue_active | operand_valid | product_valid | sum_done | run_end),
         .test_enable (scan_en),
         .gclk        (mac_gclk)

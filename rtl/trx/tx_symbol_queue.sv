@@ -66,6 +66,7 @@ module tx_symbol_queue (
 
         clock_gate u_gate (
             .clk         (clk),
+            .rst_n       (rst_n),
             .enable      (write && (write_pointer == 2'(k))),
             .test_enable (scan_en),
             .gclk        (gclk)
