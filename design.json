@@ -28,17 +28,39 @@
     "rtl/top/frame_regen.sv",
     "rtl/top/jitter_buffer.sv",
     "rtl/top/mbist_ctrl.sv",
+    "rtl/top/reset_sync.sv",
+    "rtl/top/bist_stage.sv",
     "rtl/top/itacare.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "clk_host", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "clk_host",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_host_n", "active": "low", "sync": false}
+    {
+      "port": "rst_host_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "itacare_tb",
@@ -49,7 +71,9 @@
       "tb/itacare_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=activation",
@@ -74,7 +98,9 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/itacare/config.mk",
-    "sdc": ["constraints/itacare.sdc"]
+    "sdc": [
+      "constraints/itacare.sdc"
+    ]
   },
   "goal": null,
   "lineage": {

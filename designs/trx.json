@@ -23,9 +23,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.142, "target_ns": 7.142}
+    {
+      "port": "clk_core",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "itacare_tb",
     "files": [
@@ -37,6 +45,8 @@
       "rtl/top/frame_regen.sv",
       "rtl/top/jitter_buffer.sv",
       "rtl/top/mbist_ctrl.sv",
+      "rtl/top/reset_sync.sv",
+      "rtl/top/bist_stage.sv",
       "rtl/top/itacare.sv",
       "tb/itacare_tb_pkg.sv",
       "tb/itacare_tb_afe.sv",
@@ -44,7 +54,9 @@
       "tb/itacare_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_trx_n0",
     "plusargs": [
       "+test=workload",
@@ -69,7 +81,9 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/trx/config.mk",
-    "sdc": ["constraints/trx.sdc"]
+    "sdc": [
+      "constraints/trx.sdc"
+    ]
   },
   "goal": null,
   "lineage": {
