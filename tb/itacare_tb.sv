@@ -105,6 +105,7 @@ module itacare_tb;
     logic               afe_active     [4];
     logic               on_time        [4];
     logic signed [11:0] on_time_sample [4];
+    int                 on_time_symbol [4];
 
     itacare_tb_afe u_afe_n0 (
         .clk            (clk_core),
@@ -115,7 +116,8 @@ module itacare_tb;
         .tx_req         (afe_tx_req[PART_N0]),
         .tx_data        (afe_tx_data[PART_N0]),
         .on_time        (on_time[PART_N0]),
-        .on_time_sample (on_time_sample[PART_N0])
+        .on_time_sample (on_time_sample[PART_N0]),
+        .on_time_symbol (on_time_symbol[PART_N0])
     );
 
     itacare_tb_afe u_afe_n1 (
@@ -127,7 +129,8 @@ module itacare_tb;
         .tx_req         (afe_tx_req[PART_N1]),
         .tx_data        (afe_tx_data[PART_N1]),
         .on_time        (on_time[PART_N1]),
-        .on_time_sample (on_time_sample[PART_N1])
+        .on_time_sample (on_time_sample[PART_N1]),
+        .on_time_symbol (on_time_symbol[PART_N1])
     );
 
     itacare_tb_afe u_afe_c0 (
@@ -139,7 +142,8 @@ module itacare_tb;
         .tx_req         (afe_tx_req[PART_C0]),
         .tx_data        (afe_tx_data[PART_C0]),
         .on_time        (on_time[PART_C0]),
-        .on_time_sample (on_time_sample[PART_C0])
+        .on_time_sample (on_time_sample[PART_C0]),
+        .on_time_symbol (on_time_symbol[PART_C0])
     );
 
     itacare_tb_afe u_afe_c1 (
@@ -151,7 +155,8 @@ module itacare_tb;
         .tx_req         (afe_tx_req[PART_C1]),
         .tx_data        (afe_tx_data[PART_C1]),
         .on_time        (on_time[PART_C1]),
-        .on_time_sample (on_time_sample[PART_C1])
+        .on_time_sample (on_time_sample[PART_C1]),
+        .on_time_symbol (on_time_symbol[PART_C1])
     );
 
     // Direction d is received from the line of RECEIVE_PART[d] and leaves on
@@ -162,25 +167,29 @@ module itacare_tb;
     itacare_tb_receiver u_receiver_d0 (
         .clk            (clk_core),
         .on_time        (on_time[PART_C0]),
-        .on_time_sample (on_time_sample[PART_C0])
+        .on_time_sample (on_time_sample[PART_C0]),
+        .on_time_symbol (on_time_symbol[PART_C0])
     );
 
     itacare_tb_receiver u_receiver_d1 (
         .clk            (clk_core),
         .on_time        (on_time[PART_N0]),
-        .on_time_sample (on_time_sample[PART_N0])
+        .on_time_sample (on_time_sample[PART_N0]),
+        .on_time_symbol (on_time_symbol[PART_N0])
     );
 
     itacare_tb_receiver u_receiver_d2 (
         .clk            (clk_core),
         .on_time        (on_time[PART_C1]),
-        .on_time_sample (on_time_sample[PART_C1])
+        .on_time_sample (on_time_sample[PART_C1]),
+        .on_time_symbol (on_time_symbol[PART_C1])
     );
 
     itacare_tb_receiver u_receiver_d3 (
         .clk            (clk_core),
         .on_time        (on_time[PART_N1]),
-        .on_time_sample (on_time_sample[PART_N1])
+        .on_time_sample (on_time_sample[PART_N1]),
+        .on_time_symbol (on_time_symbol[PART_N1])
     );
 
     // -------------------------------------------------------------------------
@@ -622,6 +631,8 @@ module itacare_tb;
         realtime window_end;
         int      payload_nibbles;
         int      pass_through_frames;
+        int      lead_in_errors;
+        int      first_frame_nibble;
     } receiver_status_t;
 
     function automatic receiver_status_t receiver_status(input int direction);
@@ -636,7 +647,8 @@ module itacare_tb;
                            u_receiver_d0.alignment_failures, u_receiver_d0.reference_exhausted,
                            u_receiver_d0.window_frames, u_receiver_d0.window_bits_closed,
                            u_receiver_d0.window_start, u_receiver_d0.window_end,
-                           u_receiver_d0.payload_nibbles, u_receiver_d0.pass_through_frames};
+                           u_receiver_d0.payload_nibbles, u_receiver_d0.pass_through_frames,
+                           u_receiver_d0.lead_in_errors, u_receiver_d0.first_frame_nibble};
             end
             1: begin
                 status = '{u_receiver_d1.in_sync, u_receiver_d1.aligned, u_receiver_d1.frames,
@@ -647,7 +659,8 @@ module itacare_tb;
                            u_receiver_d1.alignment_failures, u_receiver_d1.reference_exhausted,
                            u_receiver_d1.window_frames, u_receiver_d1.window_bits_closed,
                            u_receiver_d1.window_start, u_receiver_d1.window_end,
-                           u_receiver_d1.payload_nibbles, u_receiver_d1.pass_through_frames};
+                           u_receiver_d1.payload_nibbles, u_receiver_d1.pass_through_frames,
+                           u_receiver_d1.lead_in_errors, u_receiver_d1.first_frame_nibble};
             end
             2: begin
                 status = '{u_receiver_d2.in_sync, u_receiver_d2.aligned, u_receiver_d2.frames,
@@ -658,7 +671,8 @@ module itacare_tb;
                            u_receiver_d2.alignment_failures, u_receiver_d2.reference_exhausted,
                            u_receiver_d2.window_frames, u_receiver_d2.window_bits_closed,
                            u_receiver_d2.window_start, u_receiver_d2.window_end,
-                           u_receiver_d2.payload_nibbles, u_receiver_d2.pass_through_frames};
+                           u_receiver_d2.payload_nibbles, u_receiver_d2.pass_through_frames,
+                           u_receiver_d2.lead_in_errors, u_receiver_d2.first_frame_nibble};
             end
             default: begin
                 status = '{u_receiver_d3.in_sync, u_receiver_d3.aligned, u_receiver_d3.frames,
@@ -669,7 +683,8 @@ module itacare_tb;
                            u_receiver_d3.alignment_failures, u_receiver_d3.reference_exhausted,
                            u_receiver_d3.window_frames, u_receiver_d3.window_bits_closed,
                            u_receiver_d3.window_start, u_receiver_d3.window_end,
-                           u_receiver_d3.payload_nibbles, u_receiver_d3.pass_through_frames};
+                           u_receiver_d3.payload_nibbles, u_receiver_d3.pass_through_frames,
+                           u_receiver_d3.lead_in_errors, u_receiver_d3.first_frame_nibble};
             end
         endcase
         return status;
@@ -878,6 +893,9 @@ module itacare_tb;
               $sformatf("direction %0d: %0d symbols break the trellis code %s", direction, status.code_violations, when));
         check(status.sync_losses == 0,
               $sformatf("direction %0d: regenerated frame sync lost %0d times %s", direction, status.sync_losses, when));
+        check(status.lead_in_errors == 0,
+              $sformatf("direction %0d: %0d nonzero on-time samples ahead of the first symbol %s", direction,
+                        status.lead_in_errors, when));
     endtask
 
     // -------------------------------------------------------------------------
@@ -994,18 +1012,33 @@ module itacare_tb;
                         done = 0;
             end while (done == 0 && symbols < FRAME_NIBBLES + 200);
             check(u_receiver_d0.in_sync != 0,
-                  $sformatf("direction 0: no regenerated frame structure %0d symbols after enable (%0d nibbles, %0d all ones, %0d sync words)",
-                            symbols, u_receiver_d0.nibble_count, u_receiver_d0.ones_seen, u_receiver_d0.sync_words_seen));
+                  $sformatf("direction 0: no regenerated frame structure %0d symbols after enable (%0d nibbles, %0d all ones, %0d sync words, %0d failed their CRC)",
+                            symbols, u_receiver_d0.nibble_count, u_receiver_d0.ones_seen, u_receiver_d0.sync_words_seen,
+                            u_receiver_d0.hunt_failures));
             check(u_receiver_d1.in_sync != 0,
-                  $sformatf("direction 1: no regenerated frame structure %0d symbols after enable (%0d nibbles, %0d all ones, %0d sync words)",
-                            symbols, u_receiver_d1.nibble_count, u_receiver_d1.ones_seen, u_receiver_d1.sync_words_seen));
+                  $sformatf("direction 1: no regenerated frame structure %0d symbols after enable (%0d nibbles, %0d all ones, %0d sync words, %0d failed their CRC)",
+                            symbols, u_receiver_d1.nibble_count, u_receiver_d1.ones_seen, u_receiver_d1.sync_words_seen,
+                            u_receiver_d1.hunt_failures));
             check(u_receiver_d2.in_sync != 0,
-                  $sformatf("direction 2: no regenerated frame structure %0d symbols after enable (%0d nibbles, %0d all ones, %0d sync words)",
-                            symbols, u_receiver_d2.nibble_count, u_receiver_d2.ones_seen, u_receiver_d2.sync_words_seen));
+                  $sformatf("direction 2: no regenerated frame structure %0d symbols after enable (%0d nibbles, %0d all ones, %0d sync words, %0d failed their CRC)",
+                            symbols, u_receiver_d2.nibble_count, u_receiver_d2.ones_seen, u_receiver_d2.sync_words_seen,
+                            u_receiver_d2.hunt_failures));
             check(u_receiver_d3.in_sync != 0,
-                  $sformatf("direction 3: no regenerated frame structure %0d symbols after enable (%0d nibbles, %0d all ones, %0d sync words)",
-                            symbols, u_receiver_d3.nibble_count, u_receiver_d3.ones_seen, u_receiver_d3.sync_words_seen));
+                  $sformatf("direction 3: no regenerated frame structure %0d symbols after enable (%0d nibbles, %0d all ones, %0d sync words, %0d failed their CRC)",
+                            symbols, u_receiver_d3.nibble_count, u_receiver_d3.ones_seen, u_receiver_d3.sync_words_seen,
+                            u_receiver_d3.hunt_failures));
             $display("[%0t] regenerated frames found %0d symbols after enable", $time, symbols);
+        end
+
+        // The regenerator starts its frame at the first nibble request
+        for (int d = 0; d < 4; d++) begin
+            int first;
+            first = receiver_status(d).first_frame_nibble;
+            if (first < 0)
+                fail($sformatf("direction %0d: no regenerated frame confirmed by its CRC", d));
+            else if (first != 0)
+                fail($sformatf("direction %0d: first regenerated frame starts at transmitted symbol %0d, not 0", d,
+                               first));
         end
         wait_aligned(4'b1111, 1400);
 
@@ -1241,9 +1274,19 @@ module itacare_tb;
         logic [31:0] word;
         int          strobes_before;
         int          strobes_after;
+        int          compared_before    [4];
+        int          transmitted_before [4];
 
+        // Payload flows on every direction before the first host reset
+        top_write(TOP_JB_START, 32'd4);
         start_data_traffic();
-        wait_symbols(60);
+        wait_aligned(4'b1111, 3400);
+        wait_symbols(20);
+        for (int d = 0; d < 4; d++) begin
+            check_clean_payload(d, "before the host resets");
+            compared_before[d]    = receiver_status(d).compared_nibbles;
+            transmitted_before[d] = afe_strobes(TRANSMIT_PART[d]);
+        end
         trx_read(PART_C1, TRX_SYMBOL_COUNT, count_before);
         strobes_before = afe_strobes(PART_C1);
 
@@ -1266,11 +1309,11 @@ module itacare_tb;
             // Coefficient read in flight, which waits for the host slot
             trx_write(PART_N0, TRX_COEF_SELECT, {6'h0, 2'(MEMORY_ECHO), 8'd10});
             host_reset_pulse(delay, 1'b0, trx_address(PART_N0, TRX_COEF_LOW), 32'h0);
-            first_access_read({4'h0, TOP_JB_START}, 32'h80, "JB_START");
+            first_access_read({4'h0, TOP_JB_START}, 32'd4, "JB_START");
         end
 
-        // The core side kept running: every strobe was processed, and the
-        // transmitted symbols keep the trellis code
+        // The core side kept running: every strobe was processed, and each
+        // direction carried its payload without a gap or an error
         strobes_after = afe_strobes(PART_C1);
         trx_read(PART_C1, TRX_SYMBOL_COUNT, value);
         begin
@@ -1289,6 +1332,24 @@ module itacare_tb;
             check(status.code_violations == 0,
                   $sformatf("direction %0d: %0d symbols break the trellis code across host resets", d,
                             status.code_violations));
+        end
+        wait_symbols(20);
+        for (int d = 0; d < 4; d++) begin
+            receiver_status_t status;
+            int               compared;
+            int               symbols;
+            status   = receiver_status(d);
+            compared = status.compared_nibbles - compared_before[d];
+            symbols  = afe_strobes(TRANSMIT_PART[d]) - transmitted_before[d];
+            $display("direction %0d: %0d payload nibbles in %0d symbols across the host resets", d, compared, symbols);
+            check_clean_payload(d, "across the host resets");
+            check(status.in_sync != 0 && status.aligned != 0,
+                  $sformatf("direction %0d: payload lost across the host resets (in sync %0d, aligned %0d)", d,
+                            status.in_sync, status.aligned));
+            // Frame overhead takes four nibbles a frame
+            check(compared >= symbols - 4 * (symbols / FRAME_NIBBLES + 1) - 2 && compared <= symbols + 2,
+                  $sformatf("direction %0d: %0d payload nibbles compared in %0d symbols across the host resets", d,
+                            compared, symbols));
         end
         for (int p = 0; p < 4; p++) begin
             trx_read(p, TRX_CONTROL, value);

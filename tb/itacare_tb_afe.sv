@@ -13,7 +13,8 @@ module itacare_tb_afe
     output logic               tx_req,
     input  logic [11:0]        tx_data,
     output logic               on_time,
-    output logic signed [11:0] on_time_sample
+    output logic signed [11:0] on_time_sample,
+    output int                 on_time_symbol
 );
 
     // -------------------------------------------------------------------------
@@ -150,6 +151,7 @@ module itacare_tb_afe
         tx_req         = 1'b0;
         on_time        = 1'b0;
         on_time_sample = '0;
+        on_time_symbol = 0;
     end
 
     // -------------------------------------------------------------------------
@@ -171,6 +173,7 @@ module itacare_tb_afe
             if ((tx_count & 3) == 3) begin
                 on_time        <= 1'b1;
                 on_time_sample <= signed'(tx_data);
+                on_time_symbol <= tx_count / 4;
             end
             tx_count++;
         end

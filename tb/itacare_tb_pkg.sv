@@ -18,6 +18,11 @@ package itacare_tb_pkg;
     localparam int MAX_PAYLOAD       = 32768;
     localparam int END_OF_FILE       = 32'hDEAD_BEEF;
 
+    // On-time samples after enable that precede the first transmitted
+    // symbol, namely the zero entered at enable and three symbols of filter
+    // delay
+    localparam int LEAD_IN_SYMBOLS   = 4;
+
     localparam int SOURCE_DATA       = 0;
     localparam int SOURCE_ACTIVATION = 1;
     localparam int SOURCE_ERRORS     = 2;

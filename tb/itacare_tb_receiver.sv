@@ -7,7 +7,8 @@ module itacare_tb_receiver
 (
     input  logic               clk,
     input  logic               on_time,
-    input  logic signed [11:0] on_time_sample
+    input  logic signed [11:0] on_time_sample,
+    input  int                 on_time_symbol
 );
 
     // -------------------------------------------------------------------------
@@ -32,6 +33,8 @@ module itacare_tb_receiver
     int          history_pointer;
     logic [22:0] descrambler;
     int          symbols;
+    int          line_started;
+    int          lead_in_errors;
 
     // Trellis code check
     logic        code_y0 [4];
@@ -46,10 +49,12 @@ module itacare_tb_receiver
     // -------------------------------------------------------------------------
 
     logic [3:0]  nibbles [4096];
+    realtime     nibble_times [4096];
     int          nibble_count;
     int          sync_words_seen;
     int          ones_seen;
     int          in_sync;
+    int          first_frame_nibble;
     int          position;
     int          missed_syncs;
     logic [5:0]  crc;
@@ -62,10 +67,17 @@ module itacare_tb_receiver
     int          flagged_frames;
     int          pass_through_frames;
     realtime     frame_start;
-    realtime     sample_time_last;
-    realtime     sample_interval;
     int          frame_flags [$];
     realtime     frame_flag_starts [$];
+
+    // Frame hunt, one candidate for each sync word seen
+    localparam int HUNT_CANDIDATES = 16;
+
+    int          hunt_count;
+    int          hunt_start    [HUNT_CANDIDATES];
+    logic [5:0]  hunt_crc      [HUNT_CANDIDATES];
+    logic [5:0]  hunt_received [HUNT_CANDIDATES];
+    int          hunt_failures;
 
     // -------------------------------------------------------------------------
     // Payload alignment and comparison
@@ -124,6 +136,7 @@ module itacare_tb_receiver
         history_pointer  = 0;
         descrambler      = '0;
         symbols          = 0;
+        line_started     = 0;
         code_known       = 0;
         code_fill        = 0;
         code_state       = '0;
@@ -131,8 +144,10 @@ module itacare_tb_receiver
         sync_words_seen  = 0;
         ones_seen        = 0;
         in_sync          = 0;
+        first_frame_nibble = -1;
         position         = 0;
         missed_syncs     = 0;
+        hunt_count       = 0;
         candidate_count  = 0;
         candidate_position = 0;
         window_open      = 0;
@@ -140,6 +155,8 @@ module itacare_tb_receiver
 
     task automatic clear_counts();
         code_violations         = 0;
+        lead_in_errors          = 0;
+        hunt_failures           = 0;
         frames                  = 0;
         crc_good                = 0;
         crc_errors              = 0;
@@ -186,8 +203,6 @@ module itacare_tb_receiver
         restart();
         clear_counts();
         frame_start      = 0;
-        sample_time_last = 0;
-        sample_interval  = 0;
         crc              = '0;
         crc_received     = '0;
         overhead         = '0;
@@ -348,40 +363,19 @@ module itacare_tb_receiver
         crc = '0;
     endfunction
 
-    function automatic void frame_nibble(input logic [3:0] nibble, input realtime sample_time);
-        logic [3:0] previous;
-        int         lookback;
-
-        nibbles[nibble_count & 4095] = nibble;
-        nibble_count++;
-        if (nibble == 4'hF)
-            ones_seen++;
-        if (nibble_count > 1 && nibble == SYNC_LOW && nibbles[(nibble_count - 2) & 4095] == SYNC_HIGH)
-            sync_words_seen++;
-
-        if (in_sync == 0) begin
-            if (nibble_count < FRAME_NIBBLES + 2)
-                return;
-            previous = nibbles[(nibble_count - 2) & 4095];
-            lookback = nibble_count - 1 - FRAME_NIBBLES;
-            if (previous == SYNC_HIGH && nibble == SYNC_LOW
-                && nibbles[(lookback - 1) & 4095] == SYNC_HIGH && nibbles[lookback & 4095] == SYNC_LOW) begin
-                in_sync      = 1;
-                missed_syncs = 0;
-                position     = 1;
-                start_frame(sample_time - sample_interval);
-            end
-            return;
-        end
+    // One nibble of a frame in sync
+    function automatic void track_frame(input int index);
+        logic [3:0] nibble;
+        nibble = nibbles[index & 4095];
 
         position++;
         if (position == FRAME_NIBBLES) begin
             position = 0;
-            start_frame(sample_time);
+            start_frame(nibble_times[index & 4095]);
         end
 
         if (position == 1) begin
-            if (nibbles[(nibble_count - 2) & 4095] == SYNC_HIGH && nibble == SYNC_LOW) begin
+            if (nibbles[(index - 1) & 4095] == SYNC_HIGH && nibble == SYNC_LOW) begin
                 missed_syncs = 0;
             end else begin
                 missed_syncs++;
@@ -419,10 +413,86 @@ module itacare_tb_receiver
         end
     endfunction
 
+    // The frame of a confirmed sync word is checked again from its start, so
+    // that its payload and CRC count like those of every later frame
+    function automatic void lock(input int start, input int index);
+        in_sync      = 1;
+        missed_syncs = 0;
+        hunt_count   = 0;
+        position     = FRAME_NIBBLES - 1;
+        if (first_frame_nibble < 0)
+            first_frame_nibble = start;
+        for (int k = start; k <= index; k++)
+            track_frame(k);
+    endfunction
+
+    // Every sync word opens a candidate, which sets the frame in sync when
+    // the CRC at its end matches. One confirmed frame is enough, so the first
+    // frame after enable is checked. After a restart in which the far end's
+    // scrambler kept its state, the hunt recovers one frame later.
+    function automatic void hunt(input int index);
+        logic [3:0] nibble;
+        int         offset;
+        int         kept;
+        nibble = nibbles[index & 4095];
+
+        kept = 0;
+        for (int i = 0; i < hunt_count; i++) begin
+            offset = index - hunt_start[i];
+            if (offset < 2 + PAYLOAD_NIBBLES) begin
+                hunt_crc[i] = crc6_nibble(hunt_crc[i], nibble);
+            end else if (offset == 2 + PAYLOAD_NIBBLES) begin
+                hunt_crc[i] = crc6_bit(hunt_crc[i], nibble[3]);
+                hunt_crc[i] = crc6_bit(hunt_crc[i], nibble[2]);
+                hunt_received[i][5:4] = nibble[1:0];
+            end else begin
+                hunt_received[i][3:0] = nibble;
+                if (hunt_received[i] == hunt_crc[i]) begin
+                    lock(hunt_start[i], index);
+                    return;
+                end
+                hunt_failures++;
+                continue;
+            end
+            hunt_start[kept]    = hunt_start[i];
+            hunt_crc[kept]      = hunt_crc[i];
+            hunt_received[kept] = hunt_received[i];
+            kept++;
+        end
+        hunt_count = kept;
+
+        if (index >= 1 && nibbles[(index - 1) & 4095] == SYNC_HIGH && nibble == SYNC_LOW
+            && hunt_count < HUNT_CANDIDATES) begin
+            hunt_start[hunt_count]    = index - 1;
+            hunt_crc[hunt_count]      = '0;
+            hunt_received[hunt_count] = '0;
+            hunt_count++;
+        end
+    endfunction
+
+    function automatic void frame_nibble(input logic [3:0] nibble, input realtime sample_time);
+        nibbles[nibble_count & 4095]      = nibble;
+        nibble_times[nibble_count & 4095] = sample_time;
+        nibble_count++;
+        if (nibble == 4'hF)
+            ones_seen++;
+        if (nibble_count > 1 && nibble == SYNC_LOW && nibbles[(nibble_count - 2) & 4095] == SYNC_HIGH)
+            sync_words_seen++;
+
+        if (in_sync != 0)
+            track_frame(nibble_count - 1);
+        else
+            hunt(nibble_count - 1);
+    endfunction
+
     // -------------------------------------------------------------------------
     // On-time samples
     // -------------------------------------------------------------------------
 
+    // The descrambler starts from zero on the first symbol that the far end
+    // scrambled, as the far end's scrambler does. The samples before it carry
+    // the zero entered at enable and the zeros in the shaping filter, which
+    // would otherwise fill the descrambler and lose the first sync word.
     always @(posedge clk) begin
         if (on_time) begin
             int estimate;
@@ -432,27 +502,39 @@ module itacare_tb_receiver
             logic [3:0] scrambled;
             logic [3:0] nibble;
 
-            // v >>> 3 hides three bits, so take the middle of the interval
-            estimate = 8 * int'(on_time_sample) + 4;
-            if (precode != 0)
-                value = wrap14(estimate + precoder_sum());
-            else
-                value = estimate;
-            history_pointer = (history_pointer + 1) & 127;
-            history[history_pointer] = estimate;
+            if (on_time_symbol == 0)
+                line_started = 1;
 
-            level     = slice_level(value);
-            index     = 5'((level + 31) / 2);
-            scrambled = {index[4:2], index[1]};
-            check_code(index[0], index[1]);
+            if (line_started != 0 && on_time_symbol < LEAD_IN_SYMBOLS) begin
+                if (on_time_sample != 0) begin
+                    lead_in_errors++;
+                    if (lead_in_errors <= 4)
+                        $display("[%0t] receiver %s: on-time sample %0d after enable is %0d, not zero", $time,
+                                 name, on_time_symbol, on_time_sample);
+                end
+                history_pointer = (history_pointer + 1) & 127;
+                history[history_pointer] = 0;
+            end else if (line_started != 0) begin
+                // v >>> 3 hides three bits, so take the middle of the interval
+                estimate = 8 * int'(on_time_sample) + 4;
+                if (precode != 0)
+                    value = wrap14(estimate + precoder_sum());
+                else
+                    value = estimate;
+                history_pointer = (history_pointer + 1) & 127;
+                history[history_pointer] = estimate;
 
-            for (int i = 3; i >= 0; i--)
-                nibble[i] = descramble_bit(scrambled[i]);
+                level     = slice_level(value);
+                index     = 5'((level + 31) / 2);
+                scrambled = {index[4:2], index[1]};
+                check_code(index[0], index[1]);
 
-            sample_interval  = $realtime - sample_time_last;
-            sample_time_last = $realtime;
-            symbols++;
-            frame_nibble(nibble, $realtime);
+                for (int i = 3; i >= 0; i--)
+                    nibble[i] = descramble_bit(scrambled[i]);
+
+                symbols++;
+                frame_nibble(nibble, $realtime);
+            end
         end
     end
 
