@@ -511,6 +511,16 @@ module itacare_tb;
         end
     end
 
+    // Receive samples taken by n0
+    logic [13:0] n0_samples [$];
+    int          n0_recording;
+
+    initial n0_recording = 0;
+
+    always @(posedge clk_core)
+        if (n0_recording != 0 && afe_rx_valid[PART_N0])
+            n0_samples.push_back(afe_rx_data[PART_N0]);
+
     // -------------------------------------------------------------------------
     // Bench helpers
     // -------------------------------------------------------------------------
@@ -748,6 +758,9 @@ module itacare_tb;
         check(crc == 6'(CRC_ALL_ONES), $sformatf("bench CRC of an all-ones frame is %h, not %h", crc, CRC_ALL_ONES));
     endfunction
 
+    localparam logic [9:0] ZERO_AFTER_RESET [5] = '{TRX_SYMBOL_CYCLES, TRX_OVERRUN, TRX_COEF_SELECT,
+                                                    TRX_SYMBOL_COUNT, TRX_LAST_ERROR};
+
     task automatic check_identity();
         logic [31:0] word;
         logic [15:0] half;
@@ -776,6 +789,11 @@ module itacare_tb;
             check(half == 16'h0, $sformatf("%s CONTROL reads %h after reset", part_name(p), half));
             trx_read(p, TRX_STATUS, half);
             check(half == 16'h0, $sformatf("%s STATUS reads %h after reset", part_name(p), half));
+            foreach (ZERO_AFTER_RESET[i]) begin
+                trx_read(p, ZERO_AFTER_RESET[i], half);
+                check(half == 16'h0, $sformatf("%s register %h reads %h after reset", part_name(p),
+                                               ZERO_AFTER_RESET[i], half));
+            end
             coef_read(p, MEMORY_FFE, 0, word);
             check(word == 32'h4000_0000, $sformatf("%s FFE word 0 reads %h after reset, not 4.0", part_name(p), word));
         end
@@ -1208,7 +1226,7 @@ module itacare_tb;
         report_symbol_cycles(most);
         for (int p = 0; p < 4; p++) begin
             trx_read(p, TRX_SYMBOL_CYCLES, value);
-            check(value <= 96, $sformatf("%s SYMBOL_CYCLES %0d over 96 at the shortest interval", part_name(p), value));
+            check(value == 95, $sformatf("%s SYMBOL_CYCLES %0d at the shortest interval, not 95", part_name(p), value));
             trx_read(p, TRX_OVERRUN, value);
             check(value == 0, $sformatf("%s OVERRUN %0d with strobes 96 cycles apart", part_name(p), value));
             trx_read(p, TRX_STATUS, value);
@@ -1413,6 +1431,10 @@ module itacare_tb;
                             value, 16'h0123 + 16'(k)));
             trx_read(PART_N0, TRX_CONTROL, value);
             check(value == 16'h0, $sformatf("n0 CONTROL %h after the core reset", value));
+            trx_read(PART_N0, TRX_LAST_ERROR, value);
+            check(value == 16'h0, $sformatf("n0 LAST_ERROR %h after the core reset", value));
+            trx_read(PART_N0, TRX_ERROR_LEVEL, value);
+            check(value == 16'h7FFF, $sformatf("n0 ERROR_LEVEL %h after the core reset", value));
         end
 
         // First access after the reset ends, in mid-traffic
@@ -1447,6 +1469,73 @@ module itacare_tb;
                 nonzero++;
         end
         check(nonzero > 0, "c0 does not transmit after the core reset");
+
+        check_reset_in_bist();
+    endtask
+
+    // Words outside the taps and sets in use, at both ends of each range
+    localparam int CLEARED_ECHO     [4] = '{90, 127, 200, 255};
+    localparam int CLEARED_FEEDBACK [4] = '{81, 127, 208, 255};
+
+    // A core reset during BIST leaves every engine idle: no clear pass
+    // follows later, and the next BIST runs as usual
+    task automatic check_reset_in_bist();
+        logic [31:0] word;
+        logic [15:0] value;
+        longint      release_cycle;
+
+        foreach (CLEARED_ECHO[i])
+            coef_write(PART_N0, MEMORY_ECHO, CLEARED_ECHO[i], 32'hA500_0000 | 32'(i + 1));
+        foreach (CLEARED_FEEDBACK[i])
+            coef_write(PART_N0, MEMORY_FEEDBACK, CLEARED_FEEDBACK[i], 32'h5A00_0000 | 32'(i + 1));
+        coef_write(PART_N0, MEMORY_FFE, 1, 32'h0012_3400);
+        coef_write(PART_N0, MEMORY_FFE, 15, 32'hFFED_CC00);
+
+        top_write(TOP_MBIST, 32'h1);
+        do
+            top_read(TOP_MBIST, word);
+        while ((word & 32'h6) == 0);
+        wait_core(1500);
+        host_edge();
+        core_reset_pulse(release_cycle);
+
+        top_read(TOP_MBIST, word);
+        check(word == 32'h0, $sformatf("MBIST %h after a core reset during BIST", word));
+        foreach (CLEARED_ECHO[i]) begin
+            coef_read(PART_N0, MEMORY_ECHO, CLEARED_ECHO[i], word);
+            check(word == 32'h0, $sformatf("n0 echo word %0d reads %h after the clear pass", CLEARED_ECHO[i], word));
+        end
+        foreach (CLEARED_FEEDBACK[i]) begin
+            coef_read(PART_N0, MEMORY_FEEDBACK, CLEARED_FEEDBACK[i], word);
+            check(word == 32'h0, $sformatf("n0 feedback word %0d reads %h after the clear pass", CLEARED_FEEDBACK[i],
+                                           word));
+        end
+        coef_read(PART_N0, MEMORY_FEEDBACK, 128, word);
+        check(word == 32'h0, $sformatf("n0 precoder word 128 reads %h after the clear pass", word));
+        coef_read(PART_N0, MEMORY_FFE, 0, word);
+        check(word == 32'h4000_0000, $sformatf("n0 FFE word 0 reads %h after the core reset", word));
+        coef_read(PART_N0, MEMORY_FFE, 1, word);
+        check(word == 32'h0, $sformatf("n0 FFE word 1 reads %h after the core reset", word));
+        coef_read(PART_N0, MEMORY_FFE, 15, word);
+        check(word == 32'h0, $sformatf("n0 FFE word 15 reads %h after the core reset", word));
+
+        // Words written now must outlast a BIST run's length
+        for (int p = 0; p < 4; p++)
+            coef_write(p, MEMORY_ECHO, 200, 32'hC0DE_0000 | 32'(p));
+        wait_core(7000);
+        for (int p = 0; p < 4; p++) begin
+            trx_read(p, TRX_STATUS, value);
+            check(value == 16'h0, $sformatf("%s STATUS %h long after a core reset during BIST", part_name(p), value));
+            coef_read(p, MEMORY_ECHO, 200, word);
+            check(word == (32'hC0DE_0000 | 32'(p)),
+                  $sformatf("%s echo word 200 reads %h long after a core reset during BIST", part_name(p), word));
+        end
+        top_read(TOP_MBIST, word);
+        check(word == 32'h0, $sformatf("MBIST %h long after a core reset during BIST", word));
+
+        top_write(TOP_MBIST, 32'h1);
+        wait_bist(word);
+        check(word[3] == 1'b0 && word[11:4] == 8'h0, $sformatf("MBIST %h after a core reset during BIST", word));
     endtask
 
     // -------------------------------------------------------------------------
@@ -1538,6 +1627,113 @@ module itacare_tb;
         check((result & 32'h4) != 0, $sformatf("BIST not done, MBIST %h", result));
     endtask
 
+    // One FFE pass checked tap by tap. The echo and feedback memories are
+    // cleared and do not adapt, so xc is the AFE sample and B is zero. The
+    // snapshot is taken with the strobes held, and c_1 is then rewritten
+    // through its high half alone, which keeps the low half of the holding
+    // register from the read before it.
+    localparam logic [15:0] MU_FFE_STEP      = {1'b0, 5'd6, 5'd5, 5'd10};
+    localparam int          FFE_FILL_SYMBOLS = 20;
+
+    function automatic longint sample_value(input logic [13:0] sample);
+        return longint'(signed'(sample));
+    endfunction
+
+    // The AFE stops at the limit, and the last symbol's work ends
+    task automatic wait_strobe_limit(input int part, input int limit);
+        while (afe_strobes(part) < limit)
+            wait_core(8);
+        wait_core(120);
+    endtask
+
+    task automatic check_ffe_step();
+        logic [31:0] word;
+        logic [15:0] value;
+        logic [23:0] at_strobe [16];
+        logic [23:0] start    [16];
+        logic [23:0] expected;
+        longint      product;
+        longint      sum;
+        int          error_previous;
+        int          level_previous;
+        int          level;
+        int          magnitude;
+        int          newest;
+        int          limit;
+        int          y;
+        int          d;
+        int          e;
+
+        // Fill the sample line
+        trx_write(PART_N0, TRX_MU, MU_FFE_STEP);
+        trx_write(PART_N0, TRX_SYMBOL_CYCLES, 16'h0);
+        afe_source(PART_N0, SOURCE_ACTIVATION, 0);
+        limit = afe_strobes(PART_N0) + FFE_FILL_SYMBOLS;
+        afe_strobe_limit(PART_N0, limit);
+        n0_samples.delete();
+        n0_recording = 1;
+        start_partition(PART_N0, CONTROL_ENABLE | CONTROL_ADAPT_FFE);
+        wait_strobe_limit(PART_N0, limit);
+        check(n0_samples.size() == FFE_FILL_SYMBOLS,
+              $sformatf("n0 took %0d samples, expected %0d", n0_samples.size(), FFE_FILL_SYMBOLS));
+
+        // Snapshot with the strobes held
+        for (int k = 0; k < 16; k++) begin
+            coef_read(PART_N0, MEMORY_FFE, k, word);
+            check(word[7:0] == 8'h0, $sformatf("n0 FFE word %0d reads %h, low byte set", k, word));
+            at_strobe[k] = word[31:8];
+            start[k]     = word[31:8];
+        end
+        trx_read(PART_N0, TRX_LAST_ERROR, value);
+        error_previous = int'(signed'(value));
+        trx_read(PART_N0, TRX_ERROR_LEVEL, value);
+        level_previous = int'(value);
+        trx_read(PART_N0, TRX_SYMBOL_CYCLES, value);
+        check(value == 16'd95, $sformatf("n0 SYMBOL_CYCLES %0d, not 95", value));
+
+        // c_1 written whole, then its high half alone
+        coef_write(PART_N0, MEMORY_FFE, 1, 32'h0003_5A00);
+        trx_read(PART_N0, TRX_COEF_LOW, value);
+        check(value == 16'h5A00, $sformatf("n0 FFE word 1 low half reads %h after a write of 5A00", value));
+        trx_write(PART_N0, TRX_COEF_HIGH, 16'hFFFD);
+        start[1] = 24'hFFFD5A;
+
+        // One symbol
+        afe_strobe_limit(PART_N0, limit + 1);
+        wait_strobe_limit(PART_N0, limit + 1);
+        n0_recording = 0;
+        newest = n0_samples.size() - 1;
+        if (newest != FFE_FILL_SYMBOLS) begin
+            fail($sformatf("n0 took %0d samples in the checked symbol", newest + 1 - FFE_FILL_SYMBOLS));
+            return;
+        end
+
+        for (int k = 0; k < 16; k++) begin
+            product  = longint'(error_previous) * sample_value(n0_samples[newest - 1 - k]);
+            expected = start[k] - 24'(product >>> MU_FFE_STEP[4:0]);
+            coef_read(PART_N0, MEMORY_FFE, k, word);
+            check(word == {expected, 8'h00},
+                  $sformatf("n0 FFE c_%0d is %h after one update from %h with e %0d, expected %h", k, word[31:8],
+                            start[k], error_previous, expected));
+        end
+
+        // Error and level of the checked symbol
+        sum = 0;
+        for (int k = 0; k < 16; k++)
+            sum += longint'(signed'(at_strobe[k][23:8])) * sample_value(n0_samples[newest - k]);
+        y = saturate(int'(sum >>> 12), 16);
+        d = slice_level(y);
+        e = saturate(y - 256 * d, 16);
+        trx_read(PART_N0, TRX_LAST_ERROR, value);
+        check(int'(signed'(value)) == e, $sformatf("n0 LAST_ERROR %0d, expected %0d (y %0d)", int'(signed'(value)), e, y));
+        magnitude = (e < 0) ? -e : e;
+        level     = level_previous + ((magnitude - level_previous) >>> 6);
+        trx_read(PART_N0, TRX_ERROR_LEVEL, value);
+        check(int'(value) == level, $sformatf("n0 ERROR_LEVEL %0d after %0d with |e| %0d, expected %0d", value,
+                                              level_previous, magnitude, level));
+        afe_strobe_limit(PART_N0, 0);
+    endtask
+
     task automatic run_coef_access();
         logic [31:0] word;
         logic [31:0] previous;
@@ -1602,6 +1798,8 @@ module itacare_tb;
                 check((value & STATUS_REFUSED) == 0, $sformatf("%s STATUS %h refused flag not cleared", part_name(p), value));
             end
         end
+
+        check_ffe_step();
     endtask
 
     // -------------------------------------------------------------------------

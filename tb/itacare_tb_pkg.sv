@@ -59,6 +59,7 @@ package itacare_tb_pkg;
     localparam logic [9:0]  TRX_COEF_LOW       = 10'h009;
     localparam logic [9:0]  TRX_COEF_HIGH      = 10'h00A;
     localparam logic [9:0]  TRX_SYMBOL_COUNT   = 10'h00B;
+    localparam logic [9:0]  TRX_LAST_ERROR     = 10'h00C;
 
     localparam int MEMORY_ECHO     = 0;
     localparam int MEMORY_FEEDBACK = 1;
