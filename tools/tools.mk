@@ -38,7 +38,7 @@ layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 LAYOUT_TO_PLACE   := do-yosys-canonicalize do-yosys do-1_synth do-floorplan do-place
 LAYOUT_TO_GRT     := do-cts do-5_1_grt
-LAYOUT_TO_FINAL   := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+LAYOUT_TO_FINAL   := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # A script in one session of the place-and-route tool.
 # $(call layout_script,SCRIPT)
