@@ -26,8 +26,8 @@ TRX_RTL     := $(COMMON_RTL) $(sort $(wildcard rtl/trx/*.sv))
 TOP_RTL     := $(TRX_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 COMMON_FLOW := $(sort $(wildcard flow/common/*.tcl))
-TRX_FLOW    := $(COMMON_FLOW) $(sort $(wildcard flow/trx/*.tcl flow/trx/*.mk))
-TOP_FLOW    := $(COMMON_FLOW) $(sort $(wildcard flow/itacare/*.tcl flow/itacare/*.mk))
+TRX_FLOW    := $(COMMON_FLOW) $(sort $(wildcard flow/trx/*.tcl flow/trx/*.mk flow/trx/*.json))
+TOP_FLOW    := $(COMMON_FLOW) $(sort $(wildcard flow/itacare/*.tcl flow/itacare/*.mk flow/itacare/*.json))
 
 SLOW_LIBS   := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
@@ -92,7 +92,14 @@ $(call done,global-route-trx): $(STAMPS)/global-route-trx.sha256
 	@touch $@
 global-route-trx: $(call done,global-route-trx)
 
-$(eval $(call stamp,final-trx,$(call results,trx)/5_1_grt.def $(TRX_FLOW) $(TOOL_SETTINGS),$(call done,global-route-trx)))
+# Both SRAM layouts in one library, each shared leaf cell once
+SRAM_LIBRARY := $(BUILD)/trx/srams.gds
+SRAM_GDS     := $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+$(SRAM_LIBRARY): flow/common/gds_library.py $(SRAM_GDS)
+	@mkdir -p $(@D)
+	python3 flow/common/gds_library.py --out $@ $(SRAM_GDS)
+
+$(eval $(call stamp,final-trx,$(call results,trx)/5_1_grt.def $(SRAM_LIBRARY) $(TRX_FLOW) $(TOOL_SETTINGS),$(call done,global-route-trx) $(SRAM_LIBRARY)))
 $(call done,final-trx): $(STAMPS)/final-trx.sha256
 	$(call layout,trx,$(LAYOUT_TO_FINAL)) > $(BUILD)/trx_final.log
 	@touch $@
@@ -124,12 +131,52 @@ $(call done,equiv-trx): $(STAMPS)/equiv-trx.sha256
 equiv-trx: $(call done,equiv-trx)
 
 # -----------------------------------------------------------------------------
+# Physical checks of the partition
+# -----------------------------------------------------------------------------
+
+.PHONY: drc-trx lvs-trx
+
+# The kit's decks run on the filled GDS, density rules included. The SRAM
+# layouts do not match their own netlists in the kit's LVS deck (three of
+# their leaf cells fail alone too), so LVS takes them as black boxes: a copy
+# of the GDS keeps only their pins, and their netlists only their ports. The
+# LVS netlist holds decap and fill cells, since decap cells carry devices.
+KLAYOUT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+TRX_GDS       := $(call results,trx)/6_final.gds
+TRX_CHECKS    := $(BUILD)/trx/checks
+SRAM_CDLS     := $(foreach m,$(SRAMS),$(SRAM_DIR)/cdl/$(m).cdl)
+CELL_CDL      := $(KIT_DIR)/cdl/sg13g2_stdcell.cdl
+
+$(eval $(call stamp,drc-trx,$(TRX_GDS),$(call done,final-trx)))
+$(call done,drc-trx): $(STAMPS)/drc-trx.sha256
+	rm -rf $(TRX_CHECKS)/drc
+	python3 $(KLAYOUT_DECKS)/drc/run_drc.py --path $(TRX_GDS) --topcell trx --mp=$(THREADS) \
+	    --run_dir $(TRX_CHECKS)/drc > $(BUILD)/trx_drc.log
+	@touch $@
+drc-trx: $(call done,drc-trx)
+
+$(eval $(call stamp,lvs-trx,$(TRX_GDS) $(call results,trx)/6_final.odb flow/common/netlist_cdl.tcl flow/common/lvs_black_boxes.py,$(call done,final-trx)))
+$(call done,lvs-trx): $(STAMPS)/lvs-trx.sha256
+	rm -rf $(TRX_CHECKS)/lvs && mkdir -p $(TRX_CHECKS)/lvs
+	CDL_SOURCE=$(call results,trx)/6_final.odb CDL_MASTERS="$(CELL_CDL) $(SRAM_CDLS)" \
+	CDL_FILE=$(TRX_CHECKS)/lvs/trx_cells.cdl \
+	    $(call layout_script,flow/common/netlist_cdl.tcl) > $(BUILD)/trx_cdl.log
+	python3 flow/common/lvs_black_boxes.py --gds $(TRX_GDS) --gds-out $(TRX_CHECKS)/lvs/trx.gds --top trx \
+	    --cdl $(SRAM_CDLS) --cdl-out $(TRX_CHECKS)/lvs/macros.cdl --macros $(SRAMS)
+	cat $(CELL_CDL) $(TRX_CHECKS)/lvs/macros.cdl $(TRX_CHECKS)/lvs/trx_cells.cdl > $(TRX_CHECKS)/lvs/trx.cdl
+	python3 $(KLAYOUT_DECKS)/lvs/run_lvs.py --layout $(TRX_CHECKS)/lvs/trx.gds --netlist $(TRX_CHECKS)/lvs/trx.cdl \
+	    --topcell trx --run_mode=deep --run_dir $(TRX_CHECKS)/lvs > $(BUILD)/trx_lvs.log
+	@touch $@
+lvs-trx: $(call done,lvs-trx)
+
+# -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------
 
-.PHONY: synth-itacare place-itacare
+.PHONY: synth-itacare place-itacare global-route-itacare
 
-TOP_KEEP := frame_regen jitter_buffer timing_loop host_port reg_file reg_bus_stage mbist_ctrl test_ctrl
+TOP_KEEP := frame_regen jitter_buffer timing_loop host_port reg_file reg_bus_stage mbist_ctrl test_ctrl \
+            reset_sync bist_stage
 
 $(eval $(call stamp,synth-itacare,$(TOP_RTL) constraints/itacare.sdc $(TRX_VIEWS)/trx_slow.lib $(SYNTH_FILES),$(call done,views-trx)))
 $(call done,synth-itacare): $(STAMPS)/synth-itacare.sha256
@@ -145,6 +192,12 @@ $(call done,place-itacare): $(STAMPS)/place-itacare.sha256
 	@touch $@
 place-itacare: $(call done,place-itacare)
 
+$(eval $(call stamp,global-route-itacare,$(TOP_PLACED) $(TOP_FLOW) constraints/itacare.sdc $(TOOL_SETTINGS),$(call done,place-itacare)))
+$(call done,global-route-itacare): $(STAMPS)/global-route-itacare.sha256
+	$(call layout,itacare,$(LAYOUT_TO_GRT)) > $(BUILD)/itacare_global_route.log
+	@touch $@
+global-route-itacare: $(call done,global-route-itacare)
+
 # -----------------------------------------------------------------------------
 # Pictures
 # -----------------------------------------------------------------------------
@@ -153,12 +206,13 @@ place-itacare: $(call done,place-itacare)
 
 # One picture for each stage that has been built
 TRX_STAGE_DEFS = $(wildcard $(foreach stage,3_place 5_1_grt 6_final,$(call results,trx)/$(stage).def))
+TOP_STAGE_DEFS = $(wildcard $(foreach stage,3_place 5_1_grt,$(call results,itacare)/$(stage).def))
 
 pictures: place-trx
 	$(foreach def,$(TRX_STAGE_DEFS),\
 	    $(call picture,$(BASE_LEFS),$(def),$(BUILD)/trx_$(basename $(notdir $(def))).png) > /dev/null;)
-	$(if $(wildcard $(TOP_PLACED)),\
-	    $(call picture,$(BASE_LEFS) $(TRX_VIEWS)/trx.lef,$(TOP_PLACED),$(BUILD)/itacare_3_place.png) > /dev/null)
+	$(foreach def,$(TOP_STAGE_DEFS),\
+	    $(call picture,$(BASE_LEFS) $(TRX_VIEWS)/trx.lef,$(def),$(BUILD)/itacare_$(basename $(notdir $(def))).png) > /dev/null;)
 
 # -----------------------------------------------------------------------------
 # Checks

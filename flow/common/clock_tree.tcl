@@ -9,41 +9,45 @@ set dbu   [$block getDbUnitsPerMicron]
 # Tree nets
 # -----------------------------------------------------------------------------
 
-# The tree is walked from each clock port through buffers and inverters. A
-# leaf net drives a register, latch, clock gate or macro; the nets above the
-# leaves form the trunk.
-proc tree_cell { inst } {
-    return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+# A tree is walked from its root nets through the cells that the pattern
+# names. A leaf net drives a register, latch, clock gate or macro; the nets
+# above the leaves form the trunk.
+proc tree_walk { roots pattern } {
+    set leaves  {}
+    set trunk   {}
+    set waiting $roots
+    set seen    [dict create]
+    while { [llength $waiting] } {
+        set waiting [lassign $waiting net]
+        if { [dict exists $seen [$net getName]] } { continue }
+        dict set seen [$net getName] 1
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if { ![$iterm isInputSignal] } { continue }
+            set inst [$iterm getInst]
+            if { [regexp $pattern [[$inst getMaster] getName]] } {
+                foreach output [$inst getITerms] {
+                    if { [$output isOutputSignal] && [$output getNet] ne "NULL" } { lappend waiting [$output getNet] }
+                }
+            } else {
+                incr sinks
+            }
+        }
+        if { $sinks } { lappend leaves $net } else { lappend trunk $net }
+    }
+    return [list $trunk $leaves]
 }
 
-set leaves {}
-set trunk  {}
-set waiting {}
+# From the clock ports the walk also passes the test clock muxes, so that
+# the trunk rule reaches the trees behind them.
+set roots {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         set bterm [$block findBTerm [get_full_name $source]]
-        if { $bterm ne "NULL" && [$bterm getNet] ne "NULL" } { lappend waiting [$bterm getNet] }
+        if { $bterm ne "NULL" && [$bterm getNet] ne "NULL" } { lappend roots [$bterm getNet] }
     }
 }
-set seen [dict create]
-while { [llength $waiting] } {
-    set waiting [lassign $waiting net]
-    if { [dict exists $seen [$net getName]] } { continue }
-    dict set seen [$net getName] 1
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if { ![$iterm isInputSignal] } { continue }
-        set inst [$iterm getInst]
-        if { [tree_cell $inst] } {
-            foreach output [$inst getITerms] {
-                if { [$output isOutputSignal] && [$output getNet] ne "NULL" } { lappend waiting [$output getNet] }
-            }
-        } else {
-            incr sinks
-        }
-    }
-    if { $sinks } { lappend leaves $net } else { lappend trunk $net }
-}
+lassign [tree_walk $roots {^sg13g2_(buf|inv|mux2)_}] trunk leaves
 
 proc net_driver { net } {
     foreach iterm [$net getITerms] {
@@ -68,23 +72,77 @@ proc centre { box } {
 # SRAM clock pins on the register tree
 # -----------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own beside the nearest leaf buffer, fed
-# from that buffer's input, so its clock arrives with the registers' and
-# no leaf exceeds the fanout limit.
+# The tree builder may copy a clock mux into another region, in any drive
+# strength. A copy has the same function and inputs that lead, pin by pin
+# and through buffers and inverters of the same parity, to the same sources,
+# so its tree carries the same clock as the original's.
+proc net_source { net } {
+    set inversions 0
+    while 1 {
+        set driver [net_driver $net]
+        if { $driver eq "" } {
+            return [list [lmap bterm [$net getBTerms] { $bterm getName }] [expr { $inversions % 2 }]]
+        }
+        set inst [$driver getInst]
+        set kind [[$inst getMaster] getName]
+        if { ![regexp {^sg13g2_(buf|inv)_} $kind] } {
+            return [list [$inst getName]/[[$driver getMTerm] getName] [expr { $inversions % 2 }]]
+        }
+        if { [string match sg13g2_inv_* $kind] } { incr inversions }
+        foreach iterm [$inst getITerms] {
+            if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } { set net [$iterm getNet] }
+        }
+    }
+}
+
+proc input_sources { inst } {
+    set sources {}
+    foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+            lappend sources [[$iterm getMTerm] getName] [net_source [$iterm getNet]]
+        }
+    }
+    return $sources
+}
+
+proc clock_copies { net } {
+    set driver [net_driver $net]
+    if { $driver eq "" } { return [list $net] }
+    set original [$driver getInst]
+    regsub {_[0-9]+$} [[$original getMaster] getName] {} function
+    set sources  [input_sources $original]
+    set nets     {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        regsub {_[0-9]+$} [[$inst getMaster] getName] {} kind
+        if { $kind ne $function || [input_sources $inst] ne $sources } { continue }
+        foreach iterm [$inst getITerms] {
+            if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } { lappend nets [$iterm getNet] }
+        }
+    }
+    return $nets
+}
+
+# Each SRAM gets a buffer of its own beside the nearest leaf buffer of the
+# tree built on its own clock, fed from that buffer's input, so its clock
+# arrives with the registers' and no leaf exceeds the fanout limit.
 set by_macro [dict create]
+set macro_net [dict create]
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name net_name
     dict lappend by_macro $inst_name $pin_name
+    dict set macro_net $inst_name $net_name
 }
 set hung 0
 dict for { inst_name pins } $by_macro {
     set inst  [$block findInst $inst_name]
+    set root  [$block findNet [dict get $macro_net $inst_name]]
+    lassign [tree_walk [clock_copies $root] {^sg13g2_(buf|inv)_}] own_trunk own_leaves
     set boxes [lmap pin $pins { [$inst findITerm $pin] getBBox }]
     set x [expr { [tcl::mathop::+ {*}[lmap box $boxes { lindex [centre $box] 0 }]] / [llength $boxes] }]
     set y [expr { [tcl::mathop::+ {*}[lmap box $boxes { lindex [centre $box] 1 }]] / [llength $boxes] }]
 
     set best ""
-    foreach leaf $leaves {
+    foreach leaf $own_leaves {
         set driver [net_driver $leaf]
         if { $driver eq "" } { continue }
         set buffer [$driver getInst]
@@ -101,7 +159,7 @@ dict for { inst_name pins } $by_macro {
         }
     }
     if { $best eq "" } {
-        utl::error FLW 950 "No leaf of the clock tree can take the clock of $inst_name."
+        utl::error FLW 950 "No leaf of the tree on [$root getName] can take the clock of $inst_name."
     }
     lassign $best distance leaf_buffer parent
 

@@ -14,9 +14,13 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 
+# Hardened partitions stay on the tree, which balances their clock pins by
+# the insertion delay that their timing models give.
+set tree_blocks [expr { [info exists ::env(TREE_BLOCKS)] ? $::env(TREE_BLOCKS) : {} }]
+
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if { ![[$inst getMaster] isBlock] } { continue }
+    if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $tree_blocks } { continue }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if { $net eq "NULL" || ![dict exists $clock_nets [$net getName]] } { continue }

@@ -78,13 +78,42 @@ export PRE_GLOBAL_PLACE_TCL   = $(FLOW_LEVEL_DIR)/afe_buffers.tcl
 export SCAN_CHAIN_LIMIT       = 1000
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 
-# Spare groups stand in the two regions, the only rows of top cells. Their
-# share is of the routed cell area, foretold by the growth from placement.
+# The unit fences are released once global placement has filled the
+# regions, and spare groups are then added in the two regions, the only
+# rows of top cells. Their share is of the routed cell area, foretold by the
+# growth from placement.
 export SPARE_AREA_SHARE       = 0.02
 export PLACED_AREA_GROWTH     = 1.05
 export SPARE_GRID             = 200
 export SPARE_REGIONS          = northeast southwest
-export PRE_RESIZE_TCL         = $(FLOW_COMMON_DIR)/spare_cells.tcl
+export PRE_RESIZE_TCL         = $(FLOW_LEVEL_DIR)/release_fences.tcl
 export POST_RESIZE_TCL        = $(FLOW_COMMON_DIR)/place_report.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON_DIR)/place_repair.tcl
 export PLACE_SETUP_MARGIN     = 0.3
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+# As in the partition: leaves of eight at most, the trunk rule applied after
+# the tree, and the SRAM clocks hung on the register tree. The partitions'
+# clock pins stay on the tree as sinks with their own insertion delay.
+export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+export PRE_CTS_TCL            = $(FLOW_COMMON_DIR)/sram_clocks_off.tcl
+export TREE_BLOCKS            = trx
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/clock_tree.tcl
+
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.1
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# The centre channel is over its tracks with the present RTL, so the route
+# is kept with its overflow to be read, and detailed routing waits for a
+# route without it.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_LEVEL_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_COMMON_DIR)/route_report.tcl

@@ -54,7 +54,7 @@ set regions [dict create \
     southwest [list $edge_x $margin [expr { $edge_x + $partition_width }] [expr { $margin + $region_height }]]]
 
 set region_units [dict create \
-    northeast {u_fr0 u_fr1 u_jb0 u_jb1 u_loop u_bus_ne} \
+    northeast {u_fr0 u_fr1 u_jb0 u_jb1 u_loop u_bus_ne u_rst_ne u_bist_ne} \
     southwest {u_fr2 u_fr3 u_jb2 u_jb3 u_host u_regs u_mbist u_test}]
 
 set keep_out_box [list [expr { $die_width - $keep_out }] [expr { $die_height - $keep_out }] $die_width $die_height]

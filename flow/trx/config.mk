@@ -31,7 +31,9 @@ SRAM_DIR                    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS                       = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 
 export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
-export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+# The two SRAM layouts share 88 leaf cells by name, so they are streamed in
+# as one library with each cell once (made by the project's Makefile).
+export ADDITIONAL_GDS       = $(WORK_HOME)/srams.gds
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
@@ -107,3 +109,21 @@ export HOLD_SLACK_MARGIN      = 0.1
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_COMMON_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_COMMON_DIR)/route_report.tcl
+
+# Decap takes every gap that fits sg13g2_decap_4 before detailed routing.
+# Fill cells close the narrower gaps after it, and never include decap,
+# which placed after routing breaks the Metal1 spacing rule.
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_COMMON_DIR)/decap.tcl
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
+
+# -----------------------------------------------------------------------------
+# Metal fill and final report
+# -----------------------------------------------------------------------------
+
+# Metal fill keeps the rule deck's spacings (0.42 um to other metal, 0.6 um
+# between fill shapes), so that Metal2 reaches the 35% global density between
+# the routes. TopMetal2 is left to the top, whose supply straps cross the
+# partition there.
+export USE_FILL               = 1
+override export FILL_CONFIG   = $(FLOW_LEVEL_DIR)/metal_fill.json
+export POST_FINAL_REPORT_TCL  = $(FLOW_COMMON_DIR)/final_report.tcl

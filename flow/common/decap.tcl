@@ -1,0 +1,80 @@
+# -----------------------------------------------------------------------------
+# decap.tcl    Decap cells in the row gaps before detailed routing
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# -----------------------------------------------------------------------------
+# Supply connections
+# -----------------------------------------------------------------------------
+
+# Port buffers, spare cells and the SRAM clock buffers were made by database
+# scripts, so their supply pins join the nets only here.
+global_connect
+
+# -----------------------------------------------------------------------------
+# Decap insertion
+# -----------------------------------------------------------------------------
+
+# Capacitances in pF are estimated from the cells' gate areas (1.42 and
+# 2.84 um2 of thin oxide). The target is twice what the free rows could hold
+# in the smaller cell, so the insertion stops only when no gap fits one.
+set small    [$db findMaster sg13g2_decap_4]
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr { $row_area + [$box dx] * double([$box dy]) }]
+}
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] && [$inst isPlaced] } {
+        set used [expr { $used + [$master getWidth] * double([$master getHeight]) }]
+    }
+}
+set capacity [expr { ($row_area - $used) / ([$small getWidth] * double([$small getHeight])) * 0.024 }]
+
+set_pdnsim_net_voltage -net VDD -voltage 1.2
+analyze_power_grid -net VDD
+insert_decap -target_cap [expr { 2.0 * $capacity }] -cells {sg13g2_decap_8 0.048 sg13g2_decap_4 0.024}
+global_connect
+
+# -----------------------------------------------------------------------------
+# Gaps left
+# -----------------------------------------------------------------------------
+
+# Every gap in a row that could take the smaller cell is counted; fill cells
+# close the rest after routing.
+set by_row [dict create]
+foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } { continue }
+    set box [$inst getBBox]
+    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set wide_gaps 0
+set decaps    0
+foreach row [$block getRows] {
+    set box   [$row getBBox]
+    set edges {}
+    if { [dict exists $by_row [$box yMin]] } {
+        foreach edge [dict get $by_row [$box yMin]] {
+            lassign $edge left right
+            if { $right > [$box xMin] && $left < [$box xMax] } { lappend edges $edge }
+        }
+    }
+    lappend edges [list [$box xMax] [$box xMax]]
+    set x [$box xMin]
+    foreach edge [lsort -integer -index 0 $edges] {
+        lassign $edge left right
+        if { $left - $x >= [$small getWidth] } { incr wide_gaps }
+        set x [expr { max($x, $right) }]
+    }
+}
+foreach inst [$block getInsts] {
+    if { [string match sg13g2_decap_* [[$inst getMaster] getName]] } { incr decaps }
+}
+puts "Decap: $decaps cells, $wide_gaps gaps left that fit [$small getName]"
+if { $wide_gaps } {
+    utl::error FLW 960 "$wide_gaps row gaps are wide enough for [$small getName] and hold none."
+}

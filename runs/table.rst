@@ -1,0 +1,30 @@
+.. ----------------------------------------------------------------------------
+.. table.rst    Implementation runs and their figures
+.. ----------------------------------------------------------------------------
+
+==========
+Runs Table
+==========
+
+Each run that decided something has a record in this folder. The table
+below gives the stage it reached and its main figures. Slack is in ns at
+the slow corner for setup and at the fast corner for hold, overflow is in
+global-routing tracks, and area is that of the standard cells without fill
+and decap.
+
+.. table::
+
+   ===  =======  =============  =========  =========  ========  ========  ================  ========
+   Run  Level    Stage reached  Setup WNS  Setup TNS  Hold WNS  Overflow  DRC markers       Area um2
+   ===  =======  =============  =========  =========  ========  ========  ================  ========
+   01   trx      synthesis      -1.12      --         --        --        --                383,594
+   02   trx      filled GDS     0.541      0.000      0.070     1         0 router, 3 deck  505,463
+   03   trx      filled GDS     0.541      0.000      0.070     1         19 to 1 density   505,463
+   04   itacare  global route   1.060      0.000      -0.005    5,386     --                289,774
+   ===  =======  =============  =========  =========  ========  ========  ================  ========
+
+Run 01 slack is the synthesis estimate with ideal clocks, and its area
+leaves out the SRAMs. Runs 02 and 03 give the sign-off command's slack on
+extracted parasitics. The deck's markers are TopMetal2 density (run 03)
+and two inside the SRAMs that its deep mode alone reports (run 02). Run 04 gives the flow's slack on global-route parasitics, with
+``scan_en`` and ``test_mode`` free.
