@@ -173,7 +173,7 @@ lvs-trx: $(call done,lvs-trx)
 # Top
 # -----------------------------------------------------------------------------
 
-.PHONY: synth-itacare place-itacare global-route-itacare
+.PHONY: synth-itacare place-itacare global-route-itacare final-itacare
 
 TOP_KEEP := frame_regen jitter_buffer timing_loop host_port reg_file reg_bus_stage mbist_ctrl test_ctrl \
             reset_sync bist_stage
@@ -198,6 +198,12 @@ $(call done,global-route-itacare): $(STAMPS)/global-route-itacare.sha256
 	@touch $@
 global-route-itacare: $(call done,global-route-itacare)
 
+$(eval $(call stamp,final-itacare,$(call results,itacare)/5_1_grt.def $(TOP_FLOW) $(TOOL_SETTINGS),$(call done,global-route-itacare)))
+$(call done,final-itacare): $(STAMPS)/final-itacare.sha256
+	$(call layout,itacare,$(LAYOUT_TO_FINAL)) > $(BUILD)/itacare_final.log
+	@touch $@
+final-itacare: $(call done,final-itacare)
+
 # -----------------------------------------------------------------------------
 # Pictures
 # -----------------------------------------------------------------------------
@@ -220,9 +226,18 @@ pictures: place-trx
 
 .PHONY: bench early floorplan-check model-test ci clean
 
+# The two levels share one testbench; their mutants are drawn apart, so the
+# levels run side by side.
+.PHONY: bench-trx bench-itacare
+
 bench:
-	signoff run signoff/trx.toml --only lock,design,bench --out build/signoff/trx.bench
-	signoff run signoff/itacare.toml --only lock,design,bench --out build/signoff/itacare.bench
+	$(MAKE) -j2 bench-trx bench-itacare
+
+bench-trx:
+	signoff run signoff/trx.toml --only lock,design,bench,mutants --out build/signoff/trx.bench
+
+bench-itacare:
+	signoff run signoff/itacare.toml --only lock,design,bench,mutants --out build/signoff/itacare.bench
 
 # The top is not placed in these checks, so its early run reads its
 # synthesized netlist and the views of the placed partition.
@@ -248,6 +263,43 @@ ci:
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) model-test
+
+# -----------------------------------------------------------------------------
+# Sign-off and hand-off
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff views
+
+# Every level from the sources to GDS, then the sign-off command and the
+# project's own checks on the final layouts. The partition's views for the top
+# come from its routed database.
+TOP_RESULTS := $(call results,itacare)
+
+signoff:
+	$(MAKE) final-trx drc-trx lvs-trx
+	$(MAKE) views-trx TRX_VIEW_SOURCE=6_final
+	$(MAKE) final-itacare TRX_VIEW_SOURCE=6_final
+	signoff run signoff/trx.toml --out build/signoff/trx
+	python3 scripts/spare_distance.py $(call results,trx)/6_final.def
+	python3 scripts/scan_flush.py $(call results,trx)/6_final.v --level trx
+	python3 tools/reset_x_check.py --level trx --netlist $(call results,trx)/6_final.v
+	signoff run signoff/itacare.toml --out build/signoff/itacare
+	python3 scripts/spare_distance.py $(TOP_RESULTS)/6_final.def
+	python3 scripts/scan_flush.py $(TOP_RESULTS)/6_final.v --level itacare
+	python3 tools/reset_x_check.py --level itacare --netlist $(TOP_RESULTS)/6_final.v \
+	    --netlist $(call results,trx)/6_final.v
+	python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk \
+	    --def $(TOP_RESULTS)/6_final.def --lef $(TRX_VIEWS)/trx.lef
+
+# Hand-off views of the top, collected from its final stage
+VIEWS := build/views
+
+views: final-itacare
+	mkdir -p $(VIEWS)
+	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/itacare.gds
+	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/itacare.v
+	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/itacare.spef
+	cp constraints/itacare*.sdc $(VIEWS)/
 
 clean:
 	rm -rf $(BUILD)

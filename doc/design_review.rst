@@ -21,14 +21,14 @@ run or layout run that covers it. A finding marked open has no passing run yet.
    ====  ================================================  ========  ====================================================  ==========================================  ======
    No.   Failing case                                      Severity  Fix                                                   Covered by                                  Status
    ====  ================================================  ========  ====================================================  ==========================================  ======
-   R1    Engines started after the slicer: echo tap 89     Serious   Engines start at the strobe with delayed LMS; last    Bench run ``min_interval`` (96-cycle        open
+   R1    Engines started after the slicer: echo tap 89     Serious   Engines start at the strobe with delayed LMS; last    Bench run ``min_interval`` (96-cycle        closed
          written back at cycle 101, against 96                       echo write-back at cycle 94; cycle table in the       strobes), ``FIGURE symbol_cycles``
                                                                      specification, section 3.11
-   R2    Host reset pulse, new read in the first cycle,    Serious   Core captures command at the synchronized request's   Bench runs ``host_reset``, ``core_reset``   open
+   R2    Host reset pulse, new read in the first cycle,    Serious   Core captures command at the synchronized request's   Bench runs ``host_reset``, ``core_reset``   closed
          old write's acknowledge taken for the read                  rise; withdrawn requests complete or drop; host
                                                                      passes an acknowledge only after the previous one
                                                                      fell; read data without reset
-   R3    Coefficient read torn across an update            Serious   32-bit holding register; host access only in the      Bench run ``coef_access``                   open
+   R3    Coefficient read torn across an update            Serious   32-bit holding register; host access only in the      Bench run ``coef_access``                   closed
          (0x0001_FFF8 for 0x0000_FFF8); host write lost              host slot (cycle 95 onward)
          to a write-back
    R4    BIST started during traffic broke the BIST_EN     Serious   BIST after the sequencer stops at a symbol boundary;  Bench run ``bist``; assertion in each SRAM  open
@@ -44,18 +44,53 @@ run or layout run that covers it. A finding marked open has no passing run yet.
          register buses                                              northeast bus stage
    R9    Spare cells 680 um from channel buffers           Serious   Channels hold wires only, under hard blockages;       Spare-distance script at both levels        open
                                                                      spare grid at most 200 um
-   R10   Loop budget counted channel registers and         Minor     Unbuffered channel route counted as one cycle;        Bench run ``workload``,                     open
+   R10   Loop budget counted channel registers and         Minor     Unbuffered channel route counted as one cycle;        Bench run ``workload``,                     closed
          summed wrong                                                nine cycles of margin                                 ``FIGURE loop_latency_cycles``
-   C1    Pair 1 retraining feeds meaningless timing        Serious   ``ted_valid`` only while the receiver is in data      Bench run ``pair_retrain``                  open
+   C1    Pair 1 retraining feeds meaningless timing        Serious   ``ted_valid`` only while the receiver is in data      Bench run ``pair_retrain``                  closed
          errors into the shared loop; withholding them               mode and in lock; the loop divides its gain by the
          halves the gain                                             number of usable pairs and holds frequency with none
-   C2    Withdrawn request's acknowledge, in flight, is    Serious   The request towards the core is held until its        Bench run ``host_withdraw``                 open
+   C2    Withdrawn request's acknowledge, in flight, is    Serious   The request towards the core is held until its        Bench run ``host_withdraw``                 closed
          taken for the next request, which is then                   acknowledge returns; that acknowledge is discarded;
          dropped as withdrawn                                        the next request waits for it to fall
-   C3    Host reset just before the core capture clears    Serious   Host-side command, address and write data registers   Bench run ``host_withdraw``                 open
+   C3    Host reset just before the core capture clears    Serious   Host-side command, address and write data registers   Bench run ``host_withdraw``                 closed
          command bits over unequal paths, and the core               have no reset and load only when a request starts
          writes a wrong register
-   R11   The partition holds 4,530 registers against      Minor     Five scan chains in each partition (ports             Floorplan check of the stitched chains      open
+   R11   The partition holds 4,530 registers against      Minor     Five scan chains in each partition (ports             Floorplan check of the stitched chains      closed
          about 3,300 planned, so four chains exceed the              ``scan_in[4:0]``), 24 at the top
          1,000-register limit by 13%
+   R12   Top global route: the centre channel's worst     Serious   Carry the northeast configuration and BIST controls   Top global-route overflow and the cut       open
+         cut carries 240 nets against about 154 tracks;              over the register bus to the northeast bus stage,     count at y = 1,836 um
+         5,386 tracks of overflow, 4,892 of them in the              and move the partition's interface pins from the
+         channel                                                     east edge to the north edge at its interface corner
    ====  ================================================  ========  ====================================================  ==========================================  ======
+
+2. Status
+=========
+
+The closed findings rest on the runs below, all on the RTL at the commit
+named in the README.
+
+.. table::
+
+   =======  ==================================================================
+   Finding  Evidence
+   =======  ==================================================================
+   R1       ``min_interval``: SYMBOL_CYCLES reads 95 at 96-cycle strobes with
+            ``FBF_TAPS`` = 80; OVERRUN counts the one early strobe
+   R2, C2,  ``host_reset``, ``core_reset`` and ``host_withdraw`` pass; the
+   C3       register port's own bench swept the acknowledge from 32 to 41 ns
+            after a withdrawal and a host reset at 27 offsets before a capture
+   R3       ``coef_access`` passes: no torn read of a tap near 0x0000FFF8,
+            exact read-back of both halves, refusal during BIST
+   R10      ``workload``: loop delay 16 cycles at the ports
+   R11      Floorplan check: five chains of 902 to 904 registers
+   C1       ``pair_retrain``: pair 0's payload stays clean while pair 1 is
+            cut and retrains, and phase updates fall from two to one a symbol
+   =======  ==================================================================
+
+R8 was measured on the first top global route and is not met as planned;
+R12 gives the cause and the fix. R4 lacks the BIST run on the final netlist,
+R5 and R7 a routed top, R6 the four-state run on the top's netlist (a scan
+chain there ends on a register without reset, so ``scan_out[3]`` is unknown
+after reset), and R9 the top's spare groups, which the first placement put
+in one band at each region's edge.
