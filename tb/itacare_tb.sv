@@ -427,6 +427,7 @@ module itacare_tb;
     logic    host_ack_last;
     int      phase_updates;
     int      phase_step_limit;
+    int      phase_step_slack;
     int      phase_step_errors;
     logic [11:0] phase_last;
     int      phase_seen;
@@ -444,6 +445,7 @@ module itacare_tb;
         host_ack_last     = 1'b0;
         phase_updates     = 0;
         phase_step_limit  = 32;
+        phase_step_slack  = 1;
         phase_step_errors = 0;
         phase_last        = '0;
         phase_seen        = 0;
@@ -482,7 +484,7 @@ module itacare_tb;
                     magnitude = int'(signed'(step));
                     if (magnitude < 0)
                         magnitude = -magnitude;
-                    if (magnitude > phase_step_limit + 1) begin
+                    if (magnitude > phase_step_limit + phase_step_slack) begin
                         phase_step_errors++;
                         if (phase_step_errors <= 4)
                             fail($sformatf("phase_cmd stepped by %0d, limit %0d", int'(signed'(step)), phase_step_limit));
@@ -511,15 +513,18 @@ module itacare_tb;
         end
     end
 
-    // Receive samples taken by n0
-    logic [13:0] n0_samples [$];
-    int          n0_recording;
+    // Receive samples taken by each partition
+    logic [13:0] rx_samples [4][$];
+    int          rx_recording [4];
 
-    initial n0_recording = 0;
+    initial
+        for (int p = 0; p < 4; p++)
+            rx_recording[p] = 0;
 
     always @(posedge clk_core)
-        if (n0_recording != 0 && afe_rx_valid[PART_N0])
-            n0_samples.push_back(afe_rx_data[PART_N0]);
+        for (int p = 0; p < 4; p++)
+            if (rx_recording[p] != 0 && afe_rx_valid[p])
+                rx_samples[p].push_back(afe_rx_data[p]);
 
     // -------------------------------------------------------------------------
     // Bench helpers
@@ -1646,7 +1651,7 @@ module itacare_tb;
         wait_core(120);
     endtask
 
-    task automatic check_ffe_step();
+    task automatic check_ffe_step(input int part);
         logic [31:0] word;
         logic [15:0] value;
         logic [23:0] at_strobe [16];
@@ -1665,73 +1670,73 @@ module itacare_tb;
         int          e;
 
         // Fill the sample line
-        trx_write(PART_N0, TRX_MU, MU_FFE_STEP);
-        trx_write(PART_N0, TRX_SYMBOL_CYCLES, 16'h0);
-        afe_source(PART_N0, SOURCE_ACTIVATION, 0);
-        limit = afe_strobes(PART_N0) + FFE_FILL_SYMBOLS;
-        afe_strobe_limit(PART_N0, limit);
-        n0_samples.delete();
-        n0_recording = 1;
-        start_partition(PART_N0, CONTROL_ENABLE | CONTROL_ADAPT_FFE);
-        wait_strobe_limit(PART_N0, limit);
-        check(n0_samples.size() == FFE_FILL_SYMBOLS,
-              $sformatf("n0 took %0d samples, expected %0d", n0_samples.size(), FFE_FILL_SYMBOLS));
+        trx_write(part, TRX_MU, MU_FFE_STEP);
+        trx_write(part, TRX_SYMBOL_CYCLES, 16'h0);
+        afe_source(part, SOURCE_ACTIVATION, 0);
+        limit = afe_strobes(part) + FFE_FILL_SYMBOLS;
+        afe_strobe_limit(part, limit);
+        rx_samples[part].delete();
+        rx_recording[part] = 1;
+        start_partition(part, CONTROL_ENABLE | CONTROL_ADAPT_FFE);
+        wait_strobe_limit(part, limit);
+        check(rx_samples[part].size() == FFE_FILL_SYMBOLS,
+              $sformatf("%s took %0d samples, expected %0d", part_name(part), rx_samples[part].size(), FFE_FILL_SYMBOLS));
 
         // Snapshot with the strobes held
         for (int k = 0; k < 16; k++) begin
-            coef_read(PART_N0, MEMORY_FFE, k, word);
-            check(word[7:0] == 8'h0, $sformatf("n0 FFE word %0d reads %h, low byte set", k, word));
+            coef_read(part, MEMORY_FFE, k, word);
+            check(word[7:0] == 8'h0, $sformatf("%s FFE word %0d reads %h, low byte set", part_name(part), k, word));
             at_strobe[k] = word[31:8];
             start[k]     = word[31:8];
         end
-        trx_read(PART_N0, TRX_LAST_ERROR, value);
+        trx_read(part, TRX_LAST_ERROR, value);
         error_previous = int'(signed'(value));
-        trx_read(PART_N0, TRX_ERROR_LEVEL, value);
+        trx_read(part, TRX_ERROR_LEVEL, value);
         level_previous = int'(value);
-        trx_read(PART_N0, TRX_SYMBOL_CYCLES, value);
-        check(value == 16'd95, $sformatf("n0 SYMBOL_CYCLES %0d, not 95", value));
+        trx_read(part, TRX_SYMBOL_CYCLES, value);
+        check(value == 16'd95, $sformatf("%s SYMBOL_CYCLES %0d, not 95", part_name(part), value));
 
         // c_1 written whole, then its high half alone
-        coef_write(PART_N0, MEMORY_FFE, 1, 32'h0003_5A00);
-        trx_read(PART_N0, TRX_COEF_LOW, value);
-        check(value == 16'h5A00, $sformatf("n0 FFE word 1 low half reads %h after a write of 5A00", value));
-        trx_write(PART_N0, TRX_COEF_HIGH, 16'hFFFD);
+        coef_write(part, MEMORY_FFE, 1, 32'h0003_5A00);
+        trx_read(part, TRX_COEF_LOW, value);
+        check(value == 16'h5A00, $sformatf("%s FFE word 1 low half reads %h after a write of 5A00", part_name(part), value));
+        trx_write(part, TRX_COEF_HIGH, 16'hFFFD);
         start[1] = 24'hFFFD5A;
 
         // One symbol
-        afe_strobe_limit(PART_N0, limit + 1);
-        wait_strobe_limit(PART_N0, limit + 1);
-        n0_recording = 0;
-        newest = n0_samples.size() - 1;
+        afe_strobe_limit(part, limit + 1);
+        wait_strobe_limit(part, limit + 1);
+        rx_recording[part] = 0;
+        newest = rx_samples[part].size() - 1;
         if (newest != FFE_FILL_SYMBOLS) begin
-            fail($sformatf("n0 took %0d samples in the checked symbol", newest + 1 - FFE_FILL_SYMBOLS));
+            fail($sformatf("%s took %0d samples in the checked symbol", part_name(part), newest + 1 - FFE_FILL_SYMBOLS));
             return;
         end
 
         for (int k = 0; k < 16; k++) begin
-            product  = longint'(error_previous) * sample_value(n0_samples[newest - 1 - k]);
+            product  = longint'(error_previous) * sample_value(rx_samples[part][newest - 1 - k]);
             expected = start[k] - 24'(product >>> MU_FFE_STEP[4:0]);
-            coef_read(PART_N0, MEMORY_FFE, k, word);
+            coef_read(part, MEMORY_FFE, k, word);
             check(word == {expected, 8'h00},
-                  $sformatf("n0 FFE c_%0d is %h after one update from %h with e %0d, expected %h", k, word[31:8],
+                  $sformatf("%s FFE c_%0d is %h after one update from %h with e %0d, expected %h", part_name(part), k, word[31:8],
                             start[k], error_previous, expected));
         end
 
         // Error and level of the checked symbol
         sum = 0;
         for (int k = 0; k < 16; k++)
-            sum += longint'(signed'(at_strobe[k][23:8])) * sample_value(n0_samples[newest - k]);
+            sum += longint'(signed'(at_strobe[k][23:8])) * sample_value(rx_samples[part][newest - k]);
         y = saturate(int'(sum >>> 12), 16);
         d = slice_level(y);
         e = saturate(y - 256 * d, 16);
-        trx_read(PART_N0, TRX_LAST_ERROR, value);
-        check(int'(signed'(value)) == e, $sformatf("n0 LAST_ERROR %0d, expected %0d (y %0d)", int'(signed'(value)), e, y));
+        trx_read(part, TRX_LAST_ERROR, value);
+        check(int'(signed'(value)) == e, $sformatf("%s LAST_ERROR %0d, expected %0d (y %0d)", part_name(part), int'(signed'(value)), e, y));
         magnitude = (e < 0) ? -e : e;
         level     = level_previous + ((magnitude - level_previous) >>> 6);
-        trx_read(PART_N0, TRX_ERROR_LEVEL, value);
-        check(int'(value) == level, $sformatf("n0 ERROR_LEVEL %0d after %0d with |e| %0d, expected %0d", value,
+        trx_read(part, TRX_ERROR_LEVEL, value);
+        check(int'(value) == level, $sformatf("%s ERROR_LEVEL %0d after %0d with |e| %0d, expected %0d", part_name(part), value,
                                               level_previous, magnitude, level));
-        afe_strobe_limit(PART_N0, 0);
+        afe_strobe_limit(part, 0);
     endtask
 
     task automatic run_coef_access();
@@ -1799,7 +1804,8 @@ module itacare_tb;
             end
         end
 
-        check_ffe_step();
+        for (int p = 0; p < 4; p++)
+            check_ffe_step(p);
     endtask
 
     // -------------------------------------------------------------------------
@@ -1964,6 +1970,7 @@ module itacare_tb;
 
     task automatic run_frame_errors();
         logic [31:0] word;
+        logic [31:0] upstream;
         realtime     error_seen;
         realtime     error_before;
         realtime     last_poll;
@@ -1997,19 +2004,26 @@ module itacare_tb;
         check(word[0] == 1'b1, $sformatf("FRAME_STATUS[0] %h out of sync at the CRC error", word));
         $display("[%0t] FRAME_STATUS[0] %h", $time, word);
 
+        // Line c0 cut for good, so that direction 1 loses sync once
+        afe_source(PART_C0, SOURCE_SILENT, 0);
+
         // Sync lost after the line cut, then regained
         lost    = 0;
         symbols = 0;
         do begin
             wait_symbols(32);
             symbols += 32;
+            top_read(TOP_FRAME_STATUS + 12'd1, upstream);
             top_read(TOP_FRAME_STATUS, word);
             if (word[15:8] != 8'h0)
                 lost = 1;
-        end while (!(lost != 0 && word[0] == 1'b1) && symbols < 10000 && afe_exhausted(PART_N0) == 0);
-        $display("[%0t] FRAME_STATUS[0] %h", $time, word);
-        check(word[15:8] != 8'h0, $sformatf("FRAME_STATUS[0] %h: sync not lost after the line cut", word));
+        end while (!(lost != 0 && word[0] == 1'b1 && upstream[0] == 1'b0) && symbols < 10000
+                   && afe_exhausted(PART_N0) == 0);
+        $display("[%0t] FRAME_STATUS[0] %h, FRAME_STATUS[1] %h", $time, word, upstream);
+        check(word[15:8] == 8'd1, $sformatf("FRAME_STATUS[0] %h: sync not lost exactly once after the line cut", word));
         check(word[0] == 1'b1, $sformatf("FRAME_STATUS[0] %h: sync not regained", word));
+        check(upstream[15:8] == 8'd1 && upstream[0] == 1'b0,
+              $sformatf("FRAME_STATUS[1] %h: sync not lost exactly once with line c0 cut", upstream));
 
         // Section error flag in the first regenerated frame that c0 starts
         // after the error. Frames reach the line about six symbols after the
@@ -2055,6 +2069,8 @@ module itacare_tb;
 
     task automatic run_pair_retrain();
         logic [15:0] value;
+        logic [31:0] phase_before;
+        logic [31:0] phase_after;
         real         per_symbol;
         int          symbols;
         int          compared_before;
@@ -2068,6 +2084,16 @@ module itacare_tb;
         $display("[%0t] %0.2f phase updates a symbol with both pairs", $time, per_symbol);
         check(per_symbol > 1.9 && per_symbol < 2.1,
               $sformatf("%0.2f phase updates a symbol with both network partitions in data mode", per_symbol));
+
+        // Read-back of unused words in data mode
+        for (int p = 0; p < 4; p++)
+            for (int i = 0; i < 6; i++) begin
+                logic [31:0] pattern;
+                pattern = {8'(16 * p + i), 8'hA5, 8'(i * 37), 8'h3C} ^ {32{i[0]}};
+                check_exact_write(p, MEMORY_ECHO, 200 + i, pattern, pattern);
+                check_exact_write(p, MEMORY_FEEDBACK, 240 + i, pattern, pattern);
+                check_exact_write(p, MEMORY_FFE, 16 + i, pattern, 32'h0);
+            end
 
         // Line n1 cut, then back in activation
         compared_before = receiver_status(0).compared_nibbles;
@@ -2099,6 +2125,29 @@ module itacare_tb;
         check(receiver_status(0).compared_nibbles - compared_before > (afe_strobes(PART_C0) - strobes_before) * 9 / 10,
               $sformatf("direction 0: %0d payload nibbles in %0d symbols while pair 1 retrains",
                         receiver_status(0).compared_nibbles - compared_before, afe_strobes(PART_C0) - strobes_before));
+
+        // Step limits of zero and one
+        top_write(TOP_LOOP_GAIN, 32'h0000_0184);
+        wait_core(16);
+        phase_step_limit = 0;
+        phase_step_slack = 0;
+        wait_symbols(1);
+        top_read(TOP_LOOP_PHASE, phase_before);
+        count_phase_updates(20, per_symbol);
+        top_read(TOP_LOOP_PHASE, phase_after);
+        check(per_symbol > 0.5, $sformatf("%0.2f phase updates a symbol with a step limit of zero", per_symbol));
+        check(phase_after == phase_before,
+              $sformatf("LOOP_PHASE moved from %h to %h with a step limit of zero", phase_before, phase_after));
+
+        top_write(TOP_LOOP_GAIN, 32'h0001_0184);
+        wait_core(16);
+        phase_step_limit = 1;
+        wait_symbols(20);
+        top_write(TOP_LOOP_GAIN, 32'h0020_0184);
+        wait_symbols(1);
+        phase_step_limit = 32;
+        phase_step_slack = 1;
+        check(phase_step_errors == 0, "phase steps beyond a reduced limit");
     endtask
 
     // -------------------------------------------------------------------------
