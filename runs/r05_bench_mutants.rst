@@ -64,8 +64,13 @@ at request spacings that the specification forbids (111), the cycle count
 at odd lengths (98), and a BIST compare that only a faulty memory would
 exercise (27).
 
-The top's draw, taken before those checks, caught 19 of 30 and 10 of 20; it
-stays open in the pending list.
+The top's draw caught 19 of 30 and 10 of 20. Extending the exact FFE step to
+all four partitions, exact frame-status counts, read-back in data mode and
+step-limit checks raised it to 21 of 30 and 12 of 20, still under the bars
+(85% and 70%). The survivors left need a test-mode run (reset synchronizer,
+reset bypass, clock mux), bit-exact transmit samples at the ports, competing
+sync candidates on the line, or memory faults that the ports cannot inject;
+they stay open in the pending list.
 
 4. Not checked
 ==============

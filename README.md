@@ -14,7 +14,7 @@ partition is routed and filled, the top is through global routing only.
 ## Targets and results
 
 The figures below were measured on the RTL of commit `b140a18` (the last RTL
-change) with the flow and testbench of this commit. The run that gave each
+change) with the flow of commit `07b33a5` and the testbench of commit `315ddcd`. The run that gave each
 figure is named; run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
@@ -33,7 +33,7 @@ figure is named; run records are in `runs/`.
 | Static drop | 1.1% top, 0.5% partition | not measured | |
 | DRC on the filled GDS | clean | partition: 3 markers (TopMetal2 density, 2 inside the SRAM decoder) | r02, r03 |
 | LVS | clean | partition matches with the SRAMs as black boxes | r02 |
-| Mutants | 85% all, 70% control | partition 29/30 and 16/20; top see `signoff/pending` | bench |
+| Mutants | 85% all, 70% control | partition 29/30 and 16/20; top 21/30 and 12/20 | r05 |
 
 ## What is closed and what is open
 
