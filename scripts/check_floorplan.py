@@ -27,7 +27,7 @@ CHAIN_LIMIT = 1000
 PINS = {
     "trx": [
         (["afe_*"], "west", "centre"),
-        (["rx_bits*", "tx_bits*", "reg_*", "mbist_*", "scan_*", "test_mode"], "east", "north"),
+        (["rx_bits*", "tx_bits*", "reg_*", "mbist_*", "scan_*", "test_mode"], "north", "east"),
         (["ted_*"], "east", "south"),
         (["clk_core", "rst_core_n", "cfg_customer"], "east", "centre"),
     ],
@@ -389,7 +389,8 @@ def check_pins(report, level, design):
         if third:
             low, high = (y0, y1) if wanted in ("west", "east") else (x0, x1)
             share = ((centre[1] if wanted in ("west", "east") else centre[0]) - low) / (high - low)
-            found = "south" if share < 1 / 3 else "north" if share > 2 / 3 else "centre"
+            ends = ("south", "north") if wanted in ("west", "east") else ("west", "east")
+            found = ends[0] if share < 1 / 3 else ends[1] if share > 2 / 3 else "centre"
             if found != third:
                 faults.append(f"{name} is in the {found} third of the {wanted} edge, the plan puts it in the {third} third")
                 continue

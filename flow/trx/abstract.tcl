@@ -34,8 +34,88 @@ read_db $::env(ABSTRACT_SOURCE)
 # Abstract
 # -----------------------------------------------------------------------------
 
+# Metal1 to Metal5 are closed over the whole partition. TopMetal1 holds
+# only the supply straps, which are pins, so the abstract leaves the lanes
+# between them open for the top's wires. Any other supply or fill shape on
+# TopMetal1 stops the view, since the top would not see it; signal routes
+# end on Metal5, which sign-off's routing check holds.
+proc check_top_metal { } {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer TopMetal1]
+    set pins {}
+    foreach name {VDD VSS} {
+        foreach bpin [[$block findBTerm $name] getBPins] {
+            foreach box [$bpin getBoxes] {
+                if { [$box getTechLayer] eq $layer } {
+                    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    set outside 0
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if { [$box isVia] } {
+                    set shapes {}
+                    foreach shape [$box getViaBoxes] {
+                        if { [$shape getTechLayer] eq $layer } { lappend shapes $shape }
+                    }
+                } elseif { [$box getTechLayer] eq $layer } {
+                    set shapes [list $box]
+                } else {
+                    continue
+                }
+                foreach shape $shapes {
+                    set inside 0
+                    foreach pin $pins {
+                        lassign $pin x0 y0 x1 y1
+                        if { [$shape xMin] >= $x0 && [$shape xMax] <= $x1 && [$shape yMin] >= $y0 && [$shape yMax] <= $y1 } {
+                            set inside 1
+                            break
+                        }
+                    }
+                    if { !$inside } { incr outside }
+                }
+            }
+        }
+    }
+    foreach fill [$block getFills] {
+        if { [$fill getTechLayer] eq $layer } { incr outside }
+    }
+    if { $outside } {
+        utl::error FLW 931 "$outside TopMetal1 shapes lie outside the supply pins; the abstract would hide them."
+    }
+    puts "TopMetal1: [llength $pins] supply straps and no other shape"
+}
+
 if { $view eq "lef" } {
-    write_abstract_lef -bloat_occupied_layers $out/trx.lef
+    check_top_metal
+    set closed $out/trx_closed.lef
+    write_abstract_lef -bloat_occupied_layers $closed
+    set in  [open $closed r]
+    set lef [open $out/trx.lef w]
+    set in_obs 0
+    set layer ""
+    set dropped 0
+    while { [gets $in line] >= 0 } {
+        set words [regexp -all -inline {\S+} $line]
+        if { [lindex $words 0] eq "OBS" } { set in_obs 1 }
+        if { $in_obs && [lindex $words 0] eq "END" && [llength $words] == 1 } { set in_obs 0 }
+        if { $in_obs && [lindex $words 0] eq "LAYER" } { set layer [lindex $words 1] }
+        if { $in_obs && $layer eq "TopMetal1" } {
+            if { [lindex $words 0] eq "RECT" } { incr dropped }
+            continue
+        }
+        puts $lef $line
+    }
+    close $in
+    close $lef
+    file delete $closed
+    if { $dropped == 0 } {
+        utl::error FLW 932 "The abstract closed no TopMetal1; expected one obstruction to open."
+    }
+    puts "Abstract: $dropped TopMetal1 obstruction opened between the supply straps"
     exit
 }
 

@@ -20,7 +20,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 
 # TopMetal1 straps run the full height and are the partition's supply pins,
-# so the top's TopMetal2 straps and rails can land on them anywhere.
+# so the top's TopMetal2 straps and rails can land on them anywhere. They
+# are wide enough (2 x 11 um in each 72.96 um, 30%) to meet the deck's 25%
+# TopMetal1 density without fill, so that the lanes between them stay free
+# for the top's signal wires, which cross the partition on TopMetal1.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 # Metal5 straps run along the middle of a row, between two rails, so that
@@ -28,7 +31,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 # 1.4 um, above which Metal5 needs two cuts a via.
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5    -width 1.20 -pitch 37.80 -offset 5.67 -extend_to_boundary
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.00 -pitch 72.96 -offset 18.24 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 11.00 -pitch 72.96 -offset 15.74 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

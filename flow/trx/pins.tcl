@@ -54,8 +54,30 @@ set afe_start [on_track [expr { ($die_height - ([llength $afe] - 1) * $pitch) / 
 place_column $afe $layer 0 $afe_start $pitch
 
 # -----------------------------------------------------------------------------
-# East, north corner: data bits, register bus, BIST and scan
+# North, east corner: data bits, register bus, BIST and scan
 # -----------------------------------------------------------------------------
+
+# In every orientation that the top uses, this corner lies against the
+# channel that faces the pair's region (or the die margin beside it), so
+# that these wires stay out of the centre channel. They stand on Metal2,
+# the vertical layer, on every seventh column of the cells' grid.
+set column_layer Metal2
+set column_grid  [$block findTrackGrid [[ord::get_db_tech] findLayer $column_layer]]
+set ::column     [expr { ([lindex [$column_grid getGridX] 1] - [lindex [$column_grid getGridX] 0]) / double($dbu) }]
+set column_pitch [expr { 7 * $::column }]
+
+proc on_column { x } {
+    return [expr { round($x / $::column) * $::column }]
+}
+
+proc place_row { names layer y x_start step } {
+    set x $x_start
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+        set x [expr { $x + $step }]
+    }
+    return $x
+}
 
 set north [concat \
     [port_bits rx_bits*] [port_bits rx_bits_valid] [port_bits tx_bits*] [port_bits tx_bits_req] \
@@ -63,8 +85,8 @@ set north [concat \
     [port_bits reg_rdata*] [port_bits reg_ack] \
     [port_bits mbist_start] [port_bits mbist_done] [port_bits mbist_fail] \
     [port_bits scan_in*] [port_bits scan_out*] [port_bits scan_en] [port_bits test_mode]]
-set north_start [on_track [expr { $die_height - $inset }]]
-place_column $north $layer $die_width $north_start -$pitch
+set north_start [on_column [expr { $die_width - $inset }]]
+place_row $north $column_layer $die_height $north_start -$column_pitch
 
 # -----------------------------------------------------------------------------
 # East, south corner: timing error

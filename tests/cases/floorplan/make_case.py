@@ -26,7 +26,7 @@ def places(moved=None):
     for i, name in enumerate(west):
         found[name] = (0.36, 180.0 + 2.0 * i)
     for i, name in enumerate(north):
-        found[name] = (die_w - 0.36, 400.0 - 1.5 * i)
+        found[name] = (die_w - 20.0 - 1.5 * i, die_h - 0.36)
     for i, name in enumerate(south):
         found[name] = (die_w - 0.36, 20.0 + 2.0 * i)
     for i, name in enumerate(centre):
