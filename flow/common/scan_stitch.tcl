@@ -161,12 +161,35 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 
 # A chain that ends on a synchronizer's first stage would time a path from a
-# metastable register to a port, so such a register moves one place up.
+# metastable register to a port, and one that ends on a register without a
+# reset leaves its scan output unknown after reset. The last register that
+# is neither moves to the end of its chain.
+proc scan_has_reset { inst } {
+    set iterm [$inst findITerm RESET_B]
+    if { $iterm eq "NULL" } { return 0 }
+    set net [$iterm getNet]
+    if { $net eq "NULL" } { return 0 }
+    foreach other [$net getITerms] {
+        if { [string match sg13g2_tie* [[[$other getInst] getMaster] getName]] } { return 0 }
+    }
+    return 1
+}
+
+proc scan_can_end { inst } {
+    return [expr { ![regexp {\mstage1\M} [$inst getName]] && [scan_has_reset $inst] }]
+}
+
 set ordered {}
 foreach chain $chains {
     set last [expr { [llength $chain] - 1 }]
-    if { $last > 0 && [regexp {\mstage1\M} [[lindex $chain $last 0] getName]] } {
-        set chain [lreplace $chain [expr { $last - 1 }] $last [lindex $chain $last] [lindex $chain [expr { $last - 1 }]]]
+    set end  $last
+    while { $end >= 0 && ![scan_can_end [lindex $chain $end 0]] } { incr end -1 }
+    if { $end < 0 } {
+        utl::error FLW 926 "No register of a chain has a reset and can end it."
+    }
+    if { $end != $last } {
+        set member [lindex $chain $end]
+        set chain  [concat [lreplace $chain $end $end] [list $member]]
     }
     lappend ordered $chain
 }
