@@ -198,7 +198,15 @@ $(call done,global-route-itacare): $(STAMPS)/global-route-itacare.sha256
 	@touch $@
 global-route-itacare: $(call done,global-route-itacare)
 
-$(eval $(call stamp,final-itacare,$(call results,itacare)/5_1_grt.def $(TOP_FLOW) $(TOOL_SETTINGS),$(call done,global-route-itacare)))
+# One layout library for the top's GDS merge: the standard cells, the routed
+# partition and the top's SRAM, each cell once.
+TOP_LIBRARY := $(BUILD)/itacare/blocks.gds
+TOP_GDS_SOURCES := $(KIT_DIR)/gds/sg13g2_stdcell.gds $(TRX_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds
+$(TOP_LIBRARY): flow/common/gds_library.py $(TOP_GDS_SOURCES)
+	@mkdir -p $(@D)
+	python3 flow/common/gds_library.py --out $@ $(TOP_GDS_SOURCES)
+
+$(eval $(call stamp,final-itacare,$(call results,itacare)/5_1_grt.def $(TOP_LIBRARY) $(TOP_FLOW) $(TOOL_SETTINGS),$(call done,global-route-itacare) $(TOP_LIBRARY)))
 $(call done,final-itacare): $(STAMPS)/final-itacare.sha256
 	$(call layout,itacare,$(LAYOUT_TO_FINAL)) > $(BUILD)/itacare_final.log
 	@touch $@

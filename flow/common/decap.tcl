@@ -14,6 +14,23 @@ set db    [ord::get_db]
 global_connect
 
 # -----------------------------------------------------------------------------
+# Regions
+# -----------------------------------------------------------------------------
+
+# Regions have served placement. An exclusive one, such as the top's AFE
+# strips, would keep decap and fill cells out of its rows, so all are
+# released before any gap is filled.
+set released 0
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+    incr released
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+puts "Decap: $released groups released"
+
+# -----------------------------------------------------------------------------
 # Decap insertion
 # -----------------------------------------------------------------------------
 
@@ -44,8 +61,8 @@ global_connect
 # Gaps left
 # -----------------------------------------------------------------------------
 
-# Every gap in a row that could take the smaller cell is counted; fill cells
-# close the rest after routing.
+# Every gap in a row that could take the smaller cell is counted, outside
+# hard placement blockages; fill cells close the rest after routing.
 set by_row [dict create]
 foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } { continue }
@@ -63,11 +80,26 @@ foreach row [$block getRows] {
             if { $right > [$box xMin] && $left < [$box xMax] } { lappend edges $edge }
         }
     }
+    # A hard placement blockage closes its part of the row, as a cell does.
+    foreach blockage [$block getBlockages] {
+        if { [$blockage isSoft] } { continue }
+        set area [$blockage getBBox]
+        if { [$area yMin] < [$box yMax] && [$area yMax] > [$box yMin] &&
+             [$area xMax] > [$box xMin] && [$area xMin] < [$box xMax] } {
+            lappend edges [list [$area xMin] [$area xMax]]
+        }
+    }
     lappend edges [list [$box xMax] [$box xMax]]
     set x [$box xMin]
     foreach edge [lsort -integer -index 0 $edges] {
         lassign $edge left right
-        if { $left - $x >= [$small getWidth] } { incr wide_gaps }
+        if { $left - $x >= [$small getWidth] } {
+            incr wide_gaps
+            if { $wide_gaps <= 10 } {
+                puts [format "Decap: gap of %.2f um at (%.2f, %.2f) in %s" [expr { ($left - $x) / double([$block getDbUnitsPerMicron]) }] \
+                    [expr { $x / double([$block getDbUnitsPerMicron]) }] [expr { [$box yMin] / double([$block getDbUnitsPerMicron]) }] [$row getName]]
+            }
+        }
         set x [expr { max($x, $right) }]
     }
 }

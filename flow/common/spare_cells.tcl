@@ -19,7 +19,7 @@ set areas [dict create]
 foreach row [$block getRows] {
     set area core
     if { [info exists ::env(SPARE_REGIONS)] } {
-        if { ![regexp {^(.*)_row_\d+$} [$row getName] -> area] || $area ni $::env(SPARE_REGIONS) } { continue }
+        if { ![regexp {^(.*?)_row_[0-9_]+$} [$row getName] -> area] || $area ni $::env(SPARE_REGIONS) } { continue }
     }
     dict lappend areas $area [$row getBBox]
 }
@@ -93,15 +93,29 @@ set share      $::env(SPARE_AREA_SHARE)
 set routed     [expr { $cell_area * $::env(PLACED_AREA_GROWTH) }]
 set group_area [expr { $share * $routed / (1.0 - $share) / [llength $points] }]
 
+# A cell placed inside a region joins its group, so that the legalizer keeps
+# it there even where the region is exclusive.
 proc place_near { inst x y } {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    foreach group [[ord::get_db_block] getGroups] {
+        set region [$group getRegion]
+        if { $region eq "NULL" } { continue }
+        foreach box [$region getBoundaries] {
+            if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+                $group addInst $inst
+                return
+            }
+        }
+    }
 }
 
 proc tie_inputs { inst tie_master name } {
     set block [ord::get_db_block]
+    # The net takes a name apart from the cell's, since a netlist reader
+    # refuses a cell and a net of one name.
     set tie   [odb::dbInst_create $block $tie_master ${name}_tie]
-    set net   [odb::dbNet_create $block ${name}_tie]
+    set net   [odb::dbNet_create $block ${name}_tie_net]
     [$tie findITerm [expr { [$tie_master getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO" }]] connect $net
     place_near $tie {*}[$inst getLocation]
     $tie setDoNotTouch 1

@@ -29,7 +29,11 @@ SRAM_DIR                    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM                        = RM_IHPSG13_2P_256x16_c2_bm_bist
 
 export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_DIR)/trx.lef
+# The GDS merge reads one library that holds the standard cells, the routed
+# partition and the SRAM, each cell once: the partition's layout carries
+# copies of the cells and of its SRAMs, which would otherwise be drawn twice.
 export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
+export GDS_FILES            = $(WORK_HOME)/blocks.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_DIR)/trx_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_DIR)/trx_fast.lib
 export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PARTITION_DIR)/trx_typ.lib
@@ -79,13 +83,13 @@ export SCAN_CHAIN_LIMIT       = 1000
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 
 # The unit fences are released once global placement has filled the
-# regions, and spare groups are then added in the two regions, the only
-# rows of top cells. Their share is of the routed cell area, foretold by the
-# growth from placement.
+# regions, and spare groups are then added in the two regions and in the
+# four AFE strips, the only rows of top cells. Their share is of the routed
+# cell area, foretold by the growth from placement (1.10 in run 06).
 export SPARE_AREA_SHARE       = 0.02
-export PLACED_AREA_GROWTH     = 1.05
+export PLACED_AREA_GROWTH     = 1.18
 export SPARE_GRID             = 200
-export SPARE_REGIONS          = northeast southwest
+export SPARE_REGIONS          = northeast southwest u_trx_n0 u_trx_n1 u_trx_c0 u_trx_c1
 export PRE_RESIZE_TCL         = $(FLOW_LEVEL_DIR)/release_fences.tcl
 export POST_RESIZE_TCL        = $(FLOW_COMMON_DIR)/place_report.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON_DIR)/place_repair.tcl
@@ -111,9 +115,28 @@ export HOLD_SLACK_MARGIN      = 0.1
 # Routing
 # -----------------------------------------------------------------------------
 
-# The centre channel is over its tracks with the present RTL, so the route
-# is kept with its overflow to be read, and detailed routing waits for a
-# route without it.
+# The top's wires cross the partitions on TopMetal1, between their supply
+# straps, and the route leaves about one track of overflow in the centre
+# channel (run 06), which detailed routing absorbs. The route is kept with
+# any overflow so that it can be read.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_LEVEL_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_COMMON_DIR)/route_report.tcl
+
+# Decap takes every gap that fits sg13g2_decap_4 before detailed routing.
+# Fill cells close the narrower gaps after it, and never include decap,
+# which placed after routing breaks the Metal1 spacing rule.
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_COMMON_DIR)/decap.tcl
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
+
+# -----------------------------------------------------------------------------
+# Metal fill and final report
+# -----------------------------------------------------------------------------
+
+# Metal fill keeps the rule deck's spacings. Metal1 to Metal5 are filled in
+# the regions, channels and margins, the partitions bringing their own;
+# TopMetal1 and TopMetal2 are filled over the whole die, the keep-out
+# included, around the straps and the top's wires.
+export USE_FILL               = 1
+override export FILL_CONFIG   = $(FLOW_LEVEL_DIR)/metal_fill.json
+export POST_FINAL_REPORT_TCL  = $(FLOW_COMMON_DIR)/final_report.tcl

@@ -19,7 +19,8 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
 }
 
-# An AFE strip spans the partition's AFE pins and one row beyond them.
+# An AFE strip spans the partition's AFE pins and five rows beyond them at
+# each end, which take the strip's spare group, its decap and its fill.
 set row_um [expr { [$site getHeight] / double($dbu) }]
 set strip_boxes [dict create]
 dict for { name span } $afe_strips {
@@ -35,7 +36,7 @@ dict for { name span } $afe_strips {
         set top    [expr { $top eq "" ? $high : max($top, $high) }]
     }
     lassign $span left right
-    dict set strip_boxes $name [list $left [expr { $bottom - $row_um }] $right [expr { $top + $row_um }]]
+    dict set strip_boxes $name [list $left [expr { $bottom - 5 * $row_um }] $right [expr { $top + 5 * $row_um }]]
 }
 
 set site_width [$site getWidth]

@@ -26,11 +26,18 @@ foreach name {VDD VSS} {
                 set layer [$box getTechLayer]
                 set shape [$box getWireShapeType]
                 set pieces {}
+                # A west piece under the layer's minimum width is left out,
+                # and the south piece then keeps the strap's whole width.
+                set south_left [expr { max([$box xMin], $keep_left) }]
                 if { [$box xMin] < $keep_left } {
-                    lappend pieces [list [$box xMin] [$box yMin] $keep_left [$box yMax]]
+                    if { $keep_left - [$box xMin] >= [$layer getWidth] } {
+                        lappend pieces [list [$box xMin] [$box yMin] $keep_left [$box yMax]]
+                    } else {
+                        set south_left [$box xMin]
+                    }
                 }
                 if { [$box yMin] < $keep_bottom } {
-                    lappend pieces [list [expr { max([$box xMin], $keep_left) }] [$box yMin] [$box xMax] $keep_bottom]
+                    lappend pieces [list $south_left [$box yMin] [$box xMax] $keep_bottom]
                 }
                 foreach piece $pieces {
                     odb::dbSBox_create $swire $layer {*}$piece $shape
