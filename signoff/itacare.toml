@@ -91,15 +91,16 @@ reason = "scan registers are swapped in after the floorplan and stitched after g
 # Power
 # -----------------------------------------------------------------------------
 
-# Six taps a rail on the TopMetal2 edge rails. The x positions are the
-# specification's estimates. The heights are the rail centres of the top's
-# grid on its present die, and move with the die's height.
+# Six taps a rail on the TopMetal2 edge rails, where the flow puts the
+# supply pins: at a sixth, a half and five sixths of the edge's span (the
+# north span stops at the keep-out). The heights are the rail centres of the
+# top's grid on the die of 3,447.84 x 2,298.66 um.
 [power.sources]
 VDD = [
-    ["TopMetal2",  480.0, 2323.69], ["TopMetal2", 1430.0, 2323.69], ["TopMetal2", 2380.0, 2323.69],
-    ["TopMetal2",  540.0,   19.50], ["TopMetal2", 1630.0,   19.50], ["TopMetal2", 2720.0,   19.50],
+    ["TopMetal2",  507.97, 2288.25], ["TopMetal2", 1523.92, 2288.25], ["TopMetal2", 2539.87, 2288.25],
+    ["TopMetal2",  574.64,   19.41], ["TopMetal2", 1723.92,   19.41], ["TopMetal2", 2873.20,   19.41],
 ]
 VSS = [
-    ["TopMetal2",  480.0, 2314.69], ["TopMetal2", 1430.0, 2314.69], ["TopMetal2", 2380.0, 2314.69],
-    ["TopMetal2",  540.0,   10.50], ["TopMetal2", 1630.0,   10.50], ["TopMetal2", 2720.0,   10.50],
+    ["TopMetal2",  507.97, 2279.25], ["TopMetal2", 1523.92, 2279.25], ["TopMetal2", 2539.87, 2279.25],
+    ["TopMetal2",  574.64,   10.41], ["TopMetal2", 1723.92,   10.41], ["TopMetal2", 2873.20,   10.41],
 ]

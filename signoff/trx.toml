@@ -69,3 +69,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan registers are swapped in after the floorplan and stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition interface carries test_mode as a static input; the top's clock muxes select the test clock, so the partition has no logic on it"
