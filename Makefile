@@ -28,6 +28,7 @@ TOP_RTL     := $(TRX_RTL) $(sort $(wildcard rtl/top/*.sv))
 COMMON_FLOW := $(sort $(wildcard flow/common/*.tcl))
 TRX_FLOW    := $(COMMON_FLOW) $(sort $(wildcard flow/trx/*.tcl flow/trx/*.mk flow/trx/*.json))
 TOP_FLOW    := $(COMMON_FLOW) $(sort $(wildcard flow/itacare/*.tcl flow/itacare/*.mk flow/itacare/*.json))
+TOP_SDC     := constraints/itacare.sdc constraints/itacare_flow_test.sdc
 
 SLOW_LIBS   := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
@@ -44,9 +45,9 @@ TRX_VIEWS   := $(BUILD)/trx/abstract
 TOP_NETLIST := $(BUILD)/itacare/synth/itacare.v
 TOP_PLACED  := $(call results,itacare)/3_place.def
 
-# Views come from the placed partition until it is routed; hand-off views
-# are made with TRX_VIEW_SOURCE=6_final.
-TRX_VIEW_SOURCE ?= 3_place
+# The top is built on the views of the routed partition; TRX_VIEW_SOURCE=3_place
+# gives views of the placed partition for an early look at the top.
+TRX_VIEW_SOURCE ?= 6_final
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -186,13 +187,13 @@ $(call done,synth-itacare): $(STAMPS)/synth-itacare.sha256
 	@touch $@
 synth-itacare: $(call done,synth-itacare)
 
-$(eval $(call stamp,place-itacare,$(TOP_NETLIST) $(TRX_VIEWS)/trx.lef $(TRX_VIEWS)/trx_fast.lib $(TOP_FLOW) constraints/itacare.sdc $(TOOL_SETTINGS),$(call done,synth-itacare)))
+$(eval $(call stamp,place-itacare,$(TOP_NETLIST) $(TRX_VIEWS)/trx.lef $(TRX_VIEWS)/trx_fast.lib $(TOP_FLOW) $(TOP_SDC) $(TOOL_SETTINGS),$(call done,synth-itacare)))
 $(call done,place-itacare): $(STAMPS)/place-itacare.sha256
 	$(call layout,itacare,$(LAYOUT_TO_PLACE)) > $(BUILD)/itacare_place.log
 	@touch $@
 place-itacare: $(call done,place-itacare)
 
-$(eval $(call stamp,global-route-itacare,$(TOP_PLACED) $(TOP_FLOW) constraints/itacare.sdc $(TOOL_SETTINGS),$(call done,place-itacare)))
+$(eval $(call stamp,global-route-itacare,$(TOP_PLACED) $(TOP_FLOW) $(TOP_SDC) $(TOOL_SETTINGS),$(call done,place-itacare)))
 $(call done,global-route-itacare): $(STAMPS)/global-route-itacare.sha256
 	$(call layout,itacare,$(LAYOUT_TO_GRT)) > $(BUILD)/itacare_global_route.log
 	@touch $@
@@ -299,15 +300,27 @@ signoff:
 	python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk \
 	    --def $(TOP_RESULTS)/6_final.def --lef $(TRX_VIEWS)/trx.lef
 
-# Hand-off views of the top, collected from its final stage
-VIEWS := build/views
+# Hand-off views of the top from its final stage: the filled GDS, netlist,
+# parasitics and constraints as the flow wrote them, then the abstract, the
+# pin list and one timing model a corner, each in a session of its own from
+# the functional constraints without the driving cells.
+VIEWS     := build/views
+TOP_FINAL := $(TOP_RESULTS)/6_final.odb
 
 views: final-itacare
-	mkdir -p $(VIEWS)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/itacare.gds
 	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/itacare.v
 	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/itacare.spef
 	cp constraints/itacare*.sdc $(VIEWS)/
+	cat constraints/itacare_func.sdc constraints/itacare.sdc | grep -v '^\s*set_driving_cell' > $(VIEWS)/itacare_views.sdc
+	for view in lef pins slow typ fast; do \
+	    VIEW=$$view VIEW_SOURCE=$(TOP_FINAL) VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/itacare_views.sdc \
+	    PARTITION_VIEWS=$(TRX_VIEWS) \
+	        $(call layout_script,flow/itacare/views.tcl) > $(BUILD)/itacare_views_$$view.log; \
+	done
+	rm $(VIEWS)/itacare_views.sdc
+	@ls $(VIEWS)
 
 clean:
 	rm -rf $(BUILD)

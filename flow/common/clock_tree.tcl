@@ -202,6 +202,9 @@ puts "Clock tree: [llength $trunk] trunk nets under the trunk rule, [llength $le
 # Port budgets now count from the tree's mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+if { [info exists ::env(FLOW_TEST_SDC_FILE)] } {
+    read_sdc $::env(FLOW_TEST_SDC_FILE)
+}
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement

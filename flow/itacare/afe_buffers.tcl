@@ -7,25 +7,24 @@ source $::env(FLOW_LEVEL_DIR)/geometry.tcl
 set block  [ord::get_db_block]
 set dbu    $geometry_dbu
 set master [$geometry_db findMaster sg13g2_buf_4]
-set delay  [$geometry_db findMaster sg13g2_dlygate4sd3_1]
+set tx_delay [$geometry_db findMaster sg13g2_dlygate4sd3_1]
+set rx_delay [$geometry_db findMaster sg13g2_dlygate4sd2_1]
 
-# A partition's clock pin is reached ahead of the top's registers, whose
-# mean arrival sets the port budgets, so its transmit samples would leave
-# the die too early for the hold budget at the fast corner (-0.093 ns at
-# global route, run 06). Each transmit port therefore has a delay cell
-# ahead of its buffer, about 0.24 ns at the fast corner and 0.55 ns at the
-# slow one, where these ports have over 3 ns to spare.
-proc afe_cells { bterm buffer delay } {
+# The partitions' registers are clocked on either side of the top's mean
+# arrival, which sets the port budgets, so each AFE port has a delay cell
+# beside its buffer for the hold budget at the fast corner. Transmit samples
+# left the die up to 0.093 ns too early at global route (run 06), and
+# receive samples reached u_trx_c0 0.020 ns too early in test mode, where
+# the host registers join the mean. The transmit cell adds about 0.24 ns at
+# the fast corner and 0.55 ns at the slow one, the receive cell about 0.13
+# and 0.30 ns; these ports have over 2.5 ns of setup slack at the top.
+proc afe_cells { bterm buffer tx_delay rx_delay } {
     if { [$bterm getIoType] eq "OUTPUT" } {
-        return [list $delay $buffer]
+        return [list $tx_delay $buffer]
     }
-    return [list $buffer]
+    return [list $buffer $rx_delay]
 }
 
-# Each AFE port gets a buffer on the row of its strip nearest the port, in
-# line with the partition pin, so both of its wires are short straight runs
-# on Metal3. The buffers are fixed and kept, so neither placement nor repair
-# moves or replaces them, and the port buffering step leaves their nets.
 set rows [dict create]
 foreach row [$block getRows] {
     if { [regexp {^(u_trx_\w+)_row_} [$row getName] -> owner] } {
@@ -53,7 +52,7 @@ foreach bterm [$block getBTerms] {
 
     # Nearest row of the strip with room, then the next free site along it
     # from the side of the die edge
-    set cells [afe_cells $bterm $master $delay]
+    set cells [afe_cells $bterm $master $tx_delay $rx_delay]
     set ranked {}
     foreach row [dict get $rows $partition] {
         set box [$row getBBox]
@@ -85,35 +84,33 @@ foreach bterm [$block getBTerms] {
     }
     dict set used $key [expr { $taken + $width }]
 
-    # Port side and partition side: the partition pin, then the delay cell
-    # of a transmit port, then the buffer, then the port.
+    # From the partition pin to the port: the delay cell, then the buffer of
+    # a transmit port; the buffer, then the delay cell of a receive port.
     $inner disconnect
-    set previous [odb::dbNet_create $block ${port}_inner]
-    $inner connect $previous
-    set input_port [expr { [$bterm getIoType] eq "INPUT" }]
+    set partition_net [odb::dbNet_create $block ${port}_inner]
+    $inner connect $partition_net
+    set output_port [expr { [$bterm getIoType] eq "OUTPUT" }]
+    set chain [expr { $output_port ? [list $partition_net ${port}_between $net] : [list $net ${port}_between $partition_net] }]
+    set from  [lindex $chain 0]
     set index 0
     foreach cell $cells {
         set name [expr { $cell eq $master ? "${port}_buffer" : "${port}_delay" }]
         set inst [odb::dbInst_create $block $cell $name]
         set last [expr { $index == [llength $cells] - 1 }]
-        set next [expr { $last ? $net : [odb::dbNet_create $block ${port}_between] }]
-        if { $input_port } {
-            [$inst findITerm A] connect $net
-            [$inst findITerm X] connect $previous
-        } else {
-            [$inst findITerm A] connect $previous
-            [$inst findITerm X] connect $next
-        }
+        set to   [expr { $last ? [lindex $chain end] : [odb::dbNet_create $block [lindex $chain 1]] }]
+        [$inst findITerm A] connect $from
+        [$inst findITerm X] connect $to
         $inst setOrient [$row getOrient]
         $inst setLocation $x [$box yMin]
         $inst setPlacementStatus FIRM
         $inst setDoNotTouch 1
         [$block findGroup ${partition}_afe] addInst $inst
-        $previous setDoNotTouch 1
+        $from setDoNotTouch 1
         set x [expr { $x + [$cell getWidth] + [[$row getSite] getWidth] }]
-        if { !$last } { set previous $next }
+        set from $to
         incr index
     }
+    $from setDoNotTouch 1
     $net setDoNotTouch 1
     incr placed
 }

@@ -19,6 +19,7 @@ export WORK_HOME            = $(PROJECT_DIR)/build/flow/itacare
 export SYNTH_NETLIST_FILES  = $(WORK_HOME)/synth/itacare.v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/itacare.sdc
 export FLOW_SDC_FILE        = $(PROJECT_DIR)/constraints/itacare.sdc
+export FLOW_TEST_SDC_FILE   = $(PROJECT_DIR)/constraints/itacare_flow_test.sdc
 
 # -----------------------------------------------------------------------------
 # Partition, memories and corners
@@ -76,7 +77,7 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
-export PRE_GLOBAL_PLACE_TCL   = $(FLOW_LEVEL_DIR)/afe_buffers.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_LEVEL_DIR)/port_cells.tcl
 
 # The top's own chains are the scan_in bits that reach no partition.
 export SCAN_CHAIN_LIMIT       = 1000

@@ -47,6 +47,19 @@ foreach bterm [$block getBTerms] {
 puts "Port buffers set at their ports: $moved"
 
 # -----------------------------------------------------------------------------
+# Clock selects
+# -----------------------------------------------------------------------------
+
+# Repair must not copy a clock select (clock_entry.tcl).
+foreach name {u_test.u_mux_core.u_cell u_test.u_mux_host.u_cell} {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+        utl::error FLW 970 "No clock select $name in the netlist."
+    }
+    $inst setDoNotTouch 1
+}
+
+# -----------------------------------------------------------------------------
 # Spare cells
 # -----------------------------------------------------------------------------
 
