@@ -206,6 +206,9 @@ if { [info exists ::env(FLOW_TEST_SDC_FILE)] } {
     read_sdc $::env(FLOW_TEST_SDC_FILE)
 }
 set_propagated_clock [all_clocks]
+if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
+    source $::env(CLOCK_BALANCE_TCL)
+}
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -15,20 +15,30 @@ set dbu   $geometry_dbu
 # two trees missed hold by 0.18 ns in shift mode; both selects are kept from
 # repair once the port buffers are in (release_fences.tcl).
 
-# On the top row of the northeast region, level with the pin as far as the
-# region reaches, on the row's sites
-set pin [[$block findBTerm clk_core] getBBox]
-set row ""
+# On the row of the northeast region nearest the pin, as near it as the
+# row and the keep-out's blockage allow, on the row's sites
+set pin  [[$block findBTerm clk_core] getBBox]
+set px   [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+set py   [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+set row  ""
+set best ""
 foreach candidate [$block getRows] {
     if { ![string match northeast_row_* [$candidate getName]] } { continue }
-    if { $row eq "" || [[$candidate getBBox] yMin] > [[$row getBBox] yMin] } { set row $candidate }
+    set area [$candidate getBBox]
+    set dx [expr { max([$area xMin] - $px, 0, $px - [$area xMax]) }]
+    set dy [expr { max([$area yMin] - $py, 0, $py - [$area yMax]) }]
+    set distance [expr { hypot($dx, $dy) }]
+    if { $best eq "" || $distance < $best } {
+        set best $distance
+        set row  $candidate
+    }
 }
 set box   [$row getBBox]
 set site  [[$row getSite] getWidth]
 set mux   [$block findInst u_test.u_mux_core.u_cell]
 set width [[$mux getMaster] getWidth]
-set clear [expr { round(($keep_out_margin + 2.0) * $dbu) }]
-set x     [expr { min(max(([$pin xMin] + [$pin xMax]) / 2, [$box xMin]), [$box xMax] - $clear - $width) }]
+set limit [expr { min([$box xMax], round(([lindex $keep_out_box 0] - $keep_out_margin - 2.0) * $dbu)) }]
+set x     [expr { min(max($px, [$box xMin]), $limit - $width) }]
 set x     [expr { [$box xMin] + (($x - [$box xMin]) / $site) * $site }]
 set group [$mux getGroup]
 if { $group ne "NULL" } {

@@ -108,9 +108,12 @@ export PRE_CTS_TCL            = $(FLOW_COMMON_DIR)/sram_clocks_off.tcl
 export TREE_BLOCKS            = trx
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/clock_tree.tcl
+export CLOCK_BALANCE_TCL      = $(FLOW_LEVEL_DIR)/test_clock_balance.tcl
 
+# Hold repair runs on estimated wires, and the routed top came out up to
+# 0.16 ns worse on the host inputs in test mode (run 06).
 export SETUP_SLACK_MARGIN     = 0.05
-export HOLD_SLACK_MARGIN      = 0.1
+export HOLD_SLACK_MARGIN      = 0.25
 
 # -----------------------------------------------------------------------------
 # Routing
