@@ -88,7 +88,7 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 # four AFE strips, the only rows of top cells. Their share is of the routed
 # cell area, foretold by the growth from placement (1.10 in run 06).
 export SPARE_AREA_SHARE       = 0.02
-export PLACED_AREA_GROWTH     = 1.18
+export PLACED_AREA_GROWTH     = 1.30
 export SPARE_GRID             = 200
 export SPARE_REGIONS          = northeast southwest u_trx_n0 u_trx_n1 u_trx_c0 u_trx_c1
 export PRE_RESIZE_TCL         = $(FLOW_LEVEL_DIR)/release_fences.tcl
