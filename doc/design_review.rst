@@ -9,12 +9,13 @@ Itacare-SRU DSP Core: Design Review
 1. Findings
 ===========
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second set of cases was read from the plan
-later. A change of the architecture after design work started (R11) was
-reviewed the same way. Each finding below has a failing case worked through the plan. The
-table gives its severity, the fix now in the specification, and the testbench
-run or layout run that covers it. A finding marked open has no passing run yet.
+The plan was reviewed before design work from the requirements and the
+plan alone, and a second set of cases was read from the plan later. A
+change of the architecture after design work started (R11), and the top's
+first global route (R12), were reviewed the same way. Each finding below
+has a failing case worked through the plan. The table gives its severity,
+the fix now in the specification or the flow, and the testbench run or
+layout run that covers it. A finding marked open has no passing run yet.
 
 .. table::
 
@@ -40,9 +41,9 @@ run or layout run that covers it. A finding marked open has no passing run yet.
          and spread X through the loop                               BIST; ports accept nothing until it ends              bench from random starts
    R7    TopMetal2 trunks shorted the straps; north-south  Serious   TopMetal2 horizontal only; north-south current on     Sign-off drop at both levels; flat drop     open
          drop unaccounted for                                        TopMetal1 through full-height partition pins          analysis
-   R8    Centre channel short of tracks for four           Serious   One pipelined 16-bit bus up the channel to a          Top global-route congestion and overflow    open
+   R8    Centre channel short of tracks for four           Serious   One pipelined 16-bit bus up the channel to a          Top global-route congestion and overflow    closed
          register buses                                              northeast bus stage
-   R9    Spare cells 680 um from channel buffers           Serious   Channels hold wires only, under hard blockages;       Spare-distance script at both levels        open
+   R9    Spare cells 680 um from channel buffers           Serious   Channels hold wires only, under hard blockages;       Spare-distance script at both levels        closed
                                                                      spare grid at most 200 um
    R10   Loop budget counted channel registers and         Minor     Unbuffered channel route counted as one cycle;        Bench run ``workload``,                     closed
          summed wrong                                                nine cycles of margin                                 ``FIGURE loop_latency_cycles``
@@ -58,10 +59,10 @@ run or layout run that covers it. A finding marked open has no passing run yet.
    R11   The partition holds 4,530 registers against      Minor     Five scan chains in each partition (ports             Floorplan check of the stitched chains      closed
          about 3,300 planned, so four chains exceed the              ``scan_in[4:0]``), 24 at the top
          1,000-register limit by 13%
-   R12   Top global route: the centre channel's worst     Serious   Carry the northeast configuration and BIST controls   Top global-route overflow and the cut       open
-         cut carries 240 nets against about 154 tracks;              over the register bus to the northeast bus stage,     count at y = 1,836 um
-         5,386 tracks of overflow, 4,892 of them in the              and move the partition's interface pins from the
-         channel                                                     east edge to the north edge at its interface corner
+   R12   Top global route: the centre channel's worst     Serious   Partition interface pins on the north edge at its     Top global-route overflow and the cut       closed
+         cut carries 240 nets against about 154 tracks;              interface corner; TopMetal1 open over the             count at y = 1,836 um
+         5,386 tracks of overflow, 4,892 of them in the              partitions between their supply straps; the
+         channel                                                     channels keep 0.95 of their vertical tracks
    ====  ================================================  ========  ====================================================  ==========================================  ======
 
 2. Status
@@ -82,15 +83,20 @@ named in the README.
             after a withdrawal and a host reset at 27 offsets before a capture
    R3       ``coef_access`` passes: no torn read of a tap near 0x0000FFF8,
             exact read-back of both halves, refusal during BIST
+   R8, R12  Run 06: the top's global route leaves one track of overflow, and
+            detailed routing no marker; 60 of the 240 nets across the channel
+            were ``u_trx_c0``'s interface, which now leaves from the north edge
+   R9       Spare-distance script on the routed layouts: partition 2.02% and
+            117 um worst, top 2.03% and 131 um worst (run 06)
    R10      ``workload``: loop delay 16 cycles at the ports
    R11      Floorplan check: five chains of 902 to 904 registers
    C1       ``pair_retrain``: pair 0's payload stays clean while pair 1 is
             cut and retrains, and phase updates fall from two to one a symbol
    =======  ==================================================================
 
-R8 was measured on the first top global route and is not met as planned;
-R12 gives the cause and the fix. R4 lacks the BIST run on the final netlist,
-R5 and R7 a routed top, R6 the four-state run on the top's netlist (a scan
-chain there ends on a register without reset, so ``scan_out[3]`` is unknown
-after reset), and R9 the top's spare groups, which the first placement put
-in one band at each region's edge.
+R4 lacks the BIST run on the final netlist. R5 lacks a passing capture
+mode at the top: the routed top still misses hold by up to 0.071 ns on
+three host inputs in test mode (run 06). R6 has its four-state run on the
+top's netlist with the partition's, which now passes, and lacks the
+gate-level bench from random starts. R7 lacks the top's sign-off drop and
+the flat drop analysis.

@@ -9,26 +9,26 @@ Itacare-SRU DSP Core: Integration Notes
 1. Hand-Off Views
 =================
 
-The block is delivered as the views below. ``make views`` collects them from
-the top's final stage into ``build/views``. None of them is committed; each
-is rebuilt from the committed sources. The top has not yet been routed, so no
-view of it exists yet, and the steps that write its abstract, timing model and
-pin list are still to be written. The partition's own views (abstract and one
-timing model for each corner) are built by ``make views-trx``.
+The block is delivered as the views below. ``make views`` builds the top
+through its final stage and collects them into ``build/views``. None of them
+is committed; each is rebuilt from the committed sources. The abstract,
+pin list and timing models are written from the routed database, each timing
+model in a session with one corner loaded, from the functional constraints
+without their driving cells.
 
 .. table::
 
-   =====================  ==============================================  =====================================
-   View                   File                                            State
-   =====================  ==============================================  =====================================
-   Filled GDS             ``build/views/itacare.gds``                     Collected by ``make views``
-   Netlist                ``build/views/itacare.v``                       Collected by ``make views``
-   Parasitics             ``build/views/itacare.spef``                    Collected by ``make views``
+   =====================  ==============================================  =========================================
+   View                   File                                            Contents
+   =====================  ==============================================  =========================================
+   Filled GDS             ``build/views/itacare.gds``                     Top merged with the partition and SRAMs
+   Netlist                ``build/views/itacare.v``                       Routed netlist, partitions as blocks
+   Parasitics             ``build/views/itacare.spef``                    Extracted top-level parasitics
    Constraints            ``build/views/itacare*.sdc``                    One set for each mode
-   Abstract               ``build/views/itacare.lef``                     Step not written yet
-   Timing model           ``build/views/itacare_{slow,typ,fast}.lib``     Step not written yet
-   Pin list               ``build/views/itacare_pins.csv``                Step not written yet
-   =====================  ==============================================  =====================================
+   Abstract               ``build/views/itacare.lef``                     Outline, pins, obstructions on every layer
+   Timing models          ``build/views/itacare_{slow,typ,fast}.lib``     One corner each
+   Pin list               ``build/views/itacare_pins.csv``                Pin, direction, layer, centre, edge
+   =====================  ==============================================  =========================================
 
 2. Placement in the Chip
 ========================

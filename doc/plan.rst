@@ -589,3 +589,119 @@ gate and the scan enable of every register. Each partition has five chains,
 and the top four of its own, with at most 1,000 registers a chain. The
 partition was planned at about 3,300 registers and was built with 4,530, so it
 takes a fifth chain.
+
+5. Floorplan
+============
+
+5.1 Partition
+-------------
+
+The partition's outline follows from its measured cell and macro area at the
+52% utilization target. The echo canceller's history and coefficient SRAMs
+stand along the north edge with their pins facing south, and the feedback
+filter's SRAM stands along the south edge, mirrored so that its pins face
+north. The datapath fills the band between them. The table below gives the
+routed partition of run 06.
+
+.. table::
+
+   ======================  ==========================================
+   Item                    Value
+   ======================  ==========================================
+   Outline                 1,674.24 x 892.08 um
+   Utilization, routed     51.5% (500,900 um2 of cells, 250,054 um2
+                           of SRAMs)
+   Routing layers          Metal1 to Metal5
+   Supply pins             TopMetal1 straps, 11 um wide, full height,
+                           23 per rail at a 72.96 um pitch
+   ======================  ==========================================
+
+The partition's pins are grouped by interface as follows. The interface
+corner is the north edge's east end, which in each of the four orientations
+that the top uses lies against the pair's region or the die margin beside
+it.
+
+.. table::
+
+   ==============================================  ============================  ========
+   Pins                                            Place                         Layer
+   ==============================================  ============================  ========
+   ``afe_*``                                       West edge, centred            Metal3
+   ``rx_bits*``, ``tx_bits*``, ``reg_*``,          North edge, east corner       Metal2
+   ``mbist_*``, ``scan_*``, ``test_mode``
+   ``ted_*``                                       East edge, south corner       Metal3
+   ``clk_core``, ``rst_core_n``, ``cfg_customer``  East edge, centred            Metal3
+   ==============================================  ============================  ========
+
+TopMetal1 holds only the supply straps. The lanes between them, about 25 um
+wide, are left to the top's signal wires.
+
+5.2 Top
+-------
+
+The die holds two columns of two partitions, with a 40 um channel between
+the columns and between the partitions of a column, a 30 um margin at the
+die's edges and a region of top cells at the far end of each column. The
+northeast corner holds a 400 um square keep-out with no cells, signal wires
+or straps. The partitions stand as follows, each with its interface corner
+towards its pair's region.
+
+.. table::
+
+   ============  =================  ===========
+   Instance      Origin (um)        Orientation
+   ============  =================  ===========
+   ``u_trx_n0``  (29.76, 1,376.76)  R0
+   ``u_trx_n1``  (29.76, 444.78)    MX
+   ``u_trx_c0``  (1,743.84, 961.80) MY
+   ``u_trx_c1``  (1,743.84, 29.82)  R180
+   ============  =================  ===========
+
+The die is 3,447.84 x 2,298.66 um (3:2). The northeast region
+(1,304.00 x 395.22 um) holds pair 0's frame regenerators and jitter
+buffers, the timing loop, the northeast register stage and its reset
+synchronizer. The southwest region (1,674.24 x 395.22 um) holds pair 1's
+units, the register port, the register file, memory BIST and test control.
+The channels and margins hold no cells, apart from the AFE port buffers and
+their delay cells in strips of the west and east margins level with each
+partition's AFE pins. Signals route up to TopMetal1 and cross the
+partitions there, between the partitions' supply straps.
+
+5.3 Clock Distribution
+----------------------
+
+``clk_core`` enters on the north edge beside the keep-out, and the core
+clock select stands in the northeast region next to its pin. One tree below
+the select serves every core register and the four partitions' clock pins,
+in functional and test mode alike. ``clk_host`` and ``clk_scan`` enter on
+the south edge, and the host clock select stands in the southwest region.
+In test mode the host tree takes ``clk_scan`` through delay cells that bring
+it to the core tree's mean arrival. The SRAMs' clock pins are joined to the
+register tree after it is built.
+
+6. Power Grid
+=============
+
+Both rails enter at six taps each on TopMetal2 edge rails, three on the
+north edge (clear of the keep-out) and three on the south edge. North-south
+current flows on TopMetal1, through the partitions' supply straps and the
+top's own straps in the margins, channels and regions. The table below
+gives the grid of the routed layouts.
+
+.. table::
+
+   ===========  ===========  ============================================
+   Level        Layer        Straps
+   ===========  ===========  ============================================
+   Partition    Metal1       Rails on the rows
+   Partition    Metal5       1.2 um at a 37.8 um pitch; SRAM stripes of
+                             2 um at a 10.08 um pitch over their pins
+   Partition    TopMetal1    11 um at a 72.96 um pitch, full height
+   Top          TopMetal1    4 um at a 60 um pitch outside the partitions
+   Top          TopMetal2    5 um at an 80 um pitch across the die; edge
+                             rails of 7 um
+   ===========  ===========  ============================================
+
+Taps stand at a sixth, a half and five sixths of each edge rail's span.
+The static drop limit of 2% at 1.25 times the workload's power is shared as
+1.1% at the top and 0.5% in the partition at the workload's power.
