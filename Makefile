@@ -221,7 +221,7 @@ final-itacare: $(call done,final-itacare)
 
 # One picture for each stage that has been built
 TRX_STAGE_DEFS = $(wildcard $(foreach stage,3_place 5_1_grt 6_final,$(call results,trx)/$(stage).def))
-TOP_STAGE_DEFS = $(wildcard $(foreach stage,3_place 5_1_grt,$(call results,itacare)/$(stage).def))
+TOP_STAGE_DEFS = $(wildcard $(foreach stage,3_place 5_1_grt 6_final,$(call results,itacare)/$(stage).def))
 
 pictures: place-trx
 	$(foreach def,$(TRX_STAGE_DEFS),\
