@@ -299,6 +299,29 @@ signoff:
 	    --netlist $(call results,trx)/6_final.v
 	python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk \
 	    --def $(TOP_RESULTS)/6_final.def --lef $(TRX_VIEWS)/trx.lef
+	$(MAKE) flat-timing
+
+# Timing across both levels: the routed netlists of the top and the
+# partition with their extracted parasitics, one session for each mode and
+# corner. The summary holds one line each; the worst paths lie beside it.
+FLAT_DIR   := build/checks/flat
+FLAT_MODES := func:constraints/itacare_func.sdc,constraints/itacare.sdc \
+              shift:constraints/itacare_shift.sdc,constraints/itacare_scan.sdc \
+              capture:constraints/itacare_capture.sdc,constraints/itacare_scan.sdc
+
+.PHONY: flat-timing
+flat-timing:
+	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	for entry in $(FLAT_MODES); do \
+	    mode=$${entry%%:*}; sdc=$$(echo $${entry#*:} | tr , ' '); \
+	    for corner in slow fast; do \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_DIR=$(FLAT_DIR) FLAT_SDC="$$sdc" \
+	        FLAT_PARTITION_NETLIST=$(call results,trx)/6_final.v FLAT_PARTITION_SPEF=$(call results,trx)/6_final.spef \
+	        FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	            $(call layout_script,scripts/flat_timing.tcl) > $(FLAT_DIR)/$${mode}_$${corner}.log; \
+	    done; \
+	done
+	cat $(FLAT_DIR)/*_*.txt | grep '^FLAT' | tee $(FLAT_DIR)/summary.txt
 
 # Hand-off views of the top from its final stage: the filled GDS, netlist,
 # parasitics and constraints as the flow wrote them, then the abstract, the
