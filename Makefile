@@ -284,22 +284,29 @@ ci:
 # come from its routed database.
 TOP_RESULTS := $(call results,itacare)
 
+# Each check runs even when one before it fails; the target fails at the end
+# if any did, and build/signoff/summary.txt lists them.
+SIGNOFF_CHECKS = \
+    "signoff run signoff/trx.toml --out build/signoff/trx" \
+    "python3 scripts/spare_distance.py $(call results,trx)/6_final.def" \
+    "python3 scripts/scan_flush.py $(call results,trx)/6_final.v --level trx" \
+    "python3 tools/reset_x_check.py --level trx --netlist $(call results,trx)/6_final.v" \
+    "signoff run signoff/itacare.toml --out build/signoff/itacare" \
+    "python3 scripts/spare_distance.py $(TOP_RESULTS)/6_final.def" \
+    "python3 scripts/scan_flush.py $(TOP_RESULTS)/6_final.v --level itacare" \
+    "python3 tools/reset_x_check.py --level itacare --netlist $(TOP_RESULTS)/6_final.v --netlist $(call results,trx)/6_final.v" \
+    "python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk --def $(TOP_RESULTS)/6_final.def --lef $(TRX_VIEWS)/trx.lef" \
+    "$(MAKE) flat-timing"
+
 signoff:
 	$(MAKE) final-trx drc-trx lvs-trx
 	$(MAKE) views-trx TRX_VIEW_SOURCE=6_final
 	$(MAKE) final-itacare TRX_VIEW_SOURCE=6_final
-	signoff run signoff/trx.toml --out build/signoff/trx
-	python3 scripts/spare_distance.py $(call results,trx)/6_final.def
-	python3 scripts/scan_flush.py $(call results,trx)/6_final.v --level trx
-	python3 tools/reset_x_check.py --level trx --netlist $(call results,trx)/6_final.v
-	signoff run signoff/itacare.toml --out build/signoff/itacare
-	python3 scripts/spare_distance.py $(TOP_RESULTS)/6_final.def
-	python3 scripts/scan_flush.py $(TOP_RESULTS)/6_final.v --level itacare
-	python3 tools/reset_x_check.py --level itacare --netlist $(TOP_RESULTS)/6_final.v \
-	    --netlist $(call results,trx)/6_final.v
-	python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk \
-	    --def $(TOP_RESULTS)/6_final.def --lef $(TRX_VIEWS)/trx.lef
-	$(MAKE) flat-timing
+	mkdir -p build/signoff && : > build/signoff/summary.txt
+	failed=0; for check in $(SIGNOFF_CHECKS); do \
+	    if $$check; then echo "PASS  $$check" >> build/signoff/summary.txt; \
+	    else echo "FAIL  $$check" >> build/signoff/summary.txt; failed=1; fi; \
+	done; cat build/signoff/summary.txt; exit $$failed
 
 # Timing across both levels: the routed netlists of the top and the
 # partition with their extracted parasitics, one session for each mode and
