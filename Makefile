@@ -113,11 +113,12 @@ TRX_VIEW_DB    := $(call results,trx)/$(TRX_VIEW_SOURCE).odb
 TRX_VIEW_DEF   := $(call results,trx)/$(TRX_VIEW_SOURCE).def
 TRX_VIEW_STAGE := $(if $(filter 6_final,$(TRX_VIEW_SOURCE)),final-trx,place-trx)
 
-$(eval $(call stamp,views-trx,$(TRX_VIEW_DEF) flow/trx/abstract.tcl constraints/trx.sdc $(TOOL_SETTINGS),$(call done,$(TRX_VIEW_STAGE))))
+$(eval $(call stamp,views-trx,$(TRX_VIEW_DEF) flow/trx/abstract.tcl flow/common/top_metal2_lanes.tcl constraints/trx.sdc $(TOOL_SETTINGS),$(call done,$(TRX_VIEW_STAGE))))
 $(call done,views-trx): $(STAMPS)/views-trx.sha256
 	@mkdir -p $(TRX_VIEWS)
 	grep -v '^\s*set_driving_cell' constraints/trx.sdc > $(TRX_VIEWS)/trx_views.sdc
 	for view in lef slow typ fast; do \
+	    FLOW_COMMON_DIR=$(PROJECT_DIR)/flow/common \
 	    ABSTRACT_VIEW=$$view ABSTRACT_SOURCE=$(TRX_VIEW_DB) ABSTRACT_DIR=$(TRX_VIEWS) \
 	    ABSTRACT_SDC=$(TRX_VIEWS)/trx_views.sdc \
 	        $(call layout_script,flow/trx/abstract.tcl) > $(BUILD)/trx_views_$$view.log; \

@@ -99,9 +99,11 @@ set_false_path -hold -from [get_ports {rst_core_n rst_host_n}]
 # Scan ports carry no data in functional operation, where scan_en is 0, so
 # each keeps a bound in place of a port budget.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-# Scan inputs are static in functional operation, so hold is not checked.
-set_false_path -hold -from [get_ports {scan_in[*]}]
+# Scan inputs are static in functional operation, so hold is not checked
+# against the functional clocks.
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks {clk_core clk_host}]
 # Scan outputs show only what the tester reads in shift mode.
 set_max_delay 7.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# Scan outputs are read only in shift mode, so hold is not checked here.
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# Scan outputs are read only in shift mode, so hold is not checked against
+# the functional clocks.
+set_false_path -hold -from [get_clocks {clk_core clk_host}] -to [get_ports {scan_out[*]}]

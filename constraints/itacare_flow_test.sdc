@@ -36,3 +36,8 @@ set_input_delay  {*}$scan -add_delay -max 10.0 $scan_inputs
 set_input_delay  {*}$scan -add_delay -min  0.0 $scan_inputs
 set_output_delay {*}$scan -add_delay -max 10.0 $scan_outputs
 set_output_delay {*}$scan -add_delay -min  0.0 $scan_outputs
+
+# The scan ports keep their functional bound for setup (itacare.sdc), so
+# only their hold budgets are added here.
+set_input_delay  {*}$scan -add_delay -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan -add_delay -min 0.0 [get_ports {scan_out[*]}]

@@ -88,6 +88,21 @@ stage  = "layout"
 reason = "scan registers are swapped in after the floorplan and stitched after global placement"
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches between scan chain segments of different clock trees, open while the launching clock is low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["host_wdata[22]", "host_wdata[23]", "host_wdata[24]", "host_wdata[25]", "host_wdata[26]",
+          "host_wdata[27]", "host_wdata[28]", "host_wdata[29]", "host_wdata[30]", "host_wdata[31]"]
+reason = "no register has a writable field above bit 21 (the loop limit in LOOP_GAIN), so write data bits 31 to 22 reach nothing"
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 

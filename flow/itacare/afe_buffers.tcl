@@ -37,6 +37,8 @@ set placed 0
 foreach bterm [$block getBTerms] {
     set port [$bterm getName]
     if { ![regexp {^afe_([nc][01])_} $port -> pair] } { continue }
+    # Names without brackets, which parasitics readers take apart
+    set stem [string map {[ _ ] {}} $port]
     set net [$bterm getNet]
     if { $net eq "NULL" } { continue }
     set partition u_trx_$pair
@@ -87,14 +89,14 @@ foreach bterm [$block getBTerms] {
     # From the partition pin to the port: the delay cell, then the buffer of
     # a transmit port; the buffer, then the delay cell of a receive port.
     $inner disconnect
-    set partition_net [odb::dbNet_create $block ${port}_inner]
+    set partition_net [odb::dbNet_create $block ${stem}_inner]
     $inner connect $partition_net
     set output_port [expr { [$bterm getIoType] eq "OUTPUT" }]
-    set chain [expr { $output_port ? [list $partition_net ${port}_between $net] : [list $net ${port}_between $partition_net] }]
+    set chain [expr { $output_port ? [list $partition_net ${stem}_between $net] : [list $net ${stem}_between $partition_net] }]
     set from  [lindex $chain 0]
     set index 0
     foreach cell $cells {
-        set name [expr { $cell eq $master ? "${port}_buffer" : "${port}_delay" }]
+        set name [expr { $cell eq $master ? "${stem}_buffer" : "${stem}_delay" }]
         set inst [odb::dbInst_create $block $cell $name]
         set last [expr { $index == [llength $cells] - 1 }]
         set to   [expr { $last ? [lindex $chain end] : [odb::dbNet_create $block [lindex $chain 1]] }]

@@ -125,7 +125,7 @@ export HOLD_SLACK_MARGIN      = 0.25
 # any overflow so that it can be read.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_LEVEL_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL  = $(FLOW_COMMON_DIR)/route_report.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_LEVEL_DIR)/route_antennas.tcl
 
 # Decap takes every gap that fits sg13g2_decap_4 before detailed routing.
 # Fill cells close the narrower gaps after it, and never include decap,

@@ -55,13 +55,27 @@ foreach offset [list $south_rail $north_rail] {
         -pitch [expr { $die_height / 2.0 }] -offset $offset -number_of_straps 1 -extend_to_boundary
 }
 
-# TopMetal2 straps cross the whole die, partitions included, and land on the
-# partitions' full-height TopMetal1 supply pins.
-set strap_pitch  80.00
-set strap_first  [expr { $edge_y + $channel_y - $core_bottom }]
-set strap_count  [expr { int(($die_height - 2 * ($edge_y + $channel_y)) / $strap_pitch) }]
-add_pdn_stripe -grid core -layer TopMetal2 -width 5.00 -pitch $strap_pitch -offset $strap_first \
-    -number_of_straps $strap_count -extend_to_boundary
+# TopMetal2 straps cross the whole die in VDD and VSS pairs, through the
+# lanes that the partitions leave free of fill, and land on the partitions'
+# full-height TopMetal1 supply pins. The lanes of the two columns differ by
+# 0.75 um, so the pairs stand midway between them.
+source $::env(FLOW_COMMON_DIR)/top_metal2_lanes.tcl
+set strap_pitch [top_metal2_pitch $partition_height]
+set lanes       [top_metal2_lanes $partition_height]
+set lane_first  {}
+foreach { name place } $partition_places {
+    lassign $place x y orientation
+    set first [expr { $y + [lindex $lanes 0] }]
+    lappend lane_first [expr { $first - floor(($first - [lindex $lanes 0]) / $strap_pitch) * $strap_pitch }]
+}
+set pair_centre [expr { ([tcl::mathfunc::min {*}$lane_first] + [tcl::mathfunc::max {*}$lane_first]) / 2.0 }]
+# The offset places the first strap's centre.
+set strap_first [expr { round(($pair_centre - ($::top_metal2_strap_width + $::top_metal2_strap_gap) / 2.0 - $core_bottom) / 0.005) * 0.005 }]
+set strap_count [expr { int(($die_height - $edge_y - $channel_y - $pair_centre) / $strap_pitch) + 1 }]
+puts [format "TopMetal2 pairs: %d at a %.4f um pitch from %.3f um; lane phases %s" \
+    $strap_count $strap_pitch $pair_centre [join [lmap value $lane_first { format %.3f $value }] {, }]]
+add_pdn_stripe -grid core -layer TopMetal2 -width $::top_metal2_strap_width -spacing $::top_metal2_strap_gap \
+    -pitch $strap_pitch -offset $strap_first -number_of_straps $strap_count -extend_to_boundary
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

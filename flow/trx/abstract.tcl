@@ -89,6 +89,27 @@ proc check_top_metal { } {
     puts "TopMetal1: [llength $pins] supply straps and no other shape"
 }
 
+# TopMetal2 holds the partition's fill, in bands between the lanes that the
+# top's supply straps cross, so the abstract closes the bands alone.
+source $::env(FLOW_COMMON_DIR)/top_metal2_lanes.tcl
+
+proc top_metal2_bands { } {
+    set die    [[ord::get_db_block] getDieArea]
+    set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+    set width  [expr { [$die dx] / double($dbu) }]
+    set height [expr { [$die dy] / double($dbu) }]
+    set lines  [list "    LAYER TopMetal2 ;"]
+    set bottom 0.0
+    foreach centre [concat [top_metal2_lanes $height] [list ""]] {
+        set top [expr { $centre eq "" ? $height : $centre - $::top_metal2_lane_width / 2.0 }]
+        lappend lines [format "     RECT  0 %.3f %.3f %.3f ;" $bottom $width $top]
+        if { $centre ne "" } {
+            set bottom [expr { $centre + $::top_metal2_lane_width / 2.0 }]
+        }
+    }
+    return $lines
+}
+
 if { $view eq "lef" } {
     check_top_metal
     set closed $out/trx_closed.lef
@@ -101,10 +122,13 @@ if { $view eq "lef" } {
     while { [gets $in line] >= 0 } {
         set words [regexp -all -inline {\S+} $line]
         if { [lindex $words 0] eq "OBS" } { set in_obs 1 }
-        if { $in_obs && [lindex $words 0] eq "END" && [llength $words] == 1 } { set in_obs 0 }
+        if { $in_obs && [lindex $words 0] eq "END" && [llength $words] == 1 } {
+            set in_obs 0
+            foreach band [top_metal2_bands] { puts $lef $band }
+        }
         if { $in_obs && [lindex $words 0] eq "LAYER" } { set layer [lindex $words 1] }
-        if { $in_obs && $layer eq "TopMetal1" } {
-            if { [lindex $words 0] eq "RECT" } { incr dropped }
+        if { $in_obs && $layer in {TopMetal1 TopMetal2} } {
+            if { [lindex $words 0] eq "RECT" && $layer eq "TopMetal1" } { incr dropped }
             continue
         }
         puts $lef $line

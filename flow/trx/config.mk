@@ -123,8 +123,10 @@ export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
 # Metal fill keeps the rule deck's spacings (0.42 um to other metal, 0.6 um
 # between fill shapes), so that Metal2 reaches the 35% global density between
 # the routes. TopMetal1 takes no fill: its straps meet the density alone and
-# the lanes between them carry the top's wires. TopMetal2 is left to the
-# top, whose supply straps cross the partition there.
+# the lanes between them carry the top's wires. TopMetal2 is filled in
+# bands between the lanes where the top's supply straps cross the partition
+# (top_metal2_fill.tcl).
 export USE_FILL               = 1
 override export FILL_CONFIG   = $(FLOW_LEVEL_DIR)/metal_fill.json
+export PRE_DENSITY_FILL_TCL   = $(FLOW_LEVEL_DIR)/top_metal2_fill.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_COMMON_DIR)/final_report.tcl
