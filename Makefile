@@ -55,12 +55,13 @@ TRX_VIEW_SOURCE ?= 6_final
 
 # A stage's stamp holds the hashes of its inputs and is rewritten only when
 # one of them changes, so a stage is redone for new content, never for a new
-# date. The stages it follows come first, so their outputs exist to be hashed.
+# date or another checkout's path. The stages it follows come first, so their
+# outputs exist to be hashed.
 # $(call stamp,NAME,INPUTS,EARLIER STAGES)
 define stamp
 $(STAMPS)/$(1).sha256: $(3) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@sha256sum $(2) | cut -d' ' -f1 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
