@@ -4,6 +4,7 @@
 
 source $::env(FLOW_COMMON_DIR)/global_route.tcl
 source $::env(FLOW_LEVEL_DIR)/geometry.tcl
+source $::env(FLOW_LEVEL_DIR)/partition_diodes.tcl
 
 # The channels and margins hold no logic, so the vertical layers there need
 # no reserve for pin access: the centre channel is where the top's wires
