@@ -32,12 +32,12 @@ layout run that covers it. A finding marked open has no passing run yet.
    R3    Coefficient read torn across an update            Serious   32-bit holding register; host access only in the      Bench run ``coef_access``                   closed
          (0x0001_FFF8 for 0x0000_FFF8); host write lost              host slot (cycle 95 onward)
          to a write-back
-   R4    BIST started during traffic broke the BIST_EN     Serious   BIST after the sequencer stops at a symbol boundary;  Bench run ``bist``; assertion in each SRAM  open
+   R4    BIST started during traffic broke the BIST_EN     Serious   BIST after the sequencer stops at a symbol boundary;  Bench run ``bist``; assertion in each SRAM  closed
          rule and left March patterns as coefficients                enables low one cycle each side of BIST_EN changes;   wrapper; BIST on the final netlist
                                                                      coefficient access refused; clear pass afterwards
-   R5    Capture mode timed in no mode: host register      Serious   Mode ``capture`` signed off at the top at both        Top sign-off timing, mode ``capture``       open
+   R5    Capture mode timed in no mode: host register      Serious   Mode ``capture`` signed off at the top at both        Top sign-off timing, mode ``capture``       closed
          clocks about 1 ns before the core synchronizer              corners with no crossing exceptions
-   R6    First symbol after reset read unwritten SRAM      Serious   Clear pass of 256 cycles after every core reset and   Four-state reset simulation; gate-level     open
+   R6    First symbol after reset read unwritten SRAM      Serious   Clear pass of 256 cycles after every core reset and   Four-state reset simulation; gate-level     closed
          and spread X through the loop                               BIST; ports accept nothing until it ends              bench from random starts
    R7    TopMetal2 trunks shorted the straps; north-south  Serious   TopMetal2 horizontal only; north-south current on     Sign-off drop at both levels; flat drop     open
          drop unaccounted for                                        TopMetal1 through full-height partition pins          analysis
@@ -88,15 +88,21 @@ named in the README.
             were ``u_trx_c0``'s interface, which now leaves from the north edge
    R9       Spare-distance script on the routed layouts: partition 2.02% and
             117 um worst, top 2.03% and 131 um worst (run 06)
+   R4       Run 07: the bench's ``bist`` run passes on the final netlists of
+            both levels, from three random starts and from all ones
+   R5       Run 07: the top's shift and capture modes meet hold at every
+            corner (60 of 60 slack items), with no crossing exceptions
+   R6       Run 06 and 07: the four-state reset check leaves no control output
+            unknown on the top's netlist with the partition's, and every bench
+            run passes on both levels' netlists from random starts
    R10      ``workload``: loop delay 16 cycles at the ports
    R11      Floorplan check: five chains of 902 to 904 registers
    C1       ``pair_retrain``: pair 0's payload stays clean while pair 1 is
             cut and retrains, and phase updates fall from two to one a symbol
    =======  ==================================================================
 
-R4 lacks the BIST run on the final netlist. R5 lacks a passing capture
-mode at the top: the routed top still misses hold by up to 0.071 ns on
-three host inputs in test mode (run 06). R6 has its four-state run on the
-top's netlist with the partition's, which now passes, and lacks the
-gate-level bench from random starts. R7 lacks the top's sign-off drop and
-the flat drop analysis.
+R7 has the sign-off drop at both levels (run 07): 0.60% at the top, with
+each partition's 29.86 mW at its pins, against its 1.1% share, and 0.04% in
+the partition, with ideal supplies at its straps, against 0.5%. Their sum,
+0.64%, is within the 1.6% at the workload's power. A flat analysis of the
+merged grid was not run, so the split is neither confirmed nor moved.

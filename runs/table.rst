@@ -21,10 +21,16 @@ and decap.
    02   trx      filled GDS     0.541      0.000      0.070     1         0 router, 3 deck  505,463
    03   trx      filled GDS     0.541      0.000      0.070     1         19 to 1 density   505,463
    04   itacare  global route   1.060      0.000      -0.005    5,386     --                289,774
+   06   trx      filled GDS     0.250      0.000      0.094     9         --                500,900
+   06   itacare  filled GDS     1.101      0.000      -0.016    1         0 router          331,573
+   07   trx      sign-off       0.144      0.000      0.066     9         0 deck            500,900
+   07   itacare  sign-off       1.083      0.000      0.112     0         see record        332,257
    ===  =======  =============  =========  =========  ========  ========  ================  ========
 
 Run 01 slack is the synthesis estimate with ideal clocks, and its area
 leaves out the SRAMs. Runs 02 and 03 give the sign-off command's slack on
 extracted parasitics. The deck's markers are TopMetal2 density (run 03)
 and two inside the SRAMs that its deep mode alone reports (run 02). Run 04 gives the flow's slack on global-route parasitics, with
-``scan_en`` and ``test_mode`` free.
+``scan_en`` and ``test_mode`` free. Run 06 gives the flow's slack on
+extracted parasitics, with the scan clock included at the top. Run 07 gives
+the sign-off command's slack over every mode and corner of each level.

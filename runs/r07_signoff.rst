@@ -1,0 +1,104 @@
+.. ----------------------------------------------------------------------------
+.. r07_signoff.rst    Whole sign-off runs at both levels
+.. ----------------------------------------------------------------------------
+
+=================================
+Run 07: Whole Sign-Off Runs
+=================================
+
+The routed levels of run 06 went through the whole sign-off command for the
+first time. The partition's second whole run, on the layout of commit
+``91412a1``, gives SIGNOFF PASS and is recorded in ``runs/signoff.csv``.
+
+1. Partition, first whole run
+=============================
+
+The first run passed every check that reads the layout, the netlist or the
+bench, apart from three:
+
+.. code-block:: text
+
+   fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+   fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (837.12, 446.04) in trx
+   error run: yosys exited with 1: ... Cannot add cell `\spare_core_0_0_a21oi_2_4_tie' because a signal with the same name was already created
+
+The last came from a run before the spare tie nets were renamed (run 06).
+``test_mode`` is a static input of the partition's interface with no logic
+behind it, since the top's clock selects carry test mode, and is listed
+under ``[[allow]]`` with that reason. The partition left TopMetal2 to the
+top's supply straps, so its own GDS held none.
+
+2. TopMetal2 lanes
+==================
+
+The partition now fills TopMetal2 itself, to 36%, in bands between nine
+lanes of 26 um, and the top's VDD and VSS straps cross it in the lanes
+(``flow/common/top_metal2_lanes.tcl``). The lanes repeat at a ninth of the
+partition's height plus one channel (103.555 um), so that both partitions
+of a column see the straps at the same places, and stand symmetric about
+the partition's middle, so that mirrored partitions do too. The two
+columns' lane phases differ by 0.75 um, and the top's strap pairs stand
+midway. The abstract closes TopMetal2 over the bands alone.
+
+A first placement of the pairs, with the grid generator's offset taken as a
+strap's edge instead of its centre, left each pair 0.36 um off its lane in
+the west column and the generator dropped the VSS straps over both west
+partitions, which the supply check found:
+
+.. code-block:: text
+
+   [WARNING PSM-9098] Cut off from the main part of net VSS: 2 part(s) with 0 cell and 2 block pins.
+   [ERROR PSM-0069] Check connectivity failed on VSS.
+
+With the pairs centred, both rails reach all four partitions.
+
+3. Top, first whole run
+=======================
+
+The top's first whole run failed on the items below, each since fixed:
+
+.. code-block:: text
+
+   fail latch: 1 latches not listed under [[allow]] what = "latch": scan_lockup_3_0
+   fail unread_input: 10 unread inputs not listed under [[allow]] what = "unread_input": host_wdata[22], ...
+   fail nets: 3 nets break an antenna rule: _0174_ on Metal4 at u_trx_c1/reg_wdata[4] (ratio 220.13, at most 200.00), ...
+   fail hold/capture/slow_1p08V_125C: -0.12883 ns (at least 0), scan_in[1] to u_host.bus_addr[14]$_DFF_PN0_/SCD
+   error run: the parasitics do not fit the layout (instance afe_c0_rx_data\[0\]_buffer:A not found)
+
+- The lock-up latch and the write-data bits 31 to 22, which no register
+  reads, are listed under ``[[allow]]`` with their reasons.
+- Antenna repair to a 30% margin left two of the nets at 204 and 206, since
+  the flow's check does not count the partition's own Metal4 behind its
+  pins. Every partition input that the top drives over a long wire now has
+  a diode on the nearest row of a region (164 diodes).
+- The scan ports had a hold exception for every clock. It now names the
+  functional clocks, and the flow adds hold budgets on the scan clock.
+- The AFE port cells had brackets in their names, which the power
+  analysis's parasitics reader took apart. They are now named without.
+
+4. Figures
+==========
+
+The table gives the recorded partition run and the top's timing, clock,
+electrical, power and drop checks on the same top layout as its whole run.
+
+.. table::
+
+   ==========================  ===================  ===================
+   Figure                      Partition            Top
+   ==========================  ===================  ===================
+   Verdict                     SIGNOFF PASS         see section 5
+   Setup slack, slow           0.144 ns             1.083 ns
+   Hold slack, fast            0.066 ns             0.112 ns
+   Cell area                   500,900 um2          332,257 um2
+   Power                       29.86 mW             8.40 mW of its own
+   Static drop                 0.04%                0.06%, partitions'
+                                                    current not included
+   ==========================  ===================  ===================
+
+The partition's mutant draw caught 29 of 30 over all modules and 16 of 20
+in control logic (two more set aside by the command's rule). Its coverage
+is 97.9% of lines and 97.4% of branches. Its gate-level runs, the BIST run
+included, pass on the synthesized and the final netlist from random and
+all-ones starts, and its equivalence, DRC (main and density rules), LVS
+(SRAMs as the kit's black boxes) and antenna checks pass.
