@@ -697,10 +697,18 @@ gives the grid of the routed layouts.
    Partition    Metal5       1.2 um at a 37.8 um pitch; SRAM stripes of
                              2 um at a 10.08 um pitch over their pins
    Partition    TopMetal1    11 um at a 72.96 um pitch, full height
+   Partition    TopMetal2    Fill only, in bands between nine lanes of
+                             26 um at a 103.555 um pitch
    Top          TopMetal1    4 um at a 60 um pitch outside the partitions
-   Top          TopMetal2    5 um at an 80 um pitch across the die; edge
-                             rails of 7 um
+   Top          TopMetal2    VDD and VSS pairs of 5 um, 3 um apart, at a
+                             103.555 um pitch across the die, in the
+                             partitions' lanes; edge rails of 7 um
    ===========  ===========  ============================================
+
+The lanes repeat at a ninth of the partition's height plus one channel, so
+that the two partitions of a column see the top's pairs at the same places,
+and stand symmetric about the partition's middle, so that a mirrored
+partition does too.
 
 Taps stand at a sixth, a half and five sixths of each edge rail's span.
 The static drop limit of 2% at 1.25 times the workload's power is shared as
