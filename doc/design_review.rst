@@ -2,9 +2,9 @@
 .. design_review.rst    Plan review findings and their cover
 .. ----------------------------------------------------------------------------
 
-==================================
+===================================
 Itacare-SRU DSP Core: Design Review
-==================================
+===================================
 
 1. Findings
 ===========
@@ -56,13 +56,19 @@ layout run that covers it. A finding marked open has no passing run yet.
    C3    Host reset just before the core capture clears    Serious   Host-side command, address and write data registers   Bench run ``host_withdraw``                 closed
          command bits over unequal paths, and the core               have no reset and load only when a request starts
          writes a wrong register
-   R11   The partition holds 4,530 registers against      Minor     Five scan chains in each partition (ports             Floorplan check of the stitched chains      closed
+   R11   The partition holds 4,530 registers against       Minor     Five scan chains in each partition (ports             Floorplan check of the stitched chains      closed
          about 3,300 planned, so four chains exceed the              ``scan_in[4:0]``), 24 at the top
          1,000-register limit by 13%
-   R12   Top global route: the centre channel's worst     Serious   Partition interface pins on the north edge at its     Top global-route overflow and the cut       closed
-         cut carries 240 nets against about 154 tracks;              interface corner; TopMetal1 open over the             count at y = 1,836 um
-         5,386 tracks of overflow, 4,892 of them in the              partitions between their supply straps; the
-         channel                                                     channels keep 0.95 of their vertical tracks
+   R12   Top global route: the centre channel's worst cut  Serious   Partition interface pins on the north edge at its     Top global-route overflow and the cut       closed
+         carries 240 nets against about 154 tracks; 5,386            interface corner; TopMetal1 open over the partitions  count at y = 1,836 um
+         tracks of overflow, 4,892 of them in the channel            between their supply straps; the channels keep 0.95
+                                                                     of their vertical tracks
+   R13   The loop adds ``step`` to the 24-bit phase's      Serious   Open: the specification must state the step's unit    Bench run ``loop_steps``                    open
+         lowest bit, while the command is its top 12                 (phase LSBs or command steps) and the loop's
+         bits; a step limit of 32 then moves the command             tracking range that follows; the RTL and the model
+         by 32/4,096 of a step, not the 32 steps (1.5                follow the formula today
+         cycles) that section 4.1 states, and bounds
+         tracking to about 4 ppm
    ====  ================================================  ========  ====================================================  ==========================================  ======
 
 2. Status
@@ -100,6 +106,11 @@ named in the README.
    C1       ``pair_retrain``: pair 0's payload stays clean while pair 1 is
             cut and retrains, and phase updates fall from two to one a symbol
    =======  ==================================================================
+
+R13 was found by the testbench's ``loop_steps`` run: 344 updates moved
+LOOP_PHASE to 0xFFFEFF, as the model predicts, while ``phase_cmd`` stayed at
+0x000 or 0xFFF. Its fix changes the specification, the model and the RTL
+together, and was not made in this pass.
 
 R7 has the sign-off drop at both levels (run 07): 0.60% at the top, with
 each partition's 29.86 mW at its pins, against its 1.1% share, and 0.04% in

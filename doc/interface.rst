@@ -121,35 +121,35 @@ Within a level, an address without a register reads zero and drops writes.
 
 .. table::
 
-   =======  ===============  ====  =======  ===========================================
-   Address  Name             Type  Reset    Fields
-   =======  ===============  ====  =======  ===========================================
-   0x000    ID               RO    0x7258   Partition identifier
-   0x001    CONTROL          RW    0x0000   [0] enable, [1] data_mode, [2] adapt_ffe,
-                                            [3] adapt_echo, [4] adapt_fbf,
-                                            [5] ted_enable
-   0x002    STATUS           RO/W1C 0x0000  [0] clear_busy, [1] bist_busy, [2] stopped,
-                                            [3] lock, [4] refused (sticky, write 1
-                                            clears), [5] tx_underrun (sticky, write 1
-                                            clears)
-   0x003    MU               RW    0x18AC   [4:0] mu_ffe, [9:5] mu_echo,
-                                            [14:10] mu_fbf
-   0x004    SYMBOL_CYCLES    RO/W  0x0000   Most cycles from a strobe to the end of its
-                                            work; any write clears it
-   0x005    OVERRUN          RO/W  0x0000   Count of early strobes, saturating; any
-                                            write clears it
-   0x006    LOCK_THRESHOLD   RW    0x0040   Lock while the error magnitude is below
-   0x007    ERROR_LEVEL      RO    0x7FFF   Running error magnitude ``m``
-   0x008    COEF_SELECT      RW    0x0000   [9:8] memory (0 echo, 1 feedback filter,
-                                            2 FFE), [7:0] word
-   0x009    COEF_LOW         RW    0x0000   Read: load the word into the holding
-                                            register, return bits [15:0].
-                                            Write: holding bits [15:0]
-   0x00A    COEF_HIGH        RW    0x0000   Read: holding bits [31:16].
-                                            Write: store {wdata, holding[15:0]}
-   0x00B    SYMBOL_COUNT     RO    0x0000   Symbols processed, low 16 bits
-   0x00C    LAST_ERROR       RO    0x0000   ``e`` of the last symbol
-   =======  ===============  ====  =======  ===========================================
+   =======  ===============  =======  =======  ===========================================
+   Address  Name             Type     Reset    Fields
+   =======  ===============  =======  =======  ===========================================
+   0x000    ID               RO       0x7258   Partition identifier
+   0x001    CONTROL          RW       0x0000   [0] enable, [1] data_mode, [2] adapt_ffe,
+                                               [3] adapt_echo, [4] adapt_fbf,
+                                               [5] ted_enable
+   0x002    STATUS           RO/W1C   0x0000   [0] clear_busy, [1] bist_busy, [2] stopped,
+                                               [3] lock, [4] refused (sticky, write 1
+                                               clears), [5] tx_underrun (sticky, write 1
+                                               clears)
+   0x003    MU               RW       0x18AC   [4:0] mu_ffe, [9:5] mu_echo,
+                                               [14:10] mu_fbf
+   0x004    SYMBOL_CYCLES    RO/W     0x0000   Most cycles from a strobe to the end of its
+                                               work; any write clears it
+   0x005    OVERRUN          RO/W     0x0000   Count of early strobes, saturating; any
+                                               write clears it
+   0x006    LOCK_THRESHOLD   RW       0x0040   Lock while the error magnitude is below it
+   0x007    ERROR_LEVEL      RO       0x7FFF   Running error magnitude ``m``
+   0x008    COEF_SELECT      RW       0x0000   [9:8] memory (0 echo, 1 feedback filter,
+                                               2 FFE), [7:0] word
+   0x009    COEF_LOW         RW       0x0000   Read: load the word into the holding
+                                               register, return bits [15:0].
+                                               Write: holding bits [15:0]
+   0x00A    COEF_HIGH        RW       0x0000   Read: holding bits [31:16].
+                                               Write: store {wdata, holding[15:0]}
+   0x00B    SYMBOL_COUNT     RO       0x0000   Symbols processed, low 16 bits
+   0x00C    LAST_ERROR       RO       0x0000   ``e`` of the last symbol
+   =======  ===============  =======  =======  ===========================================
 
 An FFE word is ``{c_k, 8'h00}``; a write ignores its low 8 bits. Word indexes
 beyond a memory's size read zero and drop writes (FFE above 15), and memory
@@ -160,25 +160,25 @@ select 3 reads zero and drops writes with a two-cycle acknowledge.
 
 .. table::
 
-   =======  ===============  ====  ==========  ========================================
-   Address  Name             Type  Reset       Fields
-   =======  ===============  ====  ==========  ========================================
-   0x000    ID               RO    0x49544131  Top identifier
-   0x001    CONTROL          RW    0x00000000  [0] loop_enable, [1] frame_enable
-   0x002    MBIST            RW    0x00000000  Write [0] = 1: start (reads 0).
-                                               [1] busy, [2] done, [3] fail,
-                                               [11:4] fail of n0, n1, c0, c1,
-                                               jb0 to jb3
-   0x003    LOOP_GAIN        RW    0x00200184 [4:0] kp, [9:5] ki, [15:10] unused,
-                                               [21:16] step limit
-   0x004    LOOP_PHASE       RO    0x00000000  Phase accumulator, 24 bits
-   0x005    LOOP_FREQ        RO    0x00000000  Frequency integrator, 24 bits
-   0x006    JB_START         RW    0x00000080  [8:0] jitter buffer start level, words
-   0x008+d  FRAME_STATUS[d]  RO    0x00000000  [0] in_sync, [15:8] sync losses,
-                                               [31:16] CRC errors
-   0x00C+d  JB_STATUS[d]     RO    0x00000000  [8:0] fill, [19:12] overflows,
-                                               [27:20] underflows
-   =======  ===============  ====  ==========  ========================================
+   =======  ===============  ====  ===========  ========================================
+   Address  Name             Type  Reset        Fields
+   =======  ===============  ====  ===========  ========================================
+   0x000    ID               RO    0x49544131   Top identifier
+   0x001    CONTROL          RW    0x00000000   [0] loop_enable, [1] frame_enable
+   0x002    MBIST            RW    0x00000000   Write [0] = 1: start (reads 0).
+                                                [1] busy, [2] done, [3] fail,
+                                                [11:4] fail of n0, n1, c0, c1,
+                                                jb0 to jb3
+   0x003    LOOP_GAIN        RW    0x00200184   [4:0] kp, [9:5] ki, [15:10] unused,
+                                                [21:16] step limit
+   0x004    LOOP_PHASE       RO    0x00000000   Phase accumulator, 24 bits
+   0x005    LOOP_FREQ        RO    0x00000000   Frequency integrator, 24 bits
+   0x006    JB_START         RW    0x00000080   [8:0] jitter buffer start level, words
+   0x008+d  FRAME_STATUS[d]  RO    0x00000000   [0] in_sync, [15:8] sync losses,
+                                                [31:16] CRC errors
+   0x00C+d  JB_STATUS[d]     RO    0x00000000   [8:0] fill, [19:12] overflows,
+                                                [27:20] underflows
+   =======  ===============  ====  ===========  ========================================
 
 All counters saturate. Direction ``d`` is 0 for pair 0 downstream (``u_trx_n0`` to ``u_trx_c0``), 1
 for pair 0 upstream, 2 for pair 1 downstream and 3 for pair 1 upstream.
@@ -205,61 +205,61 @@ or the crossing.
 
 .. table::
 
-   ==================================================  ============================================
-   Case                                                Outcome
-   ==================================================  ============================================
-   Host withdraws a request before its acknowledge     The request stays raised towards the core.
-                                                       If the core has performed it, it completes;
-                                                       its acknowledge is discarded and not shown
-                                                       on ``host_ack``. If not, it is performed
-                                                       when the core takes it. No new request
-                                                       starts until that acknowledge has fallen.
-                                                       Because the host inputs are registered
-                                                       once, a request withdrawn less than one
-                                                       host cycle before its acknowledge arrives
-                                                       may still see ``host_ack``; the host's
-                                                       rule of waiting for ``host_ack`` to fall
-                                                       keeps this harmless.
-   ``rst_host_n`` during a request                     The host side returns to idle, with no
-                                                       request raised. Command registers keep
-                                                       their values. A request the core has
-                                                       already taken completes there, and its
-                                                       acknowledge is discarded. The first new
-                                                       request starts once the old acknowledge
-                                                       has fallen.
-   ``rst_core_n`` during a request                     The core side and partitions reset. A
-                                                       request still raised by the host side is
-                                                       taken as new once the clear pass has ended,
-                                                       and is performed then.
-   Access in the first cycle after either reset ends  Taken by the host side once the returned
-                                                       acknowledge is seen low, two to three host
-                                                       cycles after a host reset; served by the
-                                                       core side after its clear pass.
-   Host coefficient write against a coefficient        The write is served only in the host slot,
-   update                                              so it is never overwritten by a write-back.
-                                                       The next pass adapts from the written value.
-   Coefficient read of a tap that adapts between       The low-half read loads all 32 bits, so the
-   the two halves                                      two halves come from one word.
-   Coefficient access during BIST                      Refused: acknowledged, reads zero (and
-                                                       loads zero into the holding register),
-                                                       write dropped, STATUS refused set. An
-                                                       access already waiting in an engine when
-                                                       BIST starts completes after the clear pass.
-   Host write of SYMBOL_CYCLES or OVERRUN in the       The clear wins over the update.
+   ===================================================  ============================================
+   Case                                                 Outcome
+   ===================================================  ============================================
+   Host withdraws a request before its acknowledge      The request stays raised towards the core.
+                                                        If the core has performed it, it completes;
+                                                        its acknowledge is discarded and not shown
+                                                        on ``host_ack``. If not, it is performed
+                                                        when the core takes it. No new request
+                                                        starts until that acknowledge has fallen.
+                                                        Because the host inputs are registered
+                                                        once, a request withdrawn less than one
+                                                        host cycle before its acknowledge arrives
+                                                        may still see ``host_ack``; the host's
+                                                        rule of waiting for ``host_ack`` to fall
+                                                        keeps this harmless.
+   ``rst_host_n`` during a request                      The host side returns to idle, with no
+                                                        request raised. Command registers keep
+                                                        their values. A request the core has
+                                                        already taken completes there, and its
+                                                        acknowledge is discarded. The first new
+                                                        request starts once the old acknowledge
+                                                        has fallen.
+   ``rst_core_n`` during a request                      The core side and partitions reset. A
+                                                        request still raised by the host side is
+                                                        taken as new once the clear pass has ended,
+                                                        and is performed then.
+   Access in the first cycle after either reset ends    Taken by the host side once the returned
+                                                        acknowledge is seen low, two to three host
+                                                        cycles after a host reset; served by the
+                                                        core side after its clear pass.
+   Host coefficient write against a coefficient         The write is served only in the host slot,
+   update                                               so it is never overwritten by a write-back.
+                                                        The next pass adapts from the written value.
+   Coefficient read of a tap that adapts between        The low-half read loads all 32 bits, so the
+   the two halves                                       two halves come from one word.
+   Coefficient access during BIST                       Refused: acknowledged, reads zero (and
+                                                        loads zero into the holding register),
+                                                        write dropped, STATUS refused set. An
+                                                        access already waiting in an engine when
+                                                        BIST starts completes after the clear pass.
+   Host write of SYMBOL_CYCLES or OVERRUN in the        The clear wins over the update.
    cycle of an update
-   Sticky STATUS event in the cycle of a write-one-    The event wins; the bit stays set.
+   Sticky STATUS event in the cycle of a write-one-     The event wins; the bit stays set.
    to-clear
-   Host write of CONTROL in the cycle BIST ends        The BIST's clear of ``enable`` wins.
-   Two writes of COEF_LOW before COEF_HIGH       The last low half is stored.
-   BIST start during traffic                           The sequencer stops at the next symbol
-                                                       boundary; BIST then takes the SRAMs.
-                                                       Receive strobes are ignored until the
-                                                       clear pass after BIST ends.
-   Jitter buffer write when full                       Dropped, overflow counted.
-   Jitter buffer read when empty                       Not started, all-ones nibbles sent,
-                                                       underflow counted.
-   Jitter buffer write and read of one address         Cannot occur: full and empty use issued
-                                                       pointers.
-   Strobe before the previous symbol's work ends       Captured, counted in OVERRUN, processed
-                                                       after the previous symbol.
-   ==================================================  ============================================
+   Host write of CONTROL in the cycle BIST ends         The BIST's clear of ``enable`` wins.
+   Two writes of COEF_LOW before COEF_HIGH              The last low half is stored.
+   BIST start during traffic                            The sequencer stops at the next symbol
+                                                        boundary; BIST then takes the SRAMs.
+                                                        Receive strobes are ignored until the
+                                                        clear pass after BIST ends.
+   Jitter buffer write when full                        Dropped, overflow counted.
+   Jitter buffer read when empty                        Not started, all-ones nibbles sent,
+                                                        underflow counted.
+   Jitter buffer write and read of one address          Cannot occur: full and empty use issued
+                                                        pointers.
+   Strobe before the previous symbol's work ends        Captured, counted in OVERRUN, processed
+                                                        after the previous symbol.
+   ===================================================  ============================================

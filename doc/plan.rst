@@ -2,9 +2,9 @@
 .. plan.rst    Itacare-SRU design specification
 .. ----------------------------------------------------------------------------
 
-========================================
+==========================================
 Itacare-SRU DSP Core: Design Specification
-========================================
+==========================================
 
 1. Design
 =========
@@ -151,22 +151,22 @@ right shift (rounding towards minus infinity), ``sat16`` saturates to a signed
 
 .. table::
 
-   ===========  =====  ======================================================
-   Signal       Bits   Format
-   ===========  =====  ======================================================
-   ``x``        14     AFE receive sample, two's complement
-   ``xc``       16     Echo-cancelled sample, AFE units
-   ``E``        16     Echo replica, AFE units
-   ``c_k``      24     FFE coefficient, Q4.20; ``c_k[23:8]`` (Q4.12) multiplies
-   ``F``        36     FFE partial sum, AFE units times Q4.12
-   ``y``, ``e`` 16     Q8.8 symbol units
-   ``d``        6      PAM32 level, odd, -31 to +31
-   ``h_k``      32     Echo coefficient word; ``h_k[31:16]`` multiplies
-   ``b_k``      26     DFE coefficient, word bits [31:6]; ``b_k[25:10]`` (Q8.8) multiplies
-   ``p_k``      32     Precoder coefficient word; ``p_k[31:16]`` (Q8.8) multiplies
-   ``v``, ``t`` 16     Transmitted symbol value, Q8.8, within 14-bit range
-   ``ted``      16     Timing error
-   ===========  =====  ======================================================
+   ============  =====  ===================================================================
+   Signal        Bits   Format
+   ============  =====  ===================================================================
+   ``x``         14     AFE receive sample, two's complement
+   ``xc``        16     Echo-cancelled sample, AFE units
+   ``E``         16     Echo replica, AFE units
+   ``c_k``       24     FFE coefficient, Q4.20; ``c_k[23:8]`` (Q4.12) multiplies
+   ``F``         36     FFE partial sum, AFE units times Q4.12
+   ``y``, ``e``  16     Q8.8 symbol units
+   ``d``         6      PAM32 level, odd, -31 to +31
+   ``h_k``       32     Echo coefficient word; ``h_k[31:16]`` multiplies
+   ``b_k``       26     DFE coefficient, word bits [31:6]; ``b_k[25:10]`` (Q8.8) multiplies
+   ``p_k``       32     Precoder coefficient word; ``p_k[31:16]`` (Q8.8) multiplies
+   ``v``, ``t``  16     Transmitted symbol value, Q8.8, within 14-bit range
+   ``ted``       16     Timing error
+   ============  =====  ===================================================================
 
 3.3 Slicers
 -----------
@@ -479,15 +479,15 @@ command that includes that error. Its budget is 30 cycles.
 
 .. table::
 
-   ===============================================================  ======
-   Segment                                                          Cycles
-   ===============================================================  ======
+   ================================================================  ======
+   Segment                                                           Cycles
+   ================================================================  ======
    Partition, ``afe_rx_*`` port register to ``ted_*`` port register  14
-   Top, unbuffered route to the loop input register                  1
-   Loop filter, phase accumulator, limit, ``phase_*`` register       6
-   Margin                                                            9
-   Total                                                            30
-   ===============================================================  ======
+   Top, unbuffered route to the loop input register                   1
+   Loop filter, phase accumulator, limit, ``phase_*`` register        6
+   Margin                                                             9
+   Total                                                             30
+   ================================================================  ======
 
 The design uses 8 of the partition's 14 cycles.
 
@@ -648,14 +648,14 @@ towards its pair's region.
 
 .. table::
 
-   ============  =================  ===========
-   Instance      Origin (um)        Orientation
-   ============  =================  ===========
-   ``u_trx_n0``  (29.76, 1,376.76)  R0
-   ``u_trx_n1``  (29.76, 444.78)    MX
-   ``u_trx_c0``  (1,743.84, 961.80) MY
-   ``u_trx_c1``  (1,743.84, 29.82)  R180
-   ============  =================  ===========
+   ============  ==================  ===========
+   Instance      Origin (um)         Orientation
+   ============  ==================  ===========
+   ``u_trx_n0``  (29.76, 1,376.76)   R0
+   ``u_trx_n1``  (29.76, 444.78)     MX
+   ``u_trx_c0``  (1,743.84, 961.80)  MY
+   ``u_trx_c1``  (1,743.84, 29.82)   R180
+   ============  ==================  ===========
 
 The die is 3,447.84 x 2,298.66 um (3:2). The northeast region
 (1,304.00 x 395.22 um) holds pair 0's frame regenerators and jitter

@@ -108,14 +108,14 @@ reason = "no register has a writable field above bit 21 (the loop limit in LOOP_
 
 # Six taps a rail on the TopMetal2 edge rails, where the flow puts the
 # supply pins: at a sixth, a half and five sixths of the edge's span (the
-# north span stops at the keep-out). The heights are the rail centres of the
+# north span stops at the keep-out), on the 5 nm grid. The heights are the rail centres of the
 # top's grid on the die of 3,447.84 x 2,298.66 um.
 [power.sources]
 VDD = [
-    ["TopMetal2",  507.97, 2288.25], ["TopMetal2", 1523.92, 2288.25], ["TopMetal2", 2539.87, 2288.25],
+    ["TopMetal2",  507.975, 2288.25], ["TopMetal2", 1523.92, 2288.25], ["TopMetal2", 2539.865, 2288.25],
     ["TopMetal2",  574.64,   19.41], ["TopMetal2", 1723.92,   19.41], ["TopMetal2", 2873.20,   19.41],
 ]
 VSS = [
-    ["TopMetal2",  507.97, 2279.25], ["TopMetal2", 1523.92, 2279.25], ["TopMetal2", 2539.87, 2279.25],
+    ["TopMetal2",  507.975, 2279.25], ["TopMetal2", 1523.92, 2279.25], ["TopMetal2", 2539.865, 2279.25],
     ["TopMetal2",  574.64,   10.41], ["TopMetal2", 1723.92,   10.41], ["TopMetal2", 2873.20,   10.41],
 ]

@@ -88,7 +88,8 @@ foreach name {VDD VSS} {
         foreach { x bottom top } [list \
                 [expr { ($k + 0.5) / 3.0 * $die_width }]  $south_bottom $south_top \
                 [expr { ($k + 0.5) / 3.0 * $north_span }] $north_bottom $north_top] {
-            set centre [expr { round($x * $dbu) }]
+            # On the 5 nm drawing grid, as the deck requires of pin shapes
+            set centre [expr { round($x * $dbu / 5.0) * 5 }]
             set bpin   [odb::dbBPin_create $bterm]
             odb::dbBox_create $bpin $layer [expr { $centre - $tap_width / 2 }] $bottom [expr { $centre + $tap_width / 2 }] $top
             $bpin setPlacementStatus FIRM
