@@ -46,7 +46,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -68,6 +68,7 @@
       "tb/itacare_tb_pkg.sv",
       "tb/itacare_tb_afe.sv",
       "tb/itacare_tb_receiver.sv",
+      "tb/itacare_tb_transmit.sv",
       "tb/itacare_tb.sv"
     ],
     "inc": [],
@@ -85,7 +86,8 @@
       "+test=jitter",
       "+test=frame_errors",
       "+test=pair_retrain",
-      "+test=host_withdraw"
+      "+test=host_withdraw",
+      "+test=loop_steps"
     ]
   },
   "spec": "doc/plan.rst",

@@ -51,6 +51,7 @@
       "tb/itacare_tb_pkg.sv",
       "tb/itacare_tb_afe.sv",
       "tb/itacare_tb_receiver.sv",
+      "tb/itacare_tb_transmit.sv",
       "tb/itacare_tb.sv"
     ],
     "inc": [],
@@ -69,7 +70,8 @@
       "+test=jitter",
       "+test=frame_errors",
       "+test=pair_retrain",
-      "+test=host_withdraw"
+      "+test=host_withdraw",
+      "+test=loop_steps"
     ]
   },
   "spec": "doc/plan.rst",

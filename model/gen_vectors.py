@@ -21,6 +21,11 @@ NOISE_SEED = {"data": 100, "activation": 200, "errors": 300}
 # Direction d is received on this port and regenerated on the other side.
 DIRECTION_PORT = ("n0", "c0", "n1", "c1")
 
+# Hunt lines: the far end's lead-in carries false sync words, so that the
+# true one opens the fifth candidate of the receiving frame regenerator.
+HUNT_PORTS = ("n0", "c1")
+HUNT_FALSE_SYNCS = (6, 10, 14, 18)
+
 ERRORS_PORT = "n0"
 ERRORS_SYMBOLS = 21000
 ERRORS_CRC_FRAME = 2
@@ -66,6 +71,22 @@ def far_end_line(port, data_mode, symbols, seed):
     far = line.FarEnd(port, data_mode)
     values = [far.next_value() for _ in range(symbols)]
     return far, line.channel(port, values, seed)
+
+
+def hunt_lead_in():
+    nibbles = [IDLE_NIBBLE] * line.LEAD_IN
+    for start in HUNT_FALSE_SYNCS:
+        nibbles[start] = 0xB
+        nibbles[start + 1] = 0x1
+    return nibbles
+
+
+def hunt_line(port):
+    """Data line whose lead-in holds false sync words ahead of the first frame."""
+    far = line.FarEnd(port, True)
+    lead_in = hunt_lead_in()
+    values = [far.next_value(lead_in[index] if index < len(lead_in) else None) for index in range(DATA_SYMBOLS)]
+    return far, line.channel(port, values, NOISE_SEED["data"])
 
 
 def errors_line(port):
@@ -134,6 +155,19 @@ def generate(output):
                % line.ECHO_SHIFT,
                "q the last sample taken before receive strobe n, x[n] = sat14(x_far[n] + echo[n])."],
               line.ECHO, 4)
+
+    for port in HUNT_PORTS:
+        far, samples = hunt_line(port)
+        data_far, _ = payloads[port]
+        assert far.payload == data_far.payload[:len(far.payload)]
+        write_hex(os.path.join(output, "line_%s_hunt.hex" % port),
+                  line_header(port, "data", DATA_SYMBOLS, far)[:2] + [
+                      "Far end: lead-in %d symbols of idle nibbles with false sync words at nibbles %s,"
+                      % (far.lead_in, ", ".join("%d and %d" % (start, start + 1) for start in HUNT_FALSE_SYNCS)),
+                      "frames from symbol %d, PRBS-23 seed 0x%06x, payload as line_%s_data.hex."
+                      % (far.frame_starts[0], line.PRBS_SEED[port], port),
+                      "Otherwise as line_%s_data.hex, noise seed %d." % (port, NOISE_SEED["data"])],
+                  samples, 4)
 
     far, samples = errors_line(ERRORS_PORT)
     events, losses, crc_errors = expected_framing(far, samples)

@@ -59,7 +59,11 @@ module itacare_tb;
     logic [31:0] host_wdata;
     logic [31:0] host_rdata;
     logic        host_ack;
+    logic        test_mode;
     logic [23:0] scan_out;
+
+    initial
+        test_mode = 1'b0;
 
     itacare dut (
         .clk_core         (clk_core),
@@ -91,7 +95,9 @@ module itacare_tb;
         .host_wdata       (host_wdata),
         .host_rdata       (host_rdata),
         .host_ack         (host_ack),
-        .test_mode        (1'b0),
+        .test_mode        (test_mode),
+        // Scan shift has its own simulation; driven from here, scan_en
+        // slows every run by up to a quarter
         .scan_en          (1'b0),
         .scan_in          (24'd0),
         .scan_out         (scan_out)
@@ -192,6 +198,30 @@ module itacare_tb;
         .on_time_symbol (on_time_symbol[PART_N1])
     );
 
+    itacare_tb_transmit u_transmit_n0 (
+        .clk     (clk_core),
+        .tx_req  (afe_tx_req[PART_N0]),
+        .tx_data (afe_tx_data[PART_N0])
+    );
+
+    itacare_tb_transmit u_transmit_n1 (
+        .clk     (clk_core),
+        .tx_req  (afe_tx_req[PART_N1]),
+        .tx_data (afe_tx_data[PART_N1])
+    );
+
+    itacare_tb_transmit u_transmit_c0 (
+        .clk     (clk_core),
+        .tx_req  (afe_tx_req[PART_C0]),
+        .tx_data (afe_tx_data[PART_C0])
+    );
+
+    itacare_tb_transmit u_transmit_c1 (
+        .clk     (clk_core),
+        .tx_req  (afe_tx_req[PART_C1]),
+        .tx_data (afe_tx_data[PART_C1])
+    );
+
     // -------------------------------------------------------------------------
     // Error count and verdict
     // -------------------------------------------------------------------------
@@ -211,6 +241,7 @@ module itacare_tb;
     endfunction
 
     task automatic finish_run();
+        check_transmit_errors();
         $display("[%0t] %s: %0d errors", $time, test_name, errors);
         if (errors == 0)
             $display("BENCH PASS");
@@ -435,6 +466,9 @@ module itacare_tb;
     longint  network_edges [$];
     longint  last_phase_edge;
     longint  longest_phase_gap;
+    int      phase_log_on;
+    longint  phase_log_cycles [$];
+    logic [11:0] phase_log_commands [$];
 
     initial begin
         monitors_on       = 0;
@@ -451,6 +485,7 @@ module itacare_tb;
         phase_seen        = 0;
         last_phase_edge   = 0;
         longest_phase_gap = 0;
+        phase_log_on      = 0;
     end
 
     // A rising acknowledge is only shown for a request that is still raised.
@@ -496,6 +531,10 @@ module itacare_tb;
                 phase_seen      = 1;
                 last_phase_edge = cycle;
                 phase_updates++;
+                if (phase_log_on != 0) begin
+                    phase_log_cycles.push_back(cycle);
+                    phase_log_commands.push_back(phase_cmd);
+                end
             end
             if (quiet_window != 0) begin
                 for (int p = 0; p < 4; p++)
@@ -525,6 +564,18 @@ module itacare_tb;
         for (int p = 0; p < 4; p++)
             if (rx_recording[p] != 0 && afe_rx_valid[p])
                 rx_samples[p].push_back(afe_rx_data[p]);
+
+    // Cycles of the receive strobes, for the timing loop model
+    longint strobe_cycles [4][$];
+    int     strobe_log_on;
+
+    initial
+        strobe_log_on = 0;
+
+    always @(posedge clk_core)
+        for (int p = 0; p < 4; p++)
+            if (strobe_log_on != 0 && afe_rx_valid[p])
+                strobe_cycles[p].push_back(cycle);
 
     // -------------------------------------------------------------------------
     // Bench helpers
@@ -572,9 +623,11 @@ module itacare_tb;
         u_afe_n1.load("n1");
         u_afe_c0.load("c0");
         u_afe_c1.load("c1");
-        $display("line vectors: n0 %0d, n1 %0d, c0 %0d, c1 %0d symbols; n0 errors %0d; activation %0d",
+        $display("line vectors: n0 %0d, n1 %0d, c0 %0d, c1 %0d symbols; n0 errors %0d; activation %0d; hunt n0 %0d, c1 %0d",
                  u_afe_n0.data_length, u_afe_n1.data_length, u_afe_c0.data_length, u_afe_c1.data_length,
-                 u_afe_n0.error_length, u_afe_n0.activation_length);
+                 u_afe_n0.error_length, u_afe_n0.activation_length, u_afe_n0.hunt_length, u_afe_c1.hunt_length);
+        if (u_afe_n0.hunt_length == 0 || u_afe_c1.hunt_length == 0)
+            fail("hunt line vectors of n0 or c1 missing");
 
         u_receiver_d0.configure("d0 on c0", 1, "tests/cases/payload_0.hex");
         u_receiver_d1.configure("d1 on n0", 0, "tests/cases/payload_1.hex");
@@ -623,6 +676,47 @@ module itacare_tb;
             default: return u_afe_c1.exhausted;
         endcase
     endfunction
+
+    // Armed while the partition is disabled, so that the count of samples
+    // starts at its enable
+    task automatic transmit_arm(input int part, input int precode);
+        case (part)
+            PART_N0: u_transmit_n0.arm("n0", precode);
+            PART_N1: u_transmit_n1.arm("n1", precode);
+            PART_C0: u_transmit_c0.arm("c0", precode);
+            default: u_transmit_c1.arm("c1", precode);
+        endcase
+    endtask
+
+    function automatic int transmit_checked(input int part);
+        case (part)
+            PART_N0: return u_transmit_n0.checked;
+            PART_N1: return u_transmit_n1.checked;
+            PART_C0: return u_transmit_c0.checked;
+            default: return u_transmit_c1.checked;
+        endcase
+    endfunction
+
+    function automatic int transmit_errors(input int part);
+        case (part)
+            PART_N0: return u_transmit_n0.errors;
+            PART_N1: return u_transmit_n1.errors;
+            PART_C0: return u_transmit_c0.errors;
+            default: return u_transmit_c1.errors;
+        endcase
+    endfunction
+
+    function automatic void check_transmit_errors();
+        for (int p = 0; p < 4; p++)
+            check(transmit_errors(p) == 0, $sformatf("%s: %0d transmit samples differ from the shaping filter of the symbols sent",
+                                                     part_name(p), transmit_errors(p)));
+    endfunction
+
+    task automatic check_transmit_seen(input int part, input int least);
+        check(transmit_checked(part) >= least,
+              $sformatf("%s: only %0d transmit samples checked bit for bit", part_name(part), transmit_checked(part)));
+        $display("%s: %0d transmit samples checked bit for bit", part_name(part), transmit_checked(part));
+    endtask
 
     typedef struct {
         int      in_sync;
@@ -843,9 +937,13 @@ module itacare_tb;
         trx_write(part, TRX_STATUS, STATUS_UNDERRUN);
     endtask
 
-    task automatic start_data_traffic(input int n0_source = SOURCE_DATA, input int n0_start = 0);
+    task automatic start_data_traffic(input int n0_source = SOURCE_DATA, input int n0_start = 0, input int hunt = 0);
         for (int p = 0; p < 4; p++)
             afe_source(p, (p == PART_N0) ? n0_source : SOURCE_DATA, (p == PART_N0) ? n0_start : 0);
+        if (hunt != 0) begin
+            afe_source(PART_N0, SOURCE_HUNT, 0);
+            afe_source(PART_C1, SOURCE_HUNT, 0);
+        end
         for (int d = 0; d < 4; d++)
             receiver_restart(d, 1);
         top_write(TOP_CONTROL, 32'h3);
@@ -1009,6 +1107,25 @@ module itacare_tb;
     // Run: workload
     // -------------------------------------------------------------------------
 
+    // Lines n0 and c1 carry false sync words in the far end's lead-in, so
+    // the true one opens the fifth candidate. Every frame is in sync at the
+    // second true sync word, 32 symbols of decoder delay later. The limit
+    // adds the polling interval and the register reads of one poll.
+    localparam int LINE_FRAME_START   = 40;
+    localparam int RECEIVE_SYNC_LIMIT = LINE_FRAME_START + 1 + FRAME_NIBBLES + 33 + 24;
+
+    int receive_sync_strobes [4];
+
+    task automatic poll_receive_sync();
+        logic [31:0] word;
+        for (int d = 0; d < 4; d++)
+            if (receive_sync_strobes[d] < 0 && afe_strobes(RECEIVE_PART[d]) >= FRAME_NIBBLES) begin
+                top_read(TOP_FRAME_STATUS + 12'(d), word);
+                if (word[0] == 1'b1)
+                    receive_sync_strobes[d] = afe_strobes(RECEIVE_PART[d]);
+            end
+    endtask
+
     task automatic run_workload();
         int          slowest;
         int          delay;
@@ -1018,8 +1135,12 @@ module itacare_tb;
 
         // A low start level lets payload reach the regenerated frames soon
         // after the receive side is in sync
+        for (int p = 0; p < 4; p++)
+            transmit_arm(p, 1);
         top_write(TOP_JB_START, 32'd4);
-        start_data_traffic();
+        start_data_traffic(SOURCE_DATA, 0, 1);
+        for (int d = 0; d < 4; d++)
+            receive_sync_strobes[d] = -1;
 
         // Regenerated frames, with all-ones payload, start at enable
         begin
@@ -1029,6 +1150,7 @@ module itacare_tb;
             do begin
                 wait_symbols(16);
                 symbols += 16;
+                poll_receive_sync();
                 done = 1;
                 for (int d = 0; d < 4; d++)
                     if (receiver_status(d).in_sync == 0)
@@ -1062,6 +1184,23 @@ module itacare_tb;
             else if (first != 0)
                 fail($sformatf("direction %0d: first regenerated frame starts at transmitted symbol %0d, not 0", d,
                                first));
+        end
+        begin
+            int symbols;
+            symbols = 0;
+            while (symbols < 400 && (receive_sync_strobes[0] < 0 || receive_sync_strobes[1] < 0
+                                     || receive_sync_strobes[2] < 0 || receive_sync_strobes[3] < 0)) begin
+                wait_symbols(8);
+                symbols += 8;
+                poll_receive_sync();
+            end
+        end
+        for (int d = 0; d < 4; d++) begin
+            $display("direction %0d: receive side in sync after %0d strobes of %s", d, receive_sync_strobes[d],
+                     part_name(RECEIVE_PART[d]));
+            check(receive_sync_strobes[d] >= 0 && receive_sync_strobes[d] <= RECEIVE_SYNC_LIMIT,
+                  $sformatf("direction %0d: receive side in sync after %0d strobes, not at the second true sync word (by %0d)",
+                            d, receive_sync_strobes[d], RECEIVE_SYNC_LIMIT));
         end
         wait_aligned(4'b1111, 1400);
 
@@ -1129,6 +1268,8 @@ module itacare_tb;
                   $sformatf("direction %0d: overhead bit 0 set in %0d frames, the line sends 0", d,
                             receiver_status(d).pass_through_frames));
         end
+        for (int p = 0; p < 4; p++)
+            check_transmit_seen(p, 3 * 4000);
     endtask
 
     // -------------------------------------------------------------------------
@@ -1171,6 +1312,7 @@ module itacare_tb;
         for (int p = 0; p < 4; p++) begin
             afe_source(p, SOURCE_ACTIVATION, 0);
             afe_strobe_limit(p, ACTIVATION_SYMBOLS);
+            transmit_arm(p, 0);
         end
         for (int p = 0; p < 4; p++)
             start_partition(p, CONTROL_ACTIVATION);
@@ -1212,6 +1354,7 @@ module itacare_tb;
                                    j + 1, trained, expected, MODEL_TAP_DISTANCE[p]));
             end
             $display("%s DFE taps within %0d LSB of the channel", part_name(p), worst);
+            check_transmit_seen(p, 3 * (ACTIVATION_SYMBOLS - 8));
         end
     endtask
 
@@ -2238,6 +2381,442 @@ module itacare_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Run: loop_steps
+    // -------------------------------------------------------------------------
+
+    // The network partitions receive a known sample sequence with no echo,
+    // no adaptation, cleared memories, c_0 of 4.0 and c_1 of 2^-12. A lock
+    // threshold above every error level makes each symbol give a timing
+    // error, so the loop registers and each phase command can be followed bit
+    // for bit.
+    localparam int LOOP_KP            = 4;
+    localparam int LOOP_KI            = 8;
+    localparam int LOOP_LIMIT         = 8;
+    localparam int LOOP_BOTH_SYMBOLS  = 160;
+    localparam int LOOP_ALONE_SYMBOLS = 24;
+    localparam int LOOP_INTERVAL      = 98;
+    localparam int LOOP_USABLE        = 200;
+    localparam int LOOP_SPAN          = 2000;
+    localparam int FFE_C0_Q12         = 16'h4000;
+    localparam int FFE_C1_Q12         = 1;
+
+    typedef struct {
+        int x_last;
+        int y_last;
+        int d_last;
+        int level;
+        int error;
+        int ted;
+    } receive_model_t;
+
+    typedef struct {
+        int freq;
+        int phase;
+        int above_hits;
+        int below_hits;
+    } loop_model_t;
+
+    int          loop_pattern [2][$];
+    logic [31:0] loop_seed;
+
+    function automatic int wrap24(input longint value);
+        logic [23:0] low_bits;
+        low_bits = value[23:0];
+        return int'(signed'(low_bits));
+    endfunction
+
+    function automatic receive_model_t receive_model_reset();
+        receive_model_t state;
+        state = '{0, 0, 0, 16'h7FFF, 0, 0};
+        return state;
+    endfunction
+
+    // FFE, modulo slicer, error level and timing error
+    function automatic void receive_model_step(inout receive_model_t state, input int x);
+        longint      z;
+        int          y;
+        int          d;
+        int          magnitude;
+        logic [15:0] ted;
+        z = (longint'(FFE_C0_Q12) * longint'(x) + longint'(FFE_C1_Q12) * longint'(state.x_last)) >>> 12;
+        y = wrap14(int'(z));
+        d = 2 * (y >>> 9) + 1;
+        state.error  = y - 256 * d;
+        magnitude    = (state.error < 0) ? -state.error : state.error;
+        state.level  = state.level + ((magnitude - state.level) >>> 6);
+        ted          = 16'((y * state.d_last - state.y_last * d) >>> 5);
+        state.ted    = int'(signed'(ted));
+        state.x_last = x;
+        state.y_last = y;
+        state.d_last = d;
+    endfunction
+
+    // Returns (err >>> kp) + (f >>> 8), the sum ahead of the division
+    function automatic int loop_model_update(inout loop_model_t state, input int error, input int halve);
+        int sum;
+        int step;
+        state.freq = wrap24(longint'(state.freq) + longint'((error >>> LOOP_KI) >>> halve));
+        sum  = (error >>> LOOP_KP) + (state.freq >>> 8);
+        step = (halve != 0) ? (sum >>> 1) : sum;
+        if (step > LOOP_LIMIT)
+            step = LOOP_LIMIT;
+        if (step < -LOOP_LIMIT)
+            step = -LOOP_LIMIT;
+        state.phase = wrap24(longint'(state.phase) + longint'(step));
+        if (sum == ((halve != 0) ? 2 * LOOP_LIMIT + 2 : LOOP_LIMIT + 1))
+            state.above_hits++;
+        if (sum == ((halve != 0) ? -2 * LOOP_LIMIT - 1 : -LOOP_LIMIT - 1))
+            state.below_hits++;
+        return sum;
+    endfunction
+
+    function automatic int loop_random();
+        loop_seed = loop_seed ^ (loop_seed << 13);
+        loop_seed = loop_seed ^ (loop_seed >> 17);
+        loop_seed = loop_seed ^ (loop_seed << 5);
+        return int'(loop_seed % (2 * LOOP_SPAN + 1)) - LOOP_SPAN;
+    endfunction
+
+    // The sample of n0 in a few symbols is chosen so that its update lands
+    // on an edge of the step limit, for the division by one and by two.
+    // Returns the division exponent, plus 2 where a target is set.
+    function automatic int loop_target(input int symbol, output int target);
+        int halve;
+        halve  = 1;
+        target = 0;
+        if (symbol >= LOOP_BOTH_SYMBOLS)
+            halve = ((symbol - LOOP_BOTH_SYMBOLS + 1) * LOOP_INTERVAL < LOOP_USABLE) ? 1 : 0;
+        case (symbol)
+            20, 80, 140, LOOP_BOTH_SYMBOLS:       target = 2 * LOOP_LIMIT + 2;
+            30, 110:                              target = -2 * LOOP_LIMIT - 1;
+            LOOP_BOTH_SYMBOLS + 4, LOOP_BOTH_SYMBOLS + 12: target = LOOP_LIMIT + 1;
+            LOOP_BOTH_SYMBOLS + 8:                target = -LOOP_LIMIT - 1;
+            default:                              return halve;
+        endcase
+        return halve + 2;
+    endfunction
+
+    // A sample of -1 ahead of one of 128 puts y one LSB below a decision
+    // boundary through the c_1 product. Each partition ends on such a pair,
+    // so that LAST_ERROR shows it.
+    function automatic int boundary_pair(input int unit, input int symbol);
+        int last;
+        last = (unit == 0) ? LOOP_BOTH_SYMBOLS + LOOP_ALONE_SYMBOLS - 1 : LOOP_BOTH_SYMBOLS - 1;
+        if (symbol == last || (unit == 0 && (symbol == 51 || symbol == 131)) || (unit == 1 && symbol == 71))
+            return 2;
+        if (symbol == last - 1 || (unit == 0 && (symbol == 50 || symbol == 130)) || (unit == 1 && symbol == 70))
+            return 1;
+        return 0;
+    endfunction
+
+    task automatic build_loop_patterns();
+        receive_model_t receive [2];
+        loop_model_t    loop;
+        int             total;
+
+        loop_seed = 32'h1234_5678;
+        total     = LOOP_BOTH_SYMBOLS + LOOP_ALONE_SYMBOLS;
+        receive[0] = receive_model_reset();
+        receive[1] = receive_model_reset();
+        loop       = '{0, 0, 0, 0};
+        loop_pattern[0].delete();
+        loop_pattern[1].delete();
+
+        for (int symbol = 0; symbol < total; symbol++) begin
+            int x [2];
+            int plan;
+            int target;
+            int halve;
+
+            for (int unit = 0; unit < 2; unit++) begin
+                x[unit] = loop_random();
+                case (boundary_pair(unit, symbol))
+                    1: x[unit] = -1;
+                    2: x[unit] = 128;
+                    default: ;
+                endcase
+            end
+
+            plan  = loop_target(symbol, target);
+            halve = plan % 2;
+            if (plan >= 2) begin
+                int found;
+                found = 0;
+                for (int candidate = -LOOP_SPAN; candidate <= LOOP_SPAN && found == 0; candidate++) begin
+                    receive_model_t trial_receive;
+                    loop_model_t    trial_loop;
+                    trial_receive = receive[0];
+                    trial_loop    = loop;
+                    receive_model_step(trial_receive, candidate);
+                    if (loop_model_update(trial_loop, trial_receive.ted, halve) == target) begin
+                        found   = 1;
+                        x[0]    = candidate;
+                    end
+                end
+            end
+
+            loop_pattern[0].push_back(x[0]);
+            receive_model_step(receive[0], x[0]);
+            void'(loop_model_update(loop, receive[0].ted, halve));
+            if (symbol < LOOP_BOTH_SYMBOLS) begin
+                loop_pattern[1].push_back(x[1]);
+                receive_model_step(receive[1], x[1]);
+                void'(loop_model_update(loop, receive[1].ted, 1));
+            end
+        end
+    endtask
+
+    // Expected loop state from the strobes as they came. Both timing errors
+    // follow their strobes by the same delay, so a pair is usable for 200
+    // cycles from its strobe, and n0 goes first in a shared cycle.
+    task automatic loop_expected(output loop_model_t loop, output receive_model_t receive [2],
+                                 output int commands [$]);
+        int     index [2];
+        int     parts [2];
+        longint last_seen [2];
+
+        parts = '{PART_N0, PART_N1};
+        index = '{0, 0};
+        last_seen = '{-1000, -1000};
+        receive[0] = receive_model_reset();
+        receive[1] = receive_model_reset();
+        loop       = '{0, 0, 0, 0};
+        commands.delete();
+
+        while (index[0] < strobe_cycles[PART_N0].size() || index[1] < strobe_cycles[PART_N1].size()) begin
+            longint now;
+            int     valid [2];
+            now = 64'h7FFF_FFFF_FFFF_FFFF;
+            for (int unit = 0; unit < 2; unit++)
+                if (index[unit] < strobe_cycles[parts[unit]].size() && strobe_cycles[parts[unit]][index[unit]] < now)
+                    now = strobe_cycles[parts[unit]][index[unit]];
+            for (int unit = 0; unit < 2; unit++) begin
+                valid[unit] = (index[unit] < strobe_cycles[parts[unit]].size()
+                               && strobe_cycles[parts[unit]][index[unit]] == now) ? 1 : 0;
+                if (valid[unit] != 0)
+                    last_seen[unit] = now;
+            end
+            for (int unit = 0; unit < 2; unit++) begin
+                if (valid[unit] != 0) begin
+                    int halve;
+                    halve = (now - last_seen[1 - unit] < LOOP_USABLE) ? 1 : 0;
+                    receive_model_step(receive[unit], loop_pattern[unit][index[unit]]);
+                    void'(loop_model_update(loop, receive[unit].ted, halve));
+                    commands.push_back(int'(24'(loop.phase) >> 12));
+                    index[unit]++;
+                end
+            end
+        end
+    endtask
+
+    task automatic run_loop_steps();
+        loop_model_t    loop;
+        receive_model_t receive [2];
+        int             commands [$];
+        int             parts [2];
+        int             logged;
+        int             compared;
+        int             mismatches;
+        longint         first_strobe;
+        logic [31:0]    word;
+        logic [15:0]    value;
+
+        parts         = '{PART_N0, PART_N1};
+        tick_fixed    = 1;
+        tick_interval = LOOP_INTERVAL;
+        build_loop_patterns();
+
+        u_afe_n0.pattern  = loop_pattern[0];
+        u_afe_n1.pattern  = loop_pattern[1];
+        u_afe_n0.echo_off = 1;
+        u_afe_n1.echo_off = 1;
+        for (int unit = 0; unit < 2; unit++) begin
+            afe_source(parts[unit], SOURCE_PATTERN, 0);
+            afe_strobe_limit(parts[unit], loop_pattern[unit].size());
+            trx_write(parts[unit], TRX_LOCK_THRESHOLD, 16'hFFFF);
+            coef_write(parts[unit], MEMORY_FFE, 1, {16'(FFE_C1_Q12), 16'h0});
+            transmit_arm(parts[unit], 1);
+        end
+        top_write(TOP_LOOP_GAIN, {10'd0, 6'(LOOP_LIMIT), 6'd0, 5'(LOOP_KI), 5'(LOOP_KP)});
+        top_write(TOP_CONTROL, 32'h1);
+        for (int unit = 0; unit < 2; unit++)
+            trx_write(parts[unit], TRX_CONTROL, CONTROL_ENABLE | CONTROL_DATA_MODE | CONTROL_TED);
+
+        // Both strobe in the same cycles until n1 stops
+        strobe_log_on = 1;
+        phase_log_on  = 1;
+        afe_active[PART_N0] = 1'b1;
+        afe_active[PART_N1] = 1'b1;
+        while (afe_strobes(PART_N0) < loop_pattern[0].size())
+            wait_core(8);
+
+        // Loop off after the last update and before the first local tick
+        wait_core(40);
+        top_write(TOP_CONTROL, 32'h0);
+        logged = phase_log_cycles.size();
+        wait_core(400);
+        check(phase_log_cycles.size() == logged, "phase updates after the loop was disabled");
+        strobe_log_on = 0;
+        phase_log_on  = 0;
+        afe_active[PART_N0] = 1'b0;
+        afe_active[PART_N1] = 1'b0;
+
+        loop_expected(loop, receive, commands);
+        $display("loop model: %0d updates, %0d and %0d sums on the edges of the limit, freq %0d, phase %0d",
+                 commands.size(), loop.above_hits, loop.below_hits, loop.freq, loop.phase);
+        check(loop.above_hits >= 3 && loop.below_hits >= 2,
+              $sformatf("sequence reaches the edges of the step limit only %0d and %0d times", loop.above_hits,
+                        loop.below_hits));
+
+        // The first symbol's updates move nothing and may meet a local tick,
+        // so the commands are compared from the second symbol on
+        first_strobe = strobe_cycles[PART_N0][0];
+        compared     = 0;
+        mismatches   = 0;
+        foreach (phase_log_cycles[i]) begin
+            if (phase_log_cycles[i] > first_strobe + 50) begin
+                int expected;
+                expected = (compared + 2 < commands.size()) ? commands[compared + 2] : -1;
+                if (expected < 0 || phase_log_commands[i] != 12'(expected)) begin
+                    mismatches++;
+                    if (mismatches <= 4)
+                        fail($sformatf("phase update %0d: phase_cmd %h, expected %h", compared + 2,
+                                       phase_log_commands[i], 12'(expected)));
+                end
+                compared++;
+            end
+        end
+        check(compared + 2 == commands.size(),
+              $sformatf("%0d phase updates after the first strobe, expected %0d", compared + 2, commands.size()));
+
+        top_read(TOP_LOOP_FREQ, word);
+        check(word == {8'h0, 24'(loop.freq)}, $sformatf("LOOP_FREQ %h, expected %h", word, 24'(loop.freq)));
+        top_read(TOP_LOOP_PHASE, word);
+        check(word == {8'h0, 24'(loop.phase)}, $sformatf("LOOP_PHASE %h, expected %h", word, 24'(loop.phase)));
+
+        for (int unit = 0; unit < 2; unit++) begin
+            trx_read(parts[unit], TRX_LAST_ERROR, value);
+            check(value == 16'(receive[unit].error),
+                  $sformatf("%s LAST_ERROR %0d, expected %0d", part_name(parts[unit]), int'(signed'(value)),
+                            receive[unit].error));
+            trx_read(parts[unit], TRX_ERROR_LEVEL, value);
+            check(value == 16'(receive[unit].level),
+                  $sformatf("%s ERROR_LEVEL %0d, expected %0d", part_name(parts[unit]), value, receive[unit].level));
+            trx_read(parts[unit], TRX_SYMBOL_COUNT, value);
+            check(int'(value) == loop_pattern[unit].size(),
+                  $sformatf("%s SYMBOL_COUNT %0d after %0d strobes", part_name(parts[unit]), value,
+                            loop_pattern[unit].size()));
+            check_transmit_seen(parts[unit], 3 * (loop_pattern[unit].size() - 4));
+            trx_write(parts[unit], TRX_CONTROL, 16'h0);
+        end
+
+        check_test_mode();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Test mode
+    // -------------------------------------------------------------------------
+
+    localparam realtime SCAN_PERIOD = 40.0;
+
+    task automatic scan_cycles(input int count);
+        repeat (count) begin
+            #(SCAN_PERIOD / 2.0);
+            clk_scan = 1'b1;
+            #(SCAN_PERIOD / 2.0);
+            clk_scan = 1'b0;
+        end
+    endtask
+
+    // Four-phase access on clk_scan, counting the edges up to the acknowledge
+    task automatic scan_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                               output logic [31:0] result, output int edges);
+        int waited;
+        result     = '0;
+        host_we    = write;
+        host_addr  = address;
+        host_wdata = data;
+        host_req   = 1'b1;
+        edges      = 0;
+        do begin
+            scan_cycles(1);
+            edges++;
+        end while (!host_ack && edges < HOST_TIMEOUT);
+        if (!host_ack) begin
+            fail($sformatf("test mode %s of %h not acknowledged", write ? "write" : "read", address));
+            host_req = 1'b0;
+            edges    = -1;
+            return;
+        end
+        result   = host_rdata;
+        host_req = 1'b0;
+        waited   = 0;
+        do begin
+            scan_cycles(1);
+            waited++;
+        end while (host_ack && waited < HOST_TIMEOUT);
+        if (host_ack)
+            fail($sformatf("test mode acknowledge of %h stuck high", address));
+    endtask
+
+    task automatic scan_read_check(input logic [15:0] address, input logic [31:0] expected, input string what);
+        logic [31:0] word;
+        int          edges;
+        scan_access(1'b0, address, 32'h0, word, edges);
+        check(edges > 0 && word == expected, $sformatf("test mode read of %s returned %h, expected %h", what, word, expected));
+    endtask
+
+    // The host side is in reset and the core running when test mode starts,
+    // and both reset inputs are asserted in test mode, which must hold both
+    // synchronized resets inactive
+    task automatic check_test_mode();
+        logic [31:0] word;
+        int          first;
+        int          again;
+        int          edges;
+
+        top_write(TOP_JB_START, 32'h0000_0055);
+        host_busy = 1;
+        host_edge();
+        rst_host_n = 1'b0;
+        repeat (4)
+            host_edge();
+        monitors_on = 0;
+        test_mode   = 1'b1;
+
+        // Taken as after a host reset, which test mode ends at once
+        scan_access(1'b0, {4'h0, TOP_ID}, 32'h0, word, first);
+        if (first < 0)
+            return;
+        check(word == TOP_ID_VALUE, $sformatf("first test mode read of the top ID returned %h", word));
+        scan_cycles(8);
+        scan_access(1'b0, {4'h0, TOP_ID}, 32'h0, word, again);
+        check(word == TOP_ID_VALUE, $sformatf("second test mode read of the top ID returned %h", word));
+        $display("[%0t] test mode reads acknowledged after %0d and %0d scan cycles", $time, first, again);
+        check(first >= again && first <= again + 1,
+              $sformatf("first test mode access took %0d scan cycles, a later one %0d: host reset not held inactive",
+                        first, again));
+        scan_read_check(trx_address(PART_N0, TRX_ID), {16'h0, TRX_ID_VALUE}, "n0 ID");
+        scan_read_check(trx_address(PART_C1, TRX_ID), {16'h0, TRX_ID_VALUE}, "c1 ID");
+
+        // The core reset input has no effect either
+        rst_core_n = 1'b0;
+        scan_cycles(4);
+        scan_read_check({4'h0, TOP_JB_START}, 32'h0000_0055, "JB_START with the core reset asserted");
+        scan_read_check(trx_address(PART_N0, TRX_LOCK_THRESHOLD), 32'h0000_FFFF, "n0 LOCK_THRESHOLD with the core reset asserted");
+        scan_read_check(trx_address(PART_C1, TRX_MU), {16'h0, MU_TRAINING}, "c1 MU with the core reset asserted");
+        scan_access(1'b1, {4'h0, TOP_JB_START}, 32'h0000_0066, word, edges);
+        scan_read_check({4'h0, TOP_JB_START}, 32'h0000_0066, "JB_START after a test mode write");
+
+        // Functional mode and a full reset
+        @(negedge clk_core);
+        test_mode = 1'b0;
+        host_busy = 0;
+        power_on_reset();
+        check_identity();
+    endtask
+
+    // -------------------------------------------------------------------------
     // Run selection
     // -------------------------------------------------------------------------
 
@@ -2297,6 +2876,10 @@ module itacare_tb;
             "host_withdraw": begin
                 watchdog_limit = 1.0e6;
                 run_host_withdraw();
+            end
+            "loop_steps": begin
+                watchdog_limit = 1.0e6;
+                run_loop_steps();
             end
             default: fail($sformatf("unknown test %s", test_name));
         endcase

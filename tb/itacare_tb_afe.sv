@@ -24,12 +24,16 @@ module itacare_tb_afe
     logic [31:0] data_words       [MAX_SYMBOLS];
     logic [31:0] activation_words [MAX_SYMBOLS];
     logic [31:0] error_words      [MAX_SYMBOLS];
+    logic [31:0] hunt_words       [MAX_SYMBOLS];
     logic [31:0] echo_words       [32];
 
     int data_length;
     int activation_length;
     int error_length;
+    int hunt_length;
     int echo_taps [24];
+    int pattern [$];
+    int echo_off;
 
     int  source;
     int  symbol_index;
@@ -63,6 +67,7 @@ module itacare_tb_afe
             data_words[i]       = END_OF_FILE;
             activation_words[i] = END_OF_FILE;
             error_words[i]      = END_OF_FILE;
+            hunt_words[i]       = END_OF_FILE;
         end
         for (int i = 0; i < 32; i++)
             echo_words[i] = END_OF_FILE;
@@ -71,11 +76,14 @@ module itacare_tb_afe
         $readmemh($sformatf("tests/cases/line_%s_activation.hex", name), activation_words);
         if (name == "n0")
             $readmemh("tests/cases/line_n0_errors.hex", error_words);
+        if (name == "n0" || name == "c1")
+            $readmemh($sformatf("tests/cases/line_%s_hunt.hex", name), hunt_words);
         $readmemh("tests/cases/echo_taps.hex", echo_words);
 
         data_length       = count_words(data_words);
         activation_length = count_words(activation_words);
         error_length      = count_words(error_words);
+        hunt_length       = count_words(hunt_words);
         for (int i = 0; i < 24; i++)
             echo_taps[i] = (echo_words[i] == END_OF_FILE) ? 0 : sign_extend16(echo_words[i]);
     endtask
@@ -91,6 +99,8 @@ module itacare_tb_afe
             SOURCE_DATA:       return data_length;
             SOURCE_ACTIVATION: return activation_length;
             SOURCE_ERRORS:     return error_length;
+            SOURCE_PATTERN:    return pattern.size();
+            SOURCE_HUNT:       return hunt_length;
             default:           return MAX_SYMBOLS;
         endcase
     endfunction
@@ -100,6 +110,8 @@ module itacare_tb_afe
             SOURCE_DATA:       return sign_extend16(data_words[index]);
             SOURCE_ACTIVATION: return sign_extend16(activation_words[index]);
             SOURCE_ERRORS:     return sign_extend16(error_words[index]);
+            SOURCE_PATTERN:    return pattern[index];
+            SOURCE_HUNT:       return sign_extend16(hunt_words[index]);
             default:           return 0;
         endcase
     endfunction
@@ -133,6 +145,7 @@ module itacare_tb_afe
         hold_ticks        = 0;
         hold_forever      = 0;
         strobe_limit      = 0;
+        echo_off          = 0;
         cycle             = 0;
         active_last       = 1'b0;
         tx_count          = 0;
@@ -142,6 +155,7 @@ module itacare_tb_afe
         data_length       = 0;
         activation_length = 0;
         error_length      = 0;
+        hunt_length       = 0;
         for (int i = 0; i < 32; i++)
             tx_history[i] = 0;
         for (int i = 0; i < 24; i++)
@@ -205,7 +219,7 @@ module itacare_tb_afe
                 x = far_end_value(symbol_index);
             end
             symbol_index++;
-            last_echo = echo_value();
+            last_echo = (echo_off != 0) ? 0 : echo_value();
             sample    = saturate(x + last_echo, 14);
             rx_data  <= sample[13:0];
             rx_valid <= 1'b1;

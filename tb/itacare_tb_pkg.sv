@@ -27,6 +27,8 @@ package itacare_tb_pkg;
     localparam int SOURCE_ACTIVATION = 1;
     localparam int SOURCE_ERRORS     = 2;
     localparam int SOURCE_SILENT     = 3;
+    localparam int SOURCE_PATTERN    = 4;
+    localparam int SOURCE_HUNT       = 5;
 
     localparam int PART_N0           = 0;
     localparam int PART_N1           = 1;
