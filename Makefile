@@ -344,7 +344,8 @@ views: final-itacare
 	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/itacare.gds
 	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/itacare.v
 	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/itacare.spef
-	cp constraints/itacare*.sdc $(VIEWS)/
+	cp constraints/itacare.sdc constraints/itacare_func.sdc constraints/itacare_shift.sdc \
+	    constraints/itacare_capture.sdc constraints/itacare_scan.sdc $(VIEWS)/
 	cat constraints/itacare_func.sdc constraints/itacare.sdc | grep -v '^\s*set_driving_cell' > $(VIEWS)/itacare_views.sdc
 	for view in lef pins slow typ fast; do \
 	    VIEW=$$view VIEW_SOURCE=$(TOP_FINAL) VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/itacare_views.sdc \
