@@ -7,8 +7,14 @@ Run 07: Whole Sign-Off Runs
 =================================
 
 The routed levels of run 06 went through the whole sign-off command for the
-first time. The partition's second whole run, on the layout of commit
-``91412a1``, gives SIGNOFF PASS and is recorded in ``runs/signoff.csv``.
+first time. After the fixes below, the whole runs on the layouts built at
+commit ``839fba8`` give SIGNOFF PASS at both levels, and their figures are
+recorded in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS trx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS itacare: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 1. Partition, first whole run
 =============================
@@ -76,29 +82,67 @@ The top's first whole run failed on the items below, each since fixed:
 - The AFE port cells had brackets in their names, which the power
   analysis's parasitics reader took apart. They are now named without.
 
-4. Figures
+4. Supply taps off the grid
+===========================
+
+The top's next whole run passed every check but DRC:
+
+.. code-block:: text
+
+   fail rule/topmetal2_pin_Offgrid: 16 of '3.1 topmetal2_pin_Offgrid: topmetal2_pin layer is Offgrid
+   (All features are on a drawing grid of 5 nm)' at (497.97, 2275.75) in itacare, ...
+
+The north taps stood at a sixth, a half and five sixths of the rail's span
+to the keep-out, which fell off the 5 nm grid (507.973 um). Tap centres are
+now rounded to the grid.
+
+5. Figures
 ==========
 
-The table gives the recorded partition run and the top's timing, clock,
-electrical, power and drop checks on the same top layout as its whole run.
+The table gives the passing runs. Slack is the worst over every mode and
+corner of the level.
 
 .. table::
 
    ==========================  ===================  ===================
    Figure                      Partition            Top
    ==========================  ===================  ===================
-   Verdict                     SIGNOFF PASS         see section 5
-   Setup slack, slow           0.144 ns             1.083 ns
-   Hold slack, fast            0.066 ns             0.112 ns
-   Cell area                   500,900 um2          332,257 um2
-   Power                       29.86 mW             8.40 mW of its own
-   Static drop                 0.04%                0.06%, partitions'
-                                                    current not included
+   Verdict                     SIGNOFF PASS         SIGNOFF PASS
+   Setup slack                 0.144 ns             1.083 ns
+   Hold slack                  0.066 ns             0.112 ns
+   Cell area                   500,900 um2          333,077 um2
+   Cells placed                26,445               17,982
+   Power, workload             29.86 mW             127.8 mW, partitions
+                                                    included
+   Static drop, worst rail     0.04%                0.60%
+   Clock skew at port          0.084 ns             0.160 ns (clk_core)
+   registers
+   Coverage, lines and         97.9%, 97.4%         98.6%, 98.1%
+   branches
+   Mutants, all and control    29 of 30, 16 of 20   26 of 30, 15 of 20
    ==========================  ===================  ===================
 
-The partition's mutant draw caught 29 of 30 over all modules and 16 of 20
-in control logic (two more set aside by the command's rule). Its coverage
-is 97.9% of lines and 97.4% of branches. Its gate-level runs, the BIST run
-included, pass on the synthesized and the final netlist from random and
-all-ones starts, and its equivalence, DRC (main and density rules), LVS
-(SRAMs as the kit's black boxes) and antenna checks pass.
+Both levels' gate-level runs, the BIST run included, pass on the
+synthesized and the final netlists from three random starts and from all
+ones. Equivalence, crossings, DRC (main and density rules), LVS (SRAMs as
+the kit's black boxes) and antenna checks pass at both levels; the top's
+DRC and LVS take the partition from its own passing run. The project's own
+checks pass on the same layouts: spare distance (partition 2.02% and 117 um
+worst, top 2.02% and 126 um), scan flush (five and four chains), the
+four-state reset check, the floorplan check, and timing across both levels
+(functional setup +0.570 ns slow and hold +0.094 ns fast; shift and capture
+hold +0.094 ns fast).
+
+The top's drop includes each partition's 29.86 mW at its supply pins, the
+figure of the partition's own run; the partition's drop is taken with ideal
+supplies at its straps. Their sum is 0.64% against the 1.6% at the
+workload's power. A flat analysis of the merged grid was not run.
+
+Nine top mutants survive within the bars: ``compare_a_row`` of a jitter
+buffer and ``mismatch_b`` of a partition's BIST, which need a memory fault
+that the bench cannot inject through the ports; the northeast reset
+synchronizer's first stage left without reset; a transmit nibble load in
+``u_trx_n1``; the last nibble of a regenerator before its first event; the
+echo canceller's host slot, the register file's wait flag, and a feedback
+filter's host grant, which no access sequence of the runs reaches; and a
+memory enable left on in reset.

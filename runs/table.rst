@@ -24,7 +24,7 @@ and decap.
    06   trx      filled GDS     0.250      0.000      0.094     9         --                500,900
    06   itacare  filled GDS     1.101      0.000      -0.016    1         0 router          331,573
    07   trx      sign-off       0.144      0.000      0.066     9         0 deck            500,900
-   07   itacare  sign-off       1.083      0.000      0.112     0         see record        332,257
+   07   itacare  sign-off       1.083      0.000      0.112     0         0 deck            333,077
    ===  =======  =============  =========  =========  ========  ========  ================  ========
 
 Run 01 slack is the synthesis estimate with ideal clocks, and its area

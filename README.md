@@ -8,63 +8,74 @@ decoder, transmit path) is hardened once and placed four times in the top
 (`itacare`: timing loop, frame regenerators, jitter buffers, memory BIST, test
 control and the host register port).
 
-The partition is **signed off** (`SIGNOFF PASS`, run 07). The top is routed,
-filled and merged with the partition into one GDS, and is **not signed off**:
-its open items are listed below and in `signoff/pending`.
+Both levels are **signed off**: `signoff run` gives `SIGNOFF PASS` for the
+partition and for the top (run 07), and the project's own checks pass on
+the final layouts. Open items that the sign-off command does not judge are
+listed below.
 
 ![Top after routing and fill](runs/images/itacare_final.png)
 
 ## Targets and results
 
-The figures below come from commit `91412a1` (flow and constraints; the RTL
-is that of commit `b140a18`, the testbench that of commit `315ddcd`), built
-by `make final-itacare` and judged by `signoff run` on both levels (run 07)
-and by the project's own scripts. Each figure names its run; run records are
-in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures.
+The figures below come from the layouts built at commit `839fba8` (RTL of
+commit `b140a18`, testbench of commit `ed99a0f`) by `make final-itacare`,
+judged by `signoff run` at both levels and by the project's own scripts
+(run 07). Run records are in `runs/`; `runs/signoff.csv` holds the figures
+that the sign-off command recorded.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz (7.142 ns) | partition: setup +0.144 ns, hold +0.066 ns; top: setup +1.083 ns, hold +0.112 ns, every mode | r07 |
-| Timing across both levels | every mode, slow and fast | functional setup +0.570 ns (slow), hold +0.094 ns (fast); shift and capture hold +0.092 ns (fast) | r07, `make flat-timing` |
-| Symbol work | at most 96 cycles | 95 cycles (`FIGURE symbol_cycles`) | bench |
-| Timing-loop delay | at most 30 cycles | 16 cycles (`FIGURE loop_latency_cycles`) | bench |
-| Payload rate | at least 5,696 kb/s | 5,696 kb/s on all four directions, bit-exact (`FIGURE payload_kbps`) | bench |
-| Partition size | 18,000 cells planned | 21,540 cells synthesized; 500,900 um2 of cells routed | r07 |
-| Top size | 12,000 cells planned | 332,257 um2 of cells routed, delay cells for test-mode hold included | r06 |
+| Sign-off verdict | SIGNOFF PASS at both levels | partition: PASS, 29 checks; top: PASS, 30 checks | r07 |
+| Core clock, slow corner | 140 MHz (7.142 ns) | partition: setup +0.144 ns, hold +0.066 ns; top: setup +1.083 ns, hold +0.112 ns, over every mode and corner | r07 |
+| Timing across both levels | every mode, slow and fast | functional setup +0.570 ns (slow), hold +0.094 ns (fast); shift and capture hold +0.094 ns (fast) | r07 |
+| Symbol work | at most 96 cycles | 95 cycles (`FIGURE symbol_cycles`) | r07 |
+| Timing-loop delay | at most 30 cycles | 16 cycles (`FIGURE loop_latency_cycles`) | r07 |
+| Payload rate | at least 5,696 kb/s | 5,696 kb/s on all four directions, bit-exact (`FIGURE payload_kbps`) | r07 |
+| Partition size | 18,000 cells planned | 21,540 cells synthesized, 26,445 placed; 500,900 um2 of cells | r07 |
+| Top size | 12,000 cells planned | 10,936 cells synthesized, 17,982 placed; 333,077 um2 of cells | r07 |
 | Partition utilization | 52% +- 2, routed | 51.5% | r07 |
-| Die | 3:2 with a 400 um keep-out | 3,447.84 x 2,298.66 um | r06 |
-| Spare cells | 2%, every cell within 150 um | partition 2.02%, 117 um worst; top 2.03%, 131 um worst | r06 |
-| Scan chains | at most 1,000 registers | partition 5 x 902 to 904; top 4 x 676 to 677; all flush | r06 |
-| Static drop | 1.1% top, 0.5% partition | top 0.60% with each partition's 29.86 mW at its pins; partition 0.04% | r07 |
-| DRC on the filled GDS | clean | partition clean (main and density rules); top: see below | r07 |
-| LVS | clean | both levels clean, SRAMs as the kit's black boxes | r07 |
-| Memory BIST on the final netlist | passes | passes at both levels, from random and all-ones starts | r07 |
-| Coverage | 90% of lines and branches | partition 97.9% and 97.4%; top passes | r07 |
-| Mutants | 26 of 30 all, 14 of 20 control | partition 29 and 16; top 21 and 12 | r05, r07 |
+| Die | 3:2 with a 400 um keep-out | 3,447.84 x 2,298.66 um | r07 |
+| Spare cells | 2%, every cell within 150 um | partition 2.02%, 117 um worst; top 2.02%, 126 um worst | r07 |
+| Scan chains | at most 1,000 registers | partition 5 x 902 to 904; top 4 x 676 to 677; all flush exactly | r07 |
+| Static drop | 1.1% top, 0.5% partition | top 0.60%, with each partition's 29.86 mW at its pins; partition 0.04% | r07 |
+| Power, workload | not specified | 127.8 mW in all, 29.86 mW in each partition | r07 |
+| DRC on the filled GDS | clean | clean at both levels (main and density rules) | r07 |
+| LVS | clean | clean at both levels, SRAMs as the kit's black boxes | r07 |
+| Memory BIST on the final netlist | passes | passes at both levels, from three random starts and all ones | r07 |
+| Coverage | 90% of lines and branches | partition 97.9% and 97.4%; top 98.6% and 98.1% | r07 |
+| Mutants | 26 of 30 all, 14 of 20 control | partition 29 and 16; top 26 and 15 | r07 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents; the bit-true
 reference model and its vectors; the full RTL of both levels; the
-self-checking testbench; the partition, which passes every sign-off check
-(run 07); the top's layout to a filled GDS merged with the partition, with
-its timing in every mode, clocks, electrical, power, drop, antenna, LVS,
-equivalence, crossings, gate-level (BIST included) and coverage checks
-passing; the timing across both levels; the hand-off views (`make views`).
-RTL freeze is declared at commit `b140a18`: after it an RTL change needs a
-reason from a report, a review or a failing test.
+self-checking testbench; both levels to a filled, DRC- and LVS-clean GDS,
+signed off by `signoff run`; the project's own checks on the final layouts
+(spare distance, scan flush, four-state reset, floorplan, timing across both
+levels); the hand-off views (`make views`: GDS, LEF, Liberty for three
+corners, netlist, SPEF, SDC and pin list). RTL freeze is declared at commit
+`b140a18`: after it an RTL change needs a reason from a report, a review or
+a failing test.
 
 Open:
 
-- The top's mutant bars (21 of 30 and 12 of 20 in the last whole run).
-- The top's DRC on the merged GDS, whose result is given in run 07 as
-  soon as it is read, and any marker it holds.
-- A flat drop analysis of the merged grid was not run: the drop above adds
+- Review finding R13: the timing loop adds its step at the phase's lowest
+  bit, while the specification's prose counts the step limit in command
+  steps. The specification, model and RTL agree with the formula; the prose
+  and the loop's tracking range need a decision (`doc/design_review.rst`).
+- A flat drop analysis of the merged grid was not run. The drop above adds
   the top's analysis, with each partition's power at its pins, and the
-  partition's own analysis, with ideal supplies at its straps.
-- The testbench's runs take about 70 s against the 40 s guideline.
+  partition's own analysis, with ideal supplies at its straps (0.64% in
+  all), so the 1.1% and 0.5% split is neither confirmed nor moved.
+- The testbench's runs take about 70 to 80 s against the 40 s guideline.
+- Nine mutant survivors at the top, within the bars: two need a memory
+  fault during BIST, which the bench cannot inject through the ports; the
+  others (a reset synchronizer's first stage, a transmit nibble load, a
+  regenerator's first nibble, three host-access and enable conditions and a
+  memory enable in reset) show at no port in the runs; see run 07.
 
-Every open sign-off item is listed in `signoff/pending`.
+`signoff/pending` is empty: nothing that the sign-off command judges is
+open.
 
 ## Layout of the repository
 
