@@ -109,4 +109,4 @@ project's sign-off. `.ci/run` installs the Python test runner.
 | `make drc-trx lvs-trx` | The kit's DRC and LVS decks on the partition's GDS |
 | `make views` | The hand-off views of the top in `build/views` |
 | `make flat-timing` | Timing across both levels in every mode at the slow and fast corners |
-| `make signoff` | Every level to GDS, then `signoff run` at both levels and the project's own checks, with a summary in `build/signoff/summary.txt` |
+| `make signoff THREADS=8` | Every level to GDS, then `signoff run` at both levels and the project's own checks, with a summary in `build/signoff/summary.txt`; the layouts depend on the thread count, and the recorded run used eight |
