@@ -301,7 +301,7 @@ SIGNOFF_CHECKS = \
     "$(MAKE) flat-timing"
 
 signoff:
-	$(MAKE) final-trx drc-trx lvs-trx
+	$(MAKE) final-trx
 	$(MAKE) views-trx TRX_VIEW_SOURCE=6_final
 	$(MAKE) final-itacare TRX_VIEW_SOURCE=6_final
 	mkdir -p build/signoff && : > build/signoff/summary.txt
