@@ -16,6 +16,20 @@ recorded in ``runs/signoff.csv``:
    SIGNOFF PASS trx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS itacare: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+``make signoff THREADS=8`` on a clean checkout of commit ``e296ad7`` then
+rebuilt both levels (their DEFs equal to those above, byte for byte),
+compared the figures with the record, and passed every check in 55 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS trx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS itacare: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  python3 scripts/spare_distance.py ... (both levels)
+   PASS  python3 scripts/scan_flush.py ... (both levels)
+   PASS  python3 tools/reset_x_check.py ... (both levels)
+   PASS  python3 scripts/check_floorplan.py ...
+   PASS  make flat-timing
+
 1. Partition, first whole run
 =============================
 

@@ -8,10 +8,11 @@ decoder, transmit path) is hardened once and placed four times in the top
 (`itacare`: timing loop, frame regenerators, jitter buffers, memory BIST, test
 control and the host register port).
 
-Both levels are **signed off**: `signoff run` gives `SIGNOFF PASS` for the
-partition and for the top (run 07), and the project's own checks pass on
-the final layouts. Open items that the sign-off command does not judge are
-listed below.
+Both levels are **signed off**: `make signoff THREADS=8` on a clean
+checkout of commit `e296ad7` rebuilt both levels to GDS and gave
+`SIGNOFF PASS` for the partition (30 checks) and for the top (31 checks),
+with every project check passing, in 55 minutes (run 07). Open items that
+the sign-off command does not judge are listed below.
 
 ![Top after routing and fill](runs/images/itacare_final.png)
 
