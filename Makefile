@@ -298,6 +298,7 @@ SIGNOFF_CHECKS = \
     "python3 scripts/scan_flush.py $(TOP_RESULTS)/6_final.v --level itacare" \
     "python3 tools/reset_x_check.py --level itacare --netlist $(TOP_RESULTS)/6_final.v --netlist $(call results,trx)/6_final.v" \
     "python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk --def $(TOP_RESULTS)/6_final.def --lef $(TRX_VIEWS)/trx.lef" \
+    "python3 scripts/supply_sources.py $(TOP_RESULTS)/6_final.def --check signoff/itacare.toml" \
     "$(MAKE) flat-timing"
 
 signoff:

@@ -99,3 +99,12 @@ max    = 30
 [[goal]]
 figure = "bench_max_symbol_cycles"
 max    = 96
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# The 3:2 die that two columns of 52% partitions give (RTL freeze).
+[[goal]]
+figure = "die_area_um2"
+max    = 7860000

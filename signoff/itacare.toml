@@ -108,14 +108,15 @@ reason = "no register has a writable field above bit 21 (the loop limit in LOOP_
 
 # Six taps a rail on the TopMetal2 edge rails, where the flow puts the
 # supply pins: at a sixth, a half and five sixths of the edge's span (the
-# north span stops at the keep-out), on the 5 nm grid. The heights are the rail centres of the
-# top's grid on the die of 3,447.84 x 2,298.66 um.
+# north span stops at the keep-out), on the 5 nm grid. The points are the
+# pins' centres in the routed top of 3,426.72 x 2,284.38 um, as printed by
+# scripts/supply_sources.py, which make signoff runs again to compare them.
 [power.sources]
 VDD = [
-    ["TopMetal2",  507.975, 2288.25], ["TopMetal2", 1523.92, 2288.25], ["TopMetal2", 2539.865, 2288.25],
-    ["TopMetal2",  574.64,   19.41], ["TopMetal2", 1723.92,   19.41], ["TopMetal2", 2873.20,   19.41],
+    ["TopMetal2",  504.455, 2273.97], ["TopMetal2", 1513.36, 2273.97], ["TopMetal2", 2522.265, 2273.97],
+    ["TopMetal2",  571.12,    19.41], ["TopMetal2", 1713.36,   19.41], ["TopMetal2", 2855.60,   19.41],
 ]
 VSS = [
-    ["TopMetal2",  507.975, 2279.25], ["TopMetal2", 1523.92, 2279.25], ["TopMetal2", 2539.865, 2279.25],
-    ["TopMetal2",  574.64,   10.41], ["TopMetal2", 1723.92,   10.41], ["TopMetal2", 2873.20,   10.41],
+    ["TopMetal2",  504.455, 2264.97], ["TopMetal2", 1513.36, 2264.97], ["TopMetal2", 2522.265, 2264.97],
+    ["TopMetal2",  571.12,    10.41], ["TopMetal2", 1713.36,   10.41], ["TopMetal2", 2855.60,   10.41],
 ]

@@ -40,3 +40,12 @@ uncertainty_ns = [0.05, 0.2]
 [[goal]]
 figure = "bench_max_symbol_cycles"
 max    = 96
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# The partition's outline at 52% utilization of cells and SRAMs (RTL freeze).
+[[goal]]
+figure = "die_area_um2"
+max    = 1480000

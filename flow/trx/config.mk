@@ -49,10 +49,12 @@ export CORNERS              = slow fast
 # repair, spare cells), and from there to routing (clock tree, hold and
 # timing repair).
 export TARGET_UTILIZATION   = 52
-export NETLIST_AREA_GROWTH  = 1.08
-export PLACED_AREA_GROWTH   = 1.04
+export NETLIST_AREA_GROWTH  = 1.078
+export PLACED_AREA_GROWTH   = 1.031
 export CORE_MARGIN          = 5
-export OUTLINE_ASPECT       = 1.904
+# The aspect sets the partition's width, and with it the top's 3:2 die:
+# 1.893 gives a core of 231 rows and a die within both outline goals.
+export OUTLINE_ASPECT       = 1.893
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_LEVEL_DIR)/floorplan.tcl
 export MAKE_TRACKS          = $(FLOW_COMMON_DIR)/tracks.tcl

@@ -49,12 +49,14 @@ set routed     [expr { $placed * $placed_growth }]
 set core_area  [expr { ($routed + $macro_area) / $target }]
 
 # The core is a whole number of sites and rows, and so are the margins, so
-# that the rows start at the core's corner.
+# that the rows start at the core's corner. The row count is rounded to the
+# nearest and the width takes up the rest, since a whole row is 0.26% of the
+# area and a site column only 0.03%.
 set aspect      $::env(OUTLINE_ASPECT)
 set margin_x    [expr { ceil($::env(CORE_MARGIN) / $site_width) * $site_width }]
 set margin_y    [expr { ceil($::env(CORE_MARGIN) / $row_height) * $row_height }]
-set core_width  [expr { ceil(sqrt($core_area * $aspect) / $site_width) * $site_width }]
-set core_height [expr { ceil($core_area / $core_width / $row_height) * $row_height }]
+set core_height [expr { round(sqrt($core_area / $aspect) / $row_height) * $row_height }]
+set core_width  [expr { ceil($core_area / $core_height / $site_width) * $site_width }]
 set die_width   [expr { $core_width + 2 * $margin_x }]
 set die_height  [expr { $core_height + 2 * $margin_y }]
 
