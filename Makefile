@@ -333,6 +333,25 @@ flat-timing:
 	done
 	cat $(FLAT_DIR)/*_*.txt | grep '^FLAT' | tee $(FLAT_DIR)/summary.txt
 
+# Worst register-to-register paths inside the partition, and those from and
+# to its SRAMs, at the slow corner in the functional mode, for the run records
+DATAPATH_DIR := build/checks/datapath
+
+.PHONY: datapath-timing
+datapath-timing:
+	rm -rf $(DATAPATH_DIR) && mkdir -p $(DATAPATH_DIR)
+	DATAPATH_DIR=$(DATAPATH_DIR) DATAPATH_NETLIST=$(call results,trx)/6_final.v \
+	DATAPATH_SPEF=$(call results,trx)/6_final.spef DATAPATH_SDC="constraints/trx_func.sdc constraints/trx.sdc" \
+	    $(call layout_script,scripts/datapath_timing.tcl) > $(DATAPATH_DIR)/datapath.log
+	cat $(DATAPATH_DIR)/summary.txt
+
+# Three worst setup and hold paths of each mode and corner, read from the
+# sign-off command's reports of both levels
+.PHONY: worst-paths
+worst-paths:
+	mkdir -p build/checks
+	python3 scripts/worst_paths.py build/signoff/trx build/signoff/itacare | tee build/checks/worst_paths.txt
+
 # Hand-off views of the top from its final stage: the filled GDS, netlist,
 # parasitics and constraints as the flow wrote them, then the abstract, the
 # pin list and one timing model a corner, each in a session of its own from

@@ -109,7 +109,7 @@ export HOLD_SLACK_MARGIN      = 0.1
 # Routing
 # -----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_COMMON_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_LEVEL_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_COMMON_DIR)/route_report.tcl
 
 # Decap takes every gap that fits sg13g2_decap_4 before detailed routing.
