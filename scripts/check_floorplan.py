@@ -359,6 +359,30 @@ def check_utilization(report, level, design, masters, sites, config):
     report.result("utilization", faults, text)
 
 
+def note_region_utilization(report, level, path, design, masters, sites):
+    """Utilization of the top's row groups, fill and decap left out."""
+    if LEVELS[level]["utilization"] is not None:
+        return
+    text, scale = Path(path).read_text(errors="replace"), design["scale"]
+    groups = {}
+    for row in re.finditer(r"^\s*ROW\s+(\S+?)(?:_\d+)*\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+(?:\s+DO\s+(\d+)\s+BY\s+(\d+))?", text, re.M):
+        width, height = sites.get(row[2], (0.0, 0.0))
+        x, y, across, up = float(row[3]) / scale, float(row[4]) / scale, int(row[5] or 1), int(row[6] or 1)
+        groups.setdefault(row[1], []).append((x, y, x + across * width, y + up * height))
+    for name, rows in sorted(groups.items()):
+        area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in rows)
+        cells = 0.0
+        for component in design["components"].values():
+            master = masters[component["master"]]
+            if component["at"] is None or master["class"].startswith("BLOCK") or master["class"] == "CORE SPACER":
+                continue
+            x, y = (value / scale for value in component["at"])
+            if any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in rows):
+                cells += master["size"][0] * master["size"][1]
+        if area > 0:
+            report.note("utilization", f"{name}: {100.0 * cells / area:.1f}% ({cells:.0f} um2 of cells in {area:.0f} um2 of rows)")
+
+
 def check_pins(report, level, design):
     scale = design["scale"]
     x0, y0, x1, y1 = (value / scale for value in design["die"])
@@ -599,6 +623,7 @@ def main():
         return 1
 
     check_utilization(report, args.level, design, masters, sites, config)
+    note_region_utilization(report, args.level, args.def_file, design, masters, sites)
     check_pins(report, args.level, design)
     check_macros(report, args.level, design, masters, sites)
     check_layers(report, args.level, design)
