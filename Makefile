@@ -262,7 +262,7 @@ floorplan-check: place-trx
 	    $(if $(wildcard $(TOP_PLACED)),--def $(TOP_PLACED) --lef $(TRX_VIEWS)/trx.lef)
 
 model-test:
-	python3 -m pytest -q tests/model tests/scripts tests/rtl_model
+	python3 -m pytest -q tests/model tests/scripts tests/rtl_model tests/mbist
 
 # Landing checks in their order
 ci:

@@ -1,0 +1,64 @@
+# -----------------------------------------------------------------------------
+# test_mbist.py    Memory BIST pass and fail paths
+# -----------------------------------------------------------------------------
+
+import importlib.util
+import os
+import subprocess
+import sys
+
+import pytest
+
+RUN = os.path.join(os.path.dirname(os.path.abspath(__file__)), "run.py")
+
+# Loaded under its own name, since other test folders hold a run.py too
+SPEC = importlib.util.spec_from_file_location("mbist_run", RUN)
+bench = importlib.util.module_from_spec(SPEC)
+SPEC.loader.exec_module(bench)
+CASES = bench.catalogue()
+
+
+@pytest.fixture(scope="module")
+def build_folder(tmp_path_factory):
+    return str(tmp_path_factory.mktemp("mbist"))
+
+
+@pytest.fixture(scope="module")
+def binary(build_folder):
+    path, _ = bench.build(build_folder, 2)
+    return path
+
+
+def case_parameter(case):
+    if case.miss:
+        return pytest.param(case, id=case.name,
+                            marks=pytest.mark.xfail(strict=True, raises=AssertionError,
+                                                    reason="known miss: " + case.miss))
+    return pytest.param(case, id=case.name)
+
+
+def test_march_length():
+    assert bench.PORT_OPERATIONS == 10 * 256
+    assert bench.ENGINE_CYCLES == 5386
+    assert bench.TOP_CYCLES == 5392
+
+
+@pytest.mark.parametrize("case", [case_parameter(case) for case in CASES])
+def test_fault(binary, case):
+    run = bench.simulate(binary, case)
+    found = bench.problems(case, run)
+    assert not found, "%s: %s" % (case.name, "; ".join(found))
+
+
+def test_broken_compare_is_caught(build_folder):
+    cases = ["none", "n0-echo_coef-stuck0-cell", "n0-fbf_coef-alias-b", "jb1-stuck1-cell", "jb2-alias-b"]
+    result = subprocess.run([sys.executable, RUN, "--build", build_folder, "--broken-compare"] + cases,
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    print(result.stdout)
+    assert result.returncode == 1
+    verdicts = {}
+    for text in result.stdout.splitlines():
+        words = text.split()
+        if len(words) >= 2 and words[1] in ("pass", "FAIL", "ERROR", "MISS"):
+            verdicts[words[0]] = words[1]
+    assert verdicts == {name: "pass" if name == "none" else "FAIL" for name in cases}
