@@ -299,7 +299,8 @@ SIGNOFF_CHECKS = \
     "python3 tools/reset_x_check.py --level itacare --netlist $(TOP_RESULTS)/6_final.v --netlist $(call results,trx)/6_final.v" \
     "python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk --def $(TOP_RESULTS)/6_final.def --lef $(TRX_VIEWS)/trx.lef" \
     "python3 scripts/supply_sources.py $(TOP_RESULTS)/6_final.def --check signoff/itacare.toml" \
-    "$(MAKE) flat-timing"
+    "$(MAKE) flat-timing" \
+    "$(MAKE) flat-drop"
 
 signoff:
 	$(MAKE) final-trx
@@ -351,6 +352,31 @@ datapath-timing:
 worst-paths:
 	mkdir -p build/checks
 	python3 scripts/worst_paths.py build/signoff/trx build/signoff/itacare | tee build/checks/worst_paths.txt
+
+# Static IR drop of the whole chip's merged grid: the top's routed cells and
+# straps with the routed partition's in each of its four places, the workload's
+# powers of both levels, fed from the top's taps only.
+DROP_DIR           ?= build/checks/flat_drop
+DROP_TOP_DEF       ?= $(TOP_RESULTS)/6_final.def
+DROP_PARTITION_DEF ?= $(call results,trx)/6_final.def
+DROP_SIGNOFF       ?= build/signoff
+DROP_SCALE         ?= 1.25
+DROP_TIMEOUT       ?= 3600
+
+.PHONY: flat-drop
+flat-drop:
+	rm -rf $(DROP_DIR) && mkdir -p $(DROP_DIR)
+	python3 scripts/flat_drop_grid.py --out $(DROP_DIR) --scale $(DROP_SCALE) \
+	    --top-def $(DROP_TOP_DEF) --partition-def $(DROP_PARTITION_DEF) \
+	    --top-power $(DROP_SIGNOFF)/itacare/power/instances.tsv \
+	    --partition-power $(DROP_SIGNOFF)/trx/power/instances.tsv \
+	    --reference $(DROP_SIGNOFF)/itacare/report.json \
+	    $(foreach lef,$(filter-out %_tech.lef,$(BASE_LEFS)),--lef $(lef)) | tee $(DROP_DIR)/grid.log
+	status=0; FLAT_DROP_DIR=$(DROP_DIR) FLAT_DROP_SCALE=$(DROP_SCALE) \
+	    timeout $(DROP_TIMEOUT) $(call layout_script,scripts/flat_drop.tcl) > $(DROP_DIR)/flat_drop.log || status=$$?; \
+	if [ -s $(DROP_DIR)/summary.txt ]; then cat $(DROP_DIR)/summary.txt; \
+	else grep '^FLATDROP' $(DROP_DIR)/flat_drop.log || echo "FLATDROP FAIL no result (exit $$status)"; fi; \
+	[ $$status -eq 0 ] && grep -q '^FLATDROP PASS' $(DROP_DIR)/summary.txt
 
 # Hand-off views of the top from its final stage: the filled GDS, netlist,
 # parasitics and constraints as the flow wrote them, then the abstract, the
