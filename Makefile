@@ -378,28 +378,59 @@ flat-drop:
 	else grep '^FLATDROP' $(DROP_DIR)/flat_drop.log || echo "FLATDROP FAIL no result (exit $$status)"; fi; \
 	[ $$status -eq 0 ] && grep -q '^FLATDROP PASS' $(DROP_DIR)/summary.txt
 
-# Hand-off views of the top from its final stage: the filled GDS, netlist,
-# parasitics and constraints as the flow wrote them, then the abstract, the
-# pin list and one timing model a corner, each in a session of its own from
-# the functional constraints without the driving cells.
-VIEWS     := build/views
-TOP_FINAL := $(TOP_RESULTS)/6_final.odb
+# Hand-off views of the top from its final stage: the filled GDS and the
+# parasitics as the flow wrote them, then the netlist, the abstract, the pin
+# list and one timing model a corner, each in a session of its own, the
+# models from the functional constraints without the driving cells. The constraints are written out for
+# each signed-off mode and corner, with the clock arrivals that the port
+# budgets count from as numbers, so that they read without the sign-off
+# command's helper.
+VIEWS        := build/views
+TOP_FINAL    := $(TOP_RESULTS)/6_final.odb
+VIEW_CORNERS := slow typ fast
 
 views: final-itacare
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/itacare.gds
-	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/itacare.v
 	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/itacare.spef
-	cp constraints/itacare.sdc constraints/itacare_func.sdc constraints/itacare_shift.sdc \
-	    constraints/itacare_capture.sdc constraints/itacare_scan.sdc $(VIEWS)/
 	cat constraints/itacare_func.sdc constraints/itacare.sdc | grep -v '^\s*set_driving_cell' > $(VIEWS)/itacare_views.sdc
-	for view in lef pins slow typ fast; do \
+	for view in netlist lef pins $(VIEW_CORNERS); do \
 	    VIEW=$$view VIEW_SOURCE=$(TOP_FINAL) VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/itacare_views.sdc \
-	    PARTITION_VIEWS=$(TRX_VIEWS) \
+	    VIEW_SPEF=$(VIEWS)/itacare.spef PARTITION_VIEWS=$(TRX_VIEWS) \
 	        $(call layout_script,flow/itacare/views.tcl) > $(BUILD)/itacare_views_$$view.log; \
 	done
 	rm $(VIEWS)/itacare_views.sdc
+	for entry in $(FLAT_MODES); do \
+	    mode=$${entry%%:*}; sdc=$$(echo $${entry#*:} | tr , ' '); \
+	    for corner in $(VIEW_CORNERS); do \
+	        VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_MODE_SDC="$$sdc" VIEW_SOURCE=$(TOP_FINAL) \
+	        VIEW_SPEF=$(VIEWS)/itacare.spef VIEW_DIR=$(VIEWS) PARTITION_VIEWS=$(TRX_VIEWS) \
+	            $(call layout_script,flow/itacare/views_sdc.tcl) > $(BUILD)/itacare_views_$${mode}_$${corner}.log; \
+	    done; \
+	done
 	@ls $(VIEWS)
+
+# The views read back as an integrator would, in a fresh session for each
+# view, mode and corner: the abstract against the pin list, the Liberty model
+# in a wrapper and the routed netlist with its parasitics, each under the
+# self-contained constraints. Their port slacks are then held to the figures
+# of the top's sign-off run in SIGNOFF_TOP.
+VIEWS_CHECK := build/checks/views
+SIGNOFF_TOP ?= build/signoff/itacare
+
+.PHONY: views-check
+views-check:
+	rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
+	for corner in $(VIEW_CORNERS); do \
+	    for session in model:func netlist:func netlist:shift netlist:capture; do \
+	        view=$${session%%:*}; mode=$${session#*:}; \
+	        READBACK_VIEW=$$view READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_VIEWS=$(VIEWS) \
+	        READBACK_PARTITION=$(TRX_VIEWS) READBACK_OUT=$(VIEWS_CHECK)/$${view}_$${mode}_$${corner}.tsv \
+	            openroad -exit -no_init -threads $(THREADS) scripts/views_readback.tcl \
+	            > $(VIEWS_CHECK)/$${view}_$${mode}_$${corner}.log 2>&1 || true; \
+	    done; \
+	done
+	python3 scripts/views_compare.py --sessions $(VIEWS_CHECK) --signoff $(SIGNOFF_TOP) | tee $(VIEWS_CHECK)/summary.txt
 
 clean:
 	rm -rf $(BUILD)

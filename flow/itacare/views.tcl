@@ -41,6 +41,25 @@ if { $view eq "lef" } {
 }
 
 # -----------------------------------------------------------------------------
+# Netlist
+# -----------------------------------------------------------------------------
+
+# Fill and decap cells stay out, having no signal pins. The antenna diodes
+# stay in, because the parasitics load the nets with their pins.
+if { $view eq "netlist" } {
+    set physical {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if { [regexp {^sg13g2_(fill|decap)_} [$master getName]] } {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $out/itacare.v
+    exit
+}
+
+# -----------------------------------------------------------------------------
 # Pin list
 # -----------------------------------------------------------------------------
 
@@ -88,13 +107,15 @@ if { $view eq "pins" } {
 # Constraints and parasitics
 # -----------------------------------------------------------------------------
 
-source $platform/setRC.tcl
+# The hand-off parasitics, which an integrator reads with the netlist. The
+# layout tool's own extraction here left the timer without wire delays (a mean
+# clock arrival of 1.42 ns at slow against 2.47 ns in sign-off).
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 foreach sdc $::env(VIEW_SDC) {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 
 # -----------------------------------------------------------------------------
 # Timing view

@@ -109,5 +109,6 @@ project's sign-off. `.ci/run` installs the Python test runner.
 | `make final-itacare` | Both levels to a filled GDS, the top merged with the partition |
 | `make drc-trx lvs-trx` | The kit's DRC and LVS decks on the partition's GDS |
 | `make views` | The hand-off views of the top in `build/views` |
+| `make views-check` | The views read back in fresh sessions at each corner: abstract against pin list, then port slacks of the Liberty model and of the netlist with its parasitics under the self-contained constraints, held to the top's sign-off figures (`SIGNOFF_TOP`, default `build/signoff/itacare`) within 2% of each clock period |
 | `make flat-timing` | Timing across both levels in every mode at the slow and fast corners |
 | `make signoff THREADS=8` | Every level to GDS, then `signoff run` at both levels and the project's own checks, with a summary in `build/signoff/summary.txt`; the layouts depend on the thread count, and the recorded run used eight |
