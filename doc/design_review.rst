@@ -63,11 +63,11 @@ layout run that covers it. A finding marked open has no passing run yet.
          carries 240 nets against about 154 tracks; 5,386            interface corner; TopMetal1 open over the partitions  count at y = 1,836 um
          tracks of overflow, 4,892 of them in the channel            between their supply straps; the channels keep 0.95
                                                                      of their vertical tracks
-   R13   The loop adds ``step`` to the 24-bit phase's      Serious   Open: the specification must state the step's unit    Bench run ``loop_steps``                    open
-         lowest bit, while the command is its top 12                 (phase LSBs or command steps) and the loop's
-         bits; a step limit of 32 then moves the command             tracking range that follows; the RTL and the model
-         by 32/4,096 of a step, not the 32 steps (1.5                follow the formula today
-         cycles) that section 4.1 states, and bounds
+   R13   The loop adds ``step`` to the 24-bit phase's      Serious   Error scaled to command steps (by 4,096) ahead of     Bench run ``loop_steps``; closed-loop and   closed
+         lowest bit, while the command is its top 12                 both gain shifts; step in phase LSBs, limited to      detector-gain model tests; loop RTL
+         bits; a step limit of 32 then moves the command             ``limit * 4096``; saturating frequency term; reset    against the model
+         by 32/4,096 of a step, not the 32 steps (1.5                gains kp 3, ki 3; detector gain, bandwidth and
+         cycles) that section 4.1 states, and bounds                 tracking range in section 4.1
          tracking to about 4 ppm
    ====  ================================================  ========  ====================================================  ==========================================  ======
 
@@ -105,12 +105,29 @@ named in the README.
    R11      Floorplan check: five chains of 902 to 904 registers
    C1       ``pair_retrain``: pair 0's payload stays clean while pair 1 is
             cut and retrains, and phase updates fall from two to one a symbol
+   R13      ``loop_steps`` on the RTL: 344 updates, 26 of them at a step limit
+            of 2, each moving ``phase_cmd`` by exactly 2 steps; every command,
+            LOOP_PHASE and LOOP_FREQ as the bench's model predicts. Model test
+            ``test_loop_tracks_offset_after_phase_step``: at +100 and -100 ppm
+            after a phase step of 1,024 command steps, 16 updates at the
+            limit, error within 16 steps from symbol 391 at the latest, 2.1
+            steps rms over the last 1,000 symbols, shortest strobe interval
+            96.64 cycles. ``test_ted_gain_matches_specification``: -0.906 per
+            step. ``test_loop_rtl_matches_model``: 60,000 cycles of random
+            errors, gains and limits, equal in every cycle
    =======  ==================================================================
 
 R13 was found by the testbench's ``loop_steps`` run: 344 updates moved
 LOOP_PHASE to 0xFFFEFF, as the model predicts, while ``phase_cmd`` stayed at
-0x000 or 0xFFF. Its fix changes the specification, the model and the RTL
-together, and was not made in this pass.
+0x000 or 0xFFF. The fix changed the specification, the model, the RTL and
+the bench's own loop model together. Run with the old arithmetic, the
+closed-loop model test fails in all four cases: no update reaches the limit,
+and even from a zero phase error the 100 ppm offset drifts to 1,196 command
+steps in 3,000 symbols. The closed-loop test uses a linear detector with the
+measured gain over the whole symbol, while the partition's detector is
+linear only to about 64 steps. The phase step therefore checks the loop's
+arithmetic and the strobe interval, not a pull-in that the receiver would
+survive.
 
 R7 has the sign-off drop at both levels (run 07): 0.60% at the top, with
 each partition's 29.86 mW at its pins, against its 1.1% share, and 0.04% in

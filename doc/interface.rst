@@ -169,7 +169,7 @@ select 3 reads zero and drops writes with a two-cycle acknowledge.
                                                 [1] busy, [2] done, [3] fail,
                                                 [11:4] fail of n0, n1, c0, c1,
                                                 jb0 to jb3
-   0x003    LOOP_GAIN        RW    0x00200184   [4:0] kp, [9:5] ki, [15:10] unused,
+   0x003    LOOP_GAIN        RW    0x00200063   [4:0] kp, [9:5] ki, [15:10] unused,
                                                 [21:16] step limit
    0x004    LOOP_PHASE       RO    0x00000000   Phase accumulator, 24 bits
    0x005    LOOP_FREQ        RO    0x00000000   Frequency integrator, 24 bits

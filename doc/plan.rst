@@ -459,19 +459,31 @@ Each ``ted_valid`` from a usable pair updates the loop once, with the error
 pair or two. With no usable pair, a local tick every 98 cycles advances the
 phase by the held frequency term alone.
 
-* ``f <= f + ((err >>> ki) / nu)`` (frequency integrator, 24 bits)
-* ``step = clamp(((err >>> kp) + (f >>> 8)) / nu, -limit, limit)``
-* ``phase <= phase + step`` (24 bits, of which the top 12 are the command)
+The phase is 24 bits, and its top 12 bits are the command, so one symbol
+period is 4,096 command steps and one command step is 4,096 phase LSBs. A
+larger ``phase_cmd`` samples later. The error counts in command steps, and
+the frequency integrator ``f`` holds the step's frequency part with 8 more
+fraction bits:
 
-The step uses the updated ``f``. A pair counts as usable for 200 cycles,
+* ``f <= sat24(f + ((err <<< 12) >>> ki) / nu)``
+* ``step = clamp(((err <<< 12) >>> kp) + (f >>> 8)) / nu, -limit * 4096, limit * 4096)``
+* ``phase <= phase + step``
+
+The step uses the updated ``f``, and ``sat24`` holds ``f`` within its 24-bit
+range rather than letting it wrap. A pair counts as usable for 200 cycles,
 counting the cycle of its error. The local tick comes when no pair is usable
 and 98 cycles have passed since the last update. Errors of both pairs in one
 cycle are applied ``u_trx_n0`` first, then ``u_trx_n1``, each with its own
-``phase_valid``. Division by ``nu`` = 2 is an arithmetic shift by one. ``phase_cmd`` is
-``phase[23:12]`` and ``phase_valid`` pulses for one cycle with each update. One
-symbol period is 4,096 command steps. The default step limit of 32 steps, at up
-to two updates a symbol, moves a strobe by at most 1.5 cycles a symbol, which
-keeps every strobe interval at 96 cycles or more.
+``phase_valid``. Division by ``nu`` = 2 is an arithmetic shift by one.
+``phase_cmd`` is ``phase[23:12]`` and ``phase_valid`` pulses for one cycle with
+each update. An update in flight keeps the gains and limit that it was taken
+with.
+
+A step at the limit moves ``phase_cmd`` by exactly ``limit`` steps. The default
+of 32 steps, at up to two updates a symbol, moves a strobe by at most 1.53
+cycles a symbol, which keeps every strobe interval at 96.6 cycles or more. The
+frequency term reaches at most 8 command steps an update, or 1,950 ppm, in
+steps of 0.06 ppm.
 
 The loop delay is counted from the cycle in which a network-side partition
 samples ``afe_rx_valid`` to the cycle in which ``phase_valid`` carries a
@@ -490,6 +502,34 @@ command that includes that error. Its budget is 30 cycles.
    ================================================================  ======
 
 The design uses 8 of the partition's 14 cycles.
+
+The loop's figures follow from the detector gain, measured on the model.
+A partition in data mode at its reset settings, receiving the ``n0`` line
+with the far end's pulse taken as the transmit shaping filter's response,
+gives a mean ``ted`` of -0.90 per command step of late sampling. The
+detector is linear to about 64 steps either side (``ted`` near 58), where
+the PAM32 eye closes, and ``ted`` has 11 rms at lock. The loop delay, 16
+cycles as measured, is well inside the strobe interval, so each command is
+in force for the next sample. With the reset gains (``kp`` 3, ``ki`` 3) the
+loop has the figures below.
+
+.. table::
+
+   ==============================================  ====================
+   Figure                                          Value
+   ==============================================  ====================
+   Proportional gain an update, ``0.90 / 2^kp``    0.11
+   Integral gain an update, ``0.90 / 2^(ki+8)``    4.4e-4 (damping 2.7)
+   Bandwidth of the jitter transfer (-3 dB)        28 kHz
+   Jitter transfer peaking                         0.24 dB
+   Phase step settled to 5% and 1%                 21 and 333 symbols
+   Peak phase error at a 100 ppm offset, no noise  3.3 command steps
+   Frequency term range (tracking range)           1,950 ppm either way
+   ==============================================  ====================
+
+Errors within the detector's linear range give steps well under the limit,
+which is reached only by a large error (``err`` above 256, or 512 with two
+pairs).
 
 4.2 Frame Format
 ----------------

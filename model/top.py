@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 from .coding import crc6_nibble
-from .fixed import wrap
+from .fixed import sat, wrap
 
 # -----------------------------------------------------------------------------
 # Frame format
@@ -224,10 +224,12 @@ class FrameRegenerator:
 # Timing loop
 # -----------------------------------------------------------------------------
 
-LOOP_GAIN_RESET = 0x00200184
+LOOP_GAIN_RESET = 0x00200063
 USABLE_CYCLES = 200
 TICK_CYCLES = 98
 PHASE_BITS = 24
+COMMAND_SHIFT = 12
+FREQUENCY_SHIFT = 8
 
 
 def loop_fields(gain):
@@ -235,6 +237,8 @@ def loop_fields(gain):
 
 
 class TimingLoop:
+    """Shared loop, in phase LSBs (4,096 of them to a command step)."""
+
     def __init__(self, gain=LOOP_GAIN_RESET):
         self.kp, self.ki, self.limit = loop_fields(gain)
         self.frequency = 0
@@ -247,21 +251,27 @@ class TimingLoop:
                    if seen is not None and cycle - seen < USABLE_CYCLES)
 
     def _advance(self, step):
-        step = max(-self.limit, min(self.limit, step))
+        bound = self.limit << COMMAND_SHIFT
+        step = max(-bound, min(bound, step))
         self.phase = wrap(self.phase + step, PHASE_BITS)
-        return (self.phase >> 12) & 0xFFF
+        return (self.phase >> COMMAND_SHIFT) & 0xFFF
 
-    def ted(self, cycle, pair, error):
-        """Update from one timing error, return the phase command."""
-        self.seen[pair] = cycle
+    def ted(self, cycle, pair, error, seen=None):
+        """Update from one timing error, return the phase command.
+
+        seen is the cycle that starts the pair's usable window, where it
+        differs from the cycle of the update.
+        """
+        self.seen[pair] = cycle if seen is None else seen
         shift = self.usable(cycle) - 1
-        self.frequency = wrap(self.frequency + ((error >> self.ki) >> shift), PHASE_BITS)
+        scaled = error << COMMAND_SHIFT
+        self.frequency = sat(self.frequency + ((scaled >> self.ki) >> shift), PHASE_BITS)
         self.last_update = cycle
-        return self._advance(((error >> self.kp) + (self.frequency >> 8)) >> shift)
+        return self._advance(((scaled >> self.kp) + (self.frequency >> FREQUENCY_SHIFT)) >> shift)
 
     def tick(self, cycle):
         """Local tick while no pair is usable, or None when not due."""
         if self.usable(cycle) or cycle - self.last_update < TICK_CYCLES:
             return None
         self.last_update = cycle
-        return self._advance(self.frequency >> 8)
+        return self._advance(self.frequency >> FREQUENCY_SHIFT)

@@ -866,7 +866,7 @@ module itacare_tb;
         top_read(TOP_ID, word);
         check(word == TOP_ID_VALUE, $sformatf("top ID reads %h", word));
         top_read(TOP_LOOP_GAIN, word);
-        check(word == 32'h0020_0184, $sformatf("LOOP_GAIN reads %h after reset", word));
+        check(word == 32'h0020_0063, $sformatf("LOOP_GAIN reads %h after reset", word));
         top_read(TOP_JB_START, word);
         check(word == 32'h0000_0080, $sformatf("JB_START reads %h after reset", word));
         top_read(TOP_CONTROL, word);
@@ -2270,7 +2270,7 @@ module itacare_tb;
                         receiver_status(0).compared_nibbles - compared_before, afe_strobes(PART_C0) - strobes_before));
 
         // Step limits of zero and one
-        top_write(TOP_LOOP_GAIN, 32'h0000_0184);
+        top_write(TOP_LOOP_GAIN, 32'h0000_0063);
         wait_core(16);
         phase_step_limit = 0;
         phase_step_slack = 0;
@@ -2282,11 +2282,11 @@ module itacare_tb;
         check(phase_after == phase_before,
               $sformatf("LOOP_PHASE moved from %h to %h with a step limit of zero", phase_before, phase_after));
 
-        top_write(TOP_LOOP_GAIN, 32'h0001_0184);
+        top_write(TOP_LOOP_GAIN, 32'h0001_0063);
         wait_core(16);
         phase_step_limit = 1;
         wait_symbols(20);
-        top_write(TOP_LOOP_GAIN, 32'h0020_0184);
+        top_write(TOP_LOOP_GAIN, 32'h0020_0063);
         wait_symbols(1);
         phase_step_limit = 32;
         phase_step_slack = 1;
@@ -2388,10 +2388,13 @@ module itacare_tb;
     // no adaptation, cleared memories, c_0 of 4.0 and c_1 of 2^-12. A lock
     // threshold above every error level makes each symbol give a timing
     // error, so the loop registers and each phase command can be followed bit
-    // for bit.
-    localparam int LOOP_KP            = 4;
+    // for bit. Timing errors stay within about 500 here, so kp is set low
+    // enough for them to reach the step limit.
+    localparam int LOOP_KP            = 6;
     localparam int LOOP_KI            = 8;
-    localparam int LOOP_LIMIT         = 8;
+    localparam int LOOP_LIMIT         = 2;
+    localparam int LOOP_BOUND         = LOOP_LIMIT * 4096;
+    localparam int LOOP_GRAIN         = 2 * (1 << (12 - LOOP_KP));
     localparam int LOOP_BOTH_SYMBOLS  = 160;
     localparam int LOOP_ALONE_SYMBOLS = 24;
     localparam int LOOP_INTERVAL      = 98;
@@ -2414,6 +2417,7 @@ module itacare_tb;
         int phase;
         int above_hits;
         int below_hits;
+        int limited;
     } loop_model_t;
 
     int          loop_pattern [2][$];
@@ -2451,23 +2455,42 @@ module itacare_tb;
         state.d_last = d;
     endfunction
 
-    // Returns (err >>> kp) + (f >>> 8), the sum ahead of the division
+    // First sums beyond the step limit, above and below
+    function automatic int loop_edge(input int halve, input int above);
+        if (above != 0)
+            return (halve != 0) ? 2 * LOOP_BOUND + 2 : LOOP_BOUND + 1;
+        return (halve != 0) ? -2 * LOOP_BOUND - 1 : -LOOP_BOUND - 1;
+    endfunction
+
+    // The error counts in command steps, so the sum and the step are in phase
+    // LSBs, 4,096 to a command step. A sum less than LOOP_GRAIN beyond an
+    // edge counts as a hit on that edge. Returns the sum ahead of the division.
     function automatic int loop_model_update(inout loop_model_t state, input int error, input int halve);
-        int sum;
-        int step;
-        state.freq = wrap24(longint'(state.freq) + longint'((error >>> LOOP_KI) >>> halve));
-        sum  = (error >>> LOOP_KP) + (state.freq >>> 8);
+        longint scaled;
+        longint freq;
+        longint sum;
+        longint step;
+        scaled = longint'(error) <<< 12;
+        freq   = longint'(state.freq) + ((scaled >>> LOOP_KI) >>> halve);
+        if (freq > 64'sd8388607)
+            freq = 64'sd8388607;
+        if (freq < -64'sd8388608)
+            freq = -64'sd8388608;
+        state.freq = int'(freq);
+        sum  = (scaled >>> LOOP_KP) + longint'(state.freq >>> 8);
         step = (halve != 0) ? (sum >>> 1) : sum;
-        if (step > LOOP_LIMIT)
-            step = LOOP_LIMIT;
-        if (step < -LOOP_LIMIT)
-            step = -LOOP_LIMIT;
-        state.phase = wrap24(longint'(state.phase) + longint'(step));
-        if (sum == ((halve != 0) ? 2 * LOOP_LIMIT + 2 : LOOP_LIMIT + 1))
+        if (step > LOOP_BOUND || step < -LOOP_BOUND)
+            state.limited++;
+        if (step > LOOP_BOUND)
+            step = LOOP_BOUND;
+        if (step < -LOOP_BOUND)
+            step = -LOOP_BOUND;
+        state.phase = wrap24(longint'(state.phase) + step);
+        if (sum >= loop_edge(halve, 1) && sum < loop_edge(halve, 1) + LOOP_GRAIN)
             state.above_hits++;
-        if (sum == ((halve != 0) ? -2 * LOOP_LIMIT - 1 : -LOOP_LIMIT - 1))
+        if (sum <= loop_edge(halve, 0) && sum > loop_edge(halve, 0) - LOOP_GRAIN)
             state.below_hits++;
-        return sum;
+        return int'(sum);
     endfunction
 
     function automatic int loop_random();
@@ -2487,10 +2510,10 @@ module itacare_tb;
         if (symbol >= LOOP_BOTH_SYMBOLS)
             halve = ((symbol - LOOP_BOTH_SYMBOLS + 1) * LOOP_INTERVAL < LOOP_USABLE) ? 1 : 0;
         case (symbol)
-            20, 80, 140, LOOP_BOTH_SYMBOLS:       target = 2 * LOOP_LIMIT + 2;
-            30, 110:                              target = -2 * LOOP_LIMIT - 1;
-            LOOP_BOTH_SYMBOLS + 4, LOOP_BOTH_SYMBOLS + 12: target = LOOP_LIMIT + 1;
-            LOOP_BOTH_SYMBOLS + 8:                target = -LOOP_LIMIT - 1;
+            20, 80, 140, LOOP_BOTH_SYMBOLS:       target = loop_edge(1, 1);
+            30, 110:                              target = loop_edge(1, 0);
+            LOOP_BOTH_SYMBOLS + 4, LOOP_BOTH_SYMBOLS + 12: target = loop_edge(0, 1);
+            LOOP_BOTH_SYMBOLS + 8:                target = loop_edge(0, 0);
             default:                              return halve;
         endcase
         return halve + 2;
@@ -2518,7 +2541,7 @@ module itacare_tb;
         total     = LOOP_BOTH_SYMBOLS + LOOP_ALONE_SYMBOLS;
         receive[0] = receive_model_reset();
         receive[1] = receive_model_reset();
-        loop       = '{0, 0, 0, 0};
+        loop       = '{0, 0, 0, 0, 0};
         loop_pattern[0].delete();
         loop_pattern[1].delete();
 
@@ -2545,10 +2568,13 @@ module itacare_tb;
                 for (int candidate = -LOOP_SPAN; candidate <= LOOP_SPAN && found == 0; candidate++) begin
                     receive_model_t trial_receive;
                     loop_model_t    trial_loop;
+                    int             sum;
                     trial_receive = receive[0];
                     trial_loop    = loop;
                     receive_model_step(trial_receive, candidate);
-                    if (loop_model_update(trial_loop, trial_receive.ted, halve) == target) begin
+                    sum = loop_model_update(trial_loop, trial_receive.ted, halve);
+                    if (target > 0 ? (sum >= target && sum < target + LOOP_GRAIN)
+                                   : (sum <= target && sum > target - LOOP_GRAIN)) begin
                         found   = 1;
                         x[0]    = candidate;
                     end
@@ -2570,7 +2596,7 @@ module itacare_tb;
     // follow their strobes by the same delay, so a pair is usable for 200
     // cycles from its strobe, and n0 goes first in a shared cycle.
     task automatic loop_expected(output loop_model_t loop, output receive_model_t receive [2],
-                                 output int commands [$]);
+                                 output int commands [$], output int limited [$]);
         int     index [2];
         int     parts [2];
         longint last_seen [2];
@@ -2580,8 +2606,9 @@ module itacare_tb;
         last_seen = '{-1000, -1000};
         receive[0] = receive_model_reset();
         receive[1] = receive_model_reset();
-        loop       = '{0, 0, 0, 0};
+        loop       = '{0, 0, 0, 0, 0};
         commands.delete();
+        limited.delete();
 
         while (index[0] < strobe_cycles[PART_N0].size() || index[1] < strobe_cycles[PART_N1].size()) begin
             longint now;
@@ -2599,10 +2626,14 @@ module itacare_tb;
             for (int unit = 0; unit < 2; unit++) begin
                 if (valid[unit] != 0) begin
                     int halve;
-                    halve = (now - last_seen[1 - unit] < LOOP_USABLE) ? 1 : 0;
+                    int limited_before;
+                    int sum;
+                    halve          = (now - last_seen[1 - unit] < LOOP_USABLE) ? 1 : 0;
+                    limited_before = loop.limited;
                     receive_model_step(receive[unit], loop_pattern[unit][index[unit]]);
-                    void'(loop_model_update(loop, receive[unit].ted, halve));
+                    sum = loop_model_update(loop, receive[unit].ted, halve);
                     commands.push_back(int'(24'(loop.phase) >> 12));
+                    limited.push_back((loop.limited == limited_before) ? 0 : ((sum > 0) ? 1 : -1));
                     index[unit]++;
                 end
             end
@@ -2613,10 +2644,13 @@ module itacare_tb;
         loop_model_t    loop;
         receive_model_t receive [2];
         int             commands [$];
+        int             limited [$];
         int             parts [2];
         int             logged;
         int             compared;
         int             mismatches;
+        int             limited_seen;
+        int             limited_wrong;
         longint         first_strobe;
         logic [31:0]    word;
         logic [15:0]    value;
@@ -2661,33 +2695,52 @@ module itacare_tb;
         afe_active[PART_N0] = 1'b0;
         afe_active[PART_N1] = 1'b0;
 
-        loop_expected(loop, receive, commands);
-        $display("loop model: %0d updates, %0d and %0d sums on the edges of the limit, freq %0d, phase %0d",
-                 commands.size(), loop.above_hits, loop.below_hits, loop.freq, loop.phase);
+        loop_expected(loop, receive, commands, limited);
+        $display("loop model: %0d updates, %0d at the limit, %0d and %0d sums on its edges, freq %0d, phase %0d",
+                 commands.size(), loop.limited, loop.above_hits, loop.below_hits, loop.freq, loop.phase);
         check(loop.above_hits >= 3 && loop.below_hits >= 2,
               $sformatf("sequence reaches the edges of the step limit only %0d and %0d times", loop.above_hits,
                         loop.below_hits));
 
         // The first symbol's updates move nothing and may meet a local tick,
-        // so the commands are compared from the second symbol on
-        first_strobe = strobe_cycles[PART_N0][0];
-        compared     = 0;
-        mismatches   = 0;
+        // so the commands are compared from the second symbol on. An update
+        // at the limit must move phase_cmd by exactly LOOP_LIMIT steps.
+        first_strobe  = strobe_cycles[PART_N0][0];
+        compared      = 0;
+        mismatches    = 0;
+        limited_seen  = 0;
+        limited_wrong = 0;
         foreach (phase_log_cycles[i]) begin
             if (phase_log_cycles[i] > first_strobe + 50) begin
-                int expected;
-                expected = (compared + 2 < commands.size()) ? commands[compared + 2] : -1;
+                int          expected;
+                int          direction;
+                logic [11:0] move;
+                expected  = (compared + 2 < commands.size()) ? commands[compared + 2] : -1;
+                direction = (compared + 2 < limited.size()) ? limited[compared + 2] : 0;
                 if (expected < 0 || phase_log_commands[i] != 12'(expected)) begin
                     mismatches++;
                     if (mismatches <= 4)
                         fail($sformatf("phase update %0d: phase_cmd %h, expected %h", compared + 2,
                                        phase_log_commands[i], 12'(expected)));
                 end
+                if (direction != 0 && i > 0) begin
+                    move = phase_log_commands[i] - phase_log_commands[i - 1];
+                    limited_seen++;
+                    if (move != 12'(direction * LOOP_LIMIT)) begin
+                        limited_wrong++;
+                        if (limited_wrong <= 4)
+                            fail($sformatf("phase update %0d at the limit moved phase_cmd by %0d steps, expected %0d",
+                                           compared + 2, int'(signed'(move)), direction * LOOP_LIMIT));
+                    end
+                end
                 compared++;
             end
         end
         check(compared + 2 == commands.size(),
               $sformatf("%0d phase updates after the first strobe, expected %0d", compared + 2, commands.size()));
+        $display("loop: %0d updates at the limit, %0d of them not moving phase_cmd by %0d steps", limited_seen,
+                 limited_wrong, LOOP_LIMIT);
+        check(limited_seen >= 10, $sformatf("only %0d updates reached the step limit", limited_seen));
 
         top_read(TOP_LOOP_FREQ, word);
         check(word == {8'h0, 24'(loop.freq)}, $sformatf("LOOP_FREQ %h, expected %h", word, 24'(loop.freq)));

@@ -111,8 +111,8 @@ module reg_file (
         if (!rst_n) begin
             loop_enable  <= 1'b0;
             frame_enable <= 1'b0;
-            loop_kp      <= 5'd4;
-            loop_ki      <= 5'd12;
+            loop_kp      <= 5'd3;
+            loop_ki      <= 5'd3;
             loop_limit   <= 6'd32;
             jb_start     <= 9'd128;
         end else if (top_write) begin

@@ -46,33 +46,43 @@ module timing_loop (
 
     logic               take_update;
     logic               take_tick;
+    logic               halve;
     logic signed [15:0] error;
-    logic signed [15:0] proportional;
-    logic signed [15:0] integral;
+    logic signed [27:0] error_scaled;
+    logic signed [27:0] proportional_wide;
+    logic signed [20:0] proportional;
+    logic signed [27:0] integral;
 
     logic               stage1_update;
     logic               stage1_tick;
     logic               stage1_halve;
-    logic signed [15:0] stage1_proportional;
-    logic signed [15:0] stage1_integral;
+    logic [5:0]         stage1_limit;
+    logic signed [20:0] stage1_proportional;
+    logic signed [27:0] stage1_integral;
+
+    logic signed [28:0] freq_sum;
+    logic signed [23:0] freq_next;
 
     logic               stage2_valid;
     logic               stage2_halve;
-    logic [7:0]         stage2_proportional;
-    logic signed [17:0] stage2_above_base;
-    logic signed [17:0] stage2_below_base;
-    logic signed [17:0] above_offset;
-    logic signed [17:0] below_offset;
+    logic [5:0]         stage2_limit;
+    logic [19:0]        stage2_proportional;
+    logic signed [22:0] stage2_above_base;
+    logic signed [22:0] stage2_below_base;
+    logic signed [19:0] bound_stage2;
+    logic signed [22:0] above_offset;
+    logic signed [22:0] below_offset;
 
-    logic signed [17:0] limit_wide;
-    logic [7:0]         sum;
+    logic signed [18:0] bound;
+    logic signed [22:0] freq_step;
+    logic [19:0]        sum;
     logic               above_limit;
     logic               below_limit;
-    logic signed [6:0]  scaled;
-    logic signed [6:0]  step_next;
+    logic signed [18:0] scaled;
+    logic signed [18:0] step_next;
 
     logic               stage3_valid;
-    logic signed [6:0]  step;
+    logic signed [18:0] step;
     logic               stage4_valid;
 
     logic               gclk_input_n0;
@@ -203,20 +213,34 @@ module timing_loop (
 
     assign take_update = enabled && (valid_n0 || valid_n1 || pending_n1);
     assign take_tick   = enabled && !usable_n0 && !usable_n1 && since_update == TICK_DUE;
+    assign halve       = usable_n0 && usable_n1;
 
-    // gains, and the integral term divided by the usable count
-    assign proportional = error >>> kp_copy;
-    assign integral     = (error >>> ki_copy) >>> (usable_n0 && usable_n1);
+    // The error counts in command steps, 4,096 phase LSBs each.
+    assign error_scaled      = {error, 12'd0};
+    assign proportional_wide = error_scaled >>> kp_copy;
+    assign integral          = (error_scaled >>> ki_copy) >>> halve;
+
+    // A proportional term beyond 20 bits engages the limit whatever the
+    // frequency term, so it is saturated there to keep the later adders short.
+    always_comb begin
+        if (proportional_wide > 28'sd1048575) begin
+            proportional = 21'h0FFFFF;
+        end else if (proportional_wide < -28'sd1048576) begin
+            proportional = 21'h100000;
+        end else begin
+            proportional = 21'(proportional_wide);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pending_n1 <= 1'b0;
-            stage1_update  <= 1'b0;
-            stage1_tick    <= 1'b0;
+            pending_n1    <= 1'b0;
+            stage1_update <= 1'b0;
+            stage1_tick   <= 1'b0;
         end else begin
-            pending_n1 <= enabled && valid_n0 && valid_n1;
-            stage1_update  <= take_update;
-            stage1_tick    <= take_tick;
+            pending_n1    <= enabled && valid_n0 && valid_n1;
+            stage1_update <= take_update;
+            stage1_tick   <= take_tick;
         end
     end
 
@@ -232,11 +256,13 @@ module timing_loop (
     always_ff @(posedge gclk_stage1 or negedge rst_n) begin
         if (!rst_n) begin
             stage1_halve        <= 1'b0;
+            stage1_limit        <= '0;
             stage1_proportional <= '0;
             stage1_integral     <= '0;
         end else begin
-            stage1_halve        <= take_update && usable_n0 && usable_n1;
-            stage1_proportional <= take_update ? proportional : 16'sd0;
+            stage1_halve        <= take_update && halve;
+            stage1_limit        <= limit_copy;
+            stage1_proportional <= take_update ? proportional : 21'sd0;
             stage1_integral     <= integral;
         end
     end
@@ -245,12 +271,18 @@ module timing_loop (
     // Stage 2: frequency integrator
     // -------------------------------------------------------------------------
 
-    // The limit test is moved ahead as offsets added to the proportional
-    // term, so stage 3 holds one carry chain. With halving, step > limit
-    // means sum > 2 * limit + 1 and step < -limit means sum < -2 * limit.
-    assign limit_wide   = 18'(signed'({1'b0, limit_copy}));
-    assign above_offset = stage1_halve ? -(2 * limit_wide + 18'sd2) : -(limit_wide + 18'sd1);
-    assign below_offset = stage1_halve ? 2 * limit_wide : limit_wide;
+    // saturating frequency sum
+    assign freq_sum = 29'(signed'(freq)) + 29'(stage1_integral);
+
+    always_comb begin
+        if (freq_sum > 29'sd8388607) begin
+            freq_next = 24'h7FFFFF;
+        end else if (freq_sum < -29'sd8388608) begin
+            freq_next = 24'h800000;
+        end else begin
+            freq_next = 24'(freq_sum);
+        end
+    end
 
     clock_gate u_cg_stage2 (
         .clk         (clk),
@@ -264,9 +296,16 @@ module timing_loop (
         if (!rst_n) begin
             freq <= '0;
         end else begin
-            freq <= freq + 24'(stage1_integral);
+            freq <= freq_next;
         end
     end
+
+    // The limit test is moved ahead as offsets added to the proportional
+    // term, so stage 3 holds one carry chain. With halving, step > bound
+    // means sum > 2 * bound + 1 and step < -bound means sum < -2 * bound.
+    assign bound_stage2 = 20'(signed'({1'b0, stage1_limit, 12'd0}));
+    assign above_offset = stage1_halve ? -(23'(bound_stage2) * 2 + 23'sd2) : -(23'(bound_stage2) + 23'sd1);
+    assign below_offset = stage1_halve ? 23'(bound_stage2) * 2 : 23'(bound_stage2);
 
     clock_gate u_cg_stage2_terms (
         .clk         (clk),
@@ -279,14 +318,16 @@ module timing_loop (
     always_ff @(posedge gclk_stage2_terms or negedge rst_n) begin
         if (!rst_n) begin
             stage2_halve        <= 1'b0;
+            stage2_limit        <= '0;
             stage2_proportional <= '0;
             stage2_above_base   <= '0;
             stage2_below_base   <= '0;
         end else begin
             stage2_halve        <= stage1_halve;
-            stage2_proportional <= stage1_proportional[7:0];
-            stage2_above_base   <= 18'(stage1_proportional) + above_offset;
-            stage2_below_base   <= 18'(stage1_proportional) + below_offset;
+            stage2_limit        <= stage1_limit;
+            stage2_proportional <= stage1_proportional[19:0];
+            stage2_above_base   <= 23'(stage1_proportional) + above_offset;
+            stage2_below_base   <= 23'(stage1_proportional) + below_offset;
         end
     end
 
@@ -302,16 +343,20 @@ module timing_loop (
     // Stage 3: step from the updated frequency term, limited
     // -------------------------------------------------------------------------
 
-    assign sum         = stage2_proportional + freq[15:8];
-    assign above_limit = (stage2_above_base + 18'(signed'(freq[23:8]))) >= 18'sd0;
-    assign below_limit = (stage2_below_base + 18'(signed'(freq[23:8]))) < 18'sd0;
-    assign scaled      = stage2_halve ? sum[7:1] : sum[6:0];
+    // A step inside the limit fits in 19 bits, so the sum is formed on the
+    // low 20 bits only.
+    assign bound       = 19'(signed'({1'b0, stage2_limit, 12'd0}));
+    assign freq_step   = 23'(signed'(freq[23:8]));
+    assign sum         = stage2_proportional + 20'(freq_step);
+    assign above_limit = (stage2_above_base + freq_step) >= 23'sd0;
+    assign below_limit = (stage2_below_base + freq_step) < 23'sd0;
+    assign scaled      = stage2_halve ? sum[19:1] : sum[18:0];
 
     always_comb begin
         if (above_limit) begin
-            step_next = 7'(limit_wide);
+            step_next = bound;
         end else if (below_limit) begin
-            step_next = 7'(-limit_wide);
+            step_next = -bound;
         end else begin
             step_next = scaled;
         end

@@ -153,12 +153,19 @@ def test_frame_receiver_flags_wrong_crc():
 
 def test_timing_loop_halves_gain_for_two_pairs():
     single = top.TimingLoop()
-    single.ted(0, 0, 256)
+    single.ted(0, 0, 64)
     double = top.TimingLoop()
     double.ted(0, 1, 0)
-    double.ted(10, 0, 256)
-    assert single.phase == 16
-    assert double.phase == 8
+    double.ted(10, 0, 64)
+    assert single.phase == 32768 + 128
+    assert double.phase == (32768 + 64) >> 1
+
+
+def test_timing_loop_limit_counts_command_steps():
+    loop = top.TimingLoop()
+    assert loop.ted(0, 0, 32767) == 32
+    assert loop.ted(98, 0, -32768) == 0
+    assert loop.phase == 0
 
 # -----------------------------------------------------------------------------
 # Vectors

@@ -60,10 +60,6 @@ a failing test.
 
 Open:
 
-- Review finding R13: the timing loop adds its step at the phase's lowest
-  bit, while the specification's prose counts the step limit in command
-  steps. The specification, model and RTL agree with the formula; the prose
-  and the loop's tracking range need a decision (`doc/design_review.rst`).
 - A flat drop analysis of the merged grid was not run. The drop above adds
   the top's analysis, with each partition's power at its pins, and the
   partition's own analysis, with ideal supplies at its straps (0.64% in
