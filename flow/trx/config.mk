@@ -67,6 +67,12 @@ export PDN_TCL              = $(FLOW_LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL         = $(FLOW_LEVEL_DIR)/supply_pins.tcl
 export MACRO_PLACE_HALO     = 8 4
 
+# TopMetal1 supply straps, one pair in each pitch; the macro placement keeps
+# the SRAMs' edges clear of them.
+export STRAP_WIDTH          = 11.00
+export STRAP_PITCH          = 72.96
+export STRAP_OFFSET         = 15.74
+
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 export IO_PLACER_H          = Metal3

@@ -31,7 +31,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 # 1.4 um, above which Metal5 needs two cuts a via.
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5    -width 1.20 -pitch 37.80 -offset 5.67 -extend_to_boundary
-add_pdn_stripe -grid core -layer TopMetal1 -width 11.00 -pitch 72.96 -offset 15.74 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRAP_WIDTH) -pitch $::env(STRAP_PITCH) \
+    -offset $::env(STRAP_OFFSET) -extend_to_boundary
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
