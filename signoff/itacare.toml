@@ -120,3 +120,69 @@ VSS = [
     ["TopMetal2",  504.455, 2264.97], ["TopMetal2", 1513.36, 2264.97], ["TopMetal2", 2522.265, 2264.97],
     ["TopMetal2",  571.12,    10.41], ["TopMetal2", 1713.36,   10.41], ["TopMetal2", 2855.60,   10.41],
 ]
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# Review findings on the register port, each with its fix reverted in the RTL
+
+[[fault]]
+name  = "stale_ack_after_host_reset"
+patch = "tests/faults/stale_ack_after_host_reset.patch"
+fails = "bench:run/test=host_reset"
+
+[[fault]]
+name  = "withdrawn_ack_passed"
+patch = "tests/faults/withdrawn_ack_passed.patch"
+fails = "bench:run/test=host_withdraw"
+
+# The project's own checks on a damaged copy of the routed top
+
+[[fault]]
+name    = "cell_in_keepout"
+build   = "python3 tests/faults/cell_in_keepout.py build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.def"
+command = "python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk --def build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.def --lef build/flow/trx/abstract/trx.lef"
+says    = "lies in the keep-out"
+needs   = ["build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.def", "build/flow/trx/abstract/trx.lef"]
+
+# A partition parasitics file cut short stops the flat timing run
+[[fault]]
+name    = "partition_spef_cut"
+build   = "python3 tests/faults/cut_spef.py build/flow/trx/results/ihp-sg13g2/trx/base/6_final.spef"
+command = "make flat-timing"
+says    = "flat-timing] Error"
+needs   = ["build/flow/trx/results/ihp-sg13g2/trx/base/6_final.spef", "build/flow/trx/results/ihp-sg13g2/trx/base/6_final.v",
+           "build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.spef", "build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.v"]
+
+# Review finding R13 on the timing loop, its fix reverted in the RTL
+[[fault]]
+name  = "loop_error_in_phase_lsbs"
+patch = "tests/faults/loop_error_in_phase_lsbs.patch"
+fails = "bench:run/test=loop_steps"
+
+# A supply tap moved in the routed top no longer meets its listed source
+[[fault]]
+name    = "supply_tap_moved"
+build   = "python3 tests/faults/edit_supply_pin.py build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.def --move 10"
+command = "python3 scripts/supply_sources.py build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.def --check signoff/itacare.toml"
+says    = "FAIL  supply_sources"
+needs   = ["build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.def"]
+
+# The flat drop check runs on the small two-level grid of its own tests,
+# whose powers the test writes, so that it needs no sign-off run; a tap
+# removed from the top fails the grid that passes whole.
+[[fault]]
+name    = "flat_drop_tap_removed"
+build   = "python3 tests/faults/edit_supply_pin.py tests/cases/flat_drop/itacare.def --remove"
+command = "python3 -m pytest -q tests/scripts/test_flat_drop.py -k connected_grid_passes"
+says    = "FLATDROP FAIL"
+
+# A core clock period cut short makes the flat timing run fail on its slack
+[[fault]]
+name    = "flat_timing_period_cut"
+build   = "sed -i 's/-period  7.142/-period  5.000/' constraints/itacare.sdc"
+command = "make flat-timing"
+says    = "FLAT FAIL negative slack"
+needs   = ["build/flow/trx/results/ihp-sg13g2/trx/base/6_final.spef", "build/flow/trx/results/ihp-sg13g2/trx/base/6_final.v",
+           "build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.spef", "build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.v"]

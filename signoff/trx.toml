@@ -78,3 +78,57 @@ reason = "scan registers are swapped in after the floorplan and stitched after g
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the partition interface carries test_mode as a static input; the top's clock muxes select the test clock, so the partition has no logic on it"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# Review findings on the partition, each with its fix reverted in the RTL
+
+[[fault]]
+name  = "echo_pass_after_slicer"
+patch = "tests/faults/echo_pass_after_slicer.patch"
+fails = "bench:run/test=min_interval"
+
+[[fault]]
+name  = "coef_high_reread"
+patch = "tests/faults/coef_high_reread.patch"
+fails = "bench:run/test=coef_access"
+
+[[fault]]
+name  = "bist_without_stop"
+patch = "tests/faults/bist_without_stop.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+name  = "ted_valid_without_lock"
+patch = "tests/faults/ted_valid_without_lock.patch"
+fails = "bench:run/test=pair_retrain"
+
+[[fault]]
+name  = "no_clear_after_reset"
+patch = "tests/faults/no_clear_after_reset.patch"
+fails = "bench:run/test=core_reset"
+
+# The project's own checks on a damaged copy of the routed partition
+
+[[fault]]
+name    = "spare_group_moved"
+build   = "python3 tests/faults/move_spare_group.py build/flow/trx/results/ihp-sg13g2/trx/base/6_final.def"
+command = "python3 scripts/spare_distance.py build/flow/trx/results/ihp-sg13g2/trx/base/6_final.def"
+says    = "cells over 150 um from a spare cell"
+needs   = ["build/flow/trx/results/ihp-sg13g2/trx/base/6_final.def"]
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/break_scan_chain.py build/flow/trx/results/ihp-sg13g2/trx/base/6_final.v"
+command = "python3 scripts/scan_flush.py build/flow/trx/results/ihp-sg13g2/trx/base/6_final.v --level trx"
+says    = "FAIL  scan_flush trx"
+needs   = ["build/flow/trx/results/ihp-sg13g2/trx/base/6_final.v"]
+
+[[fault]]
+name    = "mbist_done_reset_lost"
+build   = "python3 tests/faults/drop_register_reset.py build/flow/trx/results/ihp-sg13g2/trx/base/6_final.v u_mbist.mbist_done"
+command = "python3 tools/reset_x_check.py --level trx --netlist build/flow/trx/results/ihp-sg13g2/trx/base/6_final.v"
+says    = "signals unknown or unsampled after reset"
+needs   = ["build/flow/trx/results/ihp-sg13g2/trx/base/6_final.v"]
