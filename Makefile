@@ -380,6 +380,38 @@ flat-drop:
 	else grep '^FLATDROP' $(DROP_DIR)/flat_drop.log || echo "FLATDROP FAIL no result (exit $$status)"; fi; \
 	[ $$status -eq 0 ] && grep -q '^FLATDROP PASS' $(DROP_DIR)/summary.txt
 
+# Tables of the integration notes, from the layouts in INTEGRATION_BUILD and
+# the sign-off runs of both levels. The clock arrivals at the partitions' pins
+# are measured in one session for each mode and corner, on the routed top with
+# the sign-off parasitics. Tap currents can come from an earlier complete run
+# (INTEGRATION_POWER) while the latest one is still going.
+INTEGRATION_DIR       ?= build/checks/integration
+INTEGRATION_BUILD     ?= $(BUILD)
+INTEGRATION_SIGNOFF   ?= build/signoff
+INTEGRATION_TOP       ?= itacare
+INTEGRATION_PARTITION ?= trx
+INTEGRATION_POWER     ?= $(INTEGRATION_SIGNOFF)/$(INTEGRATION_TOP)
+INTEGRATION_DROP      ?= $(DROP_DIR)
+INTEGRATION_CORNERS   := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+.PHONY: integration-figures
+integration-figures:
+	rm -rf $(INTEGRATION_DIR)/clocks && mkdir -p $(INTEGRATION_DIR)/clocks
+	for entry in $(FLAT_MODES); do \
+	    mode=$${entry%%:*}; sdc=$$(echo $${entry#*:} | tr , ' '); \
+	    for pair in $(INTEGRATION_CORNERS); do \
+	        corner=$${pair%%:*}; CLOCKS_MODE=$$mode CLOCKS_CORNER=$$corner CLOCKS_SDC="$$sdc" \
+	        CLOCKS_ODB=$(INTEGRATION_BUILD)/itacare/results/ihp-sg13g2/itacare/base/6_final.odb \
+	        CLOCKS_SPEF=$(INTEGRATION_SIGNOFF)/$(INTEGRATION_TOP)/parasitics/$${pair#*:}.spef \
+	        CLOCKS_PARTITION_VIEWS=$(INTEGRATION_BUILD)/trx/abstract \
+	        CLOCKS_OUT=$(INTEGRATION_DIR)/clocks/$${mode}_$$corner.tsv \
+	            $(call layout_script,scripts/integration_clocks.tcl) > $(INTEGRATION_DIR)/clocks/$${mode}_$$corner.log; \
+	    done; \
+	done
+	python3 scripts/integration_figures.py $(INTEGRATION_BUILD) $(INTEGRATION_SIGNOFF) \
+	    --top $(INTEGRATION_TOP) --partition $(INTEGRATION_PARTITION) --power $(INTEGRATION_POWER) \
+	    --clocks $(INTEGRATION_DIR)/clocks --drop $(INTEGRATION_DROP) | tee $(INTEGRATION_DIR)/tables.rst
+
 # Hand-off views of the top from its final stage: the filled GDS and the
 # parasitics as the flow wrote them, then the netlist, the abstract, the pin
 # list and one timing model a corner, each in a session of its own, the

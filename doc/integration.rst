@@ -6,12 +6,22 @@
 Itacare-SRU DSP Core: Integration Notes
 ==========================================
 
-1. Hand-Off Views
-=================
+1. Block and Views
+==================
+
+``itacare`` is a hard block with four placements of the transceiver
+partition ``trx`` inside it. It runs on three clocks, is fed at twelve taps
+on TopMetal2 and is tested through 24 scan chains and a memory BIST behind
+its register port. These notes give what the chip needs from the routed
+layouts of the 52% outline. Its tables of the layout, clocks, supply, scan
+chains and spare cells are printed by ``make integration-figures``, which
+reads a build folder and the sign-off runs of both levels, so the notes can
+be brought up to date after each rebuild. The layouts are to be rebuilt once more before release, after a
+change to the timing loop at the top.
 
 The block is delivered as the views below. ``make views`` builds the top
 through its final stage and collects them into ``build/views``. None of them
-is committed; each is rebuilt from the committed sources. The abstract,
+is committed, and each is rebuilt from the committed sources. The abstract,
 pin list and timing models are written from the routed database, each timing
 model in a session with one corner loaded, from the functional constraints
 without their driving cells.
@@ -30,55 +40,353 @@ without their driving cells.
    Pin list               ``build/views/itacare_pins.csv``                Pin, direction, layer, centre, edge
    =====================  ==============================================  =========================================
 
-2. Placement in the Chip
-========================
+2. Outline
+==========
 
 The die is a 3:2 rectangle. Its northeast corner holds a 400 um square
-keep-out for the clock synthesizer's PLL. The block has no cells, signal wires
-or straps there, and fill may be added. ``clk_core`` and the ``phase_*`` pins
-stand on the north edge next to the keep-out, where the PLL's output and phase
-input meet them.
+keep-out for the clock synthesizer's PLL, in which the block has no cells,
+signal wires or straps. Fill may be added there. The layout's placement
+blockage reaches 10 um beyond the keep-out on its west and south sides. The
+floorplan check found the keep-out clear of cells, signal wires and straps.
+The outline and the partitions' placements are given below, from the routed
+DEF of both levels.
 
 .. table::
 
-   ===================  ===========  ================================================
-   Pins                 Edge         Meets
-   ===================  ===========  ================================================
-   ``afe_n0_*``,        West         Network-side AFEs of pairs 0 and 1, level with
-   ``afe_n1_*``                      their partitions
-   ``afe_c0_*``,        East         Customer-side AFEs
-   ``afe_c1_*``
-   ``phase_*``,         North, next  Clock synthesizer
-   ``clk_core``         to keep-out
-   ``host_*``,          South        Host, tester, board resets
-   ``scan_*``,
-   ``test_mode``,
-   ``clk_host``,
-   ``clk_scan``,
-   ``rst_*``
-   ===================  ===========  ================================================
+   ============================  =====================================================
+   Item                          Value
+   ============================  =====================================================
+   Die                           3,426.72 x 2,284.38 um
+   Keep-out                      x 3,026.72 to 3,426.72 um, y 1,884.38 to 2,284.38 um
+   Placement blockage            x 3,016.72 to 3,426.72 um, y 1,874.38 to 2,284.38 um
+   Partition outline             1,663.68 x 888.30 um, 52.1% utilization
+   ``u_trx_n0``                  Origin (29.76, 1,366.26) um, N
+   ``u_trx_n1``                  Origin (29.76, 438.06) um, FS
+   ``u_trx_c0``                  Origin (1,733.28, 958.02) um, FN
+   ``u_trx_c1``                  Origin (1,733.28, 29.82) um, S
+   ============================  =====================================================
 
-3. Power
-========
-
-The block routes signals up to TopMetal1 and uses TopMetal2 for power. Each
-rail (``VDD``, ``VSS``) must be fed at six taps on TopMetal2, three on the
-north edge and three on the south edge, clear of the keep-out. The static
-drop limit of 2% at 1.25 times the workload's power is shared between the top
-(1.1%) and the partitions (0.5%) at the workload's power.
-
-4. Clocks and Resets
-====================
-
-``clk_core`` (140 MHz), ``clk_host`` (25 MHz, asynchronous) and ``clk_scan``
-(25 MHz) enter as described in the specification, section 2. The resets are
-asynchronous inputs, released inside the block through their own
-synchronizers. The chip must hold ``test_mode`` at 0 and ``scan_en`` at 0 in
-functional operation.
-
-5. Test
+3. Pins
 =======
 
-The top has 24 scan chains: four of its own and five in each partition, all
-shifted by ``clk_scan`` with ``scan_en`` at 1 and ``test_mode`` at 1. Memory
-BIST is started and read through the register port (top register MBIST).
+Signal pins stand on the die edge by interface, so that each meets its
+counterpart in the chip. The AFE pins of each partition stand level with
+it, on Metal3. The clock synthesizer's pins stand on the north edge just
+west of the keep-out, and everything else on the south edge, all on Metal4.
+The table gives each group's edge and its span along that edge, from the
+routed DEF. The pin list view gives every pin.
+
+.. table::
+
+   =============  =====  =====  ======  =====================================  ===================
+   Pins           Count  Edge   Layer   Span along the edge (um)               Meets
+   =============  =====  =====  ======  =====================================  ===================
+   ``afe_n0_*``   28     West   Metal3  y 1,770.72 to 1,850.10                 Network AFE, pair 0
+   ``afe_n1_*``   28     West   Metal3  y 842.52 to 921.90                     Network AFE, pair 1
+   ``afe_c0_*``   28     East   Metal3  y 1,362.48 to 1,441.86                 Customer AFE, pair 0
+   ``afe_c1_*``   28     East   Metal3  y 434.28 to 513.66                     Customer AFE, pair 1
+   ``clk_core``   1      North  Metal4  x 2,974.08                             Clock synthesizer
+   ``phase_*``    13     North  Metal4  x 2,976.48 to 3,006.72                 Clock synthesizer
+   ``clk_host``   1      South  Metal4  x 1,310.88                             Host
+   ``rst_*``      2      South  Metal4  x 1,313.28 to 1,653.60                 Board resets
+   ``host_*``     83     South  Metal4  x 1,315.68 to 1,522.56                 Host
+   ``clk_scan``   1      South  Metal4  x 1,524.96                             Tester
+   ``test_mode``  1      South  Metal4  x 1,529.76                             Tester
+   ``scan_*``     49     South  Metal4  x 1,527.36 to 1,650.72                 Tester
+   =============  =====  =====  ======  =====================================  ===================
+
+4. Clocks
+=========
+
+4.1 Clock Entry
+---------------
+
+``clk_core`` (140 MHz) enters on the north edge at x = 2,974.08 um, 52.6 um
+west of the keep-out, where the synthesizer's output meets it. ``clk_host``
+(25 MHz, asynchronous to ``clk_core``) and ``clk_scan`` (25 MHz) enter on
+the south edge at x = 1,310.88 um and 1,524.96 um. In test mode
+(``test_mode`` = 1) ``clk_scan`` drives both trees through the two clock
+selects. The clocks and modes are as given in the specification, section 2.
+
+4.2 Insertion Delay and Skew
+----------------------------
+
+The chip's clock tree is to be balanced to the mean arrival below, which is
+the block's insertion delay from its clock pin. Every port budget (AFE
+ports 2.9 ns, phase command 3.2 ns, register port 20 ns) counts from that
+mean, so the budgets hold as specified once the chip's launching and
+capturing registers are balanced to it. The spread is that of the arrivals
+at the registers on port paths, which the chip must allow for as skew. The
+arrivals are those that the sign-off timing runs of the 52% layouts
+measure for the port budgets, with the extracted parasitics and without the
+5% OCV derates.
+
+.. table::
+
+   ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
+   Clock         Mode     Corner  Registers  Mean (ns)  Port registers  Earliest (ns)  Latest (ns)  Spread (ns)
+   ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
+   ``clk_core``  func     slow    2590       2.873      13              2.733          2.759        0.026
+   ``clk_core``  func     fast    2590       1.291      13              1.251          1.263        0.012
+   ``clk_host``  func     slow    118        1.223      73              1.212          1.230        0.017
+   ``clk_host``  func     fast    118        0.503      73              0.492          0.506        0.014
+   ``clk_scan``  shift    slow    2708       4.575      93              4.389          5.579        1.189
+   ``clk_scan``  shift    fast    2708       1.933      93              1.875          2.337        0.462
+   ``clk_scan``  capture  slow    2708       4.575      93              4.389          5.579        1.189
+   ``clk_scan``  capture  fast    2708       1.933      93              1.875          2.337        0.462
+   ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
+
+In shift and capture the scan clock reaches the host tree through delay
+cells that bring it to the core tree's mean, and the ``host_rdata``
+registers are the latest port registers.
+
+The top's ``clk_core`` port registers are those of ``phase_*``. The
+registers behind the AFE ports stand inside the partitions, below the
+partitions' own clock pins, and their timing model carries that part of
+the delay. Their arrivals, in the table below, add the arrival at each
+partition's clock pin (measured on the top's routed netlist) to the
+partition's own arrivals from its sign-off run. Capture mode uses the
+partition's functional run, which differs only in period. The last two
+columns give the worst slack of the AFE port paths in the top's sign-off
+timing run.
+
+.. table::
+
+   =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
+   Mode     Corner  Clock pins, earliest (ns)  Clock pins, latest (ns)  Inner mean (ns)  AFE registers  Earliest (ns)  Latest (ns)  Spread (ns)  AFE setup slack (ns)  AFE hold slack (ns)
+   =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
+   func     slow    1.707                      1.912                    1.465            70             3.125          3.391        0.267        1.459                 0.487
+   func     fast    0.807                      0.879                    0.634            70             1.420          1.521        0.101        2.945                 0.188
+   shift    slow    3.366                      3.571                    1.465            70             4.784          5.051        0.267        26.918                0.443
+   shift    fast    1.432                      1.504                    0.634            70             2.044          2.146        0.101        28.622                0.143
+   capture  slow    3.366                      3.571                    1.465            70             4.784          5.051        0.267        26.918                0.443
+   capture  fast    1.432                      1.504                    0.634            70             2.044          2.146        0.101        28.622                0.143
+   =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
+
+``u_trx_n0`` and ``u_trx_c0`` receive the clock first and ``u_trx_n1`` and
+``u_trx_c1`` last. The AFE registers stand 0.25 to 0.52 ns after the top's
+mean at the slow corner in the functional mode. The partition's timing
+model carries that offset, and the AFE budgets are met with it against the
+top's mean, as the slack columns show.
+
+5. Resets
+=========
+
+``rst_core_n`` and ``rst_host_n`` are active low. Each is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain. The core reset has one synchronizer in each top region
+(``u_test.u_rst_sw`` in the southwest, ``u_rst_ne`` in the northeast), and
+both release in the same ``clk_core`` cycle. The partitions take the
+synchronized reset on their own ``rst_core_n`` pins. The chip may assert and
+release the two resets in any order, and a reset of one domain leaves the
+other running.
+
+The SRAMs have no reset. After every release of the core reset each level
+clears its SRAMs in a pass of 256 ``clk_core`` cycles, and until that pass
+ends no port accepts a transfer. The table below gives what the ports do
+after each reset.
+
+.. table::
+
+   ==============  ==================================================================================
+   Reset           Ports after the release
+   ==============  ==================================================================================
+   ``rst_core_n``  For the 256-cycle clear pass, receive strobes are ignored, ``afe_*_tx_data`` is
+                   held at zero and register requests wait. A host request raised during the reset
+                   is then performed as a new one.
+   ``rst_host_n``  The host side returns to idle. A request the core had already taken completes
+                   and its acknowledge is not shown on ``host_ack``. A new request is taken two to
+                   three ``clk_host`` cycles after the release, once the old acknowledge has fallen.
+   ==============  ==================================================================================
+
+The partitions are idle after reset (CONTROL enable is 0) and send no
+samples until the host enables them. The full rules of the register port
+are given in the interface specification, section 4.
+
+6. Supply
+=========
+
+The block routes signals up to TopMetal1 and uses TopMetal2 for power.
+Each rail (``VDD``, ``VSS``) must be fed at its six taps on the TopMetal2
+edge rails, three on the north edge and three on the south edge, clear of
+the keep-out. The taps stand at a sixth, a half and five sixths of each
+edge rail's span. The table gives the centre of each tap from the routed
+DEF of the 52% layouts, and the current that it carries at the workload's
+power.
+
+The currents are estimates. They come from the sign-off drop analysis of
+the previous layouts (run 07), matched tap by tap, because the top's
+sign-off run of the 52% layouts counted no power for the partitions. The
+power rests on typical-corner models of the SRAMs and of the partition.
+
+.. table::
+
+   ====  =====  =========  ====================  ============
+   Rail  Edge   Layer      Centre (um)           Current (mA)
+   ====  =====  =========  ====================  ============
+   VDD   north  TopMetal2  (504.45, 2,273.97)    17.03
+   VDD   north  TopMetal2  (1,513.36, 2,273.97)  14.85
+   VDD   north  TopMetal2  (2,522.26, 2,273.97)  18.79
+   VDD   south  TopMetal2  (571.12, 19.41)       18.39
+   VDD   south  TopMetal2  (1,713.36, 19.41)     18.65
+   VDD   south  TopMetal2  (2,855.60, 19.41)     18.78
+   VSS   north  TopMetal2  (504.45, 2,264.97)    14.72
+   VSS   north  TopMetal2  (1,513.36, 2,264.97)  15.04
+   VSS   north  TopMetal2  (2,522.26, 2,264.97)  19.41
+   VSS   south  TopMetal2  (571.12, 10.41)       18.48
+   VSS   south  TopMetal2  (1,713.36, 10.41)     20.37
+   VSS   south  TopMetal2  (2,855.60, 10.41)     18.47
+   ====  =====  =========  ====================  ============
+
+The workload's power in that run, which the currents add up to, is given
+below.
+
+.. table::
+
+   ==================================  =========
+   Item                                Value
+   ==================================  =========
+   Power at the workload               127.83 mW
+   Current per rail                    106.52 mA
+   Macro power (partitions and SRAMs)  119.44 mW
+   Sign-off static drop, top           0.60%
+   ==================================  =========
+
+The static drop limit of 2% at 1.25 times the workload's power is shared
+between the top (1.1%) and the partitions (0.5%) at the workload's power.
+The sign-off analysis of each level holds its own share. The flat analysis
+(``make flat-drop``) solves the merged grid of the top and the four placed
+partitions, fed at the twelve taps alone, at 1.25 times the workload's
+power. It was run on the previous layouts (run 07), for the reason above,
+and gave 0.78% on ``VDD`` and 0.80% on ``VSS`` against the 2% limit (0.62%
+and 0.64% at the workload's power). The worst cells are clock buffers in
+``u_trx_c0``. The drops by place are given below, where "pins" is the
+partition's supply pins. The SRAMs are taken at their pins, with no
+internal grid, so these figures are estimates too.
+
+.. table::
+
+   =============  ========  =======  ========  =======
+   Where          VDD (mV)  VDD (%)  VSS (mV)  VSS (%)
+   =============  ========  =======  ========  =======
+   top            8.61      0.72     9.03      0.75
+   u_trx_c0       9.34      0.78     9.58      0.80
+   u_trx_c0 pins  8.74      0.73     9.19      0.77
+   u_trx_c1       8.23      0.69     8.37      0.70
+   u_trx_c1 pins  8.04      0.67     8.25      0.69
+   u_trx_n0       8.24      0.69     8.96      0.75
+   u_trx_n0 pins  7.82      0.65     8.37      0.70
+   u_trx_n1       8.79      0.73     9.32      0.78
+   u_trx_n1 pins  8.19      0.68     8.64      0.72
+   =============  ========  =======  ========  =======
+
+7. Test
+=======
+
+Test mode is entered with ``test_mode`` at 1. It selects ``clk_scan`` for
+both trees and holds both synchronized resets inactive, so scan patterns
+control every register. ``scan_en`` at 1 shifts, and at 0 with
+``test_mode`` at 1 captures. The chip must hold ``test_mode`` and
+``scan_en`` at 0 in functional operation. The chains are given below, from
+the routed DEF of both levels. ``scan_out[k]`` ends the chain that
+``scan_in[k]`` starts.
+
+.. table::
+
+   ==================  ==============================  =============================
+   Ports               Chains                          Registers, highest port first
+   ==================  ==============================  =============================
+   ``scan_in[3:0]``    Top                             676, 677, 677, 677
+   ``scan_in[8:4]``    ``u_trx_n0``, ``scan_in[4:0]``  902, 904, 904, 904, 904
+   ``scan_in[13:9]``   ``u_trx_n1``, ``scan_in[4:0]``  902, 904, 904, 904, 904
+   ``scan_in[18:14]``  ``u_trx_c0``, ``scan_in[4:0]``  902, 904, 904, 904, 904
+   ``scan_in[23:19]``  ``u_trx_c1``, ``scan_in[4:0]``  902, 904, 904, 904, 904
+   ==================  ==============================  =============================
+
+Shift runs at the ``clk_scan`` period of 40 ns (25 MHz) that the shift
+constraints set and that sign-off timed. The longest chain (904 registers)
+therefore loads one pattern in 36.16 us.
+
+Memory BIST runs in functional mode, on ``clk_core``, and is controlled
+through the top register MBIST (address 0x002). Writing bit 0 as 1 starts
+the engines of all four partitions and of the four jitter buffers, which run
+March C- on every SRAM. Each partition first stops at its next symbol
+boundary. MBIST bit 1 reads busy, bit 2 done and bit 3 fail, and bits 11 to
+4 give the fail flag of each engine (``u_trx_n0``, ``u_trx_n1``,
+``u_trx_c0``, ``u_trx_c1``, then jitter buffers 0 to 3). After the run the
+SRAMs are cleared, and the partitions return to idle with enable cleared,
+so the host must enable them again.
+
+8. Spare Cells
+==============
+
+Spare-cell groups stand on a grid in the two top regions, one in each AFE
+strip and on a grid inside the partition, so that a metal-only change finds
+a spare within 150 um of every cell. Every spare input is tied through a
+tie cell, and each group holds one scan flip-flop (``sdfrbpq_1``). The table
+gives the groups from the routed DEF of both levels, the partition's in its
+own coordinates. They repeat in each of its four placements.
+
+.. table::
+
+   =========================  ======  ====================================================================================================  =========  ==============================================
+   Place                      Groups  Cells                                                                                                 Tie cells  Extent (um)
+   =========================  ======  ====================================================================================================  =========  ==============================================
+   Northeast region           14      a21oi_2 14, buf_4 14, inv_4 14, nand2_2 14, nor2_2 14, o21ai_1 10, sdfrbpq_1 14                       108        x 1,817.28 to 2,949.12, y 1,973.16 to 2,184.84
+   Southwest region           18      a21oi_2 18, buf_4 18, inv_4 18, nand2_2 18, nor2_2 18, o21ai_1 13, sdfrbpq_1 18                       139        x 112.32 to 1,616.16, y 98.28 to 306.18
+   AFE strip of ``u_trx_c0``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                              8          x 3,405.12 to 3,413.76, y 1,357.02 to 1,413.72
+   AFE strip of ``u_trx_c1``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, sdfrbpq_1 1                                         7          x 3,405.12 to 3,413.76, y 427.14 to 480.06
+   AFE strip of ``u_trx_n0``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, sdfrbpq_1 1                                         7          x 4.80 to 19.68, y 1,765.26 to 1,810.62
+   AFE strip of ``u_trx_n1``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                              8          x 4.80 to 19.68, y 835.38 to 884.52
+   Each partition             45      a21oi_2 45, buf_4 45, inv_4 45, mux2_2 45, nand2_2 45, nor2_2 45, o21ai_1 45, sdfrbpq_1 45, xor2_1 7  412        x 79.20 to 1,583.52, y 86.94 to 801.36
+   =========================  ======  ====================================================================================================  =========  ==============================================
+
+The spare-distance check found every cell within 150 um of a spare (worst
+126.8 um at the top, 116.3 um in the partition) and every spare input tied.
+The spare area rounds to 2.00% of the cell area at both levels (6,744 of
+337,339 um2 at the top, 10,032 of 502,411 um2 in the partition) but lies
+below the 2% target, so that check fails at both levels.
+
+9. What Was Run
+===============
+
+The outline, pin, clock, supply, scan and spare-cell tables were printed by
+``make integration-figures``. The pin table adds the column of what each
+group meets, and the partition's utilization comes from the floorplan
+check. The runs behind them are given below, with the
+checks that were run on the 52% layouts and what was not run.
+
+.. table::
+
+   ==============================  ==============================================  ===========================================
+   Figures or check                Source                                          Result
+   ==============================  ==============================================  ===========================================
+   Outline, pins, scan chains,     Routed DEF of both levels, 52% layouts          As in sections 2, 3, 7 and 8
+   spare groups
+   Clock arrivals, top             Sign-off timing runs of the 52% layouts,        Section 4.2
+                                   every mode, slow and fast corners
+   Clock arrivals, partition pins  A timing session for each mode and corner on    Within 10 ps of the sign-off arrivals at
+                                   the routed top with the sign-off parasitics     every flip-flop that both measured
+   Tap currents, workload power    Sign-off power and drop of run 07               Estimates, section 6
+   Flat drop                       ``make flat-drop`` on run 07                    0.78% (``VDD``), 0.80% (``VSS``) at 1.25
+                                                                                   times the power, pass, an estimate
+   Floorplan check                 Routed DEF of both levels, 52% layouts          Pass (pins, macros, layers, keep-out and
+                                                                                   chains), partition utilization 52.1%
+   Supply taps                     Routed top DEF, 52% layouts                     Pass, 12 taps
+   Spare distance                  Routed DEF of both levels, 52% layouts          Fail, spare area under 2% at both levels
+   ==============================  ==============================================  ===========================================
+
+The following was not run or is not final:
+
+* The flat drop of the 52% layouts, and the tap currents of their own
+  power. The top's sign-off run of these layouts counted no power for the
+  partitions, and the flat drop needs that run complete.
+* A drop analysis with the SRAMs' internal grids. Every drop figure takes
+  the SRAMs at their pins.
+* The hand-off views of the 52% layouts (``make views``). The pins were read
+  from the routed DEF.
+* The partition's sign-off run of the 52% layout reports 12 TopVia1 spacing
+  errors (rule TV1.b) near (1,192.6, 30.0) um, and the top's run had not
+  finished when these notes were written.
+* The timing loop at the top will change before release, and every figure
+  above is to be printed again from the rebuilt layouts.

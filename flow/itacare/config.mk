@@ -86,8 +86,9 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 # The unit fences are released once global placement has filled the
 # regions, and spare groups are then added in the two regions and in the
 # four AFE strips, the only rows of top cells. Their share is of the routed
-# cell area, foretold by the growth from placement (1.10 in run 06).
-export SPARE_AREA_SHARE       = 0.02
+# cell area, foretold by the growth from placement (1.10 in run 06), with
+# a tenth of a point in hand, since 2.0% came out at 1.999% (run 08).
+export SPARE_AREA_SHARE       = 0.021
 export PLACED_AREA_GROWTH     = 1.30
 export SPARE_GRID             = 200
 export SPARE_REGIONS          = northeast southwest u_trx_n0 u_trx_n1 u_trx_c0 u_trx_c1

@@ -90,7 +90,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAIN_LIMIT       = 1000
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 
-export SPARE_AREA_SHARE       = 0.02
+# Spare cells take 2.1% of the routed cell area as the floorplan foretells
+# it, so that they stay above the 2% goal when routing grows a little more.
+export SPARE_AREA_SHARE       = 0.021
 export SPARE_GRID             = 200
 export PRE_RESIZE_TCL         = $(FLOW_COMMON_DIR)/spare_cells.tcl
 export POST_RESIZE_TCL        = $(FLOW_COMMON_DIR)/place_report.tcl
