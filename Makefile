@@ -287,13 +287,15 @@ ci:
 TOP_RESULTS := $(call results,itacare)
 
 # Each check runs even when one before it fails; the target fails at the end
-# if any did, and build/signoff/summary.txt lists them.
+# if any did, and build/signoff/summary.txt lists them. SIGNOFF_FLAGS passes
+# --release or --record to both sign-off runs.
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = \
-    "signoff run signoff/trx.toml --out build/signoff/trx" \
+    "signoff run signoff/trx.toml --out build/signoff/trx $(SIGNOFF_FLAGS)" \
     "python3 scripts/spare_distance.py $(call results,trx)/6_final.def" \
     "python3 scripts/scan_flush.py $(call results,trx)/6_final.v --level trx" \
     "python3 tools/reset_x_check.py --level trx --netlist $(call results,trx)/6_final.v" \
-    "signoff run signoff/itacare.toml --out build/signoff/itacare" \
+    "signoff run signoff/itacare.toml --out build/signoff/itacare $(SIGNOFF_FLAGS)" \
     "python3 scripts/spare_distance.py $(TOP_RESULTS)/6_final.def" \
     "python3 scripts/scan_flush.py $(TOP_RESULTS)/6_final.v --level itacare" \
     "python3 tools/reset_x_check.py --level itacare --netlist $(TOP_RESULTS)/6_final.v --netlist $(call results,trx)/6_final.v" \
