@@ -189,6 +189,16 @@ $(call done,synth-itacare): $(STAMPS)/synth-itacare.sha256
 	@touch $@
 synth-itacare: $(call done,synth-itacare)
 
+# The top synthesized alone into SYNTH_CHECK_DIR, with no stamps and no
+# later stage, for structural checks of a changed copy
+SYNTH_CHECK_DIR ?= build/synth_check
+
+.PHONY: synth-check
+synth-check:
+	$(call synthesize,itacare,constraints/itacare.sdc,$(SYNTH_CHECK_DIR),\
+	    -block $(TRX_VIEWS)/trx_slow.lib -blackbox trx $(foreach unit,$(TOP_KEEP),-keep $(unit)),$(TOP_RTL)) \
+	    > $(SYNTH_CHECK_DIR).log
+
 $(eval $(call stamp,place-itacare,$(TOP_NETLIST) $(TRX_VIEWS)/trx.lef $(TRX_VIEWS)/trx_fast.lib $(TOP_FLOW) $(TOP_SDC) $(TOOL_SETTINGS),$(call done,synth-itacare)))
 $(call done,place-itacare): $(STAMPS)/place-itacare.sha256
 	$(call layout,itacare,$(LAYOUT_TO_PLACE)) > $(BUILD)/itacare_place.log
@@ -286,6 +296,11 @@ ci:
 # come from its routed database.
 TOP_RESULTS := $(call results,itacare)
 
+# The host side's command, address and write data registers carry no reset,
+# so that a host reset cannot change a command that the core is capturing
+# (review finding C3).
+HOST_UNRESET := 'u_host.cmd_*' 'u_host.we_in*' 'u_host.addr_in*' 'u_host.wdata_in*'
+
 # Each check runs even when one before it fails; the target fails at the end
 # if any did, and build/signoff/summary.txt lists them. SIGNOFF_FLAGS passes
 # --release or --record to both sign-off runs.
@@ -301,6 +316,7 @@ SIGNOFF_CHECKS = \
     "python3 tools/reset_x_check.py --level itacare --netlist $(TOP_RESULTS)/6_final.v --netlist $(call results,trx)/6_final.v" \
     "python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk --def $(TOP_RESULTS)/6_final.def --lef $(TRX_VIEWS)/trx.lef" \
     "python3 scripts/supply_sources.py $(TOP_RESULTS)/6_final.def --check signoff/itacare.toml" \
+    "python3 scripts/check_no_reset.py $(TOP_RESULTS)/6_final.v $(HOST_UNRESET)" \
     "$(MAKE) flat-timing" \
     "$(MAKE) flat-drop"
 

@@ -84,9 +84,15 @@ named in the README.
    =======  ==================================================================
    R1       ``min_interval``: SYMBOL_CYCLES reads 95 at 96-cycle strobes with
             ``FBF_TAPS`` = 80; OVERRUN counts the one early strobe
-   R2, C2,  ``host_reset``, ``core_reset`` and ``host_withdraw`` pass; the
-   C3       register port's own bench swept the acknowledge from 32 to 41 ns
-            after a withdrawal and a host reset at 27 offsets before a capture
+   R2, C2   ``host_reset``, ``core_reset`` and ``host_withdraw`` pass, and
+            each fails with its fix reverted (sign-off faults
+            ``stale_ack_after_host_reset`` and ``withdrawn_ack_passed``)
+   C3       No simulation shows it, since a reset clears every command bit
+            at once in the RTL, and the bench passes with the fix reverted.
+            ``scripts/check_no_reset.py`` in ``make signoff`` holds the 78
+            host-side command, address and write data registers of the final
+            netlist without reset, and fails on the reverted fix (sign-off
+            fault ``host_command_reset``)
    R3       ``coef_access`` passes: no torn read of a tap near 0x0000FFF8,
             exact read-back of both halves, refusal during BIST
    R8, R12  Run 06: the top's global route leaves one track of overflow, and
@@ -116,6 +122,10 @@ named in the README.
             step. ``test_loop_rtl_matches_model``: 60,000 cycles of random
             errors, gains and limits, equal in every cycle
    =======  ==================================================================
+
+An earlier issue of this table cited a bench of the register port alone
+for R2, C2 and C3, which swept the acknowledge after a withdrawal and a host
+reset. No such bench is in the repository, and that evidence is withdrawn.
 
 R13 was found by the testbench's ``loop_steps`` run: 344 updates moved
 LOOP_PHASE to 0xFFFEFF, as the model predicts, while ``phase_cmd`` stayed at

@@ -186,3 +186,14 @@ command = "make flat-timing"
 says    = "FLAT FAIL negative slack"
 needs   = ["build/flow/trx/results/ihp-sg13g2/trx/base/6_final.spef", "build/flow/trx/results/ihp-sg13g2/trx/base/6_final.v",
            "build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.spef", "build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.v"]
+
+# Review finding C3 shows at no port in simulation, where a reset clears
+# every command bit at once, so the check is structural: the synthesized
+# top's host-side command registers must keep their reset pins tied off.
+[[fault]]
+name    = "host_command_reset"
+patch   = "tests/faults/host_command_reset.patch"
+build   = "make synth-check SYNTH_CHECK_DIR=build/synth_check"
+command = "python3 scripts/check_no_reset.py build/synth_check/itacare.v u_host.cmd_* u_host.we_in* u_host.addr_in* u_host.wdata_in*"
+says    = "FAIL  no_reset"
+needs   = ["build/flow/trx/abstract/trx_slow.lib"]
