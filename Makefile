@@ -351,7 +351,7 @@ flat-timing:
 	    done; \
 	done
 	cat $(FLAT_DIR)/*_*.txt | grep '^FLAT' | tee $(FLAT_DIR)/summary.txt
-	awk '$$5 < 0 || $$9 < 0 { print "FLAT FAIL negative slack: " $$0; bad = 1 } \
+	@awk '$$5 < 0 || $$9 < 0 { print "FLAT FAIL negative slack: " $$0; bad = 1 } \
 	    END { if (NR != 6) { print "FLAT FAIL " NR " of 6 modes and corners"; bad = 1 }; exit bad }' $(FLAT_DIR)/summary.txt
 
 # Worst register-to-register paths inside the partition, and those from and
