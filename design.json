@@ -79,13 +79,11 @@
       "+test=workload",
       "+test=activation",
       "+test=min_interval",
-      "+test=host_reset",
+      "+test=traffic",
       "+test=core_reset",
       "+test=coef_access",
       "+test=bist",
-      "+test=jitter",
       "+test=frame_errors",
-      "+test=pair_retrain",
       "+test=host_withdraw",
       "+test=loop_steps"
     ]

@@ -25,7 +25,7 @@ layout run that covers it. A finding marked open has no passing run yet.
    R1    Engines started after the slicer: echo tap 89     Serious   Engines start at the strobe with delayed LMS; last    Bench run ``min_interval`` (96-cycle        closed
          written back at cycle 101, against 96                       echo write-back at cycle 94; cycle table in the       strobes), ``FIGURE symbol_cycles``
                                                                      specification, section 3.11
-   R2    Host reset pulse, new read in the first cycle,    Serious   Core captures command at the synchronized request's   Bench runs ``host_reset``, ``core_reset``   closed
+   R2    Host reset pulse, new read in the first cycle,    Serious   Core captures command at the synchronized request's   Bench runs ``traffic``, ``core_reset``      closed
          old write's acknowledge taken for the read                  rise; withdrawn requests complete or drop; host
                                                                      passes an acknowledge only after the previous one
                                                                      fell; read data without reset
@@ -47,7 +47,7 @@ layout run that covers it. A finding marked open has no passing run yet.
                                                                      spare grid at most 200 um
    R10   Loop budget counted channel registers and         Minor     Unbuffered channel route counted as one cycle;        Bench run ``workload``,                     closed
          summed wrong                                                nine cycles of margin                                 ``FIGURE loop_latency_cycles``
-   C1    Pair 1 retraining feeds meaningless timing        Serious   ``ted_valid`` only while the receiver is in data      Bench run ``pair_retrain``                  closed
+   C1    Pair 1 retraining feeds meaningless timing        Serious   ``ted_valid`` only while the receiver is in data      Bench run ``traffic``                       closed
          errors into the shared loop; withholding them               mode and in lock; the loop divides its gain by the
          halves the gain                                             number of usable pairs and holds frequency with none
    C2    Withdrawn request's acknowledge, in flight, is    Serious   The request towards the core is held until its        Bench run ``host_withdraw``                 closed
@@ -84,7 +84,7 @@ named in the README.
    =======  ==================================================================
    R1       ``min_interval``: SYMBOL_CYCLES reads 95 at 96-cycle strobes with
             ``FBF_TAPS`` = 80; OVERRUN counts the one early strobe
-   R2, C2   ``host_reset``, ``core_reset`` and ``host_withdraw`` pass, and
+   R2, C2   ``traffic``, ``core_reset`` and ``host_withdraw`` pass, and
             each fails with its fix reverted (sign-off faults
             ``stale_ack_after_host_reset`` and ``withdrawn_ack_passed``)
    C3       No simulation shows it, since a reset clears every command bit
@@ -109,7 +109,7 @@ named in the README.
             run passes on both levels' netlists from random starts
    R10      ``workload``: loop delay 16 cycles at the ports
    R11      Floorplan check: five chains of 902 to 904 registers
-   C1       ``pair_retrain``: pair 0's payload stays clean while pair 1 is
+   C1       ``traffic``: pair 0's payload stays clean while pair 1 is
             cut and retrains, and phase updates fall from two to one a symbol
    R13      ``loop_steps`` on the RTL: 344 updates, 26 of them at a step limit
             of 2, each moving ``phase_cmd`` by exactly 2 steps; every command,

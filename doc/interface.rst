@@ -238,6 +238,9 @@ or the crossing.
    Host coefficient write against a coefficient         The write is served only in the host slot,
    update                                               so it is never overwritten by a write-back.
                                                         The next pass adapts from the written value.
+   ``frame_enable`` rises between the two nibbles of a  The receive side takes nibbles only while
+   received sync word                                   ``frame_enable`` is 1, so that sync word
+                                                        opens no candidate. The next one does.
    Coefficient read of a tap that adapts between        The low-half read loads all 32 bits, so the
    the two halves                                       two halves come from one word.
    Coefficient access during BIST                       Refused: acknowledged, reads zero (and

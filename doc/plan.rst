@@ -753,3 +753,98 @@ partition does too.
 Taps stand at a sixth, a half and five sixths of each edge rail's span.
 The static drop limit of 2% at 1.25 times the workload's power is shared as
 1.1% at the top and 0.5% in the partition at the workload's power.
+
+7. Testbench
+============
+
+7.1 Runs
+--------
+
+The top-level testbench is written from this specification and checks the
+design at its ports and registers. Each run starts from a power-on reset,
+reads the identity and reset value of every register and loads the
+precoder words. The runs of the sign-off list are given below with their
+simulated time. The runs ``host_reset``, ``pair_retrain`` and ``jitter`` can
+still be started alone; in the list they are replaced by ``traffic``, which
+aligns the payload once for all three.
+
+.. table::
+
+   ==================  ======  ============================================================
+   Run                 Sim ms  Covers
+   ==================  ======  ============================================================
+   ``workload``        6.07    Payload on all four directions through the hunt with false
+                               sync words, receive sync at the second true sync word, first
+                               regenerated frame at the first nibble request, rate over one
+                               whole frame (``payload_kbps``), loop delay,
+                               ``symbol_cycles``, transmit samples bit for bit
+   ``activation``      0.84    600 symbols of training against the reference model:
+                               ERROR_LEVEL, lock and DFE taps
+   ``min_interval``    0.16    Strobes 96 cycles apart, SYMBOL_CYCLES of 95, one early
+                               strobe counted in OVERRUN and its clear
+   ``traffic``         3.64    Host resets in mid-traffic and the first access after each,
+                               pair 1 cut and retrained with the loop's update count and step
+                               limits of 0 and 1, jitter-buffer overflow and underflow with
+                               ``u_trx_c0`` stopped, all-ones filler, recovery, frames off
+   ``core_reset``      0.37    Core reset with a write in flight, first access after the
+                               clear pass, quiet ports, reset during BIST
+   ``coef_access``     0.87    Coefficient access while taps adapt: no torn read, exact
+                               read-back, refusal during BIST, one FFE step tap by tap, and
+                               the edge of the host slot on every memory, twin against twin
+   ``bist``            0.17    BIST in traffic, refusals, clear afterwards, restart
+   ``frame_errors``    10.57   CRC error and section error flag, sync loss on a cut line,
+                               loss and regain after a far-end restart, ``frame_enable``
+                               rising inside a sync word
+   ``host_withdraw``   0.14    Withdrawn requests, local phase ticks, host reset just before
+                               the core takes a write
+   ``loop_steps``      0.21    Loop registers and each phase command bit for bit, a step
+                               limit of 2, test mode
+   ==================  ======  ============================================================
+
+7.2 Mutants Without a Port Sequence
+-----------------------------------
+
+The mutants below, drawn by the sign-off command at the top, change no
+output under any input sequence that the ports allow, for the reasons
+given. The reasons are argued from this specification, not proved.
+
+.. table::
+
+   ===============================================  ==========================================================
+   Mutant                                           Reason
+   ===============================================  ==========================================================
+   ``tx_path``: nibble loaded except in cycle 4     ``tx_bits`` is loaded in cycle 2 of a symbol and held
+                                                    until cycle 2 of the next one, and symbols start at
+                                                    least 95 cycles apart. The nibble taken in cycle 3 is
+                                                    therefore the one of cycle 4, and the encoder uses it
+                                                    only in cycle 5.
+   ``feedback_filter``: ``coef_a_men`` without      The enable is recomputed from registers that the reset
+   reset                                            clears, so it can stay high only up to the first clock
+                                                    edge in reset. That edge reads port A once. No pass
+                                                    uses port A data before reading it again, and the
+                                                    clear pass writes port B only.
+   ``sync_cell`` of ``u_rst_ne``: first stage       The northeast region leaves reset one cycle before the
+   without reset                                    southwest. Every unit it releases starts a clear pass
+                                                    and then stays idle until a register write enables it.
+                                                    A request held across the reset is served one cycle
+                                                    earlier, but only through the clock crossing, and no
+                                                    latency of that path is specified.
+   ``reg_file``: ``sw_wait`` set instead of         The flag is only read together with an acknowledge of
+   cleared                                          ``u_trx_n1`` or ``u_trx_c1``. A partition acknowledges
+                                                    only a request of its own, and the register bus carries
+                                                    one request at a time, so no acknowledge arrives while
+                                                    the flag would differ.
+   ``feedback_filter``: ``coef_b_addr`` loaded      The address is loaded in every idle cycle and held in
+   when no host grant                               the grant cycle. The grant comes at least two cycles
+                                                    after ``coef_addr`` is loaded, and at least six idle
+                                                    cycles after the last DFE write-back or clear, so the
+                                                    held address equals ``coef_addr``. An access left
+                                                    waiting in the engine across BIST would show it, but
+                                                    the host port cannot start BIST while a coefficient
+                                                    access is unacknowledged.
+   BIST compare stuck at 0 (partition engine and    Only a faulty memory exercises the compare, and the
+   jitter buffer)                                   ports cannot inject one. The memory BIST unit test
+                                                    (``tests/mbist``) plants stuck-at, coupling and
+                                                    address faults and sees each compare fail.
+   ===============================================  ==========================================================
+

@@ -130,7 +130,7 @@ VSS = [
 [[fault]]
 name  = "stale_ack_after_host_reset"
 patch = "tests/faults/stale_ack_after_host_reset.patch"
-fails = "bench:run/test=host_reset"
+fails = "bench:run/test=traffic"
 
 [[fault]]
 name  = "withdrawn_ack_passed"

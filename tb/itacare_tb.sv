@@ -1882,6 +1882,90 @@ module itacare_tb;
         afe_strobe_limit(part, 0);
     endtask
 
+    // Host slot edge. A coefficient write is raised at a host edge of fixed
+    // phase to the core clock, and the partition's one strobe follows it by
+    // a swept number of cycles. A write served ahead of the strobe is adapted
+    // by that symbol's pass; one that meets the strobe or its pass waits for
+    // the host slot and reads back as written. The partitions of one region
+    // sit behind the same bus, so the offset at which the outcome changes
+    // must be the same for both.
+    localparam int SLOT_SWEEP    = 96;
+    localparam int SLOT_IDLE     = 1 << 30;
+    localparam int SLOT_WORD [3] = '{3, 2, 1};
+
+    realtime core_edge_time;
+
+    always @(posedge clk_core)
+        core_edge_time = $realtime;
+
+    // The request then crosses in the same core cycle on every trial
+    task automatic host_edge_in_phase();
+        do
+            host_edge();
+        while ($realtime - core_edge_time < 1.5 || $realtime - core_edge_time > 4.5);
+    endtask
+
+    task automatic slot_trial(input int part, input int memory, input int word, input int offset,
+                              output int exact);
+        logic [31:0] data;
+        logic [31:0] read_back;
+        int          strobes;
+
+        // The low six bits of a feedback word hold a decision, which a zero
+        // would keep out of that word's update
+        data = 32'h0003_001F;
+        trx_write(part, TRX_COEF_SELECT, {6'h0, 2'(memory), 8'(word)});
+        trx_write(part, TRX_COEF_LOW, data[15:0]);
+        strobes = afe_strobes(part);
+        host_edge_in_phase();
+        afe_strobe_limit(part, strobes + 1);
+        tick_countdown = offset + 1;
+        host_raise_now = 1;
+        trx_write(part, TRX_COEF_HIGH, data[31:16]);
+        while (afe_strobes(part) <= strobes)
+            wait_core(4);
+        wait_core(120);
+        coef_read(part, memory, word, read_back);
+        exact = ((read_back & word_mask(memory)) == (data & word_mask(memory))) ? 1 : 0;
+    endtask
+
+    task automatic check_slot_edge(input int first, input int second, input int memory, input int word);
+        int low;
+        int high;
+        int exact;
+        int twin_low;
+        int twin_high;
+        string outcome [2];
+
+        outcome = '{"adapted", "as written"};
+        low  = 0;
+        high = SLOT_SWEEP;
+        slot_trial(first, memory, word, low, exact);
+        check(exact != 0, $sformatf("%s memory %0d word %0d: write raised just ahead of the strobe was adapted",
+                                    part_name(first), memory, word));
+        slot_trial(first, memory, word, high, exact);
+        check(exact == 0, $sformatf("%s memory %0d word %0d: write served %0d cycles ahead of the strobe not adapted",
+                                    part_name(first), memory, word, SLOT_SWEEP));
+        while (high - low > 1) begin
+            int middle;
+            middle = (low + high) / 2;
+            slot_trial(first, memory, word, middle, exact);
+            if (exact != 0)
+                low = middle;
+            else
+                high = middle;
+        end
+
+        slot_trial(second, memory, word, low, twin_low);
+        slot_trial(second, memory, word, high, twin_high);
+        $display("%s and %s memory %0d: write adapted from a strobe offset of %0d cycles", part_name(first),
+                 part_name(second), memory, high);
+        check(twin_low != 0 && twin_high == 0,
+              $sformatf("%s memory %0d word %0d: at strobe offsets %0d and %0d the write reads back %s and %s, unlike %s",
+                        part_name(second), memory, word, low, high, outcome[twin_low], outcome[twin_high],
+                        part_name(first)));
+    endtask
+
     task automatic run_coef_access();
         logic [31:0] word;
         logic [31:0] previous;
@@ -1949,6 +2033,19 @@ module itacare_tb;
 
         for (int p = 0; p < 4; p++)
             check_ffe_step(p);
+
+        // Edge of the host slot, twin against twin
+        for (int p = 0; p < 4; p++)
+            trx_write(p, TRX_CONTROL, CONTROL_ACTIVATION | CONTROL_ADAPT_FFE);
+        tick_fixed     = 1;
+        tick_interval  = SLOT_IDLE;
+        tick_countdown = SLOT_IDLE;
+        for (int p = 0; p < 4; p++)
+            afe_strobe_limit(p, afe_strobes(p));
+        foreach (SLOT_WORD[m]) begin
+            check_slot_edge(PART_N1, PART_C1, m, SLOT_WORD[m]);
+            check_slot_edge(PART_N0, PART_C0, m, SLOT_WORD[m]);
+        end
     endtask
 
     // -------------------------------------------------------------------------
@@ -2013,7 +2110,7 @@ module itacare_tb;
     // Run: jitter
     // -------------------------------------------------------------------------
 
-    task automatic run_jitter();
+    task automatic run_jitter(input int aligned = 0);
         logic [31:0] status0;
         logic [31:0] status1;
         int          symbols;
@@ -2021,9 +2118,11 @@ module itacare_tb;
         int          filler_mark;
         receiver_status_t status;
 
-        top_write(TOP_JB_START, 32'd4);
-        start_data_traffic();
-        wait_aligned(4'b0011, 4000);
+        if (aligned == 0) begin
+            top_write(TOP_JB_START, 32'd4);
+            start_data_traffic();
+            wait_aligned(4'b0011, 4000);
+        end
         wait_symbols(20);
         check_clean_payload(0, "before the jitter test");
         check_clean_payload(1, "before the jitter test");
@@ -2111,6 +2210,12 @@ module itacare_tb;
 
     localparam int ERRORS_START = 2792;
 
+    // Frames are switched on this many cycles after the strobe whose
+    // decoded nibble is the first half of c1's first sync word, so that the
+    // second half is the first nibble that direction 3 takes
+    localparam int SPLIT_SYNC_WAIT  = 80;
+    localparam int SPLIT_SYNC_CHECK = LINE_FRAME_START + FRAME_NIBBLES + 33 + 64;
+
     task automatic run_frame_errors();
         logic [31:0] word;
         logic [31:0] upstream;
@@ -2121,20 +2226,48 @@ module itacare_tb;
         int          lost;
         int          first_flag;
         int          expected_frame;
+        int          split_checked;
 
         // Line n0 starts 100 symbols ahead of its second frame, the last
         // before the frame with the wrong CRC
         u_receiver_d0.configure("d0 on c0", 1, "tests/cases/payload_0_errors.hex");
-        start_data_traffic(SOURCE_ERRORS, ERRORS_START);
+        afe_source(PART_N0, SOURCE_ERRORS, ERRORS_START);
+        afe_source(PART_C0, SOURCE_DATA, 0);
+        afe_source(PART_C1, SOURCE_DATA, 0);
+        for (int d = 0; d < 4; d++)
+            receiver_restart(d, 1);
+
+        // Frames on within c1's first sync word. Pair 1 is only there for
+        // this, so n1 stays off.
+        top_write(TOP_CONTROL, 32'h1);
+        start_partition(PART_C1, CONTROL_DATA_TRAFFIC);
+        while (afe_strobes(PART_C1) < LINE_FRAME_START + 33)
+            wait_core(4);
+        wait_core(SPLIT_SYNC_WAIT);
+        top_write(TOP_CONTROL, 32'h3);
+        start_partition(PART_N0, CONTROL_DATA_TRAFFIC);
+        start_partition(PART_C0, CONTROL_DATA_TRAFFIC);
+        clear_enable_underrun(PART_N0);
+        clear_enable_underrun(PART_C0);
+        trx_write(PART_C1, TRX_STATUS, STATUS_UNDERRUN);
 
         // First CRC error, bracketed by two polls
-        error_seen   = 0;
-        error_before = 0;
-        last_poll    = $realtime;
-        symbols      = 0;
+        error_seen    = 0;
+        error_before  = 0;
+        last_poll     = $realtime;
+        symbols       = 0;
+        split_checked = 0;
         do begin
             wait_symbols(8);
             symbols += 8;
+            if (trace != 0 && symbols % 512 == 0)
+                report_progress();
+            if (split_checked == 0 && afe_strobes(PART_C1) >= SPLIT_SYNC_CHECK) begin
+                split_checked = 1;
+                top_read(TOP_FRAME_STATUS + 12'd3, upstream);
+                check(upstream[0] == 1'b0,
+                      $sformatf("FRAME_STATUS[3] %h: in sync one frame after a sync word split by frame_enable", upstream));
+            end
             last_poll = $realtime;
             top_read(TOP_FRAME_STATUS, word);
             if (word[31:16] != 16'h0) begin
@@ -2147,6 +2280,8 @@ module itacare_tb;
         check(word[0] == 1'b1, $sformatf("FRAME_STATUS[0] %h out of sync at the CRC error", word));
         $display("[%0t] FRAME_STATUS[0] %h", $time, word);
 
+        check(split_checked != 0, "FRAME_STATUS[3] not read between c1's second and third sync words");
+
         // Line c0 cut for good, so that direction 1 loses sync once
         afe_source(PART_C0, SOURCE_SILENT, 0);
 
@@ -2156,6 +2291,16 @@ module itacare_tb;
         do begin
             wait_symbols(32);
             symbols += 32;
+
+            // Frame 0 of line c1 carries 18 false sync words, more than the
+            // 16 candidates, so the second true one opens none and direction
+            // 3 is in sync from the fourth
+            if (split_checked == 1 && afe_strobes(PART_C1) >= SPLIT_SYNC_CHECK + 2 * FRAME_NIBBLES) begin
+                split_checked = 2;
+                top_read(TOP_FRAME_STATUS + 12'd3, upstream);
+                check(upstream[0] == 1'b1 && upstream[15:8] == 8'h0,
+                      $sformatf("FRAME_STATUS[3] %h: not in sync by c1's fourth sync word", upstream));
+            end
             top_read(TOP_FRAME_STATUS + 12'd1, upstream);
             top_read(TOP_FRAME_STATUS, word);
             if (word[15:8] != 8'h0)
@@ -2163,6 +2308,7 @@ module itacare_tb;
         end while (!(lost != 0 && word[0] == 1'b1 && upstream[0] == 1'b0) && symbols < 10000
                    && afe_exhausted(PART_N0) == 0);
         $display("[%0t] FRAME_STATUS[0] %h, FRAME_STATUS[1] %h", $time, word, upstream);
+        check(split_checked == 2, "FRAME_STATUS[3] not read after c1's fourth sync word");
         check(word[15:8] == 8'd1, $sformatf("FRAME_STATUS[0] %h: sync not lost exactly once after the line cut", word));
         check(word[0] == 1'b1, $sformatf("FRAME_STATUS[0] %h: sync not regained", word));
         check(upstream[15:8] == 8'd1 && upstream[0] == 1'b0,
@@ -2210,7 +2356,7 @@ module itacare_tb;
         per_symbol = real'(phase_updates - updates) / real'(afe_strobes(PART_N0) - strobes);
     endtask
 
-    task automatic run_pair_retrain();
+    task automatic run_pair_retrain(input int aligned = 0);
         logic [15:0] value;
         logic [31:0] phase_before;
         logic [31:0] phase_after;
@@ -2219,9 +2365,11 @@ module itacare_tb;
         int          compared_before;
         int          strobes_before;
 
-        top_write(TOP_JB_START, 32'd4);
-        start_data_traffic();
-        wait_aligned(4'b0011, 3400);
+        if (aligned == 0) begin
+            top_write(TOP_JB_START, 32'd4);
+            start_data_traffic();
+            wait_aligned(4'b0011, 3400);
+        end
         wait_symbols(20);
         count_phase_updates(40, per_symbol);
         $display("[%0t] %0.2f phase updates a symbol with both pairs", $time, per_symbol);
@@ -2925,6 +3073,13 @@ module itacare_tb;
             "pair_retrain": begin
                 watchdog_limit = 5.0e6;
                 run_pair_retrain();
+            end
+            // One alignment of the payload serves all three
+            "traffic": begin
+                watchdog_limit = 8.0e6;
+                run_host_reset();
+                run_pair_retrain(1);
+                run_jitter(1);
             end
             "host_withdraw": begin
                 watchdog_limit = 1.0e6;
