@@ -39,7 +39,7 @@ layout run that covers it. A finding marked open has no passing run yet.
          clocks about 1 ns before the core synchronizer              corners with no crossing exceptions
    R6    First symbol after reset read unwritten SRAM      Serious   Clear pass of 256 cycles after every core reset and   Four-state reset simulation; gate-level     closed
          and spread X through the loop                               BIST; ports accept nothing until it ends              bench from random starts
-   R7    TopMetal2 trunks shorted the straps; north-south  Serious   TopMetal2 horizontal only; north-south current on     Sign-off drop at both levels; flat drop     open
+   R7    TopMetal2 trunks shorted the straps; north-south  Serious   TopMetal2 horizontal only; north-south current on     Sign-off drop at both levels; flat drop     closed
          drop unaccounted for                                        TopMetal1 through full-height partition pins          analysis
    R8    Centre channel short of tracks for four           Serious   One pipelined 16-bit bus up the channel to a          Top global-route congestion and overflow    closed
          register buses                                              northeast bus stage
@@ -111,6 +111,9 @@ named in the README.
    R11      Floorplan check: five chains of 902 to 904 registers
    C1       ``traffic``: pair 0's payload stays clean while pair 1 is
             cut and retrains, and phase updates fall from two to one a symbol
+   R7       Run 09: sign-off drop 0.593% at the top and 0.065% in the
+            partition; flat drop of the merged grid 0.59% and 0.63% at the
+            workload's power, 0.74% and 0.79% at 1.25 times it
    R13      ``loop_steps`` on the RTL: 344 updates, 26 of them at a step limit
             of 2, each moving ``phase_cmd`` by exactly 2 steps; every command,
             LOOP_PHASE and LOOP_FREQ as the bench's model predicts. Model test
@@ -139,8 +142,17 @@ linear only to about 64 steps. The phase step therefore checks the loop's
 arithmetic and the strobe interval, not a pull-in that the receiver would
 survive.
 
-R7 has the sign-off drop at both levels (run 07): 0.60% at the top, with
-each partition's 29.86 mW at its pins, against its 1.1% share, and 0.04% in
-the partition, with ideal supplies at its straps, against 0.5%. Their sum,
-0.64%, is within the 1.6% at the workload's power. A flat analysis of the
-merged grid was not run, so the split is neither confirmed nor moved.
+R7 rests on the sign-off drop at both levels and on a flat analysis of the
+merged grid (run 09). Sign-off gives 0.593% at the top, with each
+partition's 30.43 mW at its pins, against its 1.1% share, and 0.065% in the
+partition, with ideal supplies at its straps, against 0.5%. ``make
+flat-drop`` merges the routed top with the routed partition in its four
+places, gives every cell its workload power and feeds each rail from the
+twelve taps alone: 0.74% on ``VDD`` and 0.79% on ``VSS`` at 1.25 times the
+workload's power, against 2%, and 0.59% and 0.63% at the workload's power,
+below the 0.66% that the two levels add up to. The levels' figures do not
+understate the drop, so the split of 1.1% and 0.5% stays. The check fails
+with a tap removed or a partition's grid cut off (its tests), while one
+strap cut across an edge rail moved the worst drop by 0.065 mV and does not
+fail it, since the mesh carries the current around the cut. The SRAMs draw
+their Liberty power at their pins, with no grid of their own.

@@ -640,20 +640,23 @@ The partition's outline follows from its measured cell and macro area at the
 52% utilization target. The echo canceller's history and coefficient SRAMs
 stand along the north edge with their pins facing south, and the feedback
 filter's SRAM stands along the south edge, mirrored so that its pins face
-north. The datapath fills the band between them. The table below gives the
-routed partition of run 06.
+north. The datapath fills the band between them. An SRAM edge with rows
+beside it stands clear of the TopMetal1 straps, so that the SRAM grid's vias
+and the rails' via stacks never share a strap, and a diode stands beside each
+input pin, the clock aside. The table below gives the routed partition of
+run 09.
 
 .. table::
 
    ======================  ==========================================
    Item                    Value
    ======================  ==========================================
-   Outline                 1,674.24 x 892.08 um
-   Utilization, routed     51.5% (500,900 um2 of cells, 250,054 um2
+   Outline                 1,663.68 x 888.30 um (1,477,847 um2)
+   Utilization, routed     52.3% (504,821 um2 of cells, 250,054 um2
                            of SRAMs)
    Routing layers          Metal1 to Metal5
    Supply pins             TopMetal1 straps, 11 um wide, full height,
-                           23 per rail at a 72.96 um pitch
+                           45 in all, each rail at a 72.96 um pitch
    ======================  ==========================================
 
 The partition's pins are grouped by interface as follows. The interface
@@ -691,16 +694,16 @@ towards its pair's region.
    ============  ==================  ===========
    Instance      Origin (um)         Orientation
    ============  ==================  ===========
-   ``u_trx_n0``  (29.76, 1,376.76)   R0
-   ``u_trx_n1``  (29.76, 444.78)     MX
-   ``u_trx_c0``  (1,743.84, 961.80)  MY
-   ``u_trx_c1``  (1,743.84, 29.82)   R180
+   ``u_trx_n0``  (29.76, 1,366.26)   R0
+   ``u_trx_n1``  (29.76, 438.06)     MX
+   ``u_trx_c0``  (1,733.28, 958.02)  MY
+   ``u_trx_c1``  (1,733.28, 29.82)   R180
    ============  ==================  ===========
 
-The die is 3,447.84 x 2,298.66 um (3:2). The northeast region
-(1,304.00 x 395.22 um) holds pair 0's frame regenerators and jitter
+The die is 3,426.72 x 2,284.38 um (3:2, 7,827,931 um2). The northeast region
+(1,293.44 x 388.50 um) holds pair 0's frame regenerators and jitter
 buffers, the timing loop, the northeast register stage and its reset
-synchronizer. The southwest region (1,674.24 x 395.22 um) holds pair 1's
+synchronizer. The southwest region (1,663.68 x 388.50 um) holds pair 1's
 units, the register port, the register file, memory BIST and test control.
 The channels and margins hold no cells, apart from the AFE port buffers and
 their delay cells in strips of the west and east margins level with each
@@ -738,10 +741,10 @@ gives the grid of the routed layouts.
                              2 um at a 10.08 um pitch over their pins
    Partition    TopMetal1    11 um at a 72.96 um pitch, full height
    Partition    TopMetal2    Fill only, in bands between nine lanes of
-                             26 um at a 103.555 um pitch
+                             26 um at a 103.135 um pitch
    Top          TopMetal1    4 um at a 60 um pitch outside the partitions
    Top          TopMetal2    VDD and VSS pairs of 5 um, 3 um apart, at a
-                             103.555 um pitch across the die, in the
+                             103.135 um pitch across the die, in the
                              partitions' lanes; edge rails of 7 um
    ===========  ===========  ============================================
 
@@ -752,7 +755,12 @@ partition does too.
 
 Taps stand at a sixth, a half and five sixths of each edge rail's span.
 The static drop limit of 2% at 1.25 times the workload's power is shared as
-1.1% at the top and 0.5% in the partition at the workload's power.
+1.1% at the top and 0.5% in the partition at the workload's power. A flat
+analysis of the merged grid of the top and its four partitions, fed at the
+twelve taps alone (``make flat-drop``), gave 0.74% on ``VDD`` and 0.79% on
+``VSS`` at 1.25 times the workload's power in run 09, and 0.59% and 0.63% at
+the workload's power, below the 0.66% that the two levels' own analyses add
+up to. The split therefore stands.
 
 7. Testbench
 ============
