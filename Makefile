@@ -430,25 +430,37 @@ integration-figures:
 	    --top $(INTEGRATION_TOP) --partition $(INTEGRATION_PARTITION) --power $(INTEGRATION_POWER) \
 	    --clocks $(INTEGRATION_DIR)/clocks --drop $(INTEGRATION_DROP) | tee $(INTEGRATION_DIR)/tables.rst
 
-# Hand-off views of the top from its final stage: the filled GDS and the
-# parasitics as the flow wrote them, then the netlist, the abstract, the pin
-# list and one timing model a corner, each in a session of its own, the
-# models from the functional constraints without the driving cells. The constraints are written out for
-# each signed-off mode and corner, with the clock arrivals that the port
-# budgets count from as numbers, so that they read without the sign-off
-# command's helper.
+# Hand-off views of the top from its final stage: the filled GDS, the
+# parasitics of each corner, then the netlist, the abstract, the pin list and
+# one timing model a corner, each in a session of its own, the models from
+# the functional constraints without the driving cells. The constraints are
+# written out for each signed-off mode and corner, with the clock arrivals
+# that the port budgets count from as numbers, so that they read without the
+# sign-off command's helper.
 VIEWS        := build/views
 TOP_FINAL    := $(TOP_RESULTS)/6_final.odb
 VIEW_CORNERS := slow typ fast
+
+# The parasitics of each corner are those that the top's sign-off run
+# extracted (SIGNOFF_TOP), so the views need that run first. The flow's own
+# extraction stays in the views as itacare.spef.
+SIGNOFF_TOP     ?= build/signoff/itacare
+VIEW_PARASITICS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 views: final-itacare
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/itacare.gds
 	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/itacare.spef
+	for pair in $(VIEW_PARASITICS); do \
+	    spef=$(SIGNOFF_TOP)/parasitics/$${pair#*:}.spef; \
+	    if [ ! -s $$spef ]; then echo "views: no $$spef; run the top's sign-off first"; exit 1; fi; \
+	    cp $$spef $(VIEWS)/itacare_$${pair%%:*}.spef; \
+	done
 	cat constraints/itacare_func.sdc constraints/itacare.sdc | grep -v '^\s*set_driving_cell' > $(VIEWS)/itacare_views.sdc
 	for view in netlist lef pins $(VIEW_CORNERS); do \
+	    spef=$(VIEWS)/itacare_$$view.spef; [ -f $$spef ] || spef=$(VIEWS)/itacare.spef; \
 	    VIEW=$$view VIEW_SOURCE=$(TOP_FINAL) VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/itacare_views.sdc \
-	    VIEW_SPEF=$(VIEWS)/itacare.spef PARTITION_VIEWS=$(TRX_VIEWS) \
+	    VIEW_SPEF=$$spef PARTITION_VIEWS=$(TRX_VIEWS) \
 	        $(call layout_script,flow/itacare/views.tcl) > $(BUILD)/itacare_views_$$view.log; \
 	done
 	rm $(VIEWS)/itacare_views.sdc
@@ -456,7 +468,7 @@ views: final-itacare
 	    mode=$${entry%%:*}; sdc=$$(echo $${entry#*:} | tr , ' '); \
 	    for corner in $(VIEW_CORNERS); do \
 	        VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_MODE_SDC="$$sdc" VIEW_SOURCE=$(TOP_FINAL) \
-	        VIEW_SPEF=$(VIEWS)/itacare.spef VIEW_DIR=$(VIEWS) PARTITION_VIEWS=$(TRX_VIEWS) \
+	        VIEW_SPEF=$(VIEWS)/itacare_$$corner.spef VIEW_DIR=$(VIEWS) PARTITION_VIEWS=$(TRX_VIEWS) \
 	            $(call layout_script,flow/itacare/views_sdc.tcl) > $(BUILD)/itacare_views_$${mode}_$${corner}.log; \
 	    done; \
 	done
@@ -468,7 +480,6 @@ views: final-itacare
 # self-contained constraints. Their port slacks are then held to the figures
 # of the top's sign-off run in SIGNOFF_TOP.
 VIEWS_CHECK := build/checks/views
-SIGNOFF_TOP ?= build/signoff/itacare
 
 .PHONY: views-check
 views-check:

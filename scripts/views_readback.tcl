@@ -145,8 +145,9 @@ if { $read eq "model" } {
     if { [catch { read_verilog [require_file $views/itacare.v]; link_design itacare } message] } {
         fail "netlist $views/itacare.v: $message"
     }
-    if { [catch { read_spef [require_file $views/itacare.spef] } message] } {
-        fail "parasitics $views/itacare.spef: $message"
+    set spef $views/itacare_$corner.spef
+    if { [catch { read_spef [require_file $spef] } message] } {
+        fail "parasitics $spef: $message"
     }
 }
 
