@@ -25,6 +25,10 @@ and decap.
    06   itacare  filled GDS     1.101      0.000      -0.016    1         0 router          331,573
    07   trx      sign-off       0.144      0.000      0.066     9         0 deck            500,900
    07   itacare  sign-off       1.083      0.000      0.112     0         0 deck            333,077
+   08   trx      filled GDS     0.602      0.000      0.099     9         12 deck (TV1.b)   502,727
+   08   itacare  filled GDS     0.694      0.000      -0.091    --        --                332,146
+   09   trx      sign-off       0.463      0.000      0.061     9         0 deck            504,821
+   09   itacare  sign-off       1.071      0.000      0.065     0         0 deck            344,819
    ===  =======  =============  =========  =========  ========  ========  ================  ========
 
 Run 01 slack is the synthesis estimate with ideal clocks, and its area
@@ -34,3 +38,7 @@ and two inside the SRAMs that its deep mode alone reports (run 02). Run 04 gives
 ``scan_en`` and ``test_mode`` free. Run 06 gives the flow's slack on
 extracted parasitics, with the scan clock included at the top. Run 07 gives
 the sign-off command's slack over every mode and corner of each level.
+Run 08 gives the flow's slack of the first layouts at the 52% outline (the
+top's hold, with the scan clock included, was met at sign-off), and its
+deck markers are the partition's TopVia1 spacing beside an SRAM edge. Run 09
+gives the sign-off command's slack of the rebuilt layouts.
