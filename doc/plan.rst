@@ -773,8 +773,9 @@ design at its ports and registers. Each run starts from a power-on reset,
 reads the identity and reset value of every register and loads the
 precoder words. The runs of the sign-off list are given below with their
 simulated time. The runs ``host_reset``, ``pair_retrain`` and ``jitter`` can
-still be started alone; in the list they are replaced by ``traffic``, which
-aligns the payload once for all three.
+still be started alone; in the top's list they are replaced by
+``traffic``, which aligns the payload once for all three. The partition's
+sign-off list keeps the three runs.
 
 .. table::
 

@@ -103,7 +103,7 @@ fails = "bench:run/test=bist"
 [[fault]]
 name  = "ted_valid_without_lock"
 patch = "tests/faults/ted_valid_without_lock.patch"
-fails = "bench:run/test=traffic"
+fails = "bench:run/test=pair_retrain"
 
 [[fault]]
 name  = "no_clear_after_reset"
