@@ -199,6 +199,12 @@ synth-check:
 	    -block $(TRX_VIEWS)/trx_slow.lib -blackbox trx $(foreach unit,$(TOP_KEEP),-keep $(unit)),$(TOP_RTL)) \
 	    > $(SYNTH_CHECK_DIR).log
 
+# Review finding C3 on the top synthesized alone, for the sign-off fault
+# that reverts its fix
+.PHONY: no-reset-check
+no-reset-check: synth-check
+	python3 scripts/check_no_reset.py $(SYNTH_CHECK_DIR)/itacare.v $(HOST_UNRESET)
+
 $(eval $(call stamp,place-itacare,$(TOP_NETLIST) $(TRX_VIEWS)/trx.lef $(TRX_VIEWS)/trx_fast.lib $(TOP_FLOW) $(TOP_SDC) $(TOOL_SETTINGS),$(call done,synth-itacare)))
 $(call done,place-itacare): $(STAMPS)/place-itacare.sha256
 	$(call layout,itacare,$(LAYOUT_TO_PLACE)) > $(BUILD)/itacare_place.log

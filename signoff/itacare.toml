@@ -193,7 +193,6 @@ needs   = ["build/flow/trx/results/ihp-sg13g2/trx/base/6_final.spef", "build/flo
 [[fault]]
 name    = "host_command_reset"
 patch   = "tests/faults/host_command_reset.patch"
-build   = "make synth-check SYNTH_CHECK_DIR=build/synth_check"
-command = "python3 scripts/check_no_reset.py build/synth_check/itacare.v u_host.cmd_* u_host.we_in* u_host.addr_in* u_host.wdata_in*"
+command = "make no-reset-check"
 says    = "FAIL  no_reset"
 needs   = ["build/flow/trx/abstract/trx_slow.lib"]
