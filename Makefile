@@ -304,8 +304,9 @@ TOP_RESULTS := $(call results,itacare)
 
 # The host side's command, address and write data registers carry no reset,
 # so that a host reset cannot change a command that the core is capturing
-# (review finding C3).
-HOST_UNRESET := 'u_host.cmd_*' 'u_host.we_in*' 'u_host.addr_in*' 'u_host.wdata_in*'
+# (review finding C3). The patterns go unquoted, since each check's line is
+# split into words without removing quotes; no file matches them.
+HOST_UNRESET := u_host.cmd_* u_host.we_in* u_host.addr_in* u_host.wdata_in*
 
 # Each check runs even when one before it fails; the target fails at the end
 # if any did, and build/signoff/summary.txt lists them. SIGNOFF_FLAGS passes
