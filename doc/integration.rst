@@ -13,18 +13,30 @@ Itacare-SRU DSP Core: Integration Notes
 partition ``trx`` inside it. It runs on three clocks, is fed at twelve taps
 on TopMetal2 and is tested through 24 scan chains and a memory BIST behind
 its register port. These notes give what the chip needs from the routed
-layouts of the 52% outline. Its tables of the layout, clocks, supply, scan
-chains and spare cells are printed by ``make integration-figures``, which
-reads a build folder and the sign-off runs of both levels, so the notes can
-be brought up to date after each rebuild. The layouts are to be rebuilt once more before release, after a
-change to the timing loop at the top.
+layouts of the 52% outline, as rebuilt and signed off at both levels in
+run 09. Their tables of the layout, clocks, supply, scan chains and spare
+cells are printed by ``make integration-figures``, which reads a build
+folder and the sign-off runs of both levels.
 
 The block is delivered as the views below. ``make views`` builds the top
 through its final stage and collects them into ``build/views``. None of them
 is committed, and each is rebuilt from the committed sources. The abstract,
-pin list and timing models are written from the routed database, each timing
-model in a session with one corner loaded, from the functional constraints
-without their driving cells.
+pin list and timing models are written from the routed database. Each timing
+model is built in a session with one corner loaded, from the functional
+constraints without their driving cells and with that corner's parasitics
+as the top's sign-off run extracted them, so ``make views`` follows
+``make signoff``.
+The models cover the functional mode only. For the scan modes the netlist is
+read with its parasitics under the shift or capture constraints.
+
+The constraints are one self-contained SDC for each mode and corner. Each
+port budget counts from the block's mean clock arrival at its registers, and
+that arrival is written into the port delays (the late arrival in ``-max``
+values, the early one in ``-min`` values). The block's clock ports therefore
+take an ideal edge with no source latency, and the clocks are propagated
+through the block's own tree. ``make views-check`` reads every view back in
+a fresh session for each mode and corner and holds the port slacks of the
+timing model and of the netlist to those of the top's sign-off run.
 
 .. table::
 
@@ -32,11 +44,15 @@ without their driving cells.
    View                   File                                            Contents
    =====================  ==============================================  =========================================
    Filled GDS             ``build/views/itacare.gds``                     Top merged with the partition and SRAMs
-   Netlist                ``build/views/itacare.v``                       Routed netlist, partitions as blocks
-   Parasitics             ``build/views/itacare.spef``                    Extracted top-level parasitics
-   Constraints            ``build/views/itacare*.sdc``                    One set for each mode
+   Netlist                ``build/views/itacare.v``                       Routed netlist, partitions as blocks,
+                                                                          antenna diodes kept to match the SPEF
+   Parasitics             ``build/views/itacare_{slow,typ,fast}.spef``    Sign-off extraction of each corner
+                          ``build/views/itacare.spef``                    The flow's own extraction
+   Constraints            ``build/views/itacare_<mode>_<corner>.sdc``     Self-contained, one for each of func,
+                                                                          shift and capture at each corner
    Abstract               ``build/views/itacare.lef``                     Outline, pins, obstructions on every layer
-   Timing models          ``build/views/itacare_{slow,typ,fast}.lib``     One corner each
+   Timing models          ``build/views/itacare_{slow,typ,fast}.lib``     Functional mode, one corner each, built
+                                                                          with that corner's parasitics
    Pin list               ``build/views/itacare_pins.csv``                Pin, direction, layer, centre, edge
    =====================  ==============================================  =========================================
 
@@ -48,23 +64,24 @@ keep-out for the clock synthesizer's PLL, in which the block has no cells,
 signal wires or straps. Fill may be added there. The layout's placement
 blockage reaches 10 um beyond the keep-out on its west and south sides. The
 floorplan check found the keep-out clear of cells, signal wires and straps.
-The outline and the partitions' placements are given below, from the routed
-DEF of both levels.
+The partition is placed at 52.3% utilization of its core. The outline and
+the partitions' placements are given below, from the routed DEF of both
+levels.
 
 .. table::
 
-   ============================  =====================================================
+   ============================  ======================================================================
    Item                          Value
-   ============================  =====================================================
-   Die                           3,426.72 x 2,284.38 um
-   Keep-out                      x 3,026.72 to 3,426.72 um, y 1,884.38 to 2,284.38 um
-   Placement blockage            x 3,016.72 to 3,426.72 um, y 1,874.38 to 2,284.38 um
-   Partition outline             1,663.68 x 888.30 um, 52.1% utilization
+   ============================  ======================================================================
+   Die                           3,426.72 x 2,284.38 um (1.500:1)
+   Partition outline             1,663.68 x 888.30 um
+   Keep-out                      x 3,026.72 to 3,426.72, y 1,884.38 to 2,284.38 um
+   Northeast placement blockage  x 3,016.72 to 3,426.72, y 1,874.38 to 2,284.38 um (410.00 x 410.00 um)
    ``u_trx_n0``                  Origin (29.76, 1,366.26) um, N
    ``u_trx_n1``                  Origin (29.76, 438.06) um, FS
    ``u_trx_c0``                  Origin (1,733.28, 958.02) um, FN
    ``u_trx_c1``                  Origin (1,733.28, 29.82) um, S
-   ============================  =====================================================
+   ============================  ======================================================================
 
 3. Pins
 =======
@@ -85,14 +102,14 @@ routed DEF. The pin list view gives every pin.
    ``afe_n1_*``   28     West   Metal3  y 842.52 to 921.90                     Network AFE, pair 1
    ``afe_c0_*``   28     East   Metal3  y 1,362.48 to 1,441.86                 Customer AFE, pair 0
    ``afe_c1_*``   28     East   Metal3  y 434.28 to 513.66                     Customer AFE, pair 1
-   ``clk_core``   1      North  Metal4  x 2,974.08                             Clock synthesizer
    ``phase_*``    13     North  Metal4  x 2,976.48 to 3,006.72                 Clock synthesizer
+   ``clk_core``   1      North  Metal4  x 2,974.08                             Clock synthesizer
    ``clk_host``   1      South  Metal4  x 1,310.88                             Host
+   ``clk_scan``   1      South  Metal4  x 1,524.96                             Tester
    ``rst_*``      2      South  Metal4  x 1,313.28 to 1,653.60                 Board resets
    ``host_*``     83     South  Metal4  x 1,315.68 to 1,522.56                 Host
-   ``clk_scan``   1      South  Metal4  x 1,524.96                             Tester
-   ``test_mode``  1      South  Metal4  x 1,529.76                             Tester
    ``scan_*``     49     South  Metal4  x 1,527.36 to 1,650.72                 Tester
+   ``test_mode``  1      South  Metal4  x 1,529.76                             Tester
    =============  =====  =====  ======  =====================================  ===================
 
 4. Clocks
@@ -101,12 +118,23 @@ routed DEF. The pin list view gives every pin.
 4.1 Clock Entry
 ---------------
 
-``clk_core`` (140 MHz) enters on the north edge at x = 2,974.08 um, 52.6 um
-west of the keep-out, where the synthesizer's output meets it. ``clk_host``
-(25 MHz, asynchronous to ``clk_core``) and ``clk_scan`` (25 MHz) enter on
-the south edge at x = 1,310.88 um and 1,524.96 um. In test mode
-(``test_mode`` = 1) ``clk_scan`` drives both trees through the two clock
-selects. The clocks and modes are as given in the specification, section 2.
+``clk_core`` (140 MHz) enters on the north edge, 52.6 um west of the
+keep-out, where the synthesizer's output meets it. ``clk_host`` (25 MHz,
+asynchronous to ``clk_core``) and ``clk_scan`` (25 MHz) enter on the south
+edge. In test mode (``test_mode`` = 1) ``clk_scan`` drives both trees
+through the two clock selects. The clocks and modes are as given in the
+specification, section 2. The clock pins are placed as below, from the
+routed DEF.
+
+.. table::
+
+   ============  =====  ======  ====================
+   Pin           Edge   Layer   Centre (um)
+   ============  =====  ======  ====================
+   ``clk_core``  North  Metal4  (2,974.08, 2,284.02)
+   ``clk_host``  South  Metal4  (1,310.88, 0.36)
+   ``clk_scan``  South  Metal4  (1,524.96, 0.36)
+   ============  =====  ======  ====================
 
 4.2 Insertion Delay and Skew
 ----------------------------
@@ -117,23 +145,22 @@ ports 2.9 ns, phase command 3.2 ns, register port 20 ns) counts from that
 mean, so the budgets hold as specified once the chip's launching and
 capturing registers are balanced to it. The spread is that of the arrivals
 at the registers on port paths, which the chip must allow for as skew. The
-arrivals are those that the sign-off timing runs of the 52% layouts
-measure for the port budgets, with the extracted parasitics and without the
-5% OCV derates.
+arrivals are those that the sign-off timing runs of run 09 measure for the
+port budgets, with the extracted parasitics and without the 5% OCV derates.
 
 .. table::
 
    ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
    Clock         Mode     Corner  Registers  Mean (ns)  Port registers  Earliest (ns)  Latest (ns)  Spread (ns)
    ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
-   ``clk_core``  func     slow    2590       2.873      13              2.733          2.759        0.026
-   ``clk_core``  func     fast    2590       1.291      13              1.251          1.263        0.012
-   ``clk_host``  func     slow    118        1.223      73              1.212          1.230        0.017
-   ``clk_host``  func     fast    118        0.503      73              0.492          0.506        0.014
-   ``clk_scan``  shift    slow    2708       4.575      93              4.389          5.579        1.189
-   ``clk_scan``  shift    fast    2708       1.933      93              1.875          2.337        0.462
-   ``clk_scan``  capture  slow    2708       4.575      93              4.389          5.579        1.189
-   ``clk_scan``  capture  fast    2708       1.933      93              1.875          2.337        0.462
+   ``clk_core``  func     slow    2653       3.063      13              2.955          2.977        0.022
+   ``clk_core``  func     fast    2653       1.397      13              1.365          1.377        0.012
+   ``clk_host``  func     slow    118        1.198      73              1.173          1.211        0.038
+   ``clk_host``  func     fast    118        0.495      73              0.477          0.506        0.029
+   ``clk_scan``  shift    slow    2771       4.642      94              4.493          5.547        1.054
+   ``clk_scan``  shift    fast    2771       1.982      94              1.935          2.332        0.397
+   ``clk_scan``  capture  slow    2771       4.642      94              4.493          5.547        1.054
+   ``clk_scan``  capture  fast    2771       1.982      94              1.935          2.332        0.397
    ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
 
 In shift and capture the scan clock reaches the host tree through delay
@@ -155,16 +182,16 @@ timing run.
    =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
    Mode     Corner  Clock pins, earliest (ns)  Clock pins, latest (ns)  Inner mean (ns)  AFE registers  Earliest (ns)  Latest (ns)  Spread (ns)  AFE setup slack (ns)  AFE hold slack (ns)
    =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
-   func     slow    1.707                      1.912                    1.465            70             3.125          3.391        0.267        1.459                 0.487
-   func     fast    0.807                      0.879                    0.634            70             1.420          1.521        0.101        2.945                 0.188
-   shift    slow    3.366                      3.571                    1.465            70             4.784          5.051        0.267        26.918                0.443
-   shift    fast    1.432                      1.504                    0.634            70             2.044          2.146        0.101        28.622                0.143
-   capture  slow    3.366                      3.571                    1.465            70             4.784          5.051        0.267        26.918                0.443
-   capture  fast    1.432                      1.504                    0.634            70             2.044          2.146        0.101        28.622                0.143
+   func     slow    1.919                      2.057                    1.427            70             3.267          3.499        0.231        1.394                 0.544
+   func     fast    0.909                      0.942                    0.614            70             1.493          1.570        0.077        2.916                 0.226
+   shift    slow    3.463                      3.601                    1.427            70             4.811          5.043        0.231        26.923                0.458
+   shift    fast    1.481                      1.514                    0.614            70             2.065          2.142        0.077        28.601                0.183
+   capture  slow    3.463                      3.601                    1.427            70             4.811          5.043        0.231        26.923                0.458
+   capture  fast    1.481                      1.514                    0.614            70             2.065          2.142        0.077        28.601                0.183
    =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
 
 ``u_trx_n0`` and ``u_trx_c0`` receive the clock first and ``u_trx_n1`` and
-``u_trx_c1`` last. The AFE registers stand 0.25 to 0.52 ns after the top's
+``u_trx_c1`` last. The AFE registers stand 0.20 to 0.44 ns after the top's
 mean at the slow corner in the functional mode. The partition's timing
 model carries that offset, and the AFE budgets are met with it against the
 top's mean, as the slack columns show.
@@ -214,28 +241,28 @@ edge rail's span. The table gives the centre of each tap from the routed
 DEF of the 52% layouts, and the current that it carries at the workload's
 power.
 
-The currents are estimates. They come from the sign-off drop analysis of
-the previous layouts (run 07), matched tap by tap, because the top's
-sign-off run of the 52% layouts counted no power for the partitions. The
-power rests on typical-corner models of the SRAMs and of the partition.
+The currents come from the top's sign-off drop analysis of these layouts
+in run 09, which counts the power of the partitions and of the SRAMs. They
+are estimates only in that the SRAMs' power rests on their Liberty models
+and is drawn at their pins, with no internal grid.
 
 .. table::
 
    ====  =====  =========  ====================  ============
    Rail  Edge   Layer      Centre (um)           Current (mA)
    ====  =====  =========  ====================  ============
-   VDD   north  TopMetal2  (504.45, 2,273.97)    17.03
-   VDD   north  TopMetal2  (1,513.36, 2,273.97)  14.85
-   VDD   north  TopMetal2  (2,522.26, 2,273.97)  18.79
-   VDD   south  TopMetal2  (571.12, 19.41)       18.39
-   VDD   south  TopMetal2  (1,713.36, 19.41)     18.65
-   VDD   south  TopMetal2  (2,855.60, 19.41)     18.78
-   VSS   north  TopMetal2  (504.45, 2,264.97)    14.72
-   VSS   north  TopMetal2  (1,513.36, 2,264.97)  15.04
-   VSS   north  TopMetal2  (2,522.26, 2,264.97)  19.41
-   VSS   south  TopMetal2  (571.12, 10.41)       18.48
-   VSS   south  TopMetal2  (1,713.36, 10.41)     20.37
-   VSS   south  TopMetal2  (2,855.60, 10.41)     18.47
+   VDD   north  TopMetal2  (504.45, 2,273.97)    16.78
+   VDD   north  TopMetal2  (1,513.36, 2,273.97)  15.25
+   VDD   north  TopMetal2  (2,522.26, 2,273.97)  18.72
+   VDD   south  TopMetal2  (571.12, 19.41)       17.94
+   VDD   south  TopMetal2  (1,713.36, 19.41)     20.67
+   VDD   south  TopMetal2  (2,855.60, 19.41)     19.80
+   VSS   north  TopMetal2  (504.45, 2,264.97)    14.86
+   VSS   north  TopMetal2  (1,513.36, 2,264.97)  15.36
+   VSS   north  TopMetal2  (2,522.26, 2,264.97)  20.05
+   VSS   south  TopMetal2  (571.12, 10.41)       18.79
+   VSS   south  TopMetal2  (1,713.36, 10.41)     21.74
+   VSS   south  TopMetal2  (2,855.60, 10.41)     18.36
    ====  =====  =========  ====================  ============
 
 The workload's power in that run, which the currents add up to, is given
@@ -246,21 +273,23 @@ below.
    ==================================  =========
    Item                                Value
    ==================================  =========
-   Power at the workload               127.83 mW
-   Current per rail                    106.52 mA
-   Macro power (partitions and SRAMs)  119.44 mW
-   Sign-off static drop, top           0.60%
+   Power at the workload               131.03 mW
+   Current per rail                    109.19 mA
+   Macro power (partitions and SRAMs)  121.73 mW
+   Sign-off static drop, top           0.59%
    ==================================  =========
 
 The static drop limit of 2% at 1.25 times the workload's power is shared
 between the top (1.1%) and the partitions (0.5%) at the workload's power.
-The sign-off analysis of each level holds its own share. The flat analysis
-(``make flat-drop``) solves the merged grid of the top and the four placed
-partitions, fed at the twelve taps alone, at 1.25 times the workload's
-power. It was run on the previous layouts (run 07), for the reason above,
-and gave 0.78% on ``VDD`` and 0.80% on ``VSS`` against the 2% limit (0.62%
-and 0.64% at the workload's power). The worst cells are clock buffers in
-``u_trx_c0``. The drops by place are given below, where "pins" is the
+The sign-off analysis of each level holds its own share, with 0.593% at the
+top and 0.065% in the partition. The flat analysis (``make flat-drop``)
+solves the merged grid of the top and the four placed partitions, fed at
+the twelve taps alone. At 1.25 times the workload's power (1.25 x
+131.03 mW) it gives 0.74% on ``VDD`` and 0.79% on ``VSS`` against the 2%
+limit, and 0.59% and 0.63% at the workload's power. The two levels' own
+figures add to 0.66%, above the flat figure, so the split between the
+levels holds. The worst cells are clock buffers in ``u_trx_c0``. The drops
+by place at 1.25 times the power are given below, where "pins" is the
 partition's supply pins. The SRAMs are taken at their pins, with no
 internal grid, so these figures are estimates too.
 
@@ -269,15 +298,15 @@ internal grid, so these figures are estimates too.
    =============  ========  =======  ========  =======
    Where          VDD (mV)  VDD (%)  VSS (mV)  VSS (%)
    =============  ========  =======  ========  =======
-   top            8.61      0.72     9.03      0.75
-   u_trx_c0       9.34      0.78     9.58      0.80
-   u_trx_c0 pins  8.74      0.73     9.19      0.77
-   u_trx_c1       8.23      0.69     8.37      0.70
-   u_trx_c1 pins  8.04      0.67     8.25      0.69
-   u_trx_n0       8.24      0.69     8.96      0.75
-   u_trx_n0 pins  7.82      0.65     8.37      0.70
-   u_trx_n1       8.79      0.73     9.32      0.78
-   u_trx_n1 pins  8.19      0.68     8.64      0.72
+   top            8.28      0.69     8.85      0.74
+   u_trx_c0       8.92      0.74     9.45      0.79
+   u_trx_c0 pins  8.44      0.70     8.99      0.75
+   u_trx_c1       7.87      0.66     8.44      0.70
+   u_trx_c1 pins  7.64      0.64     8.32      0.69
+   u_trx_n0       8.12      0.68     8.80      0.73
+   u_trx_n0 pins  7.67      0.64     8.45      0.70
+   u_trx_n1       8.58      0.71     9.15      0.76
+   u_trx_n1 pins  8.03      0.67     8.73      0.73
    =============  ========  =======  ========  =======
 
 7. Test
@@ -296,7 +325,7 @@ the routed DEF of both levels. ``scan_out[k]`` ends the chain that
    ==================  ==============================  =============================
    Ports               Chains                          Registers, highest port first
    ==================  ==============================  =============================
-   ``scan_in[3:0]``    Top                             676, 677, 677, 677
+   ``scan_in[3:0]``    Top                             691, 693, 693, 693
    ``scan_in[8:4]``    ``u_trx_n0``, ``scan_in[4:0]``  902, 904, 904, 904, 904
    ``scan_in[13:9]``   ``u_trx_n1``, ``scan_in[4:0]``  902, 904, 904, 904, 904
    ``scan_in[18:14]``  ``u_trx_c0``, ``scan_in[4:0]``  902, 904, 904, 904, 904
@@ -329,64 +358,63 @@ own coordinates. They repeat in each of its four placements.
 
 .. table::
 
-   =========================  ======  ====================================================================================================  =========  ==============================================
-   Place                      Groups  Cells                                                                                                 Tie cells  Extent (um)
-   =========================  ======  ====================================================================================================  =========  ==============================================
-   Northeast region           14      a21oi_2 14, buf_4 14, inv_4 14, nand2_2 14, nor2_2 14, o21ai_1 10, sdfrbpq_1 14                       108        x 1,817.28 to 2,949.12, y 1,973.16 to 2,184.84
-   Southwest region           18      a21oi_2 18, buf_4 18, inv_4 18, nand2_2 18, nor2_2 18, o21ai_1 13, sdfrbpq_1 18                       139        x 112.32 to 1,616.16, y 98.28 to 306.18
-   AFE strip of ``u_trx_c0``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                              8          x 3,405.12 to 3,413.76, y 1,357.02 to 1,413.72
-   AFE strip of ``u_trx_c1``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, sdfrbpq_1 1                                         7          x 3,405.12 to 3,413.76, y 427.14 to 480.06
-   AFE strip of ``u_trx_n0``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, sdfrbpq_1 1                                         7          x 4.80 to 19.68, y 1,765.26 to 1,810.62
-   AFE strip of ``u_trx_n1``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                              8          x 4.80 to 19.68, y 835.38 to 884.52
-   Each partition             45      a21oi_2 45, buf_4 45, inv_4 45, mux2_2 45, nand2_2 45, nor2_2 45, o21ai_1 45, sdfrbpq_1 45, xor2_1 7  412        x 79.20 to 1,583.52, y 86.94 to 801.36
-   =========================  ======  ====================================================================================================  =========  ==============================================
+   =========================  ======  =====================================================================================================  =========  ==============================================
+   Place                      Groups  Cells                                                                                                  Tie cells  Extent (um)
+   =========================  ======  =====================================================================================================  =========  ==============================================
+   Northeast region           14      a21oi_2 14, buf_4 14, inv_4 14, mux2_2 5, nand2_2 14, nor2_2 14, o21ai_1 14, sdfrbpq_1 14              117        x 1,814.88 to 2,946.72, y 1,976.94 to 2,188.62
+   Southwest region           18      a21oi_2 18, buf_4 18, inv_4 18, mux2_2 7, nand2_2 18, nor2_2 18, o21ai_1 18, sdfrbpq_1 18              151        x 110.40 to 1,614.24, y 98.28 to 309.96
+   AFE strip of ``u_trx_c0``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 3,405.12 to 3,413.28, y 1,357.02 to 1,413.72
+   AFE strip of ``u_trx_c1``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 3,405.12 to 3,413.28, y 427.14 to 480.06
+   AFE strip of ``u_trx_n0``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 4.80 to 19.68, y 1,765.26 to 1,818.18
+   AFE strip of ``u_trx_n1``  1       a21oi_2 1, buf_4 1, inv_4 1, mux2_2 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                     9          x 4.80 to 19.68, y 835.38 to 884.52
+   Each partition             45      a21oi_2 45, buf_4 45, inv_4 45, mux2_2 45, nand2_2 45, nor2_2 45, o21ai_1 45, sdfrbpq_1 45, xor2_1 30  435        x 78.24 to 1,589.76, y 86.94 to 801.36
+   =========================  ======  =====================================================================================================  =========  ==============================================
 
 The spare-distance check found every cell within 150 um of a spare (worst
-126.8 um at the top, 116.3 um in the partition) and every spare input tied.
-The spare area rounds to 2.00% of the cell area at both levels (6,744 of
-337,339 um2 at the top, 10,032 of 502,411 um2 in the partition) but lies
-below the 2% target, so that check fails at both levels.
+124.7 um at the top, 116.7 um in the partition) and every spare input tied.
+The spare area is 2.11% of the cell area at the top (7,278 of 344,819 um2)
+and 2.09% in the partition (10,533 of 504,821 um2), so the check passes at
+both levels.
 
 9. What Was Run
 ===============
 
 The outline, pin, clock, supply, scan and spare-cell tables were printed by
-``make integration-figures``. The pin table adds the column of what each
-group meets, and the partition's utilization comes from the floorplan
-check. The runs behind them are given below, with the
-checks that were run on the 52% layouts and what was not run.
+``make integration-figures`` from the build of run 09. The pin table adds
+the column of what each group meets, and the partition's utilization comes
+from its sign-off run. The release run (run 10) rebuilt both levels from a
+clean checkout, and its routed DEFs are byte for byte those of run 09, so
+every figure here holds for the released layouts. In run 10 both levels
+gave SIGNOFF PASS under ``--release``, and every project check passed. The runs behind the figures are given below.
 
 .. table::
 
    ==============================  ==============================================  ===========================================
    Figures or check                Source                                          Result
    ==============================  ==============================================  ===========================================
-   Outline, pins, scan chains,     Routed DEF of both levels, 52% layouts          As in sections 2, 3, 7 and 8
+   Outline, pins, scan chains,     Routed DEF of both levels, run 09               As in sections 2, 3, 7 and 8
    spare groups
-   Clock arrivals, top             Sign-off timing runs of the 52% layouts,        Section 4.2
-                                   every mode, slow and fast corners
-   Clock arrivals, partition pins  A timing session for each mode and corner on    Within 10 ps of the sign-off arrivals at
+   Clock arrivals, top             Sign-off timing runs of run 09, every mode,     Section 4.2
+                                   slow and fast corners
+   Clock arrivals, partition pins  A timing session for each mode and corner on    Within 4 ps of the sign-off arrivals at
                                    the routed top with the sign-off parasitics     every flip-flop that both measured
-   Tap currents, workload power    Sign-off power and drop of run 07               Estimates, section 6
-   Flat drop                       ``make flat-drop`` on run 07                    0.78% (``VDD``), 0.80% (``VSS``) at 1.25
-                                                                                   times the power, pass, an estimate
-   Floorplan check                 Routed DEF of both levels, 52% layouts          Pass (pins, macros, layers, keep-out and
-                                                                                   chains), partition utilization 52.1%
-   Supply taps                     Routed top DEF, 52% layouts                     Pass, 12 taps
-   Spare distance                  Routed DEF of both levels, 52% layouts          Fail, spare area under 2% at both levels
+   Tap currents, workload power    Top's sign-off power and drop, run 09           Section 6, 131.03 mW at the top,
+                                                                                   30.43 mW a partition
+   Static drop, own level          Sign-off drop of each level, run 09             0.593% (top), 0.065% (partition)
+   Flat drop                       ``make flat-drop``, run 09                      0.74% (``VDD``), 0.79% (``VSS``) at 1.25
+                                                                                   times the power, pass, 0.59% and 0.63%
+                                                                                   at the workload's power
+   Floorplan check                 Routed top DEF, run 09                          Pass (pins, macros, layers, keep-out and
+                                                                                   chains)
+   Supply taps                     Routed top DEF, run 09                          Pass, 12 taps
+   Spare distance                  Routed DEF of both levels, run 09               Pass, spare area 2.11% (top) and 2.09%
+                                                                                   (partition)
    ==============================  ==============================================  ===========================================
 
 The following was not run or is not final:
 
-* The flat drop of the 52% layouts, and the tap currents of their own
-  power. The top's sign-off run of these layouts counted no power for the
-  partitions, and the flat drop needs that run complete.
-* A drop analysis with the SRAMs' internal grids. Every drop figure takes
-  the SRAMs at their pins.
-* The hand-off views of the 52% layouts (``make views``). The pins were read
-  from the routed DEF.
-* The partition's sign-off run of the 52% layout reports 12 TopVia1 spacing
-  errors (rule TV1.b) near (1,192.6, 30.0) um, and the top's run had not
-  finished when these notes were written.
-* The timing loop at the top will change before release, and every figure
-  above is to be printed again from the rebuilt layouts.
+* A drop analysis with the SRAMs' internal grids. Every drop figure and the
+  tap currents take the SRAMs at their pins, with their Liberty power.
+* The hand-off views and their read-back (``make views-check``, 123 port
+  groups within 2% of the period at three corners) were run after the first
+  release run on its build, not inside ``make signoff``.
