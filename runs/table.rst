@@ -29,6 +29,8 @@ and decap.
    08   itacare  filled GDS     0.694      0.000      -0.091    --        --                332,146
    09   trx      sign-off       0.463      0.000      0.061     9         0 deck            504,821
    09   itacare  sign-off       1.071      0.000      0.065     0         0 deck            344,819
+   10   trx      release        0.463      0.000      0.061     9         0 deck            504,821
+   10   itacare  release        1.071      0.000      0.065     0         0 deck            344,819
    ===  =======  =============  =========  =========  ========  ========  ================  ========
 
 Run 01 slack is the synthesis estimate with ideal clocks, and its area
@@ -41,4 +43,5 @@ the sign-off command's slack over every mode and corner of each level.
 Run 08 gives the flow's slack of the first layouts at the 52% outline (the
 top's hold, with the scan clock included, was met at sign-off), and its
 deck markers are the partition's TopVia1 spacing beside an SRAM edge. Run 09
-gives the sign-off command's slack of the rebuilt layouts.
+gives the sign-off command's slack of the rebuilt layouts, and run 10 that of
+the release runs under ``--release``, on the same layouts.

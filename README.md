@@ -8,85 +8,91 @@ decoder, transmit path) is hardened once and placed four times in the top
 (`itacare`: timing loop, frame regenerators, jitter buffers, memory BIST, test
 control and the host register port).
 
-Both levels are **signed off**: `make signoff THREADS=8` on a clean
-checkout of commit `e296ad7` rebuilt both levels to GDS and gave
-`SIGNOFF PASS` for the partition (30 checks) and for the top (31 checks),
-with every project check passing, in 55 minutes (run 07). Open items that
-the sign-off command does not judge are listed below.
+**Release 1.0** is signed off at both levels: `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` on a clean checkout of commit `5266a89`
+rebuilt both levels to GDS and gave `SIGNOFF PASS` for the partition (31
+checks) and for the top (32 checks) under the release bars, with
+`signoff/pending` empty and every project check passing (run 10). The
+README's figures come from that run; open items that the sign-off command
+does not judge are listed under the release section.
 
 ![Top after routing and fill](runs/images/itacare_final.png)
 
 ## Targets and results
 
-The figures below come from the layouts built at commit `839fba8` (RTL of
-commit `b140a18`, testbench of commit `ed99a0f`) by `make final-itacare`,
-judged by `signoff run` at both levels and by the project's own scripts
-(run 07). Run records are in `runs/`; `runs/signoff.csv` holds the figures
-that the sign-off command recorded.
+The figures below come from the release run (run 10, `runs/r10_release.rst`):
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of
+commit `5266a89`, judged by `signoff run` at both levels and by the
+project's own scripts. `runs/signoff.csv` holds the figures that the
+sign-off command recorded, and the record check found the release run's
+figures within 2% of them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels | partition: PASS, 29 checks; top: PASS, 30 checks | r07 |
-| Core clock, slow corner | 140 MHz (7.142 ns) | partition: setup +0.144 ns, hold +0.066 ns; top: setup +1.083 ns, hold +0.112 ns, over every mode and corner | r07 |
-| Timing across both levels | every mode, slow and fast | functional setup +0.570 ns (slow), hold +0.094 ns (fast); shift and capture hold +0.094 ns (fast) | r07 |
-| Symbol work | at most 96 cycles | 95 cycles (`FIGURE symbol_cycles`) | r07 |
-| Timing-loop delay | at most 30 cycles | 16 cycles (`FIGURE loop_latency_cycles`) | r07 |
-| Payload rate | at least 5,696 kb/s | 5,696 kb/s on all four directions, bit-exact (`FIGURE payload_kbps`) | r07 |
-| Partition size | 18,000 cells planned | 21,540 cells synthesized, 26,445 placed; 500,900 um2 of cells | r07 |
-| Top size | 12,000 cells planned | 10,936 cells synthesized, 17,982 placed; 333,077 um2 of cells | r07 |
-| Partition utilization | 52% +- 2, routed | 51.5% | r07 |
-| Die | 3:2 with a 400 um keep-out | 3,447.84 x 2,298.66 um | r07 |
-| Spare cells | 2%, every cell within 150 um | partition 2.02%, 117 um worst; top 2.02%, 126 um worst | r07 |
-| Scan chains | at most 1,000 registers | partition 5 x 902 to 904; top 4 x 676 to 677; all flush exactly | r07 |
-| Static drop | 1.1% top, 0.5% partition | top 0.60%, with each partition's 29.86 mW at its pins; partition 0.04% | r07 |
-| Power, workload | not specified | 127.8 mW in all, 29.86 mW in each partition | r07 |
-| DRC on the filled GDS | clean | clean at both levels (main and density rules) | r07 |
-| LVS | clean | clean at both levels, SRAMs as the kit's black boxes | r07 |
-| Memory BIST on the final netlist | passes | passes at both levels, from three random starts and all ones | r07 |
-| Coverage | 90% of lines and branches | partition 97.9% and 97.4%; top 98.6% and 98.1% | r07 |
-| Mutants | 26 of 30 all, 14 of 20 control | partition 29 and 16; top 26 and 15 | r07 |
+| Sign-off verdict | SIGNOFF PASS at both levels | partition: PASS, 31 checks; top: PASS, 32 checks, both under `--release` | r10 |
+| Core clock, slow corner | 140 MHz (7.142 ns) | partition: setup +0.463 ns, hold +0.061 ns; top: setup +1.071 ns, hold +0.065 ns, over every mode and corner | r10 |
+| Timing across both levels | every mode, slow and fast | functional setup +0.508 ns (slow), hold +0.093 ns (fast); shift and capture hold +0.093 ns (fast) | r10 |
+| Partition outline | at most 1,480,000 um2 | 1,663.68 x 888.30 um, 1,477,847 um2, 52.3% utilized | r10 |
+| Top die | 3:2, at most 7,860,000 um2, 400 um keep-out | 3,426.72 x 2,284.38 um, 7,827,931 um2 | r10 |
+| Symbol work | at most 96 cycles | 95 cycles (`FIGURE symbol_cycles`) | r10 |
+| Timing-loop delay | at most 30 cycles | 16 cycles (`FIGURE loop_latency_cycles`) | r10 |
+| Timing-loop tracking | at least 100 ppm either way, strobes 96 cycles apart or more | 1,950 ppm range; locks at +-100 ppm after a phase step that engages the limit, shortest strobe interval 96.64 cycles (model test) | r10 |
+| Payload rate | at least 5,696 kb/s | 5,696 kb/s on all four directions, bit-exact (`FIGURE payload_kbps`) | r10 |
+| Partition size | 18,000 cells planned | 21,540 cells synthesized, 26,605 placed; 504,821 um2 of cells | r10 |
+| Top size | 12,000 cells planned | 11,391 cells synthesized, 18,844 placed; 344,819 um2 of cells (regions 44.2% and 33.4% utilized) | r10 |
+| Spare cells | 2%, every cell within 150 um | partition 2.09%, 116.7 um worst; top 2.11%, 124.7 um worst | r10 |
+| Scan chains | at most 1,000 registers | partition 5 x 902 to 904; top 4 x 691 to 693; all flush exactly | r10 |
+| Static drop, own levels | 1.1% top, 0.5% partition | top 0.593%, with each partition's 30.43 mW at its pins; partition 0.065% | r10 |
+| Static drop, merged grid | 2% at 1.25 times the workload | 0.74% (VDD), 0.79% (VSS); 0.59% and 0.63% at the workload's power | r10 |
+| Power, workload | not specified | 131.0 mW in all, 30.43 mW in each partition | r10 |
+| DRC on the filled GDS | clean | clean at both levels (main and density rules) | r10 |
+| LVS | clean | clean at both levels, SRAMs as the kit's black boxes | r10 |
+| Memory BIST | passes on the final netlist; fail path tested | passes at both levels from three random starts and all ones; unit test with planted SRAM faults: 87 detected, 8 listed misses | r10 |
+| Coverage | 90% of lines and branches | partition 97.9% and 97.4%; top 98.2% and 97.6% | r10 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 29 and 16; top 26 and 18 | r10 |
+| Hand-off views | read back, port slack within 2% of the period | 123 port groups agree at three corners, abstract pins equal the pin list (`make views-check`) | r10 |
 
-## What is closed and what is open
+## Release 1.0
 
-Closed: the specification, interface and review documents; the bit-true
-reference model and its vectors; the full RTL of both levels; the
-self-checking testbench; both levels to a filled, DRC- and LVS-clean GDS,
-signed off by `signoff run`; the project's own checks on the final layouts
-(spare distance, scan flush, four-state reset, floorplan, timing across both
-levels); the hand-off views (`make views`: GDS, LEF, Liberty for three
-corners, netlist, SPEF, SDC and pin list). RTL freeze is declared at commit
-`b140a18`: after it an RTL change needs a reason from a report, a review or
-a failing test.
+Release 1.0 is commit `5266a89`. What is signed off: both levels,
+from RTL to a filled, DRC- and LVS-clean GDS, by `signoff run --release`
+with nothing pending, and every project check of `make signoff` on the same
+layouts (spare distance, scan flush, four-state reset, floorplan, supply
+taps, unreset host registers, flat timing, flat drop). The hand-off views
+are rebuilt with `make views` after `make signoff` (they take each corner's
+parasitics from the top's sign-off run) and read back with
+`make views-check`; the integration notes are `doc/integration.rst`.
 
-Open:
+Open, none of it judged by the sign-off command:
 
-- A flat drop analysis of the merged grid was not run. The drop above adds
-  the top's analysis, with each partition's power at its pins, and the
-  partition's own analysis, with ideal supplies at its straps (0.64% in
-  all), so the 1.1% and 0.5% split is neither confirmed nor moved.
-- The testbench's runs take about 70 to 80 s against the 40 s guideline.
-- Nine mutant survivors at the top, within the bars: two need a memory
-  fault during BIST, which the bench cannot inject through the ports; the
-  others (a reset synchronizer's first stage, a transmit nibble load, a
-  regenerator's first nibble, three host-access and enable conditions and a
-  memory enable in reset) show at no port in the runs; see run 07.
+- The testbench's runs take 70 to 90 s against the 40 s guideline
+  (`frame_errors` and `workload` alone take about 50 s); merging three runs
+  of the top's list into `traffic` cut the simulated time by 15%.
+- Mutant survivors within the bars: five at the top show at no port for the
+  reasons in the specification, section 7.2 (argued, not proved), and two
+  BIST compares need a memory fault, which the BIST unit test covers.
+- Review finding C3 shows in no simulation; a structural check of the final
+  netlist holds it (`doc/design_review.rst`).
+- The flat drop takes the SRAMs at their pins, with their Liberty power and
+  no internal grid. One strap cut across an edge rail does not fail it.
+- The memory BIST unit test lists eight intra-word coupling faults that
+  solid-word March C- cannot detect.
 
-`signoff/pending` is empty: nothing that the sign-off command judges is
-open.
+`signoff/pending` is empty.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification (`plan.rst`, with floorplan, clocking and power grid), interface, design review, integration notes |
+| `doc/` | Specification (`plan.rst`, with floorplan, clocking, power grid and testbench), interface, design review, integration notes |
 | `rtl/` | SystemVerilog: `common/` wrappers, `trx/` partition, `top/` top level |
 | `tb/` | Self-checking top-level testbench |
 | `model/` | Bit-true Python model; `gen_vectors.py` writes `tests/cases/` |
-| `tests/` | Vectors, model tests, RTL-to-model comparison, the project's own checks |
+| `tests/` | Vectors, model and timing-loop tests, RTL-to-model comparisons, memory BIST unit test, planted faults, tests of the project's own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Floorplan, power grid, placement, clock tree, routing, fill and view scripts |
-| `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `scripts/` | Floorplan and scan targets, scan flush, spare-cell distance, timing across both levels |
+| `signoff/` | Sign-off configuration, locked limits, planted faults and the pending list |
+| `scripts/` | Floorplan, scan, spare-cell, supply-tap and unreset-register checks; timing and drop across both levels; worst paths; views read-back; integration figures |
 | `runs/` | Run table (`table.rst`), run records and the recorded sign-off figures |
 | `tools/` | Tool include, synthesis script, hooks, tool versions and steps |
 
@@ -101,10 +107,13 @@ project's sign-off. `.ci/run` installs the Python test runner.
 
 | Command | Does |
 |---|---|
-| `make ci` | The landing checks: sign-off lock, design, bench and mutants at both levels, the partition to a filled GDS and its views, equivalence of its placed netlist with the RTL, early sign-off at both levels, floorplan check, model and script tests |
+| `make ci` | The landing checks: sign-off lock, design, bench and mutants at both levels, the partition placed, equivalence of its placed netlist with the RTL, the top synthesized, early sign-off at both levels, floorplan check, model and script tests (the BIST unit test among them) |
+| `make signoff THREADS=8` | Every level to GDS, then `signoff run` at both levels and the project's own checks, with a summary in `build/signoff/summary.txt`; `SIGNOFF_FLAGS=--release` or `--record` go to both sign-off runs. The layouts depend on the thread count, and the recorded runs used eight |
+| `make views` | The hand-off views of the top in `build/views`, after `make signoff` |
+| `make views-check` | The views read back in fresh sessions at each corner: abstract against pin list, then port slacks of the Liberty model and of the netlist with its parasitics under the self-contained constraints, held to the top's sign-off figures within 2% of each clock period |
+| `make flat-timing` | Timing across both levels in every mode at the slow and fast corners; fails on negative slack |
+| `make flat-drop` | Static drop of the merged grid of the top and its four partitions, fed at the twelve taps, at 1.25 times the workload's power |
+| `make worst-paths`, `make datapath-timing` | The three worst paths of each level, mode and corner from the sign-off reports; the partition's worst register-to-register and SRAM paths |
+| `make integration-figures` | The tables of the integration notes from a build and its sign-off runs |
 | `make final-itacare` | Both levels to a filled GDS, the top merged with the partition |
 | `make drc-trx lvs-trx` | The kit's DRC and LVS decks on the partition's GDS |
-| `make views` | The hand-off views of the top in `build/views` |
-| `make views-check` | The views read back in fresh sessions at each corner: abstract against pin list, then port slacks of the Liberty model and of the netlist with its parasitics under the self-contained constraints, held to the top's sign-off figures (`SIGNOFF_TOP`, default `build/signoff/itacare`) within 2% of each clock period |
-| `make flat-timing` | Timing across both levels in every mode at the slow and fast corners |
-| `make signoff THREADS=8` | Every level to GDS, then `signoff run` at both levels and the project's own checks, with a summary in `build/signoff/summary.txt`; the layouts depend on the thread count, and the recorded run used eight |
