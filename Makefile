@@ -502,5 +502,23 @@ views-check:
 	done
 	python3 scripts/views_compare.py --sessions $(VIEWS_CHECK) --signoff $(SIGNOFF_TOP) | tee $(VIEWS_CHECK)/summary.txt
 
+# -----------------------------------------------------------------------------
+# Release 1.1
+# -----------------------------------------------------------------------------
+
+# The RTL, bench and model of release 1.1 are release 1.0's with the patches
+# in eco/ applied, in a copy under build/, so that the released sources still
+# rebuild the released layout. Its design description points at that copy.
+ECO         := build/eco
+ECO_SRC     := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources
+eco-sources:
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
+	python3 scripts/eco_design.py design.json $(ECO_SRC) > $(ECO)/design.json
+
 clean:
 	rm -rf $(BUILD)
