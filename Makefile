@@ -4,6 +4,7 @@
 
 PROJECT_DIR := $(CURDIR)
 include tools/tools.mk
+include tools/eco.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -277,8 +278,8 @@ floorplan-check: place-trx
 	python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk \
 	    $(if $(wildcard $(TOP_PLACED)),--def $(TOP_PLACED) --lef $(TRX_VIEWS)/trx.lef)
 
-model-test:
-	python3 -m pytest -q tests/model tests/scripts tests/rtl_model tests/mbist
+model-test: eco-sources
+	python3 -m pytest -q tests/model tests/scripts tests/rtl_model tests/mbist tests/eco_flag
 
 # Landing checks in their order
 ci:
@@ -519,6 +520,57 @@ eco-sources:
 	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
 	python3 scripts/eco_design.py design.json $(ECO_SRC) > $(ECO)/design.json
+
+# The patched top synthesized as the release was, for the functional patch
+# and as the reference of the ECO's equivalence proof
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+.PHONY: synth-eco
+synth-eco: eco-sources views-trx
+	$(call synthesize,itacare,constraints/itacare.sdc,$(ECO)/synth,\
+	    -block $(TRX_VIEWS)/trx_slow.lib -blackbox trx $(foreach unit,$(TOP_KEEP),-keep $(unit)),$(ECO_RTL)) \
+	    > $(ECO)/synth.log
+
+# The ECO stage on the rebuilt routed top. The patch logic of
+# eco/sync_lost_patch.sv is synthesized with the spare cells' kinds alone;
+# scripts/eco_plan.py maps it onto unused spares of each region and writes
+# the edits; the router takes the edited nets with every other wire held;
+# the routing layers that changed are filled anew and the rest get their
+# released fill back. The flow's own last steps then write the database,
+# netlist, DEF, parasitics and merged GDS of its eco variant.
+ECO_PATCH     := eco/sync_lost_patch.sv
+ECO_POINTS    := eco/sync_lost_points.json
+ECO_REGIONS   := southwest:eco_southwest northeast:eco_northeast
+ECO_STAGE     := $(ECO)/stage
+ECO_RESULTS   := $(BUILD)/itacare/results/ihp-sg13g2/itacare/eco
+ECO_LEFS      := $(filter-out %_tech.lef,$(BASE_LEFS)) $(TRX_VIEWS)/trx.lef
+ECO_INPUTS    := $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(ECO_PATCH) $(ECO_POINTS) \
+                 scripts/eco_plan.py scripts/eco_layers.py flow/itacare/eco_route.tcl flow/itacare/eco_fill.tcl \
+                 flow/itacare/metal_fill.json $(TOP_FLOW) $(TOOL_SETTINGS) tools/eco.mk
+
+.PHONY: eco-itacare
+$(eval $(call stamp,eco-itacare,$(ECO_INPUTS),$(call done,final-itacare)))
+$(call done,eco-itacare): $(STAMPS)/eco-itacare.sha256
+	rm -rf $(ECO_STAGE) $(ECO_RESULTS) && mkdir -p $(ECO_STAGE) $(ECO_RESULTS)
+	for entry in $(ECO_REGIONS); do \
+	    $(call synthesize_spares,$${entry#*:},$(ECO_PATCH),$(ECO_STAGE)/$${entry#*:}.v) > $(ECO_STAGE)/$${entry#*:}.log; \
+	done
+	python3 scripts/eco_plan.py --def $(TOP_RESULTS)/6_final.def $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	    --points $(ECO_POINTS) $(foreach entry,$(ECO_REGIONS),--patch $(firstword $(subst :, ,$(entry)))=$(ECO_STAGE)/$(lastword $(subst :, ,$(entry))).v) \
+	    --tcl $(ECO_STAGE)/edits.tcl --report $(ECO_STAGE)/plan.txt > $(ECO_STAGE)/plan.log
+	ECO_SOURCE=$(TOP_RESULTS)/6_final.odb ECO_EDITS=$(ECO_STAGE)/edits.tcl ECO_DIR=$(ECO_STAGE) \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	    $(call layout_script,flow/itacare/eco_route.tcl) > $(ECO_STAGE)/route.log
+	python3 scripts/eco_layers.py $(TOP_RESULTS)/6_final.def $(ECO_STAGE)/eco_routed.def \
+	    --fill flow/itacare/metal_fill.json --fill-out $(ECO_STAGE)/fill.json --layers $(ECO_STAGE)/layers.txt \
+	    > $(ECO_STAGE)/layers.log
+	ECO_DIR=$(ECO_STAGE) ECO_FILLED=$(ECO_RESULTS)/6_1_fill.odb \
+	    $(call layout_script,flow/itacare/eco_fill.tcl) > $(ECO_STAGE)/fill.log
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	$(call layout,itacare,do-6_final.sdc do-6_report do-gds) FLOW_VARIANT=eco > $(BUILD)/itacare_eco.log
+	$(call picture,$(BASE_LEFS) $(TRX_VIEWS)/trx.lef,$(ECO_RESULTS)/6_final.def,$(ECO_STAGE)/itacare_eco.png) > /dev/null
+	@touch $@
+eco-itacare: $(call done,eco-itacare)
 
 clean:
 	rm -rf $(BUILD)

@@ -10,12 +10,37 @@ design  = "build/eco/design.json"
 [vars]
 trx_views = "build/flow/trx/abstract"
 
-# The ECO stage's results; synth is the patched RTL synthesized, which the
-# ECO's netlist is proved equal to.
+# The ECO stage's results, the flow's eco variant; synth is the patched RTL
+# synthesized, which the ECO's netlist is proved equal to.
 [files]
 synth = "build/eco/synth/itacare.v"
-def   = "build/eco/results/6_final.def"
-gds   = "build/eco/results/6_final.gds"
+def   = "build/flow/itacare/results/ihp-sg13g2/itacare/eco/6_final.def"
+gds   = "build/flow/itacare/results/ihp-sg13g2/itacare/eco/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Metal-only change
+# -----------------------------------------------------------------------------
+
+# Against the rebuilt release layout: ports, pins and their order, outline,
+# placement and base layers stay, and the top metal and its via stay as
+# released, fill included. The routing layers below them carry the change.
+[frozen]
+start  = "build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+layers = ["TopMetal2", "TopVia2"]
+reason = "release 1.1 is a metal-only ECO on release 1.0's routed top: spare cells are reconnected and the changed nets routed again, and no cell is added, removed or moved"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 # -----------------------------------------------------------------------------
 # Modes
