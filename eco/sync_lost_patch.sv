@@ -3,17 +3,20 @@
 // -----------------------------------------------------------------------------
 //
 // The change of eco/rtl.patch, written against the released netlist: each
-// input is the output of a named register, a partition pin or a net that
-// the ECO cuts (its old function, suffix _old), and each output takes over
-// the loads of such a net or drives a new flag register. Synthesized with the
-// spare cells' kinds only, then mapped onto spares by the ECO stage; the
-// equivalence proof holds the result against the patched RTL synthesized.
+// input is the output of a named register, a partition pin, a decode that
+// the released logic already makes, or a net that the ECO cuts (its old
+// function, suffix _old); each output takes over the loads of such a net or
+// drives a new flag register. Synthesized with the spare cells' kinds only,
+// then mapped onto spares by the ECO stage; the equivalence proof holds the
+// result against the patched RTL synthesized.
 
 // Southwest: register file decode of 0x008 to 0x00B, directions 2 and 3
 module eco_southwest (
     input  logic        bus_req,
     input  logic        bus_we,
-    input  logic [15:0] bus_addr,
+    input  logic [3:0]  bus_addr,
+    input  logic        level_zero,
+    input  logic        offset_11_4_zero,
     input  logic        bus_wdata_1,
     input  logic        sw_wait,
     input  logic        n1_ack,
@@ -49,7 +52,7 @@ module eco_southwest (
     logic [3:2] clear;
 
     // offsets 0x008 to 0x00B of level 0
-    assign frame_status    = bus_req && (bus_addr[15:4] == 12'h000) && bus_addr[3] && !bus_addr[2];
+    assign frame_status    = bus_req && level_zero && offset_11_4_zero && bus_addr[3] && !bus_addr[2];
     assign northeast_write = frame_status && bus_we && !bus_addr[1];
     assign status_read     = frame_status && !bus_we && bus_addr[1];
     assign status_write    = frame_status && bus_we && bus_addr[1];

@@ -1,5 +1,5 @@
 {
-  "comment": "Where the logic of eco/sync_lost_patch.sv meets the released top: an input takes the net on a pin (its value before the ECO), an output takes over pins or every load of the net on a pin, and a flag is a spare scan flop beside the named register, on that register's reset and an ungated leaf of its clock.",
+  "comment": "Where the logic of eco/sync_lost_patch.sv meets the released top: an input takes the net on a pin (its value before the ECO; level_zero and offset_11_4_zero are the released register file's decodes of bus_addr[15:12] == 0 and bus_addr[11:4] == 0), an output takes over pins or every load of the net on a pin, and a flag is a spare scan flop beside the named register, on that register's reset and an ungated leaf of its clock.",
   "regions": {
     "southwest": {
       "module": "eco_southwest",
@@ -7,6 +7,8 @@
         "bus_req":      "u_host.bus_req$_DFF_PN0_/Q",
         "bus_we":       "u_host.bus_we$_DFF_PN0_/Q",
         "bus_addr[*]":  "u_host.bus_addr[*]$_DFF_PN0_/Q",
+        "level_zero":       "u_regs._0361_/X",
+        "offset_11_4_zero": "u_regs._0348_/Y",
         "bus_wdata_1":  "u_host.bus_wdata[1]$_DFF_PN0_/Q",
         "sw_wait":      "u_regs.sw_wait$_DFFE_PN0P_/Q",
         "n1_ack":       "u_trx_n1/reg_ack",

@@ -21,6 +21,9 @@ from collections import defaultdict
 from pathlib import Path
 
 FANOUT_LIMIT = 8
+BUFFER_REACH = 300.0
+BUFFER_NEAR = 40.0
+DRIVE_WEIGHT = {"sg13g2_o21ai_1": 2.0, "sg13g2_inv_4": 0.5, "sg13g2_buf_4": 0.5}
 SPARE_PREFIX = "spare_"
 FLOP_MASTER = "sg13g2_sdfrbpq_1"
 TIE_MASTERS = ("sg13g2_tielo", "sg13g2_tiehi")
@@ -409,25 +412,27 @@ def main():
             plan.report.append(f"  gate {gate['name']:<6} {gate['master']:<16} -> {spare} "
                                f"({math.dist(plan.location(spare), gate_target(gate)):.1f} um from its target)")
 
-        # A net of the released top that the patch would load past the limit
-        # feeds the patch's pins through a spare buffer
-        uses = defaultdict(list)
-        for gate in gates:
-            for pin, name in gate["pins"].items():
-                if name in port_net and port_net[name] not in new_nets \
-                        and plan.directions[gate["master"]].get(pin) == "INPUT":
-                    uses[name].append((gate, pin))
-        for name, pins in sorted(uses.items()):
-            net = port_net[name]
-            if plan.fanout(net) + len(pins) <= FANOUT_LIMIT:
-                continue
-            points_of = [plan.location(placed[gate["name"]]) for gate, _ in pins]
-            target = tuple(sum(p[i] for p in points_of) / len(points_of) for i in (0, 1))
+        # Spare buffers: a net of the released top that the patch would load
+        # past the fanout limit feeds the patch's pins through a buffer among
+        # them. Then, farthest first, a patch net that reaches over
+        # BUFFER_REACH from its gate to a load gets the spare buffer of that
+        # gate's own group, if it is free; a buffer further off would only
+        # add a second long wire.
+        def take_buffer(point, within=None):
             candidates = plan.unused_spares(region, "sg13g2_buf_4")
             if not candidates:
-                fail(f"no unused spare buffer in {region} for {net}")
-            buffer = plan.nearest(candidates, target)
+                return None
+            buffer = plan.nearest(candidates, point)
+            if within is not None and math.dist(plan.location(buffer), point) > within:
+                return None
             plan.used_spares.add(buffer)
+            return buffer
+
+        def buffer_released(name, pins, point, why):
+            net = port_net[name]
+            buffer = take_buffer(point)
+            if buffer is None:
+                return False
             buffered = f"eco_{region}_{re.sub(r'[^A-Za-z0-9]', '_', name)}_buffered"
             new_nets.append(buffered)
             for gate, pin in pins:
@@ -435,7 +440,64 @@ def main():
             port_net[buffered] = buffered
             plan.connect(buffer, "A", net)
             plan.connect(buffer, "X", buffered)
-            plan.report.append(f"  buffer {buffer} drives the patch's {len(pins)} loads of {net} ({name})")
+            plan.report.append(f"  buffer {buffer} drives the patch's {len(pins)} loads of {net} ({name}), {why}")
+            return True
+
+        uses = defaultdict(list)
+        for gate in gates:
+            for pin, name in gate["pins"].items():
+                if name in port_net and port_net[name] not in new_nets \
+                        and plan.directions[gate["master"]].get(pin) == "INPUT":
+                    uses[name].append((gate, pin))
+        far = []
+        for name, pins in sorted(uses.items()):
+            net = port_net[name]
+            source = plan.net_location(net)
+            reach = max(math.dist(source, plan.location(placed[gate["name"]])) for gate, _ in pins)
+            if plan.fanout(net) + len(pins) > FANOUT_LIMIT:
+                points_of = [plan.location(placed[gate["name"]]) for gate, _ in pins]
+                point = tuple(sum(p[i] for p in points_of) / len(points_of) for i in (0, 1))
+                if not buffer_released(name, pins, point, "over the fanout limit"):
+                    fail(f"no unused spare buffer in {region} for {net}")
+
+        def load_points(name):
+            points_of = []
+            for gate in gates:
+                for pin, other in gate["pins"].items():
+                    if other == name and plan.directions[gate["master"]].get(pin) == "INPUT":
+                        points_of.append(plan.location(placed[gate["name"]]))
+            points_of.extend(plan.location(inst) for inst, _ in moves.get(name, []))
+            for index, flag in spec["flags"].items():
+                if flag["d"] == name:
+                    points_of.append(plan.location(flags[index]))
+            return points_of
+
+        for gate in gates:
+            for pin, name in gate["pins"].items():
+                if plan.directions[gate["master"]].get(pin) != "OUTPUT":
+                    continue
+                driver = plan.location(placed[gate["name"]])
+                reach = max((math.dist(driver, point) for point in load_points(name)), default=0.0)
+                if reach > BUFFER_REACH:
+                    # the weaker the gate, the more a buffer gains
+                    weight = reach * DRIVE_WEIGHT.get(gate["master"], 1.0)
+                    far.append((weight, reach, name, (gate, pin), driver))
+
+        unbuffered = []
+        for _, reach, name, pins, point in sorted(far, key=lambda entry: (-entry[0], entry[2])):
+            gate, pin = pins
+            buffer = take_buffer(point, within=BUFFER_NEAR)
+            if buffer is None:
+                unbuffered.append(f"{name} ({reach:.0f} um)")
+                continue
+            source = f"{name.strip('_')}_source"
+            gate["pins"][pin] = source
+            new_nets.append(net_of(source))
+            gates.append({"name": f"buffer_{name}", "master": "sg13g2_buf_4", "pins": {"A": source, "X": name}})
+            placed[f"buffer_{name}"] = buffer
+            plan.report.append(f"  buffer {buffer} drives {name}, {reach:.0f} um from {placed[gate['name']]}")
+        if unbuffered:
+            plan.report.append(f"  no free spare buffer beside the gate of {len(unbuffered)} far nets: {', '.join(unbuffered)}")
 
         # Edits: new nets, gates, moved pins, flags
         for gate in gates:
