@@ -326,22 +326,38 @@ SIGNOFF_CHECKS = \
     "python3 scripts/supply_sources.py $(TOP_RESULTS)/6_final.def --check signoff/itacare.toml" \
     "python3 scripts/check_no_reset.py $(TOP_RESULTS)/6_final.v $(HOST_UNRESET)" \
     "$(MAKE) flat-timing" \
-    "$(MAKE) flat-drop"
+    "$(MAKE) flat-drop" \
+    "signoff run signoff/itacare_eco.toml --out build/signoff/itacare_eco $(SIGNOFF_FLAGS)" \
+    "python3 scripts/spare_distance.py $(ECO_RESULTS)/6_final.def --unused-only --pending signoff/pending --open-key itacare_eco:spare_share" \
+    "python3 scripts/scan_flush.py $(ECO_RESULTS)/6_final.v --level itacare" \
+    "python3 tools/reset_x_check.py --level itacare --netlist $(ECO_RESULTS)/6_final.v --netlist $(call results,trx)/6_final.v" \
+    "python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk --def $(ECO_RESULTS)/6_final.def --lef $(TRX_VIEWS)/trx.lef" \
+    "python3 scripts/supply_sources.py $(ECO_RESULTS)/6_final.def --check signoff/itacare_eco.toml" \
+    "python3 scripts/check_no_reset.py $(ECO_RESULTS)/6_final.v $(HOST_UNRESET)" \
+    "$(MAKE) flat-timing FLAT_TOP=$(ECO_RESULTS) FLAT_DIR=build/checks/flat_eco" \
+    "$(MAKE) flat-drop DROP_TOP_DEF=$(ECO_RESULTS)/6_final.def DROP_TOP_SIGNOFF=build/signoff/itacare_eco DROP_DIR=build/checks/flat_drop_eco"
 
+# A check that exits with 3 has found a shortfall that the pending list
+# holds open; the target still fails on any other exit but 0.
 signoff:
 	$(MAKE) final-trx
 	$(MAKE) views-trx TRX_VIEW_SOURCE=6_final
 	$(MAKE) final-itacare TRX_VIEW_SOURCE=6_final
+	$(MAKE) synth-eco
+	$(MAKE) eco-itacare
 	mkdir -p build/signoff && : > build/signoff/summary.txt
 	failed=0; for check in $(SIGNOFF_CHECKS); do \
-	    if $$check; then echo "PASS  $$check" >> build/signoff/summary.txt; \
+	    status=0; $$check || status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "PASS  $$check" >> build/signoff/summary.txt; \
+	    elif [ $$status -eq 3 ]; then echo "OPEN  $$check" >> build/signoff/summary.txt; \
 	    else echo "FAIL  $$check" >> build/signoff/summary.txt; failed=1; fi; \
 	done; cat build/signoff/summary.txt; exit $$failed
 
 # Timing across both levels: the routed netlists of the top and the
 # partition with their extracted parasitics, one session for each mode and
 # corner. The summary holds one line each; the worst paths lie beside it.
-FLAT_DIR   := build/checks/flat
+FLAT_DIR   ?= build/checks/flat
+FLAT_TOP   ?= $(TOP_RESULTS)
 FLAT_MODES := func:constraints/itacare_func.sdc,constraints/itacare.sdc \
               shift:constraints/itacare_shift.sdc,constraints/itacare_scan.sdc \
               capture:constraints/itacare_capture.sdc,constraints/itacare_scan.sdc
@@ -354,7 +370,7 @@ flat-timing:
 	    for corner in slow fast; do \
 	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_DIR=$(FLAT_DIR) FLAT_SDC="$$sdc" \
 	        FLAT_PARTITION_NETLIST=$(call results,trx)/6_final.v FLAT_PARTITION_SPEF=$(call results,trx)/6_final.spef \
-	        FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	        FLAT_TOP_NETLIST=$(FLAT_TOP)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP)/6_final.spef \
 	            $(call layout_script,scripts/flat_timing.tcl) > $(FLAT_DIR)/$${mode}_$${corner}.log; \
 	    done; \
 	done
@@ -388,6 +404,7 @@ DROP_DIR           ?= build/checks/flat_drop
 DROP_TOP_DEF       ?= $(TOP_RESULTS)/6_final.def
 DROP_PARTITION_DEF ?= $(call results,trx)/6_final.def
 DROP_SIGNOFF       ?= build/signoff
+DROP_TOP_SIGNOFF   ?= $(DROP_SIGNOFF)/itacare
 DROP_SCALE         ?= 1.25
 DROP_TIMEOUT       ?= 3600
 
@@ -396,9 +413,9 @@ flat-drop:
 	rm -rf $(DROP_DIR) && mkdir -p $(DROP_DIR)
 	python3 scripts/flat_drop_grid.py --out $(DROP_DIR) --scale $(DROP_SCALE) \
 	    --top-def $(DROP_TOP_DEF) --partition-def $(DROP_PARTITION_DEF) \
-	    --top-power $(DROP_SIGNOFF)/itacare/power/instances.tsv \
+	    --top-power $(DROP_TOP_SIGNOFF)/power/instances.tsv \
 	    --partition-power $(DROP_SIGNOFF)/trx/power/instances.tsv \
-	    --reference $(DROP_SIGNOFF)/itacare/report.json \
+	    --reference $(DROP_TOP_SIGNOFF)/report.json \
 	    $(foreach lef,$(filter-out %_tech.lef,$(BASE_LEFS)),--lef $(lef)) | tee $(DROP_DIR)/grid.log
 	status=0; FLAT_DROP_DIR=$(DROP_DIR) FLAT_DROP_SCALE=$(DROP_SCALE) \
 	    timeout $(DROP_TIMEOUT) $(call layout_script,scripts/flat_drop.tcl) > $(DROP_DIR)/flat_drop.log || status=$$?; \

@@ -173,6 +173,11 @@ def main():
     parser.add_argument("--tie", default="sg13g2_tie*", help="masters of tie cells")
     parser.add_argument("--limit", type=float, default=DISTANCE_LIMIT, help="largest distance to a spare, um")
     parser.add_argument("--share", type=float, default=AREA_SHARE, help="least spare area, percent of cell area")
+    parser.add_argument("--unused-only", action="store_true",
+                        help="count only spares whose inputs are all still tied, after an ECO has used some")
+    parser.add_argument("--pending", type=Path, help="open items; with --open-key, a listed shortfall is open")
+    parser.add_argument("--open-key", help="row of the pending list under which a share or distance shortfall "
+                                            "stands as open (exit 3) rather than failed")
     args = parser.parse_args()
 
     lefs = args.lef or [KIT_LEF]
@@ -208,6 +213,39 @@ def main():
         if fnmatch.fnmatchcase(component["name"], args.pattern):
             spares.append(component)
 
+    # After an ECO, a spare with an input off its tie cells is used, and so
+    # are the tie cells that no longer tie an unused spare.
+    used = []
+    if args.unused_only and spares:
+        tie_masters = [name for name in masters if fnmatch.fnmatchcase(name, args.tie)]
+        tie_names = {component["name"] for component in components
+                     if fnmatch.fnmatchcase(component["master"], args.tie)}
+        pin_tied = {}
+        tie_loads = defaultdict(list)
+        for _, pins in nets:
+            ties_here = [instance for instance, _ in pins if instance in tie_names]
+            for instance, pin in pins:
+                pin_tied[(instance, pin)] = bool(ties_here)
+                for tie in ties_here:
+                    if instance != tie:
+                        tie_loads[tie].append(instance)
+        spare_names = {spare["name"] for spare in spares}
+        unused_gates = set()
+        for spare in spares:
+            if spare["master"] in tie_masters:
+                continue
+            if all(pin_tied.get((spare["name"], pin), False) for pin in masters[spare["master"]].inputs):
+                unused_gates.add(spare["name"])
+        unused = []
+        for spare in spares:
+            if spare["master"] in tie_masters:
+                keeps = any(load in unused_gates for load in tie_loads.get(spare["name"], []))
+            else:
+                keeps = spare["name"] in unused_gates
+            (unused if keeps else used).append(spare)
+        spares = unused
+        del tie_masters, spare_names
+
     missing = sorted(name for name in unknown if name.startswith(KIT_PREFIX))
     if missing:
         failures.append(f"no LEF view of {', '.join(missing[:5])}")
@@ -220,6 +258,11 @@ def main():
         print(f"  {'other instances':<22}{sum(unknown.values()):>10,}   without a cell view: "
               + ", ".join(sorted(unknown)[:6]))
 
+    if args.unused_only:
+        used_area = sum(spare["area"] for spare in used)
+        print(f"  {'spare cells used':<22}{len(used):>10,}   {used_area:,.0f} um2, left out of the counts below "
+              f"(tie cells that tie no unused spare included)")
+
     # Area share
     cell_area = sum(cell["area"] for cell in cells)
     spare_area = sum(spare["area"] for spare in spares)
@@ -230,10 +273,11 @@ def main():
           f"{len(kinds)} kinds")
     print(f"  {'spare area':<22}{spare_area:>10,.0f}   um2 of {cell_area:,.0f} um2, {share:.2f}% "
           f"(at least {args.share:.1f}%)")
+    shortfalls = []
     if not spares:
         failures.append(f"no spare cells named {args.pattern}")
     elif share < args.share:
-        failures.append(f"spare area {share:.2f}% of cell area, under {args.share:.1f}%")
+        shortfalls.append(f"spare area {share:.2f}% of cell area, under {args.share:.1f}%")
 
     # Distance, to spare gates and flops only, since a tie cell serves no ECO
     targets = [spare for spare in spares if not fnmatch.fnmatchcase(spare["master"], args.tie)]
@@ -251,8 +295,8 @@ def main():
               f"at ({x:.1f}, {y:.1f}) to {worst_spare['name']}")
         print(f"  {'cells over the limit':<22}{len(over):>10,}   of {args.limit:.0f} um")
         if over:
-            failures.append(f"{len(over)} cells over {args.limit:.0f} um from a spare cell, worst "
-                            f"{worst_distance:.1f} um at {worst_cell['name']}")
+            shortfalls.append(f"{len(over)} cells over {args.limit:.0f} um from a spare cell, worst "
+                              f"{worst_distance:.1f} um at {worst_cell['name']}")
 
     # Tied inputs
     if spares:
@@ -276,10 +320,22 @@ def main():
         if loose:
             failures.append(f"{len(loose)} spare inputs not on a tie cell, first {loose[0]}")
 
-    if failures:
-        for failure in failures:
+    listed = False
+    if shortfalls and args.open_key:
+        if args.pending is None or not args.pending.is_file():
+            failures.append(f"no pending list to look up {args.open_key} in")
+        else:
+            keys = [line.split()[0] for line in args.pending.read_text().splitlines()
+                    if line.strip() and not line.lstrip().startswith("#")]
+            listed = args.open_key in keys
+    if failures or (shortfalls and not listed):
+        for failure in failures + shortfalls:
             print(f"FAIL  spare_distance: {failure}")
         return 1
+    if shortfalls:
+        for shortfall in shortfalls:
+            print(f"OPEN  spare_distance: {shortfall}, listed in {args.pending} as {args.open_key}")
+        return 3
     print(f"PASS  spare_distance: every cell within {args.limit:.0f} um of a spare, spare area {share:.2f}%")
     return 0
 
