@@ -4,6 +4,7 @@
 
 PROJECT_DIR := $(CURDIR)
 include tools/tools.mk
+include tools/programs.mk
 include tools/eco.mk
 
 SHELL       := /bin/bash
@@ -70,6 +71,22 @@ done = $(STAMPS)/$(1).done
 
 .PHONY: FORCE
 FORCE:
+
+# -----------------------------------------------------------------------------
+# Setup
+# -----------------------------------------------------------------------------
+
+# Every program that the targets, the flow and the sign-off faults run is
+# looked up on PATH, and each missing one is named before the target fails.
+# The Python packages that the project imports are then installed from
+# requirements.txt.
+.PHONY: setup
+setup:
+	@missing=0; for program in $(PROGRAMS); do \
+	    type -P $$program > /dev/null || { echo "setup: $$program is not on PATH"; missing=1; }; \
+	done; exit $$missing
+	python3 -m pip install --quiet --no-cache-dir --disable-pip-version-check \
+	    --root-user-action=ignore -r requirements.txt
 
 # -----------------------------------------------------------------------------
 # Partition
@@ -298,9 +315,9 @@ ci:
 
 .PHONY: signoff views
 
-# Every level from the sources to GDS, then the sign-off command and the
-# project's own checks on the final layouts. The partition's views for the top
-# come from its routed database.
+# make setup runs first. Then every level is built from the sources to GDS,
+# and the sign-off command and the project's own checks run on the final
+# layouts. The partition's views for the top come from its routed database.
 TOP_RESULTS := $(call results,itacare)
 
 # The host side's command, address and write data registers carry no reset,
@@ -340,6 +357,7 @@ SIGNOFF_CHECKS = \
 # A check that exits with 3 has found a shortfall that the pending list
 # holds open; the target still fails on any other exit but 0.
 signoff:
+	$(MAKE) setup
 	$(MAKE) final-trx
 	$(MAKE) views-trx TRX_VIEW_SOURCE=6_final
 	$(MAKE) final-itacare TRX_VIEW_SOURCE=6_final
@@ -562,7 +580,7 @@ ECO_STAGE     := $(ECO)/stage
 ECO_RESULTS   := $(BUILD)/itacare/results/ihp-sg13g2/itacare/eco
 ECO_LEFS      := $(filter-out %_tech.lef,$(BASE_LEFS)) $(TRX_VIEWS)/trx.lef
 ECO_INPUTS    := $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(ECO_PATCH) $(ECO_POINTS) \
-                 scripts/eco_plan.py scripts/eco_layers.py flow/itacare/eco_route.tcl flow/itacare/eco_fill.tcl \
+                 scripts/eco_plan.py scripts/eco_layers.py flow/eco/eco_route.tcl flow/eco/eco_fill.tcl \
                  flow/itacare/metal_fill.json $(TOP_FLOW) $(TOOL_SETTINGS) tools/eco.mk
 
 .PHONY: eco-itacare
@@ -577,12 +595,12 @@ $(call done,eco-itacare): $(STAMPS)/eco-itacare.sha256
 	    --tcl $(ECO_STAGE)/edits.tcl --report $(ECO_STAGE)/plan.txt > $(ECO_STAGE)/plan.log
 	ECO_SOURCE=$(TOP_RESULTS)/6_final.odb ECO_EDITS=$(ECO_STAGE)/edits.tcl ECO_DIR=$(ECO_STAGE) \
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	    $(call layout_script,flow/itacare/eco_route.tcl) > $(ECO_STAGE)/route.log
+	    $(call layout_script,flow/eco/eco_route.tcl) > $(ECO_STAGE)/route.log
 	python3 scripts/eco_layers.py $(TOP_RESULTS)/6_final.def $(ECO_STAGE)/eco_routed.def \
 	    --fill flow/itacare/metal_fill.json --fill-out $(ECO_STAGE)/fill.json --layers $(ECO_STAGE)/layers.txt \
 	    > $(ECO_STAGE)/layers.log
 	ECO_DIR=$(ECO_STAGE) ECO_FILLED=$(ECO_RESULTS)/6_1_fill.odb \
-	    $(call layout_script,flow/itacare/eco_fill.tcl) > $(ECO_STAGE)/fill.log
+	    $(call layout_script,flow/eco/eco_fill.tcl) > $(ECO_STAGE)/fill.log
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(call layout,itacare,do-6_final.sdc do-6_report do-gds) FLOW_VARIANT=eco > $(BUILD)/itacare_eco.log
 	$(call picture,$(BASE_LEFS) $(TRX_VIEWS)/trx.lef,$(ECO_RESULTS)/6_final.def,$(ECO_STAGE)/itacare_eco.png) > /dev/null

@@ -99,16 +99,35 @@ Open, none of it judged by the sign-off command:
 ## Tools
 
 The flow needs the synthesis, place-and-route, simulation and equivalence
-tools named in `tools/README.rst`, OpenROAD-flow-scripts, OpenROAD, KLayout,
-Verilator and the IHP SG13G2 PDK, and the `signoff` command, which is the
-project's sign-off. `.ci/run` installs the Python test runner.
+tools named in `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME`, the
+IHP SG13G2 PDK in `$PDK_ROOT`, and the `signoff` command, which is the
+project's sign-off. `make signoff` and the landing checks run these programs
+from `PATH`:
+
+| Program | Used by |
+|---|---|
+| the four tools of `tools/README.rst` | synthesis, layout, simulation, equivalence |
+| `signoff` | both levels' sign-off runs, the landing checks |
+| `openroad` | layout pictures, read-back of the hand-off views |
+| `yosys` | the flow's netlist import, scan flush |
+| `klayout` | GDS merge, DRC and LVS |
+| `verilator`, `perl`, `g++` | scan flush, memory BIST and timing-loop tests |
+| `python3` (3.11 or later) | the project's scripts and tests |
+| `make`, `bash`, `time`, `patch`, `timeout`, `sha256sum`, `realpath`, `cmp`, `awk`, `sed`, `grep`, `tee`, `tr`, `cut` | recipes of the `Makefile` and the flow |
+
+The Python packages that the project imports (pytest, NumPy and KLayout's
+module) are pinned in `requirements.txt`. `make setup` looks up every program
+above, names each one that is missing and fails, and then installs the
+packages with pip. `make signoff` and `.ci/run` start with it, so a machine
+on which the landing checks have never run needs nothing more.
 
 ## Commands
 
 | Command | Does |
 |---|---|
+| `make setup` | The programs of the table above looked up on `PATH`, then the packages of `requirements.txt` installed with pip; fails naming each missing program |
 | `make ci` | The landing checks: sign-off lock, design, bench and mutants at both levels, the partition placed, equivalence of its placed netlist with the RTL, the top synthesized, early sign-off at both levels, floorplan check, model and script tests (the BIST unit test among them) |
-| `make signoff THREADS=8` | Every level to GDS, then `signoff run` at both levels and the project's own checks, with a summary in `build/signoff/summary.txt`; `SIGNOFF_FLAGS=--release` or `--record` go to both sign-off runs. The layouts depend on the thread count, and the recorded runs used eight |
+| `make signoff THREADS=8` | `make setup`, then every level to GDS, then `signoff run` at both levels and the project's own checks, with a summary in `build/signoff/summary.txt`; `SIGNOFF_FLAGS=--release` or `--record` go to both sign-off runs. The layouts depend on the thread count, and the recorded runs used eight |
 | `make views` | The hand-off views of the top in `build/views`, after `make signoff` |
 | `make views-check` | The views read back in fresh sessions at each corner: abstract against pin list, then port slacks of the Liberty model and of the netlist with its parasitics under the self-contained constraints, held to the top's sign-off figures within 2% of each clock period |
 | `make flat-timing` | Timing across both levels in every mode at the slow and fast corners; fails on negative slack |
