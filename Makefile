@@ -473,7 +473,9 @@ integration-figures:
 	    --top $(INTEGRATION_TOP) --partition $(INTEGRATION_PARTITION) --power $(INTEGRATION_POWER) \
 	    --clocks $(INTEGRATION_DIR)/clocks --drop $(INTEGRATION_DROP) | tee $(INTEGRATION_DIR)/tables.rst
 
-# Hand-off views of the top from its final stage: the filled GDS, the
+# Hand-off views of the top from the final stage of release 1.1, the ECO
+# (VIEW_RESULTS=$(TOP_RESULTS) and SIGNOFF_TOP=build/signoff/itacare give
+# those of release 1.0): the filled GDS, the
 # parasitics of each corner, then the netlist, the abstract, the pin list and
 # one timing model a corner, each in a session of its own, the models from
 # the functional constraints without the driving cells. The constraints are
@@ -481,19 +483,20 @@ integration-figures:
 # that the port budgets count from as numbers, so that they read without the
 # sign-off command's helper.
 VIEWS        := build/views
-TOP_FINAL    := $(TOP_RESULTS)/6_final.odb
+VIEW_RESULTS ?= $(ECO_RESULTS)
+TOP_FINAL    := $(VIEW_RESULTS)/6_final.odb
 VIEW_CORNERS := slow typ fast
 
-# The parasitics of each corner are those that the top's sign-off run
+# The parasitics of each corner are those that the ECO level's sign-off run
 # extracted (SIGNOFF_TOP), so the views need that run first. The flow's own
 # extraction stays in the views as itacare.spef.
-SIGNOFF_TOP     ?= build/signoff/itacare
+SIGNOFF_TOP     ?= build/signoff/itacare_eco
 VIEW_PARASITICS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-views: final-itacare
+views: eco-itacare
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/itacare.gds
-	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/itacare.spef
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/itacare.gds
+	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/itacare.spef
 	for pair in $(VIEW_PARASITICS); do \
 	    spef=$(SIGNOFF_TOP)/parasitics/$${pair#*:}.spef; \
 	    if [ ! -s $$spef ]; then echo "views: no $$spef; run the top's sign-off first"; exit 1; fi; \
@@ -583,9 +586,14 @@ ECO_INPUTS    := $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(ECO_PAT
                  scripts/eco_plan.py scripts/eco_layers.py flow/eco/eco_route.tcl flow/eco/eco_fill.tcl \
                  flow/itacare/metal_fill.json $(TOP_FLOW) $(TOOL_SETTINGS) tools/eco.mk
 
-.PHONY: eco-itacare
+# eco-stage runs the stage alone, on the routed top as it stands, for the
+# sign-off fault that rebuilds a damaged ECO in a copy of the build.
+.PHONY: eco-itacare eco-stage
 $(eval $(call stamp,eco-itacare,$(ECO_INPUTS),$(call done,final-itacare)))
 $(call done,eco-itacare): $(STAMPS)/eco-itacare.sha256
+	$(MAKE) eco-stage
+	@touch $@
+eco-stage:
 	rm -rf $(ECO_STAGE) $(ECO_RESULTS) && mkdir -p $(ECO_STAGE) $(ECO_RESULTS)
 	for entry in $(ECO_REGIONS); do \
 	    $(call synthesize_spares,$${entry#*:},$(ECO_PATCH),$(ECO_STAGE)/$${entry#*:}.v) > $(ECO_STAGE)/$${entry#*:}.log; \
@@ -604,7 +612,6 @@ $(call done,eco-itacare): $(STAMPS)/eco-itacare.sha256
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(call layout,itacare,do-6_final.sdc do-6_report do-gds) FLOW_VARIANT=eco > $(BUILD)/itacare_eco.log
 	$(call picture,$(BASE_LEFS) $(TRX_VIEWS)/trx.lef,$(ECO_RESULTS)/6_final.def,$(ECO_STAGE)/itacare_eco.png) > /dev/null
-	@touch $@
 eco-itacare: $(call done,eco-itacare)
 
 clean:

@@ -12,7 +12,9 @@ Itacare-SRU DSP Core: Design Review
 The plan was reviewed before design work from the requirements and the
 plan alone, and a second set of cases was read from the plan later. A
 change of the architecture after design work started (R11), and the top's
-first global route (R12), were reviewed the same way. Each finding below
+first global route (R12), were reviewed the same way, and so was release
+1.1, the metal-only change of the specification, section 8 (E1 to E5). That
+review graded its findings high or medium. Each finding below
 has a failing case worked through the plan. The table gives its severity,
 the fix now in the specification or the flow, and the testbench run or
 layout run that covers it. A finding marked open has no passing run yet.
@@ -69,13 +71,38 @@ layout run that covers it. A finding marked open has no passing run yet.
          by 32/4,096 of a step, not the 32 steps (1.5                gains kp 3, ki 3; detector gain, bandwidth and
          cycles) that section 4.1 states, and bounds                 tracking range in section 4.1
          tracking to about 4 ppm
+   E1    Writes of 0x008 and 0x009 end at the southwest    High      Writes of 0x008 and 0x009 travel over the existing    Bench run ``traffic``, which sets and       open
+         register file and are acknowledged there, while             northeast bus, whose stage decodes the clear and      clears the flag of directions 0 and 2
+         the flags of directions 0 and 1 stand in the                acknowledges the write
+         northeast, about 1,500 um away across a channel
+         without cells, so their clear reaches nothing
+   E2    The nearest clock of a regenerator is a branch    Medium    Each flag takes an ungated core-clock leaf, its       ECO-level sign-off: equivalence (clock      open
+         gated by payload and closed where a loss is                 region's reset net and a ``scan_en`` net, each with   gates proved as enables), timing and
+         detected, so the flag never sets. The nearest               fanout to spare. Hold is closed at the fast corner    electrical checks
+         free leaf, reset and ``scan_en`` nets may                   with spare buffers
+         already drive eight sinks, the fanout limit
+   E3    Spares are 7,278 of 344,819 um2 (2.11%), 382      High      None possible, since a metal-only change cannot add   Spare-distance script on the ECO level,     open
+         um2 above 2%. The four ``sdfrbpq_1`` (254 um2)              spares. The ECO level counts unused spares only,      with the share under 2% as a listed miss
+         and at least 145 um2 of logic leave at most                 and its share under 2% stands as a listed miss with
+         1.995% unused, and used spares lose their tied              its figure and reason
+         inputs
+   E4    The frozen check holds unchanged whatever         Medium    ``layers`` names the layers that must stay as         ECO-level sign-off frozen check, with       open
+         ``layers`` names. Listing the changed metal                 released (TopMetal2, TopVia2 and their fill). Held    goals of zero cells added, removed and
+         layers fails on the ECO's own wiring and leaves             nets are kept as special wiring while the changed     moved
+         TopMetal2 and the grid unchecked                            nets route, and only changed layers are refilled
+   E5    255 losses take about 3 x 10^8 cycles, far past   Medium    Unit test of the patched regenerator and flag         Unit test ``tests/eco_flag``, fed one       open
+         the bench's time. A flag set from the counter's             logic: a loss after saturation, a loss in the         nibble a cycle
+         increment passes the bench and equivalence and              clearing cycle, a write with ``wdata[1]`` = 0,
+         fails after the 255th loss, and a loss in the               ``frame_enable`` falling in sync, each reset
+         clearing cycle is out of reach as well
    ====  ================================================  ========  ====================================================  ==========================================  ======
 
 2. Status
 =========
 
 The closed findings rest on the runs below, all on the RTL at the commit
-named in the README.
+named in the README. Findings E1 to E5 rest on the ECO level's runs, whose
+figures are still to be entered.
 
 .. table::
 
@@ -124,6 +151,21 @@ named in the README.
             96.64 cycles. ``test_ted_gain_matches_specification``: -0.906 per
             step. ``test_loop_rtl_matches_model``: 60,000 cycles of random
             errors, gains and limits, equal in every cycle
+   E1       Status: open until the ECO level's sign-off run. ``traffic`` on
+            the patched RTL and the ECO's netlist, flag of directions 0 and 2
+            set and cleared: TODO-FIGURE
+   E2       Status: open until the ECO level's sign-off run. Equivalence of
+            the ECO's netlist with the patched RTL: TODO-FIGURE. Worst setup
+            and hold slack at the slow and fast corners: TODO-FIGURE. Slew,
+            capacitance and fanout violations: TODO-FIGURE
+   E3       Status: open until the ECO level's sign-off run. Unused spare
+            share TODO-FIGURE% (listed miss), worst distance TODO-FIGURE um
+   E4       Status: open until the ECO level's sign-off run. Frozen check:
+            cells added, removed and moved TODO-FIGURE, changed layers
+            TODO-FIGURE
+   E5       Status: open until the ECO level's sign-off run.
+            ``tests/eco_flag``: TODO-FIGURE, and the failure with the flag
+            set from the counter's increment: TODO-FIGURE
    =======  ==================================================================
 
 An earlier issue of this table cited a bench of the register port alone

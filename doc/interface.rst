@@ -160,28 +160,93 @@ select 3 reads zero and drops writes with a two-cycle acknowledge.
 
 .. table::
 
-   =======  ===============  ====  ===========  ========================================
-   Address  Name             Type  Reset        Fields
-   =======  ===============  ====  ===========  ========================================
-   0x000    ID               RO    0x49544131   Top identifier
-   0x001    CONTROL          RW    0x00000000   [0] loop_enable, [1] frame_enable
-   0x002    MBIST            RW    0x00000000   Write [0] = 1: start (reads 0).
-                                                [1] busy, [2] done, [3] fail,
-                                                [11:4] fail of n0, n1, c0, c1,
-                                                jb0 to jb3
-   0x003    LOOP_GAIN        RW    0x00200063   [4:0] kp, [9:5] ki, [15:10] unused,
-                                                [21:16] step limit
-   0x004    LOOP_PHASE       RO    0x00000000   Phase accumulator, 24 bits
-   0x005    LOOP_FREQ        RO    0x00000000   Frequency integrator, 24 bits
-   0x006    JB_START         RW    0x00000080   [8:0] jitter buffer start level, words
-   0x008+d  FRAME_STATUS[d]  RO    0x00000000   [0] in_sync, [15:8] sync losses,
-                                                [31:16] CRC errors
-   0x00C+d  JB_STATUS[d]     RO    0x00000000   [8:0] fill, [19:12] overflows,
-                                                [27:20] underflows
-   =======  ===============  ====  ===========  ========================================
+   =======  ===============  ======  ===========  ========================================
+   Address  Name             Type    Reset        Fields
+   =======  ===============  ======  ===========  ========================================
+   0x000    ID               RO      0x49544131   Top identifier
+   0x001    CONTROL          RW      0x00000000   [0] loop_enable, [1] frame_enable
+   0x002    MBIST            RW      0x00000000   Write [0] = 1: start (reads 0).
+                                                  [1] busy, [2] done, [3] fail,
+                                                  [11:4] fail of n0, n1, c0, c1,
+                                                  jb0 to jb3
+   0x003    LOOP_GAIN        RW      0x00200063   [4:0] kp, [9:5] ki, [15:10] unused,
+                                                  [21:16] step limit
+   0x004    LOOP_PHASE       RO      0x00000000   Phase accumulator, 24 bits
+   0x005    LOOP_FREQ        RO      0x00000000   Frequency integrator, 24 bits
+   0x006    JB_START         RW      0x00000080   [8:0] jitter buffer start level, words
+   0x008+d  FRAME_STATUS[d]  RO/W1C  0x00000000   [0] in_sync, [1] sync_lost (sticky,
+                                                  write 1 clears), [15:8] sync losses,
+                                                  [31:16] CRC errors
+   0x00C+d  JB_STATUS[d]     RO      0x00000000   [8:0] fill, [19:12] overflows,
+                                                  [27:20] underflows
+   =======  ===============  ======  ===========  ========================================
 
 All counters saturate. Direction ``d`` is 0 for pair 0 downstream (``u_trx_n0`` to ``u_trx_c0``), 1
 for pair 0 upstream, 2 for pair 1 downstream and 3 for pair 1 upstream.
+
+3.4 Frame Status
+----------------
+
+The fields of FRAME_STATUS[d] are given below with the release that
+introduced each. Release 1.1 adds bit 1 and leaves the other fields as they
+were in release 1.0.
+
+.. table::
+
+   =======  ==============  ======  =====  =======  ================================================
+   Bits     Name            Type    Reset  Release  Function
+   =======  ==============  ======  =====  =======  ================================================
+   [0]      in_sync         RO      0      1.0      Receive frame in sync
+   [1]      sync_lost       W1C     0      1.1      Set by every loss of sync, held until cleared
+   [7:2]                    RO      0      1.0      Read as zero
+   [15:8]   sync losses     RO      0      1.0      Losses of sync, saturating at 255
+   [31:16]  CRC errors      RO      0      1.0      CRC errors, saturating at 65,535
+   =======  ==============  ======  =====  =======  ================================================
+
+``sync_lost`` is set in every cycle in which the regenerator of direction
+``d`` leaves sync, which is the event that the sync-loss counter counts, and
+so also after the counter has saturated. A host write with ``wdata[1]`` = 1
+clears it, and writes change no other field. Only ``rst_core_n`` resets the
+bit. Section 4.3 gives the outcome where these meet. In release 1.0 the
+register was read-only and writes were dropped.
+
+The flags of directions 0 and 1 stand beside their regenerators in the
+northeast region. Writes of 0x008 and 0x009 therefore go over the northeast
+register bus, like reads of those addresses, and the northeast bus stage
+decodes the clear and acknowledges the write. Writes of 0x00A and 0x00B are
+decoded by the register file in the southwest and acknowledged there, as
+every other top write is.
+
+The table below gives the core cycles from the cycle in which a request is
+presented to the register file to the cycle in which the register file
+raises its acknowledge, and the cycle in which a clear takes effect, counted
+the same way.
+
+.. table::
+
+   =================================================  ===========  ===========  ===========
+   Access                                             Acknowledge  Clearing     Flag reads 0
+                                                                   cycle
+   =================================================  ===========  ===========  ===========
+   Top write other than FRAME_STATUS[0] to [3]        1
+   Write of FRAME_STATUS[2] or [3]                    1            0            1
+   Write of FRAME_STATUS[0] or [1] (release 1.1)      6            3            4
+   Read of LOOP_PHASE, LOOP_FREQ, FRAME_STATUS[0]     6
+   or [1], JB_STATUS[0] or [1]
+   Other top read                                     1
+   =================================================  ===========  ===========  ===========
+
+The counts follow from the registers on each path. A top write is decoded in
+the cycle of the request, and the acknowledge register of the register file
+is loaded at the end of it. A northeast status access passes six registers in
+turn: the register file's northeast request, the bus stage's request and its
+status decode, the bus stage's acknowledge, the register file's copy of that
+acknowledge, and the register file's own acknowledge. The clear of
+directions 0 and 1 is decoded from the bus stage's registered status decode,
+so it acts in cycle 3. The clear of directions 2 and 3 acts in the request
+cycle itself. Release 1.0 acknowledged every write of 0x008 and 0x009 in one
+cycle. The clock-domain crossing of the register port adds its own cycles on
+both sides, so the host sees a longer handshake than the table gives.
 
 4. Access Rules
 ===============
@@ -265,4 +330,40 @@ or the crossing.
                                                         pointers.
    Strobe before the previous symbol's work ends        Captured, counted in OVERRUN, processed
                                                         after the previous symbol.
+   ===================================================  ============================================
+
+4.3 Sync-Loss Flag
+------------------
+
+The table gives the outcome for ``sync_lost`` of FRAME_STATUS[d] wherever a
+loss of sync, a host write, a reset or the frame enable meet. The clearing
+cycle is the one given in section 3.4.
+
+.. table::
+
+   ===================================================  ============================================
+   Case                                                 Outcome
+   ===================================================  ============================================
+   Write with ``wdata[1]`` = 1, no loss in the          Cleared at the end of the clearing cycle.
+   clearing cycle
+   Write with ``wdata[1]`` = 0                          Unchanged, as is every other field. The
+                                                        write is acknowledged like a clearing one.
+   Loss of sync in the clearing cycle                   The loss wins, so the bit stays set. The
+                                                        loss is counted as usual.
+   Loss of sync after the counter has saturated at      Set. The counter stays at 255.
+   255
+   ``rst_core_n`` alone                                 Cleared, with the counters and ``in_sync``.
+                                                        Only a new loss sets it again.
+   ``rst_host_n`` alone                                 Kept. A clearing write that the core has
+                                                        already taken completes and clears it.
+   ``frame_enable`` falls                               Kept. ``in_sync`` falls without a loss
+                                                        being counted, so the bit is not set by it.
+   Write in the first cycle after ``rst_core_n`` ends   Served by the core side after its clear
+                                                        pass and acknowledged. The bit is already 0
+                                                        and stays 0, because ``frame_enable`` is 0
+                                                        after the reset and no loss can occur.
+   Write in the first cycle after ``rst_host_n`` ends   Taken by the host side once the returned
+                                                        acknowledge is seen low, then served as any
+                                                        other write. With ``wdata[1]`` = 1 it
+                                                        clears a bit kept through the host reset.
    ===================================================  ============================================

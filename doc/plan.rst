@@ -857,3 +857,148 @@ given. The reasons are argued from this specification, not proved.
                                                     address faults and sees each compare fail.
    ===============================================  ==========================================================
 
+
+8. Release 1.1
+==============
+
+8.1 Reason
+----------
+
+The sync-loss counter of each frame regenerator saturates at 255 and has no
+clear. After a long outage the host can therefore no longer see new losses
+between two polls. Release 1.1 adds a sticky flag that the host can clear,
+and makes the change by a metal-only ECO on the released top, so that the
+spare cells placed for this purpose serve a real change.
+
+8.2 Change
+----------
+
+FRAME_STATUS[d] (top address 0x008 + d) gains bit 1, ``sync_lost``. It is
+set in every cycle in which the regenerator of direction ``d`` leaves sync,
+which is the event that the sync-loss counter counts, whether or not the
+counter has saturated. A host write with ``wdata[1]`` = 1 clears it, and a
+loss in the cycle of that clear wins, so the bit stays set. Writes leave
+every other field unchanged. ``rst_core_n`` clears the bit, while
+``rst_host_n`` and ``frame_enable`` falling leave it as it is. The interface
+specification, sections 3.4 and 4.3, gives the register and the outcome of
+every case.
+
+8.3 Register Path
+-----------------
+
+The status of directions 0 and 1 is read in the northeast through the
+registered bus stage. In release 1.0 only reads of 0x008 and 0x009 took
+that path, and writes ended at the register file in the southwest. Release
+1.1 sends writes of 0x008 and 0x009 over the same bus. The northeast stage
+decodes the clear from its registered command and acknowledges the write,
+which then takes six core cycles instead of one. Writes of 0x00A and 0x00B
+are decoded in the southwest. No signal crosses the die outside the
+existing bus.
+
+8.4 Layout
+----------
+
+The partition is not touched. At the top, each flag is a spare
+``sdfrbpq_1`` beside its own regenerator, and its set, clear, decode and
+read-back logic is built from spare gates of the same region. The flags are
+placed as follows.
+
+.. table::
+
+   =========  ===========  =========  ======================  =============
+   Direction  Regenerator  Region     Clear decoded in        Reset net
+   =========  ===========  =========  ======================  =============
+   0          ``u_fr0``    Northeast  ``u_bus_ne``            ``rst_ne_n``
+   1          ``u_fr1``    Northeast  ``u_bus_ne``            ``rst_ne_n``
+   2          ``u_fr2``    Southwest  ``u_regs``              ``rst_sw_n``
+   3          ``u_fr3``    Southwest  ``u_regs``              ``rst_sw_n``
+   =========  ===========  =========  ======================  =============
+
+Every cell stays in place, fill, decap, tie cells and unused spares
+included. Each flag takes a leaf of the core clock tree that passes no
+clock gate and has fanout to spare. The gated branches near a regenerator
+are enabled by payload and closed at the frame position where a loss is
+detected, so a flag clocked from one of them would never set. The reset
+net of its region and a ``scan_en`` net are chosen the same way, below the
+Liberty fanout limit of 8. Each flag is stitched into the nearest top chain
+of the core clock, which stays under 1,000 registers. Setup and hold are
+closed at both corners with 5% OCV using spare buffers only.
+
+The masks that change are the top's routing metal and via layers, at most
+Metal1 to TopMetal1 with the vias between them, and their fill. The base
+layers, TopMetal2 and TopVia2 stay as released.
+
+8.5 Spare Share
+---------------
+
+The top holds 7,278 um2 of spares in 344,819 um2 of cells (2.11%), which is
+382 um2 above 2%. The four flip-flops take 254 um2 and their logic at least
+145 um2 more, so at most 1.995% stays unused, and the spares that are used
+no longer have tied inputs. A metal-only change cannot add spares. The
+spare check of the ECO level therefore counts unused spares only, and a
+share under 2% stands as a listed miss with its figure and this reason.
+
+8.6 Repository
+--------------
+
+Release 1.0's RTL, testbench, model and flow scripts stay as they are, so
+that make rebuilds the released routed top. The change to the RTL, the
+testbench and the model is kept as patches in ``eco/``, which ``make
+eco-sources`` applies to a copy under ``build/eco``. The ECO is a scripted
+stage on the rebuilt routed top, and it writes its own database, netlist,
+DEF and filled GDS.
+
+The ECO level's sign-off configuration, ``signoff/itacare_eco.toml``,
+includes the same limits as the release top. It synthesizes the patched
+copy as the reference for the equivalence proof, and runs the patched
+testbench on the ECO's netlist. Its frozen table starts from the rebuilt
+release layout and holds ports, pins, pin order, outline and base layers.
+Its list of layers names those that must stay as released, at least
+TopMetal2, TopVia2 and their fill, and its goals allow no cell added,
+removed or moved. ``make signoff`` runs the partition, the release top and
+the ECO top, and the hand-off views of release 1.1 come from the ECO's
+database.
+
+8.7 Tests
+---------
+
+A loss needs a hunt and two missed sync words, about four frames of
+280,000 core cycles, so 255 losses take about 3 x 10^8 cycles. The
+saturated counter and a loss in the clearing cycle are therefore out of
+the top-level testbench's reach, and a unit test covers them.
+
+.. table::
+
+   ====================  ==================================  ================================================
+   Test                  Level                               Covers
+   ====================  ==================================  ================================================
+   ``traffic``           Top-level testbench, patched RTL    A loss and its clear on direction 0 (northeast)
+                         and the ECO's netlist               and direction 2 (southwest)
+   ``tests/eco_flag``    Patched frame regenerator and       A loss after saturation, a loss in the clearing
+                         flag logic, fed one nibble a        cycle, a write with ``wdata[1]`` = 0,
+                         cycle                               ``frame_enable`` falling in sync, each reset
+   ====================  ==================================  ================================================
+
+8.8 What Was Run
+----------------
+
+The figures of release 1.1 are entered from the ECO level's sign-off run.
+Until then the checks below stand open.
+
+.. table::
+
+   ======================================================  ==========================
+   Check                                                   Result
+   ======================================================  ==========================
+   ``tests/eco_flag``                                      TODO-FIGURE
+   ``traffic`` on the patched RTL                          TODO-FIGURE
+   Testbench on the ECO's netlist                          TODO-FIGURE
+   Equivalence of the ECO's netlist with the patched RTL   TODO-FIGURE
+   Setup and hold, every mode, slow and fast corners       TODO-FIGURE
+   Slew, capacitance and fanout                            TODO-FIGURE
+   Frozen check: cells added, removed and moved            TODO-FIGURE
+   Frozen check: layers held as released                   TODO-FIGURE
+   Unused spare share (listed miss) and worst distance     TODO-FIGURE
+   Top scan chain lengths                                  TODO-FIGURE
+   DRC and LVS on the filled GDS                           TODO-FIGURE
+   ======================================================  ==========================

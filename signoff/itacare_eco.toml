@@ -149,3 +149,25 @@ VSS = [
     ["TopMetal2",  571.12,    10.41], ["TopMetal2", 1713.36,   10.41], ["TopMetal2", 2855.60,   10.41],
 ]
 
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# The ECO rebuilt with the clears of directions 0 and 2 left unconnected: the
+# traffic run's sync-loss phase clears both flags on the final netlist
+[[fault]]
+name  = "eco_clear_unconnected"
+patch = "tests/faults/eco_clear_unconnected.patch"
+build = "make eco-stage"
+fails = "gatesim:final/test=traffic"
+needs = ["build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.odb", "build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.def", "build/flow/itacare/results/ihp-sg13g2/itacare/base/5_route.sdc", "build/flow/itacare/results/ihp-sg13g2/itacare/base/6_1_fill.sdc",
+         "build/flow/itacare/blocks.gds", "build/flow/trx/abstract/trx.lef", "build/flow/trx/abstract/trx_slow.lib",
+         "build/flow/trx/abstract/trx_typ.lib", "build/flow/trx/abstract/trx_fast.lib"]
+
+# A cell of the ECO's layout moved by one site: no longer a metal-only change
+[[fault]]
+name  = "eco_cell_moved"
+build = "python3 tests/faults/move_cell.py build/flow/itacare/results/ihp-sg13g2/itacare/eco/6_final.def"
+fails = "frozen"
+needs = ["build/flow/itacare/results/ihp-sg13g2/itacare/eco/6_final.def", "build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.def"]
