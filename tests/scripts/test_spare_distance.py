@@ -51,3 +51,35 @@ def test_other_pattern_finds_no_spares():
     result = check("spares_placed.def", "--pattern", "eco_*")
     assert result.returncode == 1, result.stdout + result.stderr
     assert "no spare cells named eco_*" in result.stdout
+
+
+def test_used_spare_left_out_after_an_eco():
+    # The spare with an input off its tie cell counts as used, with its tie,
+    # and the distance to the unused spares left fails.
+    result = check("spares_input_open.def", "--unused-only")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "spare cells used               2" in result.stdout
+    assert "not on a tie cell" not in result.stdout
+    assert "7 cells over 150 um from a spare cell, worst 213.3 um" in result.stdout
+
+
+def test_listed_shortfall_is_open(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("# open items\nlevel:spare_share  share under 2% after an ECO\n")
+    result = check("spares_small_area.def", "--pending", str(pending), "--open-key", "level:spare_share")
+    assert result.returncode == 3, result.stdout + result.stderr
+    assert "OPEN  spare_distance: spare area 1.96% of cell area, under 2.0%" in result.stdout
+
+
+def test_unlisted_shortfall_fails(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("other:spare_share  another level's row\n")
+    result = check("spares_small_area.def", "--pending", str(pending), "--open-key", "level:spare_share")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAIL  spare_distance: spare area 1.96%" in result.stdout
+
+
+def test_open_key_without_pending_list_fails(tmp_path):
+    result = check("spares_small_area.def", "--pending", str(tmp_path / "missing"), "--open-key", "level:spare_share")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "no pending list" in result.stdout
