@@ -13,3 +13,9 @@ SPARE_BARRED = $(filter-out $(SPARE_KINDS),$(shell grep -o 'cell *[$(spare_paren
 synthesize_spares = $(SYNTHESIS) --top $(1) --lib $(SPARE_LIB) \
     --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --same-polarity \
     $(foreach cell,$(SPARE_BARRED),--dont-use $(cell)) -o $(3) $(2)
+
+# A picture of what an ECO changed, in a box of um.
+# $(call eco_picture,LEFS,DEF,NETS,AREA,PNG)
+eco_picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_NETS=$(3) \
+    PICTURE_AREA="$(4)" PICTURE_FILE=$(5) PICTURE_WIDTH=1600 \
+    $(PICTURE_EXE) -exit -no_init $(PROJECT_DIR)/flow/eco/eco_picture.tcl
