@@ -583,7 +583,7 @@ ECO_STAGE     := $(ECO)/stage
 ECO_RESULTS   := $(BUILD)/itacare/results/ihp-sg13g2/itacare/eco
 ECO_LEFS      := $(filter-out %_tech.lef,$(BASE_LEFS)) $(TRX_VIEWS)/trx.lef
 ECO_INPUTS    := $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(ECO_PATCH) $(ECO_POINTS) \
-                 scripts/eco_plan.py scripts/eco_layers.py flow/eco/eco_route.tcl flow/eco/eco_fill.tcl \
+                 scripts/eco_plan.py scripts/eco_layers.py flow/eco/eco_route.tcl flow/eco/eco_fill.tcl flow/eco/eco_picture.tcl \
                  flow/itacare/metal_fill.json $(TOP_FLOW) $(TOOL_SETTINGS) tools/eco.mk
 
 # eco-stage runs the stage alone, on the routed top as it stands, for the
@@ -612,6 +612,10 @@ eco-stage:
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(call layout,itacare,do-6_final.sdc do-6_report do-gds) FLOW_VARIANT=eco > $(BUILD)/itacare_eco.log
 	$(call picture,$(BASE_LEFS) $(TRX_VIEWS)/trx.lef,$(ECO_RESULTS)/6_final.def,$(ECO_STAGE)/itacare_eco.png) > /dev/null
+	while read -r region area; do \
+	    $(call eco_picture,$(BASE_LEFS) $(TRX_VIEWS)/trx.lef,$(ECO_RESULTS)/6_final.def,$(ECO_STAGE)/touched_nets.txt,$$area,$(ECO_STAGE)/itacare_eco_$$region.png) \
+	        > /dev/null; \
+	done < $(ECO_STAGE)/areas.txt
 eco-itacare: $(call done,eco-itacare)
 
 clean:

@@ -593,6 +593,18 @@ def main():
         handle.write("set eco_used_spares {\n" + "".join(f"    {{{name}}}\n" for name in sorted(plan.used_spares)) + "}\n")
     with open(args.report, "w") as handle:
         handle.write("\n".join(plan.report) + "\n")
+    # For the pictures of the changed area: the nets, and a box a region
+    # around the spares it used
+    folder = Path(args.tcl).parent
+    (folder / "touched_nets.txt").write_text("".join(f"{net}\n" for net in sorted(plan.touched)))
+    with open(folder / "areas.txt", "w") as handle:
+        for region in points["regions"]:
+            places = [plan.location(name) for name in plan.used_spares if name.startswith(f"{SPARE_PREFIX}{region}_")]
+            xs = [p[0] for p in places]
+            ys = [p[1] for p in places]
+            margin = 60.0
+            handle.write(f"{region} {min(xs) - margin:.0f} {min(ys) - margin:.0f} "
+                         f"{max(xs) + margin:.0f} {max(ys) + margin:.0f}\n")
     print("\n".join(plan.report))
     if over:
         fail("fanout over the limit of 8: " + ", ".join(over))
