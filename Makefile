@@ -271,18 +271,21 @@ pictures: place-trx
 
 .PHONY: bench early floorplan-check model-test ci clean
 
-# The two levels share one testbench; their mutants are drawn apart, so the
-# levels run side by side.
-.PHONY: bench-trx bench-itacare
+# The levels share one testbench; their mutants are drawn apart, so the
+# levels run side by side, the ECO level on the patched copy.
+.PHONY: bench-trx bench-itacare bench-itacare_eco
 
-bench:
-	$(MAKE) -j2 bench-trx bench-itacare
+bench: eco-sources
+	$(MAKE) -j3 bench-trx bench-itacare bench-itacare_eco
 
 bench-trx:
 	signoff run signoff/trx.toml --only lock,design,bench,mutants --out build/signoff/trx.bench
 
 bench-itacare:
 	signoff run signoff/itacare.toml --only lock,design,bench,mutants --out build/signoff/itacare.bench
+
+bench-itacare_eco:
+	signoff run signoff/itacare_eco.toml --only lock,design,bench,mutants --out build/signoff/itacare_eco.bench
 
 # The top is not placed in these checks, so its early run reads its
 # synthesized netlist and the views of the placed partition.
@@ -345,7 +348,7 @@ SIGNOFF_CHECKS = \
     "$(MAKE) flat-timing" \
     "$(MAKE) flat-drop" \
     "signoff run signoff/itacare_eco.toml --out build/signoff/itacare_eco $(SIGNOFF_FLAGS)" \
-    "python3 scripts/spare_distance.py $(ECO_RESULTS)/6_final.def --unused-only --pending signoff/pending --open-key itacare_eco:spare_share" \
+    "python3 scripts/spare_distance.py $(ECO_RESULTS)/6_final.def --unused-only --pending signoff/pending --open-key spares:itacare_eco:unused_share" \
     "python3 scripts/scan_flush.py $(ECO_RESULTS)/6_final.v --level itacare" \
     "python3 tools/reset_x_check.py --level itacare --netlist $(ECO_RESULTS)/6_final.v --netlist $(call results,trx)/6_final.v" \
     "python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk --def $(ECO_RESULTS)/6_final.def --lef $(TRX_VIEWS)/trx.lef" \

@@ -18,9 +18,7 @@ module eco_southwest (
     input  logic        level_zero,
     input  logic        offset_11_4_zero,
     input  logic        bus_wdata_1,
-    input  logic        sw_wait,
-    input  logic        n1_ack,
-    input  logic        c1_ack,
+    input  logic        sw_done_n,
     input  logic        ne_wait,
     input  logic        ne_ack_seen,
 
@@ -62,7 +60,7 @@ module eco_southwest (
     assign part_gate = part_gate_old || northeast_write;
 
     // a northeast write is acknowledged when the northeast stage answers
-    assign done    = (sw_wait && (n1_ack || c1_ack)) || (ne_wait && ne_ack_seen);
+    assign done    = !sw_done_n || (ne_wait && ne_ack_seen);
     assign respond = northeast_write ? done : respond_old;
 
     assign rdata_1_d = rdata_1_d_old || (status_read && (bus_addr[0] ? flag[3] : flag[2]));
@@ -81,7 +79,7 @@ module eco_northeast (
     input  logic       reg_we,
     input  logic [3:0] reg_addr,
     input  logic       reg_wdata_1,
-    input  logic       n0_ack,
+    input  logic       n0_ack_n,
     input  logic       c0_ack,
 
     input  logic       rdata_1_d_old,
@@ -102,7 +100,7 @@ module eco_northeast (
     assign frame_status = reg_addr[3] && !reg_addr[2] && !reg_addr[1];
 
     assign rdata_1_d = rdata_1_d_old ||
-                       (!n0_ack && !c0_ack && frame_status && (reg_addr[0] ? flag[1] : flag[0]));
+                       (n0_ack_n && !c0_ack && frame_status && (reg_addr[0] ? flag[1] : flag[0]));
 
     assign loss     = in_sync & enabled & ~in_sync_d;
     assign clear[0] = status_read && reg_we && frame_status && !reg_addr[0] && reg_wdata_1;

@@ -1,5 +1,5 @@
 {
-  "comment": "Where the logic of eco/sync_lost_patch.sv meets the released top: an input takes the net on a pin (its value before the ECO; level_zero and offset_11_4_zero are the released register file's decodes of bus_addr[15:12] == 0 and bus_addr[11:4] == 0), an output takes over pins or every load of the net on a pin, and a flag is a spare scan flop beside the named register, on that register's reset and an ungated leaf of its clock.",
+  "comment": "Where the logic of eco/sync_lost_patch.sv meets the released top: an input takes the net on a pin (its value before the ECO; level_zero and offset_11_4_zero are the released register file's decodes of bus_addr[15:12] == 0 and bus_addr[11:4] == 0, sw_done_n its NAND of sw_wait with the southwest partitions' acknowledges, n0_ack_n the northeast stage's inverted n0 acknowledge, so that no net routed on TopMetal1 is touched), an output takes over pins or every load of the net on a pin, and a flag is a spare scan flop beside the named register, on that register's reset and an ungated leaf of its clock.",
   "regions": {
     "southwest": {
       "module": "eco_southwest",
@@ -10,9 +10,7 @@
         "level_zero":       "u_regs._0361_/X",
         "offset_11_4_zero": "u_regs._0348_/Y",
         "bus_wdata_1":  "u_host.bus_wdata[1]$_DFF_PN0_/Q",
-        "sw_wait":      "u_regs.sw_wait$_DFFE_PN0P_/Q",
-        "n1_ack":       "u_trx_n1/reg_ack",
-        "c1_ack":       "u_trx_c1/reg_ack",
+        "sw_done_n":    "u_regs._0399_/Y",
         "ne_wait":      "u_regs.ne_wait$_DFFE_PN0P_/Q",
         "ne_ack_seen":  "u_regs.ne_ack_seen$_DFF_PN0_/Q",
         "ne_req_d_old":  "u_regs.ne_req$_DFF_PN0_/D",
@@ -46,7 +44,7 @@
         "reg_we":        "u_bus_ne.reg_we$_DFF_PN0_/Q",
         "reg_addr[*]":   "u_bus_ne.reg_addr[*]$_DFF_PN0_/Q",
         "reg_wdata_1":   "u_bus_ne.reg_wdata[1]$_DFF_PN0_/Q",
-        "n0_ack":        "u_trx_n0/reg_ack",
+        "n0_ack_n":      "u_bus_ne._212_/Y",
         "c0_ack":        "u_trx_c0/reg_ack",
         "rdata_1_d_old": "u_bus_ne.bus_rdata[1]$_DFF_PN0_/D",
         "in_sync[0]":   "u_fr0.in_sync$_DFFE_PN0P_/Q",

@@ -393,20 +393,75 @@ def main():
                         points_of.append(plan.location(flags[[k for k, f in spec["flags"].items() if f is flag][0]]))
             return tuple(sum(p[i] for p in points_of) / len(points_of) for i in (0, 1))
 
-        for _ in range(4):
-            moved = 0
+        # Then pairwise improvement of the wire: a gate moves to another
+        # unused spare of its kind, or swaps with a gate of its kind, while
+        # that shortens the half-perimeter sum of the patch's nets, whose
+        # fixed ends are the released pins and the flags.
+        fixed = defaultdict(list)
+        for name in {n for gate in gates for n in gate["pins"].values()}:
+            if name in port_net and port_net[name] not in new_nets:
+                net = port_net[name]
+                fixed[name].append(plan.net_location(net))
+            if name in moves:
+                fixed[name].extend(plan.location(inst) for inst, _ in moves[name])
+            for index, flag in spec["flags"].items():
+                if name in (flag["q"], flag["d"]):
+                    fixed[name].append(plan.location(flags[index]))
+        members = defaultdict(set)
+        for gate in gates:
+            for name in gate["pins"].values():
+                members[name].add(gate["name"])
+        gates_by_name = {gate["name"]: gate for gate in gates}
+
+        def net_length(name):
+            points_of = list(fixed[name]) + [plan.location(placed[g]) for g in members[name]]
+            if len(points_of) < 2:
+                return 0.0
+            xs = [p[0] for p in points_of]
+            ys = [p[1] for p in points_of]
+            return (max(xs) - min(xs)) + (max(ys) - min(ys))
+
+        def gate_length(*names):
+            nets_of = set()
+            for name in names:
+                nets_of |= set(gates_by_name[name]["pins"].values())
+            return sum(net_length(net) for net in nets_of)
+
+        for _ in range(20):
+            improved = False
             for gate in sorted(gates, key=lambda g: g["name"]):
-                target = gate_target(gate)
-                current = placed[gate["name"]]
-                candidates = plan.unused_spares(region, gate["master"]) + [current]
-                best = plan.nearest(candidates, target)
-                if best != current and math.dist(plan.location(best), target) < math.dist(plan.location(current), target) - 1.0:
+                name = gate["name"]
+                current = placed[name]
+                before = gate_length(name)
+                best = (before, None, None)
+                for spare in plan.unused_spares(region, gate["master"]):
+                    placed[name] = spare
+                    length = gate_length(name)
+                    if length < best[0] - 0.5:
+                        best = (length, spare, None)
+                placed[name] = current
+                for other in gates:
+                    if other is gate or other["master"] != gate["master"]:
+                        continue
+                    pair_before = gate_length(name, other["name"])
+                    placed[name], placed[other["name"]] = placed[other["name"]], placed[name]
+                    pair_after = gate_length(name, other["name"])
+                    placed[name], placed[other["name"]] = placed[other["name"]], placed[name]
+                    gain = pair_before - pair_after
+                    if gain > 0.5 and before - gain < best[0]:
+                        best = (before - gain, None, other["name"])
+                if best[1] is not None:
                     plan.used_spares.discard(current)
-                    plan.used_spares.add(best)
-                    placed[gate["name"]] = best
-                    moved += 1
-            if not moved:
+                    plan.used_spares.add(best[1])
+                    placed[name] = best[1]
+                    improved = True
+                elif best[2] is not None:
+                    placed[name], placed[best[2]] = placed[best[2]], placed[name]
+                    improved = True
+            if not improved:
                 break
+        total = sum(net_length(name) for name in members)
+        plan.report.append(f"  patch wire, half-perimeter sum: {total:,.0f} um")
         for gate in gates:
             spare = placed[gate["name"]]
             plan.report.append(f"  gate {gate['name']:<6} {gate['master']:<16} -> {spare} "

@@ -27,7 +27,7 @@ gds   = "build/flow/itacare/results/ihp-sg13g2/itacare/eco/6_final.gds"
 [frozen]
 start  = "build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["TopMetal2", "TopVia2"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 reason = "release 1.1 is a metal-only ECO on release 1.0's routed top: spare cells are reconnected and the changed nets routed again, and no cell is added, removed or moved"
 
 [[goal]]

@@ -34,7 +34,8 @@ proc eco_connect { inst_name pin net_name } {
     $inst setDoNotTouch $kept
 }
 
-# Global routing as the flow set it up, on the same layers
+# Global routing as the flow set it up, on the same layers: nets that the
+# router moves aside may need TopMetal1 over the partitions
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
