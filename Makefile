@@ -331,8 +331,10 @@ HOST_UNRESET := u_host.cmd_* u_host.we_in* u_host.addr_in* u_host.wdata_in*
 
 # Each check runs even when one before it fails; the target fails at the end
 # if any did, and build/signoff/summary.txt lists them. SIGNOFF_FLAGS passes
-# --release or --record to both sign-off runs.
+# --release or --record to the sign-off runs, ECO_SIGNOFF_FLAGS to the ECO
+# level's alone (by default the same).
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_CHECKS = \
     "signoff run signoff/trx.toml --out build/signoff/trx $(SIGNOFF_FLAGS)" \
     "python3 scripts/spare_distance.py $(call results,trx)/6_final.def" \
@@ -347,7 +349,7 @@ SIGNOFF_CHECKS = \
     "python3 scripts/check_no_reset.py $(TOP_RESULTS)/6_final.v $(HOST_UNRESET)" \
     "$(MAKE) flat-timing" \
     "$(MAKE) flat-drop" \
-    "signoff run signoff/itacare_eco.toml --out build/signoff/itacare_eco $(SIGNOFF_FLAGS)" \
+    "signoff run signoff/itacare_eco.toml --out build/signoff/itacare_eco $(ECO_SIGNOFF_FLAGS)" \
     "python3 scripts/spare_distance.py $(ECO_RESULTS)/6_final.def --unused-only --pending signoff/pending --open-key spares:itacare_eco:unused_share" \
     "python3 scripts/scan_flush.py $(ECO_RESULTS)/6_final.v --level itacare" \
     "python3 tools/reset_x_check.py --level itacare --netlist $(ECO_RESULTS)/6_final.v --netlist $(call results,trx)/6_final.v" \
