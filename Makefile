@@ -357,7 +357,8 @@ SIGNOFF_CHECKS = \
     "python3 scripts/supply_sources.py $(ECO_RESULTS)/6_final.def --check signoff/itacare_eco.toml" \
     "python3 scripts/check_no_reset.py $(ECO_RESULTS)/6_final.v $(HOST_UNRESET)" \
     "$(MAKE) flat-timing FLAT_TOP=$(ECO_RESULTS) FLAT_DIR=build/checks/flat_eco" \
-    "$(MAKE) flat-drop DROP_TOP_DEF=$(ECO_RESULTS)/6_final.def DROP_TOP_SIGNOFF=build/signoff/itacare_eco DROP_DIR=build/checks/flat_drop_eco"
+    "$(MAKE) flat-drop DROP_TOP_DEF=$(ECO_RESULTS)/6_final.def DROP_TOP_SIGNOFF=build/signoff/itacare_eco DROP_DIR=build/checks/flat_drop_eco" \
+    "$(MAKE) mask-diff"
 
 # A check that exits with 3 has found a shortfall that the pending list
 # holds open; the target still fails on any other exit but 0.
@@ -400,6 +401,19 @@ flat-timing:
 	cat $(FLAT_DIR)/*_*.txt | grep '^FLAT' | tee $(FLAT_DIR)/summary.txt
 	@awk '$$5 < 0 || $$9 < 0 { print "FLAT FAIL negative slack: " $$0; bad = 1 } \
 	    END { if (NR != 6) { print "FLAT FAIL " NR " of 6 modes and corners"; bad = 1 }; exit bad }' $(FLAT_DIR)/summary.txt
+
+# The GDS layers that the ECO changed, against the rebuilt release top: only
+# the routing layers up to Metal5, the vias between them and their fill may
+# differ, and every cell must stand as released. TopVia1 to TopMetal2 are
+# held by the ECO level's frozen table as well.
+MASK_ALLOW := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5,Metal1 fill,Metal2 fill,Metal3 fill,Metal4 fill,Metal5 fill
+
+.PHONY: mask-diff
+mask-diff:
+	mkdir -p build/checks
+	python3 scripts/mask_diff.py $(TOP_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds --top itacare \
+	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --allow "$(MASK_ALLOW)" | tee build/checks/mask_diff.txt; \
+	    exit $${PIPESTATUS[0]}
 
 # Worst register-to-register paths inside the partition, and those from and
 # to its SRAMs, at the slow corner in the functional mode, for the run records
