@@ -82,7 +82,7 @@ anything.
 
 The layouts are unchanged and were not rebuilt. Release 1.0.1 is the design
 of commit ``5266a89`` with this fix of ``make signoff`` (commit
-``TODO-COMMIT``).
+``822a8ac``).
 
 5. Not checked
 ==============
