@@ -71,12 +71,12 @@ layout run that covers it. A finding marked open has no passing run yet.
          by 32/4,096 of a step, not the 32 steps (1.5                gains kp 3, ki 3; detector gain, bandwidth and
          cycles) that section 4.1 states, and bounds                 tracking range in section 4.1
          tracking to about 4 ppm
-   E1    Writes of 0x008 and 0x009 end at the southwest    High      Writes of 0x008 and 0x009 travel over the existing    Bench run ``traffic``, which sets and       open
+   E1    Writes of 0x008 and 0x009 end at the southwest    High      Writes of 0x008 and 0x009 travel over the existing    Bench run ``traffic``, which sets and       closed
          register file and are acknowledged there, while             northeast bus, whose stage decodes the clear and      clears the flag of directions 0 and 2
          the flags of directions 0 and 1 stand in the                acknowledges the write
          northeast, about 1,500 um away across a channel
          without cells, so their clear reaches nothing
-   E2    The nearest clock of a regenerator is a branch    Medium    Each flag takes an ungated core-clock leaf, its       ECO-level sign-off: equivalence (clock      open
+   E2    The nearest clock of a regenerator is a branch    Medium    Each flag takes an ungated core-clock leaf, its       ECO-level sign-off: equivalence (clock      closed
          gated by payload and closed where a loss is                 region's reset net and a ``scan_en`` net, each with   gates proved as enables), timing and
          detected, so the flag never sets. The nearest               fanout to spare. Hold is closed at the fast corner    electrical checks
          free leaf, reset and ``scan_en`` nets may                   with spare buffers
@@ -86,11 +86,11 @@ layout run that covers it. A finding marked open has no passing run yet.
          and at least 145 um2 of logic leave at most                 and its share under 2% stands as a listed miss with
          1.995% unused, and used spares lose their tied              its figure and reason
          inputs
-   E4    The frozen check holds unchanged whatever         Medium    ``layers`` names the layers that must stay as         ECO-level sign-off frozen check, with       open
+   E4    The frozen check holds unchanged whatever         Medium    ``layers`` names the layers that must stay as         ECO-level sign-off frozen check, with       closed
          ``layers`` names. Listing the changed metal                 released (TopMetal2, TopVia2 and their fill). Held    goals of zero cells added, removed and
          layers fails on the ECO's own wiring and leaves             nets are kept as special wiring while the changed     moved
          TopMetal2 and the grid unchecked                            nets route, and only changed layers are refilled
-   E5    255 losses take about 3 x 10^8 cycles, far past   Medium    Unit test of the patched regenerator and flag         Unit test ``tests/eco_flag``, fed one       open
+   E5    255 losses take about 3 x 10^8 cycles, far past   Medium    Unit test of the patched regenerator and flag         Unit test ``tests/eco_flag``, fed one       closed
          the bench's time. A flag set from the counter's             logic: a loss after saturation, a loss in the         nibble a cycle
          increment passes the bench and equivalence and              clearing cycle, a write with ``wdata[1]`` = 0,
          fails after the 255th loss, and a loss in the               ``frame_enable`` falling in sync, each reset
@@ -101,8 +101,10 @@ layout run that covers it. A finding marked open has no passing run yet.
 =========
 
 The closed findings rest on the runs below, all on the RTL at the commit
-named in the README. Findings E1 to E5 rest on the ECO level's runs, whose
-figures are still to be entered.
+named in the README. Findings E1 to E5 rest on run 13, the release 1.1 run
+(``make signoff`` on a clean checkout of commit ``f2c0423``), and on the
+unit test ``tests/eco_flag`` of the same commit. E3 stays open: its
+shortfall is listed in ``signoff/pending``.
 
 .. table::
 
@@ -151,21 +153,34 @@ figures are still to be entered.
             96.64 cycles. ``test_ted_gain_matches_specification``: -0.906 per
             step. ``test_loop_rtl_matches_model``: 60,000 cycles of random
             errors, gains and limits, equal in every cycle
-   E1       Status: open until the ECO level's sign-off run. ``traffic`` on
-            the patched RTL and the ECO's netlist, flag of directions 0 and 2
-            set and cleared: TODO-FIGURE
-   E2       Status: open until the ECO level's sign-off run. Equivalence of
-            the ECO's netlist with the patched RTL: TODO-FIGURE. Worst setup
-            and hold slack at the slow and fast corners: TODO-FIGURE. Slew,
-            capacitance and fanout violations: TODO-FIGURE
-   E3       Status: open until the ECO level's sign-off run. Unused spare
-            share TODO-FIGURE% (listed miss), worst distance TODO-FIGURE um
-   E4       Status: open until the ECO level's sign-off run. Frozen check:
-            cells added, removed and moved TODO-FIGURE, changed layers
-            TODO-FIGURE
-   E5       Status: open until the ECO level's sign-off run.
-            ``tests/eco_flag``: TODO-FIGURE, and the failure with the flag
-            set from the counter's increment: TODO-FIGURE
+   E1       Run 13: ``traffic`` passes on the patched RTL and on the ECO's
+            netlist from three random starts and all ones. Directions 0, 2
+            and 3 read 0x00020102 after their loss; four writes of
+            FRAME_STATUS[0] took 134 cycles to acknowledge against 112 for
+            JB_START; direction 0 clears through the northeast stage and
+            direction 2 through the southwest, each alone. The sign-off
+            fault ``eco_clear_unconnected`` (the clear left unconnected)
+            fails ``traffic`` on the ECO's netlist from every start
+   E2       Run 13: equivalence of the ECO's netlist with the patched RTL, 6
+            of 6 items (94 outputs; next states, clocks and resets of 2,774
+            registers; 956 SRAM inputs). Worst setup +0.483 ns (func, slow)
+            and hold +0.064 ns (shift and capture, fast), 60 of 60 slack
+            items; slew, capacitance and fanout 28 of 28. Each flag's clock,
+            reset and ``scan_en`` net drives 8 loads or fewer (ECO plan)
+   E3       Open, listed miss. Run 13: unused spare share 1.67% (5,746 of
+            344,819 um2), worst distance 130.8 um, every spare input tied
+            (506 of 506)
+   E4       Run 13: frozen check 10 of 10, 0 cells added, removed, resized
+            and moved, 198 nets rerouted; TopVia1, TopMetal1, TopVia2,
+            TopMetal2 and the base layers 0 changes. ``make mask-diff`` on
+            the GDS: Metal1 to Metal5, Via1 to Via4 and the fill of Metal2 to
+            Metal5 changed, every other layer and cell as released. The
+            sign-off fault ``eco_cell_moved`` fails the frozen check
+   E5       ``tests/eco_flag``: 2,310,344 cycles, 266 losses (52 in a clearing
+            cycle), 225 clears, 1,471 direct checks, flag equal to the model
+            in every cycle. With the flag set from the counter's increment
+            condition it fails 13 of 1,471 checks, from the 256th loss on;
+            with a clear that beats a loss it fails 105
    =======  ==================================================================
 
 An earlier issue of this table cited a bench of the register port alone

@@ -926,7 +926,10 @@ closed at both corners with 5% OCV using spare buffers only.
 
 The masks that change are the top's routing metal and via layers, at most
 Metal1 to TopMetal1 with the vias between them, and their fill. The base
-layers, TopMetal2 and TopVia2 stay as released.
+layers, TopMetal2 and TopVia2 stay as released. As built, the ECO changed
+Metal1 to Metal5 and the vias between them only: no rerouted net touches
+TopMetal1, and the frozen check holds TopVia1, TopMetal1, TopVia2 and
+TopMetal2 as released (run 13).
 
 8.5 Spare Share
 ---------------
@@ -965,7 +968,8 @@ database.
 A loss needs a hunt and two missed sync words, about four frames of
 280,000 core cycles, so 255 losses take about 3 x 10^8 cycles. The
 saturated counter and a loss in the clearing cycle are therefore out of
-the top-level testbench's reach, and a unit test covers them.
+the top-level testbench's reach, and a unit test covers them. The flag
+phase lengthens ``traffic`` from 3.64 to 6.33 ms of simulated time.
 
 .. table::
 
@@ -982,23 +986,39 @@ the top-level testbench's reach, and a unit test covers them.
 8.8 What Was Run
 ----------------
 
-The figures of release 1.1 are entered from the ECO level's sign-off run.
-Until then the checks below stand open.
+The figures of release 1.1 come from run 13: ``make signoff`` on a clean
+checkout of commit ``f2c0423``, which rebuilt every level and ran the
+sign-off command on the partition, the release top and the ECO top, and
+every project check on both tops. The unit test's figures come from a run
+of ``tests/eco_flag`` in the clone of the same commit in which the landing
+checks passed.
 
 .. table::
 
-   ======================================================  ==========================
+   ======================================================  ==================================================
    Check                                                   Result
-   ======================================================  ==========================
-   ``tests/eco_flag``                                      TODO-FIGURE
-   ``traffic`` on the patched RTL                          TODO-FIGURE
-   Testbench on the ECO's netlist                          TODO-FIGURE
-   Equivalence of the ECO's netlist with the patched RTL   TODO-FIGURE
-   Setup and hold, every mode, slow and fast corners       TODO-FIGURE
-   Slew, capacitance and fanout                            TODO-FIGURE
-   Frozen check: cells added, removed and moved            TODO-FIGURE
-   Frozen check: layers held as released                   TODO-FIGURE
-   Unused spare share (listed miss) and worst distance     TODO-FIGURE
-   Top scan chain lengths                                  TODO-FIGURE
-   DRC and LVS on the filled GDS                           TODO-FIGURE
-   ======================================================  ==========================
+   ======================================================  ==================================================
+   ``tests/eco_flag``                                      Pass: 2,310,344 cycles, 266 losses (52 in a
+                                                           clearing cycle), 225 clears, flag equal to the
+                                                           model in every cycle; fails with the flag set
+                                                           from the counter's increment condition (13 of
+                                                           1,471 checks) and with a clear that beats a loss
+   ``traffic`` on the patched RTL                          Pass, 0 errors; directions 0, 2 and 3 set,
+                                                           cleared by a northeast write, a southwest write
+                                                           and the core reset
+   Testbench on the ECO's netlist                          Pass: all ten runs from three random starts and
+                                                           all ones, memory BIST among them
+   Equivalence of the ECO's netlist with the patched RTL   Pass: 94 outputs, 2,774 registers, 956 SRAM
+                                                           inputs
+   Setup and hold, every mode, slow and fast corners       Pass, 60 of 60: setup +0.483 ns (func, slow),
+                                                           hold +0.064 ns (shift and capture, fast)
+   Slew, capacitance and fanout                            Pass, 28 of 28
+   Frozen check: cells added, removed and moved            0, 0 and 0 (0 resized); 198 nets rerouted
+   Frozen check: layers held as released                   Base layers, TopVia1, TopMetal1, TopVia2,
+                                                           TopMetal2: 0 changes. GDS: Metal1 to Metal5,
+                                                           Via1 to Via4 and the fill of Metal2 to Metal5
+                                                           changed (``make mask-diff``)
+   Unused spare share (listed miss) and worst distance     1.67% (5,746 of 344,819 um2), 130.8 um
+   Top scan chain lengths                                  693, 695, 695 and 691 registers, all flush
+   DRC and LVS on the filled GDS                           Pass (3 of 3 and 11 of 11 items)
+   ======================================================  ==================================================

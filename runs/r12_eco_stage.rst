@@ -46,36 +46,43 @@ release's own figure). The frozen check ran at steps a, g and h and found
 2. What decided each step
 =========================
 
-a. The worst path ran from ``u_host.bus_addr[4]`` through ten spare gates
-   to the flag of direction 2, 0.80 ns short. The register outputs drove
-   186 fF (0.96 ns slew), and each gate of the decode sat in another spare
-   group, since a group holds one gate of each kind. Equivalence with the
-   patched RTL passed (6 of 6 items), so the logic was right and the wire
-   was the cost.
-b. The released register file already decodes ``bus_addr[15:12] == 0``
-   (``u_regs._0361_``) and ``bus_addr[11:4] == 0`` (``u_regs._0348_``).
-   Tapping them took ten gates off the southwest patch and the path from
-   ten to eight spare gates.
-c. Buffers taken from the nearest free group, often 150 um from the gate
-   that they serve, added a second long wire: an ``o21ai_1`` drove a buffer
-   in another group at a slew of 2.70 ns (limit 2.507), and
-   ``u_host.bus_addr[0]`` drove 316.6 fF (limit 300).
-d. and e. A buffer is taken only from the driving gate's own group, and the
-   ``o21ai_1`` gates, the weakest kind, come first: the 1.23 ns stage of the
-   ``o21ai_1`` that drove 83 fF towards the flag of direction 2 went.
-f. Two nets that the patch tapped, the acknowledges of ``u_trx_n0`` and
-   ``u_trx_c1``, were routed on TopMetal1 in the release, so rerouting them
-   changed TopMetal1. The patch now taps the released decodes of them
-   (``u_bus_ne._212_``, ``u_regs._0399_``) instead. Holding the routing to
-   Metal5 left 182 shorts, most over the partitions, where nets that the
-   router moved aside need the TopMetal1 lanes; keeping the old wires of
-   the two nets left 191. Both were dropped.
-g. With the flow's layers and the new taps, no rerouted net touches
-   TopMetal1, and the frozen check holds TopMetal1 and TopVia1 as well (10
-   of 10 items). The new spare choice lengthened the worst path again.
-h. Moving and swapping gates by the patch's half-perimeter wire (southwest
-   13,335 um, northeast 7,097 um) shortened the zig-zag of the worst path.
-   This is the ECO of release 1.1; its sign-off is run 13.
+**a.** The worst path ran from ``u_host.bus_addr[4]`` through ten spare gates
+to the flag of direction 2, 0.80 ns short. The register outputs drove
+186 fF (0.96 ns slew), and each gate of the decode sat in another spare
+group, since a group holds one gate of each kind. Equivalence with the
+patched RTL passed (6 of 6 items), so the logic was right and the wire
+was the cost.
+
+**b.** The released register file already decodes ``bus_addr[15:12] == 0``
+(``u_regs._0361_``) and ``bus_addr[11:4] == 0`` (``u_regs._0348_``).
+Tapping them took ten gates off the southwest patch and the path from
+ten to eight spare gates.
+
+**c.** Buffers taken from the nearest free group, often 150 um from the gate
+that they serve, added a second long wire: an ``o21ai_1`` drove a buffer
+in another group at a slew of 2.70 ns (limit 2.507), and
+``u_host.bus_addr[0]`` drove 316.6 fF (limit 300).
+
+**d. and e.** A buffer is taken only from the driving gate's own group, and the
+``o21ai_1`` gates, the weakest kind, come first: the 1.23 ns stage of the
+``o21ai_1`` that drove 83 fF towards the flag of direction 2 went.
+
+**f.** Two nets that the patch tapped, the acknowledges of ``u_trx_n0`` and
+``u_trx_c1``, were routed on TopMetal1 in the release, so rerouting them
+changed TopMetal1. The patch now taps the released decodes of them
+(``u_bus_ne._212_``, ``u_regs._0399_``) instead. Holding the routing to
+Metal5 left 182 shorts, most over the partitions, where nets that the
+router moved aside need the TopMetal1 lanes; keeping the old wires of
+the two nets left 191. Both were dropped.
+
+**g.** With the flow's layers and the new taps, no rerouted net touches
+TopMetal1, and the frozen check holds TopMetal1 and TopVia1 as well (10
+of 10 items). The new spare choice lengthened the worst path again.
+
+**h.** Moving and swapping gates by the patch's half-perimeter wire (southwest
+13,335 um, northeast 7,097 um) shortened the zig-zag of the worst path.
+This is the ECO of release 1.1; its sign-off is run 13, in which the
+frozen check counted 198 nets rerouted on a clean build.
 
 3. The ECO as landed (step h)
 =============================
@@ -100,7 +107,8 @@ The flags are ``spare_northeast_0_2_flop`` and ``spare_northeast_0_4_flop``
 of the core clock (root ``_0741_``, after the clock select), its region's
 reset and a scan enable net, each net then at 8 loads or fewer. Each is
 stitched between two registers of the core clock whose link it cuts; the
-top's chains grow from 691 to 693 registers to 693, 695, 695 and 691.
+top's chains grow from 693, 693, 693 and 691 registers to 693, 695, 695 and
+691 (floorplan check of run 13, in its order).
 
 The changed area of each region, the rerouted nets and the cells on them
 only, is drawn in ``runs/images/itacare_eco_southwest.png`` and
