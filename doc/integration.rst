@@ -418,3 +418,71 @@ The following was not run or is not final:
 * The hand-off views and their read-back (``make views-check``, 123 port
   groups within 2% of the period at three corners) were run after the first
   release run on its build, not inside ``make signoff``.
+
+10. Release 1.1
+===============
+
+Release 1.1 changes the top by a metal-only ECO and leaves the partition,
+the outline, the pins and every cell's place as released. The views that
+``make views`` builds are those of release 1.1: they are taken from the
+ECO's database (``build/flow/itacare/results/ihp-sg13g2/itacare/eco``) and
+the parasitics of the ECO level's sign-off run. The figures of this section
+come from the release 1.1 run, run 13 (``runs/r13_eco_signoff.rst``).
+
+10.1 Changed Register
+---------------------
+
+FRAME_STATUS[d] (top address 0x008 + d) gains bit 1, ``sync_lost``, which
+the host clears by writing 1 to it. The interface specification, sections
+3.4 and 4.3, gives the field and the outcome of every case. Software that
+wrote FRAME_STATUS in release 1.0, where writes were dropped, now clears the
+flag when bit 1 of its data is 1. A write of FRAME_STATUS[0] or [1] is
+acknowledged six core cycles after its request instead of one, since the
+northeast bus stage decodes it; every other access keeps its timing.
+
+10.2 Spares Used and Left
+-------------------------
+
+The ECO used 69 spare cells of the top and none of the partition's. Each
+used cell keeps its place, and its tie connections were replaced by the
+patch's nets. The table counts the spares of each kind from the ECO
+stage's plan (``build/eco/stage/plan.txt``) against the groups of
+section 8.
+
+.. table::
+
+   ==================  =====================================================================  ==========  ==========
+   Place               Used                                                                   Used cells  Left cells
+   ==================  =====================================================================  ==========  ==========
+   Northeast region    sdfrbpq_1 2, nand2_2 7, inv_4 4, nor2_2 2, o21ai_1 5, mux2_2 1,        25          78
+                       a21oi_2 1, buf_4 3
+   Southwest region    sdfrbpq_1 2, nand2_2 9, inv_4 10, nor2_2 4, o21ai_1 9, mux2_2 1,       44          89
+                       a21oi_2 2, buf_4 7
+   AFE strips          none                                                                   0           29
+   Each partition      none                                                                   0           390
+   ==================  =====================================================================  ==========  ==========
+
+The unused spares of the top are 1.68% of its cell area, under the 2% that
+the specification asks for, since a metal-only change uses spares and
+cannot add them. The project lists this as an open item of release 1.1.
+Every cell of the top is still within 150 um of an unused spare.
+
+10.3 Masks Changed
+------------------
+
+Only the top's routing layers Metal1 to Metal5, the vias between them and
+their fill changed. The base layers, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 are as released, and the partition's layout is the released one.
+The sign-off frozen check compares the ECO's layout with the rebuilt
+release layout.
+
+10.4 Scan Chains
+----------------
+
+Each flag is stitched into the nearest top chain of the core clock. The
+floorplan check of run 13 read the top's chains as 693, 695, 695 and 691
+registers, against 693, 693, 693 and 691 in release 1.0, in the check's
+order; two chains took two flags each, and every chain flushes exactly
+(scan flush of the ECO's netlist). The partitions' chains are unchanged.
+The longest chain is still a partition's (904 registers), so the load time
+of section 7 holds.
