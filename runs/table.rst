@@ -31,6 +31,10 @@ and decap.
    09   itacare  sign-off       1.071      0.000      0.065     0         0 deck            344,819
    10   trx      release        0.463      0.000      0.061     9         0 deck            504,821
    10   itacare  release        1.071      0.000      0.065     0         0 deck            344,819
+   12   itacare  ECO, step h    0.483      0.000      0.066     --        0 router          344,819
+   13   trx      release        0.463      0.000      0.061     9         0 deck            504,821
+   13   itacare  release        1.071      0.000      0.065     0         0 deck            344,819
+   13   ECO top  sign-off       0.483      0.000      0.064     --        0 deck            344,819
    ===  =======  =============  =========  =========  ========  ========  ================  ========
 
 Run 01 slack is the synthesis estimate with ideal clocks, and its area
@@ -44,4 +48,10 @@ Run 08 gives the flow's slack of the first layouts at the 52% outline (the
 top's hold, with the scan clock included, was met at sign-off), and its
 deck markers are the partition's TopVia1 spacing beside an SRAM edge. Run 09
 gives the sign-off command's slack of the rebuilt layouts, and run 10 that of
-the release runs under ``--release``, on the same layouts.
+the release runs under ``--release``, on the same layouts. Run 12 gives the
+ECO stage's last step as ``signoff run --only frozen,slack,electrical``
+judged it in a working build, and run 13 the release 1.1 run: the partition
+and the release top under ``--release`` again, and the ECO top (release
+1.1, same cells and cell area as the release top) by the whole sign-off
+command with ``--record``; later runs of the ECO level on the same build
+passed without flags and under ``--release``.
