@@ -503,7 +503,7 @@ integration-figures:
 # sign-off command's helper.
 VIEWS        := build/views
 VIEW_RESULTS ?= $(ECO_RESULTS)
-TOP_FINAL    := $(VIEW_RESULTS)/6_final.odb
+TOP_FINAL    = $(VIEW_RESULTS)/6_final.odb
 VIEW_CORNERS := slow typ fast
 
 # The parasitics of each corner are those that the ECO level's sign-off run
