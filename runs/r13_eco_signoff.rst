@@ -245,6 +245,20 @@ level of over 10,000 cells, as it did at the partition and the release top
 in the release run; the ECO level's runs without ``--release`` ran them and
 passed.
 
+5.1 Hand-off views of release 1.1
+---------------------------------
+
+``make views`` failed at first: the database path of the views (set with
+``:=`` ahead of the ECO's results folder) came out empty, so the first
+session stopped on ``/6_final.odb``. With the path set when the recipe runs
+(commit after ``a90abb9``), ``make views THREADS=8`` built the views from
+the ECO's database and the ECO level's sign-off parasitics (the GDS is the
+ECO's, 95,723,854 bytes), and ``make views-check THREADS=8`` read them back:
+
+.. code-block:: text
+
+   VIEWS PASS 123 port groups agree with sign-off within 2% of their clock period
+
 6. Pictures
 ===========
 

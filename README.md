@@ -96,6 +96,7 @@ database, netlist, DEF, filled GDS and pictures of the changed area.
 | Faults | a clear left unconnected fails the bench on the ECO's netlist; a moved cell fails the frozen check |
 | Drop, power | sign-off drop 0.593%, flat drop 0.74% and 0.79%, 131.06 mW |
 | Scan | 4 top chains of 693, 695, 695 and 691 registers (release 693, 693, 693, 691), all flush exactly |
+| Hand-off views | built from the ECO's database by `make views`; `make views-check`: 123 port groups agree with the ECO level's sign-off within 2% of the period at three corners |
 
 Open in release 1.1:
 
