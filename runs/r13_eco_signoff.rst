@@ -251,7 +251,7 @@ passed.
 ``make views`` failed at first: the database path of the views (set with
 ``:=`` ahead of the ECO's results folder) came out empty, so the first
 session stopped on ``/6_final.odb``. With the path set when the recipe runs
-(commit after ``a90abb9``), ``make views THREADS=8`` built the views from
+(commit ``9632cd1``), ``make views THREADS=8`` built the views from
 the ECO's database and the ECO level's sign-off parasitics (the GDS is the
 ECO's, 95,723,854 bytes), and ``make views-check THREADS=8`` read them back:
 

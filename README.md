@@ -8,7 +8,7 @@ decoder, transmit path) is hardened once and placed four times in the top
 (`itacare`: timing loop, frame regenerators, jitter buffers, memory BIST, test
 control and the host register port).
 
-**Release 1.1** (commit `ac61f88`, design and flow of commit `f2c0423`) adds
+**Release 1.1** (commit `9632cd1`, design and layout flow of commit `f2c0423`) adds
 a sticky sync-loss flag, bit 1 of FRAME_STATUS, by a metal-only ECO on the
 routed top of release 1.0 with spare cells alone. `make signoff THREADS=8
 SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--record` on a clean checkout of
@@ -62,10 +62,12 @@ figures within 2% of them.
 
 ## Release 1.1
 
-Release 1.1 is commit `ac61f88`. Its design, patches and flow are those of
-commit `f2c0423`, on which run 13 (`runs/r13_eco_signoff.rst`) ran; the
-commits after it add the ECO level's recorded figures, the mask comparison
-(`make mask-diff`) and documents.
+Release 1.1 is commit `9632cd1`. Its design, patches and layout flow are
+those of commit `f2c0423`, on which run 13 (`runs/r13_eco_signoff.rst`)
+ran; the commits after it add the ECO level's recorded figures (`ac61f88`),
+the mask comparison (`make mask-diff`), a fix of `make views` that let it
+find the ECO's database (`9632cd1`), and documents. None of them changes an
+input of a layout.
 
 The change: FRAME_STATUS[d] (0x008 + d) gains bit 1, `sync_lost`, set by
 every loss of sync of direction d, also once the loss counter has
