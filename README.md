@@ -93,7 +93,7 @@ database, netlist, DEF, filled GDS and pictures of the changed area.
 | Timing, ECO top | setup +0.483 ns (func, slow; release +1.071), hold +0.064 ns (shift and capture, fast; release +0.065), every mode and corner with 5% OCV |
 | Timing across both levels | functional setup +0.441 ns (slow), hold +0.093 ns (fast) |
 | Equivalence | ECO netlist equal to the synthesized patched RTL: 94 outputs, 2,774 registers, 956 SRAM inputs |
-| Bench | 10 runs on the patched RTL and on the ECO's netlist from four starts; memory BIST passes on the final netlist |
+| Bench | all 10 runs pass on the patched RTL, and on its synthesized netlist and the ECO's netlist from three random starts and all ones; memory BIST passes on the final netlist |
 | Unit test | `tests/eco_flag`: 2,310,344 cycles, 266 losses (52 in a clearing cycle), the flag equal to the patched model in every cycle; fails with the flag set from the counter's increment condition, and with a clear that beats a loss |
 | Faults | a clear left unconnected fails the bench on the ECO's netlist; a moved cell fails the frozen check |
 | Drop, power | sign-off drop 0.593%, flat drop 0.74% and 0.79%, 131.06 mW |
@@ -116,7 +116,8 @@ Open in release 1.1:
   path runs from `u_host.bus_addr[6]` through the patch's decode in spare
   gates to a flag. The spare choice is by wire length, not by timing.
 - A loss in the same cycle as its clear is shown only by the unit test; the
-  top-level bench cannot place the two in one cycle.
+  top-level bench does not place the two in one cycle, and with that case
+  planted wrong it still passes.
 - The sign-off draw of mutants placed none in the new logic; the new
   logic's planted faults are those of the unit test and the sign-off
   fault above.
