@@ -272,20 +272,17 @@ pictures: place-trx
 .PHONY: bench early floorplan-check model-test ci clean
 
 # The levels share one testbench; their mutants are drawn apart, so the
-# levels run side by side, the ECO level on the patched copy.
-.PHONY: bench-trx bench-itacare bench-itacare_eco
+# levels run side by side.
+.PHONY: bench-trx bench-itacare
 
-bench: eco-sources
-	$(MAKE) -j3 bench-trx bench-itacare bench-itacare_eco
+bench:
+	$(MAKE) -j2 bench-trx bench-itacare
 
 bench-trx:
 	signoff run signoff/trx.toml --only lock,design,bench,mutants --out build/signoff/trx.bench
 
 bench-itacare:
 	signoff run signoff/itacare.toml --only lock,design,bench,mutants --out build/signoff/itacare.bench
-
-bench-itacare_eco:
-	signoff run signoff/itacare_eco.toml --only lock,design,bench,mutants --out build/signoff/itacare_eco.bench
 
 # The top is not placed in these checks, so its early run reads its
 # synthesized netlist and the views of the placed partition.
@@ -298,7 +295,7 @@ floorplan-check: place-trx
 	python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk \
 	    $(if $(wildcard $(TOP_PLACED)),--def $(TOP_PLACED) --lef $(TRX_VIEWS)/trx.lef)
 
-model-test: eco-sources
+model-test:
 	python3 -m pytest -q tests/model tests/scripts tests/rtl_model tests/mbist tests/eco_flag
 
 # Landing checks in their order
@@ -331,10 +328,8 @@ HOST_UNRESET := u_host.cmd_* u_host.we_in* u_host.addr_in* u_host.wdata_in*
 
 # Each check runs even when one before it fails; the target fails at the end
 # if any did, and build/signoff/summary.txt lists them. SIGNOFF_FLAGS passes
-# --release or --record to the sign-off runs, ECO_SIGNOFF_FLAGS to the ECO
-# level's alone (by default the same).
+# --release or --record to the sign-off runs.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_CHECKS = \
     "signoff run signoff/trx.toml --out build/signoff/trx $(SIGNOFF_FLAGS)" \
     "python3 scripts/spare_distance.py $(call results,trx)/6_final.def" \
@@ -348,17 +343,7 @@ SIGNOFF_CHECKS = \
     "python3 scripts/supply_sources.py $(TOP_RESULTS)/6_final.def --check signoff/itacare.toml" \
     "python3 scripts/check_no_reset.py $(TOP_RESULTS)/6_final.v $(HOST_UNRESET)" \
     "$(MAKE) flat-timing" \
-    "$(MAKE) flat-drop" \
-    "signoff run signoff/itacare_eco.toml --out build/signoff/itacare_eco $(ECO_SIGNOFF_FLAGS)" \
-    "python3 scripts/spare_distance.py $(ECO_RESULTS)/6_final.def --unused-only --pending signoff/pending --open-key spares:itacare_eco:unused_share" \
-    "python3 scripts/scan_flush.py $(ECO_RESULTS)/6_final.v --level itacare" \
-    "python3 tools/reset_x_check.py --level itacare --netlist $(ECO_RESULTS)/6_final.v --netlist $(call results,trx)/6_final.v" \
-    "python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk --def $(ECO_RESULTS)/6_final.def --lef $(TRX_VIEWS)/trx.lef" \
-    "python3 scripts/supply_sources.py $(ECO_RESULTS)/6_final.def --check signoff/itacare_eco.toml" \
-    "python3 scripts/check_no_reset.py $(ECO_RESULTS)/6_final.v $(HOST_UNRESET)" \
-    "$(MAKE) flat-timing FLAT_TOP=$(ECO_RESULTS) FLAT_DIR=build/checks/flat_eco" \
-    "$(MAKE) flat-drop DROP_TOP_DEF=$(ECO_RESULTS)/6_final.def DROP_TOP_SIGNOFF=build/signoff/itacare_eco DROP_DIR=build/checks/flat_drop_eco" \
-    "$(MAKE) mask-diff"
+    "$(MAKE) flat-drop"
 
 # A check that exits with 3 has found a shortfall that the pending list
 # holds open; the target still fails on any other exit but 0.
@@ -367,8 +352,6 @@ signoff:
 	$(MAKE) final-trx
 	$(MAKE) views-trx TRX_VIEW_SOURCE=6_final
 	$(MAKE) final-itacare TRX_VIEW_SOURCE=6_final
-	$(MAKE) synth-eco
-	$(MAKE) eco-itacare
 	mkdir -p build/signoff && : > build/signoff/summary.txt
 	failed=0; for check in $(SIGNOFF_CHECKS); do \
 	    status=0; $$check || status=$$?; \
@@ -402,16 +385,17 @@ flat-timing:
 	@awk '$$5 < 0 || $$9 < 0 { print "FLAT FAIL negative slack: " $$0; bad = 1 } \
 	    END { if (NR != 6) { print "FLAT FAIL " NR " of 6 modes and corners"; bad = 1 }; exit bad }' $(FLAT_DIR)/summary.txt
 
-# The GDS layers that the ECO changed, against the rebuilt release top: only
-# the routing layers up to Metal5, the vias between them and their fill may
-# differ, and every cell must stand as released. TopVia1 to TopMetal2 are
-# held by the ECO level's frozen table as well.
-MASK_ALLOW := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5,Metal1 fill,Metal2 fill,Metal3 fill,Metal4 fill,Metal5 fill
+# The GDS layers that a metal-only ECO changed, against the released top:
+# only the routing layers up to Metal5, the vias between them and their fill
+# may differ, and every cell must stand as released.
+MASK_BEFORE ?= $(TOP_RESULTS)/6_final.gds
+MASK_AFTER  ?= $(ECO_RESULTS)/6_final.gds
+MASK_ALLOW  := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5,Metal1 fill,Metal2 fill,Metal3 fill,Metal4 fill,Metal5 fill
 
 .PHONY: mask-diff
 mask-diff:
 	mkdir -p build/checks
-	python3 scripts/mask_diff.py $(TOP_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds --top itacare \
+	python3 scripts/mask_diff.py $(MASK_BEFORE) $(MASK_AFTER) --top itacare \
 	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --allow "$(MASK_ALLOW)" | tee build/checks/mask_diff.txt; \
 	    exit $${PIPESTATUS[0]}
 
@@ -492,9 +476,7 @@ integration-figures:
 	    --top $(INTEGRATION_TOP) --partition $(INTEGRATION_PARTITION) --power $(INTEGRATION_POWER) \
 	    --clocks $(INTEGRATION_DIR)/clocks --drop $(INTEGRATION_DROP) | tee $(INTEGRATION_DIR)/tables.rst
 
-# Hand-off views of the top from the final stage of release 1.1, the ECO
-# (VIEW_RESULTS=$(TOP_RESULTS) and SIGNOFF_TOP=build/signoff/itacare give
-# those of release 1.0): the filled GDS, the
+# Hand-off views of the top from its final stage: the filled GDS, the
 # parasitics of each corner, then the netlist, the abstract, the pin list and
 # one timing model a corner, each in a session of its own, the models from
 # the functional constraints without the driving cells. The constraints are
@@ -502,17 +484,17 @@ integration-figures:
 # that the port budgets count from as numbers, so that they read without the
 # sign-off command's helper.
 VIEWS        := build/views
-VIEW_RESULTS ?= $(ECO_RESULTS)
+VIEW_RESULTS ?= $(TOP_RESULTS)
 TOP_FINAL    = $(VIEW_RESULTS)/6_final.odb
 VIEW_CORNERS := slow typ fast
 
-# The parasitics of each corner are those that the ECO level's sign-off run
+# The parasitics of each corner are those that the top's sign-off run
 # extracted (SIGNOFF_TOP), so the views need that run first. The flow's own
 # extraction stays in the views as itacare.spef.
-SIGNOFF_TOP     ?= build/signoff/itacare_eco
+SIGNOFF_TOP     ?= build/signoff/itacare
 VIEW_PARASITICS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-views: eco-itacare
+views: final-itacare
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/itacare.gds
 	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/itacare.spef
@@ -561,58 +543,29 @@ views-check:
 	python3 scripts/views_compare.py --sessions $(VIEWS_CHECK) --signoff $(SIGNOFF_TOP) | tee $(VIEWS_CHECK)/summary.txt
 
 # -----------------------------------------------------------------------------
-# Release 1.1
+# Metal-only ECO
 # -----------------------------------------------------------------------------
 
-# The RTL, bench and model of release 1.1 are release 1.0's with the patches
-# in eco/ applied, in a copy under build/, so that the released sources still
-# rebuild the released layout. Its design description points at that copy.
-ECO         := build/eco
-ECO_SRC     := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco-sources
-eco-sources:
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
-	python3 scripts/eco_design.py design.json $(ECO_SRC) > $(ECO)/design.json
-
-# The patched top synthesized as the release was, for the functional patch
-# and as the reference of the ECO's equivalence proof
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
-
-.PHONY: synth-eco
-synth-eco: eco-sources views-trx
-	$(call synthesize,itacare,constraints/itacare.sdc,$(ECO)/synth,\
-	    -block $(TRX_VIEWS)/trx_slow.lib -blackbox trx $(foreach unit,$(TOP_KEEP),-keep $(unit)),$(ECO_RTL)) \
-	    > $(ECO)/synth.log
-
-# The ECO stage on the rebuilt routed top. The patch logic of
-# eco/sync_lost_patch.sv is synthesized with the spare cells' kinds alone;
-# scripts/eco_plan.py maps it onto unused spares of each region and writes
-# the edits; the router takes the edited nets with every other wire held;
-# the routing layers that changed are filled anew and the rest get their
-# released fill back. The flow's own last steps then write the database,
-# netlist, DEF, parasitics and merged GDS of its eco variant.
-ECO_PATCH     := eco/sync_lost_patch.sv
-ECO_POINTS    := eco/sync_lost_points.json
-ECO_REGIONS   := southwest:eco_southwest northeast:eco_northeast
-ECO_STAGE     := $(ECO)/stage
+# A metal-only change of the routed top. ECO_PATCH holds the new logic as one
+# module for each region, named in ECO_REGIONS (region:module), and
+# ECO_POINTS the nets, flags and scan links it joins. The patch logic is
+# synthesized with the spare cells' kinds alone; scripts/eco_plan.py maps it
+# onto unused spares of each region and writes the edits; the router takes
+# the edited nets with every other wire held; the routing layers that changed
+# are filled anew and the rest get their released fill back. The flow's own
+# last steps then write the database, netlist, DEF, parasitics and merged GDS
+# of its eco variant, and make mask-diff compares the two GDS files.
+ECO_PATCH     ?=
+ECO_POINTS    ?=
+ECO_REGIONS   ?=
+ECO_STAGE     := build/eco/stage
 ECO_RESULTS   := $(BUILD)/itacare/results/ihp-sg13g2/itacare/eco
 ECO_LEFS      := $(filter-out %_tech.lef,$(BASE_LEFS)) $(TRX_VIEWS)/trx.lef
-ECO_INPUTS    := $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(ECO_PATCH) $(ECO_POINTS) \
-                 scripts/eco_plan.py scripts/eco_layers.py flow/eco/eco_route.tcl flow/eco/eco_fill.tcl flow/eco/eco_picture.tcl \
-                 flow/itacare/metal_fill.json $(TOP_FLOW) $(TOOL_SETTINGS) tools/eco.mk
 
-# eco-stage runs the stage alone, on the routed top as it stands, for the
-# sign-off fault that rebuilds a damaged ECO in a copy of the build.
-.PHONY: eco-itacare eco-stage
-$(eval $(call stamp,eco-itacare,$(ECO_INPUTS),$(call done,final-itacare)))
-$(call done,eco-itacare): $(STAMPS)/eco-itacare.sha256
-	$(MAKE) eco-stage
-	@touch $@
+.PHONY: eco-stage
 eco-stage:
+	@if [ -z "$(ECO_PATCH)" ] || [ -z "$(ECO_POINTS)" ] || [ -z "$(ECO_REGIONS)" ]; then \
+	    echo "eco-stage: ECO_PATCH, ECO_POINTS and ECO_REGIONS must be given"; exit 1; fi
 	rm -rf $(ECO_STAGE) $(ECO_RESULTS) && mkdir -p $(ECO_STAGE) $(ECO_RESULTS)
 	for entry in $(ECO_REGIONS); do \
 	    $(call synthesize_spares,$${entry#*:},$(ECO_PATCH),$(ECO_STAGE)/$${entry#*:}.v) > $(ECO_STAGE)/$${entry#*:}.log; \
@@ -635,7 +588,6 @@ eco-stage:
 	    $(call eco_picture,$(BASE_LEFS) $(TRX_VIEWS)/trx.lef,$(ECO_RESULTS)/6_final.def,$(ECO_STAGE)/touched_nets.txt,$$area,$(ECO_STAGE)/itacare_eco_$$region.png) \
 	        > /dev/null; \
 	done < $(ECO_STAGE)/areas.txt
-eco-itacare: $(call done,eco-itacare)
 
 clean:
 	rm -rf $(BUILD)

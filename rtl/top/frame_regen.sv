@@ -22,7 +22,10 @@ module frame_regen (
 
     output logic        in_sync,
     output logic [7:0]  sync_losses,
-    output logic [15:0] crc_errors
+    output logic [15:0] crc_errors,
+
+    input  logic        sync_lost_clear,
+    output logic        sync_lost_flag
 );
 
     localparam int          CANDIDATES = 16;
@@ -250,6 +253,20 @@ module frame_regen (
             if (crc_error && crc_errors != 16'hFFFF) begin
                 crc_errors <= crc_errors + 16'd1;
             end
+        end
+    end
+
+    // Sticky sync-loss flag (release 1.1): set by every loss of sync, the
+    // event that the loss counter counts, also once that counter has
+    // saturated; cleared by the host, and a loss in the clearing cycle wins.
+    // Only the core reset clears it; the enable falling does not.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sync_lost_flag <= 1'b0;
+        end else if (sync_lost) begin
+            sync_lost_flag <= 1'b1;
+        end else if (sync_lost_clear) begin
+            sync_lost_flag <= 1'b0;
         end
     end
 

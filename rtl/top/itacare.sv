@@ -106,6 +106,8 @@ module itacare (
     logic [7:0]       mbist_fails;
 
     logic [3:0]       frame_in_sync;
+    logic [3:0]       frame_sync_lost;
+    logic [3:0]       frame_sync_lost_clear;
     logic [3:0][7:0]  frame_losses;
     logic [3:0][15:0] frame_crc_errors;
     logic [3:0]       jb_wr_req;
@@ -342,6 +344,8 @@ module itacare (
         .mbist_fail       (mbist_fail),
         .mbist_fails      (mbist_fails),
         .frame_in_sync    (frame_in_sync[3:2]),
+        .frame_sync_lost  (frame_sync_lost[3:2]),
+        .frame_sync_lost_clear (frame_sync_lost_clear[3:2]),
         .frame_losses     (frame_losses[3:2]),
         .frame_crc_errors (frame_crc_errors[3:2]),
         .jb_fill          (jb_fill[3:2]),
@@ -373,6 +377,8 @@ module itacare (
         .loop_phase       (loop_phase),
         .loop_freq        (loop_freq),
         .frame_in_sync    (frame_in_sync[1:0]),
+        .frame_sync_lost  (frame_sync_lost[1:0]),
+        .frame_sync_lost_clear (frame_sync_lost_clear[1:0]),
         .frame_losses     (frame_losses[1:0]),
         .frame_crc_errors (frame_crc_errors[1:0]),
         .jb_fill          (jb_fill[1:0]),
@@ -425,7 +431,9 @@ module itacare (
         .rd_data       (jb_rd_data[0]),
         .in_sync       (frame_in_sync[0]),
         .sync_losses   (frame_losses[0]),
-        .crc_errors    (frame_crc_errors[0])
+        .crc_errors    (frame_crc_errors[0]),
+        .sync_lost_clear (frame_sync_lost_clear[0]),
+        .sync_lost_flag  (frame_sync_lost[0])
     );
 
     jitter_buffer u_jb0 (
@@ -473,7 +481,9 @@ module itacare (
         .rd_data       (jb_rd_data[1]),
         .in_sync       (frame_in_sync[1]),
         .sync_losses   (frame_losses[1]),
-        .crc_errors    (frame_crc_errors[1])
+        .crc_errors    (frame_crc_errors[1]),
+        .sync_lost_clear (frame_sync_lost_clear[1]),
+        .sync_lost_flag  (frame_sync_lost[1])
     );
 
     jitter_buffer u_jb1 (
@@ -521,7 +531,9 @@ module itacare (
         .rd_data       (jb_rd_data[2]),
         .in_sync       (frame_in_sync[2]),
         .sync_losses   (frame_losses[2]),
-        .crc_errors    (frame_crc_errors[2])
+        .crc_errors    (frame_crc_errors[2]),
+        .sync_lost_clear (frame_sync_lost_clear[2]),
+        .sync_lost_flag  (frame_sync_lost[2])
     );
 
     jitter_buffer u_jb2 (
@@ -569,7 +581,9 @@ module itacare (
         .rd_data       (jb_rd_data[3]),
         .in_sync       (frame_in_sync[3]),
         .sync_losses   (frame_losses[3]),
-        .crc_errors    (frame_crc_errors[3])
+        .crc_errors    (frame_crc_errors[3]),
+        .sync_lost_clear (frame_sync_lost_clear[3]),
+        .sync_lost_flag  (frame_sync_lost[3])
     );
 
     jitter_buffer u_jb3 (

@@ -29,6 +29,8 @@ module reg_bus_stage (
     input  logic [23:0]      loop_phase,
     input  logic [23:0]      loop_freq,
     input  logic [1:0]       frame_in_sync,
+    input  logic [1:0]       frame_sync_lost,
+    output logic [1:0]       frame_sync_lost_clear,
     input  logic [1:0][7:0]  frame_losses,
     input  logic [1:0][15:0] frame_crc_errors,
     input  logic [1:0][8:0]  jb_fill,
@@ -102,12 +104,18 @@ module reg_bus_stage (
     // Status of pair 0
     // -------------------------------------------------------------------------
 
+    // A write of FRAME_STATUS[0] or [1] arrives as a status access and is
+    // acknowledged as one; bit 1 of its data clears that direction's sticky
+    // sync-loss flag (release 1.1).
+    assign frame_sync_lost_clear[0] = status_read && reg_we && (reg_addr[3:0] == 4'h8) && reg_wdata[1];
+    assign frame_sync_lost_clear[1] = status_read && reg_we && (reg_addr[3:0] == 4'h9) && reg_wdata[1];
+
     always_comb begin
         case (reg_addr[3:0])
             4'h4:    status_data = {8'd0, loop_phase};
             4'h5:    status_data = {8'd0, loop_freq};
-            4'h8:    status_data = {frame_crc_errors[0], frame_losses[0], 7'd0, frame_in_sync[0]};
-            4'h9:    status_data = {frame_crc_errors[1], frame_losses[1], 7'd0, frame_in_sync[1]};
+            4'h8:    status_data = {frame_crc_errors[0], frame_losses[0], 6'd0, frame_sync_lost[0], frame_in_sync[0]};
+            4'h9:    status_data = {frame_crc_errors[1], frame_losses[1], 6'd0, frame_sync_lost[1], frame_in_sync[1]};
             4'hC:    status_data = {4'd0, jb_underflows[0], jb_overflows[0], 3'd0, jb_fill[0]};
             4'hD:    status_data = {4'd0, jb_underflows[1], jb_overflows[1], 3'd0, jb_fill[1]};
             default: status_data = '0;

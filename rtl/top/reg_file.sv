@@ -43,6 +43,8 @@ module reg_file (
     input  logic [7:0]       mbist_fails,
 
     input  logic [3:2]       frame_in_sync,
+    input  logic [3:2]       frame_sync_lost,
+    output logic [3:2]       frame_sync_lost_clear,
     input  logic [3:2][7:0]  frame_losses,
     input  logic [3:2][15:0] frame_crc_errors,
     input  logic [3:2][8:0]  jb_fill,
@@ -63,6 +65,7 @@ module reg_file (
     logic [3:0]  level;
     logic [11:0] offset;
     logic        northeast_status;
+    logic        northeast_write;
     logic        status_access;
     logic        top_access;
     logic        none_access;
@@ -94,7 +97,12 @@ module reg_file (
                               (offset == 12'h008) || (offset == 12'h009) ||
                               (offset == 12'h00C) || (offset == 12'h00D);
 
-    assign status_access = bus_req && (level == 4'd0) && !bus_we && northeast_status;
+    // Writes of FRAME_STATUS[0] and [1] go there too, since the sticky
+    // sync-loss flags of those directions sit beside their regenerators
+    // (release 1.1); the northeast stage acknowledges them.
+    assign northeast_write = (offset == 12'h008) || (offset == 12'h009);
+
+    assign status_access = bus_req && (level == 4'd0) && (bus_we ? northeast_write : northeast_status);
     assign top_access    = bus_req && (level == 4'd0) && !status_access;
     assign ne_access     = bus_req && (level == 4'd1 || level == 4'd3 || status_access);
     assign sw_access     = bus_req && (level == 4'd2 || level == 4'd4);
@@ -140,6 +148,11 @@ module reg_file (
             mbist_start <= top_write && (offset == ADDR_MBIST) && bus_wdata[0];
         end
     end
+
+    // Bit 1 of a FRAME_STATUS[2] or [3] write clears that direction's sticky
+    // sync-loss flag (release 1.1).
+    assign frame_sync_lost_clear[2] = top_write && (offset == 12'h00A) && bus_wdata[1];
+    assign frame_sync_lost_clear[3] = top_write && (offset == 12'h00B) && bus_wdata[1];
 
     // -------------------------------------------------------------------------
     // Partition register bus
@@ -240,8 +253,8 @@ module reg_file (
             ADDR_MBIST:     top_rdata = {20'd0, mbist_fails, mbist_fail, mbist_done, mbist_busy, 1'b0};
             ADDR_LOOP_GAIN: top_rdata = {10'd0, loop_limit, 6'd0, loop_ki, loop_kp};
             ADDR_JB_START:  top_rdata = {23'd0, jb_start};
-            12'h00A:        top_rdata = {frame_crc_errors[2], frame_losses[2], 7'd0, frame_in_sync[2]};
-            12'h00B:        top_rdata = {frame_crc_errors[3], frame_losses[3], 7'd0, frame_in_sync[3]};
+            12'h00A:        top_rdata = {frame_crc_errors[2], frame_losses[2], 6'd0, frame_sync_lost[2], frame_in_sync[2]};
+            12'h00B:        top_rdata = {frame_crc_errors[3], frame_losses[3], 6'd0, frame_sync_lost[3], frame_in_sync[3]};
             12'h00E:        top_rdata = {4'd0, jb_underflows[2], jb_overflows[2], 3'd0, jb_fill[2]};
             12'h00F:        top_rdata = {4'd0, jb_underflows[3], jb_overflows[3], 3'd0, jb_fill[3]};
             default:        top_rdata = '0;

@@ -16,12 +16,12 @@ SPEC.loader.exec_module(bench)
 
 @pytest.fixture(scope="module")
 def prepared():
-    bench.check_sources(bench.DEFAULT_SOURCES)
-    return bench.reference(bench.DEFAULT_SOURCES)
+    bench.check_sources(bench.SOURCES)
+    return bench.reference(bench.SOURCES)
 
 
 def run(prepared, capsys, fault=None):
-    returncode = bench.run(bench.DEFAULT_SOURCES, bench.DEFAULT_BUILD, fault, 4, prepared)
+    returncode = bench.run(bench.SOURCES, bench.DEFAULT_BUILD, fault, 4, prepared)
     output = capsys.readouterr().out
     print(output)
     rows = {text.split()[0]: text for text in output.splitlines() if text.startswith("  ")}
