@@ -110,6 +110,11 @@ foreach master {sg13g2_slgcp_1 sg13g2_mux2_2} {
 }
 if { [llength $clock_cells] } { set_dont_touch $clock_cells }
 
+# Enables of register banks of four bits or more become clock gates. Their
+# test enables are tied low here and joined to scan_en by the scan swap.
+unset_dont_use sg13g2_slgcp_1
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
+
 # -----------------------------------------------------------------------------
 # Build and reports
 # -----------------------------------------------------------------------------
