@@ -212,6 +212,14 @@ if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
 
 estimate_parasitics -placement
 repair_timing_helper
+
+# Power recovery: cells on paths with more setup slack than the margin are
+# made smaller, then hold is repaired again.
+if { [info exists ::env(RECOVER_SETUP_MARGIN)] } {
+    repair_timing -recover_power 100 -setup_margin $::env(RECOVER_SETUP_MARGIN)
+    repair_timing_helper
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

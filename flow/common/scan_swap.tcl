@@ -62,7 +62,29 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock gates that synthesis inferred come with their test enable tied low
+set gates {}
+foreach inst [$block getInsts] {
+    if { [string match sg13g2_*slgcp* [[$inst getMaster] getName]] } { lappend gates $inst }
+}
+set joined 0
+foreach inst $gates {
+    set test_enable [$inst findITerm SCE]
+    set tie_net [$test_enable getNet]
+    if { $tie_net eq $enable_net } { continue }
+    $test_enable disconnect
+    $test_enable connect $enable_net
+    incr joined
+
+    # A tie cell left with no load goes
+    if { $tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0 } {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+    }
+}
+
 if { [llength $unmatched] } {
     utl::error FLW 912 "Registers without a scan twin: [join [lrange $unmatched 0 9] {, }]"
 }
-puts "Scan swap: $swapped registers"
+puts "Scan swap: $swapped registers, $joined clock gates joined to scan_en"

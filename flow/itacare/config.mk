@@ -109,6 +109,7 @@ export PRE_CTS_TCL            = $(FLOW_COMMON_DIR)/sram_clocks_off.tcl
 export TREE_BLOCKS            = trx
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/clock_tree.tcl
+export RECOVER_SETUP_MARGIN   = 0.55
 export CLOCK_BALANCE_TCL      = $(FLOW_LEVEL_DIR)/test_clock_balance.tcl
 
 # Hold repair runs on estimated wires, and the routed top came out up to

@@ -109,6 +109,7 @@ export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.15 -apply_nd
 export PRE_CTS_TCL            = $(FLOW_COMMON_DIR)/sram_clocks_off.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/clock_tree.tcl
+export RECOVER_SETUP_MARGIN   = 0.55
 
 export SETUP_SLACK_MARGIN     = 0.05
 export HOLD_SLACK_MARGIN      = 0.1
