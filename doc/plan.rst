@@ -200,6 +200,14 @@ The replica register changes only at the end of the pass. At cycle 94 the
 value ``t[n+1]``, which the feedback filter has produced, is written at
 ``wp + 1``, and the pointer advances.
 
+Each history word is read once a pass. Port A of the history SRAM reads
+``t[n-3]`` to ``t[n-91]`` in cycles 1 to 89, two words ahead of the tap
+index, so that the update of tap ``k`` receives ``t[n-2-k]`` in the same
+cycle as ``h_k``. The replica product takes the same stream two register
+stages later, which gives it ``t[n-k]``. The values ``t[n]``, ``t[n-1]`` and
+``t[n-2]`` come from registers. Port B of the history SRAM is used only for
+the history write and the clear pass.
+
 3.5 Feed-Forward Equalizer
 --------------------------
 

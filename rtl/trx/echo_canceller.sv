@@ -48,6 +48,7 @@ module echo_canceller (
 
     localparam int TAPS          = 90;
     localparam int STREAM_LENGTH = 92;
+    localparam int STREAM_LEAD   = 2;
     localparam int LAST_CYCLE    = TAPS + 4;
     localparam int SUM_WIDTH     = 40;
 
@@ -95,19 +96,18 @@ module echo_canceller (
     logic [6:0] next_index;
     logic       coef_read_next;
     logic       stream_read_next;
-    logic       update_read_next;
     logic       history_write_next;
     logic       writeback_next;
     logic [6:0] writeback_tap;
     logic       first_word;
+    logic       second_word;
     logic       sum_clear;
     logic       accumulate_active;
     logic       replica_load;
 
     assign next_index         = sym_start ? 7'd1 : cycle + 7'd1;
     assign coef_read_next     = (sym_start | active) & (next_index < 7'(TAPS));
-    assign stream_read_next   = (sym_start | active) & (next_index < 7'(STREAM_LENGTH));
-    assign update_read_next   = coef_read_next;
+    assign stream_read_next   = (sym_start | active) & (next_index < 7'(STREAM_LENGTH - STREAM_LEAD));
     assign history_write_next = active & (cycle == 7'(LAST_CYCLE - 1));
     assign writeback_tap      = cycle - 7'd4;
     assign writeback_next     = active & adapt_symbol & (cycle >= 7'd4) & (cycle < 7'(LAST_CYCLE));
@@ -118,10 +118,12 @@ module echo_canceller (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first_word        <= 1'b0;
+            second_word       <= 1'b0;
             sum_clear         <= 1'b0;
             accumulate_active <= 1'b0;
         end else begin
             first_word        <= active & (cycle == 7'd1);
+            second_word       <= active & (cycle == 7'd2);
             sum_clear         <= active & (cycle == 7'd2);
             accumulate_active <= active & (cycle >= 7'd3) & (cycle < 7'(LAST_CYCLE - 1));
         end
@@ -132,8 +134,8 @@ module echo_canceller (
     // -------------------------------------------------------------------------
 
     // No memory read is issued in cycle 0, because its pins would have to be
-    // set before the strobe is known. Tap 0, t[n] and t[n-2] come from these
-    // copies instead.
+    // set before the strobe is known. Tap 0, t[n], t[n-1] and t[n-2] come
+    // from these copies instead.
     logic [7:0]  write_pointer;
     logic [15:0] history_next;
     logic [15:0] history_0;
@@ -241,8 +243,6 @@ module echo_canceller (
     logic        hist_a_men;
     logic [7:0]  hist_a_addr;
     logic        hist_b_men;
-    logic        hist_b_ren;
-    logic        hist_b_wen;
     logic [7:0]  hist_b_addr;
     logic [15:0] hist_b_din;
     logic [31:0] tap_updated;
@@ -305,7 +305,8 @@ module echo_canceller (
         end
     end
 
-    // History stream reads
+    // The stream runs two words ahead of the tap index, so that t[n-2-k] for
+    // the update of tap k arrives with tap k. Port B then reads nothing.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hist_a_men  <= 1'b0;
@@ -313,40 +314,27 @@ module echo_canceller (
         end else begin
             hist_a_men <= stream_read_next;
             if (stream_read_next) begin
-                hist_a_addr <= write_pointer - 8'(next_index);
+                hist_a_addr <= write_pointer - 8'(next_index) - 8'(STREAM_LEAD);
             end
         end
     end
 
-    // Update reads, history write and clear
+    // History write and clear
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hist_b_men  <= 1'b0;
-            hist_b_ren  <= 1'b0;
-            hist_b_wen  <= 1'b0;
             hist_b_addr <= 8'd0;
             hist_b_din  <= 16'd0;
         end else if (clear_active) begin
             hist_b_men  <= 1'b1;
-            hist_b_ren  <= 1'b0;
-            hist_b_wen  <= 1'b1;
             hist_b_addr <= clear_addr;
             hist_b_din  <= 16'd0;
         end else if (history_write_next) begin
             hist_b_men  <= 1'b1;
-            hist_b_ren  <= 1'b0;
-            hist_b_wen  <= 1'b1;
             hist_b_addr <= write_pointer + 8'd1;
             hist_b_din  <= history_next;
-        end else if (update_read_next) begin
-            hist_b_men  <= 1'b1;
-            hist_b_ren  <= 1'b1;
-            hist_b_wen  <= 1'b0;
-            hist_b_addr <= write_pointer - 8'd2 - 8'(next_index);
         end else begin
             hist_b_men <= 1'b0;
-            hist_b_ren <= 1'b0;
-            hist_b_wen <= 1'b0;
         end
     end
 
@@ -392,8 +380,8 @@ module echo_canceller (
         .a_din       (16'd0),
         .a_dout      (hist_a_dout),
         .b_men       (hist_b_men),
-        .b_ren       (hist_b_ren),
-        .b_wen       (hist_b_wen),
+        .b_ren       (1'b0),
+        .b_wen       (hist_b_men),
         .b_addr      (hist_b_addr),
         .b_din       (hist_b_din),
         .b_dout      (hist_b_dout),
@@ -427,28 +415,46 @@ module echo_canceller (
     // Read rows beside the macro pins
     logic [31:0] coef_row;
     logic [15:0] stream_row;
-    logic [15:0] update_row;
 
     always_ff @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n) begin
             coef_row   <= 32'd0;
             stream_row <= 16'd0;
-            update_row <= 16'd0;
         end else begin
             coef_row   <= coef_a_dout;
             stream_row <= hist_a_dout;
-            update_row <= hist_b_dout;
         end
     end
 
     // Operands of tap k in cycle k + 2
     logic [31:0] tap_read;
-    logic [15:0] history_echo;
     logic [15:0] history_update;
+    logic [15:0] history_delay_1;
+    logic [15:0] history_delay_2;
+    logic [15:0] history_echo;
 
     assign tap_read       = first_word ? tap_0 : coef_row;
-    assign history_echo   = first_word ? history_0 : stream_row;
-    assign history_update = first_word ? history_2 : update_row;
+    assign history_update = first_word ? history_2 : stream_row;
+
+    always_ff @(posedge pass_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            history_delay_1 <= 16'd0;
+            history_delay_2 <= 16'd0;
+        end else begin
+            history_delay_1 <= history_update;
+            history_delay_2 <= history_delay_1;
+        end
+    end
+
+    always_comb begin
+        if (first_word) begin
+            history_echo = history_0;
+        end else if (second_word) begin
+            history_echo = history_1;
+        end else begin
+            history_echo = history_delay_2;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
