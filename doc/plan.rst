@@ -208,6 +208,25 @@ stages later, which gives it ``t[n-k]``. The values ``t[n]``, ``t[n-1]`` and
 ``t[n-2]`` come from registers. Port B of the history SRAM is used only for
 the history write and the clear pass.
 
+Registers that change at most once a symbol take their clock through a clock
+gate of their own. The gates below open in the cycles given and, except
+``u_symbol_gate``, in every cycle of the clear pass. Their test enable is
+``scan_en``.
+
+.. table::
+
+   ========================  ================================  ===================================
+   Gate                      Registers                         Loaded at the end of
+   ========================  ================================  ===================================
+   ``u_symbol_gate``         ``adapt_symbol``, ``mu_symbol``   Cycle 0
+   ``u_history_next_gate``   ``history_next`` (``t[n+1]``)     The cycle of ``tx_v_valid``
+   ``u_history_write_gate``  History port B address, data      Cycle 93
+   ``u_symbol_end_gate``     ``wp``, ``t[n]`` to ``t[n-2]``,   Cycle 94
+                             ``echo_replica``
+   ``u_tap_0_gate``          Copy of ``h_0``                   Cycle 4 (write-back of ``h_0``), or
+                                                               a host write of word 0
+   ========================  ================================  ===================================
+
 3.5 Feed-Forward Equalizer
 --------------------------
 

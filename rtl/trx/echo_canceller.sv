@@ -80,11 +80,21 @@ module echo_canceller (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic symbol_clk;
+
+    clock_gate u_symbol_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (sym_start),
+        .test_enable (scan_en),
+        .gclk        (symbol_clk)
+    );
+
+    always_ff @(posedge symbol_clk or negedge rst_n) begin
         if (!rst_n) begin
             adapt_symbol <= 1'b0;
             mu_symbol    <= 5'd0;
-        end else if (sym_start) begin
+        end else begin
             adapt_symbol <= adapt;
             mu_symbol    <= mu;
         end
@@ -142,18 +152,37 @@ module echo_canceller (
     logic [15:0] history_1;
     logic [15:0] history_2;
     logic [31:0] tap_0;
+    logic        history_next_clk;
+    logic        symbol_end_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_history_next_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (clear_active | tx_v_valid),
+        .test_enable (scan_en),
+        .gclk        (history_next_clk)
+    );
+
+    always_ff @(posedge history_next_clk or negedge rst_n) begin
         if (!rst_n) begin
             history_next <= 16'd0;
         end else if (clear_active) begin
             history_next <= 16'd0;
-        end else if (tx_v_valid) begin
+        end else begin
             history_next <= tx_v;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Pointer, newest values and replica
+    clock_gate u_symbol_end_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (clear_active | replica_load),
+        .test_enable (scan_en),
+        .gclk        (symbol_end_clk)
+    );
+
+    always_ff @(posedge symbol_end_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 8'd0;
             history_0     <= 16'd0;
@@ -164,7 +193,7 @@ module echo_canceller (
             history_0     <= 16'd0;
             history_1     <= 16'd0;
             history_2     <= 16'd0;
-        end else if (replica_load) begin
+        end else begin
             write_pointer <= write_pointer + 8'd1;
             history_0     <= history_next;
             history_1     <= history_0;
@@ -293,14 +322,30 @@ module echo_canceller (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Copy of tap 0
+    logic tap_0_write;
+    logic tap_0_host_write;
+    logic tap_0_clk;
+
+    assign tap_0_write      = writeback_next & (writeback_tap == 7'd0);
+    assign tap_0_host_write = host_grant & coef_we & (coef_addr == 8'd0);
+
+    clock_gate u_tap_0_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (clear_active | tap_0_write | tap_0_host_write),
+        .test_enable (scan_en),
+        .gclk        (tap_0_clk)
+    );
+
+    always_ff @(posedge tap_0_clk or negedge rst_n) begin
         if (!rst_n) begin
             tap_0 <= 32'd0;
         end else if (clear_active) begin
             tap_0 <= 32'd0;
-        end else if (writeback_next && writeback_tap == 7'd0) begin
+        end else if (tap_0_write) begin
             tap_0 <= tap_updated;
-        end else if (host_grant && coef_we && coef_addr == 8'd0) begin
+        end else begin
             tap_0 <= coef_wdata;
         end
     end
@@ -320,21 +365,34 @@ module echo_canceller (
     end
 
     // History write and clear
+    logic history_write_clk;
+
+    clock_gate u_history_write_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (clear_active | history_write_next),
+        .test_enable (scan_en),
+        .gclk        (history_write_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hist_b_men  <= 1'b0;
+            hist_b_men <= 1'b0;
+        end else begin
+            hist_b_men <= clear_active | history_write_next;
+        end
+    end
+
+    always_ff @(posedge history_write_clk or negedge rst_n) begin
+        if (!rst_n) begin
             hist_b_addr <= 8'd0;
             hist_b_din  <= 16'd0;
         end else if (clear_active) begin
-            hist_b_men  <= 1'b1;
             hist_b_addr <= clear_addr;
             hist_b_din  <= 16'd0;
-        end else if (history_write_next) begin
-            hist_b_men  <= 1'b1;
+        end else begin
             hist_b_addr <= write_pointer + 8'd1;
             hist_b_din  <= history_next;
-        end else begin
-            hist_b_men <= 1'b0;
         end
     end
 
@@ -527,19 +585,17 @@ module echo_canceller (
 
     assign echo_scaled = echo_sum[SUM_WIDTH-1:14];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge symbol_end_clk or negedge rst_n) begin
         if (!rst_n) begin
             echo_replica <= 16'd0;
         end else if (clear_active) begin
             echo_replica <= 16'd0;
-        end else if (replica_load) begin
-            if (echo_scaled > (SUM_WIDTH-14)'(32767)) begin
-                echo_replica <= 16'h7FFF;
-            end else if (echo_scaled < -(SUM_WIDTH-14)'(32768)) begin
-                echo_replica <= 16'h8000;
-            end else begin
-                echo_replica <= echo_scaled[15:0];
-            end
+        end else if (echo_scaled > (SUM_WIDTH-14)'(32767)) begin
+            echo_replica <= 16'h7FFF;
+        end else if (echo_scaled < -(SUM_WIDTH-14)'(32768)) begin
+            echo_replica <= 16'h8000;
+        end else begin
+            echo_replica <= echo_scaled[15:0];
         end
     end
 
