@@ -227,6 +227,13 @@ gate of their own. The gates below open in the cycles given and, except
                                                                a host write of word 0
    ========================  ================================  ===================================
 
+The two multipliers of the pass have no operand isolation. Their operands
+are not used in cycles 1 and 92 to 94, but they carry only about 1% of the
+operand toggles there (1.15% for the replica product and 1.06% for the
+update product over 1,000 data-mode symbols), which is worth at most
+14 uW. Holding them would take an enable on 32 operand bits of each
+multiplier, clocked in every pass cycle, which costs more than that.
+
 3.5 Feed-Forward Equalizer
 --------------------------
 
