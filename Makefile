@@ -296,7 +296,7 @@ floorplan-check: place-trx
 	    $(if $(wildcard $(TOP_PLACED)),--def $(TOP_PLACED) --lef $(TRX_VIEWS)/trx.lef)
 
 model-test:
-	python3 -m pytest -q tests/model tests/scripts tests/rtl_model tests/mbist tests/eco_flag
+	python3 -m pytest -q tests/model tests/scripts tests/rtl_model tests/mbist tests/eco_flag tests/echo_ports
 
 # Landing checks in their order
 ci:
