@@ -200,6 +200,40 @@ The replica register changes only at the end of the pass. At cycle 94 the
 value ``t[n+1]``, which the feedback filter has produced, is written at
 ``wp + 1``, and the pointer advances.
 
+Each history word is read once a pass. Port A of the history SRAM reads
+``t[n-3]`` to ``t[n-91]`` in cycles 1 to 89, two words ahead of the tap
+index, so that the update of tap ``k`` receives ``t[n-2-k]`` in the same
+cycle as ``h_k``. The replica product takes the same stream two register
+stages later, which gives it ``t[n-k]``. The values ``t[n]``, ``t[n-1]`` and
+``t[n-2]`` come from registers. Port B of the history SRAM is used only for
+the history write and the clear pass.
+
+Registers that change at most once a symbol take their clock through a clock
+gate of their own. The gates below open in the cycles given and, except
+``u_symbol_gate``, in every cycle of the clear pass. Their test enable is
+``scan_en``.
+
+.. table::
+
+   ========================  ================================  ===================================
+   Gate                      Registers                         Loaded at the end of
+   ========================  ================================  ===================================
+   ``u_symbol_gate``         ``adapt_symbol``, ``mu_symbol``   Cycle 0
+   ``u_history_next_gate``   ``history_next`` (``t[n+1]``)     The cycle of ``tx_v_valid``
+   ``u_history_write_gate``  History port B address, data      Cycle 93
+   ``u_symbol_end_gate``     ``wp``, ``t[n]`` to ``t[n-2]``,   Cycle 94
+                             ``echo_replica``
+   ``u_tap_0_gate``          Copy of ``h_0``                   Cycle 4 (write-back of ``h_0``), or
+                                                               a host write of word 0
+   ========================  ================================  ===================================
+
+The two multipliers of the pass have no operand isolation. Their operands
+are not used in cycles 1 and 92 to 94, but they carry only about 1% of the
+operand toggles there (1.15% for the replica product and 1.06% for the
+update product over 1,000 data-mode symbols), which is worth at most
+14 uW. Holding them would take an enable on 32 operand bits of each
+multiplier, clocked in every pass cycle, which costs more than that.
+
 3.5 Feed-Forward Equalizer
 --------------------------
 
