@@ -170,7 +170,6 @@ module trx_regs (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             coef_wait     <= 1'b0;
-            coef_target   <= MEMORY_ECHO;
             coef_req_echo <= 1'b0;
             coef_req_fbf  <= 1'b0;
             coef_req_ffe  <= 1'b0;
@@ -179,23 +178,34 @@ module trx_regs (
             coef_req_fbf  <= issue & (coef_memory == MEMORY_FBF);
             coef_req_ffe  <= issue & (coef_memory == MEMORY_FFE);
             if (issue) begin
-                coef_wait   <= 1'b1;
-                coef_target <= coef_memory;
+                coef_wait <= 1'b1;
             end else if (coef_done) begin
                 coef_wait <= 1'b0;
             end
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic issue_gclk;
+
+    clock_gate u_issue_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (issue),
+        .test_enable (scan_en),
+        .gclk        (issue_gclk)
+    );
+
+    always_ff @(posedge issue_gclk or negedge rst_n) begin
         if (!rst_n) begin
-            coef_we    <= 1'b0;
-            coef_addr  <= 8'd0;
-            coef_wdata <= 32'd0;
-        end else if (issue) begin
-            coef_we    <= request_we;
-            coef_addr  <= coef_word;
-            coef_wdata <= {request_wdata, holding[15:0]};
+            coef_target <= MEMORY_ECHO;
+            coef_we     <= 1'b0;
+            coef_addr   <= 8'd0;
+            coef_wdata  <= 32'd0;
+        end else begin
+            coef_target <= coef_memory;
+            coef_we     <= request_we;
+            coef_addr   <= coef_word;
+            coef_wdata  <= {request_wdata, holding[15:0]};
         end
     end
 
@@ -242,10 +252,19 @@ module trx_regs (
     logic [5:0]  control;
     logic [14:0] mu;
     logic [9:0]  coef_select;
+    logic        config_gclk;
+
+    clock_gate u_config_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (write | control_clear),
+        .test_enable (scan_en),
+        .gclk        (config_gclk)
+    );
 
     // BIST ends with the partition idle, so its clear request drops enable
     // even against a host write in the same cycle.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge config_gclk or negedge rst_n) begin
         if (!rst_n) begin
             control        <= 6'h00;
             mu             <= 15'h18AC;
@@ -295,11 +314,20 @@ module trx_regs (
     logic [15:0] overrun_count;
     logic [15:0] symbol_count;
     logic        count_gclk;
+    logic        status_gclk;
 
     assign status_write = write & (request_addr == ADDR_STATUS);
 
+    clock_gate u_status_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (write | refuse | underrun | work_done | overrun),
+        .test_enable (scan_en),
+        .gclk        (status_gclk)
+    );
+
     // A new event wins over a write-one-to-clear in the same cycle
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge status_gclk or negedge rst_n) begin
         if (!rst_n) begin
             refused     <= 1'b0;
             tx_underrun <= 1'b0;
@@ -318,7 +346,7 @@ module trx_regs (
     end
 
     // A clearing write wins over an update in the same cycle
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge status_gclk or negedge rst_n) begin
         if (!rst_n) begin
             symbol_cycles <= 8'd0;
         end else if (write && request_addr == ADDR_SYMBOL_CYCLES) begin
@@ -328,7 +356,7 @@ module trx_regs (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge status_gclk or negedge rst_n) begin
         if (!rst_n) begin
             overrun_count <= 16'd0;
         end else if (write && request_addr == ADDR_OVERRUN) begin
@@ -359,6 +387,8 @@ module trx_regs (
     // -------------------------------------------------------------------------
 
     logic [15:0] read_value;
+    logic        answer;
+    logic        answer_gclk;
 
     always_comb begin
         case (request_addr)
@@ -378,19 +408,33 @@ module trx_regs (
         endcase
     end
 
+    assign answer = plain | (coef_wait & coef_done);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            reg_ack   <= 1'b0;
-            reg_rdata <= 16'd0;
+            reg_ack <= 1'b0;
         end else begin
-            reg_ack <= plain | (coef_wait & coef_done);
-            if (coef_read_done) begin
-                reg_rdata <= coef_result[15:0];
-            end else if (plain) begin
-                reg_rdata <= (request_we || coef_access) ? 16'd0 : read_value;
-            end else if (coef_wait && coef_done) begin
-                reg_rdata <= 16'd0;
-            end
+            reg_ack <= answer;
+        end
+    end
+
+    clock_gate u_answer_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (answer),
+        .test_enable (scan_en),
+        .gclk        (answer_gclk)
+    );
+
+    always_ff @(posedge answer_gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            reg_rdata <= 16'd0;
+        end else if (coef_read_done) begin
+            reg_rdata <= coef_result[15:0];
+        end else if (plain) begin
+            reg_rdata <= (request_we || coef_access) ? 16'd0 : read_value;
+        end else begin
+            reg_rdata <= 16'd0;
         end
     end
 
