@@ -87,12 +87,22 @@ module feedback_filter #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic symbol_clk;
+
+    clock_gate u_symbol_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (sym_start),
+        .test_enable (scan_en),
+        .gclk        (symbol_clk)
+    );
+
+    always_ff @(posedge symbol_clk or negedge rst_n) begin
         if (!rst_n) begin
             data_symbol  <= 1'b0;
             adapt_symbol <= 1'b0;
             mu_symbol    <= 5'd0;
-        end else if (sym_start) begin
+        end else begin
             data_symbol  <= data_mode;
             adapt_symbol <= adapt;
             mu_symbol    <= mu;
@@ -237,33 +247,48 @@ module feedback_filter #(
     // DFE write-back, host access and clear
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            coef_b_men  <= 1'b0;
-            coef_b_ren  <= 1'b0;
-            coef_b_wen  <= 1'b0;
-            coef_b_addr <= 8'd0;
-            coef_b_din  <= 32'd0;
-        end else if (clear_active) begin
-            coef_b_men  <= 1'b1;
-            coef_b_ren  <= 1'b0;
-            coef_b_wen  <= 1'b1;
-            coef_b_addr <= clear_addr;
-            coef_b_din  <= 32'd0;
-        end else if (dfe_write_next) begin
-            coef_b_men  <= 1'b1;
-            coef_b_ren  <= 1'b0;
-            coef_b_wen  <= 1'b1;
-            coef_b_addr <= 8'(dfe_write_word);
-            coef_b_din  <= dfe_word_updated;
+            coef_b_men <= 1'b0;
+            coef_b_ren <= 1'b0;
+            coef_b_wen <= 1'b0;
+        end else if (clear_active || dfe_write_next) begin
+            coef_b_men <= 1'b1;
+            coef_b_ren <= 1'b0;
+            coef_b_wen <= 1'b1;
         end else if (host_grant) begin
-            coef_b_men  <= 1'b1;
-            coef_b_ren  <= ~coef_we;
-            coef_b_wen  <= coef_we;
-            coef_b_addr <= coef_addr;
-            coef_b_din  <= coef_wdata;
+            coef_b_men <= 1'b1;
+            coef_b_ren <= ~coef_we;
+            coef_b_wen <= coef_we;
         end else begin
             coef_b_men <= 1'b0;
             coef_b_ren <= 1'b0;
             coef_b_wen <= 1'b0;
+        end
+    end
+
+    // Port B address and data hold between accesses
+    logic port_b_clk;
+
+    clock_gate u_port_b_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (clear_active | dfe_write_next | host_grant),
+        .test_enable (scan_en),
+        .gclk        (port_b_clk)
+    );
+
+    always_ff @(posedge port_b_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coef_b_addr <= 8'd0;
+            coef_b_din  <= 32'd0;
+        end else if (clear_active) begin
+            coef_b_addr <= clear_addr;
+            coef_b_din  <= 32'd0;
+        end else if (dfe_write_next) begin
+            coef_b_addr <= 8'(dfe_write_word);
+            coef_b_din  <= dfe_word_updated;
+        end else begin
+            coef_b_addr <= coef_addr;
+            coef_b_din  <= coef_wdata;
         end
     end
 
@@ -309,6 +334,19 @@ module feedback_filter #(
         .gclk        (pass_clk)
     );
 
+    // The word delays, the update product and the decision operand serve the
+    // DFE alone. They stop in precoder symbols and refill from the first DFE
+    // read before any of them is used.
+    logic dfe_clk;
+
+    clock_gate u_dfe_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (active & ~data_symbol),
+        .test_enable (scan_en),
+        .gclk        (dfe_clk)
+    );
+
     // Read row and word delays
     logic [31:0] word_row;
     logic [31:0] word_delay_1;
@@ -317,12 +355,18 @@ module feedback_filter #(
 
     always_ff @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n) begin
-            word_row        <= 32'd0;
+            word_row <= 32'd0;
+        end else begin
+            word_row <= coef_a_dout;
+        end
+    end
+
+    always_ff @(posedge dfe_clk or negedge rst_n) begin
+        if (!rst_n) begin
             word_delay_1    <= 32'd0;
             word_delay_2    <= 32'd0;
             history_delay_3 <= 6'd0;
         end else begin
-            word_row        <= coef_a_dout;
             word_delay_1    <= word_row;
             word_delay_2    <= word_delay_1;
             history_delay_3 <= word_delay_2[5:0];
@@ -333,10 +377,20 @@ module feedback_filter #(
     logic [5:0]  decision;
     logic [15:0] history;
 
-    always_ff @(posedge pass_clk or negedge rst_n) begin
+    logic decision_clk;
+
+    clock_gate u_decision_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (active & d_valid),
+        .test_enable (scan_en),
+        .gclk        (decision_clk)
+    );
+
+    always_ff @(posedge decision_clk or negedge rst_n) begin
         if (!rst_n) begin
             decision <= 6'd0;
-        end else if (d_valid) begin
+        end else begin
             decision <= d_cur;
         end
     end
@@ -352,7 +406,7 @@ module feedback_filter #(
     // DFE update product e[n-1] * d[n-2-j], one stage
     logic signed [21:0] update_product;
 
-    always_ff @(posedge pass_clk or negedge rst_n) begin
+    always_ff @(posedge dfe_clk or negedge rst_n) begin
         if (!rst_n) begin
             update_product <= 22'd0;
         end else begin
@@ -386,7 +440,7 @@ module feedback_filter #(
     logic signed [31:0] sum_product;
 
     // d[n-j] for word j in cycle j + 7
-    always_ff @(posedge pass_clk or negedge rst_n) begin
+    always_ff @(posedge dfe_clk or negedge rst_n) begin
         if (!rst_n) begin
             decision_operand <= 6'd0;
         end else if (decision_load) begin
@@ -438,8 +492,17 @@ module feedback_filter #(
     logic [5:0]  level;
     logic [13:0] precoder_offset;
     logic [13:0] symbol_wrapped;
+    logic        result_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (clear_active | tx_level_valid | result_load | sum_load),
+        .test_enable (scan_en),
+        .gclk        (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
         if (!rst_n) begin
             level <= 6'd0;
         end else if (clear_active) begin
@@ -454,20 +517,23 @@ module feedback_filter #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tx_v       <= 16'd0;
-            tx_v_valid <= 1'b0;
-        end else if (clear_active) begin
-            tx_v       <= 16'd0;
             tx_v_valid <= 1'b0;
         end else begin
-            tx_v_valid <= result_load;
-            if (result_load) begin
-                tx_v <= {{2{symbol_wrapped[13]}}, symbol_wrapped};
-            end
+            tx_v_valid <= result_load & ~clear_active;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tx_v <= 16'd0;
+        end else if (clear_active) begin
+            tx_v <= 16'd0;
+        end else if (result_load) begin
+            tx_v <= {{2{symbol_wrapped[13]}}, symbol_wrapped};
+        end
+    end
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
         if (!rst_n) begin
             dfe_sum <= 16'd0;
         end else if (clear_active) begin
