@@ -48,6 +48,18 @@ module trx_mbist (
 
     state_t     state;
     logic [1:0] wait_count;
+    logic       engine_clk;
+
+    // The engine is clocked from the start request to its return to IDLE.
+    // Every register below already holds its IDLE value when the clock
+    // stops, since LEAVE and CLEAR flush the pin and compare stages.
+    clock_gate u_engine_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (mbist_start | bist_busy),
+        .test_enable (scan_en),
+        .gclk        (engine_clk)
+    );
 
     // -------------------------------------------------------------------------
     // March position
@@ -85,7 +97,7 @@ module trx_mbist (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge engine_clk or negedge rst_n) begin
         if (!rst_n) begin
             element <= 3'd0;
             second  <= 1'b0;
@@ -120,7 +132,7 @@ module trx_mbist (
     // BIST_EN changes only between two cycles in which every MEN and BIST_MEN
     // is low. The ENTER and LEAVE waits give those cycles, and ENTER adds one
     // more for an engine access issued in the last host slot before the stop.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge engine_clk or negedge rst_n) begin
         if (!rst_n) begin
             state      <= IDLE;
             wait_count <= 2'd0;
@@ -197,7 +209,7 @@ module trx_mbist (
 
     assign issue = (state == MARCH);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge engine_clk or negedge rst_n) begin
         if (!rst_n) begin
             men_a       <= 1'b0;
             men_b       <= 1'b0;
@@ -245,7 +257,7 @@ module trx_mbist (
     logic [15:0] echo_hist_b_row;
     logic [31:0] fbf_coef_b_row;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge engine_clk or negedge rst_n) begin
         if (!rst_n) begin
             capture_a     <= 1'b0;
             capture_b     <= 1'b0;
@@ -320,7 +332,7 @@ module trx_mbist (
                       || (echo_hist_b_row != {16{compare_value}})
                       || (fbf_coef_b_row != {32{compare_value}});
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge engine_clk or negedge rst_n) begin
         if (!rst_n) begin
             fail_seen  <= 1'b0;
             mbist_done <= 1'b0;
