@@ -41,12 +41,21 @@ module rx_front (
     // -------------------------------------------------------------------------
 
     logic [13:0] rx_sample;
+    logic        sample_clk;
+
+    clock_gate u_sample_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (afe_rx_valid),
+        .test_enable (scan_en),
+        .gclk        (sample_clk)
+    );
 
     // The sample is held until its symbol starts, which an overrun delays
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             rx_sample <= 14'd0;
-        end else if (afe_rx_valid) begin
+        end else begin
             rx_sample <= afe_rx_data;
         end
     end
@@ -65,8 +74,17 @@ module rx_front (
 
     // One flag per cycle
     logic [7:1] stage;
+    logic       stage_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_stage_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (sym_start | (|stage)),
+        .test_enable (scan_en),
+        .gclk        (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             stage <= 7'd0;
         end else begin

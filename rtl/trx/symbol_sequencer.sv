@@ -104,7 +104,17 @@ module symbol_sequencer (
         end
     end
 
-    always_ff @(posedge count_gclk or negedge rst_n) begin
+    logic clear_gclk;
+
+    clock_gate u_clear_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (clear_req | clear_active),
+        .test_enable (scan_en),
+        .gclk        (clear_gclk)
+    );
+
+    always_ff @(posedge clear_gclk or negedge rst_n) begin
         if (!rst_n) begin
             clear_addr <= 8'd0;
         end else if (clear_req) begin
@@ -147,15 +157,29 @@ module symbol_sequencer (
     // Work length
     // -------------------------------------------------------------------------
 
+    logic length_gclk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            work_done   <= 1'b0;
-            work_cycles <= 8'd0;
+            work_done <= 1'b0;
         end else begin
             work_done <= work_end;
-            if (work_end) begin
-                work_cycles <= count;
-            end
+        end
+    end
+
+    clock_gate u_length_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (work_end),
+        .test_enable (scan_en),
+        .gclk        (length_gclk)
+    );
+
+    always_ff @(posedge length_gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            work_cycles <= 8'd0;
+        end else begin
+            work_cycles <= count;
         end
     end
 

@@ -52,7 +52,20 @@ module trellis_decoder (
 
     assign start = y_valid & symbol_run;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic work_enable;
+    logic work_clk;
+
+    assign work_enable = start | busy;
+
+    clock_gate u_work_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (work_enable),
+        .test_enable (scan_en),
+        .gclk        (work_clk)
+    );
+
+    always_ff @(posedge work_clk or negedge rst_n) begin
         if (!rst_n) begin
             cycle <= 6'd0;
         end else if (start) begin
@@ -73,22 +86,11 @@ module trellis_decoder (
     logic min_active;
     logic trace_first;
     logic output_cycle;
-    logic work_enable;
-    logic work_clk;
 
     assign acs_active   = (cycle >= 6'(ACS_FIRST)) && (cycle <= 6'(ACS_LAST));
     assign min_active   = (cycle >= 6'(MIN_FIRST)) && (cycle <= 6'(MIN_LAST));
     assign trace_first  = cycle == 6'(TRACE_FIRST);
     assign output_cycle = cycle == 6'(OUTPUT_CYCLE);
-    assign work_enable  = start | busy;
-
-    clock_gate u_work_gate (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .enable      (work_enable),
-        .test_enable (scan_en),
-        .gclk        (work_clk)
-    );
 
     // -------------------------------------------------------------------------
     // Branch metrics and uncoded bits, cycle 6
@@ -170,8 +172,19 @@ module trellis_decoder (
     logic [11:0] metric_min;
     logic [3:0]  best_state;
     logic [11:0] branch_offset [4];
+    logic        output_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The flag, the output count, the descrambler and rx_bits change only at
+    // a restart, at the first trace-back step or in the output cycle.
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (restart | trace_first | output_cycle),
+        .test_enable (scan_en),
+        .gclk        (output_clk)
+    );
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
         if (!rst_n) begin
             fresh <= 1'b1;
         end else if (restart) begin
@@ -253,15 +266,23 @@ module trellis_decoder (
     end
 
     // Smallest new metric, lowest state among equals
-    always_ff @(posedge work_clk or negedge rst_n) begin
+    logic min_clk;
+
+    clock_gate u_min_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (min_active),
+        .test_enable (scan_en),
+        .gclk        (min_clk)
+    );
+
+    always_ff @(posedge min_clk or negedge rst_n) begin
         if (!rst_n) begin
             metric_min <= 12'd0;
             best_state <= 4'd0;
-        end else if (min_active) begin
-            if ((cycle == 6'(MIN_FIRST)) || (new_metric[STATES-1] < metric_min)) begin
-                metric_min <= new_metric[STATES-1];
-                best_state <= 4'(cycle - 6'(MIN_FIRST));
-            end
+        end else if ((cycle == 6'(MIN_FIRST)) || (new_metric[STATES-1] < metric_min)) begin
+            metric_min <= new_metric[STATES-1];
+            best_state <= 4'(cycle - 6'(MIN_FIRST));
         end
     end
 
@@ -333,7 +354,7 @@ module trellis_decoder (
 
     assign nibble_ready = output_cycle & (decoded_count == 6'(DEPTH));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge output_clk or negedge rst_n) begin
         if (!rst_n) begin
             decoded_count <= 6'd0;
         end else if (restart) begin
@@ -361,7 +382,7 @@ module trellis_decoder (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge output_clk or negedge rst_n) begin
         if (!rst_n) begin
             descrambler <= 23'd0;
         end else if (restart) begin
@@ -373,13 +394,17 @@ module trellis_decoder (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rx_bits       <= 4'd0;
             rx_bits_valid <= 1'b0;
         end else begin
             rx_bits_valid <= nibble_ready;
-            if (nibble_ready) begin
-                rx_bits <= descrambled;
-            end
+        end
+    end
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rx_bits <= 4'd0;
+        end else if (nibble_ready) begin
+            rx_bits <= descrambled;
         end
     end
 

@@ -31,10 +31,19 @@ module tx_path (
 
     logic [6:1] step;
     logic [3:0] nibble;
+    logic       step_clk;
 
     assign tx_bits_req = sym_start;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_step_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (sym_start | (|step)),
+        .test_enable (scan_en),
+        .gclk        (step_clk)
+    );
+
+    always_ff @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
             step <= 6'd0;
         end else begin
@@ -43,7 +52,7 @@ module tx_path (
     end
 
     // The top presents the nibble from cycle 3, and it is taken in cycle 4
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
             nibble <= 4'd0;
         end else if (step[4]) begin

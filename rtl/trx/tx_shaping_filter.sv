@@ -209,10 +209,19 @@ module tx_shaping_filter (
     // -------------------------------------------------------------------------
 
     logic signed [14:0] scaled;
+    logic               sample_gclk;
 
     assign scaled = accumulator[27:13];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_sample_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (~run | sum_done),
+        .test_enable (scan_en),
+        .gclk        (sample_gclk)
+    );
+
+    always_ff @(posedge sample_gclk or negedge rst_n) begin
         if (!rst_n) begin
             afe_tx_data <= 12'd0;
         end else if (!run) begin
