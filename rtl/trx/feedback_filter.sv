@@ -122,6 +122,7 @@ module feedback_filter #(
     logic       coefficient_write;
     logic       sum_clear;
     logic       accumulate_active;
+    logic       product_active;
     logic       result_load;
     logic       sum_load;
 
@@ -144,18 +145,21 @@ module feedback_filter #(
             coefficient_write <= 1'b0;
             sum_clear         <= 1'b0;
             accumulate_active <= 1'b0;
+            product_active    <= 1'b0;
         end else if (data_symbol) begin
             decision_load     <= 1'b0;
             first_write       <= 1'b0;
             coefficient_write <= 1'b0;
             sum_clear         <= active & (cycle == 7'd3);
             accumulate_active <= active & (cycle >= 7'd4) & (cycle < 7'(N + 4));
+            product_active    <= active & (cycle >= 7'd2) & (cycle < 7'(N + 3));
         end else begin
             decision_load     <= active & (cycle == 7'd5);
             first_write       <= active & (cycle == 7'd7);
             coefficient_write <= active & adapt_symbol & (cycle >= 7'd7) & (cycle < 7'(N + 7));
             sum_clear         <= active & (cycle == 7'd7);
             accumulate_active <= active & (cycle >= 7'd8) & (cycle < 7'(N + 8));
+            product_active    <= active & (cycle >= 7'd6) & (cycle < 7'(N + 7));
         end
     end
 
@@ -460,11 +464,23 @@ module feedback_filter #(
         end
     end
 
+    // The shared multiplier runs two cycles ahead of the accumulation window
+    // and stops outside it.
+    logic product_clk;
+
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (product_active),
+        .test_enable (scan_en),
+        .gclk        (product_clk)
+    );
+
     pipelined_multiplier #(
         .WIDTH_A (16),
         .WIDTH_B (16)
     ) u_sum_product (
-        .clk     (pass_clk),
+        .clk     (product_clk),
         .enable  (1'b1),
         .a       (product_a),
         .b       (product_b),

@@ -209,24 +209,36 @@ module ffe (
     // Pass datapath
     // -------------------------------------------------------------------------
 
-    logic               pass_clk;
+    logic               update_clk;
+    logic               sum_clk;
     logic        [15:0] mac_coef;
     logic        [15:0] mac_sample;
     logic signed [31:0] mac_product;
 
-    clock_gate u_pass_gate (
+    // Each multiplier is clocked only in the cycles whose product is used:
+    // the update product of tap k is taken in cycle k + 4, the partial-sum
+    // product in cycles 8 to 22.
+    clock_gate u_update_gate (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (busy),
+        .enable      ((pass_cycle >= 5'd2) && (pass_cycle <= 5'd18)),
         .test_enable (scan_en),
-        .gclk        (pass_clk)
+        .gclk        (update_clk)
+    );
+
+    clock_gate u_sum_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      ((pass_cycle >= 5'd5) && (pass_cycle <= 5'd21)),
+        .test_enable (scan_en),
+        .gclk        (sum_clk)
     );
 
     pipelined_multiplier #(
         .WIDTH_A (16),
         .WIDTH_B (16)
     ) u_update_multiplier (
-        .clk     (pass_clk),
+        .clk     (update_clk),
         .enable  (1'b1),
         .a       ($signed(err_prev)),
         .b       ($signed(update_samples[issue_tap])),
@@ -234,7 +246,7 @@ module ffe (
     );
 
     // Partial-sum operands
-    always_ff @(posedge pass_clk or negedge rst_n) begin
+    always_ff @(posedge sum_clk or negedge rst_n) begin
         if (!rst_n) begin
             mac_coef   <= 16'd0;
             mac_sample <= 16'd0;
@@ -248,7 +260,7 @@ module ffe (
         .WIDTH_A (16),
         .WIDTH_B (16)
     ) u_sum_multiplier (
-        .clk     (pass_clk),
+        .clk     (sum_clk),
         .enable  (1'b1),
         .a       ($signed(mac_coef)),
         .b       ($signed(mac_sample)),
