@@ -94,6 +94,12 @@ module frame_regen (
     logic                              tx_fetch;
 
     logic                              enabled;
+    logic                              hunt_pending;
+    logic                              rx_update;
+    logic                              tx_update;
+    logic                              gclk_rx_nibble;
+    logic                              gclk_receive;
+    logic                              gclk_transmit;
     logic                              gclk_candidates;
     logic                              gclk_pack;
     logic                              gclk_tx_word;
@@ -118,22 +124,57 @@ module frame_regen (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rx_valid    <= 1'b0;
-            rx_nibble   <= '0;
-            last_nibble <= '0;
+            rx_valid <= 1'b0;
         end else begin
             rx_valid <= rx_bits_valid;
-            if (rx_bits_valid) begin
-                rx_nibble <= rx_bits;
-            end
-            if (rx_event) begin
-                last_nibble <= rx_nibble;
-            end
+        end
+    end
+
+    clock_gate u_cg_rx_nibble (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (rx_bits_valid),
+        .test_enable (scan_en),
+        .gclk        (gclk_rx_nibble)
+    );
+
+    always_ff @(posedge gclk_rx_nibble or negedge rst_n) begin
+        if (!rst_n) begin
+            rx_nibble <= '0;
+        end else begin
+            rx_nibble <= rx_bits;
         end
     end
 
     assign rx_event   = rx_valid && enabled;
     assign sync_match = (last_nibble == SYNC_HIGH) && (rx_nibble == SYNC_LOW);
+
+    // -------------------------------------------------------------------------
+    // Receive clock gate
+    // -------------------------------------------------------------------------
+
+    // The hunt and frame registers change only at a nibble, while the
+    // regenerator is off, or in the cycle that clears the hunt after sync is
+    // found. In sync the hunt state is already zero, so the gate stays shut
+    // between nibbles.
+    assign hunt_pending = (|candidate_valid) || (|hunt_phase);
+    assign rx_update    = rx_event || !enabled || (in_sync && hunt_pending);
+
+    clock_gate u_cg_receive (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (rx_update),
+        .test_enable (scan_en),
+        .gclk        (gclk_receive)
+    );
+
+    always_ff @(posedge gclk_receive or negedge rst_n) begin
+        if (!rst_n) begin
+            last_nibble <= '0;
+        end else if (rx_event) begin
+            last_nibble <= rx_nibble;
+        end
+    end
 
     // -------------------------------------------------------------------------
     // Hunt
@@ -161,7 +202,7 @@ module frame_regen (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_receive or negedge rst_n) begin
         if (!rst_n) begin
             hunt_phase      <= '0;
             candidate_valid <= '0;
@@ -203,7 +244,7 @@ module frame_regen (
     assign payload   = rx_event && in_sync && (rx_position >= DATA_FIRST) && (rx_position <= DATA_LAST);
     assign crc_error = rx_event && in_sync && (rx_position == FRAME_LAST) && ({crc_received, rx_nibble} != rx_crc);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_receive or negedge rst_n) begin
         if (!rst_n) begin
             in_sync           <= 1'b0;
             rx_position       <= '0;
@@ -259,7 +300,8 @@ module frame_regen (
     // Sticky sync-loss flag (release 1.1): set by every loss of sync, the
     // event that the loss counter counts, also once that counter has
     // saturated; cleared by the host, and a loss in the clearing cycle wins.
-    // Only the core reset clears it; the enable falling does not.
+    // Only the core reset clears it; the enable falling does not. It stays on
+    // the free clock so that no gate enable can miss a loss or a clear.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sync_lost_flag <= 1'b0;
@@ -346,16 +388,33 @@ module frame_regen (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            rd_req <= 1'b0;
+        end else begin
+            rd_req <= tx_fetch;
+        end
+    end
+
+    // The transmit registers change only on a nibble request, a CRC error
+    // or while the regenerator is off.
+    assign tx_update = tx_present || !enabled || crc_error;
+
+    clock_gate u_cg_transmit (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (tx_update),
+        .test_enable (scan_en),
+        .gclk        (gclk_transmit)
+    );
+
+    always_ff @(posedge gclk_transmit or negedge rst_n) begin
+        if (!rst_n) begin
             tx_bits          <= 4'hF;
             tx_position      <= '0;
             tx_crc           <= '0;
             tx_section_error <= 1'b0;
             tx_overhead_pass <= 1'b0;
             section_error    <= 1'b0;
-            rd_req           <= 1'b0;
         end else begin
-            rd_req <= tx_fetch;
-
             if (tx_present && enabled && tx_position == 12'd0) begin
                 tx_section_error <= section_error;
                 tx_overhead_pass <= overhead_pass;
