@@ -90,6 +90,14 @@ module jitter_buffer (
     logic        gclk_b_pins;
     logic        gclk_a_row;
     logic        gclk_b_row;
+    logic        pointer_update;
+    logic        counter_update;
+    logic        clear_update;
+    logic        compare_update;
+    logic        gclk_pointers;
+    logic        gclk_counters;
+    logic        gclk_clear;
+    logic        gclk_compare;
 
     // -------------------------------------------------------------------------
     // Control entry registers
@@ -136,7 +144,19 @@ module jitter_buffer (
     assign read_issue  = open && rd_req && reading && !empty;
     assign read_miss   = open && rd_req && reading && empty;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // pointers move only on an issued access, a start, a clear or while off
+    assign pointer_update = clear_active || !enabled || write_issue || read_issue ||
+                            (!started && (fill >= start_copy));
+
+    clock_gate u_cg_pointers (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (pointer_update),
+        .test_enable (scan_en),
+        .gclk        (gclk_pointers)
+    );
+
+    always_ff @(posedge gclk_pointers or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= '0;
             read_pointer  <= '0;
@@ -164,7 +184,17 @@ module jitter_buffer (
     // Counters
     // -------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign counter_update = write_drop || read_miss;
+
+    clock_gate u_cg_counters (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (counter_update),
+        .test_enable (scan_en),
+        .gclk        (gclk_counters)
+    );
+
+    always_ff @(posedge gclk_counters or negedge rst_n) begin
         if (!rst_n) begin
             overflows  <= '0;
             underflows <= '0;
@@ -183,7 +213,17 @@ module jitter_buffer (
     // Clear pass
     // -------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign clear_update = clear_start || clear_active;
+
+    clock_gate u_cg_clear (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (clear_update),
+        .test_enable (scan_en),
+        .gclk        (gclk_clear)
+    );
+
+    always_ff @(posedge gclk_clear or negedge rst_n) begin
         if (!rst_n) begin
             clear_active <= 1'b1;
             clear_addr   <= '0;
@@ -256,24 +296,15 @@ module jitter_buffer (
     // BIST pins, one cycle behind the controller
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bist_en_pin    <= 1'b0;
-            bist_a_men_pin <= 1'b0;
-            bist_a_ren_pin <= 1'b0;
-            bist_a_wen_pin <= 1'b0;
-            bist_b_men_pin <= 1'b0;
-            bist_b_ren_pin <= 1'b0;
-            bist_b_wen_pin <= 1'b0;
+            bist_en_pin <= 1'b0;
         end else begin
-            bist_en_pin    <= bist_en;
-            bist_a_men_pin <= bist_a_men;
-            bist_a_ren_pin <= bist_a_ren;
-            bist_a_wen_pin <= bist_a_wen;
-            bist_b_men_pin <= bist_b_men;
-            bist_b_ren_pin <= bist_b_ren;
-            bist_b_wen_pin <= bist_b_wen;
+            bist_en_pin <= bist_en;
         end
     end
 
+    // The controller raises its port enables only after BIST_EN and drops
+    // them before it, so every pin but BIST_EN can follow the registered
+    // BIST_EN. The gate enable then has no logic on its path across the die.
     clock_gate u_cg_bist_pins (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -284,9 +315,21 @@ module jitter_buffer (
 
     always_ff @(posedge gclk_bist_pins or negedge rst_n) begin
         if (!rst_n) begin
+            bist_a_men_pin   <= 1'b0;
+            bist_a_ren_pin   <= 1'b0;
+            bist_a_wen_pin   <= 1'b0;
+            bist_b_men_pin   <= 1'b0;
+            bist_b_ren_pin   <= 1'b0;
+            bist_b_wen_pin   <= 1'b0;
             bist_addr_pin    <= '0;
             bist_pattern_pin <= 1'b0;
         end else begin
+            bist_a_men_pin   <= bist_a_men;
+            bist_a_ren_pin   <= bist_a_ren;
+            bist_a_wen_pin   <= bist_a_wen;
+            bist_b_men_pin   <= bist_b_men;
+            bist_b_ren_pin   <= bist_b_ren;
+            bist_b_wen_pin   <= bist_b_wen;
             bist_addr_pin    <= bist_addr;
             bist_pattern_pin <= bist_pattern;
         end
@@ -389,7 +432,18 @@ module jitter_buffer (
     // bit, and during a read that bit is the expected value. A read on the
     // pins in cycle k is in its row register in cycle k + 2, and a mismatch
     // leaves here as a registered pulse in cycle k + 3.
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign compare_update = bist_en_pin || compare_a_row || compare_b_row ||
+                            compare_a || compare_b || bist_mismatch;
+
+    clock_gate u_cg_compare (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (compare_update),
+        .test_enable (scan_en),
+        .gclk        (gclk_compare)
+    );
+
+    always_ff @(posedge gclk_compare or negedge rst_n) begin
         if (!rst_n) begin
             compare_a_row <= 1'b0;
             compare_b_row <= 1'b0;
