@@ -96,6 +96,7 @@ module itacare (
     logic [4:0]       loop_ki;
     logic [5:0]       loop_limit;
     logic [8:0]       jb_start;
+    logic             config_load;
     logic [23:0]      loop_phase;
     logic [23:0]      loop_freq;
 
@@ -338,6 +339,7 @@ module itacare (
         .loop_ki          (loop_ki),
         .loop_limit       (loop_limit),
         .jb_start         (jb_start),
+        .config_load      (config_load),
         .mbist_start      (mbist_start),
         .mbist_busy       (mbist_busy),
         .mbist_done       (mbist_done),
@@ -398,6 +400,7 @@ module itacare (
         .kp           (loop_kp),
         .ki           (loop_ki),
         .limit        (loop_limit),
+        .config_load  (config_load),
         .ted_n0_value (ted_value[N0]),
         .ted_n0_valid (ted_valid[N0]),
         .ted_n1_value (ted_value[N1]),
@@ -444,6 +447,7 @@ module itacare (
         .hold          (jb_hold),
         .clear_req     (jb_clear),
         .start_level   (jb_start),
+        .config_load   (config_load),
         .clear_active  (jb_clear_active[0]),
         .wr_req        (jb_wr_req[0]),
         .wr_data       (jb_wr_data[0]),
@@ -494,6 +498,7 @@ module itacare (
         .hold          (jb_hold),
         .clear_req     (jb_clear),
         .start_level   (jb_start),
+        .config_load   (config_load),
         .clear_active  (jb_clear_active[1]),
         .wr_req        (jb_wr_req[1]),
         .wr_data       (jb_wr_data[1]),
@@ -544,6 +549,7 @@ module itacare (
         .hold          (jb_hold),
         .clear_req     (jb_clear),
         .start_level   (jb_start),
+        .config_load   (config_load),
         .clear_active  (jb_clear_active[2]),
         .wr_req        (jb_wr_req[2]),
         .wr_data       (jb_wr_data[2]),
@@ -594,6 +600,7 @@ module itacare (
         .hold          (jb_hold),
         .clear_req     (jb_clear),
         .start_level   (jb_start),
+        .config_load   (config_load),
         .clear_active  (jb_clear_active[3]),
         .wr_req        (jb_wr_req[3]),
         .wr_data       (jb_wr_data[3]),

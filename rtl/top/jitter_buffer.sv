@@ -11,6 +11,7 @@ module jitter_buffer (
     input  logic        hold,
     input  logic        clear_req,
     input  logic [8:0]  start_level,
+    input  logic        config_load,
     output logic        clear_active,
 
     input  logic        wr_req,
@@ -62,6 +63,7 @@ module jitter_buffer (
     logic        held;
     logic        clear_start;
     logic [8:0]  start_copy;
+    logic        gclk_start_copy;
 
     logic        bist_en_pin;
     logic        bist_a_men_pin;
@@ -117,9 +119,17 @@ module jitter_buffer (
         end
     end
 
-    // The start level loads in every cycle, reset included, so it needs no
-    // reset of its own.
-    always_ff @(posedge clk) begin
+    // The start level loads after each write of JB_START and throughout
+    // reset, so it needs no reset of its own.
+    clock_gate u_cg_start_copy (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (config_load),
+        .test_enable (scan_en),
+        .gclk        (gclk_start_copy)
+    );
+
+    always_ff @(posedge gclk_start_copy) begin
         start_copy <= start_level;
     end
 

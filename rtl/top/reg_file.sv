@@ -35,6 +35,7 @@ module reg_file (
     output logic [4:0]       loop_ki,
     output logic [5:0]       loop_limit,
     output logic [8:0]       jb_start,
+    output logic             config_load,
 
     output logic             mbist_start,
     input  logic             mbist_busy,
@@ -84,6 +85,9 @@ module reg_file (
     logic        gclk_part;
     logic        gclk_rdata;
     logic        gclk_ne_rdata;
+    logic        config_write;
+    logic        copy_write;
+    logic        gclk_config;
 
     // -------------------------------------------------------------------------
     // Address decode
@@ -113,9 +117,19 @@ module reg_file (
     // Configuration registers
     // -------------------------------------------------------------------------
 
-    // These registers stay on the free clock because their reset values are
-    // not zero, and a register behind a closed gate sees no edge in reset.
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign config_write = top_write && ((offset == ADDR_CONTROL) || (offset == ADDR_LOOP_GAIN) ||
+                                        (offset == ADDR_JB_START));
+    assign copy_write   = top_write && ((offset == ADDR_LOOP_GAIN) || (offset == ADDR_JB_START));
+
+    clock_gate u_cg_config (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (config_write),
+        .test_enable (scan_en),
+        .gclk        (gclk_config)
+    );
+
+    always_ff @(posedge gclk_config or negedge rst_n) begin
         if (!rst_n) begin
             loop_enable  <= 1'b0;
             frame_enable <= 1'b0;
@@ -141,11 +155,17 @@ module reg_file (
         end
     end
 
+    // The loop and the buffers keep copies of the gains and the start level
+    // without reset. They load only in the cycle after this pulse, which is
+    // the cycle after the new value appears, and while their own reset is
+    // asserted.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mbist_start <= 1'b0;
+            config_load <= 1'b0;
         end else begin
             mbist_start <= top_write && (offset == ADDR_MBIST) && bus_wdata[0];
+            config_load <= copy_write;
         end
     end
 

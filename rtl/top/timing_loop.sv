@@ -11,6 +11,7 @@ module timing_loop (
     input  logic [4:0]  kp,
     input  logic [4:0]  ki,
     input  logic [5:0]  limit,
+    input  logic        config_load,
 
     input  logic [15:0] ted_n0_value,
     input  logic        ted_n0_valid,
@@ -85,6 +86,7 @@ module timing_loop (
     logic signed [18:0] step;
     logic               stage4_valid;
 
+    logic               gclk_copies;
     logic               gclk_input_n0;
     logic               gclk_input_n1;
     logic               gclk_stage1;
@@ -99,8 +101,8 @@ module timing_loop (
     // -------------------------------------------------------------------------
 
     // The configuration comes across the die from the register file, so it
-    // is copied here before use. The gains and limit load in every cycle,
-    // reset included, and need no reset of their own.
+    // is copied here before use. The gains and limit load after each write
+    // of LOOP_GAIN and throughout reset, and need no reset of their own.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enabled <= 1'b0;
@@ -109,7 +111,15 @@ module timing_loop (
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_cg_copies (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (config_load),
+        .test_enable (scan_en),
+        .gclk        (gclk_copies)
+    );
+
+    always_ff @(posedge gclk_copies) begin
         kp_copy    <= kp;
         ki_copy    <= ki;
         limit_copy <= limit;

@@ -41,6 +41,7 @@ int main(int argc, char **argv) {
     dut->loop_enable = 0;
     dut->ted_n0_valid = 0;
     dut->ted_n1_valid = 0;
+    dut->config_load = 0;
     dut->eval();
     for (int i = 0; i < RESET_CYCLES; i++) {
         edge(dut.get());
@@ -50,19 +51,28 @@ int main(int argc, char **argv) {
     dut->rst_n = 1;
     dut->eval();
 
-    // One row of inputs per edge, one row of outputs after it
+    // One row of inputs per edge, one row of outputs after it. A new gain or
+    // limit comes with config_load, as the register file sends it after a
+    // write, so that the copies take it at the same edge.
     long rows = 0;
     int enable, kp, ki, limit, valid_n0, value_n0, valid_n1, value_n1;
+    int last_kp = -1;
+    int last_ki = -1;
+    int last_limit = -1;
     while (fscanf(input, "%d %d %d %d %d %d %d %d", &enable, &kp, &ki, &limit, &valid_n0, &value_n0,
                   &valid_n1, &value_n1) == 8) {
         dut->loop_enable  = enable;
         dut->kp           = kp;
         dut->ki           = ki;
         dut->limit        = limit;
+        dut->config_load  = (kp != last_kp) || (ki != last_ki) || (limit != last_limit);
         dut->ted_n0_valid = valid_n0;
         dut->ted_n0_value = value_n0 & 0xFFFF;
         dut->ted_n1_valid = valid_n1;
         dut->ted_n1_value = value_n1 & 0xFFFF;
+        last_kp           = kp;
+        last_ki           = ki;
+        last_limit        = limit;
         edge(dut.get());
         fprintf(output, "%d %d %d %d\n", dut->phase_valid, dut->phase_cmd, dut->phase, dut->freq);
         rows++;
