@@ -73,6 +73,8 @@ module mbist_ctrl (
     logic        step_address;
     logic        march_end;
 
+    logic        control_update;
+    logic        gclk_control;
     logic        gclk_march;
 
     // -------------------------------------------------------------------------
@@ -82,7 +84,20 @@ module mbist_ctrl (
     assign launch   = start && !busy;
     assign marching = (state == MARCH);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // While idle the sequence, the partition results and the buffer results
+    // hold still until the next start. A late mismatch also opens the gate,
+    // so no result can be lost once busy has fallen.
+    assign control_update = start || busy || (|mismatch);
+
+    clock_gate u_cg_control (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (control_update),
+        .test_enable (scan_en),
+        .gclk        (gclk_control)
+    );
+
+    always_ff @(posedge gclk_control or negedge rst_n) begin
         if (!rst_n) begin
             state      <= IDLE;
             wait_count <= '0;
@@ -194,8 +209,9 @@ module mbist_ctrl (
     // -------------------------------------------------------------------------
 
     // A partition holds done until its next start, so only a rising done
-    // after this start counts.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // after this start counts. The last value is taken from the start on,
+    // which is all that a busy controller compares.
+    always_ff @(posedge gclk_control or negedge rst_n) begin
         if (!rst_n) begin
             trx_done_last <= '0;
             trx_seen      <= '0;
@@ -302,7 +318,7 @@ module mbist_ctrl (
     // -------------------------------------------------------------------------
 
     // Each buffer compares its own reads and returns a mismatch pulse.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_control or negedge rst_n) begin
         if (!rst_n) begin
             jb_fail <= '0;
         end else begin

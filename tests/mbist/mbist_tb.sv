@@ -277,8 +277,12 @@ module mbist_tb;
         end
         repeat (4) @(posedge clk);
 
+        // The start pulse is driven from the falling edge, because the
+        // controller's clock gate takes start as its enable, and a pulse set
+        // at the rising edge races the gated clock in the simulator.
+        @(negedge clk);
         start <= 1'b1;
-        @(posedge clk);
+        @(negedge clk);
         start <= 1'b0;
 
         while (!done) begin
