@@ -88,6 +88,8 @@ module reg_file (
     logic        config_write;
     logic        copy_write;
     logic        gclk_config;
+    logic        bus_update;
+    logic        gclk_bus;
 
     // -------------------------------------------------------------------------
     // Address decode
@@ -234,7 +236,18 @@ module reg_file (
     assign sw_done = sw_wait && (n1_ack || c1_ack);
     assign ne_done = ne_wait && ne_ack_seen;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // request, wait and acknowledge flags move only around a transfer
+    assign bus_update = bus_req || bus_ack || n1_req || c1_req || ne_req || sw_wait || ne_wait;
+
+    clock_gate u_cg_bus (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (bus_update),
+        .test_enable (scan_en),
+        .gclk        (gclk_bus)
+    );
+
+    always_ff @(posedge gclk_bus or negedge rst_n) begin
         if (!rst_n) begin
             n1_req  <= 1'b0;
             c1_req  <= 1'b0;
@@ -296,7 +309,7 @@ module reg_file (
 
     assign respond = top_access || none_access || sw_done || ne_done;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_bus or negedge rst_n) begin
         if (!rst_n) begin
             bus_ack <= 1'b0;
         end else begin
