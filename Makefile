@@ -591,3 +591,18 @@ eco-stage:
 
 clean:
 	rm -rf $(BUILD)
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+.PHONY: power-breakdown
+
+# Tables by kind and by unit from a power folder of the sign-off command or
+# of the estimate. A sign-off folder needs the netlist that it was run on.
+POWER_DIR       ?= build/power/trx_3_place/power
+POWER_NETLIST   ?= $(POWER_DIR)/netlist.v
+POWER_BREAKDOWN ?= build/power/breakdown.rst
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_DIR) --netlist $(POWER_NETLIST) --out $(POWER_BREAKDOWN)
