@@ -6,6 +6,7 @@ PROJECT_DIR := $(CURDIR)
 include tools/tools.mk
 include tools/programs.mk
 include tools/eco.mk
+include tools/power.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -596,11 +597,55 @@ clean:
 # Power
 # -----------------------------------------------------------------------------
 
-.PHONY: power-breakdown
+.PHONY: power-activity power-estimate power-breakdown
+
+# The workload's power of one level from its placed or clock-tree database,
+# before sign-off. The partition's netlist stands in all four places of the
+# top, so each instance gets its own activity from one run. The folders of
+# another build are given as POWER_RESULTS, POWER_TRX_RESULTS and
+# POWER_TRX_VIEWS.
+POWER_LEVEL       ?= trx
+POWER_STAGE       ?= 3_place
+POWER_RESULTS     ?= $(call results,$(POWER_LEVEL))
+POWER_TRX_RESULTS ?= $(call results,trx)
+POWER_TRX_STAGE   ?= $(POWER_STAGE)
+POWER_TRX_VIEWS   ?= $(TRX_VIEWS)
+POWER_OUT         ?= build/power/$(POWER_LEVEL)_$(POWER_STAGE)
+POWER_ACTIVITY    ?= $(POWER_OUT)/activity
+POWER_SAIF        ?= $(POWER_ACTIVITY)/workload.saif
+
+POWER_SOURCES.trx     := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) $(POWER_TRX_RESULTS)/$(POWER_TRX_STAGE).v
+POWER_SOURCES.itacare := $(POWER_RESULTS)/$(POWER_STAGE).v $(POWER_TRX_RESULTS)/$(POWER_TRX_STAGE).v
+
+power-activity:
+	$(call power_activity,$(abspath $(POWER_ACTIVITY)),$(POWER_SOURCES.$(POWER_LEVEL)))
+
+$(POWER_ACTIVITY)/workload.saif:
+	$(MAKE) power-activity
+
+# One session for each partition instance, and one for the top's own logic
+POWER_LIBS  := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+               $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+POWER_PARTS := u_trx_n0 u_trx_n1 u_trx_c0 u_trx_c1
+
+power_session = POWER_LIBS="$(1)" POWER_DB=$(2) POWER_SDC="$(3)" POWER_SCOPE=$(4) POWER_OUT=$(5) \
+    POWER_SAIF=$(abspath $(POWER_SAIF)) POWER_RC=$(KIT_DIR)/setRC.tcl \
+    $(call layout_script,scripts/power_estimate.tcl) > $(5).log
+
+power-estimate: $(POWER_SAIF)
+	@mkdir -p $(POWER_OUT)
+	for part in $(POWER_PARTS); do \
+	    $(call power_session,$(POWER_LIBS),$(POWER_TRX_RESULTS)/$(POWER_TRX_STAGE).odb,\
+	        constraints/trx_func.sdc constraints/trx.sdc,itacare_tb/dut/$$part,$(POWER_OUT)/$$part); \
+	done
+	$(if $(filter itacare,$(POWER_LEVEL)),\
+	    $(call power_session,$(POWER_LIBS) $(POWER_TRX_VIEWS)/trx_typ.lib,$(POWER_RESULTS)/$(POWER_STAGE).odb,\
+	        constraints/itacare_func.sdc constraints/itacare.sdc,itacare_tb/dut,$(POWER_OUT)/itacare))
+	python3 scripts/power_summary.py $(POWER_OUT) --level $(POWER_LEVEL) | tee $(POWER_OUT)/summary.rst
 
 # Tables by kind and by unit from a power folder of the sign-off command or
 # of the estimate. A sign-off folder needs the netlist that it was run on.
-POWER_DIR       ?= build/power/trx_3_place/power
+POWER_DIR       ?= $(POWER_OUT)/u_trx_n0
 POWER_NETLIST   ?= $(POWER_DIR)/netlist.v
 POWER_BREAKDOWN ?= build/power/breakdown.rst
 

@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# power_summary.py    Estimated workload power of a level
+# -----------------------------------------------------------------------------
+
+import argparse
+import sys
+from collections import Counter
+from pathlib import Path
+
+from power_breakdown import KINDS, read_groups, read_instances
+
+PARTS = ["u_trx_n0", "u_trx_n1", "u_trx_c0", "u_trx_c1"]
+
+
+def kinds(folder):
+    instances = read_instances(folder / "instances.tsv")
+    groups, _ = read_groups(folder / "clocks.log")
+    totals = Counter()
+    for instance in instances.values():
+        if not instance.cell.startswith("sg13g2_"):
+            kind = "macro"
+        else:
+            kind = groups.get(instance.name, "combinational")
+        totals[kind] += instance.total * 1e3
+        totals["total"] += instance.total * 1e3
+        totals["leakage"] += instance.leakage * 1e3
+    return totals
+
+
+def table(rows):
+    headers = ["Power (mW)"] + [kind.capitalize() for kind in KINDS] + ["Total", "Leakage"]
+    cells = [[label] + [f"{values[key]:.2f}" for key in KINDS + ["total", "leakage"]] for label, values in rows]
+    widths = [max(len(row[index]) for row in [headers] + cells) for index in range(len(headers))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join([row[0].ljust(widths[0])] + [cell.rjust(width) for cell, width in zip(row[1:], widths[1:])])
+
+    return "\n".join([rule, line(headers), rule] + [line(row) for row in cells] + [rule])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Estimated workload power of a level")
+    parser.add_argument("folder", type=Path, help="estimate folder with one folder an instance")
+    parser.add_argument("--level", choices=["trx", "itacare"], default="trx")
+    args = parser.parse_args()
+
+    needed = PARTS + (["itacare"] if args.level == "itacare" else [])
+    missing = [name for name in needed
+               if not (args.folder / name / "instances.tsv").is_file() or not (args.folder / name / "clocks.log").is_file()]
+    if missing:
+        print(f"FAIL  power_summary: no estimate of {', '.join(missing)} in {args.folder}")
+        return 1
+
+    parts = [(name, kinds(args.folder / name)) for name in PARTS]
+    rows = list(parts)
+    mean = Counter()
+    for _, values in parts:
+        for key, value in values.items():
+            mean[key] += value / len(parts)
+    rows.append(("mean of the four", mean))
+
+    text = ["Estimated power of the workload", "===============================", ""]
+    if args.level == "itacare":
+        own = kinds(args.folder / "itacare")
+        rows.append(("top's own logic", own))
+        counted = Counter(own)
+        summed = Counter(own)
+        for key, value in parts[0][1].items():
+            counted[key] += 4 * value
+        for _, values in parts:
+            summed.update(values)
+        rows.append(("top, 4 x u_trx_n0", counted))
+        rows.append(("top, the four instances", summed))
+        text.append("The top counts u_trx_n0 four times, as the sign-off check does, and beside it the sum of "
+                    "the four instances, each with its own activity.")
+    else:
+        text.append("The partition's figure is that of u_trx_n0. The other three instances run the same "
+                    "workload with their own activity.")
+    text += ["", table(rows)]
+    print("\n".join(text))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
