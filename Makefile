@@ -600,48 +600,78 @@ clean:
 .PHONY: power-activity power-estimate power-breakdown
 
 # The workload's power of one level from its placed or clock-tree database,
-# before sign-off. The partition's netlist stands in all four places of the
-# top, so each instance gets its own activity from one run. The folders of
-# another build are given as POWER_RESULTS, POWER_TRX_RESULTS and
-# POWER_TRX_VIEWS.
-POWER_LEVEL       ?= trx
-POWER_STAGE       ?= 3_place
-POWER_RESULTS     ?= $(call results,$(POWER_LEVEL))
-POWER_TRX_RESULTS ?= $(call results,trx)
-POWER_TRX_STAGE   ?= $(POWER_STAGE)
-POWER_TRX_VIEWS   ?= $(TRX_VIEWS)
-POWER_OUT         ?= build/power/$(POWER_LEVEL)_$(POWER_STAGE)
-POWER_ACTIVITY    ?= $(POWER_OUT)/activity
-POWER_SAIF        ?= $(POWER_ACTIVITY)/workload.saif
+# before sign-off. For the partition, the instances of POWER_GATE_PARTS run
+# as netlists in the RTL top (u_trx_n0, the instance that sign-off observes,
+# by default), each estimated with its own activity. The top runs as its
+# netlist with the partitions in RTL, and counts the partition's estimate
+# from POWER_TRX_ESTIMATE four times. The folders of another build are given
+# as POWER_RESULTS, POWER_TRX_RESULTS and POWER_TRX_VIEWS.
+POWER_LEVEL        ?= trx
+POWER_STAGE        ?= 3_place
+POWER_RESULTS      ?= $(call results,$(POWER_LEVEL))
+POWER_TRX_RESULTS  ?= $(call results,trx)
+POWER_TRX_STAGE    ?= $(POWER_STAGE)
+POWER_TRX_VIEWS    ?= $(TRX_VIEWS)
+POWER_OUT          ?= build/power/$(POWER_LEVEL)_$(POWER_STAGE)
+POWER_TRX_ESTIMATE ?= build/power/trx_$(POWER_TRX_STAGE)
+POWER_ACTIVITY     ?= $(POWER_OUT)/activity
+POWER_SAIF         ?= $(POWER_ACTIVITY)/workload.saif
+POWER_GATE_PARTS   ?= u_trx_n0
 
-POWER_SOURCES.trx     := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) $(POWER_TRX_RESULTS)/$(POWER_TRX_STAGE).v
-POWER_SOURCES.itacare := $(POWER_RESULTS)/$(POWER_STAGE).v $(POWER_TRX_RESULTS)/$(POWER_TRX_STAGE).v
+# A clock-tree database takes the activity of the placed netlist, and its
+# tree buffers take the clock's own activity.
+POWER_SIMULATED     = $(if $(filter 4_cts,$(POWER_STAGE)),3_place,$(POWER_STAGE))
+POWER_TRX_SIMULATED = $(if $(filter 4_cts,$(POWER_TRX_STAGE)),3_place,$(POWER_TRX_STAGE))
+
+# The partition's netlist takes another module name, so that the RTL
+# partition can stand beside it in the top.
+POWER_SOURCE_DIR := $(abspath $(POWER_ACTIVITY))/sources
+power_open       := (
+POWER_TOP_RTL    := $(filter-out rtl/top/itacare.sv,$(sort $(wildcard rtl/top/*.sv)))
+
+POWER_TRACED.trx      := $(POWER_SOURCE_DIR)/itacare.sv $(POWER_SOURCE_DIR)/trx_gates.v
+POWER_SOURCES.trx     := $(TRX_RTL) $(POWER_TOP_RTL) $(POWER_TRACED.trx)
+POWER_TRACED.itacare  := $(abspath $(POWER_RESULTS)/$(POWER_SIMULATED).v)
+POWER_SOURCES.itacare := $(TRX_RTL) $(POWER_TRACED.itacare)
 
 power-activity:
-	$(call power_activity,$(abspath $(POWER_ACTIVITY)),$(POWER_SOURCES.$(POWER_LEVEL)))
+	mkdir -p $(POWER_SOURCE_DIR)
+	sed 's/^module trx (/module trx_gates (/' $(POWER_TRX_RESULTS)/$(POWER_TRX_SIMULATED).v > $(POWER_SOURCE_DIR)/trx_gates.v
+	sed -E $(foreach part,$(POWER_GATE_PARTS),-e 's/^( *)trx $(part) [$(power_open)]/\1trx_gates $(part) $(power_open)/') \
+	    rtl/top/itacare.sv > $(POWER_SOURCE_DIR)/itacare.sv
+	$(call power_activity,$(abspath $(POWER_ACTIVITY)),$(POWER_SOURCES.$(POWER_LEVEL)),$(POWER_TRACED.$(POWER_LEVEL)))
 
 $(POWER_ACTIVITY)/workload.saif:
 	$(MAKE) power-activity
 
-# One session for each partition instance, and one for the top's own logic
+# One session for each partition instance, or one for the top's own logic.
+# The timing engine takes SAIF counts by cell pin only, so each net's counts
+# are first copied onto the pins it connects in the simulated netlist.
 POWER_LIBS  := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
-POWER_PARTS := u_trx_n0 u_trx_n1 u_trx_c0 u_trx_c1
 
-power_session = POWER_LIBS="$(1)" POWER_DB=$(2) POWER_SDC="$(3)" POWER_SCOPE=$(4) POWER_OUT=$(5) \
-    POWER_SAIF=$(abspath $(POWER_SAIF)) POWER_RC=$(KIT_DIR)/setRC.tcl \
-    $(call layout_script,scripts/power_estimate.tcl) > $(5).log
+# $(call power_session,LIBERTY,DATABASE,SDC,SCOPE,FOLDER,NETLIST)
+power_session = python3 scripts/saif_pins.py $(abspath $(POWER_SAIF)) --netlist $(6) --scope $(4) \
+        --out $(5).saif > $(5).log && \
+    POWER_LIBS="$(1)" POWER_DB=$(2) POWER_SDC="$(3)" POWER_SCOPE=$(4) POWER_OUT=$(5) \
+    POWER_SAIF=$(abspath $(5)).saif POWER_RC=$(KIT_DIR)/setRC.tcl \
+    $(call layout_script,scripts/power_estimate.tcl) >> $(5).log
 
 power-estimate: $(POWER_SAIF)
 	@mkdir -p $(POWER_OUT)
-	for part in $(POWER_PARTS); do \
+ifeq ($(POWER_LEVEL),trx)
+	for part in $(POWER_GATE_PARTS); do \
 	    $(call power_session,$(POWER_LIBS),$(POWER_TRX_RESULTS)/$(POWER_TRX_STAGE).odb,\
-	        constraints/trx_func.sdc constraints/trx.sdc,itacare_tb/dut/$$part,$(POWER_OUT)/$$part); \
+	        constraints/trx_func.sdc constraints/trx.sdc,itacare_tb/dut/$$part,$(POWER_OUT)/$$part,\
+	        $(POWER_TRX_RESULTS)/$(POWER_TRX_SIMULATED).v); \
 	done
-	$(if $(filter itacare,$(POWER_LEVEL)),\
-	    $(call power_session,$(POWER_LIBS) $(POWER_TRX_VIEWS)/trx_typ.lib,$(POWER_RESULTS)/$(POWER_STAGE).odb,\
-	        constraints/itacare_func.sdc constraints/itacare.sdc,itacare_tb/dut,$(POWER_OUT)/itacare))
-	python3 scripts/power_summary.py $(POWER_OUT) --level $(POWER_LEVEL) | tee $(POWER_OUT)/summary.rst
+	python3 scripts/power_summary.py $(POWER_OUT) | tee $(POWER_OUT)/summary.rst
+else
+	$(call power_session,$(POWER_LIBS) $(POWER_TRX_VIEWS)/trx_typ.lib,$(POWER_RESULTS)/$(POWER_STAGE).odb,\
+	    constraints/itacare_func.sdc constraints/itacare.sdc,itacare_tb/dut,$(POWER_OUT)/itacare,\
+	    $(POWER_RESULTS)/$(POWER_SIMULATED).v)
+	python3 scripts/power_summary.py $(POWER_TRX_ESTIMATE) --top $(POWER_OUT)/itacare | tee $(POWER_OUT)/summary.rst
+endif
 
 # Tables by kind and by unit from a power folder of the sign-off command or
 # of the estimate. A sign-off folder needs the netlist that it was run on.

@@ -33,6 +33,7 @@ set table [open $out/instances.tsv w]
 puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 set pins 0
 set annotated 0
+set added 0
 foreach instance [get_cells *] {
     set name [string map {\\ {}} [get_full_name $instance]]
     puts $table [join [list $name [get_property $instance ref_name] {*}[sta::instance_power $instance $scene]] \t]
@@ -40,14 +41,22 @@ foreach instance [get_cells *] {
     if { [$instance liberty_cell] eq "NULL" } {
         continue
     }
+    set cell_pins 0
+    set cell_annotated 0
     foreach pin [get_pins -quiet -of_objects $instance] {
         if { [$pin is_pwr_gnd] || [$pin net] eq "NULL" } {
             continue
         }
-        incr pins
+        incr cell_pins
         if { [lindex [get_property $pin activity] 2] in {user saif vcd} } {
-            incr annotated
+            incr cell_annotated
         }
+    }
+    if { $cell_pins > 0 && $cell_annotated == 0 } {
+        incr added
+    } else {
+        incr pins $cell_pins
+        incr annotated $cell_annotated
     }
 }
 close $table
@@ -130,12 +139,15 @@ close $groups
 # Annotation
 # -----------------------------------------------------------------------------
 
-# Far fewer annotated pins than the sign-off check's 95% means that the
-# activity's names did not match the database, so the figures are refused.
+# Cells without a single annotated pin were added after the simulated
+# netlist (clock tree, repair buffers) and take propagated activity. On every
+# other cell, far fewer annotated pins than the sign-off check's 95% means
+# that the activity's names did not match the database, so the figures are
+# refused.
 set share [expr { $pins ? 100.0 * $annotated / $pins : 0.0 }]
-puts [format "ANNOTATED %.1f%% of %d pins" $share $pins]
+puts [format "ANNOTATED %.1f%% of %d pins, %d cells without activity" $share $pins $added]
 report_power
-if { $share < 95.0 } {
+if { $share < 95.0 || $added > 0.2 * [llength [get_cells *]] } {
     puts "Error: only [format %.1f $share]% of the pins took the workload's activity"
     exit 1
 }

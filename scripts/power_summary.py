@@ -42,42 +42,39 @@ def table(rows):
 
 def main():
     parser = argparse.ArgumentParser(description="Estimated workload power of a level")
-    parser.add_argument("folder", type=Path, help="estimate folder with one folder an instance")
-    parser.add_argument("--level", choices=["trx", "itacare"], default="trx")
+    parser.add_argument("folder", type=Path, help="partition estimate, one folder an instance")
+    parser.add_argument("--top", type=Path, help="estimate of the top's own logic")
     args = parser.parse_args()
 
-    needed = PARTS + (["itacare"] if args.level == "itacare" else [])
-    missing = [name for name in needed
-               if not (args.folder / name / "instances.tsv").is_file() or not (args.folder / name / "clocks.log").is_file()]
-    if missing:
-        print(f"FAIL  power_summary: no estimate of {', '.join(missing)} in {args.folder}")
+    folders = [args.folder / name for name in PARTS] + ([args.top] if args.top else [])
+    done = [folder for folder in folders
+            if (folder / "instances.tsv").is_file() and (folder / "clocks.log").is_file()]
+    if args.folder / PARTS[0] not in done or (args.top and args.top not in done):
+        missing = [str(folder) for folder in [args.folder / PARTS[0]] + ([args.top] if args.top else [])
+                   if folder not in done]
+        print(f"FAIL  power_summary: no estimate in {', '.join(missing)}")
         return 1
 
-    parts = [(name, kinds(args.folder / name)) for name in PARTS]
+    parts = [(name, kinds(args.folder / name)) for name in PARTS if args.folder / name in done]
     rows = list(parts)
-    mean = Counter()
-    for _, values in parts:
-        for key, value in values.items():
-            mean[key] += value / len(parts)
-    rows.append(("mean of the four", mean))
-
     text = ["Estimated power of the workload", "===============================", ""]
-    if args.level == "itacare":
-        own = kinds(args.folder / "itacare")
+    if args.top:
+        own = kinds(args.top)
         rows.append(("top's own logic", own))
         counted = Counter(own)
-        summed = Counter(own)
         for key, value in parts[0][1].items():
             counted[key] += 4 * value
-        for _, values in parts:
-            summed.update(values)
         rows.append(("top, 4 x u_trx_n0", counted))
-        rows.append(("top, the four instances", summed))
-        text.append("The top counts u_trx_n0 four times, as the sign-off check does, and beside it the sum of "
-                    "the four instances, each with its own activity.")
+        text.append("The top counts u_trx_n0 four times, as the sign-off check does.")
+        if len(parts) == len(PARTS):
+            summed = Counter(own)
+            for _, values in parts:
+                summed.update(values)
+            rows.append(("top, the four instances", summed))
+            text[-1] += " Beside it stands the sum of the four instances, each with its own activity."
     else:
-        text.append("The partition's figure is that of u_trx_n0. The other three instances run the same "
-                    "workload with their own activity.")
+        text.append("The partition's figure is that of u_trx_n0, and every other instance listed ran the "
+                    "same workload with its own activity.")
     text += ["", table(rows)]
     print("\n".join(text))
     return 0

@@ -228,6 +228,8 @@ on which the landing checks have never run needs nothing more.
 | `make mask-diff` | The GDS layers that the ECO changed against the release top; fails on a layer outside Metal1 to Metal5, their vias and fill, or a cell added, removed or moved |
 | `make views` | The hand-off views of release 1.1 in `build/views`, from the ECO's database and the ECO level's sign-off parasitics, after `make signoff` |
 | `make views-check` | The views read back in fresh sessions at each corner: abstract against pin list, then port slacks of the Liberty model and of the netlist with its parasitics under the self-contained constraints, held to the top's sign-off figures within 2% of each clock period |
+| `make power-estimate POWER_LEVEL=trx` (or `itacare`) | The workload's power of a placed (`POWER_STAGE=3_place`) or clock-tree (`4_cts`) database before sign-off: the bench's workload run on the netlist in the simulator, its SAIF on the database with placement parasitics at the typical corner, written by instance in `build/power`; the top adds its own logic to four times the partition's estimate (run 14) |
+| `make power-breakdown POWER_DIR=...` | Power by kind and by unit, with the share of gated register clock pins, from a folder of the estimate or of the sign-off power check (`POWER_NETLIST` names the netlist of a sign-off folder) |
 | `make flat-timing` | Timing across both levels in every mode at the slow and fast corners; fails on negative slack |
 | `make flat-drop` | Static drop of the merged grid of the top and its four partitions, fed at the twelve taps, at 1.25 times the workload's power |
 | `make worst-paths`, `make datapath-timing` | The three worst paths of each level, mode and corner from the sign-off reports; the partition's worst register-to-register and SRAM paths |
