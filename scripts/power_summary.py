@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# power_summary.py    Estimated workload power of a level
+# -----------------------------------------------------------------------------
+
+import argparse
+import sys
+from collections import Counter
+from pathlib import Path
+
+from power_breakdown import KINDS, read_groups, read_instances
+
+PARTS = ["u_trx_n0", "u_trx_n1", "u_trx_c0", "u_trx_c1"]
+
+
+def kinds(folder):
+    instances = read_instances(folder / "instances.tsv")
+    groups, _ = read_groups(folder / "clocks.log")
+    totals = Counter()
+    for instance in instances.values():
+        if not instance.cell.startswith("sg13g2_"):
+            kind = "macro"
+        else:
+            kind = groups.get(instance.name, "combinational")
+        totals[kind] += instance.total * 1e3
+        totals["total"] += instance.total * 1e3
+        totals["leakage"] += instance.leakage * 1e3
+    return totals
+
+
+def table(rows):
+    headers = ["Power (mW)"] + [kind.capitalize() for kind in KINDS] + ["Total", "Leakage"]
+    cells = [[label] + [f"{values[key]:.2f}" for key in KINDS + ["total", "leakage"]] for label, values in rows]
+    widths = [max(len(row[index]) for row in [headers] + cells) for index in range(len(headers))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join([row[0].ljust(widths[0])] + [cell.rjust(width) for cell, width in zip(row[1:], widths[1:])])
+
+    return "\n".join([rule, line(headers), rule] + [line(row) for row in cells] + [rule])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Estimated workload power of a level")
+    parser.add_argument("folder", type=Path, help="partition estimate, one folder an instance")
+    parser.add_argument("--top", type=Path, help="estimate of the top's own logic")
+    args = parser.parse_args()
+
+    folders = [args.folder / name for name in PARTS] + ([args.top] if args.top else [])
+    done = [folder for folder in folders
+            if (folder / "instances.tsv").is_file() and (folder / "clocks.log").is_file()]
+    if args.folder / PARTS[0] not in done or (args.top and args.top not in done):
+        missing = [str(folder) for folder in [args.folder / PARTS[0]] + ([args.top] if args.top else [])
+                   if folder not in done]
+        print(f"FAIL  power_summary: no estimate in {', '.join(missing)}")
+        return 1
+
+    parts = [(name, kinds(args.folder / name)) for name in PARTS if args.folder / name in done]
+    rows = list(parts)
+    text = ["Estimated power of the workload", "===============================", ""]
+    if args.top:
+        own = kinds(args.top)
+        rows.append(("top's own logic", own))
+        counted = Counter(own)
+        for key, value in parts[0][1].items():
+            counted[key] += 4 * value
+        rows.append(("top, 4 x u_trx_n0", counted))
+        text.append("The top counts u_trx_n0 four times, as the sign-off check does.")
+        if len(parts) == len(PARTS):
+            summed = Counter(own)
+            for _, values in parts:
+                summed.update(values)
+            rows.append(("top, the four instances", summed))
+            text[-1] += " Beside it stands the sum of the four instances, each with its own activity."
+    else:
+        text.append("The partition's figure is that of u_trx_n0, and every other instance listed ran the "
+                    "same workload with its own activity.")
+    text += ["", table(rows)]
+    print("\n".join(text))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
