@@ -1056,3 +1056,153 @@ checks passed.
    Top scan chain lengths                                  693, 695, 695 and 691 registers, all flush
    DRC and LVS on the filled GDS                           Pass (3 of 3 and 11 of 11 items)
    ======================================================  ==================================================
+
+9. Release 2.0
+==============
+
+9.1 Reason
+----------
+
+The regenerator sits mid-span and is powered over the line, so its power
+comes out of the span's budget. Release 2.0 is the next full-mask revision.
+It carries release 1.1's change in its sources and lowers the workload's
+power by at least 10% at each level: at most 27.39 mW for the partition
+(30.43 mW in release 1.1) and at most 117.95 mW for the top (131.06 mW).
+The function, the ports, the outline rules and every other target of
+release 1.1 are kept, and every measure is bit-exact, so the model and the
+locked testbench and vectors are unchanged.
+
+The figure is the sign-off power check's ``power_mw``: the testbench's
+``workload`` run on the final netlist with extracted parasitics, at
+140 MHz and the typical corner. The partition's figure is that of
+``u_trx_n0``, and the top counts it for each of its four partitions.
+
+9.2 Where the Power Goes
+------------------------
+
+The tables below split release 1.1's sign-off power (run 13) by kind and by
+unit, as ``make power-breakdown`` reads the check's per-instance report.
+Cells whose names were flattened are given to the unit of the registers
+they feed, and clock buffers to the unit of their sinks.
+
+.. table::
+
+   ==============  =========  ========  ==========  =========
+   Kind            Partition  Share     Top's own   Share
+                   mW                   logic mW
+   ==============  =========  ========  ==========  =========
+   Clock           4.73       15.5%     3.97        42.5%
+   Sequential      9.80       32.2%     5.26        56.4%
+   Combinational   3.16       10.4%     0.10        1.1%
+   SRAMs           12.74      41.9%     0.00        0.0%
+   Total           30.43      100%      9.34        100%
+   Leakage         0.05       0.2%      0.04        0.4%
+   ==============  =========  ========  ==========  =========
+
+Leakage is counted within the other rows. The top's 131.06 mW is its own
+9.34 mW and four times the partition's 30.43 mW.
+
+The partition's units take the following power in release 1.1.
+
+.. table::
+
+   ======================  =====  =====  ==========  =============  =====
+   Unit                    Total  Clock  Sequential  Combinational  SRAM
+   ======================  =====  =====  ==========  =============  =====
+   Echo canceller          7.04   1.53   3.89        1.62           --
+   Echo coefficient SRAM   7.09   --     --          0.10           6.99
+   Echo history SRAM       3.39   --     --          0.03           3.36
+   Feedback filter         3.85   1.12   2.19        0.55           --
+   Feedback SRAM           2.40   --     --          0.01           2.39
+   Trellis decoder         1.54   0.50   0.86        0.18           --
+   FFE                     1.42   0.41   0.63        0.38           --
+   Partition registers     1.26   0.42   0.83        0.00           --
+   Transmit path           1.23   0.38   0.62        0.22           --
+   Memory BIST             0.60   0.16   0.44        0.00           --
+   Receive front end       0.32   0.14   0.16        0.02           --
+   Symbol sequencer        0.25   0.06   0.19        0.01           --
+   ======================  =====  =====  ==========  =============  =====
+
+The top's own logic takes the following power in release 1.1.
+
+.. table::
+
+   ============================  =====  =====  ==========
+   Unit                          Total  Clock  Sequential
+   ============================  =====  =====  ==========
+   Frame regenerators (4)        4.19   1.75   2.42
+   Jitter buffers (4)            2.84   1.05   1.78
+   Timing loop                   0.69   0.29   0.36
+   Register file                 0.38   0.17   0.21
+   Memory BIST control           0.34   0.06   0.28
+   Host port                     0.26   0.17   0.09
+   Clock to the partitions       0.44   0.44   --
+   ============================  =====  =====  ==========
+
+Each SRAM port's accesses in a symbol of the workload were read from the
+duty of its enables in the sign-off check's activity (one symbol is 98.8
+cycles, 1.417 Msymbol/s).
+
+.. table::
+
+   ======================  ==========  ===========================  ==============
+   SRAM                    Port        Accesses a symbol            Symbol
+   ======================  ==========  ===========================  ==============
+   Echo coefficient        A           89 reads                     ``R_ca``
+   Echo coefficient        B           90 write-backs               ``W_cb``
+   Echo history            A           91 stream reads              ``R_ha``
+   Echo history            B           89 update reads, 1 write     ``R_hb``, ``W_hb``
+   Feedback coefficient    A           80 precoder reads            ``R_fa``
+   Feedback coefficient    B           none in data mode            --
+   Jitter buffers (top)    A, B        under 0.01                   --
+   ======================  ==========  ===========================  ==============
+
+The echo canceller keeps tap 0 in a register, so port A of its coefficient
+SRAM reads 89 words, not 90. In release 1.1, 85.7% of the partition's 4,518
+registers and 65.0% of the top's 2,771 have a clock gate in their clock
+path. Most of them sit behind the pass gates of the filters, which are open
+in about 94 of every 98 cycles, so the structural share overstates the
+clock cycles that are suppressed.
+
+9.3 Measures and Estimates
+--------------------------
+
+Each measure's saving was estimated from release 1.1's per-instance power
+before it was made. The register estimates take a register as costing its
+release 1.1 power while its clock runs, about 0.14 uW when gated, and
+about 2.1 uW for each clock gate. The SRAM estimates take 14.2 pJ for a
+read of a 256x16 port.
+
+.. table::
+
+   ==  ================================================  =================  ==========
+   #   Measure                                           Estimate, mW a     Judged at
+                                                         partition
+   ==  ================================================  =================  ==========
+   1   History reads: port B of the history SRAM only    1.71               Placement
+       writes, and the update takes its sample from
+       the stream two words ahead (91 reads fewer)
+   2   Register clock enables: gates inferred by         2.5 to 4.1 (all    Clock tree
+       synthesis on every enable of four bits or more,   enable registers
+       and gates at the grain of a tap or stage in the   clocked every
+       echo canceller, feedback filter, decoder,         cycle)
+       transmit path, sequencer, receive front end,
+       partition registers and BIST
+   3   Operand isolation: FFE and feedback filter        0.10               Placement
+       multipliers stopped in cycles whose product is
+       unused; the echo canceller's multipliers not
+       changed (0.014 mW at most)
+   4   Clock tree: skew limit set from hold              0.1 to 0.3         Clock tree
+   5   Cell sizing: recovery after the clock tree's      0.15 to 0.3        Clock tree
+       repair, down to 0.55 ns of setup slack
+   ==  ================================================  =================  ==========
+
+The estimates add to between 4.6 and 6.5 mW a partition, so they reach the
+3.04 mW that 10% needs. The estimates of measures 1 and 2 overlap where a
+register that measure 1 removes was also a gating candidate. At the top the
+same measures must take about 1 mW from its own 9.34 mW once the four
+partitions have reached their target: the frame regenerators, jitter
+buffers, BIST control and register file get gates of their own, since the
+synthesis of the top, whose estimate misses the clock before layout in the
+jitter buffers, keeps the multiplexers of most enables.
+

@@ -104,8 +104,10 @@ export PLACE_SETUP_MARGIN     = 0.3
 # -----------------------------------------------------------------------------
 
 # Liberty's fanout limit of 8 binds the tree too. The trunk gets its own
-# rule after the tree is built, so the builder applies none.
-export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+# rule after the tree is built, so the builder applies none. The skew limit
+# of 0.25 ns is what hold allows: at 0.15 ns the tree took 0.16 mW more and
+# sign-off hold was no better.
+export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.25 -apply_ndr none
 export PRE_CTS_TCL            = $(FLOW_COMMON_DIR)/sram_clocks_off.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/clock_tree.tcl
