@@ -650,11 +650,11 @@ $(POWER_ACTIVITY)/workload.saif:
 POWER_LIBS  := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
-# $(call power_session,LIBERTY,DATABASE,SDC,SCOPE,FOLDER,NETLIST)
+# $(call power_session,LIBERTY,DATABASE,SDC,SCOPE,FOLDER,NETLIST,CLOCK TREE 0 OR 1)
 power_session = python3 scripts/saif_pins.py $(abspath $(POWER_SAIF)) --netlist $(6) --scope $(4) \
         --out $(5).saif > $(5).log && \
     POWER_LIBS="$(1)" POWER_DB=$(2) POWER_SDC="$(3)" POWER_SCOPE=$(4) POWER_OUT=$(5) \
-    POWER_SAIF=$(abspath $(5)).saif POWER_RC=$(KIT_DIR)/setRC.tcl \
+    POWER_SAIF=$(abspath $(5)).saif POWER_RC=$(KIT_DIR)/setRC.tcl POWER_CLOCK_TREE=$(7) \
     $(call layout_script,scripts/power_estimate.tcl) >> $(5).log
 
 power-estimate: $(POWER_SAIF)
@@ -663,14 +663,14 @@ ifeq ($(POWER_LEVEL),trx)
 	for part in $(POWER_GATE_PARTS); do \
 	    $(call power_session,$(POWER_LIBS),$(POWER_TRX_RESULTS)/$(POWER_TRX_STAGE).odb,\
 	        constraints/trx_func.sdc constraints/trx.sdc,itacare_tb/dut/$$part,$(POWER_OUT)/$$part,\
-	        $(POWER_TRX_RESULTS)/$(POWER_TRX_SIMULATED).v); \
+	        $(POWER_TRX_RESULTS)/$(POWER_TRX_SIMULATED).v,$(if $(filter 4_cts,$(POWER_TRX_STAGE)),1,0)); \
 	done
-	python3 scripts/power_summary.py $(POWER_OUT) | tee $(POWER_OUT)/summary.rst
+	python3 scripts/power_summary.py $(POWER_OUT) --stage $(POWER_STAGE) | tee $(POWER_OUT)/summary.rst
 else
 	$(call power_session,$(POWER_LIBS) $(POWER_TRX_VIEWS)/trx_typ.lib,$(POWER_RESULTS)/$(POWER_STAGE).odb,\
 	    constraints/itacare_func.sdc constraints/itacare.sdc,itacare_tb/dut,$(POWER_OUT)/itacare,\
-	    $(POWER_RESULTS)/$(POWER_SIMULATED).v)
-	python3 scripts/power_summary.py $(POWER_TRX_ESTIMATE) --top $(POWER_OUT)/itacare | tee $(POWER_OUT)/summary.rst
+	    $(POWER_RESULTS)/$(POWER_SIMULATED).v,$(if $(filter 4_cts,$(POWER_STAGE)),1,0))
+	python3 scripts/power_summary.py $(POWER_TRX_ESTIMATE) --top $(POWER_OUT)/itacare --stage $(POWER_STAGE) | tee $(POWER_OUT)/summary.rst
 endif
 
 # Tables by kind and by unit from a power folder of the sign-off command or

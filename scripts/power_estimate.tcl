@@ -13,6 +13,11 @@ foreach sdc $::env(POWER_SDC) {
     read_sdc $sdc
 }
 
+# Register clock pins take the tree's slew once it is built
+if { $::env(POWER_CLOCK_TREE) } {
+    set_propagated_clock [all_clocks]
+}
+
 # Parasitics from placement
 source $::env(POWER_RC)
 estimate_parasitics -placement

@@ -12,6 +12,15 @@ from power_breakdown import KINDS, read_groups, read_instances
 
 PARTS = ["u_trx_n0", "u_trx_n1", "u_trx_c0", "u_trx_c1"]
 
+# Sign-off power over estimate, by level, stage and kind, from release 1.1
+# (run 14). The placed database has no clock tree, so its clock factor is
+# large. Registers come out about 1.8 times lower than at sign-off for the
+# same pin activity at both stages.
+CALIBRATION = {
+    ("itacare", "3_place"): {"clock": 5.32, "sequential": 1.78, "combinational": 1.89, "macro": 0.25},
+    ("itacare", "4_cts"): {"clock": 0.95, "sequential": 1.82, "combinational": 1.44, "macro": 0.25},
+}
+
 
 def kinds(folder):
     instances = read_instances(folder / "instances.tsv")
@@ -26,6 +35,16 @@ def kinds(folder):
         totals["total"] += instance.total * 1e3
         totals["leakage"] += instance.leakage * 1e3
     return totals
+
+
+def calibrated(values, level, stage):
+    factors = CALIBRATION.get((level, stage))
+    if factors is None:
+        return None
+    result = Counter({kind: values[kind] * factors[kind] for kind in KINDS})
+    result["total"] = sum(result[kind] for kind in KINDS)
+    result["leakage"] = values["leakage"]
+    return result
 
 
 def table(rows):
@@ -44,6 +63,7 @@ def main():
     parser = argparse.ArgumentParser(description="Estimated workload power of a level")
     parser.add_argument("folder", type=Path, help="partition estimate, one folder an instance")
     parser.add_argument("--top", type=Path, help="estimate of the top's own logic")
+    parser.add_argument("--stage", default="3_place", help="flow stage of the databases")
     args = parser.parse_args()
 
     folders = [args.folder / name for name in PARTS] + ([args.top] if args.top else [])
@@ -61,10 +81,19 @@ def main():
     if args.top:
         own = kinds(args.top)
         rows.append(("top's own logic", own))
+        own_calibrated = calibrated(own, "itacare", args.stage)
+        if own_calibrated:
+            rows.append(("top's own logic, calibrated", own_calibrated))
         counted = Counter(own)
         for key, value in parts[0][1].items():
             counted[key] += 4 * value
         rows.append(("top, 4 x u_trx_n0", counted))
+        part_calibrated = calibrated(parts[0][1], "trx", args.stage)
+        if own_calibrated and part_calibrated:
+            counted = Counter(own_calibrated)
+            for key, value in part_calibrated.items():
+                counted[key] += 4 * value
+            rows.append(("top, 4 x u_trx_n0, calibrated", counted))
         text.append("The top counts u_trx_n0 four times, as the sign-off check does.")
         if len(parts) == len(PARTS):
             summed = Counter(own)
@@ -75,6 +104,10 @@ def main():
     else:
         text.append("The partition's figure is that of u_trx_n0, and every other instance listed ran the "
                     "same workload with its own activity.")
+        part_calibrated = calibrated(parts[0][1], "trx", args.stage)
+        if part_calibrated:
+            rows.append(("u_trx_n0, calibrated", part_calibrated))
+    text.append("Calibrated rows scale each kind by the ratio of sign-off to estimate on release 1.1.")
     text += ["", table(rows)]
     print("\n".join(text))
     return 0
