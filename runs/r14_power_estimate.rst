@@ -40,6 +40,22 @@ counts were copied onto the pins, 100% of the pins were annotated.
 3. Calibration
 ==============
 
+The estimate of ``u_trx_n0`` is compared with the partition's sign-off
+power check of release 1.1 in the table below, in mW.
+
+.. table::
+
+   =============  ========  ======  ========  ======  ===========
+   Kind           Sign-off  Placed  Sign-off  Tree    Sign-off
+                            (3)     / placed  (4)     / tree
+   =============  ========  ======  ========  ======  ===========
+   Clock          4.730     0.564   8.39      4.936   0.96
+   Sequential     9.800     6.255   1.57      6.181   1.59
+   Combinational  3.161     3.010   1.05      3.153   1.00
+   Macro          12.741    12.746  1.00      12.749  1.00
+   Total          30.432    22.575  1.35      27.018  1.13
+   =============  ========  ======  ========  ======  ===========
+
 The top's own logic (without the four partitions) is compared with the
 sign-off power check of release 1.1's top in the table below, in mW.
 
@@ -59,7 +75,14 @@ sign-off power check of release 1.1's top in the table below, in mW.
 (3) placed database, ideal clocks. (4) clock-tree database, propagated
 clocks.
 
-The placed database misses most of the clock power, because the ideal
+Counted as sign-off counts it, with four times ``u_trx_n0``, the top comes
+to 94.06 mW on the placed databases and 115.21 mW on the clock-tree
+databases, against 131.06 mW at sign-off. With the factors applied it
+comes to 131.17 and 131.20 mW, which only shows that the factors are
+applied as fitted.
+
+The SRAMs agree within 0.1% and the combinational logic within 5%. The
+placed database misses most of the clock power, because the ideal
 clock net of the placed design is driven by the port and no cell is
 charged for it. The clock-tree database gives the clock within 5%. The
 registers come out 1.8 times lower than at sign-off at both stages,
@@ -85,16 +108,20 @@ The run times on one thread are listed in the table below.
    Top netlist, RTL partitions: build and workload     9 min 21 s
    Counts onto pins, top                               under 1 s
    Power session, top, placed or clock-tree database   3 s
-   Partition netlist in place of ``u_trx_n0``          see below
+   Partition netlist in place of ``u_trx_n0``: build   34 min 20 s
+   and workload
+   Counts onto pins and power session, partition       6 s
    ==================================================  ==========
+
+Both activity runs ended with ``BENCH PASS``.
 
 5. Not done
 ===========
 
-The partition's calibration was not finished in this run. Its activity
-run (the partition netlist in place of ``u_trx_n0``, 25,000 cells traced)
-had not ended after 29 minutes, against 9 minutes for the top. The run
-with all four instances as netlists, which gives the figures of
-``u_trx_n1``, ``u_trx_c0`` and ``u_trx_c1`` beside ``u_trx_n0``, was
-started but not finished either. The top's total of 131.06 mW therefore
-cannot yet be estimated, since it counts four times the partition.
+The run with all four partition instances as netlists, which gives the
+figures of ``u_trx_n1``, ``u_trx_c0`` and ``u_trx_c1`` beside ``u_trx_n0``,
+was stopped unfinished after 27 minutes, so the four instances' own
+estimates (review finding P3) are still open. The factors were fitted on
+release 1.1 alone and are not yet checked on a second design. The cause of
+the registers' difference was not traced further than the activity, which
+matches.

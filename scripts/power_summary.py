@@ -14,9 +14,11 @@ PARTS = ["u_trx_n0", "u_trx_n1", "u_trx_c0", "u_trx_c1"]
 
 # Sign-off power over estimate, by level, stage and kind, from release 1.1
 # (run 14). The placed database has no clock tree, so its clock factor is
-# large. Registers come out about 1.8 times lower than at sign-off for the
-# same pin activity at both stages.
+# large. Registers come out 1.6 (partition) to 1.8 (top) times lower than
+# at sign-off for the same pin activity at both stages.
 CALIBRATION = {
+    ("trx", "3_place"): {"clock": 8.39, "sequential": 1.57, "combinational": 1.05, "macro": 1.00},
+    ("trx", "4_cts"): {"clock": 0.96, "sequential": 1.59, "combinational": 1.00, "macro": 1.00},
     ("itacare", "3_place"): {"clock": 5.32, "sequential": 1.78, "combinational": 1.89, "macro": 0.25},
     ("itacare", "4_cts"): {"clock": 0.95, "sequential": 1.82, "combinational": 1.44, "macro": 0.25},
 }
