@@ -20,6 +20,8 @@ FAULTS = {
                               "(sym_start | 1'b1) & (next_index < 7'(STREAM_LENGTH - STREAM_LEAD))"),
     "stream_lead_one": (r"STREAM_LEAD   = 2;", "STREAM_LEAD   = 1;"),
     "history_next_free": (r"\.enable      \(clear_active \| tx_v_valid\)", ".enable      (1'b1)"),
+    "history_write_every_cycle": (r"hist_b_men <= clear_active \| history_write_next;",
+                                  "hist_b_men <= clear_active | 1'b1;"),
 }
 
 
