@@ -208,6 +208,7 @@ module partition_bist #(
     int         mismatch_cycle  = -1;
     string      mismatch_port   = "none";
     string      mismatch_memory = "none";
+    int         pattern_errors  = 0;
     logic       done_last       = 1'b0;
     logic [2:0] rows_a;
     logic [2:0] rows_b;
@@ -229,8 +230,66 @@ module partition_bist #(
         return text.substr(1, text.len() - 1);
     endfunction
 
+    // March C- operation k of one port: {w0} up(r0,w1) up(r1,w0) down(r0,w1)
+    // down(r1,w0) {r0}, 256 words each
+    typedef struct {
+        logic       write;
+        logic       value;
+        logic [7:0] address;
+    } operation_t;
+
+    function automatic operation_t march_operation(int k);
+        operation_t operation;
+        int         element;
+        int         step;
+
+        if (k < 256) begin
+            operation.write   = 1'b1;
+            operation.value   = 1'b0;
+            operation.address = 8'(k);
+        end else if (k < 2304) begin
+            element           = 1 + (k - 256) / 512;
+            step              = (k - 256) % 512;
+            operation.write   = step[0];
+            operation.value   = step[0] ^ ((element == 2) || (element == 4));
+            operation.address = (element >= 3) ? 8'(255 - step / 2) : 8'(step / 2);
+        end else begin
+            operation.write   = 1'b0;
+            operation.value   = 1'b0;
+            operation.address = 8'(k - 2304);
+        end
+        return operation;
+    endfunction
+
+    task automatic check_operation(string port, int k, logic ren, logic wen, logic [7:0] address,
+                                   logic [31:0] din);
+        operation_t expected;
+        bit         wrong;
+
+        expected = march_operation(k);
+        wrong = (k >= 2560) || (wen !== expected.write) || (ren !== ~expected.write)
+              || (address !== expected.address)
+              || (expected.write && (din !== {32{expected.value}}));
+        if (wrong) begin
+            if (pattern_errors == 0) begin
+                $display("PATTERN %s port %s operation %0d: wen %b ren %b address %0d data %h, expected %s%0d at %0d",
+                         NAME, port, k, wen, ren, address, din, expected.write ? "w" : "r",
+                         expected.value, expected.address);
+            end
+            pattern_errors++;
+        end
+    endtask
+
     always @(posedge clk) begin
         done_last <= mbist_done;
+
+        // March order and data on the BIST pins
+        if (bist_a_men) begin
+            check_operation("a", operations_a, bist_a_ren, bist_a_wen, bist_a_addr, bist_a_din);
+        end
+        if (bist_b_men) begin
+            check_operation("b", operations_b, bist_b_ren, bist_b_wen, bist_b_addr, bist_b_din);
+        end
 
         if (mbist_start && start_cycle < 0) begin
             start_cycle <= cycle;
@@ -258,9 +317,9 @@ module partition_bist #(
     end
 
     task automatic report();
-        $display("ENGINE %s start=%0d done=%0d fail=%0d operations_a=%0d operations_b=%0d mismatch=%0d port=%s memory=%s",
+        $display("ENGINE %s start=%0d done=%0d fail=%0d operations_a=%0d operations_b=%0d mismatch=%0d port=%s memory=%s pattern=%0d",
                  NAME, start_cycle, done_cycle, mbist_fail, operations_a, operations_b,
-                 mismatch_cycle, mismatch_port, mismatch_memory);
+                 mismatch_cycle, mismatch_port, mismatch_memory, pattern_errors);
     endtask
 
 endmodule

@@ -176,34 +176,47 @@ BENCH = [
     "tests/mbist/mbist_tb.sv",
 ]
 
-# Compares disabled in copies of the two engines, to see the check fail
-BROKEN_COMPARE = {
-    "rtl/trx/trx_mbist.sv": [
-        ("if ((compare_a && mismatch_a) || (compare_b && mismatch_b)) begin", "if (1'b0) begin"),
-    ],
-    "rtl/top/jitter_buffer.sv": [
-        ("bist_mismatch <= (compare_a && (a_dout_q != {16{expected}})) ||",
-         "bist_mismatch <= 1'b0 && ((compare_a && (a_dout_q != {16{expected}})) ||"),
-        ("(compare_b && (b_dout_q != {16{expected}}));",
-         "(compare_b && (b_dout_q != {16{expected}})));"),
-    ],
+# Planted faults, each a set of edits to copies of the engines
+FAULTS = {
+    # Compares disabled in both engines
+    "broken-compare": {
+        "rtl/trx/trx_mbist.sv": [
+            ("if ((compare_a && mismatch_a) || (compare_b && mismatch_b)) begin", "if (1'b0) begin"),
+        ],
+        "rtl/top/jitter_buffer.sv": [
+            ("bist_mismatch <= (compare_a && (a_dout_q != {16{expected}})) ||",
+             "bist_mismatch <= 1'b0 && ((compare_a && (a_dout_q != {16{expected}})) ||"),
+            ("(compare_b && (b_dout_q != {16{expected}}));",
+             "(compare_b && (b_dout_q != {16{expected}})));"),
+        ],
+    },
+    # Partition engine's data register inverted, reset value included. Writes
+    # and compares flip together, so only the pin check sees it.
+    "inverted-background": {
+        "rtl/trx/trx_mbist.sv": [
+            ("data_value  <= 1'b0;", "data_value  <= 1'b1;"),
+            ("data_value  <= access_value;", "data_value  <= ~access_value;"),
+        ],
+    },
 }
 
 
-def sources(folder, broken):
+def sources(folder, fault):
+    edits = FAULTS[fault] if fault else {}
     paths = []
     for name in RTL + BENCH:
         path = os.path.join(ROOT, name)
         if not os.path.isfile(path):
             raise SystemExit("FAIL: missing source %s" % path)
-        if broken and name in BROKEN_COMPARE:
+        if name in edits:
             with open(path) as handle:
                 text = handle.read()
-            for old, new in BROKEN_COMPARE[name]:
-                if old not in text:
-                    raise SystemExit("FAIL: %s no longer holds the compare line to disable" % name)
+            for old, new in edits[name]:
+                if text.count(old) != 1:
+                    raise SystemExit("FAIL: %s holds %d copies of the line that fault %s edits"
+                                     % (name, text.count(old), fault))
                 text = text.replace(old, new)
-            path = os.path.join(folder, "broken_" + os.path.basename(name))
+            path = os.path.join(folder, fault + "_" + os.path.basename(name))
             os.makedirs(folder, exist_ok=True)
             with open(path, "w") as handle:
                 handle.write(text)
@@ -211,8 +224,8 @@ def sources(folder, broken):
     return paths
 
 
-def build(folder, jobs, broken=False):
-    files = sources(folder, broken)
+def build(folder, jobs, fault=None):
+    files = sources(folder, fault)
     objects = os.path.join(folder, "obj")
     binary = os.path.join(objects, "mbist_tb")
     command = [
@@ -314,6 +327,7 @@ def problems(case, run):
         expect("%s cycles" % name, int(engine["done"]) - int(engine["start"]), ENGINE_CYCLES)
         expect("%s operations on port A" % name, engine["operations_a"], PORT_OPERATIONS)
         expect("%s operations on port B" % name, engine["operations_b"], PORT_OPERATIONS)
+        expect("%s March pattern errors" % name, engine["pattern"], 0)
         expect("%s fail" % name, engine["fail"], int(name == faulty))
         if name == faulty:
             expect("%s first mismatch port" % name, engine["port"], case.expected_port())
@@ -362,8 +376,7 @@ def main(arguments=None):
     parser.add_argument("--list", action="store_true", help="list the cases and stop")
     parser.add_argument("--build", default=DEFAULT_BUILD, help="build folder")
     parser.add_argument("--jobs", type=int, default=2, help="compile jobs, at most 2")
-    parser.add_argument("--broken-compare", action="store_true",
-                        help="build copies of both engines with their compare disabled")
+    parser.add_argument("--fault", choices=sorted(FAULTS), help="plant a fault in copies of the engines")
     options = parser.parse_args(arguments)
     if options.list:
         print("\n".join(names))
@@ -375,9 +388,9 @@ def main(arguments=None):
 
     start = time.time()
     folder = os.path.abspath(options.build)
-    if options.broken_compare:
-        folder = os.path.join(folder, "broken_compare")
-    binary, elapsed = build(folder, max(1, min(options.jobs, 2)), options.broken_compare)
+    if options.fault:
+        folder = os.path.join(folder, options.fault)
+    binary, elapsed = build(folder, max(1, min(options.jobs, 2)), options.fault)
     print("Build: %s" % ("%.1f s" % elapsed if elapsed else "up to date"))
     print("Expected cycles: engine %d, controller %d, %d operations a port"
           % (ENGINE_CYCLES, TOP_CYCLES, PORT_OPERATIONS))

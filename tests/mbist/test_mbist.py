@@ -50,15 +50,28 @@ def test_fault(binary, case):
     assert not found, "%s: %s" % (case.name, "; ".join(found))
 
 
-def test_broken_compare_is_caught(build_folder):
-    cases = ["none", "n0-echo_coef-stuck0-cell", "n0-fbf_coef-alias-b", "jb1-stuck1-cell", "jb2-alias-b"]
-    result = subprocess.run([sys.executable, RUN, "--build", build_folder, "--broken-compare"] + cases,
+def planted_run(build_folder, fault, cases):
+    result = subprocess.run([sys.executable, RUN, "--build", build_folder, "--fault", fault] + cases,
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     print(result.stdout)
-    assert result.returncode == 1
     verdicts = {}
     for text in result.stdout.splitlines():
         words = text.split()
         if len(words) >= 2 and words[1] in ("pass", "FAIL", "ERROR", "MISS"):
             verdicts[words[0]] = words[1]
+    return result.returncode, result.stdout, verdicts
+
+
+def test_broken_compare_is_caught(build_folder):
+    cases = ["none", "n0-echo_coef-stuck0-cell", "n0-fbf_coef-alias-b", "jb1-stuck1-cell", "jb2-alias-b"]
+    returncode, _, verdicts = planted_run(build_folder, "broken-compare", cases)
+    assert returncode == 1
     assert verdicts == {name: "pass" if name == "none" else "FAIL" for name in cases}
+
+
+def test_inverted_background_is_caught(build_folder):
+    cases = ["none", "n0-echo_coef-stuck0-cell", "c0-echo_hist-alias-a"]
+    returncode, output, verdicts = planted_run(build_folder, "inverted-background", cases)
+    assert returncode == 1
+    assert verdicts == {name: "FAIL" for name in cases}
+    assert output.count("March pattern errors is 2560, expected 0") == 4 * len(cases)
