@@ -124,6 +124,10 @@ struct Bench {
     std::vector<long> ted_value;
     long strobes = 0;
 
+    // rx_bits must hold between nibbles
+    long rx_bits_last = -1;
+    long rx_bits_unheld = 0;
+
     Bench(int argc, char **argv) : context(new VerilatedContext) {
         context->commandArgs(argc, argv);
         dut.reset(new Vtrx(context.get()));
@@ -170,6 +174,11 @@ struct Bench {
         if (dut->rx_bits_valid) {
             rx_symbol.push_back(strobes - 1);
             rx_nibble.push_back(dut->rx_bits);
+        } else if (rx_bits_last >= 0 && dut->rx_bits != rx_bits_last) {
+            rx_bits_unheld++;
+        }
+        if (dut->rst_core_n) {
+            rx_bits_last = dut->rx_bits;
         }
         if (dut->ted_valid) {
             ted_symbol.push_back(strobes - 1);
@@ -364,6 +373,7 @@ int main(int argc, char **argv) {
     }
     fprintf(out, "run_cycles %ld\n", run_cycles);
     fprintf(out, "total_cycles %ld\n", bench.cycle);
+    fprintf(out, "rx_bits_unheld %ld\n", bench.rx_bits_unheld);
     put_list(out, "x", x_log);
     put_list(out, "samples", bench.samples);
     put_list(out, "rx_symbol", bench.rx_symbol);

@@ -44,6 +44,15 @@ RUNS = {
 DEFAULT_RUNS = ("n0-data-1000", "n0-activation-1000", "n0-data-gap-600", "c0-data-300",
                 "c0-activation-300")
 
+# Planted faults: (RTL file, line to change, replacement)
+FAULTS = {
+    "rx_bits_every_output_edge": (
+        "rtl/trx/trellis_decoder.sv",
+        "        end else if (nibble_ready) begin\n            rx_bits <= descrambled;",
+        "        end else if (1'b1) begin\n            rx_bits <= descrambled;",
+    ),
+}
+
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
@@ -69,13 +78,26 @@ def kit_sources():
     return sources
 
 
-def rtl_sources():
-    return (sorted(glob.glob(os.path.join(ROOT, "rtl", "common", "*.sv")))
-            + sorted(glob.glob(os.path.join(ROOT, "rtl", "trx", "*.sv"))))
+def rtl_sources(folder, fault):
+    paths = (sorted(glob.glob(os.path.join(ROOT, "rtl", "common", "*.sv")))
+             + sorted(glob.glob(os.path.join(ROOT, "rtl", "trx", "*.sv"))))
+    if not fault:
+        return paths
+    name, old, new = FAULTS[fault]
+    original = os.path.join(ROOT, name)
+    with open(original) as handle:
+        text = handle.read()
+    if text.count(old) != 1:
+        raise SystemExit("FAIL: fault %s matches %d places in %s" % (fault, text.count(old), name))
+    os.makedirs(folder, exist_ok=True)
+    copy = os.path.join(folder, os.path.basename(name))
+    with open(copy, "w") as handle:
+        handle.write(text.replace(old, new))
+    return [copy if path == original else path for path in paths]
 
 
-def build(folder, jobs):
-    sources = kit_sources() + rtl_sources()
+def build(folder, jobs, fault=None):
+    sources = kit_sources() + rtl_sources(folder, fault)
     harness = os.path.join(HERE, "harness.cpp")
     objects = os.path.join(folder, "obj")
     binary = os.path.join(objects, "harness")
@@ -281,6 +303,7 @@ def run_model(case, x_given=None, echo_step_fault=False):
         "final_error_level": [partition.error_level & 0xFFFF],
         "final_symbol_count": [partition.symbol_count & 0xFFFF],
         "final_last_error": [partition.last_error & 0xFFFF],
+        "rx_bits_unheld": [0],
     }
 
 # -----------------------------------------------------------------------------
@@ -328,6 +351,7 @@ REGISTERS = [
     "final_control", "final_status", "final_symbol_cycles", "final_overrun",
     "final_error_level", "final_symbol_count", "final_last_error",
 ]
+COUNTS = ["rx_bits_unheld"]
 
 
 def shown(value, width):
@@ -354,10 +378,10 @@ def compare(rtl, model):
                 shown(expected[index] if index < len(expected) else None, width))
             when = timing(rtl, model, index)
         rows.append((label, len(expected), len(differ), first, when))
-    for key in REGISTERS:
+    for key, width in [(key, 4) for key in REGISTERS] + [(key, 0) for key in COUNTS]:
         got = rtl.get(key, [None])[0]
         expected = model[key][0]
-        first = None if got == expected else "RTL %s, model %s" % (shown(got, 4), shown(expected, 4))
+        first = None if got == expected else "RTL %s, model %s" % (shown(got, width), shown(expected, width))
         rows.append((key, 1, int(first is not None), first, END))
     return rows
 
@@ -395,6 +419,7 @@ def main(arguments=None):
                         help="drive the model with the receive samples that the RTL got")
     parser.add_argument("--fault-echo-step", action="store_true",
                         help="run the model with mu_echo one larger, to see the check fail")
+    parser.add_argument("--fault", choices=sorted(FAULTS), help="plant a fault in a copy of the RTL")
     options = parser.parse_args(arguments)
     runs = options.runs or list(DEFAULT_RUNS)
     for name in runs:
@@ -402,9 +427,11 @@ def main(arguments=None):
             parser.error("unknown run %s" % name)
     jobs = max(1, min(options.jobs, 4))
     folder = os.path.abspath(options.build)
+    if options.fault:
+        folder = os.path.join(folder, options.fault)
 
     start = time.time()
-    binary, elapsed = build(folder, jobs)
+    binary, elapsed = build(folder, jobs, options.fault)
     print("Verilator build: %s" % ("%.1f s" % elapsed if elapsed else "up to date"))
 
     passed = True

@@ -37,3 +37,10 @@ def test_changed_model_shift_is_caught(build_folder):
     assert returncode == 1
     echo_row = [text for text in output.splitlines() if text.strip().startswith("echo coefficients")]
     assert echo_row and "FAIL" in echo_row[0]
+
+
+def test_rx_bits_change_between_nibbles_is_caught(build_folder):
+    returncode, output = compare(build_folder, "--fault", "rx_bits_every_output_edge", "n0-data-300")
+    assert returncode == 1
+    failed = [text.split()[0] for text in output.splitlines() if text.startswith("  ") and "FAIL" in text]
+    assert failed == ["rx_bits_unheld"]
