@@ -71,3 +71,8 @@ foreach bterm [$block getBTerms] {
     incr kept
 }
 puts "Port buffers: $added added, $kept kept"
+
+# Delay cells that a level put behind its ports are kept too
+foreach inst [$block getInsts] {
+    if { [string match *_hold_delay [$inst getName]] } { $inst setDoNotTouch 1 }
+}
