@@ -316,10 +316,41 @@ module partition_bist #(
         end
     end
 
+    // -------------------------------------------------------------------------
+    // Engine clock
+    // -------------------------------------------------------------------------
+
+    // Gated clock edges are counted on their own and judged at the falling
+    // edge of clk, so that the check does not rest on how the simulator orders
+    // the gated clock against the free one within a rising edge.
+    int   engine_edges = 0;
+    int   judged_edges = 0;
+    int   busy_edges   = 0;
+    int   idle_edges   = 0;
+    logic running      = 1'b0;
+    logic idle         = 1'b0;
+
+    always @(posedge u_engine.engine_clk) begin
+        engine_edges++;
+    end
+
+    always @(negedge clk) begin
+        if (engine_edges != judged_edges && idle) begin
+            idle_edges++;
+        end else if (engine_edges != judged_edges && running) begin
+            busy_edges++;
+        end
+        judged_edges = engine_edges;
+
+        // Idle from the end of reset, and again from mbist_done
+        running = mbist_start || (running && !mbist_done);
+        idle    = rst_n && !running;
+    end
+
     task automatic report();
-        $display("ENGINE %s start=%0d done=%0d fail=%0d operations_a=%0d operations_b=%0d mismatch=%0d port=%s memory=%s pattern=%0d",
+        $display("ENGINE %s start=%0d done=%0d fail=%0d operations_a=%0d operations_b=%0d mismatch=%0d port=%s memory=%s pattern=%0d busy_clock=%0d idle_clock=%0d",
                  NAME, start_cycle, done_cycle, mbist_fail, operations_a, operations_b,
-                 mismatch_cycle, mismatch_port, mismatch_memory, pattern_errors);
+                 mismatch_cycle, mismatch_port, mismatch_memory, pattern_errors, busy_edges, idle_edges);
     endtask
 
 endmodule

@@ -198,6 +198,13 @@ FAULTS = {
             ("data_value  <= access_value;", "data_value  <= ~access_value;"),
         ],
     },
+    # Partition engine clocked in every cycle. Its registers hold their IDLE
+    # values, so only the edge count of its gated clock sees it.
+    "engine-clock-on": {
+        "rtl/trx/trx_mbist.sv": [
+            (".enable      (mbist_start | bist_busy),", ".enable      (1'b1),"),
+        ],
+    },
 }
 
 
@@ -328,6 +335,8 @@ def problems(case, run):
         expect("%s operations on port A" % name, engine["operations_a"], PORT_OPERATIONS)
         expect("%s operations on port B" % name, engine["operations_b"], PORT_OPERATIONS)
         expect("%s March pattern errors" % name, engine["pattern"], 0)
+        expect("%s engine clock edges while busy" % name, engine["busy_clock"], ENGINE_CYCLES)
+        expect("%s engine clock edges while idle" % name, engine["idle_clock"], 0)
         expect("%s fail" % name, engine["fail"], int(name == faulty))
         if name == faulty:
             expect("%s first mismatch port" % name, engine["port"], case.expected_port())

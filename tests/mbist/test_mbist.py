@@ -75,3 +75,12 @@ def test_inverted_background_is_caught(build_folder):
     assert returncode == 1
     assert verdicts == {name: "FAIL" for name in cases}
     assert output.count("March pattern errors is 2560, expected 0") == 4 * len(cases)
+
+
+def test_engine_clock_on_is_caught(build_folder):
+    cases = ["none", "n1-echo_coef-stuck1-cell", "jb3-stuck1-a"]
+    returncode, output, verdicts = planted_run(build_folder, "engine-clock-on", cases)
+    assert returncode == 1
+    assert verdicts == {name: "FAIL" for name in cases}
+    assert output.count("engine clock edges while idle is") == 4 * len(cases)
+    assert "engine clock edges while busy is" not in output
