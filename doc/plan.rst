@@ -996,6 +996,10 @@ removed or moved. ``make signoff`` runs the partition, the release top and
 the ECO top, and the hand-off views of release 1.1 come from the ECO's
 database.
 
+Release 2.0 folds the patches into ``rtl/``, ``tb/`` and ``model/`` and
+removes ``eco/``, the ECO level and the targets that applied the patches
+(section 9.5). Release 1.1 is rebuilt from its own commit.
+
 8.7 Tests
 ---------
 
@@ -1206,3 +1210,86 @@ buffers, BIST control and register file get gates of their own, since the
 synthesis of the top, whose estimate misses the clock before layout in the
 jitter buffers, keeps the multiplexers of most enables.
 
+9.4 Clock Gates and Scan
+------------------------
+
+Synthesis turns every register enable of four bits or more into a
+``sg13g2_slgcp_1`` gate with its test enable tied low, and the scan swap
+joins that test enable to ``scan_en``, as the gates written in the RTL
+have it. In shift mode every gate is therefore open, and the chains pass
+the new gated branches as they pass the old ones. An enable that reset
+leaves unknown keeps its multiplexer beside a gate that the reset holds
+open. The gates written in the RTL for release 2.0 use ``clock_gate``,
+which holds its gate open in reset for the same reason.
+
+The partition's clock tree is built with a skew limit of 0.25 ns, where
+release 1.1 used 0.15 ns. The limit was set from hold in the functional
+mode at the fast corner and in shift mode: at 0.25 ns the tree takes less
+power, the hold buffers that it needs more are counted in, and sign-off
+hold stays above +0.06 ns (run 15). The top keeps 0.15 ns.
+
+9.5 Repository
+--------------
+
+The head builds release 2.0. The commit that folded release 1.1's patches
+into ``rtl/``, ``tb/`` and ``model/`` removed ``eco/``, ``make
+eco-sources`` and every target that applied the patches, the ECO level's
+configuration, its pending row and its place in ``make signoff`` and the
+landing checks. The general steps of a metal-only ECO stay as ``make
+eco-stage``, which takes the patch logic, its points and its regions as
+settings, and ``make mask-diff``, which compares two GDS files. The unit
+test of the sync-loss flag builds ``rtl/top/frame_regen.sv`` itself.
+
+Releases 1.0 and 1.1 are rebuilt from their own commits. Their sign-off
+there differs from their release runs only in the lock check, which
+compares their testbench with the one locked for release 2.0.
+
+
+9.6 Results
+-----------
+
+The table gives the workload's sign-off power of release 2.0 against
+release 1.1 (runs 13 and 16). Both levels reach the target.
+
+.. table::
+
+   ==============  ==============  ==============  ==============  ==============
+   Kind            Partition 1.1   Partition 2.0   Top's own 1.1   Top's own 2.0
+   ==============  ==============  ==============  ==============  ==============
+   Clock           4.73            3.47            3.97            2.10
+   Sequential      9.80            6.42            5.26            1.09
+   Combinational   3.16            3.05            0.10            0.11
+   SRAMs           12.74           11.01           0.00            0.00
+   Total           30.43           23.96           9.34            3.30
+   ==============  ==============  ==============  ==============  ==============
+
+.. table::
+
+   ===========  ===========  ===========  ==========  ========
+   Level        Release 1.1  Release 2.0  Target      Change
+   ===========  ===========  ===========  ==========  ========
+   Partition    30.43 mW     23.96 mW     27.39 mW    -21.3%
+   Top          131.06 mW    99.15 mW     117.95 mW   -24.4%
+   ===========  ===========  ===========  ==========  ========
+
+The top's figure is its own 3.30 mW and four times the partition's 23.96
+mW. The other three partitions were estimated with ``make power-estimate``
+on the partition's clock-tree database, each with its own activity from
+the same workload run (run 16): 21.93 mW (``u_trx_n1``), 22.00 mW
+(``u_trx_c0``) and 21.89 mW (``u_trx_c1``) against 21.94 mW for
+``u_trx_n0``, so the four lie within 0.5% of each other and counting
+``u_trx_n0`` four times stands. The estimate itself reads 8% below the
+sign-off check on the same partition, mostly in the registers, as the
+calibration of run 14 found on release 1.1.
+
+The saving by unit of the partition is in run 15. The history reads took
+1.75 mW, the clock gates inferred by synthesis 2.64 mW of register and
+clock power, the gates written into the RTL about 2.0 mW more, and the
+tree's skew limit 0.16 mW. Cell sizing saved 0.015 mW, because the timing
+repair after the tree already sizes every cell for area where a path has
+slack. In the workload, 98.2% of the partition's 4,534 registers and
+92.9% of the top's 2,776 now have a clock gate in their clock path, against
+85.7% and 65.0% in release 1.1.
+
+Release 2.0 keeps every other target of release 1.1. Run 17 gives the
+figures.

@@ -35,6 +35,12 @@ and decap.
    13   trx      release        0.463      0.000      0.061     9         0 deck            504,821
    13   itacare  release        1.071      0.000      0.065     0         0 deck            344,819
    13   ECO top  sign-off       0.483      0.000      0.064     --        0 deck            344,819
+   15   trx      filled GDS A   0.402      0.000      0.073     --        --                --
+   15   trx      filled GDS C   0.516      0.000      0.065     --        --                --
+   15   trx      filled GDS M1  0.503      0.000      0.046     --        --                --
+   15   itacare  filled GDS M1  0.560      0.000      0.004     --        --                --
+   16   trx      sign-off       0.379      0.000      0.061     --        0 deck            502,527
+   16   itacare  sign-off b     0.735      0.000      0.151     --        --                342,631
    ===  =======  =============  =========  =========  ========  ========  ================  ========
 
 Run 01 slack is the synthesis estimate with ideal clocks, and its area
@@ -54,4 +60,7 @@ judged it in a working build, and run 13 the release 1.1 run: the partition
 and the release top under ``--release`` again, and the ECO top (release
 1.1, same cells and cell area as the release top) by the whole sign-off
 command with ``--record``; later runs of the ECO level on the same build
-passed without flags and under ``--release``.
+passed without flags and under ``--release``. Runs 15 and 16 give the
+sign-off command's slack of the release 2.0 layouts (run 15 by ``--only
+slack``, layouts A, C and M1 as its record names them; run 16 with
+``--record``, the top by its part b), and run 17 that of the release run.
