@@ -13,8 +13,9 @@ The plan was reviewed before design work from the requirements and the
 plan alone, and a second set of cases was read from the plan later. A
 change of the architecture after design work started (R11), and the top's
 first global route (R12), were reviewed the same way, and so was release
-1.1, the metal-only change of the specification, section 8 (E1 to E5). That
-review graded its findings high or medium. Each finding below
+1.1, the metal-only change of the specification, section 8 (E1 to E5), and
+the release 2.0 power recovery of section 9 (P1 to P5). Those reviews graded
+their findings high or medium. Each finding below
 has a failing case worked through the plan. The table gives its severity,
 the fix now in the specification or the flow, and the testbench run or
 layout run that covers it. A finding marked open has no passing run yet.
@@ -95,6 +96,23 @@ layout run that covers it. A finding marked open has no passing run yet.
          increment passes the bench and equivalence and              clearing cycle, a write with ``wdata[1]`` = 0,
          fails after the 255th loss, and a loss in the               ``frame_enable`` falling in sync, each reset
          clearing cycle is out of reach as well
+   P1    Suppressing unchanged write-backs stops the DFE   High      Write-back suppression is not a measure of release    Locked bench's ``activation`` and           closed
+         word's decision history, which moves on every               2.0                                                   ``pair_retrain`` runs on the RTL and
+         write-back; the workload does not write the DFE                                                                   every netlist
+         at all
+   P2    SRAM share miscounted (history read twice a       High      Estimates rebuilt from counted accesses; the first    Breakdown table in the specification,       closed
+         pass, 3.7 mW, not 1.8), and the echo update is              measure takes the update's sample from the history    section 9.2; power run record of each
+         zero only for a zero error, so write-back                   stream (one read a tap)                               measure
+         suppression saves nothing
+   P3    Clock measures judged before the tree exists;     Medium    Clock measures judged after clock-tree synthesis;     Run record's power table with the four      closed
+         the partition's figure is ``u_trx_n0``'s and               the other three instances estimated from the same     instances
+         counts four times at the top                                workload
+   P4    With the change folded in, the patches fail and   High      The fold-in commit removes the patches, the ECO       Landing checks on the fold-in commit;       closed
+         CI fails; release 1.0 and 1.1 checkouts fail the            level and every target that applies them, and keeps   lock check at both levels
+         new lock                                                    the general ECO scripts
+   P5    Sizing the tree to the setup budget while         Medium    Skew targets from hold in functional mode at the      Sign-off slack in ``func`` and ``shift``    closed
+         counting on it to remove hold buffers; new gates            fast corner and in shift mode; a tree change is       at the fast corner at both levels; flat
+         make new subtrees that the chains cross at 25 MHz           judged by clock and hold-buffer power together        timing
    ====  ================================================  ========  ====================================================  ==========================================  ======
 
 2. Status
@@ -103,8 +121,10 @@ layout run that covers it. A finding marked open has no passing run yet.
 The closed findings rest on the runs below, all on the RTL at the commit
 named in the README. Findings E1 to E5 rest on run 13, the release 1.1 run
 (``make signoff`` on a clean checkout of commit ``f2c0423``), and on the
-unit test ``tests/eco_flag`` of the same commit. E3 stays open: its
-shortfall is listed in ``signoff/pending``.
+unit test ``tests/eco_flag`` of the same commit. E3 stayed open in release
+1.1, its shortfall listed in ``signoff/pending`` of that commit; release 2.0
+places a new spare grid, so the finding no longer applies at the head.
+Findings P1 to P5 rest on runs 15 to 17 of release 2.0.
 
 .. table::
 
@@ -181,6 +201,32 @@ shortfall is listed in ``signoff/pending``.
             in every cycle. With the flag set from the counter's increment
             condition it fails 13 of 1,471 checks, from the 256th loss on;
             with a clear that beats a loss it fails 105
+   P1       No write-back is suppressed in release 2.0. Run 17: the locked
+            bench's ``activation`` and ``pair_retrain`` runs pass on the RTL
+            and on the synthesized and final netlists of both levels, from
+            random starts and all ones
+   P2       Specification, section 9.2: accesses counted from the duty of
+            the SRAM enables in release 1.1's sign-off activity (history
+            SRAM 91 stream and 89 update reads a symbol). Run 15: the
+            history SRAM fell from 3.39 to 1.64 mW with one read a tap,
+            against an estimate of 1.71 mW; the cycle table and the host
+            slot are unchanged, ``tests/echo_ports`` checks every port
+            enable in every cycle
+   P3       Run 15: the tree's measures judged on routed layouts with the
+            sign-off power check (skew limits 0.08, 0.15 and 0.25 ns). Run
+            16: ``u_trx_n0``, ``u_trx_n1``, ``u_trx_c0`` and ``u_trx_c1``
+            estimated at 21.94, 21.93, 22.00 and 21.89 mW from the same
+            workload, each with its own activity
+   P4       Landing checks on the fold-in commit ``bb4ce6a``: exit 0 in 41
+            minutes (bench and mutants at both levels, flow to placement,
+            equivalence, early sign-off, floorplan check, 159 tests passed
+            and 8 listed misses). Lock check passes at both levels there and
+            in run 17
+   P5       Partition skew limit set from hold (run 15): 0.25 ns gave hold
+            +0.065 ns against +0.073 ns at 0.15 ns, with 0.16 mW less power
+            and 40 more hold buffers counted in. Run 17: hold in ``func``
+            and ``shift`` at the fast corner at both levels, and flat
+            timing, all met
    =======  ==================================================================
 
 An earlier issue of this table cited a bench of the register port alone
