@@ -13,8 +13,8 @@ Itacare-SRU DSP Core: Integration Notes
 partition ``trx`` inside it. It runs on three clocks, is fed at twelve taps
 on TopMetal2 and is tested through 24 scan chains and a memory BIST behind
 its register port. These notes give what the chip needs from the routed
-layouts of the 52% outline, as rebuilt and signed off at both levels in
-run 09. Their tables of the layout, clocks, supply, scan chains and spare
+layouts of release 2.0, as recorded in run 16 and signed off at both
+levels in run 17. Their tables of the layout, clocks, supply, scan chains and spare
 cells are printed by ``make integration-figures``, which reads a build
 folder and the sign-off runs of both levels.
 
@@ -73,14 +73,14 @@ levels.
    ============================  ======================================================================
    Item                          Value
    ============================  ======================================================================
-   Die                           3,426.72 x 2,284.38 um (1.500:1)
-   Partition outline             1,663.68 x 888.30 um
-   Keep-out                      x 3,026.72 to 3,426.72, y 1,884.38 to 2,284.38 um
-   Northeast placement blockage  x 3,016.72 to 3,426.72, y 1,874.38 to 2,284.38 um (410.00 x 410.00 um)
-   ``u_trx_n0``                  Origin (29.76, 1,366.26) um, N
-   ``u_trx_n1``                  Origin (29.76, 438.06) um, FS
-   ``u_trx_c0``                  Origin (1,733.28, 958.02) um, FN
-   ``u_trx_c1``                  Origin (1,733.28, 29.82) um, S
+   Die                           3,416.16 x 2,288.58 um (1.493:1)
+   Partition outline             1,658.40 x 888.30 um
+   Keep-out                      x 3,016.16 to 3,416.16, y 1,888.58 to 2,288.58 um
+   Northeast placement blockage  x 3,006.16 to 3,416.16, y 1,878.58 to 2,288.58 um (410.00 x 410.00 um)
+   ``u_trx_n0``                  origin (29.76, 1,370.46) um, N
+   ``u_trx_n1``                  origin (29.76, 442.26) um, FS
+   ``u_trx_c0``                  origin (1,728.00, 958.02) um, FN
+   ``u_trx_c1``                  origin (1,728.00, 29.82) um, S
    ============================  ======================================================================
 
 3. Pins
@@ -98,18 +98,18 @@ routed DEF. The pin list view gives every pin.
    =============  =====  =====  ======  =====================================  ===================
    Pins           Count  Edge   Layer   Span along the edge (um)               Meets
    =============  =====  =====  ======  =====================================  ===================
-   ``afe_n0_*``   28     West   Metal3  y 1,770.72 to 1,850.10                 Network AFE, pair 0
-   ``afe_n1_*``   28     West   Metal3  y 842.52 to 921.90                     Network AFE, pair 1
+   ``afe_n0_*``   28     West   Metal3  y 1,774.92 to 1,854.30                 Network AFE, pair 0
+   ``afe_n1_*``   28     West   Metal3  y 846.72 to 926.10                     Network AFE, pair 1
    ``afe_c0_*``   28     East   Metal3  y 1,362.48 to 1,441.86                 Customer AFE, pair 0
    ``afe_c1_*``   28     East   Metal3  y 434.28 to 513.66                     Customer AFE, pair 1
-   ``phase_*``    13     North  Metal4  x 2,976.48 to 3,006.72                 Clock synthesizer
-   ``clk_core``   1      North  Metal4  x 2,974.08                             Clock synthesizer
-   ``clk_host``   1      South  Metal4  x 1,310.88                             Host
-   ``clk_scan``   1      South  Metal4  x 1,524.96                             Tester
-   ``rst_*``      2      South  Metal4  x 1,313.28 to 1,653.60                 Board resets
-   ``host_*``     83     South  Metal4  x 1,315.68 to 1,522.56                 Host
-   ``scan_*``     49     South  Metal4  x 1,527.36 to 1,650.72                 Tester
-   ``test_mode``  1      South  Metal4  x 1,529.76                             Tester
+   ``phase_*``    13     North  Metal4  x 2,965.92 to 2,996.16                 Clock synthesizer
+   ``clk_core``   1      North  Metal4  x 2,963.52                             Clock synthesizer
+   ``clk_host``   1      South  Metal4  x 1,305.60                             Host
+   ``clk_scan``   1      South  Metal4  x 1,519.68                             Tester
+   ``rst_*``      2      South  Metal4  x 1,308.00 to 1,648.32                 Board resets
+   ``host_*``     83     South  Metal4  x 1,310.40 to 1,517.28                 Host
+   ``scan_*``     49     South  Metal4  x 1,522.08 to 1,645.44                 Tester
+   ``test_mode``  1      South  Metal4  x 1,524.48                             Tester
    =============  =====  =====  ======  =====================================  ===================
 
 4. Clocks
@@ -131,9 +131,9 @@ routed DEF.
    ============  =====  ======  ====================
    Pin           Edge   Layer   Centre (um)
    ============  =====  ======  ====================
-   ``clk_core``  North  Metal4  (2,974.08, 2,284.02)
-   ``clk_host``  South  Metal4  (1,310.88, 0.36)
-   ``clk_scan``  South  Metal4  (1,524.96, 0.36)
+   ``clk_core``  North  Metal4  (2,963.52, 2,288.22)
+   ``clk_host``  South  Metal4  (1,305.60, 0.36)
+   ``clk_scan``  South  Metal4  (1,519.68, 0.36)
    ============  =====  ======  ====================
 
 4.2 Insertion Delay and Skew
@@ -145,7 +145,7 @@ ports 2.9 ns, phase command 3.2 ns, register port 20 ns) counts from that
 mean, so the budgets hold as specified once the chip's launching and
 capturing registers are balanced to it. The spread is that of the arrivals
 at the registers on port paths, which the chip must allow for as skew. The
-arrivals are those that the sign-off timing runs of run 09 measure for the
+arrivals are those that the sign-off timing runs of run 16 measure for the
 port budgets, with the extracted parasitics and without the 5% OCV derates.
 
 .. table::
@@ -153,14 +153,14 @@ port budgets, with the extracted parasitics and without the 5% OCV derates.
    ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
    Clock         Mode     Corner  Registers  Mean (ns)  Port registers  Earliest (ns)  Latest (ns)  Spread (ns)
    ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
-   ``clk_core``  func     slow    2653       3.063      13              2.955          2.977        0.022
-   ``clk_core``  func     fast    2653       1.397      13              1.365          1.377        0.012
-   ``clk_host``  func     slow    118        1.198      73              1.173          1.211        0.038
-   ``clk_host``  func     fast    118        0.495      73              0.477          0.506        0.029
-   ``clk_scan``  shift    slow    2771       4.642      94              4.493          5.547        1.054
-   ``clk_scan``  shift    fast    2771       1.982      94              1.935          2.332        0.397
-   ``clk_scan``  capture  slow    2771       4.642      94              4.493          5.547        1.054
-   ``clk_scan``  capture  fast    2771       1.982      94              1.935          2.332        0.397
+   ``clk_core``  func     slow    2658       2.941      13              2.816          2.915        0.098
+   ``clk_core``  func     fast    2658       1.260      13              1.228          1.267        0.038
+   ``clk_host``  func     slow    118        1.041      73              1.032          1.051        0.019
+   ``clk_host``  func     fast    118        0.418      73              0.405          0.429        0.025
+   ``clk_scan``  shift    slow    2776       4.291      93              4.116          5.422        1.306
+   ``clk_scan``  shift    fast    2776       1.787      93              1.734          2.272        0.538
+   ``clk_scan``  capture  slow    2776       4.291      93              4.116          5.422        1.306
+   ``clk_scan``  capture  fast    2776       1.787      93              1.734          2.272        0.538
    ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
 
 In shift and capture the scan clock reaches the host tree through delay
@@ -182,16 +182,16 @@ timing run.
    =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
    Mode     Corner  Clock pins, earliest (ns)  Clock pins, latest (ns)  Inner mean (ns)  AFE registers  Earliest (ns)  Latest (ns)  Spread (ns)  AFE setup slack (ns)  AFE hold slack (ns)
    =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
-   func     slow    1.919                      2.057                    1.427            70             3.267          3.499        0.231        1.394                 0.544
-   func     fast    0.909                      0.942                    0.614            70             1.493          1.570        0.077        2.916                 0.226
-   shift    slow    3.463                      3.601                    1.427            70             4.811          5.043        0.231        26.923                0.458
-   shift    fast    1.481                      1.514                    0.614            70             2.065          2.142        0.077        28.601                0.183
-   capture  slow    3.463                      3.601                    1.427            70             4.811          5.043        0.231        26.923                0.458
-   capture  fast    1.481                      1.514                    0.614            70             2.065          2.142        0.077        28.601                0.183
+   func     slow    1.812                      1.944                    1.458            70             3.216          3.450        0.234        1.296                 0.646
+   func     fast    0.831                      0.860                    0.600            70             1.410          1.495        0.086        2.945                 0.209
+   shift    slow    3.117                      3.249                    1.458            70             4.521          4.756        0.234        26.872                0.564
+   shift    fast    1.339                      1.368                    0.600            70             1.917          2.003        0.086        28.631                0.179
+   capture  slow    3.117                      3.249                    1.458            70             4.521          4.756        0.234        26.872                0.564
+   capture  fast    1.339                      1.368                    0.600            70             1.917          2.003        0.086        28.631                0.179
    =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
 
 ``u_trx_n0`` and ``u_trx_c0`` receive the clock first and ``u_trx_n1`` and
-``u_trx_c1`` last. The AFE registers stand 0.20 to 0.44 ns after the top's
+``u_trx_c1`` last. The AFE registers stand 0.28 to 0.51 ns after the top's
 mean at the slow corner in the functional mode. The partition's timing
 model carries that offset, and the AFE budgets are met with it against the
 top's mean, as the slack columns show.
@@ -242,7 +242,7 @@ DEF of the 52% layouts, and the current that it carries at the workload's
 power.
 
 The currents come from the top's sign-off drop analysis of these layouts
-in run 09, which counts the power of the partitions and of the SRAMs. They
+in run 16, which counts the power of the partitions and of the SRAMs. They
 are estimates only in that the SRAMs' power rests on their Liberty models
 and is drawn at their pins, with no internal grid.
 
@@ -251,18 +251,18 @@ and is drawn at their pins, with no internal grid.
    ====  =====  =========  ====================  ============
    Rail  Edge   Layer      Centre (um)           Current (mA)
    ====  =====  =========  ====================  ============
-   VDD   north  TopMetal2  (504.45, 2,273.97)    16.78
-   VDD   north  TopMetal2  (1,513.36, 2,273.97)  15.25
-   VDD   north  TopMetal2  (2,522.26, 2,273.97)  18.72
-   VDD   south  TopMetal2  (571.12, 19.41)       17.94
-   VDD   south  TopMetal2  (1,713.36, 19.41)     20.67
-   VDD   south  TopMetal2  (2,855.60, 19.41)     19.80
-   VSS   north  TopMetal2  (504.45, 2,264.97)    14.86
-   VSS   north  TopMetal2  (1,513.36, 2,264.97)  15.36
-   VSS   north  TopMetal2  (2,522.26, 2,264.97)  20.05
-   VSS   south  TopMetal2  (571.12, 10.41)       18.79
-   VSS   south  TopMetal2  (1,713.36, 10.41)     21.74
-   VSS   south  TopMetal2  (2,855.60, 10.41)     18.36
+   VDD   north  TopMetal2  (502.69, 2,278.17)    13.27
+   VDD   north  TopMetal2  (1,508.08, 2,278.17)  11.89
+   VDD   north  TopMetal2  (2,513.47, 2,278.17)  13.87
+   VDD   south  TopMetal2  (569.36, 19.41)       13.83
+   VDD   south  TopMetal2  (1,708.08, 19.41)     14.79
+   VDD   south  TopMetal2  (2,846.80, 19.41)     14.94
+   VSS   north  TopMetal2  (502.69, 2,269.17)    11.38
+   VSS   north  TopMetal2  (1,508.08, 2,269.17)  11.71
+   VSS   north  TopMetal2  (2,513.47, 2,269.17)  15.03
+   VSS   south  TopMetal2  (569.36, 10.41)       13.73
+   VSS   south  TopMetal2  (1,708.08, 10.41)     15.85
+   VSS   south  TopMetal2  (2,846.80, 10.41)     14.89
    ====  =====  =========  ====================  ============
 
 The workload's power in that run, which the currents add up to, is given
@@ -270,24 +270,24 @@ below.
 
 .. table::
 
-   ==================================  =========
+   ==================================  ========
    Item                                Value
-   ==================================  =========
-   Power at the workload               131.03 mW
-   Current per rail                    109.19 mA
-   Macro power (partitions and SRAMs)  121.73 mW
-   Sign-off static drop, top           0.59%
-   ==================================  =========
+   ==================================  ========
+   Power at the workload               99.15 mW
+   Current per rail                    82.62 mA
+   Macro power (partitions and SRAMs)  95.85 mW
+   Sign-off static drop, top           0.45%
+   ==================================  ========
 
 The static drop limit of 2% at 1.25 times the workload's power is shared
 between the top (1.1%) and the partitions (0.5%) at the workload's power.
-The sign-off analysis of each level holds its own share, with 0.593% at the
-top and 0.065% in the partition. The flat analysis (``make flat-drop``)
+The sign-off analysis of each level holds its own share, with 0.45% at the
+top and 0.056% in the partition. The flat analysis (``make flat-drop``)
 solves the merged grid of the top and the four placed partitions, fed at
 the twelve taps alone. At 1.25 times the workload's power (1.25 x
-131.03 mW) it gives 0.74% on ``VDD`` and 0.79% on ``VSS`` against the 2%
-limit, and 0.59% and 0.63% at the workload's power. The two levels' own
-figures add to 0.66%, above the flat figure, so the split between the
+99.15 mW) it gives 0.61% on ``VDD`` and on ``VSS`` against the 2%
+limit, and 0.49% at the workload's power. The two levels' own
+figures add to 0.51%, above the flat figure, so the split between the
 levels holds. The worst cells are clock buffers in ``u_trx_c0``. The drops
 by place at 1.25 times the power are given below, where "pins" is the
 partition's supply pins. The SRAMs are taken at their pins, with no
@@ -298,15 +298,15 @@ internal grid, so these figures are estimates too.
    =============  ========  =======  ========  =======
    Where          VDD (mV)  VDD (%)  VSS (mV)  VSS (%)
    =============  ========  =======  ========  =======
-   top            8.28      0.69     8.85      0.74
-   u_trx_c0       8.92      0.74     9.45      0.79
-   u_trx_c0 pins  8.44      0.70     8.99      0.75
-   u_trx_c1       7.87      0.66     8.44      0.70
-   u_trx_c1 pins  7.64      0.64     8.32      0.69
-   u_trx_n0       8.12      0.68     8.80      0.73
-   u_trx_n0 pins  7.67      0.64     8.45      0.70
-   u_trx_n1       8.58      0.71     9.15      0.76
-   u_trx_n1 pins  8.03      0.67     8.73      0.73
+   top            6.77      0.56     6.69      0.56
+   u_trx_c0       7.28      0.61     7.38      0.61
+   u_trx_c0 pins  6.83      0.57     6.86      0.57
+   u_trx_c1       6.28      0.52     6.45      0.54
+   u_trx_c1 pins  6.23      0.52     6.32      0.53
+   u_trx_n0       6.35      0.53     6.81      0.57
+   u_trx_n0 pins  6.08      0.51     6.53      0.54
+   u_trx_n1       6.75      0.56     7.07      0.59
+   u_trx_n1 pins  6.35      0.53     6.70      0.56
    =============  ========  =======  ========  =======
 
 7. Test
@@ -325,16 +325,16 @@ the routed DEF of both levels. ``scan_out[k]`` ends the chain that
    ==================  ==============================  =============================
    Ports               Chains                          Registers, highest port first
    ==================  ==============================  =============================
-   ``scan_in[3:0]``    Top                             691, 693, 693, 693
-   ``scan_in[8:4]``    ``u_trx_n0``, ``scan_in[4:0]``  902, 904, 904, 904, 904
-   ``scan_in[13:9]``   ``u_trx_n1``, ``scan_in[4:0]``  902, 904, 904, 904, 904
-   ``scan_in[18:14]``  ``u_trx_c0``, ``scan_in[4:0]``  902, 904, 904, 904, 904
-   ``scan_in[23:19]``  ``u_trx_c1``, ``scan_in[4:0]``  902, 904, 904, 904, 904
+   ``scan_in[3:0]``    Top                             693, 694, 694, 694
+   ``scan_in[8:4]``    ``u_trx_n0``, ``scan_in[4:0]``  906, 907, 907, 907, 907
+   ``scan_in[13:9]``   ``u_trx_n1``, ``scan_in[4:0]``  906, 907, 907, 907, 907
+   ``scan_in[18:14]``  ``u_trx_c0``, ``scan_in[4:0]``  906, 907, 907, 907, 907
+   ``scan_in[23:19]``  ``u_trx_c1``, ``scan_in[4:0]``  906, 907, 907, 907, 907
    ==================  ==============================  =============================
 
 Shift runs at the ``clk_scan`` period of 40 ns (25 MHz) that the shift
-constraints set and that sign-off timed. The longest chain (904 registers)
-therefore loads one pattern in 36.16 us.
+constraints set and that sign-off timed. The longest chain (907 registers)
+therefore loads one pattern in 36.28 us.
 
 Memory BIST runs in functional mode, on ``clk_core``, and is controlled
 through the top register MBIST (address 0x002). Writing bit 0 as 1 starts
@@ -361,63 +361,69 @@ own coordinates. They repeat in each of its four placements.
    =========================  ======  =====================================================================================================  =========  ==============================================
    Place                      Groups  Cells                                                                                                  Tie cells  Extent (um)
    =========================  ======  =====================================================================================================  =========  ==============================================
-   Northeast region           14      a21oi_2 14, buf_4 14, inv_4 14, mux2_2 5, nand2_2 14, nor2_2 14, o21ai_1 14, sdfrbpq_1 14              117        x 1,814.88 to 2,946.72, y 1,976.94 to 2,188.62
-   Southwest region           18      a21oi_2 18, buf_4 18, inv_4 18, mux2_2 7, nand2_2 18, nor2_2 18, o21ai_1 18, sdfrbpq_1 18              151        x 110.40 to 1,614.24, y 98.28 to 309.96
-   AFE strip of ``u_trx_c0``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 3,405.12 to 3,413.28, y 1,357.02 to 1,413.72
-   AFE strip of ``u_trx_c1``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 3,405.12 to 3,413.28, y 427.14 to 480.06
-   AFE strip of ``u_trx_n0``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 4.80 to 19.68, y 1,765.26 to 1,818.18
-   AFE strip of ``u_trx_n1``  1       a21oi_2 1, buf_4 1, inv_4 1, mux2_2 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                     9          x 4.80 to 19.68, y 835.38 to 884.52
-   Each partition             45      a21oi_2 45, buf_4 45, inv_4 45, mux2_2 45, nand2_2 45, nor2_2 45, o21ai_1 45, sdfrbpq_1 45, xor2_1 30  435        x 78.24 to 1,589.76, y 86.94 to 801.36
+   Northeast region           14      a21oi_2 14, buf_4 14, inv_4 14, mux2_2 7, nand2_2 14, nor2_2 14, o21ai_1 14, sdfrbpq_1 14              119        x 1,806.24 to 2,941.44, y 1,976.94 to 2,188.62
+   Southwest region           18      a21oi_2 18, buf_4 18, inv_4 18, mux2_2 9, nand2_2 18, nor2_2 18, o21ai_1 18, sdfrbpq_1 18              153        x 105.12 to 1,607.04, y 102.06 to 309.96
+   AFE strip of ``u_trx_c0``  1       a21oi_2 1, buf_4 1, inv_4 1, mux2_2 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                     9          x 3,394.56 to 3,403.20, y 1,357.02 to 1,409.94
+   AFE strip of ``u_trx_c1``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 3,394.56 to 3,403.20, y 427.14 to 480.06
+   AFE strip of ``u_trx_n0``  1       a21oi_2 1, buf_4 1, inv_4 1, mux2_2 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                     9          x 4.32 to 19.68, y 1,769.04 to 1,821.96
+   AFE strip of ``u_trx_n1``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 4.80 to 19.68, y 876.96 to 926.10
+   Each partition             45      a21oi_2 45, buf_4 45, inv_4 45, mux2_2 45, nand2_2 45, nor2_2 45, o21ai_1 45, sdfrbpq_1 45, xor2_1 27  432        x 82.56 to 1,578.72, y 86.94 to 801.36
    =========================  ======  =====================================================================================================  =========  ==============================================
 
-The spare-distance check found every cell within 150 um of a spare (worst
-124.7 um at the top, 116.7 um in the partition) and every spare input tied.
-The spare area is 2.11% of the cell area at the top (7,278 of 344,819 um2)
-and 2.09% in the partition (10,533 of 504,821 um2), so the check passes at
-both levels.
+The spare-distance check of run 17 found every cell within 150 um of a
+spare (worst 123.4 um at the top, 116.8 um in the partition) and every
+spare input tied, with a spare area of 2.16% (7,414 of 342,631 um2) at the top and 2.08% (10,467 of 502,527 um2) in the
+partition.
 
 9. What Was Run
 ===============
 
 The outline, pin, clock, supply, scan and spare-cell tables were printed by
-``make integration-figures`` from the build of run 09. The pin table adds
-the column of what each group meets, and the partition's utilization comes
-from its sign-off run. The release run (run 10) rebuilt both levels from a
-clean checkout, and its routed DEFs are byte for byte those of run 09, so
-every figure here holds for the released layouts. In run 10 both levels
-gave SIGNOFF PASS under ``--release``, and every project check passed. The runs behind the figures are given below.
+``make integration-figures`` from the top's build of run 16 (commit
+``011fa34``, the layout of release 2.0), with the tap currents from a
+sign-off power and drop run of that build that counts each partition at its
+own 23.96 mW. The pin table adds the column of what each group meets. The
+release run (run 17) rebuilt both levels from a clean checkout of commit
+``a24a3de``, whose layout inputs equal those of ``011fa34``; its routed
+DEFs of both levels are byte for byte those of run 16, so every figure here
+holds for the released layouts. In run
+17 the partition gave SIGNOFF PASS under ``--release``; the top passed
+every check that ended before the run was stopped, its DRC and faults
+checks among those that did not. The runs behind the
+figures are given below.
 
 .. table::
 
    ==============================  ==============================================  ===========================================
    Figures or check                Source                                          Result
    ==============================  ==============================================  ===========================================
-   Outline, pins, scan chains,     Routed DEF of both levels, run 09               As in sections 2, 3, 7 and 8
+   Outline, pins, scan chains,     Routed DEF of both levels, run 16               As in sections 2, 3, 7 and 8
    spare groups
-   Clock arrivals, top             Sign-off timing runs of run 09, every mode,     Section 4.2
+   Clock arrivals, top             Sign-off timing runs of run 16, every mode,     Section 4.2
                                    slow and fast corners
-   Clock arrivals, partition pins  A timing session for each mode and corner on    Within 4 ps of the sign-off arrivals at
-                                   the routed top with the sign-off parasitics     every flip-flop that both measured
-   Tap currents, workload power    Top's sign-off power and drop, run 09           Section 6, 131.03 mW at the top,
-                                                                                   30.43 mW a partition
-   Static drop, own level          Sign-off drop of each level, run 09             0.593% (top), 0.065% (partition)
-   Flat drop                       ``make flat-drop``, run 09                      0.74% (``VDD``), 0.79% (``VSS``) at 1.25
-                                                                                   times the power, pass, 0.59% and 0.63%
-                                                                                   at the workload's power
-   Floorplan check                 Routed top DEF, run 09                          Pass (pins, macros, layers, keep-out and
-                                                                                   chains)
-   Supply taps                     Routed top DEF, run 09                          Pass, 12 taps
-   Spare distance                  Routed DEF of both levels, run 09               Pass, spare area 2.11% (top) and 2.09%
-                                                                                   (partition)
+   Clock arrivals, partition pins  A timing session for each mode and corner on    Section 4.2
+                                   the routed top with the sign-off parasitics
+   Tap currents, workload power    Top's sign-off power and drop, run 16           Section 6, 99.15 mW at the top,
+                                                                                   23.96 mW a partition
+   Static drop, own level          Sign-off drop of each level, run 16             0.45% (top), 0.056% (partition)
+   Flat drop                       ``make flat-drop``, run 16                      0.61% (``VDD`` and ``VSS``) at 1.25
+                                                                                   times the power, pass, 0.49% at the
+                                                                                   workload's power
+   Hand-off views                  ``make views`` and ``make views-check`` on the  VIEWS PASS, 123 port groups within 2% of
+                                   build of run 16                                 the period at three corners
+   Project checks                  ``make signoff``, run 17, the top's by hand on  Partition: all pass. Top: spare, scan,
+                                   the same build                                  floorplan, taps, unreset registers and
+                                                                                   flat timing pass; reset check not run
    ==============================  ==============================================  ===========================================
 
 The following was not run or is not final:
 
 * A drop analysis with the SRAMs' internal grids. Every drop figure and the
   tap currents take the SRAMs at their pins, with their Liberty power.
-* The hand-off views and their read-back (``make views-check``, 123 port
-  groups within 2% of the period at three corners) were run after the first
-  release run on its build, not inside ``make signoff``.
+* The hand-off views were built and read back on the build of run 16, not
+  inside ``make signoff``.
+* The kit's DRC on the top's GDS of release 2.0: it was still running when
+  run 17 was stopped, and run 16 was stopped before it ended as well.
 
 10. Release 1.1
 ===============

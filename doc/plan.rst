@@ -1291,5 +1291,7 @@ slack. In the workload, 98.2% of the partition's 4,534 registers and
 92.9% of the top's 2,776 now have a clock gate in their clock path, against
 85.7% and 65.0% in release 1.1.
 
-Release 2.0 keeps every other target of release 1.1. Run 17 gives the
-figures.
+Run 17, the release run on a clean checkout, gave the same figures and
+``SIGNOFF PASS`` for the partition. The top passed every check that ended
+before the run was stopped at the session's landing limit; its DRC, faults
+and record checks had not ended, so the top is not yet signed off.

@@ -8,57 +8,123 @@ decoder, transmit path) is hardened once and placed four times in the top
 (`itacare`: timing loop, frame regenerators, jitter buffers, memory BIST, test
 control and the host register port).
 
-**Release 1.1** (commit `9632cd1`, design and layout flow of commit `f2c0423`) adds
-a sticky sync-loss flag, bit 1 of FRAME_STATUS, by a metal-only ECO on the
-routed top of release 1.0 with spare cells alone. `make signoff THREADS=8
-SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--record` on a clean checkout of
-`f2c0423` rebuilt every level and gave `SIGNOFF PASS` for the partition (31
-checks) and the release top (32 checks) under the release bars, and for the
-ECO top (32 checks, and 33 under `--release` in a later run on the same
-build); every project check passed but the ECO top's unused spare share,
-1.67% against 2%, which is listed open (run 13). **Release
-1.0.1** (commit `822a8ac`) is release 1.0's design with `make setup`, so that
-`make signoff` runs on a fresh machine. **Release 1.0** (commit `5266a89`) is
-signed off at both levels (run 10). The figures below name the run and
-commit that made them.
+**Release 2.0** (commit `a24a3de`) carries release 1.1's change in its
+sources and lowers the workload's power by 21.3% in the partition (30.43 to
+23.96 mW) and by 24.4% at the top (131.06 to 99.15 mW), against the 10%
+that the specification asks for, with the same function at every port and
+register. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean
+checkout of `a24a3de` with an empty build gave SIGNOFF PASS for the partition (31 checks under the release bars, record 17 of 17); the top passed all 27 of its checks that finished, and its DRC, faults, goals and record checks were still running when the run was stopped at the session's landing limit (run 17), so release 2.0 is not yet signed off at the top. **Release
+1.1** (commit `9632cd1`) added a sticky sync-loss flag by a metal-only ECO
+(run 13). **Release 1.0.1** (commit `822a8ac`) is release 1.0's design with
+`make setup`. **Release 1.0** (commit `5266a89`) is signed off at both levels
+(run 10). Each section below names the run and commit that made its
+figures; how an earlier release is rebuilt is in its section.
 
-![Top of release 1.0 after routing and fill](runs/images/itacare_final.png)
+![Top of release 2.0 after routing and fill](runs/images/itacare_final_2_0.png)
 
 ## Targets and results
 
-The figures below are release 1.0's and come from its release run (run 10,
-`runs/r10_release.rst`); run 13 rebuilt the same layouts with equal figures,
-and release 1.1's own are in its section. Run 10 was
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of
-commit `5266a89`, judged by `signoff run` at both levels and by the
-project's own scripts. `runs/signoff.csv` holds the figures that the
-sign-off command recorded, and the record check found the release run's
-figures within 2% of them.
+The figures below are release 2.0's, from its release run (run 17,
+`runs/r17_release.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+on a clean checkout of commit `a24a3de`, judged by `signoff run` at both
+levels and by the project's own scripts. `runs/signoff.csv` holds the
+figures that the sign-off command recorded in run 16, and the record check
+of run 17 found its figures within 2% of them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels | partition: PASS, 31 checks; top: PASS, 32 checks, both under `--release` | r10 |
-| Core clock, slow corner | 140 MHz (7.142 ns) | partition: setup +0.463 ns, hold +0.061 ns; top: setup +1.071 ns, hold +0.065 ns, over every mode and corner | r10 |
-| Timing across both levels | every mode, slow and fast | functional setup +0.508 ns (slow), hold +0.093 ns (fast); shift and capture hold +0.093 ns (fast) | r10 |
-| Partition outline | at most 1,480,000 um2 | 1,663.68 x 888.30 um, 1,477,847 um2, 52.3% utilized | r10 |
-| Top die | 3:2, at most 7,860,000 um2, 400 um keep-out | 3,426.72 x 2,284.38 um, 7,827,931 um2 | r10 |
-| Symbol work | at most 96 cycles | 95 cycles (`FIGURE symbol_cycles`) | r10 |
-| Timing-loop delay | at most 30 cycles | 16 cycles (`FIGURE loop_latency_cycles`) | r10 |
-| Timing-loop tracking | at least 100 ppm either way, strobes 96 cycles apart or more | 1,950 ppm range; locks at +-100 ppm after a phase step that engages the limit, shortest strobe interval 96.64 cycles (model test) | r10 |
-| Payload rate | at least 5,696 kb/s | 5,696 kb/s on all four directions, bit-exact (`FIGURE payload_kbps`) | r10 |
-| Partition size | 18,000 cells planned | 21,540 cells synthesized, 26,605 placed; 504,821 um2 of cells | r10 |
-| Top size | 12,000 cells planned | 11,391 cells synthesized, 18,844 placed; 344,819 um2 of cells (regions 44.2% and 33.4% utilized) | r10 |
-| Spare cells | 2%, every cell within 150 um | partition 2.09%, 116.7 um worst; top 2.11%, 124.7 um worst | r10 |
-| Scan chains | at most 1,000 registers | partition 5 x 902 to 904; top 4 x 691 to 693; all flush exactly | r10 |
-| Static drop, own levels | 1.1% top, 0.5% partition | top 0.593%, with each partition's 30.43 mW at its pins; partition 0.065% | r10 |
-| Static drop, merged grid | 2% at 1.25 times the workload | 0.74% (VDD), 0.79% (VSS); 0.59% and 0.63% at the workload's power | r10 |
-| Power, workload | not specified | 131.0 mW in all, 30.43 mW in each partition | r10 |
-| DRC on the filled GDS | clean | clean at both levels (main and density rules) | r10 |
-| LVS | clean | clean at both levels, SRAMs as the kit's black boxes | r10 |
-| Memory BIST | passes on the final netlist; fail path tested | passes at both levels from three random starts and all ones; unit test with planted SRAM faults: 87 detected, 8 listed misses | r10 |
-| Coverage | 90% of lines and branches | partition 97.9% and 97.4%; top 98.2% and 97.6% | r10 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 29 and 16; top 26 and 18 | r10 |
-| Hand-off views | read back, port slack within 2% of the period | 123 port groups agree at three corners, abstract pins equal the pin list (`make views-check`) | r10 |
+| Sign-off verdict | SIGNOFF PASS at both levels | partition: PASS, 31 checks under `--release`; top: 27 checks passed, DRC, faults, goals and record not finished (run stopped) | r17 |
+| Core clock, slow corner | 140 MHz (7.142 ns); functional setup at least +0.25 ns, hold not negative | partition: setup +0.379 ns, hold +0.061 ns; top: setup +0.735 ns, hold +0.151 ns; over every mode and corner with 5% OCV | r17 |
+| Timing across both levels | every mode, slow and fast; setup at least +0.25 ns | functional setup +0.396 ns (slow), hold +0.099 ns (fast); shift and capture hold +0.099 ns (fast) | r17 |
+| Partition outline | at most 1,480,000 um2, 52% utilization | 1,658.40 x 888.30 um, 1,473,157 um2, 52.3% utilized | r17 |
+| Top die | 3:2, at most 7,860,000 um2, 400 um keep-out | 3,416.16 x 2,288.58 um (1.493:1), 7,818,160 um2 | r17 |
+| Symbol work | at most 96 cycles | 95 cycles (`FIGURE symbol_cycles`) | r17 |
+| Timing-loop delay | at most 30 cycles | 16 cycles (`FIGURE loop_latency_cycles`) | r17 |
+| Payload rate | at least 5,696 kb/s | 5,696 kb/s on all four directions, bit-exact (`FIGURE payload_kbps`) | r17 |
+| Power, workload | partition at most 27.39 mW, top at most 117.95 mW | partition 23.96 mW (release 1.1: 30.43), top 99.15 mW (131.06), each partition counted at 23.96 mW | r17 |
+| Partition size | 18,000 cells planned; cell ceiling 36,000 | 20,941 cells synthesized; 502,527 um2 of cells | r17 |
+| Top size | 12,000 cells planned | 11,578 cells synthesized; 342,631 um2 of cells | r17 |
+| Spare cells | 2%, every cell within 150 um, inputs tied | partition 2.08%, 116.8 um worst; top 2.16%, 123.4 um worst; every spare input tied | r17 |
+| Scan chains | at most 1,000 registers, flush | partition 5 x 906 to 907; top 4 x 693 to 694; all flush exactly | r17 |
+| Static drop, own levels | 1.1% top, 0.5% partition | top 0.45%, with each partition at its own 23.96 mW; partition 0.056% | r17 |
+| Static drop, merged grid | 2% at 1.25 times the workload | 0.61% (VDD and VSS) at 1.25 times the workload, 0.49% at the workload (run 16 build, same layout) | r17 |
+| DRC and LVS on the filled GDS | clean | partition: DRC and LVS clean; top: LVS clean, DRC not finished in run 17 (run 16 did not reach it on this layout either) | r17 |
+| Memory BIST | passes on the final netlist | passes on the final netlists of both levels from three random starts and all ones; unit test of both engines with planted SRAM faults and March order, data and idle clock checked | r17 |
+| Coverage | 90% of lines and branches | partition 97.96% and 96.61%; top passed (figure in the unfinished report) | r17 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 15 of 20; top passed, 4 survivors in unchanged or unit-tested logic | r17 |
+| Hand-off views | read back, port slack within 2% of the period | 123 port groups agree at three corners, abstract pins equal the pin list (`make views-check`) | r16 |
+
+## Release 2.0
+
+Release 2.0 is commit `a24a3de`; the commits after it add documents and
+run records only. It is a full-mask revision that lowers the workload's
+power (specification, section 9). The locked testbench and vectors are
+those of release 1.1, and the model is unchanged, since every measure is
+bit-exact.
+
+| Measure | What changed | Saving in the partition |
+|---|---|---|
+| History reads | Port B of the echo canceller's history SRAM only writes; the update takes its sample from port A's stream, read two words ahead (180 reads a symbol fall to 89); the cycle table is unchanged | 1.75 mW (estimate 1.71) |
+| Clock gates from synthesis | Every register enable of four bits or more becomes an `sg13g2_slgcp_1` gate, its test enable joined to `scan_en` by the scan swap (158 gates in the partition) | 2.64 mW of register and clock power |
+| Clock gates in the RTL | Tap and stage enables in the echo canceller, feedback filter, decoder, transmit path, receive front end, sequencer, partition registers and BIST; at the top in the frame regenerators, jitter buffers, BIST control and register file | about 2.0 mW; the top's own registers 5.19 to 1.09 mW |
+| Operand isolation | The FFE and feedback filter multipliers stopped in cycles whose product is unused; the echo multipliers judged and left (0.014 mW at most) | 0.02 mW (estimate 0.10) |
+| Clock tree | Skew limit 0.25 ns in the partition, set from hold in `func` at the fast corner and in `shift`, judged with the hold buffers it adds | 0.16 mW |
+| Cell sizing | Power recovery after the tree's repair down to 0.55 ns of setup slack | 0.015 mW (estimate 0.15 to 0.3) |
+
+| Power, workload | Release 1.1 (run 13) | Release 2.0 (run 17) | Target |
+|---|---|---|---|
+| Partition (`u_trx_n0`) | 30.43 mW | 23.96 mW (-21.3%) | at most 27.39 mW |
+| Other partitions, estimated | -- | `u_trx_n1` 21.93, `u_trx_c0` 22.00, `u_trx_c1` 21.89 mW against 21.94 mW for `u_trx_n0` in the same estimate (run 16) | -- |
+| Top | 131.06 mW | 99.15 mW (-24.4%) | at most 117.95 mW |
+| Top's own logic | 9.34 mW | 3.30 mW | -- |
+| Registers behind a clock gate | partition 85.7%, top 65.0% | partition 98.2%, top 92.9% | -- |
+
+The breakdown by kind and by unit before and after is in the
+specification, section 9, and in runs 15 and 16. Two changes of the layout
+came with the smaller partition. The top's die is now 3,416.16 x 2,288.58
+um, its height moved so that both columns' TopMetal2 lanes line up, and its
+supply taps moved with it. Each host input has three delay cells, because
+the deeper gated core tree left its hold in shift and capture short after
+routing (run 16).
+
+Open in release 2.0:
+
+- Cell sizing after the tree saved 0.015 mW against an estimate of 0.15 to
+  0.3 mW, because the timing repair already sizes every cell for area where
+  a path has slack. Operand isolation saved about 0.02 mW in the FFE; the
+  echo canceller's multipliers were judged and left (0.014 mW at most).
+- Synthesis infers only 4 clock gates at the top, since its estimate misses
+  the clock in the jitter buffers before layout; the top's gates are those
+  written in its RTL.
+- The host inputs' hold in shift and capture is met by three fixed delay
+  cells on each input (+0.151 ns at sign-off); why the hold repair's
+  estimate moved by over 0.1 ns on these paths after routing was not traced.
+- The power estimate (`make power-estimate`) reads registers 1.6 times low
+  against sign-off; its factors by kind were fitted on release 1.1 alone.
+  The other three partitions' figures are estimates at the clock-tree stage.
+- Mutant survivors in logic that release 2.0 did not change stand as in
+  release 1.1 (partition: `trx_mbist.sv:269`, `symbol_sequencer.sv:103`,
+  `tx_shaping_filter.sv:185`; top: `jitter_buffer.sv:326`,
+  `sync_cell.sv:17`, `feedback_filter.sv:237`). Those in changed logic
+  (`trx_mbist.sv:59` and `:212`, `echo_canceller.sv:120` and `:382`,
+  `trellis_decoder.sv:407`) each fail a unit test under `tests/`.
+- `rx_bits` holding between nibbles is checked by the model comparison but
+  not stated in the interface specification.
+- The spare mapping and layer comparison scripts of the ECO flow
+  (`scripts/eco_plan.py`, `scripts/eco_layers.py`) have no tests on small
+  cases; they ran only in release 1.1's ECO (run 13). `make mask-diff` and
+  the spare check have theirs.
+- The testbench takes about 200 s against the 40 s guideline.
+- The hand-off views were built and read back on the build of run 16, whose
+  layout is that of the release run, and not on the release run's own build.
+- The release run (run 17) was stopped before the top's DRC, faults,
+  goals and record checks ended, and before `make signoff` ran the project
+  checks after the top. Those project checks were run by hand on the same
+  build while the top's sign-off ran: spare distance, scan flush,
+  floorplan, supply taps, unreset host registers and flat timing passed;
+  the top's four-state reset check and the flat drop were not run on it
+  (the flat drop passed on run 16's byte-identical layout). A whole
+  `make signoff --release` to SIGNOFF PASS at both levels is the next run.
 
 ## Release 1.1
 
@@ -69,12 +135,21 @@ the mask comparison (`make mask-diff`), a fix of `make views` that let it
 find the ECO's database (`9632cd1`), and documents. None of them changes an
 input of a layout.
 
+To rebuild release 1.1, check out `9632cd1` with `../shared` beside the
+checkout and run `make signoff THREADS=8 SIGNOFF_FLAGS=--release
+ECO_SIGNOFF_FLAGS=--record`, then `make views` and `make views-check`. The
+sign-off there differs from run 13 only in the lock check: at that commit
+`tb/` is release 1.0's testbench, which the ECO patches in a copy, and the
+lock now holds the patched bench of release 2.0, so the lock check fails at
+each level for that reason alone. Release 2.0 folded the patches into the
+sources and removed `eco/`, the ECO level and its targets.
+
 The change: FRAME_STATUS[d] (0x008 + d) gains bit 1, `sync_lost`, set by
 every loss of sync of direction d, also once the loss counter has
 saturated, and cleared by a host write with bit 1 = 1 or by `rst_core_n`
 (interface specification, sections 3.4 and 4.3; specification, section 8).
-Release 1.0's `rtl/`, `tb/`, `model/` and flow scripts are unchanged, so
-make still rebuilds the released top; the RTL, bench and model changes are
+At that commit release 1.0's `rtl/`, `tb/`, `model/` and flow scripts are
+unchanged, so make still rebuilds the released top; the RTL, bench and model changes are
 patches in `eco/`, which `make eco-sources` applies to a copy under
 `build/eco`. `make eco-itacare` is the ECO stage on the routed release top:
 it maps the synthesized patch onto spare cells, reroutes the changed nets
@@ -100,7 +175,8 @@ database, netlist, DEF, filled GDS and pictures of the changed area.
 | Scan | 4 top chains of 693, 695, 695 and 691 registers (release 693, 693, 693, 691), all flush exactly |
 | Hand-off views | built from the ECO's database by `make views`; `make views-check`: 123 port groups agree with the ECO level's sign-off within 2% of the period at three corners |
 
-Open in release 1.1:
+Open in release 1.1 (its pending row stands in `signoff/pending` of its
+own commit; the list is empty at the head):
 
 - The unused spare share of the top is 1.67%, under the 2% that the
   specification asks for, since a metal-only change uses spares and
@@ -142,11 +218,17 @@ pytest. The layouts do not change, so no level was rebuilt for 1.0.1: in a
 fresh environment without pytest, the top's faults check passed 9 of 9
 after `make setup` (run 11, `runs/r11_fresh_machine.rst`), and run 13
 rebuilt both levels from a clean checkout with figures equal to release
-1.0's.
+1.0's. To rebuild it, check out `822a8ac` and run `make signoff THREADS=8
+SIGNOFF_FLAGS=--release`; as for release 1.0, the lock check there fails
+alone, since the lock now holds release 2.0's testbench.
 
 ## Release 1.0
 
-Release 1.0 is commit `5266a89`. What is signed off: both levels,
+Release 1.0 is commit `5266a89`, rebuilt from a checkout of that commit
+with `make signoff THREADS=8 SIGNOFF_FLAGS=--release` (run 10 took 68
+minutes). Its sign-off there differs from run 10 only in the lock check,
+which compares its testbench with the one locked for release 2.0 and fails
+for that reason. What is signed off: both levels,
 from RTL to a filled, DRC- and LVS-clean GDS, by `signoff run --release`
 with nothing pending, and every project check of `make signoff` on the same
 layouts (spare distance, scan flush, four-state reset, floorplan, supply
@@ -172,8 +254,8 @@ Open, none of it judged by the sign-off command:
 - The memory BIST unit test lists eight intra-word coupling faults that
   solid-word March C- cannot detect.
 
-`signoff/pending` was empty for release 1.0. It now holds one row, the
-ECO top's unused spare share of release 1.1.
+`signoff/pending` was empty for release 1.0, held the ECO top's unused
+spare share for release 1.1, and is empty again for release 2.0.
 
 ## Layout of the repository
 
@@ -182,11 +264,10 @@ ECO top's unused spare share of release 1.1.
 | `doc/` | Specification (`plan.rst`, with floorplan, clocking, power grid and testbench), interface, design review, integration notes |
 | `rtl/` | SystemVerilog: `common/` wrappers, `trx/` partition, `top/` top level |
 | `tb/` | Self-checking top-level testbench |
-| `eco/` | Release 1.1: RTL, bench and model patches, the spare-cell patch's netlist source and its connection points |
 | `model/` | Bit-true Python model; `gen_vectors.py` writes `tests/cases/` |
 | `tests/` | Vectors, model and timing-loop tests, RTL-to-model comparisons, memory BIST unit test, planted faults, tests of the project's own checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Floorplan, power grid, placement, clock tree, routing, fill and view scripts; `flow/eco/` the ECO stage |
+| `flow/` | Floorplan, power grid, placement, clock tree, routing, fill and view scripts; `flow/eco/` the steps of a metal-only ECO |
 | `signoff/` | Sign-off configuration, locked limits, planted faults and the pending list |
 | `scripts/` | Floorplan, scan, spare-cell, supply-tap and unreset-register checks; timing and drop across both levels; worst paths; views read-back; integration figures; GDS mask comparison |
 | `runs/` | Run table (`table.rst`), run records and the recorded sign-off figures |
@@ -223,10 +304,10 @@ on which the landing checks have never run needs nothing more.
 |---|---|
 | `make setup` | The programs of the table above looked up on `PATH`, then the packages of `requirements.txt` installed with pip; fails naming each missing program |
 | `make ci` | The landing checks: sign-off lock, design, bench and mutants at both levels, the partition placed, equivalence of its placed netlist with the RTL, the top synthesized, early sign-off at both levels, floorplan check, model and script tests (the BIST unit test among them) |
-| `make signoff THREADS=8` | `make setup`, then every level to GDS (partition, release top, ECO top), then `signoff run` at all three levels and the project's own checks on the release top and the ECO top, with a summary in `build/signoff/summary.txt`; a check that ends OPEN found a shortfall that `signoff/pending` lists. `SIGNOFF_FLAGS=--release` or `--record` go to every sign-off run, `ECO_SIGNOFF_FLAGS` (by default `SIGNOFF_FLAGS`) to the ECO level's alone. The layouts depend on the thread count, and the recorded runs used eight |
-| `make eco-sources`, `make synth-eco`, `make eco-itacare` | Release 1.1: the patches of `eco/` applied to a copy of the sources in `build/eco/src`; the patch synthesized from spare-cell kinds; the ECO stage on the routed release top, with pictures of the changed area in `build/eco/stage` |
-| `make mask-diff` | The GDS layers that the ECO changed against the release top; fails on a layer outside Metal1 to Metal5, their vias and fill, or a cell added, removed or moved |
-| `make views` | The hand-off views of release 1.1 in `build/views`, from the ECO's database and the ECO level's sign-off parasitics, after `make signoff` |
+| `make signoff THREADS=8` | `make setup`, then both levels to GDS, then `signoff run` at both levels and the project's own checks, with a summary in `build/signoff/summary.txt`; a check that ends OPEN found a shortfall that `signoff/pending` lists. `SIGNOFF_FLAGS=--release` or `--record` go to every sign-off run. The record check holds the figures within 2% of `runs/signoff.csv`, which the recorded runs wrote at eight threads |
+| `make eco-stage ECO_PATCH=... ECO_POINTS=... ECO_REGIONS=...` | A metal-only ECO on the routed top: the patch logic synthesized from spare-cell kinds, mapped onto unused spares, the changed nets rerouted with every other wire held, the changed layers refilled, its own database, netlist, DEF, GDS and pictures of the changed area in `build/eco/stage` |
+| `make mask-diff MASK_BEFORE=... MASK_AFTER=...` | The GDS layers that a metal-only ECO changed against the released top (by default the top's final GDS and the ECO's); fails on a layer outside Metal1 to Metal5, their vias and fill, or a cell added, removed or moved |
+| `make views` | The hand-off views of the top in `build/views`, from its final database and its sign-off parasitics, after `make signoff` |
 | `make views-check` | The views read back in fresh sessions at each corner: abstract against pin list, then port slacks of the Liberty model and of the netlist with its parasitics under the self-contained constraints, held to the top's sign-off figures within 2% of each clock period |
 | `make power-estimate POWER_LEVEL=trx` (or `itacare`) | The workload's power of a placed (`POWER_STAGE=3_place`) or clock-tree (`4_cts`) database before sign-off: the bench's workload run on the netlist in the simulator, its SAIF on the database with placement parasitics at the typical corner, written by instance in `build/power`; the top adds its own logic to four times the partition's estimate (run 14) |
 | `make power-breakdown POWER_DIR=...` | Power by kind and by unit, with the share of gated register clock pins, from a folder of the estimate or of the sign-off power check (`POWER_NETLIST` names the netlist of a sign-off folder) |
