@@ -28,8 +28,9 @@ The figures below are release 2.0's, from its release run (run 17,
 `runs/r17_release.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
 on a clean checkout of commit `a24a3de`, judged by `signoff run` at both
 levels and by the project's own scripts. `runs/signoff.csv` holds the
-figures that the sign-off command recorded in run 16, and the record check
-of run 17 found its figures within 2% of them.
+figures that the sign-off command recorded in run 16. The record check of
+run 17 found the partition's figures within 2% of them; the top's record
+check had not run when the run was stopped.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
