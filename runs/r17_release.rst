@@ -14,9 +14,9 @@ commit ``a24a3de`` with ``../shared`` beside it and an empty build folder.
 It rebuilt both levels from the RTL to the filled GDS, ran the sign-off
 command at both levels under the release bars, with the record check
 against the figures that run 16 wrote, and then every project check. The
-landing checks ran beside it on another clone of the same commit. The partition's part took 58 minutes from the start. The run was
-stopped after 114 minutes, at the session's landing limit, while the top's
-DRC density deck was running.
+landing checks ran beside it on another clone of the same commit. The partition's part took 58 minutes from the start. The top's verdict
+came 123 minutes in, and the run was stopped then, at the session's
+landing limit, while the project checks after it ran.
 
 2. Verdicts
 ===========
@@ -24,16 +24,9 @@ DRC density deck was running.
 The partition gave ``SIGNOFF PASS trx: 31 passed; not applicable: frozen,
 rebuilt, levels`` under ``--release``, with the record check 17 of 17,
 and its project checks (spare distance, scan flush, four-state reset)
-passed. The top passed every check that finished, 27 of them:
-
-::
-
-    lock size design structure antenna placement parasitics electrical
-    crossings slack corners grid equiv clocks constrained exceptions sdc
-    bench rtl macros gatesim power coverage lvs routing ir mutants
-
-Its ``drc``, ``faults``, ``goals`` and ``record`` checks had not ended when
-the run was stopped, so the top has no verdict from this run. The project
+passed. The top gave ``SIGNOFF PASS itacare: 32 passed; not applicable:
+frozen, rebuilt`` under ``--release``, with the record check 18 of 18 and
+DRC 3 of 3 (3,404 s). The project
 checks of the top were run by hand on the same build while its sign-off
 ran: spare distance, scan flush, floorplan, supply taps, unreset host
 registers and ``make flat-timing`` passed. Its four-state reset check and
@@ -82,7 +75,5 @@ keep-out at the northeast corner.
 ==========
 
 The hand-off views were built and read back on the build of run 16, whose
-layout inputs equal this run's, and not on this run's build. The top's DRC, faults,
-goals and record checks, its four-state reset check and the flat drop were
-not run to their end here. In run 16 the top's DRC was stopped too, so no
-run has yet passed the kit's DRC on the top of release 2.0.
+layout inputs equal this run's, and not on this run's build. The top's four-state
+reset check and the flat drop were not run on this build.
