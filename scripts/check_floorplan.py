@@ -17,10 +17,13 @@ from pathlib import Path
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 LEVELS = {
-    "trx": {"top_layer": "Metal5", "supply_layer": "TopMetal1", "utilization": 52.0, "keepout": None, "chains": 5},
-    "itacare": {"top_layer": "TopMetal1", "supply_layer": "TopMetal2", "utilization": None, "keepout": 400.0, "chains": 4},
+    "trx": {"top_layer": "Metal5", "supply_layer": "TopMetal1", "utilization": 52.0, "keepout": None, "chains": 5,
+            "aspect": None},
+    "itacare": {"top_layer": "TopMetal1", "supply_layer": "TopMetal2", "utilization": None, "keepout": 400.0, "chains": 4,
+                "aspect": 1.5},
 }
 UTILIZATION_TOLERANCE = 2.0
+ROW_GRID_UM = 0.42
 CHAIN_LIMIT = 1000
 
 # Ports by pattern: the edge, and the third of that edge where they stand.
@@ -383,6 +386,21 @@ def note_region_utilization(report, level, path, design, masters, sites):
             report.note("utilization", f"{name}: {100.0 * cells / area:.1f}% ({cells:.0f} um2 of cells in {area:.0f} um2 of rows)")
 
 
+def check_outline(report, level, design):
+    """The die's height against its width over the planned aspect, to within one row grid step."""
+    aspect = LEVELS[level]["aspect"]
+    if aspect is None:
+        return
+    scale = design["scale"]
+    width = (design["die"][2] - design["die"][0]) / scale
+    height = (design["die"][3] - design["die"][1]) / scale
+    wanted = width / aspect
+    text = f"{width:.2f} x {height:.2f} um, {width / height:.4f}:1"
+    faults = [] if abs(height - wanted) <= ROW_GRID_UM + 1e-6 else \
+        [f"{text}: the height is {height - wanted:+.2f} um from {wanted:.2f} um, the plan's aspect of {aspect:g}:1 allows {ROW_GRID_UM} um"]
+    report.result("outline", faults, f"{text}, within {ROW_GRID_UM} um of {aspect:g}:1")
+
+
 def check_pins(report, level, design):
     scale = design["scale"]
     x0, y0, x1, y1 = (value / scale for value in design["die"])
@@ -622,6 +640,7 @@ def main():
         print(f"FAIL  layout        no LEF for {', '.join(missing[:5])}")
         return 1
 
+    check_outline(report, args.level, design)
     check_utilization(report, args.level, design, masters, sites, config)
     note_region_utilization(report, args.level, args.def_file, design, masters, sites)
     check_pins(report, args.level, design)

@@ -109,15 +109,15 @@ reason = "no register has a writable field above bit 21 (the loop limit in LOOP_
 # Six taps a rail on the TopMetal2 edge rails, where the flow puts the
 # supply pins: at a sixth, a half and five sixths of the edge's span (the
 # north span stops at the keep-out), on the 5 nm grid. The points are the
-# pins' centres in the routed top of 3,416.16 x 2,288.58 um, as printed by
+# pins' centres in the routed top of 3,416.16 x 2,277.24 um, as printed by
 # scripts/supply_sources.py, which make signoff runs again to compare them.
 [power.sources]
 VDD = [
-    ["TopMetal2",  502.695, 2278.17], ["TopMetal2", 1508.08, 2278.17], ["TopMetal2", 2513.465, 2278.17],
+    ["TopMetal2",  502.695, 2266.83], ["TopMetal2", 1508.08, 2266.83], ["TopMetal2", 2513.465, 2266.83],
     ["TopMetal2",  569.36,    19.41], ["TopMetal2", 1708.08,   19.41], ["TopMetal2", 2846.80,   19.41],
 ]
 VSS = [
-    ["TopMetal2",  502.695, 2269.17], ["TopMetal2", 1508.08, 2269.17], ["TopMetal2", 2513.465, 2269.17],
+    ["TopMetal2",  502.695, 2257.83], ["TopMetal2", 1508.08, 2257.83], ["TopMetal2", 2513.465, 2257.83],
     ["TopMetal2",  569.36,    10.41], ["TopMetal2", 1708.08,   10.41], ["TopMetal2", 2846.80,   10.41],
 ]
 

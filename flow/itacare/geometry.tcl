@@ -31,19 +31,16 @@ set die_width     [expr { 2 * $partition_width + 2 * $edge_x + $channel_x }]
 set die_height    [grid_y [expr { $die_width / $::env(DIE_ASPECT) + 0.21 }]]
 
 # The two columns stand at different heights, and the top's TopMetal2 pairs
-# must cross the lanes of both. The die's height is therefore moved, by
-# under half a lane pitch, to the nearest height at which the columns' lanes
-# line up; a few microns of mismatch already blocked every pair over one
-# column.
+# must cross the lanes of both. A few microns of mismatch already blocked
+# every pair over one column. Both columns touch their margins at 3:2, so the
+# offset between them can only fall: the west column moves south by the
+# offset's remainder over the lane pitch, taken from the southwest region,
+# the emptier of the two.
 source $::env(FLOW_COMMON_DIR)/top_metal2_lanes.tcl
 set lane_pitch    [top_metal2_pitch $partition_height]
 set column_offset [expr { $die_height - 2 * $partition_height - 2 * $edge_y - $channel_y }]
-set lane_shift    [expr { $lane_pitch - fmod($column_offset, $lane_pitch) }]
-if { $lane_shift > $lane_pitch / 2.0 } {
-    set lane_shift [expr { $lane_shift - $lane_pitch }]
-}
-set die_height    [grid_y [expr { $die_height + $lane_shift + 0.21 }]]
-set region_height [grid_y [expr { $die_height - 2 * $partition_height - $edge_y - 2 * $channel_y - $margin }]]
+set lane_shift    [grid_y [expr { fmod($column_offset, $lane_pitch) + 0.21 }]]
+set region_height [grid_y [expr { $die_height - 2 * $partition_height - $edge_y - 2 * $channel_y - $margin - $lane_shift }]]
 set right_column  [expr { $edge_x + $partition_width + $channel_x }]
 
 # -----------------------------------------------------------------------------
