@@ -327,39 +327,94 @@ TOP_RESULTS := $(call results,itacare)
 # split into words without removing quotes; no file matches them.
 HOST_UNRESET := u_host.cmd_* u_host.we_in* u_host.addr_in* u_host.wdata_in*
 
-# Each check runs even when one before it fails; the target fails at the end
-# if any did, and build/signoff/summary.txt lists them. SIGNOFF_FLAGS passes
-# --release or --record to the sign-off runs.
+# Each step of the sign-off is a target of its own and writes its verdict,
+# start and time to build/signoff/steps. Steps that do not depend on each
+# other run side by side: the partition's sign-off while the top is laid out
+# and checked, and the top's power and the flat drop beside the top's
+# sign-off, whose DRC takes most of its hour. The thread count of each is
+# pinned: SIGNOFF_CORES for the two sign-off runs, SIDE_THREADS for the top's
+# layout, flat timing, the power run and the flat drop. A step that fails does
+# not stop the others, and the target fails at the end if any did. A check
+# that exits with 3 has found a shortfall that the pending list holds open.
+# SIGNOFF_FLAGS passes --release or --record to the two sign-off runs.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = \
-    "signoff run signoff/trx.toml --out build/signoff/trx $(SIGNOFF_FLAGS)" \
-    "python3 scripts/spare_distance.py $(call results,trx)/6_final.def" \
-    "python3 scripts/scan_flush.py $(call results,trx)/6_final.v --level trx" \
-    "python3 tools/reset_x_check.py --level trx --netlist $(call results,trx)/6_final.v" \
-    "signoff run signoff/itacare.toml --out build/signoff/itacare $(SIGNOFF_FLAGS)" \
-    "python3 scripts/spare_distance.py $(TOP_RESULTS)/6_final.def" \
-    "python3 scripts/scan_flush.py $(TOP_RESULTS)/6_final.v --level itacare" \
-    "python3 tools/reset_x_check.py --level itacare --netlist $(TOP_RESULTS)/6_final.v --netlist $(call results,trx)/6_final.v" \
-    "python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk --def $(TOP_RESULTS)/6_final.def --lef $(TRX_VIEWS)/trx.lef" \
-    "python3 scripts/supply_sources.py $(TOP_RESULTS)/6_final.def --check signoff/itacare.toml" \
-    "python3 scripts/check_no_reset.py $(TOP_RESULTS)/6_final.v $(HOST_UNRESET)" \
-    "$(MAKE) flat-timing" \
-    "$(MAKE) flat-drop"
+SIGNOFF_CORES ?= 8
+SIDE_THREADS  ?= 4
+STEP_DIR      := build/signoff/steps
 
-# A check that exits with 3 has found a shortfall that the pending list
-# holds open; the target still fails on any other exit but 0.
+# The top's power for the flat drop comes from a run of the top's sign-off
+# with its power check alone, in a folder of its own, so that the drop does
+# not wait for the top's DRC. It is never recorded.
+TOP_POWER_RUN := build/signoff/itacare_power
+
+STEP_setup         = $(MAKE) -j1 setup
+STEP_partition     = $(MAKE) -j1 views-trx TRX_VIEW_SOURCE=6_final
+STEP_trx-signoff   = signoff run signoff/trx.toml -j $(SIGNOFF_CORES) --out build/signoff/trx $(SIGNOFF_FLAGS)
+STEP_trx-spares    = python3 scripts/spare_distance.py $(call results,trx)/6_final.def
+STEP_trx-scan      = python3 scripts/scan_flush.py $(call results,trx)/6_final.v --level trx
+STEP_trx-reset     = python3 tools/reset_x_check.py --level trx --netlist $(call results,trx)/6_final.v
+STEP_top-layout    = $(MAKE) -j1 final-itacare TRX_VIEW_SOURCE=6_final THREADS=$(SIDE_THREADS)
+STEP_top-spares    = python3 scripts/spare_distance.py $(TOP_RESULTS)/6_final.def
+STEP_top-scan      = python3 scripts/scan_flush.py $(TOP_RESULTS)/6_final.v --level itacare
+STEP_top-reset     = python3 tools/reset_x_check.py --level itacare --netlist $(TOP_RESULTS)/6_final.v \
+                         --netlist $(call results,trx)/6_final.v
+STEP_top-floorplan = python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk \
+                         --def $(TOP_RESULTS)/6_final.def --lef $(TRX_VIEWS)/trx.lef
+STEP_top-taps      = python3 scripts/supply_sources.py $(TOP_RESULTS)/6_final.def --check signoff/itacare.toml
+STEP_top-unreset   = python3 scripts/check_no_reset.py $(TOP_RESULTS)/6_final.v $(HOST_UNRESET)
+STEP_flat-timing   = $(MAKE) -j1 flat-timing THREADS=$(SIDE_THREADS)
+STEP_top-signoff   = signoff run signoff/itacare.toml -j $(SIGNOFF_CORES) --out build/signoff/itacare $(SIGNOFF_FLAGS)
+STEP_top-power     = signoff run signoff/itacare.toml -j $(SIDE_THREADS) --only power --out $(TOP_POWER_RUN)
+STEP_flat-drop     = $(MAKE) -j1 flat-drop THREADS=$(SIDE_THREADS) DROP_TOP_SIGNOFF=$(TOP_POWER_RUN)
+
+SIGNOFF_STEPS := trx-signoff trx-spares trx-scan trx-reset top-layout top-spares top-scan top-reset \
+                 top-floorplan top-taps top-unreset flat-timing top-signoff top-power flat-drop
+
+# Order between the steps
+$(STEP_DIR)/top-spares.result $(STEP_DIR)/top-scan.result $(STEP_DIR)/top-reset.result \
+$(STEP_DIR)/top-floorplan.result $(STEP_DIR)/top-taps.result $(STEP_DIR)/top-unreset.result \
+$(STEP_DIR)/flat-timing.result: $(STEP_DIR)/top-layout.result
+$(STEP_DIR)/top-signoff.result $(STEP_DIR)/top-power.result: $(STEP_DIR)/trx-signoff.result $(STEP_DIR)/top-layout.result
+$(STEP_DIR)/flat-drop.result: $(STEP_DIR)/top-power.result
+
+# One step: its log, and a line with verdict, name, start, seconds and exit
+# status. Setup and the layouts must succeed for the steps after them to
+# mean anything, so a failure there ends the steps.
+HARD_STEPS := setup partition top-layout
+
+$(STEP_DIR)/%.result:
+	@mkdir -p $(@D)
+	@echo "$$(date -u +%H:%M:%S) start $*"
+	@start=$$(date +%s); status=0; \
+	{ $(STEP_$*) ; } > $(STEP_DIR)/$*.log 2>&1 || status=$$?; \
+	case $$status in 0) verdict=PASS ;; 3) verdict=OPEN ;; *) verdict=FAIL ;; esac; \
+	seconds=$$(( $$(date +%s) - start )); \
+	printf '%-5s %-14s %s %6d s  exit %d\n' $$verdict $* "$$(date -u -d @$$start +%H:%M:%S)" $$seconds $$status \
+	    | tee $(STEP_DIR)/$*.line; \
+	[ $$status -eq 0 ] || [ -z "$(filter $*,$(HARD_STEPS))" ]
+	@cp $(STEP_DIR)/$*.line $@
+
+.PHONY: signoff-steps
+signoff-steps: $(foreach step,$(SIGNOFF_STEPS),$(STEP_DIR)/$(step).result)
+
+# The summary lists the steps in order, with the verdict line of each
+# sign-off run and each failing step's last lines.
 signoff:
-	$(MAKE) setup
-	$(MAKE) final-trx
-	$(MAKE) views-trx TRX_VIEW_SOURCE=6_final
-	$(MAKE) final-itacare TRX_VIEW_SOURCE=6_final
-	mkdir -p build/signoff && : > build/signoff/summary.txt
-	failed=0; for check in $(SIGNOFF_CHECKS); do \
-	    status=0; $$check || status=$$?; \
-	    if [ $$status -eq 0 ]; then echo "PASS  $$check" >> build/signoff/summary.txt; \
-	    elif [ $$status -eq 3 ]; then echo "OPEN  $$check" >> build/signoff/summary.txt; \
-	    else echo "FAIL  $$check" >> build/signoff/summary.txt; failed=1; fi; \
-	done; cat build/signoff/summary.txt; exit $$failed
+	rm -rf $(STEP_DIR) build/signoff/summary.txt && mkdir -p $(STEP_DIR)
+	$(MAKE) $(STEP_DIR)/setup.result $(STEP_DIR)/partition.result && $(MAKE) -j8 signoff-steps || true
+	@for step in setup partition $(SIGNOFF_STEPS); do \
+	    cat $(STEP_DIR)/$$step.line 2>/dev/null || printf 'FAIL  %-14s did not run\n' $$step; \
+	done > build/signoff/summary.txt
+	@for step in trx-signoff top-signoff; do \
+	    grep -h '^SIGNOFF ' $(STEP_DIR)/$$step.log 2>/dev/null || echo "NONE  no verdict from $$step"; \
+	done >> build/signoff/summary.txt
+	@grep -hs '^FLAT' $(STEP_DIR)/flat-timing.log $(STEP_DIR)/flat-drop.log >> build/signoff/summary.txt || true
+	@echo "$$(date -u +%H:%M:%S) steps ended" >> build/signoff/summary.txt
+	@for step in setup partition $(SIGNOFF_STEPS); do \
+	    grep -q '^PASS' $(STEP_DIR)/$$step.line 2>/dev/null || { echo "--- $$step"; tail -5 $(STEP_DIR)/$$step.log 2>/dev/null || true; }; \
+	done
+	@cat build/signoff/summary.txt
+	@! grep -q '^FAIL\|^NONE' build/signoff/summary.txt
 
 # Timing across both levels: the routed netlists of the top and the
 # partition with their extracted parasitics, one session for each mode and
