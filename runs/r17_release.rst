@@ -10,7 +10,7 @@ Run 17: Release 2.0 Run
 ======
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran on a clean clone of
-commit ``a24a3de`` with ``../shared`` beside it and an empty build folder.
+commit ``a24a3de`` with an empty build folder.
 It rebuilt both levels from the RTL to the filled GDS, ran the sign-off
 command at both levels under the release bars, with the record check
 against the figures that run 16 wrote, and then every project check. The

@@ -134,13 +134,12 @@ the mask comparison (`make mask-diff`), a fix of `make views` that let it
 find the ECO's database (`9632cd1`), and documents. None of them changes an
 input of a layout.
 
-To rebuild release 1.1, check out `9632cd1` with `../shared` beside the
-checkout and run `make signoff THREADS=8 SIGNOFF_FLAGS=--release
-ECO_SIGNOFF_FLAGS=--record`, then `make views` and `make views-check`. The
-sign-off there differs from run 13 only in the lock check: at that commit
-`tb/` is release 1.0's testbench, which the ECO patches in a copy, and the
-lock now holds the patched bench of release 2.0, so the lock check fails at
-each level for that reason alone. Release 2.0 folded the patches into the
+To rebuild release 1.1, check out `9632cd1` and run `make signoff THREADS=8
+SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--record`, then `make views` and
+`make views-check`. The rebuild differs from run 13 only in the sign-off's
+lock check, which fails at each level: at that commit `tb/` is release
+1.0's testbench, which the ECO patches in a copy, while the locked bench is
+now the patched one of release 2.0. Release 2.0 folded the patches into the
 sources and removed `eco/`, the ECO level and its targets.
 
 The change: FRAME_STATUS[d] (0x008 + d) gains bit 1, `sync_lost`, set by
