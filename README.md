@@ -111,9 +111,14 @@ Open in release 2.0:
 - `rx_bits` holding between nibbles is checked by the model comparison but
   not stated in the interface specification.
 - The spare mapping and layer comparison scripts of the ECO flow
-  (`scripts/eco_plan.py`, `scripts/eco_layers.py`) have no tests on small
-  cases; they ran only in release 1.1's ECO (run 13). `make mask-diff` and
-  the spare check have theirs.
+  (`scripts/eco_plan.py`, `scripts/eco_layers.py`) have tests on small cases,
+  four of which are expected failures for faults not yet mended. A flag flop
+  takes the nearest reset net of any register in its unit, which need not be
+  the reset of the register it sits beside. A clock or scan enable with no
+  net under the fanout limit stops the mapping with a traceback instead of a
+  failure message. The layer comparison also counts the layer below a via
+  and takes a RECT patch for a via, so a layer whose shapes did not change
+  can be listed and refilled.
 - The testbench takes about 200 s against the 40 s guideline.
 - The hand-off views were built and read back on the build of run 16, whose
   layout is that of the release run, and not on the release run's own build.
