@@ -82,6 +82,12 @@ The partition ``trx`` has the ports below. All are on ``clk_core``.
    ``scan_out``         out  5      Scan chain outputs
    ===================  ===  =====  ==================================================
 
+``rx_bits`` is a register output. It takes a new nibble at the clock edge that
+raises ``rx_bits_valid`` and holds it until the edge that raises
+``rx_bits_valid`` again, also while the partition is out of data mode or in
+its clear pass. Apart from scan shift, only ``rst_core_n`` changes it between
+strobes, and it reads zero from reset to the first nibble.
+
 The top samples ``tx_bits_req`` and presents the nibble on ``tx_bits`` from the
 third cycle after the request. The partition samples it in the fourth.
 

@@ -108,8 +108,6 @@ Open in release 2.0:
   `sync_cell.sv:17`, `feedback_filter.sv:237`). Those in changed logic
   (`trx_mbist.sv:59` and `:212`, `echo_canceller.sv:120` and `:382`,
   `trellis_decoder.sv:407`) each fail a unit test under `tests/`.
-- `rx_bits` holding between nibbles is checked by the model comparison but
-  not stated in the interface specification.
 - The spare mapping and layer comparison scripts of the ECO flow
   (`scripts/eco_plan.py`, `scripts/eco_layers.py`) have tests on small cases,
   four of which are expected failures for faults not yet mended. A flag flop
