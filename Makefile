@@ -386,6 +386,44 @@ flat-timing:
 	@awk '$$5 < 0 || $$9 < 0 { print "FLAT FAIL negative slack: " $$0; bad = 1 } \
 	    END { if (NR != 6) { print "FLAT FAIL " NR " of 6 modes and corners"; bad = 1 }; exit bad }' $(FLAT_DIR)/summary.txt
 
+# Hold on the host inputs in shift mode at the fast corner, split into the
+# reference's clock arrival, the data path and the host registers' clock
+# arrival. Each stage of the top is timed three ways: with the constraints
+# that the flow wrote and both corners, as the flow times it; the same with
+# the fast corner alone; and with the shift mode's constraints and the fast
+# corner alone, as sign-off times it. The last two cases read the
+# sign-off check's own fast parasitics, so that check runs first, as
+# signoff run signoff/itacare.toml --only timing --out build/signoff/itacare.hold.
+HOLD_TRACE_DIR  ?= build/checks/host_hold
+HOLD_TRACE_TOP  ?= $(TOP_RESULTS)
+HOLD_TRACE_SPEF ?= build/signoff/itacare.hold/parasitics/fast_1p32V_m40C.spef
+HOLD_TRACE_END  ?= u_host.addr_in[13]$$_DFF_P_
+SHIFT_SDC       := constraints/itacare_shift.sdc constraints/itacare_scan.sdc
+
+.PHONY: host-hold-trace
+host-hold-trace:
+	rm -rf $(HOLD_TRACE_DIR) && mkdir -p $(HOLD_TRACE_DIR)
+	trace() { \
+	    TRACE_DB=$(HOLD_TRACE_TOP)/$$2 TRACE_CORNERS="$$3" TRACE_SDC="$$4" TRACE_PARASITICS=$$5 \
+	    TRACE_VIEWS=$(TRX_VIEWS) TRACE_OUT=$(HOLD_TRACE_DIR)/$$1.rpt \
+	        $(call layout_script,scripts/host_hold_trace.tcl) > $(HOLD_TRACE_DIR)/$$1.log; \
+	}; \
+	trace flow_cts     4_cts.odb   "slow fast" $(HOLD_TRACE_TOP)/4_cts.sdc   placement; \
+	trace fast_cts     4_cts.odb   fast        $(HOLD_TRACE_TOP)/4_cts.sdc   placement; \
+	trace shift_cts    4_cts.odb   fast        "$(SHIFT_SDC)"                placement; \
+	trace flow_grt     5_1_grt.odb "slow fast" $(HOLD_TRACE_TOP)/5_1_grt.sdc global_routing; \
+	trace fast_grt     5_1_grt.odb fast        $(HOLD_TRACE_TOP)/5_1_grt.sdc global_routing; \
+	trace shift_grt    5_1_grt.odb fast        "$(SHIFT_SDC)"                global_routing; \
+	trace flow_final   6_final.odb "slow fast" $(HOLD_TRACE_TOP)/6_final.sdc $(HOLD_TRACE_TOP)/6_final.spef; \
+	trace fast_final   6_final.odb fast        $(HOLD_TRACE_TOP)/6_final.sdc $(HOLD_TRACE_TOP)/6_final.spef; \
+	trace shift_final  6_final.odb fast        "$(SHIFT_SDC)"                $(HOLD_TRACE_TOP)/6_final.spef; \
+	trace fast_signoff 6_final.odb fast        $(HOLD_TRACE_TOP)/6_final.sdc $(HOLD_TRACE_SPEF); \
+	trace shift_signoff 6_final.odb fast       "$(SHIFT_SDC)"                $(HOLD_TRACE_SPEF)
+	python3 scripts/host_hold_split.py --endpoint '$(HOLD_TRACE_END)' \
+	    $(foreach case,flow_cts fast_cts shift_cts flow_grt fast_grt shift_grt flow_final fast_final \
+	        shift_final fast_signoff shift_signoff,$(case)=$(HOLD_TRACE_DIR)/$(case).rpt) \
+	    | tee $(HOLD_TRACE_DIR)/split.txt; exit $${PIPESTATUS[0]}
+
 # The GDS layers that a metal-only ECO changed, against the released top:
 # only the routing layers up to Metal5, the vias between them and their fill
 # may differ, and every cell must stand as released.
