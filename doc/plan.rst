@@ -1293,3 +1293,91 @@ slack. In the workload, 98.2% of the partition's 4,534 registers and
 
 Run 17, the release run on a clean checkout, gave the same figures and
 ``SIGNOFF PASS`` at both levels under the release bars.
+
+9.7 Host Input Hold
+-------------------
+
+In shift and capture mode the host inputs (``host_req``, ``host_we``,
+``host_addr``, ``host_wdata``) are launched from a reference register near
+the mean ``clk_scan`` arrival and captured by the host registers. The
+reference's clock comes from the ``clk_scan`` pin on the south edge to the
+core clock select in the northeast and then down the core tree, over 4 mm
+of wire, mostly on Metal4 and Metal5. The host registers' clock stays in
+the southwest and is mostly the test clock balance's delay cells.
+Estimates before routing price the long wires higher than extraction does,
+so after routing the reference arrives earlier while the host registers'
+clock hardly moves, and the hold margin left by the repair at global route
+is lost.
+
+The top of release 2.0 was rebuilt without the host delay cells (run 18)
+and reproduced run 16's failing figure exactly (-0.017382 ns at
+``host_addr[13]``, 11 of 6,210 endpoints). The table gives the path
+``host_addr[13]`` to ``u_host.addr_in[13]`` at the fast corner in shift
+mode, as ``make host-hold-trace`` splits it, in ns. The sign-off row and
+the sign-off parasitics come from ``signoff run signoff/itacare.toml
+--only timing`` on the same build.
+
+.. table::
+
+   ====================  ========================  =======================  =========  =====  =========  ======
+   Parasitics            Constraints and corners   Reference register       Reference  Data   Capture    Slack
+                                                                            arrival    path   arrival
+   ====================  ========================  =======================  =========  =====  =========  ======
+   Global route          Flow, slow and fast       ``u_jb2.u_ram.u_macro``  2.271      0.649  2.705      +0.267
+                                                   ``/B_CLK`` (SRAM)
+   Flow extraction       Flow, slow and fast       the same                 1.975      0.623  2.667      -0.017
+   Flow extraction       Shift mode, fast          ``u_mbist``              2.092      0.623  2.667      +0.100
+                                                   ``.trx_done_in[3]``
+   Sign-off extraction   Shift mode, fast          ``u_regs``               1.943      0.596  2.606      -0.016
+                                                   ``.bus_rdata[16]``
+   Sign-off extraction   Sign-off timing check     ``u_fr2``                1.941      --     2.606      -0.017
+                                                   ``.hunt_phase[7]``
+   ====================  ========================  =======================  =========  =====  =========  ======
+
+From global route to the flow's extraction, with the same reference, the
+slack fell by 0.284 ns. The reference arrival fell by 0.296 ns, of which
+0.208 ns lay between the ``clk_scan`` pin and the core clock select and
+0.088 ns in the core tree. That feed is a signal net, buffered by the
+flow's repair with ``sg13g2_inv_1``, ``sg13g2_inv_4`` and ``sg13g2_buf_2``
+cells whose delay follows their wire load. Its longest segment (1.6 mm on
+Metal4) was estimated at 395 fF and 1,066 ohm at global route and extracted
+at 217 fF and 722 ohm. The data path lost 0.026 ns, and the host registers'
+clock came 0.038 ns earlier, which helps hold. Sign-off's fast extraction
+takes the capacitance at 0.88 times the nominal one that the flow
+extracts, and cost a further 0.116 ns in the same way.
+
+The other candidates were ruled out or found to work the other way:
+
+- Corners. Analyses with both corners loaded, as the flow runs, and with
+  the fast corner alone gave the same figures to 0.1 ps at every stage. No
+  generated or divided clock lies on these paths.
+- Host clock select and balance cells. Together they moved by 0.008 ns
+  from global route to extraction and by 0.034 ns more at sign-off, both
+  times towards earlier capture.
+- Reference register. The flow fixes its reference once, when it reads the
+  constraints after the clock tree with both corners loaded, and it chose
+  an SRAM clock pin, which sign-off's choice leaves out. On the routed top
+  that pin arrives 0.117 ns before sign-off's choice, so the flow's final
+  figure is pessimistic by about as much as its nominal extraction is
+  optimistic, and matched sign-off by chance. At global route it was
+  0.154 ns pessimistic, so it does not explain the loss.
+
+With the three delay cells on each input (release 2.0) the same path reads
+as follows, from the same target on release 2.0's own build and from run
+16's sign-off check.
+
+.. table::
+
+   ===============================  ======================  ======================
+   Analysis                         Without delay cells     Release 2.0
+   ===============================  ======================  ======================
+   Flow, global route estimate      +0.267 (worst +0.250)   +0.450 (worst +0.437)
+   Flow, extracted                  -0.017 (worst -0.017)   +0.129 (worst +0.117)
+   Sign-off timing check, worst     -0.017                  +0.151
+   ===============================  ======================  ======================
+
+The fix for a later release is to drive the ``clk_scan`` feed to the core
+clock select with clock buffers under the trunk rule, so that its delay
+follows the wire estimate little, and to repair hold on the host inputs
+after detailed routing on extracted fast-corner parasitics. Neither was
+tried, and the delay cells stay.
