@@ -1309,7 +1309,7 @@ so after routing the reference arrives earlier while the host registers'
 clock hardly moves, and the hold margin left by the repair at global route
 is lost.
 
-The top of release 2.0 was rebuilt without the host delay cells (run 18)
+The top of release 2.0 was rebuilt without the host delay cells (run 19)
 and reproduced run 16's failing figure exactly (-0.017382 ns at
 ``host_addr[13]``, 11 of 6,210 endpoints). The table gives the path
 ``host_addr[13]`` to ``u_host.addr_in[13]`` at the fast corner in shift

@@ -1,15 +1,15 @@
 .. ----------------------------------------------------------------------------
-.. r18_host_hold_trace.rst    Host input hold estimate traced without delay cells
+.. r19_host_hold_trace.rst    Host input hold estimate traced without delay cells
 .. ----------------------------------------------------------------------------
 
 ===================================
-Run 18: Host Input Hold Estimate
+Run 19: Host Input Hold Estimate
 ===================================
 
 1. Runs
 =======
 
-Run 18 rebuilt the top of release 2.0 without the host delay cells, to
+Run 19 rebuilt the top of release 2.0 without the host delay cells, to
 find why the flow's hold estimate on the host inputs moved after routing
 (run 16, section 3). The partition and the top's synthesis were taken from
 release 2.0's build unchanged, and ``port_cells.tcl`` was run without
