@@ -671,6 +671,7 @@ eco-stage:
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	    $(call layout_script,flow/eco/eco_route.tcl) > $(ECO_STAGE)/route.log
 	python3 scripts/eco_layers.py $(TOP_RESULTS)/6_final.def $(ECO_STAGE)/eco_routed.def \
+	    --lef $(KIT_DIR)/lef/sg13g2_tech.lef \
 	    --fill flow/itacare/metal_fill.json --fill-out $(ECO_STAGE)/fill.json --layers $(ECO_STAGE)/layers.txt \
 	    > $(ECO_STAGE)/layers.log
 	ECO_DIR=$(ECO_STAGE) ECO_FILLED=$(ECO_RESULTS)/6_1_fill.odb \

@@ -12,11 +12,14 @@ import pytest
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases" / "eco_layers"
 RELEASED = CASES / "released.def"
+VIAS = CASES / "vias.lef"
 FILL = ROOT / "flow" / "itacare" / "metal_fill.json"
 
 
-def compare(released, eco, *options):
+def compare(released, eco, *options, lef=VIAS):
     command = [sys.executable, str(ROOT / "scripts" / "eco_layers.py"), str(released), str(eco), *options]
+    if lef is not None:
+        command += ["--lef", str(lef)]
     return subprocess.run(command, capture_output=True, text=True, check=False)
 
 
@@ -105,26 +108,41 @@ def test_via_counts_for_both_sides(tmp_path):
     assert {"Metal2", "Metal3"} <= set(changed_line(result))
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="a via is counted for the layers above and below the layer it is written on, but the "
-                          "router writes a via on its lower layer (Via2_YX on Metal2), so Metal1 is listed and "
-                          "refilled although none of its shapes changed")
 def test_via_lists_only_its_own_layers(tmp_path):
+    # The router writes a via on its lower metal, so Via2_YX on Metal2 joins
+    # Metal2 and Metal3 and leaves Metal1 alone.
     eco = edited(tmp_path, "NEW Metal2 ( 52000 36000 ) Via2_YX", "NEW Metal2 ( 52000 36000 ) Via2_XY")
     result = compare(RELEASED, eco)
     assert result.returncode == 0, result.stdout + result.stderr
     assert changed_line(result) == ["Metal2", "Metal3"]
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="a RECT patch is taken for a via (a word between two brackets), so a patch that moved "
-                          "on Metal2 lists Metal1 and Metal3 as well and both are refilled")
 def test_rect_patch_lists_its_layer_alone(tmp_path):
     eco = edited(tmp_path, "RECT ( -100 45 100 565 )", "RECT ( -100 -565 100 -45 )")
     result = compare(RELEASED, eco)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "nets rerouted               1   of 3 nets" in result.stdout
     assert changed_line(result) == ["Metal2"]
+
+
+def test_wire_after_a_via_is_on_its_other_metal(tmp_path):
+    # Via3_XY would be on the wrong layer if the wire stayed on Metal2
+    eco = edited(tmp_path, "NEW Metal2 ( 52000 30000 ) Via2_YX",
+                 "NEW Metal2 ( 52000 30000 ) Via2_YX ( * 31000 ) Via3_XY")
+    result = compare(RELEASED, eco)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert changed_line(result) == ["Metal2", "Metal3", "Metal4"]
+
+
+def test_via_of_the_def_own_vias_section(tmp_path):
+    text = RELEASED.read_text().replace("COMPONENTS 6 ;", "VIAS 1 ;\n    - via2_3_gen + VIARULE via2Array"
+                                        " + CUTSIZE 190 190 + LAYERS Metal2 Via2 Metal3 + ROWCOL 1 2 ;\n"
+                                        "END VIAS\nCOMPONENTS 6 ;")
+    eco = tmp_path / "generated.def"
+    eco.write_text(text.replace("NEW Metal2 ( 52000 36000 ) Via2_YX", "NEW Metal2 ( 52000 36000 ) via2_3_gen"))
+    result = compare(RELEASED, eco)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert changed_line(result) == ["Metal2", "Metal3"]
 
 # -----------------------------------------------------------------------------
 # Bad input
@@ -144,3 +162,25 @@ def test_top_without_nets_fails(tmp_path):
     result = compare(RELEASED, placed)
     assert result.returncode == 1, result.stdout + result.stderr
     assert f"FAIL  eco_layers: no NETS section in {placed}" in result.stdout
+
+
+def test_via_without_definition_fails(tmp_path):
+    result = compare(RELEASED, CASES / "eco.def", lef=None)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAIL  eco_layers: no definition of via " in result.stdout
+
+
+def test_via_on_a_layer_it_does_not_join_fails(tmp_path):
+    eco = edited(tmp_path, "NEW Metal2 ( 52000 36000 ) Via2_YX", "NEW Metal1 ( 52000 36000 ) Via2_YX")
+    result = compare(RELEASED, eco)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAIL  eco_layers: via Via2_YX (Metal2 Metal3) is written on Metal1" in result.stdout
+
+
+def test_via_of_one_metal_fails(tmp_path):
+    lef = tmp_path / "cut_only.lef"
+    lef.write_text(VIAS.read_text().replace("  LAYER Via2 ;\n  LAYER Metal3 ;\nEND Via2_XY", "  LAYER Via2 ;\nEND Via2_XY"))
+    result = compare(RELEASED, RELEASED, lef=lef)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert f"FAIL  eco_layers: via Via2_XY in {lef} joins Metal2, not two metals" in result.stdout
+
