@@ -166,6 +166,8 @@ def main():
     parser.add_argument("--layers", help="file for the changed layers, one a line")
     parser.add_argument("--lef", action="append", default=[], help="LEF with the via definitions")
     args = parser.parse_args()
+    if bool(args.fill) != bool(args.fill_out):
+        fail("--fill and --fill-out must be given together")
 
     vias = {}
     for path in args.lef:

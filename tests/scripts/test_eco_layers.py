@@ -184,3 +184,9 @@ def test_via_of_one_metal_fails(tmp_path):
     assert result.returncode == 1, result.stdout + result.stderr
     assert f"FAIL  eco_layers: via Via2_XY in {lef} joins Metal2, not two metals" in result.stdout
 
+
+def test_fill_without_its_output_fails(tmp_path):
+    result = compare(RELEASED, CASES / "eco.def", "--fill", str(FILL))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAIL  eco_layers: --fill and --fill-out must be given together" in result.stdout
+    assert "Traceback" not in result.stderr
