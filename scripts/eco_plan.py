@@ -8,8 +8,9 @@
 # the edits as database commands for the ECO stage, with a report of every
 # choice. Nothing is added or moved: each patch gate takes an unused spare of
 # its kind in its region, the nearest to what it connects to, and each flag
-# a spare scan flop beside its register, on that register's reset net, an
-# ungated leaf of its clock and a scan enable net, each with fanout to spare,
+# a spare scan flop beside its register, on a buffered copy of that
+# register's reset, an ungated leaf of its clock and a scan enable net, each
+# with fanout to spare,
 # stitched between the two nearest scan neighbours of that clock.
 
 import argparse
@@ -27,6 +28,7 @@ DRIVE_WEIGHT = {"sg13g2_o21ai_1": 2.0, "sg13g2_inv_4": 0.5, "sg13g2_buf_4": 0.5}
 SPARE_PREFIX = "spare_"
 FLOP_MASTER = "sg13g2_sdfrbpq_1"
 TIE_MASTERS = ("sg13g2_tielo", "sg13g2_tiehi")
+REPEATER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+")
 
 
 def fail(message):
@@ -221,6 +223,38 @@ class Plan:
 
     def fanout(self, net):
         return len(self.loads(net))
+
+    def is_repeater(self, inst):
+        return REPEATER.fullmatch(self.components[inst]["master"]) is not None
+
+    def copies(self, net):
+        """Every net of the repeater tree that carries this net's signal to
+        a load other than a repeater."""
+        seen = {net}
+        driver = self.driver(net)
+        while driver and driver[0] != "PIN" and self.is_repeater(driver[0]):
+            source = self.pin_net.get((driver[0], "A"))
+            if source is None or source in seen:
+                break
+            seen.add(source)
+            net = source
+            driver = self.driver(net)
+
+        result = []
+        pending = [net]
+        visited = set()
+        while pending:
+            current = pending.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            loads = self.loads(current)
+            if any(not self.is_repeater(inst) for inst, _ in loads):
+                result.append(current)
+            for inst, _ in loads:
+                if self.is_repeater(inst) and (inst, "X") in self.pin_net:
+                    pending.append(self.pin_net[(inst, "X")])
+        return sorted(result)
 
     def unused_spares(self, region, master):
         prefix = f"{SPARE_PREFIX}{region}_"
@@ -580,11 +614,13 @@ def main():
                       and plan.fanout(net) < FANOUT_LIMIT]
             leaf = min(leaves, key=lambda net: (math.dist(plan.net_location(net), point), net))
 
-            resets = sorted({plan.pin_net[(inst, "RESET_B")] for inst in plan.components
-                             if inst.startswith(beside.split(".")[0] + ".") and (inst, "RESET_B") in plan.pin_net})
-            resets = [net for net in resets if not plan.tie_net(net) and plan.fanout(net) < FANOUT_LIMIT]
+            own_reset = plan.pin_net.get((beside, "RESET_B"))
+            if own_reset is None or plan.tie_net(own_reset):
+                fail(f"{beside} has no reset net for its flag")
+            resets = [net for net in plan.copies(own_reset)
+                      if not plan.tie_net(net) and plan.fanout(net) < FANOUT_LIMIT]
             if not resets:
-                fail(f"no reset net of {beside.split('.')[0]} with fanout to spare")
+                fail(f"no copy of {own_reset}, the reset of {beside}, with fanout to spare")
             reset = min(resets, key=lambda net: (math.dist(plan.net_location(net), point), net))
 
             enables = sorted({net for (inst, pin), net in plan.pin_net.items()

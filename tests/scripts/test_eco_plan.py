@@ -150,14 +150,19 @@ def test_flag_stitched_between_scan_neighbours(base):
     assert base.connections[("u_fr.bit_reg[3]", "SCD")] == "eco_west_flag_0"
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="the reset is the nearest RESET_B net with fanout to spare of any register of the "
-                          "unit (u_fr.*), not one of the register's own reset, so a unit with registers on the "
-                          "host reset gives the flag that reset")
 def test_flag_keeps_the_reset_of_its_register(tmp_path):
+    # A frame unit register on the host reset sits nearer the flop than the
+    # core reset copy with fanout to spare.
     result = plan(tmp_path, top="top_host_reset.def")
     assert result.result.returncode == 0, result.stdout + result.result.stderr
     assert result.connections[("spare_west_0_flop", "RESET_B")] == "rst_core_n_1"
+
+
+def test_flag_with_every_reset_copy_full_fails(tmp_path):
+    result = plan(tmp_path, top="top_resets_full.def")
+    assert result.result.returncode == 1, result.stdout + result.result.stderr
+    assert "FAIL  eco_plan: no copy of rst_core_n_0, the reset of u_fr.sync_reg, with fanout to spare" \
+        in result.stdout
 
 # -----------------------------------------------------------------------------
 # Outputs

@@ -148,6 +148,17 @@ def released(variant):
             cell(name, FLOP, 320 + 5 * index, 135)
             connect("clknet_leaf_2_core_clk", name, "CLK")
 
+    if variant == "resets_full":
+        # every copy of the core reset at the fanout limit
+        for index in range(5):
+            name = f"u_fr.pad_reg[{index}]"
+            cell(name, FLOP, 150 + 5 * index, 135)
+            connect("rst_core_n_1", name, "RESET_B")
+        for index in range(6):
+            name = f"u_tx.pad_reg[{index}]"
+            cell(name, FLOP, 320 + 5 * index, 135)
+            connect("rst_core_n_2", name, "RESET_B")
+
     return cells, nets, ports
 
 # -----------------------------------------------------------------------------
@@ -278,4 +289,5 @@ def write_lef(name, title):
 write("top.def", "Routed top with five spare groups in two regions", None)
 write("top_host_reset.def", "Frame unit with a register on the host reset", "host_reset")
 write("top_leaves_full.def", "Every leaf of the core clock at the fanout limit", "leaves_full")
+write("top_resets_full.def", "Every copy of the core reset at the fanout limit", "resets_full")
 write_lef("cells.lef", "Pin directions of the cells in the test tops")
