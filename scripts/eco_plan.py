@@ -601,7 +601,9 @@ def main():
             flop = flags[index]
             beside = flag["beside"]
             point = plan.location(flop)
-            clock = plan.pin_net[(beside, "CLK")]
+            clock = plan.pin_net.get((beside, "CLK"))
+            if clock is None:
+                fail(f"{beside} has no clock net for its flag")
             match = re.match(r"clknet_leaf_\d+_(.+)$", clock)
             if not match:
                 fail(f"{beside} is not clocked by a leaf of the tree ({clock})")
@@ -612,6 +614,8 @@ def main():
                 fail(f"clock root {root} of {beside} is a clock gate")
             leaves = [net for net in plan.nets if re.fullmatch(r"clknet_leaf_\d+_" + re.escape(root), net)
                       and plan.fanout(net) < FANOUT_LIMIT]
+            if not leaves:
+                fail(f"no leaf of clock {root} with fanout to spare for the flag beside {beside}")
             leaf = min(leaves, key=lambda net: (math.dist(plan.net_location(net), point), net))
 
             own_reset = plan.pin_net.get((beside, "RESET_B"))
@@ -627,6 +631,8 @@ def main():
                               if pin == "SCE" and not inst.startswith(SPARE_PREFIX)
                               and plan.components.get(inst, {}).get("master", "").startswith("sg13g2_sdf")})
             enables = [net for net in enables if not plan.tie_net(net) and plan.fanout(net) < FANOUT_LIMIT]
+            if not enables:
+                fail(f"no scan enable net with fanout to spare for the flag beside {beside}")
             enable = min(enables, key=lambda net: (math.dist(plan.net_location(net), point), net))
 
             # Scan link: a register whose output feeds the next one's scan

@@ -220,13 +220,28 @@ def test_flag_on_gated_clock_fails(tmp_path):
     assert "FAIL  eco_plan: clock root gclk of u_gated.hold_reg is a clock gate" in result.stdout
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="with every leaf of the clock at the fanout limit, min() of an empty list stops the "
-                          "script with a traceback and no FAIL line; the scan enable choice does the same")
 def test_no_leaf_with_fanout_to_spare_fails_plainly(tmp_path):
     result = plan(tmp_path, top="top_leaves_full.def")
     assert result.result.returncode == 1, result.stdout + result.result.stderr
     assert "FAIL  eco_plan: " in result.stdout
+    assert "no leaf of clock core_clk with fanout to spare for the flag beside u_fr.sync_reg" in result.stdout
+    assert "Traceback" not in result.result.stderr
+
+
+def test_no_scan_enable_with_fanout_to_spare_fails_plainly(tmp_path):
+    result = plan(tmp_path, top="top_enables_full.def")
+    assert result.result.returncode == 1, result.stdout + result.result.stderr
+    assert "FAIL  eco_plan: no scan enable net with fanout to spare for the flag beside u_fr.sync_reg" \
+        in result.stdout
+    assert "Traceback" not in result.result.stderr
+
+
+def test_flag_beside_a_gate_fails(tmp_path):
+    def change(regions):
+        regions["west"]["flags"]["0"]["beside"] = "u_fr._20_"
+    result = plan(tmp_path, points=changed_points(change))
+    assert result.result.returncode == 1, result.stdout + result.result.stderr
+    assert "FAIL  eco_plan: u_fr._20_ has no clock net for its flag" in result.stdout
 
 
 def test_fanout_over_limit_fails(tmp_path):

@@ -158,6 +158,16 @@ def released(variant):
             name = f"u_tx.pad_reg[{index}]"
             cell(name, FLOP, 320 + 5 * index, 135)
             connect("rst_core_n_2", name, "RESET_B")
+    if variant == "enables_full":
+        # every scan enable copy at the fanout limit
+        for index in range(5):
+            name = f"u_fr.pad_reg[{index}]"
+            cell(name, FLOP, 150 + 5 * index, 135)
+            connect("scan_en_1", name, "SCE")
+        for index in range(6):
+            name = f"u_tx.pad_reg[{index}]"
+            cell(name, FLOP, 320 + 5 * index, 135)
+            connect("scan_en_2", name, "SCE")
 
     return cells, nets, ports
 
@@ -290,4 +300,5 @@ write("top.def", "Routed top with five spare groups in two regions", None)
 write("top_host_reset.def", "Frame unit with a register on the host reset", "host_reset")
 write("top_leaves_full.def", "Every leaf of the core clock at the fanout limit", "leaves_full")
 write("top_resets_full.def", "Every copy of the core reset at the fanout limit", "resets_full")
+write("top_enables_full.def", "Every scan enable copy at the fanout limit", "enables_full")
 write_lef("cells.lef", "Pin directions of the cells in the test tops")
