@@ -28,6 +28,8 @@ DRIVE_WEIGHT = {"sg13g2_o21ai_1": 2.0, "sg13g2_inv_4": 0.5, "sg13g2_buf_4": 0.5}
 SPARE_PREFIX = "spare_"
 FLOP_MASTER = "sg13g2_sdfrbpq_1"
 TIE_MASTERS = ("sg13g2_tielo", "sg13g2_tiehi")
+TIE_OUTPUTS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+CONSTANT = re.compile(r"\d*'[sS]?[bBhHdD]([0-9a-fA-FxXzZ?]+)")
 REPEATER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+")
 
 
@@ -138,8 +140,18 @@ def read_patch(path, module):
             directions[name] = kind
     gates = []
     for master, inst, pins in re.findall(r"\b(sg13g2_\w+)\s+(\\?\S+)\s*\((.*?)\);", body, re.S):
-        connections = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", pins)}
-        gates.append({"name": inst, "master": master, "pins": connections})
+        connections = {}
+        constants = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", pins):
+            net = net.strip()
+            literal = CONSTANT.fullmatch(net)
+            if literal is None:
+                connections[pin] = net
+            elif literal.group(1) in ("0", "1"):
+                constants[pin] = int(literal.group(1))
+            else:
+                fail(f"{module}: {inst} pin {pin} is on {net}, which no tie cell can give")
+        gates.append({"name": inst, "master": master, "pins": connections, "constants": constants})
     assigns = re.findall(r"\bassign\s+([^=]+?)\s*=\s*([^;]+?);", body)
     if assigns:
         fail(f"{module}: assignments in the patch netlist ({assigns[0]}); it must be gates only")
@@ -273,6 +285,28 @@ class Plan:
             return False
         driver = self.driver(net)
         return driver is not None and driver[0] != "PIN" and self.components[driver[0]]["master"] in TIE_MASTERS
+
+    def tie(self, inst, pin, value, region):
+        master = TIE_MASTERS[value]
+        if self.directions[self.components[inst]["master"]].get(pin) != "INPUT":
+            fail(f"constant {value} on {inst}/{pin}, which is not an input")
+        net = self.pin_net.get((inst, pin))
+        driver = self.driver(net) if net is not None else None
+        if driver and driver[0] != "PIN" and self.components[driver[0]]["master"] == master:
+            self.report.append(f"  {inst}/{pin} stays on {net} for constant {value}")
+            return
+
+        # Spare inputs are tied low, so a constant 1 borrows the tie-high
+        # cell of a spare flop in the region.
+        ties = [name for name, component in self.components.items()
+                if name.startswith(f"{SPARE_PREFIX}{region}_") and component["master"] == master
+                and (name, TIE_OUTPUTS[master]) in self.pin_net
+                and self.fanout(self.pin_net[(name, TIE_OUTPUTS[master])]) < FANOUT_LIMIT]
+        if not ties:
+            fail(f"no {master} cell in {region} for constant {value} on {inst}/{pin}")
+        tie_cell = self.nearest(ties, self.location(inst))
+        self.connect(inst, pin, self.pin_net[(tie_cell, TIE_OUTPUTS[master])])
+        self.report.append(f"  {inst}/{pin} takes {self.pin_net[(inst, pin)]} for constant {value}")
 
     def nearest(self, candidates, point):
         return min(candidates, key=lambda name: (math.dist(self.location(name), point), name))
@@ -593,6 +627,8 @@ def main():
             spare = placed[gate["name"]]
             for pin, name in gate["pins"].items():
                 plan.connect(spare, pin, net_of(name))
+            for pin, value in gate.get("constants", {}).items():
+                plan.tie(spare, pin, value, region)
         for bit, pins in moves.items():
             for inst, pin in pins:
                 plan.connect(inst, pin, port_net[bit])
@@ -669,6 +705,12 @@ def main():
             plan.connect(after, "SCD", q_net)
             plan.report.append(f"  flag {index}: clock {leaf} (root {root}, driven by {root_master}), reset {reset}, "
                                f"scan enable {enable}, scan link {before} -> {flop} -> {after}")
+
+    # Every new net driven once
+    for net in sorted(set(new_nets)):
+        drivers = [pin for pin in plan.nets.get(net, []) if pin[0] == "PIN" or plan.is_output(*pin)]
+        if len(drivers) != 1:
+            fail(f"new net {net} has {len(drivers)} drivers")
 
     # Fanout of every net that gains loads
     over = []

@@ -165,6 +165,44 @@ def test_flag_with_every_reset_copy_full_fails(tmp_path):
         in result.stdout
 
 # -----------------------------------------------------------------------------
+# Constants
+# -----------------------------------------------------------------------------
+
+EAST_CONSTANTS = """\
+module eco_east (ready, ready_n);
+  input ready;
+  output ready_n;
+  sg13g2_o21ai_1 _0_ (.A1(ready), .A2(1'b0), .B1(1'h1), .Y(ready_n));
+endmodule
+"""
+
+
+def test_constant_inputs_take_tie_cells(tmp_path):
+    # Spare inputs are tied low, so only the constant 1 moves, onto the
+    # tie-high cell of the nearest spare flop of the region.
+    result = plan(tmp_path, east=EAST_CONSTANTS)
+    assert result.result.returncode == 0, result.stdout + result.result.stderr
+    assert not [net for net in result.new_nets if "'" in net]
+    gate = "spare_east_0_o21ai_1"
+    assert (gate, "A2") not in result.connections
+    assert f"{gate}/A2 stays on {gate}_tie_net for constant 0" in result.stdout
+    assert result.connections[(gate, "B1")] == "spare_east_0_flop_high_tie_net"
+    assert result.connections[(gate, "Y")] == "eco_east_ready_n"
+
+
+def test_unknown_constant_fails(tmp_path):
+    result = plan(tmp_path, east=EAST_CONSTANTS.replace("1'b0", "1'bx"))
+    assert result.result.returncode == 1, result.stdout + result.result.stderr
+    assert "FAIL  eco_plan: eco_east: _0_ pin A2 is on 1'bx, which no tie cell can give" in result.stdout
+
+
+def test_undriven_new_net_fails(tmp_path):
+    east = "module eco_east (ready, ready_n);\n  input ready;\n  output ready_n;\nendmodule\n"
+    result = plan(tmp_path, east=east)
+    assert result.result.returncode == 1, result.stdout + result.result.stderr
+    assert "FAIL  eco_plan: new net eco_east_ready_n has 0 drivers" in result.stdout
+
+# -----------------------------------------------------------------------------
 # Outputs
 # -----------------------------------------------------------------------------
 
