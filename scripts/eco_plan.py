@@ -730,8 +730,6 @@ def main():
         handle.write("\n".join(plan.tcl) + "\n")
         handle.write("set eco_touched_nets {\n" + "".join(f"    {{{net}}}\n" for net in sorted(plan.touched)) + "}\n")
         handle.write("set eco_used_spares {\n" + "".join(f"    {{{name}}}\n" for name in sorted(plan.used_spares)) + "}\n")
-    with open(args.report, "w") as handle:
-        handle.write("\n".join(plan.report) + "\n")
     # For the pictures of the changed area: the nets, and a box a region
     # around the spares it used
     folder = Path(args.tcl).parent
@@ -739,11 +737,16 @@ def main():
     with open(folder / "areas.txt", "w") as handle:
         for region in points["regions"]:
             places = [plan.location(name) for name in plan.used_spares if name.startswith(f"{SPARE_PREFIX}{region}_")]
+            if not places:
+                plan.report.append(f"region {region} uses no spares and has no area to draw")
+                continue
             xs = [p[0] for p in places]
             ys = [p[1] for p in places]
             margin = 60.0
             handle.write(f"{region} {min(xs) - margin:.0f} {min(ys) - margin:.0f} "
                          f"{max(xs) + margin:.0f} {max(ys) + margin:.0f}\n")
+    with open(args.report, "w") as handle:
+        handle.write("\n".join(plan.report) + "\n")
     print("\n".join(plan.report))
     if over:
         fail("fanout over the limit of 8: " + ", ".join(over))

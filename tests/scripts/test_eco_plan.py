@@ -217,6 +217,15 @@ def test_edit_script_and_areas(base):
     assert len(touched) == 27 and "spare_west_0_flop_low_tie_net" in touched
     assert (base.folder / "areas.txt").read_text() == "west -4 2 174 182\neast 166 44 286 164\n"
 
+
+def test_region_without_spares_has_no_area(tmp_path):
+    def change(regions):
+        regions["east"].update(inputs={}, outputs={}, flags={})
+    result = plan(tmp_path, points=changed_points(change), east="module eco_east ();\nendmodule\n")
+    assert result.result.returncode == 0, result.stdout + result.result.stderr
+    assert "region east uses no spares and has no area to draw" in (tmp_path / "plan.txt").read_text()
+    assert (tmp_path / "areas.txt").read_text() == "west -4 2 174 182\n"
+
 # -----------------------------------------------------------------------------
 # Failures
 # -----------------------------------------------------------------------------
