@@ -108,15 +108,13 @@ Open in release 2.0:
   `sync_cell.sv:17`, `feedback_filter.sv:237`). Those in changed logic
   (`trx_mbist.sv:59` and `:212`, `echo_canceller.sv:120` and `:382`,
   `trellis_decoder.sv:407`) each fail a unit test under `tests/`.
-- The spare mapping and layer comparison scripts of the ECO flow
-  (`scripts/eco_plan.py`, `scripts/eco_layers.py`) have tests on small cases,
-  four of which are expected failures for faults not yet mended. A flag flop
-  takes the nearest reset net of any register in its unit, which need not be
-  the reset of the register it sits beside. A clock or scan enable with no
-  net under the fanout limit stops the mapping with a traceback instead of a
-  failure message. The layer comparison also counts the layer below a via
-  and takes a RECT patch for a via, so a layer whose shapes did not change
-  can be listed and refilled.
+- The four faults that the small-case tests of the ECO scripts
+  (`scripts/eco_plan.py`, `scripts/eco_layers.py`) found are mended: a flag
+  flop takes a copy of its own register's reset, a clock or scan enable with
+  no net under the fanout limit fails with a message, and the layer
+  comparison takes each via's two metals from its LEF definition and counts
+  a RECT patch for its own layer alone. The ECO stage has not been run again
+  with the mended scripts.
 - The testbench takes about 200 s against the 40 s guideline.
 - The hand-off views were built and read back on the build of run 16, whose
   layout is that of the release run, and not on the release run's own build.
