@@ -39,13 +39,13 @@ minutes.
 
 .. table::
 
-   =========  =========  =========  ========  ========  ============  ===========
-   Level      Power      Setup      Hold      Die       Cell area     Synthesized
-                                                                      cells
-   =========  =========  =========  ========  ========  ============  ===========
-   trx        23.96 mW   +0.379 ns  +0.061 ns 1.473 mm2 502,527 um2   20,941
-   itacare    99.15 mW   +0.735 ns  +0.151 ns 7.818 mm2 342,631 um2   11,578
-   =========  =========  =========  ========  ========  ============  ===========
+   =========  =========  =========  =========  =========  ============  ===========
+   Level      Power      Setup      Hold       Die        Cell area     Synthesized
+                                                                        cells
+   =========  =========  =========  =========  =========  ============  ===========
+   trx        23.96 mW   +0.379 ns  +0.061 ns  1.473 mm2  502,527 um2   20,941
+   itacare    99.15 mW   +0.735 ns  +0.151 ns  7.818 mm2  342,631 um2   11,578
+   =========  =========  =========  =========  =========  ============  ===========
 
 2. Four Partitions
 ==================
