@@ -2,19 +2,19 @@ name,figure,value
 itacare,bench_loop_latency_cycles,16
 itacare,bench_payload_kbps,5696
 itacare,bench_symbol_cycles,95
-itacare,cell_area_um2,342631
-itacare,core_area_um2,7.72407e+06
-itacare,die_area_um2,7.81816e+06
+itacare,cell_area_um2,352032
+itacare,core_area_um2,7.68538e+06
+itacare,die_area_um2,7.77942e+06
 itacare,excepted_endpoints,276
 itacare,exceptions,16
-itacare,hold_slack_ns,0.150598
+itacare,hold_slack_ns,0.162045
 itacare,max_delays_ns,7
 itacare,period_ns,7.142
-itacare,power_mw,99.1454
-itacare,setup_slack_ns,0.734752
+itacare,power_mw,99.2759
+itacare,setup_slack_ns,0.686851
 itacare,synth_cells,11578
 itacare,timed_endpoints,21589
-itacare,wire_length_um,1.38144e+06
+itacare,wire_length_um,1.40522e+06
 trx,bench_loop_latency_cycles,16
 trx,bench_payload_kbps,5696
 trx,bench_symbol_cycles,95
