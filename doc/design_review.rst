@@ -14,7 +14,8 @@ plan alone, and a second set of cases was read from the plan later. A
 change of the architecture after design work started (R11), and the top's
 first global route (R12), were reviewed the same way, and so was release
 1.1, the metal-only change of the specification, section 8 (E1 to E5), and
-the release 2.0 power recovery of section 9 (P1 to P5). Those reviews graded
+the release 2.0 power recovery of section 9 (P1 to P5), and the plan of
+release 2.0.1 and of a 160 MHz grade (S1 to S4). Those reviews graded
 their findings high or medium. Each finding below
 has a failing case worked through the plan. The table gives its severity,
 the fix now in the specification or the flow, and the testbench run or
@@ -105,14 +106,28 @@ layout run that covers it. A finding marked open has no passing run yet.
          zero only for a zero error, so write-back                   stream (one read a tap)                               measure
          suppression saves nothing
    P3    Clock measures judged before the tree exists;     Medium    Clock measures judged after clock-tree synthesis;     Run record's power table with the four      closed
-         the partition's figure is ``u_trx_n0``'s and               the other three instances estimated from the same     instances
+         the partition's figure is ``u_trx_n0``'s and                the other three instances estimated from the same     instances
          counts four times at the top                                workload
    P4    With the change folded in, the patches fail and   High      The fold-in commit removes the patches, the ECO       Landing checks on the fold-in commit;       closed
          CI fails; release 1.0 and 1.1 checkouts fail the            level and every target that applies them, and keeps   lock check at both levels
          new lock                                                    the general ECO scripts
    P5    Sizing the tree to the setup budget while         Medium    Skew targets from hold in functional mode at the      Sign-off slack in ``func`` and ``shift``    closed
          counting on it to remove hold buffers; new gates            fast corner and in shift mode; a tree change is       at the fast corner at both levels; flat
-         make new subtrees that the chains cross at 25 MHz           judged by clock and hold-buffer power together        timing
+         make subtrees that the chains cross at 25 MHz               judged by clock and hold-buffer power together        timing
+   S1    A top power run at 160 MHz would count its        High      The partition's 160 MHz power run comes first, and    The 160 MHz power and drop steps of ``make  open
+         partitions at their 140 MHz power, about 12%                the top's counts each partition at that figure; the   signoff`` (not built yet)
+         low, and the flat drop with them                            flat drop is fed with both levels' 160 MHz power
+   S2    Holdover's 98-cycle tick and the 200-cycle        Medium    Both become fields of a new register                  A test at the 160 MHz clock plan (not       open
+         usable window are times written in 140 MHz                  ``LOOP_TIMING``, reset to today's values              built yet); the locked bench on the reset
+         cycles: at 160 MHz the held frequency runs 14.5%                                                                  values
+         fast and one missed strobe drops a pair
+   S3    At 3:2 the columns stand 91.70 um off the lane    Medium    The west column moves 91.56 um south, taken from the  Floorplan check (3:2 within the row grid,   closed
+         pitch, and both columns touch their margins, so             southwest region; regions, spares and supply sources  seen to fail on release 2.0's die); drop
+         moving a column 11.44 um up to the next pitch               derived again (specification, section 5.2)            checks of run 18
+         breaks a margin
+   S4    The release run did not fit a session: run 17     Medium    ``make signoff`` runs independent steps side by side  Run 18 reaching its summary, with the       losed
+         stopped after the top's verdict, before the                 with pinned threads and records each step's time      c step times in its record
+         four-state check, the flat drop and the views
    ====  ================================================  ========  ====================================================  ==========================================  ======
 
 2. Status
@@ -124,7 +139,9 @@ named in the README. Findings E1 to E5 rest on run 13, the release 1.1 run
 unit test ``tests/eco_flag`` of the same commit. E3 stayed open in release
 1.1, its shortfall listed in ``signoff/pending`` of that commit; release 2.0
 places a new spare grid, so the finding no longer applies at the head.
-Findings P1 to P5 rest on runs 15 to 17 of release 2.0.
+Findings P1 to P5 rest on runs 15 to 17 of release 2.0, and S3 and S4 on
+run 18 of release 2.0.1. S1 and S2 concern the 160 MHz grade, which is not
+built yet, and stay open.
 
 .. table::
 
@@ -227,6 +244,15 @@ Findings P1 to P5 rest on runs 15 to 17 of release 2.0.
             and 40 more hold buffers counted in. Run 17: hold in ``func``
             and ``shift`` at the fast corner at both levels, and flat
             timing, all met
+   S3       Die 3,416.16 x 2,277.24 um, 1.5001:1 (run 18); the floorplan
+            check's outline test fails on release 2.0's die (+11.14 um) and
+            passes at 3:2. Run 18: the four partitions' lanes agree within
+            0.15 um, the top's sign-off grid and drop pass (0.45%), the
+            supply taps equal the configuration's sources, and the flat drop
+            gives 0.60% and 0.61% at 1.25 times the workload
+   S4       Run 18 (part c) reached its summary in 125 minutes with every
+            step passed; its record gives each step's start and time. The
+            views were built and read back on the same build (VIEWS PASS)
    =======  ==================================================================
 
 An earlier issue of this table cited a bench of the register port alone

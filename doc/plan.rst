@@ -678,15 +678,15 @@ north. The datapath fills the band between them. An SRAM edge with rows
 beside it stands clear of the TopMetal1 straps, so that the SRAM grid's vias
 and the rails' via stacks never share a strap, and a diode stands beside each
 input pin, the clock aside. The table below gives the routed partition of
-run 09.
+release 2.0.1 (run 18).
 
 .. table::
 
    ======================  ==========================================
    Item                    Value
    ======================  ==========================================
-   Outline                 1,663.68 x 888.30 um (1,477,847 um2)
-   Utilization, routed     52.3% (504,821 um2 of cells, 250,054 um2
+   Outline                 1,658.40 x 888.30 um (1,473,157 um2)
+   Utilization, routed     52.3% (502,527 um2 of cells, 250,054 um2
                            of SRAMs)
    Routing layers          Metal1 to Metal5
    Supply pins             TopMetal1 straps, 11 um wide, full height,
@@ -720,29 +720,64 @@ The die holds two columns of two partitions, with a 40 um channel between
 the columns and between the partitions of a column, a 30 um margin at the
 die's edges and a region of top cells at the far end of each column. The
 northeast corner holds a 400 um square keep-out with no cells, signal wires
-or straps. The partitions stand as follows, each with its interface corner
-towards its pair's region.
+or straps. The die is 3:2 to within the 0.42 um row grid: its width follows
+from two partitions, two margins and a channel, and its height is two thirds
+of that width.
+
+The top's TopMetal2 supply pairs must cross the TopMetal2 lanes of both
+columns (section 6), so the two columns must stand a whole number of lane
+pitches apart. At 3:2, with each column against its margin, they would
+stand 401.10 um apart, 91.70 um above three pitches of 103.135 um. Both
+columns already touch their margins, so the offset can only fall, either
+by a taller region or by a larger die. The west column therefore stands
+91.56 um (the offset's remainder on the row grid) further south than its
+margin allows, and the southwest region is that much lower. The southwest
+region was chosen because its rows were the emptier: 32.9% against the
+northeast region's 43.6% in release 2.0, and 50.8% against 46.2% after the
+move. A die grown by 17.16 x 11.44 um would have met the outline goal of
+7,860,000 um2 by only 2,229 um2 and left both regions emptier still. The
+lanes of the two columns then differ by 0.15 um, which the top's pairs,
+5 um wide in 26 um lanes, absorb.
+
+The table below gives the partitions' places in release 2.0.1 (run 18),
+each with its interface corner towards its pair's region.
 
 .. table::
 
    ============  ==================  ===========
    Instance      Origin (um)         Orientation
    ============  ==================  ===========
-   ``u_trx_n0``  (29.76, 1,366.26)   R0
-   ``u_trx_n1``  (29.76, 438.06)     MX
-   ``u_trx_c0``  (1,733.28, 958.02)  MY
-   ``u_trx_c1``  (1,733.28, 29.82)   R180
+   ``u_trx_n0``  (29.76, 1,267.56)   R0
+   ``u_trx_n1``  (29.76, 339.36)     MX
+   ``u_trx_c0``  (1,728.00, 958.02)  MY
+   ``u_trx_c1``  (1,728.00, 29.82)   R180
    ============  ==================  ===========
 
-The die is 3,426.72 x 2,284.38 um (3:2, 7,827,931 um2). The northeast region
-(1,293.44 x 388.50 um) holds pair 0's frame regenerators and jitter
-buffers, the timing loop, the northeast register stage and its reset
-synchronizer. The southwest region (1,663.68 x 388.50 um) holds pair 1's
-units, the register port, the register file, memory BIST and test control.
-The channels and margins hold no cells, apart from the AFE port buffers and
-their delay cells in strips of the west and east margins level with each
-partition's AFE pins. Signals route up to TopMetal1 and cross the
-partitions there, between the partitions' supply straps.
+The regions and their rows' utilization after routing, as the project's
+floorplan check reads them, are given below (run 18).
+
+.. table::
+
+   ==========  ==================================  ====================  ===========
+   Region      Box (um)                            Size (um)             Utilization
+   ==========  ==================================  ====================  ===========
+   Northeast   (1,728.00, 1,886.22) to             1,288.16 x 381.36     46.2%
+               (3,016.16, 2,267.58)
+   Southwest   (29.76, 9.66) to                    1,658.40 x 289.80     50.8%
+               (1,688.16, 299.46)
+   ==========  ==================================  ====================  ===========
+
+The die is 3,416.16 x 2,277.24 um (7,779,416 um2). The northeast region
+holds pair 0's frame regenerators and jitter buffers, the timing loop, the
+northeast register stage and its reset synchronizer. The southwest region
+holds pair 1's units, the register port, the register file, memory BIST and
+test control. The channels and margins hold no cells, apart from the AFE
+port buffers and their delay cells in strips of the west and east margins
+level with each partition's AFE pins. The strip of 121.38 um between
+``u_trx_n0`` and the north edge holds no cells. Signals route up to
+TopMetal1 and cross the partitions there, between the partitions' supply
+straps. The spare cells are spread over both regions on their own grid
+(2.11% of the cell area, every cell within 150 um of a spare, run 18).
 
 5.3 Clock Distribution
 ----------------------
@@ -763,7 +798,7 @@ Both rails enter at six taps each on TopMetal2 edge rails, three on the
 north edge (clear of the keep-out) and three on the south edge. North-south
 current flows on TopMetal1, through the partitions' supply straps and the
 top's own straps in the margins, channels and regions. The table below
-gives the grid of the routed layouts.
+gives the grid of the routed layouts of release 2.0.1 (run 18).
 
 .. table::
 
@@ -774,27 +809,44 @@ gives the grid of the routed layouts.
    Partition    Metal5       1.2 um at a 37.8 um pitch; SRAM stripes of
                              2 um at a 10.08 um pitch over their pins
    Partition    TopMetal1    11 um at a 72.96 um pitch, full height
+                             (45 in all)
    Partition    TopMetal2    Fill only, in bands between nine lanes of
                              26 um at a 103.135 um pitch
    Top          TopMetal1    4 um at a 60 um pitch outside the partitions
-   Top          TopMetal2    VDD and VSS pairs of 5 um, 3 um apart, at a
-                             103.135 um pitch across the die, in the
+   Top          TopMetal2    21 VDD and VSS pairs of 5 um, 3 um apart, at
+                             a 103.135 um pitch from 61.49 um, in the
                              partitions' lanes; edge rails of 7 um
    ===========  ===========  ============================================
 
 The lanes repeat at a ninth of the partition's height plus one channel, so
 that the two partitions of a column see the top's pairs at the same places,
 and stand symmetric about the partition's middle, so that a mirrored
-partition does too.
+partition does too. The first lane of the four partitions stands at 61.550,
+61.565, 61.415 and 61.430 um above a whole number of pitches, and the pairs
+are centred on these.
 
-Taps stand at a sixth, a half and five sixths of each edge rail's span.
+Taps stand at a sixth, a half and five sixths of each edge rail's span, as
+given below. The north rail's span stops at the keep-out.
+
+.. table::
+
+   ======  ======  ===============================  ========
+   Rail    Edge    x (um)                           y (um)
+   ======  ======  ===============================  ========
+   VDD     North   502.695, 1,508.080, 2,513.465    2,266.83
+   VSS     North   502.695, 1,508.080, 2,513.465    2,257.83
+   VDD     South   569.360, 1,708.080, 2,846.800    19.41
+   VSS     South   569.360, 1,708.080, 2,846.800    10.41
+   ======  ======  ===============================  ========
+
 The static drop limit of 2% at 1.25 times the workload's power is shared as
 1.1% at the top and 0.5% in the partition at the workload's power. A flat
 analysis of the merged grid of the top and its four partitions, fed at the
-twelve taps alone (``make flat-drop``), gave 0.74% on ``VDD`` and 0.79% on
-``VSS`` at 1.25 times the workload's power in run 09, and 0.59% and 0.63% at
-the workload's power, below the 0.66% that the two levels' own analyses add
-up to. The split therefore stands.
+twelve taps alone (``make flat-drop``), gave 0.60% on ``VDD`` and 0.61% on
+``VSS`` at 1.25 times the workload's power in run 18, and 0.48% and 0.49%
+at the workload's power, below the 0.50% that the two levels' own analyses
+add up to (0.45% at the top, 0.056% in the partition). The split therefore
+stands.
 
 7. Testbench
 ============
@@ -1381,3 +1433,65 @@ clock select with clock buffers under the trunk rule, so that its delay
 follows the wire estimate little, and to repair hold on the host inputs
 after detailed routing on extracted fast-corner parasitics. Neither was
 tried, and the delay cells stay.
+
+10. Release 2.0.1
+=================
+
+10.1 Reason
+-----------
+
+Release 2.0 moved the top's die height by up to half a TopMetal2 lane pitch
+so that the lanes of both columns line up, which left the die at 3,416.16 x
+2,288.58 um (1.493:1) against the 3:2 outline of section 5.2. Its release
+run (run 17) was stopped after the top's verdict, before the four-state
+reset check, the flat drop and the hand-off views. Release 2.0.1 restores
+3:2 and completes the release run. The design, testbench and partition
+layout are those of release 2.0.
+
+10.2 Changes
+------------
+
+The die is 3:2 to within the row grid, and the columns' lanes are lined up
+by moving the west column, as section 5.2 derives. The regions, spare grid,
+supply taps and the drop analysis's supply sources follow from the new top
+(sections 5.2 and 6). The project's floorplan check holds the die to 3:2
+within the row grid, and its test shows it failing on release 2.0's die.
+
+``make signoff`` runs each step as a target of its own and records its
+verdict, start and time. Steps that do not depend on each other run side by
+side with a pinned thread count: the partition's sign-off (eight cores)
+while the top is laid out and its project checks and flat timing run (four
+threads), and then the top's sign-off (eight cores) beside a run of the
+top's power check alone and the flat drop (four threads). The flat drop
+reads the top's instance power from that run, so that it does not wait for
+the top's DRC.
+
+The top's cell area rose by 2.7% with the denser southwest region (fanout,
+slew, hold and clock buffers), beyond the record check's 2%, so its
+recorded figures were renewed by a run of their own before the release run
+that judged them (run 18).
+
+10.3 Results
+------------
+
+The release run (run 18) reached its summary with SIGNOFF PASS at both
+levels and every project check passing, in 125 minutes on a clean
+checkout. The table gives the top's figures against release 2.0 (runs 17
+and 18). The partition's are unchanged.
+
+.. table::
+
+   ==========================  ==================  ==================
+   Figure                      Release 2.0         Release 2.0.1
+   ==========================  ==================  ==================
+   Die                         3,416.16 x          3,416.16 x
+                               2,288.58 um         2,277.24 um
+   Aspect                      1.493:1             1.500:1
+   Cell area                   342,631 um2         352,032 um2
+   Power, workload             99.15 mW            99.28 mW
+   Setup slack, slow           +0.735 ns           +0.687 ns
+   Hold slack, fast            +0.151 ns           +0.162 ns
+   Static drop, top            0.45%               0.45%
+   Flat drop at 1.25 times     0.61%               0.60% and 0.61%
+   Spare area, worst distance  2.16%, 123.4 um     2.11%, 126.6 um
+   ==========================  ==================  ==================
