@@ -13,8 +13,7 @@ Itacare-SRU DSP Core: Integration Notes
 partition ``trx`` inside it. It runs on three clocks, is fed at twelve taps
 on TopMetal2 and is tested through 24 scan chains and a memory BIST behind
 its register port. These notes give what the chip needs from the routed
-layouts of release 2.0, as recorded in run 16 and signed off at both
-levels in run 17. Their tables of the layout, clocks, supply, scan chains and spare
+layouts of release 2.0.1, signed off at both levels in run 18. Their tables of the layout, clocks, supply, scan chains and spare
 cells are printed by ``make integration-figures``, which reads a build
 folder and the sign-off runs of both levels.
 
@@ -73,12 +72,12 @@ levels.
    ============================  ======================================================================
    Item                          Value
    ============================  ======================================================================
-   Die                           3,416.16 x 2,288.58 um (1.493:1)
+   Die                           3,416.16 x 2,277.24 um (1.500:1)
    Partition outline             1,658.40 x 888.30 um
-   Keep-out                      x 3,016.16 to 3,416.16, y 1,888.58 to 2,288.58 um
-   Northeast placement blockage  x 3,006.16 to 3,416.16, y 1,878.58 to 2,288.58 um (410.00 x 410.00 um)
-   ``u_trx_n0``                  origin (29.76, 1,370.46) um, N
-   ``u_trx_n1``                  origin (29.76, 442.26) um, FS
+   Keep-out                      x 3,016.16 to 3,416.16, y 1,877.24 to 2,277.24 um
+   Northeast placement blockage  x 3,006.16 to 3,416.16, y 1,867.24 to 2,277.24 um (410.00 x 410.00 um)
+   ``u_trx_n0``                  origin (29.76, 1,267.56) um, N
+   ``u_trx_n1``                  origin (29.76, 339.36) um, FS
    ``u_trx_c0``                  origin (1,728.00, 958.02) um, FN
    ``u_trx_c1``                  origin (1,728.00, 29.82) um, S
    ============================  ======================================================================
@@ -98,8 +97,8 @@ routed DEF. The pin list view gives every pin.
    =============  =====  =====  ======  =====================================  ===================
    Pins           Count  Edge   Layer   Span along the edge (um)               Meets
    =============  =====  =====  ======  =====================================  ===================
-   ``afe_n0_*``   28     West   Metal3  y 1,774.92 to 1,854.30                 Network AFE, pair 0
-   ``afe_n1_*``   28     West   Metal3  y 846.72 to 926.10                     Network AFE, pair 1
+   ``afe_n0_*``   28     West   Metal3  y 1,672.02 to 1,751.40                 Network AFE, pair 0
+   ``afe_n1_*``   28     West   Metal3  y 743.82 to 823.20                     Network AFE, pair 1
    ``afe_c0_*``   28     East   Metal3  y 1,362.48 to 1,441.86                 Customer AFE, pair 0
    ``afe_c1_*``   28     East   Metal3  y 434.28 to 513.66                     Customer AFE, pair 1
    ``phase_*``    13     North  Metal4  x 2,965.92 to 2,996.16                 Clock synthesizer
@@ -131,7 +130,7 @@ routed DEF.
    ============  =====  ======  ====================
    Pin           Edge   Layer   Centre (um)
    ============  =====  ======  ====================
-   ``clk_core``  North  Metal4  (2,963.52, 2,288.22)
+   ``clk_core``  North  Metal4  (2,963.52, 2,276.88)
    ``clk_host``  South  Metal4  (1,305.60, 0.36)
    ``clk_scan``  South  Metal4  (1,519.68, 0.36)
    ============  =====  ======  ====================
@@ -145,7 +144,7 @@ ports 2.9 ns, phase command 3.2 ns, register port 20 ns) counts from that
 mean, so the budgets hold as specified once the chip's launching and
 capturing registers are balanced to it. The spread is that of the arrivals
 at the registers on port paths, which the chip must allow for as skew. The
-arrivals are those that the sign-off timing runs of run 16 measure for the
+arrivals are those that the sign-off timing runs of run 18 measure for the
 port budgets, with the extracted parasitics and without the 5% OCV derates.
 
 .. table::
@@ -153,14 +152,14 @@ port budgets, with the extracted parasitics and without the 5% OCV derates.
    ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
    Clock         Mode     Corner  Registers  Mean (ns)  Port registers  Earliest (ns)  Latest (ns)  Spread (ns)
    ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
-   ``clk_core``  func     slow    2658       2.941      13              2.816          2.915        0.098
-   ``clk_core``  func     fast    2658       1.260      13              1.228          1.267        0.038
-   ``clk_host``  func     slow    118        1.041      73              1.032          1.051        0.019
-   ``clk_host``  func     fast    118        0.418      73              0.405          0.429        0.025
-   ``clk_scan``  shift    slow    2776       4.291      93              4.116          5.422        1.306
-   ``clk_scan``  shift    fast    2776       1.787      93              1.734          2.272        0.538
-   ``clk_scan``  capture  slow    2776       4.291      93              4.116          5.422        1.306
-   ``clk_scan``  capture  fast    2776       1.787      93              1.734          2.272        0.538
+   ``clk_core``  func     slow    2658       3.199      13              3.126          3.130        0.004
+   ``clk_core``  func     fast    2658       1.401      13              1.374          1.377        0.002
+   ``clk_host``  func     slow    118        1.024      73              1.016          1.024        0.009
+   ``clk_host``  func     fast    118        0.421      73              0.414          0.424        0.011
+   ``clk_scan``  shift    slow    2776       4.954      93              4.858          5.459        0.601
+   ``clk_scan``  shift    fast    2776       2.068      93              2.031          2.289        0.257
+   ``clk_scan``  capture  slow    2776       4.954      93              4.858          5.459        0.601
+   ``clk_scan``  capture  fast    2776       2.068      93              2.031          2.289        0.257
    ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
 
 In shift and capture the scan clock reaches the host tree through delay
@@ -182,16 +181,16 @@ timing run.
    =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
    Mode     Corner  Clock pins, earliest (ns)  Clock pins, latest (ns)  Inner mean (ns)  AFE registers  Earliest (ns)  Latest (ns)  Spread (ns)  AFE setup slack (ns)  AFE hold slack (ns)
    =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
-   func     slow    1.812                      1.944                    1.458            70             3.216          3.450        0.234        1.296                 0.646
-   func     fast    0.831                      0.860                    0.600            70             1.410          1.495        0.086        2.945                 0.209
-   shift    slow    3.117                      3.249                    1.458            70             4.521          4.756        0.234        26.872                0.564
-   shift    fast    1.339                      1.368                    0.600            70             1.917          2.003        0.086        28.631                0.179
-   capture  slow    3.117                      3.249                    1.458            70             4.521          4.756        0.234        26.872                0.564
-   capture  fast    1.339                      1.368                    0.600            70             1.917          2.003        0.086        28.631                0.179
+   func     slow    1.968                      2.187                    1.458            70             3.372          3.694        0.321        1.184                 0.632
+   func     fast    0.908                      0.943                    0.600            70             1.487          1.578        0.091        2.870                 0.254
+   shift    slow    3.709                      3.928                    1.458            70             5.113          5.434        0.321        26.741                0.483
+   shift    fast    1.569                      1.603                    0.600            70             2.147          2.238        0.091        28.552                0.198
+   capture  slow    3.709                      3.928                    1.458            70             5.113          5.434        0.321        26.741                0.483
+   capture  fast    1.569                      1.603                    0.600            70             2.147          2.238        0.091        28.552                0.198
    =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
 
 ``u_trx_n0`` and ``u_trx_c0`` receive the clock first and ``u_trx_n1`` and
-``u_trx_c1`` last. The AFE registers stand 0.28 to 0.51 ns after the top's
+``u_trx_c1`` last. The AFE registers stand 0.17 to 0.50 ns after the top's
 mean at the slow corner in the functional mode. The partition's timing
 model carries that offset, and the AFE budgets are met with it against the
 top's mean, as the slack columns show.
@@ -238,11 +237,10 @@ Each rail (``VDD``, ``VSS``) must be fed at its six taps on the TopMetal2
 edge rails, three on the north edge and three on the south edge, clear of
 the keep-out. The taps stand at a sixth, a half and five sixths of each
 edge rail's span. The table gives the centre of each tap from the routed
-DEF of the 52% layouts, and the current that it carries at the workload's
-power.
+DEF, and the current that it carries at the workload's power.
 
 The currents come from the top's sign-off drop analysis of these layouts
-in run 16, which counts the power of the partitions and of the SRAMs. They
+in run 18, which counts the power of the partitions and of the SRAMs. They
 are estimates only in that the SRAMs' power rests on their Liberty models
 and is drawn at their pins, with no internal grid.
 
@@ -251,18 +249,18 @@ and is drawn at their pins, with no internal grid.
    ====  =====  =========  ====================  ============
    Rail  Edge   Layer      Centre (um)           Current (mA)
    ====  =====  =========  ====================  ============
-   VDD   north  TopMetal2  (502.69, 2,278.17)    13.27
-   VDD   north  TopMetal2  (1,508.08, 2,278.17)  11.89
-   VDD   north  TopMetal2  (2,513.47, 2,278.17)  13.87
-   VDD   south  TopMetal2  (569.36, 19.41)       13.83
-   VDD   south  TopMetal2  (1,708.08, 19.41)     14.79
-   VDD   south  TopMetal2  (2,846.80, 19.41)     14.94
-   VSS   north  TopMetal2  (502.69, 2,269.17)    11.38
-   VSS   north  TopMetal2  (1,508.08, 2,269.17)  11.71
-   VSS   north  TopMetal2  (2,513.47, 2,269.17)  15.03
-   VSS   south  TopMetal2  (569.36, 10.41)       13.73
-   VSS   south  TopMetal2  (1,708.08, 10.41)     15.85
-   VSS   south  TopMetal2  (2,846.80, 10.41)     14.89
+   VDD   north  TopMetal2  (502.69, 2,266.83)    13.13
+   VDD   north  TopMetal2  (1,508.08, 2,266.83)  11.68
+   VDD   north  TopMetal2  (2,513.47, 2,266.83)  13.71
+   VDD   south  TopMetal2  (569.36, 19.41)       14.30
+   VDD   south  TopMetal2  (1,708.08, 19.41)     14.94
+   VDD   south  TopMetal2  (2,846.80, 19.41)     14.96
+   VSS   north  TopMetal2  (502.69, 2,257.83)    11.30
+   VSS   north  TopMetal2  (1,508.08, 2,257.83)  11.56
+   VSS   north  TopMetal2  (2,513.47, 2,257.83)  14.84
+   VSS   south  TopMetal2  (569.36, 10.41)       14.16
+   VSS   south  TopMetal2  (1,708.08, 10.41)     15.93
+   VSS   south  TopMetal2  (2,846.80, 10.41)     14.93
    ====  =====  =========  ====================  ============
 
 The workload's power in that run, which the currents add up to, is given
@@ -273,8 +271,8 @@ below.
    ==================================  ========
    Item                                Value
    ==================================  ========
-   Power at the workload               99.15 mW
-   Current per rail                    82.62 mA
+   Power at the workload               99.28 mW
+   Current per rail                    82.73 mA
    Macro power (partitions and SRAMs)  95.85 mW
    Sign-off static drop, top           0.45%
    ==================================  ========
@@ -285,9 +283,9 @@ The sign-off analysis of each level holds its own share, with 0.45% at the
 top and 0.056% in the partition. The flat analysis (``make flat-drop``)
 solves the merged grid of the top and the four placed partitions, fed at
 the twelve taps alone. At 1.25 times the workload's power (1.25 x
-99.15 mW) it gives 0.61% on ``VDD`` and on ``VSS`` against the 2%
-limit, and 0.49% at the workload's power. The two levels' own
-figures add to 0.51%, above the flat figure, so the split between the
+99.28 mW) it gives 0.60% on ``VDD`` and 0.61% on ``VSS`` against the 2%
+limit, and 0.48% and 0.49% at the workload's power. The two levels' own
+figures add to 0.50%, above the flat figure, so the split between the
 levels holds. The worst cells are clock buffers in ``u_trx_c0``. The drops
 by place at 1.25 times the power are given below, where "pins" is the
 partition's supply pins. The SRAMs are taken at their pins, with no
@@ -298,15 +296,15 @@ internal grid, so these figures are estimates too.
    =============  ========  =======  ========  =======
    Where          VDD (mV)  VDD (%)  VSS (mV)  VSS (%)
    =============  ========  =======  ========  =======
-   top            6.77      0.56     6.69      0.56
-   u_trx_c0       7.28      0.61     7.38      0.61
-   u_trx_c0 pins  6.83      0.57     6.86      0.57
-   u_trx_c1       6.28      0.52     6.45      0.54
-   u_trx_c1 pins  6.23      0.52     6.32      0.53
-   u_trx_n0       6.35      0.53     6.81      0.57
-   u_trx_n0 pins  6.08      0.51     6.53      0.54
-   u_trx_n1       6.75      0.56     7.07      0.59
-   u_trx_n1 pins  6.35      0.53     6.70      0.56
+   top            6.71      0.56     6.63      0.55
+   u_trx_c0       7.21      0.60     7.31      0.61
+   u_trx_c0 pins  6.77      0.56     6.79      0.57
+   u_trx_c1       6.25      0.52     6.43      0.54
+   u_trx_c1 pins  6.19      0.52     6.29      0.52
+   u_trx_n0       6.20      0.52     6.65      0.55
+   u_trx_n0 pins  5.94      0.49     6.36      0.53
+   u_trx_n1       6.52      0.54     6.81      0.57
+   u_trx_n1 pins  6.14      0.51     6.49      0.54
    =============  ========  =======  ========  =======
 
 7. Test
@@ -361,67 +359,58 @@ own coordinates. They repeat in each of its four placements.
    =========================  ======  =====================================================================================================  =========  ==============================================
    Place                      Groups  Cells                                                                                                  Tie cells  Extent (um)
    =========================  ======  =====================================================================================================  =========  ==============================================
-   Northeast region           14      a21oi_2 14, buf_4 14, inv_4 14, mux2_2 7, nand2_2 14, nor2_2 14, o21ai_1 14, sdfrbpq_1 14              119        x 1,806.24 to 2,941.44, y 1,976.94 to 2,188.62
-   Southwest region           18      a21oi_2 18, buf_4 18, inv_4 18, mux2_2 9, nand2_2 18, nor2_2 18, o21ai_1 18, sdfrbpq_1 18              153        x 105.12 to 1,607.04, y 102.06 to 309.96
+   Northeast region           14      a21oi_2 14, buf_4 14, inv_4 14, mux2_2 7, nand2_2 14, nor2_2 14, o21ai_1 14, sdfrbpq_1 14              119        x 1,804.80 to 2,936.64, y 1,969.38 to 2,173.50
+   Southwest region           18      a21oi_2 18, buf_4 18, inv_4 18, mux2_2 9, nand2_2 18, nor2_2 18, o21ai_1 18, sdfrbpq_1 18              153        x 105.60 to 1,609.44, y 71.82 to 234.36
    AFE strip of ``u_trx_c0``  1       a21oi_2 1, buf_4 1, inv_4 1, mux2_2 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                     9          x 3,394.56 to 3,403.20, y 1,357.02 to 1,409.94
-   AFE strip of ``u_trx_c1``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 3,394.56 to 3,403.20, y 427.14 to 480.06
-   AFE strip of ``u_trx_n0``  1       a21oi_2 1, buf_4 1, inv_4 1, mux2_2 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                     9          x 4.32 to 19.68, y 1,769.04 to 1,821.96
-   AFE strip of ``u_trx_n1``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 4.80 to 19.68, y 876.96 to 926.10
+   AFE strip of ``u_trx_c1``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 3,394.56 to 3,402.72, y 427.14 to 480.06
+   AFE strip of ``u_trx_n0``  1       a21oi_2 1, buf_4 1, inv_4 1, mux2_2 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                     9          x 4.80 to 19.68, y 1,666.98 to 1,719.90
+   AFE strip of ``u_trx_n1``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 4.32 to 19.68, y 737.10 to 786.24
    Each partition             45      a21oi_2 45, buf_4 45, inv_4 45, mux2_2 45, nand2_2 45, nor2_2 45, o21ai_1 45, sdfrbpq_1 45, xor2_1 27  432        x 82.56 to 1,578.72, y 86.94 to 801.36
    =========================  ======  =====================================================================================================  =========  ==============================================
 
-The spare-distance check of run 17 found every cell within 150 um of a
-spare (worst 123.4 um at the top, 116.8 um in the partition) and every
-spare input tied, with a spare area of 2.16% (7,414 of 342,631 um2) at the top and 2.08% (10,467 of 502,527 um2) in the
-partition.
+The spare-distance check of run 18 found every cell within 150 um of a
+spare (worst 126.6 um at the top, 116.8 um in the partition) and every
+spare input tied, with a spare area of 2.11% (7,414 of 352,032 um2) at the
+top and 2.08% (10,467 of 502,527 um2) in the partition.
 
 9. What Was Run
 ===============
 
 The outline, pin, clock, supply, scan and spare-cell tables were printed by
-``make integration-figures`` from the top's build of run 16 (commit
-``011fa34``, the layout of release 2.0), with the tap currents from a
-sign-off power and drop run of that build that counts each partition at its
-own 23.96 mW. The pin table adds the column of what each group meets. The
-release run (run 17) rebuilt both levels from a clean checkout of commit
-``a24a3de``, whose layout inputs equal those of ``011fa34``; its routed
-DEFs of both levels are byte for byte those of run 16, so every figure here
-holds for the released layouts. In run
-17 both levels gave SIGNOFF PASS under ``--release``. The runs behind the
-figures are given below.
+``make integration-figures`` from the build of the first release 2.0.1 run
+(run 18, part a, commit ``27d49db``). The pin table adds the column of what
+each group meets. The judged release run (run 18, part c) rebuilt both
+levels from a clean checkout of commit ``8d14c53``, whose layout inputs
+equal those of ``27d49db``; its routed DEFs of both levels are byte for
+byte those of part a, so every figure here holds for the released layouts.
+The runs behind the figures are given below.
 
 .. table::
 
    ==============================  ==============================================  ===========================================
    Figures or check                Source                                          Result
    ==============================  ==============================================  ===========================================
-   Outline, pins, scan chains,     Routed DEF of both levels, run 16               As in sections 2, 3, 7 and 8
+   Outline, pins, scan chains,     Routed DEF of both levels, run 18               As in sections 2, 3, 7 and 8
    spare groups
-   Clock arrivals, top             Sign-off timing runs of run 16, every mode,     Section 4.2
+   Clock arrivals, top             Sign-off timing runs of run 18, every mode,     Section 4.2
                                    slow and fast corners
    Clock arrivals, partition pins  A timing session for each mode and corner on    Section 4.2
                                    the routed top with the sign-off parasitics
-   Tap currents, workload power    Top's sign-off power and drop, run 16           Section 6, 99.15 mW at the top,
+   Tap currents, workload power    Top's sign-off power and drop, run 18           Section 6, 99.28 mW at the top,
                                                                                    23.96 mW a partition
-   Static drop, own level          Sign-off drop of each level, run 16             0.45% (top), 0.056% (partition)
-   Flat drop                       ``make flat-drop``, run 16                      0.61% (``VDD`` and ``VSS``) at 1.25
-                                                                                   times the power, pass, 0.49% at the
-                                                                                   workload's power
+   Static drop, own level          Sign-off drop of each level, run 18             0.45% (top), 0.056% (partition)
+   Flat drop                       ``make flat-drop`` in ``make signoff``, run 18  0.60% (``VDD``) and 0.61% (``VSS``) at
+                                                                                   1.25 times the power, pass; 0.48% and
+                                                                                   0.49% at the workload's power
    Hand-off views                  ``make views`` and ``make views-check`` on the  VIEWS PASS, 123 port groups within 2% of
-                                   build of run 16                                 the period at three corners
-   Project checks                  ``make signoff``, run 17, the top's by hand on  Partition: all pass. Top: spare, scan,
-                                   the same build                                  floorplan, taps, unreset registers and
-                                                                                   flat timing pass; reset check not run
+                                   build of run 18, part c                         the period at three corners
+   Project checks                  ``make signoff``, run 18                        Every step passes (run record 18)
    ==============================  ==============================================  ===========================================
 
 The following was not run or is not final:
 
 * A drop analysis with the SRAMs' internal grids. Every drop figure and the
   tap currents take the SRAMs at their pins, with their Liberty power.
-* The hand-off views were built and read back on the build of run 16, not
-  inside ``make signoff``.
-* The top's four-state reset check on the build of run 17, which was stopped
-  after the top's verdict.
 
 10. Release 1.1
 ===============
