@@ -41,6 +41,8 @@ and decap.
    15   itacare  filled GDS M1  0.560      0.000      0.004     --        --                --
    16   trx      sign-off       0.379      0.000      0.061     --        0 deck            502,527
    16   itacare  sign-off b     0.735      0.000      0.151     --        --                342,631
+   18   trx      sign-off       0.379      0.000      0.061     --        0 deck            502,527
+   18   itacare  sign-off c     0.687      0.000      0.162     --        0 deck            352,032
    19   itacare  timing check   0.793      0.000      -0.017    3         0 router          344,099
    ===  =======  =============  =========  =========  ========  ========  ================  ========
 
@@ -65,6 +67,7 @@ passed without flags and under ``--release``. Runs 15 and 16 give the
 sign-off command's slack of the release 2.0 layouts (run 15 by ``--only
 slack``, layouts A, C and M1 as its record names them; run 16 with
 ``--record``, the top by its part b), and run 17 that of the release run.
+Run 18 gives the release 2.0.1 run, the top by its part c on the 3:2 die.
 Run 19 gives the sign-off command's slack (``--only timing``) of the top
 rebuilt without its host delay cells, with the flow's overflow, router
 markers and cell area.

@@ -8,28 +8,141 @@ decoder, transmit path) is hardened once and placed four times in the top
 (`itacare`: timing loop, frame regenerators, jitter buffers, memory BIST, test
 control and the host register port).
 
-**Release 2.0** (commit `a24a3de`) carries release 1.1's change in its
-sources and lowers the workload's power by 21.3% in the partition (30.43 to
-23.96 mW) and by 24.4% at the top (131.06 to 99.15 mW), against the 10%
-that the specification asks for, with the same function at every port and
-register. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean
-checkout of `a24a3de` with an empty build gave `SIGNOFF PASS` at both levels under the release bars: the partition with 31 checks (record 17 of 17) and the top with 32 (record 18 of 18) (run 17). The run was stopped at the session's landing limit after the top's verdict, while `make signoff` ran the project checks after it; of those, the top's four-state reset check and the flat drop were not run on its build. **Release
-1.1** (commit `9632cd1`) added a sticky sync-loss flag by a metal-only ECO
-(run 13). **Release 1.0.1** (commit `822a8ac`) is release 1.0's design with
-`make setup`. **Release 1.0** (commit `5266a89`) is signed off at both levels
-(run 10). Each section below names the run and commit that made its
-figures; how an earlier release is rebuilt is in its section.
+**Release 2.0.1** (commit `8d14c53`) is release 2.0's design with the top's
+die back at the 3:2 outline (3,416.16 x 2,277.24 um) and a release run that
+reaches its summary: `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a
+clean checkout of `8d14c53` with an empty build gave `SIGNOFF PASS` at both
+levels under the release bars, every project check passing, and reached its
+summary in 125 minutes; the hand-off views were built and read back on the
+same build (run 18). **Release 2.0** (commit `a24a3de`) lowered the
+workload's power by 21.3% in the partition and by 24.4% at the top against
+release 1.1; its release run (run 17) was stopped after the top's verdict.
+**Release 1.1** (commit `9632cd1`) added a sticky sync-loss flag by a
+metal-only ECO (run 13). **Release 1.0.1** (commit `822a8ac`) is release 1.0's
+design with `make setup`. **Release 1.0** (commit `5266a89`) is signed off
+at both levels (run 10). Each section below names the run and commit that
+made its figures; how an earlier release is rebuilt is in its section.
 
-![Top of release 2.0 after routing and fill](runs/images/itacare_final_2_0.png)
+![Top of release 2.0.1 after routing and fill](runs/images/itacare_final_2_0_1.png)
 
 ## Targets and results
 
-The figures below are release 2.0's, from its release run (run 17,
-`runs/r17_release.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
-on a clean checkout of commit `a24a3de`, judged by `signoff run` at both
+The figures below are release 2.0.1's, from its release run (run 18,
+`runs/r18_release.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+on a clean checkout of commit `8d14c53`, judged by `signoff run` at both
 levels and by the project's own scripts. `runs/signoff.csv` holds the
-figures that the sign-off command recorded in run 16. The record check of
-run 17 found the figures of both levels within 2% of them.
+figures that the sign-off command recorded, the partition's in run 16 and
+the top's in run 18 (part b), and the record check of the release run
+found both levels within 2% of them.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at both levels | partition: PASS, 31 checks (record 17 of 17); top: PASS, 32 checks (record 18 of 18, DRC 3 of 3); both under `--release`; every project check passes | r18 |
+| Core clock, slow corner | 140 MHz (7.142 ns); functional setup at least +0.25 ns, hold not negative | partition: setup +0.379 ns, hold +0.061 ns; top: setup +0.687 ns, hold +0.162 ns; over every mode and corner with 5% OCV | r18 |
+| Timing across both levels | every mode, slow and fast; setup at least +0.25 ns | functional setup +0.396 ns (slow), hold +0.099 ns (fast); shift and capture hold +0.082 ns (fast) | r18 |
+| Partition outline | at most 1,480,000 um2, 52% utilization | 1,658.40 x 888.30 um, 1,473,157 um2, 52.3% utilized | r18 |
+| Top die | 3:2, at most 7,860,000 um2, 400 um keep-out | 3,416.16 x 2,277.24 um (3:2 within the 0.42 um row grid), 7,779,416 um2; regions 46.2% (northeast) and 50.8% (southwest) utilized | r18 |
+| Symbol work | at most 96 cycles | 95 cycles (`FIGURE symbol_cycles`) | r18 |
+| Timing-loop delay | at most 30 cycles | 16 cycles (`FIGURE loop_latency_cycles`) | r18 |
+| Payload rate | at least 5,696 kb/s | 5,696 kb/s on all four directions, bit-exact (`FIGURE payload_kbps`) | r18 |
+| Power, workload | partition at most 27.39 mW, top at most 117.95 mW | partition 23.96 mW, top 99.28 mW, each partition counted at 23.96 mW | r18 |
+| Partition size | 18,000 cells planned; cell ceiling 36,000 | 20,941 cells synthesized; 502,527 um2 of cells | r18 |
+| Top size | 12,000 cells planned | 11,578 cells synthesized; 352,032 um2 of cells | r18 |
+| Spare cells | 2%, every cell within 150 um, inputs tied | partition 2.08%, 116.8 um worst; top 2.11%, 126.6 um worst; every spare input tied | r18 |
+| Scan chains | at most 1,000 registers, flush | partition 5 x 906 to 907; top 4 x 693 to 694; all flush exactly | r18 |
+| Reset | every output known after reset, four-state | partition 8 and top 32 output groups known after reset in the final netlists | r18 |
+| Static drop, own levels | 1.1% top, 0.5% partition | top 0.45%, with each partition at its own 23.96 mW; partition 0.056% | r18 |
+| Static drop, merged grid | 2% at 1.25 times the workload | 0.60% (VDD) and 0.61% (VSS) at 1.25 times the workload, 0.48% and 0.49% at the workload | r18 |
+| DRC and LVS on the filled GDS | clean | partition: DRC and LVS clean; top: DRC and LVS clean | r18 |
+| Memory BIST | passes on the final netlist | passes on the final netlists of both levels from three random starts and all ones; unit test of both engines with planted SRAM faults and March order, data and idle clock checked | r18 |
+| Coverage | 90% of lines and branches | partition 97.96% and 96.61%; top 98.20% and 96.66% | r18 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 15 of 20; top 28 of 30 and 18 of 20 | r18 |
+| Hand-off views | read back, port slack within 2% of the period | 123 port groups agree at three corners, abstract pins equal the pin list (`make views-check` on the release run's build) | r18 |
+
+## Release 2.0.1
+
+Release 2.0.1 is commit `8d14c53`; the commits after it add documents and
+run records only. Its RTL, testbench, model, partition layout and flow
+settings are release 2.0's. The top is laid out again on a 3:2 die, and
+the release run is complete.
+
+| Change | What changed | Reference |
+|---|---|---|
+| Die at 3:2 | The die is 3,416.16 x 2,277.24 um, two thirds of its width to within the 0.42 um row grid. The two columns' TopMetal2 lanes are lined up by moving the west column 91.56 um south, taken from the southwest region (rows 32.9% full in release 2.0, 50.8% now, against the northeast region's 46.2%), instead of moving the die's height; lanes of the four partitions agree within 0.15 um | specification, section 5.2 |
+| Supply sources | The drop check's twelve sources follow the new north edge rail (`scripts/supply_sources.py`) | specification, section 6 |
+| Floorplan check | Asserts the 3:2 outline within the row grid; a test shows it failing on release 2.0's die (+11.14 um) | `tests/scripts/test_check_floorplan.py` |
+| `make signoff` | Runs its steps side by side with pinned threads and records each step's verdict, start and time | run 18, section 2 |
+| Recorded figures | The top's rows of `runs/signoff.csv` renewed, since its cell area rose by 2.7%, beyond the record's 2% bar | run 18, part b |
+| Host input hold | Why the hold repair's estimate moved after routing is traced: the `clk_scan` feed and core tree wires that set the inputs' reference are estimated slower before routing than extracted (0.296 ns). The delay cells stay | specification, section 9.7; run 19 |
+| Interface | `rx_bits` holds each nibble until the next `rx_bits_valid` | interface specification, section 2 |
+| ECO scripts | Small-case tests of the spare mapping and layer comparison; the four faults that they found are mended | `tests/scripts/test_eco_plan.py`, `test_eco_layers.py` |
+
+The release run (run 18, part c) took 125 minutes from the start to the
+summary. Its steps and their times are in the run record. To rebuild the
+release, check out `8d14c53` and run `make signoff THREADS=8
+SIGNOFF_FLAGS=--release`, then `make views` and `make views-check`.
+
+Open in release 2.0.1:
+
+- The top's cell area rose from 342,631 to 352,032 um2 (+2.7%) with the
+  denser southwest region: fanout, slew, hold and clock buffers. Power rose
+  by 0.13 mW (99.15 to 99.28 mW). It was not reduced.
+- The host inputs' hold in shift and capture is still met by three fixed
+  delay cells on each input. The fix that the trace points to (clock buffers
+  on the `clk_scan` feed, hold repair after routing) was not tried.
+- The flat drop step reads the top's power from a run of the top's
+  sign-off with its power check alone (`build/signoff/itacare_power`), on
+  the same layout and configuration as the full run, so that it runs beside
+  the top's DRC. Both runs gave the same figure in run 18.
+- The ECO stage (`make eco-stage`) was not run again with the mended
+  scripts.
+- Carried over from release 2.0: cell sizing after the tree and operand
+  isolation saved less than estimated; synthesis infers only 4 clock gates
+  at the top; the power estimate reads registers 1.6 times low; mutant
+  survivors in unchanged logic; the testbench takes about 200 s against the
+  40 s guideline.
+- The 160 MHz speed grade of the specification (release 3.0) is not part of
+  this release.
+
+## Release 2.0
+
+Release 2.0 is commit `a24a3de`; the commits after it add documents and
+run records only. It is a full-mask revision that lowers the workload's
+power (specification, section 9). The locked testbench and vectors are
+those of release 1.1, and the model is unchanged, since every measure is
+bit-exact. To rebuild it,
+check out `a24a3de` and run `make signoff THREADS=8 SIGNOFF_FLAGS=--release`,
+then `make views` and `make views-check`.
+
+| Measure | What changed | Saving in the partition |
+|---|---|---|
+| History reads | Port B of the echo canceller's history SRAM only writes; the update takes its sample from port A's stream, read two words ahead (180 reads a symbol fall to 89); the cycle table is unchanged | 1.75 mW (estimate 1.71) |
+| Clock gates from synthesis | Every register enable of four bits or more becomes an `sg13g2_slgcp_1` gate, its test enable joined to `scan_en` by the scan swap (158 gates in the partition) | 2.64 mW of register and clock power |
+| Clock gates in the RTL | Tap and stage enables in the echo canceller, feedback filter, decoder, transmit path, receive front end, sequencer, partition registers and BIST; at the top in the frame regenerators, jitter buffers, BIST control and register file | about 2.0 mW; the top's own registers 5.19 to 1.09 mW |
+| Operand isolation | The FFE and feedback filter multipliers stopped in cycles whose product is unused; the echo multipliers judged and left (0.014 mW at most) | 0.02 mW (estimate 0.10) |
+| Clock tree | Skew limit 0.25 ns in the partition, set from hold in `func` at the fast corner and in `shift`, judged with the hold buffers it adds | 0.16 mW |
+| Cell sizing | Power recovery after the tree's repair down to 0.55 ns of setup slack | 0.015 mW (estimate 0.15 to 0.3) |
+
+| Power, workload | Release 1.1 (run 13) | Release 2.0 (run 17) | Target |
+|---|---|---|---|
+| Partition (`u_trx_n0`) | 30.43 mW | 23.96 mW (-21.3%) | at most 27.39 mW |
+| Other partitions, estimated | -- | `u_trx_n1` 21.93, `u_trx_c0` 22.00, `u_trx_c1` 21.89 mW against 21.94 mW for `u_trx_n0` in the same estimate (run 16) | -- |
+| Top | 131.06 mW | 99.15 mW (-24.4%) | at most 117.95 mW |
+| Top's own logic | 9.34 mW | 3.30 mW | -- |
+| Registers behind a clock gate | partition 85.7%, top 65.0% | partition 98.2%, top 92.9% | -- |
+
+The breakdown by kind and by unit before and after is in the
+specification, section 9, and in runs 15 and 16. Two changes of the layout
+came with the smaller partition. The top's die was 3,416.16 x 2,288.58 um
+(1.493:1, off the 3:2 outline), its height moved so that both columns'
+TopMetal2 lanes line up, and its supply taps moved with it. Each host input has three delay cells, because
+the deeper gated core tree left its hold in shift and capture short after
+routing (run 16).
+
+Release 2.0's figures, from its release run (run 17,
+`runs/r17_release.rst`) on a clean checkout of `a24a3de`, are below.
+`runs/signoff.csv` then held the figures that run 16 recorded, and the
+record check of run 17 found both levels within 2% of them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,38 +167,14 @@ run 17 found the figures of both levels within 2% of them.
 | Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 15 of 20; top passed, 4 survivors in unchanged or unit-tested logic | r17 |
 | Hand-off views | read back, port slack within 2% of the period | 123 port groups agree at three corners, abstract pins equal the pin list (`make views-check`) | r16 |
 
-## Release 2.0
-
-Release 2.0 is commit `a24a3de`; the commits after it add documents and
-run records only. It is a full-mask revision that lowers the workload's
-power (specification, section 9). The locked testbench and vectors are
-those of release 1.1, and the model is unchanged, since every measure is
-bit-exact.
-
-| Measure | What changed | Saving in the partition |
-|---|---|---|
-| History reads | Port B of the echo canceller's history SRAM only writes; the update takes its sample from port A's stream, read two words ahead (180 reads a symbol fall to 89); the cycle table is unchanged | 1.75 mW (estimate 1.71) |
-| Clock gates from synthesis | Every register enable of four bits or more becomes an `sg13g2_slgcp_1` gate, its test enable joined to `scan_en` by the scan swap (158 gates in the partition) | 2.64 mW of register and clock power |
-| Clock gates in the RTL | Tap and stage enables in the echo canceller, feedback filter, decoder, transmit path, receive front end, sequencer, partition registers and BIST; at the top in the frame regenerators, jitter buffers, BIST control and register file | about 2.0 mW; the top's own registers 5.19 to 1.09 mW |
-| Operand isolation | The FFE and feedback filter multipliers stopped in cycles whose product is unused; the echo multipliers judged and left (0.014 mW at most) | 0.02 mW (estimate 0.10) |
-| Clock tree | Skew limit 0.25 ns in the partition, set from hold in `func` at the fast corner and in `shift`, judged with the hold buffers it adds | 0.16 mW |
-| Cell sizing | Power recovery after the tree's repair down to 0.55 ns of setup slack | 0.015 mW (estimate 0.15 to 0.3) |
-
-| Power, workload | Release 1.1 (run 13) | Release 2.0 (run 17) | Target |
-|---|---|---|---|
-| Partition (`u_trx_n0`) | 30.43 mW | 23.96 mW (-21.3%) | at most 27.39 mW |
-| Other partitions, estimated | -- | `u_trx_n1` 21.93, `u_trx_c0` 22.00, `u_trx_c1` 21.89 mW against 21.94 mW for `u_trx_n0` in the same estimate (run 16) | -- |
-| Top | 131.06 mW | 99.15 mW (-24.4%) | at most 117.95 mW |
-| Top's own logic | 9.34 mW | 3.30 mW | -- |
-| Registers behind a clock gate | partition 85.7%, top 65.0% | partition 98.2%, top 92.9% | -- |
-
-The breakdown by kind and by unit before and after is in the
-specification, section 9, and in runs 15 and 16. Two changes of the layout
-came with the smaller partition. The top's die is now 3,416.16 x 2,288.58
-um, its height moved so that both columns' TopMetal2 lanes line up, and its
-supply taps moved with it. Each host input has three delay cells, because
-the deeper gated core tree left its hold in shift and capture short after
-routing (run 16).
+What run 17 did not run: it was stopped at the session's landing limit
+after the top's `SIGNOFF PASS`, while `make signoff` ran the project checks
+after it, so `make signoff` did not reach its summary. The top's project
+checks were run by hand on the same build (spare distance, scan flush,
+floorplan, supply taps, unreset host registers and flat timing passed). The
+top's four-state reset check and the flat drop were not run on that build;
+the flat drop passed on run 16's byte-identical layout. The hand-off views
+were built and read back on run 16's build, not on run 17's.
 
 Open in release 2.0:
 
@@ -98,7 +187,8 @@ Open in release 2.0:
   written in its RTL.
 - The host inputs' hold in shift and capture is met by three fixed delay
   cells on each input (+0.151 ns at sign-off); why the hold repair's
-  estimate moved by over 0.1 ns on these paths after routing was not traced.
+  estimate moved by over 0.1 ns on these paths after routing was not
+  traced in release 2.0 (see release 2.0.1).
 - The power estimate (`make power-estimate`) reads registers 1.6 times low
   against sign-off; its factors by kind were fitted on release 1.1 alone.
   The other three partitions' figures are estimates at the clock-tree stage.
@@ -108,23 +198,12 @@ Open in release 2.0:
   `sync_cell.sv:17`, `feedback_filter.sv:237`). Those in changed logic
   (`trx_mbist.sv:59` and `:212`, `echo_canceller.sv:120` and `:382`,
   `trellis_decoder.sv:407`) each fail a unit test under `tests/`.
-- The four faults that the small-case tests of the ECO scripts
-  (`scripts/eco_plan.py`, `scripts/eco_layers.py`) found are mended: a flag
-  flop takes a copy of its own register's reset, a clock or scan enable with
-  no net under the fanout limit fails with a message, and the layer
-  comparison takes each via's two metals from its LEF definition and counts
-  a RECT patch for its own layer alone. The ECO stage has not been run again
-  with the mended scripts.
+- The spare mapping and layer comparison scripts of the ECO flow
+  (`scripts/eco_plan.py`, `scripts/eco_layers.py`) had no tests on small
+  cases (added, and their faults mended, in release 2.0.1).
 - The testbench takes about 200 s against the 40 s guideline.
-- The hand-off views were built and read back on the build of run 16, whose
-  layout is that of the release run, and not on the release run's own build.
-- The release run (run 17) was stopped at the session's landing limit
-  after the top's `SIGNOFF PASS`, while `make signoff` ran the project
-  checks that follow it. Those were run by hand on the same build while the
-  top's sign-off ran: spare distance, scan flush, floorplan, supply taps,
-  unreset host registers and flat timing passed. The top's four-state reset
-  check and the flat drop were not run on it (the flat drop passed on run
-  16's byte-identical layout), so `make signoff` did not reach its summary.
+- The release run did not reach its summary, and the views were not built
+  on its build (see above).
 
 ## Release 1.1
 
@@ -254,7 +333,7 @@ Open, none of it judged by the sign-off command:
   solid-word March C- cannot detect.
 
 `signoff/pending` was empty for release 1.0, held the ECO top's unused
-spare share for release 1.1, and is empty again for release 2.0.
+spare share for release 1.1, and is empty again for releases 2.0 and 2.0.1.
 
 ## Layout of the repository
 
@@ -303,7 +382,7 @@ on which the landing checks have never run needs nothing more.
 |---|---|
 | `make setup` | The programs of the table above looked up on `PATH`, then the packages of `requirements.txt` installed with pip; fails naming each missing program |
 | `make ci` | The landing checks: sign-off lock, design, bench and mutants at both levels, the partition placed, equivalence of its placed netlist with the RTL, the top synthesized, early sign-off at both levels, floorplan check, model and script tests (the BIST unit test among them) |
-| `make signoff THREADS=8` | `make setup`, then both levels to GDS, then `signoff run` at both levels and the project's own checks, with a summary in `build/signoff/summary.txt`; a check that ends OPEN found a shortfall that `signoff/pending` lists. `SIGNOFF_FLAGS=--release` or `--record` go to every sign-off run. The record check holds the figures within 2% of `runs/signoff.csv`, which the recorded runs wrote at eight threads |
+| `make signoff THREADS=8` | `make setup` and the partition to GDS with its views, then the steps side by side: the partition's `signoff run` and its own checks while the top is laid out and checked (spares, scan flush, four-state reset, floorplan, supply taps, unreset host registers, flat timing), then the top's `signoff run` beside a power-only run of the top and the flat drop. Each step's verdict, start and time go to `build/signoff/steps`, and the summary to `build/signoff/summary.txt`; a step that ends OPEN found a shortfall that `signoff/pending` lists. The two sign-off runs take `SIGNOFF_CORES` (8) cores and the side steps `SIDE_THREADS` (4) threads. `SIGNOFF_FLAGS=--release` or `--record` go to the two sign-off runs, never to the power-only run. The record check holds the figures within 2% of `runs/signoff.csv`, which the recorded runs wrote at eight cores |
 | `make eco-stage ECO_PATCH=... ECO_POINTS=... ECO_REGIONS=...` | A metal-only ECO on the routed top: the patch logic synthesized from spare-cell kinds, mapped onto unused spares, the changed nets rerouted with every other wire held, the changed layers refilled, its own database, netlist, DEF, GDS and pictures of the changed area in `build/eco/stage` |
 | `make mask-diff MASK_BEFORE=... MASK_AFTER=...` | The GDS layers that a metal-only ECO changed against the released top (by default the top's final GDS and the ECO's); fails on a layer outside Metal1 to Metal5, their vias and fill, or a cell added, removed or moved |
 | `make views` | The hand-off views of the top in `build/views`, from its final database and its sign-off parasitics, after `make signoff` |
