@@ -7,6 +7,7 @@ include tools/tools.mk
 include tools/programs.mk
 include tools/eco.mk
 include tools/power.mk
+include flow/common/grade.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -28,7 +29,7 @@ COMMON_RTL  := $(sort $(wildcard rtl/common/*.sv))
 TRX_RTL     := $(COMMON_RTL) $(sort $(wildcard rtl/trx/*.sv))
 TOP_RTL     := $(TRX_RTL) $(sort $(wildcard rtl/top/*.sv))
 
-COMMON_FLOW := $(sort $(wildcard flow/common/*.tcl))
+COMMON_FLOW := $(sort $(wildcard flow/common/*.tcl flow/common/*.mk))
 TRX_FLOW    := $(COMMON_FLOW) $(sort $(wildcard flow/trx/*.tcl flow/trx/*.mk flow/trx/*.json))
 TOP_FLOW    := $(COMMON_FLOW) $(sort $(wildcard flow/itacare/*.tcl flow/itacare/*.mk flow/itacare/*.json))
 TOP_SDC     := constraints/itacare.sdc constraints/itacare_flow_test.sdc
@@ -70,6 +71,14 @@ endef
 
 done = $(STAMPS)/$(1).done
 
+# Synthesis, layout and the partition's views for the top are timed at the
+# closing grade. A target-specific export reaches each stage's recipe and
+# the stages it follows, never the sign-off and analysis targets, which
+# set each mode's period themselves.
+FLOW_STAGES := synth-trx place-trx global-route-trx final-trx views-trx \
+               synth-itacare place-itacare global-route-itacare final-itacare
+$(foreach stage,$(FLOW_STAGES),$(call done,$(stage))) synth-check eco-stage: export CORE_PERIOD := $(FLOW_CORE_PERIOD)
+
 .PHONY: FORCE
 FORCE:
 
@@ -95,7 +104,7 @@ setup:
 
 .PHONY: synth-trx place-trx views-trx equiv-trx global-route-trx final-trx
 
-$(eval $(call stamp,synth-trx,$(TRX_RTL) constraints/trx.sdc $(SYNTH_FILES)))
+$(eval $(call stamp,synth-trx,$(TRX_RTL) constraints/trx.sdc flow/common/grade.mk $(SYNTH_FILES)))
 $(call done,synth-trx): $(STAMPS)/synth-trx.sha256
 	$(call synthesize,trx,constraints/trx.sdc,$(BUILD)/trx/synth,,$(TRX_RTL)) > $(BUILD)/trx_synth.log
 	@touch $@
@@ -133,7 +142,7 @@ TRX_VIEW_DB    := $(call results,trx)/$(TRX_VIEW_SOURCE).odb
 TRX_VIEW_DEF   := $(call results,trx)/$(TRX_VIEW_SOURCE).def
 TRX_VIEW_STAGE := $(if $(filter 6_final,$(TRX_VIEW_SOURCE)),final-trx,place-trx)
 
-$(eval $(call stamp,views-trx,$(TRX_VIEW_DEF) flow/trx/abstract.tcl flow/common/top_metal2_lanes.tcl constraints/trx.sdc $(TOOL_SETTINGS),$(call done,$(TRX_VIEW_STAGE))))
+$(eval $(call stamp,views-trx,$(TRX_VIEW_DEF) flow/trx/abstract.tcl flow/common/top_metal2_lanes.tcl constraints/trx.sdc flow/common/grade.mk $(TOOL_SETTINGS),$(call done,$(TRX_VIEW_STAGE))))
 $(call done,views-trx): $(STAMPS)/views-trx.sha256
 	@mkdir -p $(TRX_VIEWS)
 	grep -v '^\s*set_driving_cell' constraints/trx.sdc > $(TRX_VIEWS)/trx_views.sdc
@@ -200,7 +209,7 @@ lvs-trx: $(call done,lvs-trx)
 TOP_KEEP := frame_regen jitter_buffer timing_loop host_port reg_file reg_bus_stage mbist_ctrl test_ctrl \
             reset_sync bist_stage
 
-$(eval $(call stamp,synth-itacare,$(TOP_RTL) constraints/itacare.sdc $(TRX_VIEWS)/trx_slow.lib $(SYNTH_FILES),$(call done,views-trx)))
+$(eval $(call stamp,synth-itacare,$(TOP_RTL) constraints/itacare.sdc flow/common/grade.mk $(TRX_VIEWS)/trx_slow.lib $(SYNTH_FILES),$(call done,views-trx)))
 $(call done,synth-itacare): $(STAMPS)/synth-itacare.sha256
 	$(call synthesize,itacare,constraints/itacare.sdc,$(BUILD)/itacare/synth,\
 	    -block $(TRX_VIEWS)/trx_slow.lib -blackbox trx $(foreach unit,$(TOP_KEEP),-keep $(unit)),$(TOP_RTL)) \
@@ -421,17 +430,19 @@ signoff:
 # corner. The summary holds one line each; the worst paths lie beside it.
 FLAT_DIR   ?= build/checks/flat
 FLAT_TOP   ?= $(TOP_RESULTS)
-FLAT_MODES := func:constraints/itacare_func.sdc,constraints/itacare.sdc \
-              shift:constraints/itacare_shift.sdc,constraints/itacare_scan.sdc \
-              capture:constraints/itacare_capture.sdc,constraints/itacare_scan.sdc
+# Each entry is mode:core period:constraints; the scan modes take no period.
+FLAT_MODES := func:7.142:constraints/itacare_func.sdc,constraints/itacare.sdc \
+              func160:6.250:constraints/itacare_func.sdc,constraints/itacare.sdc \
+              shift::constraints/itacare_shift.sdc,constraints/itacare_scan.sdc \
+              capture::constraints/itacare_capture.sdc,constraints/itacare_scan.sdc
 
 .PHONY: flat-timing
 flat-timing:
 	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
 	for entry in $(FLAT_MODES); do \
-	    mode=$${entry%%:*}; sdc=$$(echo $${entry#*:} | tr , ' '); \
+	    mode=$${entry%%:*}; rest=$${entry#*:}; period=$${rest%%:*}; sdc=$$(echo $${rest#*:} | tr , ' '); \
 	    for corner in slow fast; do \
-	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_DIR=$(FLAT_DIR) FLAT_SDC="$$sdc" \
+	        env $${period:+CORE_PERIOD=$$period} FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_DIR=$(FLAT_DIR) FLAT_SDC="$$sdc" \
 	        FLAT_PARTITION_NETLIST=$(call results,trx)/6_final.v FLAT_PARTITION_SPEF=$(call results,trx)/6_final.spef \
 	        FLAT_TOP_NETLIST=$(FLAT_TOP)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP)/6_final.spef \
 	            $(call layout_script,scripts/flat_timing.tcl) > $(FLAT_DIR)/$${mode}_$${corner}.log; \
@@ -439,7 +450,7 @@ flat-timing:
 	done
 	cat $(FLAT_DIR)/*_*.txt | grep '^FLAT' | tee $(FLAT_DIR)/summary.txt
 	@awk '$$5 < 0 || $$9 < 0 { print "FLAT FAIL negative slack: " $$0; bad = 1 } \
-	    END { if (NR != 6) { print "FLAT FAIL " NR " of 6 modes and corners"; bad = 1 }; exit bad }' $(FLAT_DIR)/summary.txt
+	    END { if (NR != 8) { print "FLAT FAIL " NR " of 8 modes and corners"; bad = 1 }; exit bad }' $(FLAT_DIR)/summary.txt
 
 # Hold on the host inputs in shift mode at the fast corner, split into the
 # reference's clock arrival, the data path and the host registers' clock

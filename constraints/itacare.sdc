@@ -6,8 +6,14 @@
 # Core and host clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk_core -period  7.142 [get_ports clk_core]
-create_clock -name clk_host -period 40.0   [get_ports clk_host]
+# One layout serves two speed grades. CORE_PERIOD selects the 160 MHz
+# grade's 6.250 ns; without it the 140 MHz grade is timed. The host clock
+# is 25 MHz in both.
+set core_period 7.142
+if { [info exists ::env(CORE_PERIOD)] } { set core_period $::env(CORE_PERIOD) }
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_host -period 40.0         [get_ports clk_host]
 
 set_clock_uncertainty -setup 0.20 [get_clocks {clk_core clk_host}]
 set_clock_uncertainty -hold  0.05 [get_clocks {clk_core clk_host}]
@@ -65,19 +71,33 @@ set_input_delay  {*}$core -max 1.0 $test_inputs
 set_input_delay  {*}$core -min 0.0 $test_inputs
 
 # -----------------------------------------------------------------------------
+# Crossing bounds
+# -----------------------------------------------------------------------------
+
+# Each bound is one core period where the core clock takes the data, and the
+# 140 MHz grade's 7.0 ns where the host clock or no clock does, since the
+# host clock is the same in both grades. An unknown period stops here.
+set bound [dict get {
+    7.142 {to_core 7.0  to_host 7.0 reset 7.0  scan 7.0}
+    6.250 {to_core 6.25 to_host 7.0 reset 6.25 scan 7.0}
+} $core_period]
+
+# -----------------------------------------------------------------------------
 # Register port crossing
 # -----------------------------------------------------------------------------
 
 # The host and core clocks are asynchronous. A path from the host side ends on
 # the request synchronizer or on a command register that the synchronized
-# request enables, so it keeps a bound in place of a setup check.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
+# request enables after its two stages, so it keeps a bound of one core
+# period in place of a setup check.
+set_max_delay [dict get $bound to_core] -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
 # Hold between asynchronous clocks has no meaning for these paths.
 set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
 
 # A path from the core side ends on the acknowledge synchronizer or on the read
-# data register that the synchronized acknowledge enables, and is bounded alike.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
+# data register that the synchronized acknowledge enables after its two
+# stages, and is bounded alike.
+set_max_delay [dict get $bound to_host] -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
 # Hold between asynchronous clocks has no meaning for these paths.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
 
@@ -86,8 +106,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
 # -----------------------------------------------------------------------------
 
 # Both resets are asserted asynchronously and reach only their synchronizers,
-# so each input keeps a bound in place of a recovery check.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n}]
+# so each input keeps a bound of one core period in place of a recovery check.
+set_max_delay [dict get $bound reset] -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n}]
 # A release close to a clock edge only delays the synchronized reset by one
 # cycle, so removal is not checked.
 set_false_path -hold -from [get_ports {rst_core_n rst_host_n}]
@@ -98,12 +118,12 @@ set_false_path -hold -from [get_ports {rst_core_n rst_host_n}]
 
 # Scan ports carry no data in functional operation, where scan_en is 0, so
 # each keeps a bound in place of a port budget.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay [dict get $bound scan] -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # Scan inputs are static in functional operation, so hold is not checked
 # against the functional clocks.
 set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks {clk_core clk_host}]
 # Scan outputs show only what the tester reads in shift mode.
-set_max_delay 7.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay [dict get $bound scan] -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # Scan outputs are read only in shift mode, so hold is not checked against
 # the functional clocks.
 set_false_path -hold -from [get_clocks {clk_core clk_host}] -to [get_ports {scan_out[*]}]
