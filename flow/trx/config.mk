@@ -55,6 +55,10 @@ export CORE_MARGIN          = 5
 # The aspect sets the partition's width, and with it the top's 3:2 die:
 # 1.893 gives a core of 231 rows and a die within both outline goals.
 export OUTLINE_ASPECT       = 1.893
+# Release 2.0.1's core, 231 rows of 3,433 sites, is held for both speed
+# grades; the figures above then only plan the utilization.
+export CORE_ROWS            = 231
+export CORE_SITES           = 3433
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_LEVEL_DIR)/floorplan.tcl
 export MAKE_TRACKS          = $(FLOW_COMMON_DIR)/tracks.tcl

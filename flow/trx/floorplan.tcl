@@ -57,6 +57,13 @@ set margin_x    [expr { ceil($::env(CORE_MARGIN) / $site_width) * $site_width }]
 set margin_y    [expr { ceil($::env(CORE_MARGIN) / $row_height) * $row_height }]
 set core_height [expr { round(sqrt($core_area / $aspect) / $row_height) * $row_height }]
 set core_width  [expr { ceil($core_area / $core_height / $site_width) * $site_width }]
+
+# A released outline is held by its rows and sites, so that the top's die,
+# pins and grid stay as they are while the netlist changes.
+if { [info exists ::env(CORE_ROWS)] } {
+    set core_height [expr { $::env(CORE_ROWS) * $row_height }]
+    set core_width  [expr { $::env(CORE_SITES) * $site_width }]
+}
 set die_width   [expr { $core_width + 2 * $margin_x }]
 set die_height  [expr { $core_height + 2 * $margin_y }]
 
