@@ -18,9 +18,19 @@ gds   = "build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.gds"
 # Modes
 # -----------------------------------------------------------------------------
 
+# Each functional mode names its core period, so that neither grade takes
+# the period of the environment that runs it.
 [[mode]]
 name = "func"
 sdc  = ["constraints/itacare_func.sdc", "constraints/itacare.sdc"]
+vars = { CORE_PERIOD = "7.142" }
+
+# The 160 MHz grade: the same constraints with the core period alone changed
+# and the crossing bounds set again for it.
+[[mode]]
+name = "func160"
+sdc  = ["constraints/itacare_func.sdc", "constraints/itacare.sdc"]
+vars = { CORE_PERIOD = "6.250" }
 
 [[mode]]
 name = "shift"
@@ -29,6 +39,53 @@ sdc  = ["constraints/itacare_shift.sdc", "constraints/itacare_scan.sdc"]
 [[mode]]
 name = "capture"
 sdc  = ["constraints/itacare_capture.sdc", "constraints/itacare_scan.sdc"]
+
+# -----------------------------------------------------------------------------
+# 160 MHz grade limits
+# -----------------------------------------------------------------------------
+
+# The specification's limits bind func. The 160 MHz grade keeps them in
+# nanoseconds, with the core clock at 6.25 ns.
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["func160"]
+period_ns      = 6.25
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name           = "clk_host"
+modes          = ["func160"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.port]]
+name      = "afe_*"
+modes     = ["func160"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "phase_*"
+modes     = ["func160"]
+output_ns = [0.0, 3.2]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "host_*"
+modes     = ["func160"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name    = "*"
+modes   = ["func160"]
+driver  = "sg13g2_buf_4"
+load_ff = 20
 
 # -----------------------------------------------------------------------------
 # Partition and memories
@@ -68,13 +125,13 @@ reason = "command, address and write data are held from the request's start and 
 scheme = "reset"
 from   = ["rst_core_n", "rst_host_n"]
 to     = ["u_test.*", "u_rst_ne.*"]
-modes  = ["func"]
+modes  = ["func", "func160"]
 reason = "each reset is asserted asynchronously and released through a two-stage synchronizer, one for the host domain and one for each core region"
 
 [[crossing]]
 scheme = "static"
 from   = ["scan_in*"]
-modes  = ["func"]
+modes  = ["func", "func160"]
 reason = "scan inputs carry no data in functional mode, where scan_en is 0"
 
 # -----------------------------------------------------------------------------

@@ -15,9 +15,18 @@ gds   = "build/flow/trx/results/ihp-sg13g2/trx/base/6_final.gds"
 # Modes
 # -----------------------------------------------------------------------------
 
+# Each functional mode names its core period, so that neither grade takes
+# the period of the environment that runs it.
 [[mode]]
 name = "func"
 sdc  = ["constraints/trx_func.sdc", "constraints/trx.sdc"]
+vars = { CORE_PERIOD = "7.142" }
+
+# The 160 MHz grade, with the partition's port budgets split again for it
+[[mode]]
+name = "func160"
+sdc  = ["constraints/trx_func.sdc", "constraints/trx.sdc"]
+vars = { CORE_PERIOD = "6.250" }
 
 [[mode]]
 name = "shift"
@@ -42,6 +51,44 @@ name      = ["*"]
 modes     = ["func"]
 input_ns  = [0.0, 3.5]
 output_ns = [0.0, 3.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# At 6.25 ns the top takes most of the period for the register read data,
+# and the partition most of it for the reset and the strap.
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["func160"]
+period_ns      = 6.25
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.port]]
+name      = ["afe_*"]
+modes     = ["func160"]
+input_ns  = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = ["reg_rdata*", "reg_ack"]
+modes     = ["func160"]
+output_ns = [0.0, 4.8]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = ["rst_core_n", "cfg_customer"]
+modes     = ["func160"]
+input_ns  = [0.0, 2.4]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func160"]
+input_ns  = [0.0, 3.1]
+output_ns = [0.0, 3.1]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
