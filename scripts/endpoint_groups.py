@@ -20,15 +20,15 @@ from pathlib import Path
 # multipliers, because its carry chain is balanced against the product
 # stage before it.
 SRAM = r"^RM_IHPSG13_2P_"
-MULTIPLIER = r"(^|\.)u_(\w*product|\w*multiplier|newest_tap)\."
-ACCUMULATOR = r"(^|\.)\w*(sum|partial|accumulator)\[\d+\]"
+MULTIPLIER = r"(^|[./])u_(\w*product|\w*multiplier|newest_tap)[./]"
+ACCUMULATOR = r"(^|[./])\w*(sum|partial|accumulator)\[\d+\]"
 PARTITION = r"^u_trx_\w+/"
 
 RULES = [
     ("SRAM read",         "start_cell", SRAM),
     ("SRAM input",        "end_cell",   SRAM),
     ("multiplier",        "path",       MULTIPLIER),
-    ("timing loop",       "path",       r"(^|\.)u_loop\.|timing_loop"),
+    ("timing loop",       "path",       r"(^|[./])u_loop[./]|timing_loop"),
     ("multiplier",        "endpoint",   ACCUMULATOR),
     ("crossing",          "clocks",     r"^(clk_host>clk_core|clk_core>clk_host)$"),
     ("partition port",    "start_cell", r"^port$"),
@@ -93,7 +93,8 @@ def read_endpoints(path):
 # -----------------------------------------------------------------------------
 
 def fields_of(endpoint):
-    # Names read from a DEF keep the backslash of an escaped hierarchy.
+    # Names read from a DEF keep the backslash of an escaped hierarchy, and a
+    # netlist that keeps its modules divides the hierarchy with a slash.
     def plain(name):
         return name.replace("\\", "")
 
