@@ -517,22 +517,24 @@ datapath-timing:
 	cat $(DATAPATH_DIR)/summary.txt
 
 # Failing setup endpoints of one level at the slow corner, on its placed
-# layout by default, grouped by cause. ENDPOINT_SDC takes another period from
-# a copy of the level's constraints, and ENDPOINT_SPEF times a routed layout
-# with its extracted parasitics in place of the placement's estimate.
+# layout by default, grouped by cause. ENDPOINT_PERIOD is the core period
+# (the 160 MHz grade's by default), ENDPOINT_SDC other constraints, and
+# ENDPOINT_SPEF times a routed layout with its extracted parasitics in place
+# of the placement's estimate.
 LEVEL                ?= trx
 ENDPOINT_SDC.trx     := constraints/trx_func.sdc constraints/trx.sdc
 ENDPOINT_SDC.itacare := constraints/itacare_func.sdc constraints/itacare.sdc
 ENDPOINT_SDC         ?= $(ENDPOINT_SDC.$(LEVEL))
 ENDPOINT_LAYOUT      ?= $(call results,$(LEVEL))/3_place.def
 ENDPOINT_SPEF        ?=
+ENDPOINT_PERIOD      ?= 6.250
 ENDPOINT_LIMIT       ?= 5000
 ENDPOINT_DIR         ?= build/endpoints/$(LEVEL)
 
 .PHONY: endpoints
 endpoints:
 	rm -rf $(ENDPOINT_DIR) && mkdir -p $(ENDPOINT_DIR)
-	ENDPOINT_LEVEL=$(LEVEL) ENDPOINT_LAYOUT=$(ENDPOINT_LAYOUT) ENDPOINT_SDC="$(ENDPOINT_SDC)" \
+	CORE_PERIOD=$(ENDPOINT_PERIOD) ENDPOINT_LEVEL=$(LEVEL) ENDPOINT_LAYOUT=$(ENDPOINT_LAYOUT) ENDPOINT_SDC="$(ENDPOINT_SDC)" \
 	ENDPOINT_SPEF=$(ENDPOINT_SPEF) ENDPOINT_LIMIT=$(ENDPOINT_LIMIT) ENDPOINT_VIEWS=$(TRX_VIEWS) \
 	ENDPOINT_OUT=$(ENDPOINT_DIR)/endpoints.tsv \
 	    $(call layout_script,scripts/endpoint_timing.tcl) > $(ENDPOINT_DIR)/endpoint_timing.log

@@ -18,10 +18,11 @@ from pathlib import Path
 # instance on the path, start and end included, and "clocks" is the launch
 # and capture clock as "launch>capture". An accumulator counts with the
 # multipliers, because its carry chain is balanced against the product
-# stage before it.
+# stage before it, and so does a product register of a multiply written
+# inline (the transmit filter's product_high and product_low).
 SRAM = r"^RM_IHPSG13_2P_"
 MULTIPLIER = r"(^|[./])u_(\w*product|\w*multiplier|newest_tap)[./]"
-ACCUMULATOR = r"(^|[./])\w*(sum|partial|accumulator)\[\d+\]"
+ACCUMULATOR = r"(^|[./])\w*(sum|partial|accumulator|product\w*)\[\d+\]"
 PARTITION = r"^u_trx_\w+/"
 
 RULES = [

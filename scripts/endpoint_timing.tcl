@@ -53,6 +53,11 @@ if { $spef eq "" } {
     read_spef $spef
 }
 
+# A routed layout has its clock tree, so port budgets count from the
+# registers' mean clock arrival, as sign-off counts them.
+if { $spef ne "" } {
+    set ::clock_tree_built 1
+}
 foreach sdc $::env(ENDPOINT_SDC) {
     read_sdc $sdc
 }

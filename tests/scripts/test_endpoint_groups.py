@@ -34,7 +34,7 @@ def test_every_cause_recognised(tmp_path):
     assert rows(result.stdout) == {
         "SRAM read":      (1, "-0.412"),
         "SRAM input":     (1, "-0.208"),
-        "multiplier":     (3, "-0.515"),
+        "multiplier":     (4, "-0.515"),
         "timing loop":    (1, "-0.150"),
         "crossing":       (1, "-0.300"),
         "partition port": (2, "-0.101"),
@@ -43,6 +43,7 @@ def test_every_cause_recognised(tmp_path):
     causes = {line.split("\t")[2]: line.split("\t")[0] for line in assigned.read_text().splitlines()[1:]}
     assert causes["u_fbf.sum[31]$_DFFE_PN0P_/D"] == "multiplier"
     assert causes["u_ffe/u_update_multiplier/low_product[4]$_DFF_P_/D"] == "multiplier"
+    assert causes["u_tx.u_filter.product_high[20]$_DFF_PN0_/D"] == "multiplier"
     assert causes["\\u_loop.error_sum[9]$_DFFE_PN0P_/D"] == "timing loop"
     assert causes["u_trx_c1/tx_bits[1]"] == "partition port"
 
@@ -56,7 +57,7 @@ def test_table_as_restructured_text(tmp_path):
     columns = [index for index, char in enumerate(lines[0]) if char == "=" and (index == 0 or lines[0][index - 1] == " ")]
     assert [lines[1][index:].split("  ")[0] for index in columns] == \
         ["Cause", "Endpoints", "Worst slack (ns)", "Example endpoint"]
-    assert "Multiplier      3          -0.515            ``u_echo.u_echo_product.high_product[7]$_DFF_P_/D``" \
+    assert "Multiplier      4          -0.515            ``u_echo.u_echo_product.high_product[7]$_DFF_P_/D``" \
         in lines
 
 
