@@ -356,6 +356,16 @@ STEP_DIR      := build/signoff/steps
 # not wait for the top's DRC. It is never recorded.
 TOP_POWER_RUN := build/signoff/itacare_power
 
+# The 160 MHz grade's power comes from power-only runs in func160 with the
+# workload at 6.25 ns: the partition's first, then the top's, which counts
+# each partition at the partition's 160 MHz figure. The workload keeps its
+# 140 MHz strobe spacing, so both are upper bounds. The flat drop at 160 MHz
+# reads the instance power of both.
+GRADE160_PERIOD  := 6.250
+TRX_POWER160_RUN := build/signoff/trx_power160
+TOP_POWER160_RUN := build/signoff/itacare_power160
+POWER160_VARS    := -D power_mode=func160 -D "power_run=+test=workload +period_ns=$(GRADE160_PERIOD)"
+
 STEP_setup         = $(MAKE) -j1 setup
 STEP_partition     = $(MAKE) -j1 views-trx TRX_VIEW_SOURCE=6_final
 STEP_trx-signoff   = signoff run signoff/trx.toml -j $(SIGNOFF_CORES) --out build/signoff/trx $(SIGNOFF_FLAGS)
@@ -375,9 +385,15 @@ STEP_flat-timing   = $(MAKE) -j1 flat-timing THREADS=$(SIDE_THREADS)
 STEP_top-signoff   = signoff run signoff/itacare.toml -j $(SIGNOFF_CORES) --out build/signoff/itacare $(SIGNOFF_FLAGS)
 STEP_top-power     = signoff run signoff/itacare.toml -j $(SIDE_THREADS) --only power --out $(TOP_POWER_RUN)
 STEP_flat-drop     = $(MAKE) -j1 flat-drop THREADS=$(SIDE_THREADS) DROP_TOP_SIGNOFF=$(TOP_POWER_RUN)
+STEP_trx-power160  = signoff run signoff/trx.toml -j $(SIDE_THREADS) --only power $(POWER160_VARS) --out $(TRX_POWER160_RUN)
+STEP_top-power160  = signoff run signoff/itacare.toml -j $(SIDE_THREADS) --only power $(POWER160_VARS) \
+                         -D trx_power=$(TRX_POWER160_RUN)/report.json --out $(TOP_POWER160_RUN)
+STEP_flat-drop160  = $(MAKE) -j1 flat-drop THREADS=$(SIDE_THREADS) DROP_DIR=build/checks/flat_drop160 \
+                         DROP_TOP_SIGNOFF=$(TOP_POWER160_RUN) DROP_PARTITION_SIGNOFF=$(TRX_POWER160_RUN)
 
 SIGNOFF_STEPS := trx-signoff trx-spares trx-scan trx-reset top-layout top-spares top-scan top-reset \
-                 top-floorplan top-taps top-unreset flat-timing top-signoff top-power flat-drop
+                 top-floorplan top-taps top-unreset flat-timing top-signoff top-power flat-drop \
+                 trx-power160 top-power160 flat-drop160
 
 # Order between the steps
 $(STEP_DIR)/top-spares.result $(STEP_DIR)/top-scan.result $(STEP_DIR)/top-reset.result \
@@ -385,6 +401,8 @@ $(STEP_DIR)/top-floorplan.result $(STEP_DIR)/top-taps.result $(STEP_DIR)/top-unr
 $(STEP_DIR)/flat-timing.result: $(STEP_DIR)/top-layout.result
 $(STEP_DIR)/top-signoff.result $(STEP_DIR)/top-power.result: $(STEP_DIR)/trx-signoff.result $(STEP_DIR)/top-layout.result
 $(STEP_DIR)/flat-drop.result: $(STEP_DIR)/top-power.result
+$(STEP_DIR)/top-power160.result: $(STEP_DIR)/trx-power160.result $(STEP_DIR)/top-layout.result
+$(STEP_DIR)/flat-drop160.result: $(STEP_DIR)/top-power160.result
 
 # One step: its log, and a line with verdict, name, start, seconds and exit
 # status. Setup and the layouts must succeed for the steps after them to
@@ -418,6 +436,9 @@ signoff:
 	    grep -h '^SIGNOFF ' $(STEP_DIR)/$$step.log 2>/dev/null || echo "NONE  no verdict from $$step"; \
 	done >> build/signoff/summary.txt
 	@grep -hs '^FLAT' $(STEP_DIR)/flat-timing.log $(STEP_DIR)/flat-drop.log >> build/signoff/summary.txt || true
+	@sed 's/^FLATDROP/FLATDROP160/' $(STEP_DIR)/flat-drop160.log 2>/dev/null | grep -h '^FLATDROP160' >> build/signoff/summary.txt || true
+	@python3 scripts/power_grades.py build/signoff/trx/report.json build/signoff/itacare/report.json \
+	    $(TRX_POWER160_RUN)/report.json $(TOP_POWER160_RUN)/report.json >> build/signoff/summary.txt || true
 	@echo "$$(date -u +%H:%M:%S) steps ended" >> build/signoff/summary.txt
 	@for step in setup partition $(SIGNOFF_STEPS); do \
 	    grep -q '^PASS' $(STEP_DIR)/$$step.line 2>/dev/null || { echo "--- $$step"; tail -5 $(STEP_DIR)/$$step.log 2>/dev/null || true; }; \
@@ -557,6 +578,7 @@ DROP_TOP_DEF       ?= $(TOP_RESULTS)/6_final.def
 DROP_PARTITION_DEF ?= $(call results,trx)/6_final.def
 DROP_SIGNOFF       ?= build/signoff
 DROP_TOP_SIGNOFF   ?= $(DROP_SIGNOFF)/itacare
+DROP_PARTITION_SIGNOFF ?= $(DROP_SIGNOFF)/trx
 DROP_SCALE         ?= 1.25
 DROP_TIMEOUT       ?= 3600
 
@@ -566,7 +588,7 @@ flat-drop:
 	python3 scripts/flat_drop_grid.py --out $(DROP_DIR) --scale $(DROP_SCALE) \
 	    --top-def $(DROP_TOP_DEF) --partition-def $(DROP_PARTITION_DEF) \
 	    --top-power $(DROP_TOP_SIGNOFF)/power/instances.tsv \
-	    --partition-power $(DROP_SIGNOFF)/trx/power/instances.tsv \
+	    --partition-power $(DROP_PARTITION_SIGNOFF)/power/instances.tsv \
 	    --reference $(DROP_TOP_SIGNOFF)/report.json \
 	    $(foreach lef,$(filter-out %_tech.lef,$(BASE_LEFS)),--lef $(lef)) | tee $(DROP_DIR)/grid.log
 	status=0; FLAT_DROP_DIR=$(DROP_DIR) FLAT_DROP_SCALE=$(DROP_SCALE) \
@@ -593,9 +615,9 @@ INTEGRATION_CORNERS   := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 integration-figures:
 	rm -rf $(INTEGRATION_DIR)/clocks && mkdir -p $(INTEGRATION_DIR)/clocks
 	for entry in $(FLAT_MODES); do \
-	    mode=$${entry%%:*}; sdc=$$(echo $${entry#*:} | tr , ' '); \
+	    mode=$${entry%%:*}; rest=$${entry#*:}; period=$${rest%%:*}; sdc=$$(echo $${rest#*:} | tr , ' '); \
 	    for pair in $(INTEGRATION_CORNERS); do \
-	        corner=$${pair%%:*}; CLOCKS_MODE=$$mode CLOCKS_CORNER=$$corner CLOCKS_SDC="$$sdc" \
+	        corner=$${pair%%:*}; env $${period:+CORE_PERIOD=$$period} CLOCKS_MODE=$$mode CLOCKS_CORNER=$$corner CLOCKS_SDC="$$sdc" \
 	        CLOCKS_ODB=$(INTEGRATION_BUILD)/itacare/results/ihp-sg13g2/itacare/base/6_final.odb \
 	        CLOCKS_SPEF=$(INTEGRATION_SIGNOFF)/$(INTEGRATION_TOP)/parasitics/$${pair#*:}.spef \
 	        CLOCKS_PARTITION_VIEWS=$(INTEGRATION_BUILD)/trx/abstract \
@@ -643,9 +665,9 @@ views: final-itacare
 	done
 	rm $(VIEWS)/itacare_views.sdc
 	for entry in $(FLAT_MODES); do \
-	    mode=$${entry%%:*}; sdc=$$(echo $${entry#*:} | tr , ' '); \
+	    mode=$${entry%%:*}; rest=$${entry#*:}; period=$${rest%%:*}; sdc=$$(echo $${rest#*:} | tr , ' '); \
 	    for corner in $(VIEW_CORNERS); do \
-	        VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_MODE_SDC="$$sdc" VIEW_SOURCE=$(TOP_FINAL) \
+	        env $${period:+CORE_PERIOD=$$period} VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_MODE_SDC="$$sdc" VIEW_SOURCE=$(TOP_FINAL) \
 	        VIEW_SPEF=$(VIEWS)/itacare_$$corner.spef VIEW_DIR=$(VIEWS) PARTITION_VIEWS=$(TRX_VIEWS) \
 	            $(call layout_script,flow/itacare/views_sdc.tcl) > $(BUILD)/itacare_views_$${mode}_$${corner}.log; \
 	    done; \
@@ -663,7 +685,7 @@ VIEWS_CHECK := build/checks/views
 views-check:
 	rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
 	for corner in $(VIEW_CORNERS); do \
-	    for session in model:func netlist:func netlist:shift netlist:capture; do \
+	    for session in model:func model:func160 netlist:func netlist:func160 netlist:shift netlist:capture; do \
 	        view=$${session%%:*}; mode=$${session#*:}; \
 	        READBACK_VIEW=$$view READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_VIEWS=$(VIEWS) \
 	        READBACK_PARTITION=$(TRX_VIEWS) READBACK_OUT=$(VIEWS_CHECK)/$${view}_$${mode}_$${corner}.tsv \

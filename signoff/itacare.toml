@@ -5,8 +5,15 @@
 include = "signoff/itacare.limits.toml"
 design  = "design.json"
 
+# The main run's power is the workload's at 140 MHz in func, with each
+# partition at its own main run's power. The 160 MHz power run sets
+# power_mode to func160, runs the workload at 6.25 ns and points trx_power
+# at the partition's 160 MHz power run.
 [vars]
-trx_views = "build/flow/trx/abstract"
+trx_views  = "build/flow/trx/abstract"
+trx_power  = "build/signoff/trx/report.json"
+power_mode = "func"
+power_run  = "test=workload"
 
 # The flow's results for the top; the final names follow its last steps.
 [files]
@@ -98,6 +105,7 @@ name = "trx"
 lef  = "$trx_views/trx.lef"
 gds  = "build/flow/trx/results/ihp-sg13g2/trx/base/6_final.gds"
 lib  = { slow = "$trx_views/trx_slow.lib", typical = "$trx_views/trx_typ.lib", fast = "$trx_views/trx_fast.lib" }
+report = "$trx_power"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -168,6 +176,10 @@ reason = "no register has a writable field above bit 21 (the loop limit in LOOP_
 # north span stops at the keep-out), on the 5 nm grid. The points are the
 # pins' centres in the routed top of 3,416.16 x 2,277.24 um, as printed by
 # scripts/supply_sources.py, which make signoff runs again to compare them.
+[power]
+mode     = "$power_mode"
+workload = "$power_run"
+
 [power.sources]
 VDD = [
     ["TopMetal2",  502.695, 2266.83], ["TopMetal2", 1508.08, 2266.83], ["TopMetal2", 2513.465, 2266.83],

@@ -5,6 +5,12 @@
 include = "signoff/trx.limits.toml"
 design  = "designs/trx.json"
 
+# The main run's power is the workload's at 140 MHz in func. The 160 MHz
+# power run sets power_mode to func160 and runs the workload at 6.25 ns.
+[vars]
+power_mode = "func"
+power_run  = "test=workload"
+
 # The flow's results for the partition; the final names follow its last steps.
 [files]
 synth = "build/flow/trx/synth/trx.v"
@@ -179,3 +185,11 @@ build   = "python3 tests/faults/drop_register_reset.py build/flow/trx/results/ih
 command = "python3 tools/reset_x_check.py --level trx --netlist build/flow/trx/results/ihp-sg13g2/trx/base/6_final.v"
 says    = "signals unknown or unsampled after reset"
 needs   = ["build/flow/trx/results/ihp-sg13g2/trx/base/6_final.v"]
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+[power]
+mode     = "$power_mode"
+workload = "$power_run"
