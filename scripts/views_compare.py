@@ -14,10 +14,16 @@ CORNERS = {
     "typ":  "typ_1p20V_25C",
     "fast": "fast_1p32V_m40C",
 }
-MODES = ["func", "shift", "capture"]
+MODES = ["func", "func160", "shift", "capture"]
+FUNCTIONAL = ["func", "func160"]
 
-# The Liberty model is written in functional mode only
-SESSIONS = [("model", "func")] + [("netlist", mode) for mode in MODES]
+# The Liberty model holds arcs alone, so it is read in the functional modes
+# only, under each one's constraints
+SESSIONS = [("model", mode) for mode in FUNCTIONAL] + [("netlist", mode) for mode in MODES]
+
+# The sign-off figures give the first mode's periods; the 160 MHz grade
+# times the core clock at 6.25 ns
+MODE_PERIODS = {"func160": {"clk_core": 6.25}}
 
 # Port groups: name, direction, pattern
 GROUPS = [
@@ -34,7 +40,7 @@ GROUPS = [
 # The model folds the block's clock latency into its arcs, which
 # set_max_delay -ignore_clock_latency cannot take out again, so the groups
 # that keep such a bound in place of a budget are compared on the netlist.
-BOUNDED = {("func", "reset_in"), ("func", "scan_in"), ("func", "scan_out")}
+BOUNDED = {(mode, group) for mode in FUNCTIONAL for group in ("reset_in", "scan_in", "scan_out")}
 
 # A limit of 2% of the period of the clock that the group's budget counts
 # against. Port slacks lie near zero in a tight design, so a share of the
@@ -54,7 +60,7 @@ def group_of(name, direction):
 
 
 def clock_of(mode, group):
-    if mode != "func":
+    if mode not in FUNCTIONAL:
         return "clk_scan"
     return "clk_host" if group.startswith("host") else "clk_core"
 
@@ -156,7 +162,8 @@ def main():
             for found in measured.values():
                 keys |= set(found)
             for side, group in sorted(keys, key=lambda key: (key[0], [g[0] for g in GROUPS].index(key[1]))):
-                period = figures.get(f"period_{clock_of(mode, group)}_ns")
+                clock = clock_of(mode, group)
+                period = MODE_PERIODS.get(mode, {}).get(clock, figures.get(f"period_{clock}_ns"))
                 if period is None:
                     failures.append(f"no period for {clock_of(mode, group)} in {report_path}")
                     continue

@@ -83,6 +83,27 @@ set port_lists {}
 set budget_clocks {}
 set body {}
 
+# Plain settings (the core period of the mode and the tables keyed by it)
+# are evaluated in an interpreter of their own, and their values are written
+# in place of each use, so the output names no variable.
+set settings [interp create]
+if { [info exists ::env(CORE_PERIOD)] } {
+    $settings eval [list set ::env(CORE_PERIOD) $::env(CORE_PERIOD)]
+}
+
+proc resolve_settings { settings text } {
+    while { [regexp {\[dict get \$(\w+) (\w+)\]} $text use variable key] } {
+        set text [string map [list $use [$settings eval [list dict get [$settings eval [list set $variable]] $key]]] $text]
+    }
+    foreach variable [$settings eval { info vars }] {
+        if { $variable eq "env" } {
+            continue
+        }
+        regsub -all "\\\$$variable\\M" $text [$settings eval [list set $variable]] text
+    }
+    return $text
+}
+
 foreach sdc $sources {
     set stream [open $sdc]
     set lines [split [read -nonewline $stream] \n]
@@ -122,6 +143,11 @@ foreach sdc $sources {
             dict set port_lists $variable [regsub -all {\s+} $query " "]
             continue
         }
+        if { [regexp {^(set|if)\s} $text] } {
+            $settings eval $text
+            continue
+        }
+        set text [resolve_settings $settings $text]
 
         set text [regsub -all {\s+} $text " "]
         set budget_clock ""
@@ -154,7 +180,12 @@ foreach sdc $sources {
 # Output
 # -----------------------------------------------------------------------------
 
-set mode_titles {func "Functional mode" shift "Scan shift mode" capture "Scan capture mode"}
+set mode_titles {
+    func    "Functional mode"
+    func160 "Functional mode at 160 MHz"
+    shift   "Scan shift mode"
+    capture "Scan capture mode"
+}
 set stream [open $out w]
 puts $stream "# [string repeat - 77]"
 puts $stream "# [file tail $out]    [dict get $mode_titles $mode], $corner corner, self-contained"
