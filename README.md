@@ -23,6 +23,12 @@ design with `make setup`. **Release 1.0** (commit `5266a89`) is signed off
 at both levels (run 10). Each section below names the run and commit that
 made its figures; how an earlier release is rebuilt is in its section.
 
+**Release 3.0 is in progress and not signed off.** It adds a 160 MHz speed
+grade on release 2.0.1's outline, pins and function. The head of this
+repository is release 3.0's work, not release 2.0.1: rebuild release 2.0.1
+from its own commit, as its section says. What stands and what is open is
+listed in the section "Release 3.0 (in progress)".
+
 ![Top of release 2.0.1 after routing and fill](runs/images/itacare_final_2_0_1.png)
 
 ## Targets and results
@@ -58,6 +64,59 @@ found both levels within 2% of them.
 | Coverage | 90% of lines and branches | partition 97.96% and 96.61%; top 98.20% and 96.66% | r18 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 15 of 20; top 28 of 30 and 18 of 20 | r18 |
 | Hand-off views | read back, port slack within 2% of the period | 123 port groups agree at three corners, abstract pins equal the pin list (`make views-check` on the release run's build) | r18 |
+
+## Release 3.0 (in progress)
+
+One layout is to serve a 140 MHz and a 160 MHz grade. What is on the head:
+
+- Both levels' constraints take the core period from `CORE_PERIOD`: 7.142 ns
+  by default and 6.250 ns for the 160 MHz grade. At 6.25 ns the partition's
+  port budgets are split again (AFE 3.2 ns, register read data 4.8 ns, reset
+  and strap 2.4 ns, all other ports 3.1 ns), and the crossing bounds are one
+  core period where the core clock takes the data and 7.0 ns where the host
+  clock does.
+- Synthesis and layout are timed at 6.25 ns (`flow/common/grade.mk`). The
+  partition's core is held at release 2.0.1's 231 rows of 3,433 sites.
+- Sign-off has a mode `func160` after `func` at both levels, with the
+  specification's port and clock limits restated in ns for 6.25 ns.
+- `make signoff` has three more steps: the partition's power-only run in
+  `func160` with the workload at 6.25 ns, then the top's, which counts each
+  partition at that figure, then the flat drop fed with both. The workload
+  keeps its 140 MHz strobe spacing, so these figures are upper bounds.
+- `make flat-timing` covers `func160` at the slow and fast corners. The
+  hand-off views and their read-back cover `func160`.
+- `make endpoints` groups the failing setup endpoints of a level by cause.
+
+The figures below come from the development build of the head's layouts
+(commit `c82b506`, flow extraction, not sign-off extraction):
+
+| Check | Partition | Top | Flat |
+| --- | --- | --- | --- |
+| func160 setup, slow corner | +0.181 ns | +0.171 ns | +0.152 ns |
+| func160 hold, fast corner | +0.094 ns | +0.065 ns | +0.094 ns |
+| func setup, slow corner | | | +1.044 ns |
+| Partition utilization | 52.4% (release 2.0.1: 52.3%) | | |
+
+The partition's power-only run in `func160` (same build) gave 27.66 mW
+against release 2.0.1's 23.96 mW at 140 MHz.
+
+Release 2.0.1's layouts, timed at 6.25 ns after routing with the same
+scripts, fail in three groups in the partition (multiplier -0.496 ns, control
+fanout -0.194 ns, SRAM read -0.232 ns; 253 endpoints) and in two at the top
+(SRAM read -0.201 ns, timing loop -0.065 ns; 10 endpoints). Laid out at
+6.25 ns, no RTL measure was needed to close either level at the flow's
+extraction.
+
+Open:
+
+- No sign-off run has been made on these layouts: `func160` is not yet
+  judged by the sign-off command, and DRC, LVS, the top's power, the 160 MHz
+  drop and the views have not been run for this release.
+- The `LOOP_TIMING` register (0x007) with its unit test and the 160 MHz
+  clock-plan test is not on the head.
+- The specification's list of cycle constants, the synchronizers' MTBF at
+  160 MHz, the paths table in the specification, the integration notes and
+  the design review rows S1 and S2 are not yet written.
 
 ## Release 2.0.1
 
