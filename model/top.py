@@ -242,8 +242,9 @@ class FrameRegenerator:
 # -----------------------------------------------------------------------------
 
 LOOP_GAIN_RESET = 0x00200063
-USABLE_CYCLES = 200
+LOOP_TIMING_RESET = 0x00C80062
 TICK_CYCLES = 98
+USABLE_CYCLES = 200
 PHASE_BITS = 24
 COMMAND_SHIFT = 12
 FREQUENCY_SHIFT = 8
@@ -253,19 +254,35 @@ def loop_fields(gain):
     return gain & 0x1F, (gain >> 5) & 0x1F, (gain >> 16) & 0x3F
 
 
+def loop_timing_fields(word):
+    """Tick period and usable window of a LOOP_TIMING word, in core cycles."""
+    return word & 0xFF, (word >> 16) & 0x1FF
+
+
 class TimingLoop:
     """Shared loop, in phase LSBs (4,096 of them to a command step)."""
 
-    def __init__(self, gain=LOOP_GAIN_RESET):
+    def __init__(self, gain=LOOP_GAIN_RESET, tick_cycles=TICK_CYCLES, usable_cycles=USABLE_CYCLES):
         self.kp, self.ki, self.limit = loop_fields(gain)
+        self.tick_cycles = tick_cycles
+        self.usable_cycles = usable_cycles
         self.frequency = 0
         self.phase = 0
         self.seen = [None, None]
+        self.windows = [1, 1]
         self.last_update = 0
 
+    def see(self, pair, cycle):
+        """Open the pair's usable window with the window in force.
+
+        A window of 0 acts as 1, so the pair's own error always counts.
+        """
+        self.seen[pair] = cycle
+        self.windows[pair] = max(1, self.usable_cycles)
+
     def usable(self, cycle):
-        return sum(1 for seen in self.seen
-                   if seen is not None and cycle - seen < USABLE_CYCLES)
+        return sum(1 for seen, window in zip(self.seen, self.windows)
+                   if seen is not None and cycle - seen < window)
 
     def _advance(self, step):
         bound = self.limit << COMMAND_SHIFT
@@ -279,7 +296,9 @@ class TimingLoop:
         seen is the cycle that starts the pair's usable window, where it
         differs from the cycle of the update.
         """
-        self.seen[pair] = cycle if seen is None else seen
+        seen = cycle if seen is None else seen
+        if self.seen[pair] != seen:
+            self.see(pair, seen)
         shift = self.usable(cycle) - 1
         scaled = error << COMMAND_SHIFT
         self.frequency = sat(self.frequency + ((scaled >> self.ki) >> shift), PHASE_BITS)
@@ -288,7 +307,7 @@ class TimingLoop:
 
     def tick(self, cycle):
         """Local tick while no pair is usable, or None when not due."""
-        if self.usable(cycle) or cycle - self.last_update < TICK_CYCLES:
+        if self.usable(cycle) or cycle - self.last_update < self.tick_cycles:
             return None
         self.last_update = cycle
         return self._advance(self.frequency >> FREQUENCY_SHIFT)

@@ -95,6 +95,8 @@ module itacare (
     logic [4:0]       loop_kp;
     logic [4:0]       loop_ki;
     logic [5:0]       loop_limit;
+    logic [7:0]       loop_tick_cycles;
+    logic [8:0]       loop_usable_cycles;
     logic [8:0]       jb_start;
     logic             config_load;
     logic [23:0]      loop_phase;
@@ -338,6 +340,8 @@ module itacare (
         .loop_kp          (loop_kp),
         .loop_ki          (loop_ki),
         .loop_limit       (loop_limit),
+        .loop_tick_cycles (loop_tick_cycles),
+        .loop_usable_cycles (loop_usable_cycles),
         .jb_start         (jb_start),
         .config_load      (config_load),
         .mbist_start      (mbist_start),
@@ -393,22 +397,24 @@ module itacare (
     // -------------------------------------------------------------------------
 
     timing_loop u_loop (
-        .clk          (clk),
-        .rst_n        (rst_ne_n),
-        .scan_en      (scan_en),
-        .loop_enable  (loop_enable),
-        .kp           (loop_kp),
-        .ki           (loop_ki),
-        .limit        (loop_limit),
-        .config_load  (config_load),
-        .ted_n0_value (ted_value[N0]),
-        .ted_n0_valid (ted_valid[N0]),
-        .ted_n1_value (ted_value[N1]),
-        .ted_n1_valid (ted_valid[N1]),
-        .phase_cmd    (phase_cmd),
-        .phase_valid  (phase_valid),
-        .phase        (loop_phase),
-        .freq         (loop_freq)
+        .clk           (clk),
+        .rst_n         (rst_ne_n),
+        .scan_en       (scan_en),
+        .loop_enable   (loop_enable),
+        .kp            (loop_kp),
+        .ki            (loop_ki),
+        .limit         (loop_limit),
+        .tick_cycles   (loop_tick_cycles),
+        .usable_cycles (loop_usable_cycles),
+        .config_load   (config_load),
+        .ted_n0_value  (ted_value[N0]),
+        .ted_n0_valid  (ted_valid[N0]),
+        .ted_n1_value  (ted_value[N1]),
+        .ted_n1_valid  (ted_valid[N1]),
+        .phase_cmd     (phase_cmd),
+        .phase_valid   (phase_valid),
+        .phase         (loop_phase),
+        .freq          (loop_freq)
     );
 
     // -------------------------------------------------------------------------

@@ -34,6 +34,8 @@ module reg_file (
     output logic [4:0]       loop_kp,
     output logic [4:0]       loop_ki,
     output logic [5:0]       loop_limit,
+    output logic [7:0]       loop_tick_cycles,
+    output logic [8:0]       loop_usable_cycles,
     output logic [8:0]       jb_start,
     output logic             config_load,
 
@@ -55,13 +57,14 @@ module reg_file (
 
     localparam logic [31:0] TOP_ID = 32'h4954_4131;
 
-    localparam logic [11:0] ADDR_ID        = 12'h000;
-    localparam logic [11:0] ADDR_CONTROL   = 12'h001;
-    localparam logic [11:0] ADDR_MBIST     = 12'h002;
-    localparam logic [11:0] ADDR_LOOP_GAIN = 12'h003;
-    localparam logic [11:0] ADDR_PHASE     = 12'h004;
-    localparam logic [11:0] ADDR_FREQ      = 12'h005;
-    localparam logic [11:0] ADDR_JB_START  = 12'h006;
+    localparam logic [11:0] ADDR_ID          = 12'h000;
+    localparam logic [11:0] ADDR_CONTROL     = 12'h001;
+    localparam logic [11:0] ADDR_MBIST       = 12'h002;
+    localparam logic [11:0] ADDR_LOOP_GAIN   = 12'h003;
+    localparam logic [11:0] ADDR_PHASE       = 12'h004;
+    localparam logic [11:0] ADDR_FREQ        = 12'h005;
+    localparam logic [11:0] ADDR_JB_START    = 12'h006;
+    localparam logic [11:0] ADDR_LOOP_TIMING = 12'h007;
 
     logic [3:0]  level;
     logic [11:0] offset;
@@ -120,8 +123,9 @@ module reg_file (
     // -------------------------------------------------------------------------
 
     assign config_write = top_write && ((offset == ADDR_CONTROL) || (offset == ADDR_LOOP_GAIN) ||
-                                        (offset == ADDR_JB_START));
-    assign copy_write   = top_write && ((offset == ADDR_LOOP_GAIN) || (offset == ADDR_JB_START));
+                                        (offset == ADDR_JB_START) || (offset == ADDR_LOOP_TIMING));
+    assign copy_write   = top_write && ((offset == ADDR_LOOP_GAIN) || (offset == ADDR_JB_START) ||
+                                        (offset == ADDR_LOOP_TIMING));
 
     clock_gate u_cg_config (
         .clk         (clk),
@@ -133,12 +137,14 @@ module reg_file (
 
     always_ff @(posedge gclk_config or negedge rst_n) begin
         if (!rst_n) begin
-            loop_enable  <= 1'b0;
-            frame_enable <= 1'b0;
-            loop_kp      <= 5'd3;
-            loop_ki      <= 5'd3;
-            loop_limit   <= 6'd32;
-            jb_start     <= 9'd128;
+            loop_enable        <= 1'b0;
+            frame_enable       <= 1'b0;
+            loop_kp            <= 5'd3;
+            loop_ki            <= 5'd3;
+            loop_limit         <= 6'd32;
+            loop_tick_cycles   <= 8'd98;
+            loop_usable_cycles <= 9'd200;
+            jb_start           <= 9'd128;
         end else if (top_write) begin
             if (offset == ADDR_CONTROL) begin
                 loop_enable  <= bus_wdata[0];
@@ -154,11 +160,16 @@ module reg_file (
             if (offset == ADDR_JB_START) begin
                 jb_start <= bus_wdata[8:0];
             end
+
+            if (offset == ADDR_LOOP_TIMING) begin
+                loop_tick_cycles   <= bus_wdata[7:0];
+                loop_usable_cycles <= bus_wdata[24:16];
+            end
         end
     end
 
-    // The loop and the buffers keep copies of the gains and the start level
-    // without reset. They load only in the cycle after this pulse, which is
+    // The loop and the buffers keep copies of the gains, the loop timing and
+    // the start level without reset. They load only in the cycle after this pulse, which is
     // the cycle after the new value appears, and while their own reset is
     // asserted.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -281,16 +292,17 @@ module reg_file (
     always_comb begin
         top_rdata = '0;
         case (offset)
-            ADDR_ID:        top_rdata = TOP_ID;
-            ADDR_CONTROL:   top_rdata = {30'd0, frame_enable, loop_enable};
-            ADDR_MBIST:     top_rdata = {20'd0, mbist_fails, mbist_fail, mbist_done, mbist_busy, 1'b0};
-            ADDR_LOOP_GAIN: top_rdata = {10'd0, loop_limit, 6'd0, loop_ki, loop_kp};
-            ADDR_JB_START:  top_rdata = {23'd0, jb_start};
-            12'h00A:        top_rdata = {frame_crc_errors[2], frame_losses[2], 6'd0, frame_sync_lost[2], frame_in_sync[2]};
-            12'h00B:        top_rdata = {frame_crc_errors[3], frame_losses[3], 6'd0, frame_sync_lost[3], frame_in_sync[3]};
-            12'h00E:        top_rdata = {4'd0, jb_underflows[2], jb_overflows[2], 3'd0, jb_fill[2]};
-            12'h00F:        top_rdata = {4'd0, jb_underflows[3], jb_overflows[3], 3'd0, jb_fill[3]};
-            default:        top_rdata = '0;
+            ADDR_ID:          top_rdata = TOP_ID;
+            ADDR_CONTROL:     top_rdata = {30'd0, frame_enable, loop_enable};
+            ADDR_MBIST:       top_rdata = {20'd0, mbist_fails, mbist_fail, mbist_done, mbist_busy, 1'b0};
+            ADDR_LOOP_GAIN:   top_rdata = {10'd0, loop_limit, 6'd0, loop_ki, loop_kp};
+            ADDR_JB_START:    top_rdata = {23'd0, jb_start};
+            ADDR_LOOP_TIMING: top_rdata = {7'd0, loop_usable_cycles, 8'd0, loop_tick_cycles};
+            12'h00A:          top_rdata = {frame_crc_errors[2], frame_losses[2], 6'd0, frame_sync_lost[2], frame_in_sync[2]};
+            12'h00B:          top_rdata = {frame_crc_errors[3], frame_losses[3], 6'd0, frame_sync_lost[3], frame_in_sync[3]};
+            12'h00E:          top_rdata = {4'd0, jb_underflows[2], jb_overflows[2], 3'd0, jb_fill[2]};
+            12'h00F:          top_rdata = {4'd0, jb_underflows[3], jb_overflows[3], 3'd0, jb_fill[3]};
+            default:          top_rdata = '0;
         endcase
     end
 

@@ -11,6 +11,8 @@ module timing_loop (
     input  logic [4:0]  kp,
     input  logic [4:0]  ki,
     input  logic [5:0]  limit,
+    input  logic [7:0]  tick_cycles,
+    input  logic [8:0]  usable_cycles,
     input  logic        config_load,
 
     input  logic [15:0] ted_n0_value,
@@ -24,26 +26,26 @@ module timing_loop (
     output logic [23:0] freq
 );
 
-    localparam int          USABLE_CYCLES = 200;
-    localparam int          TICK_CYCLES   = 98;
-    localparam logic [7:0]  AGE_START     = 8'(USABLE_CYCLES - 1);
-    localparam logic [6:0]  TICK_DUE      = 7'(TICK_CYCLES);
-
     logic               enabled;
     logic [4:0]         kp_copy;
     logic [4:0]         ki_copy;
     logic [5:0]         limit_copy;
+    logic [7:0]         tick_copy;
+    logic [8:0]         usable_copy;
 
     logic               valid_n0;
     logic               valid_n1;
     logic signed [15:0] error_n0;
     logic signed [15:0] error_n1;
-    logic [7:0]         age_n0;
-    logic [7:0]         age_n1;
+    logic [8:0]         age_n0;
+    logic [8:0]         age_n1;
+    logic               recent_n0;
+    logic               recent_n1;
     logic               usable_n0;
     logic               usable_n1;
     logic               pending_n1;
-    logic [6:0]         since_update;
+    logic [7:0]         since_update;
+    logic               tick_due;
 
     logic               take_update;
     logic               take_tick;
@@ -101,8 +103,9 @@ module timing_loop (
     // -------------------------------------------------------------------------
 
     // The configuration comes across the die from the register file, so it
-    // is copied here before use. The gains and limit load after each write
-    // of LOOP_GAIN and throughout reset, and need no reset of their own.
+    // is copied here before use. The copies load after each write of
+    // LOOP_GAIN or LOOP_TIMING and throughout reset, and need no reset of
+    // their own.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enabled <= 1'b0;
@@ -120,9 +123,11 @@ module timing_loop (
     );
 
     always_ff @(posedge gclk_copies) begin
-        kp_copy    <= kp;
-        ki_copy    <= ki;
-        limit_copy <= limit;
+        kp_copy     <= kp;
+        ki_copy     <= ki;
+        limit_copy  <= limit;
+        tick_copy   <= tick_cycles;
+        usable_copy <= usable_cycles;
     end
 
     // -------------------------------------------------------------------------
@@ -175,10 +180,17 @@ module timing_loop (
     // Usable pairs and local tick
     // -------------------------------------------------------------------------
 
-    // A pair counts as usable in the cycle of its error and for the 199
-    // cycles after it.
-    assign usable_n0 = valid_n0 || (age_n0 != 8'd0);
-    assign usable_n1 = valid_n1 || (age_n1 != 8'd0);
+    // The age loads the window at each error and counts down, so a pair
+    // counts as usable in the cycle of its error and for usable_cycles - 1
+    // cycles after it. A window of 0 acts as 1.
+    assign recent_n0 = age_n0[8:1] != 8'd0;
+    assign recent_n1 = age_n1[8:1] != 8'd0;
+    assign usable_n0 = valid_n0 || recent_n0;
+    assign usable_n1 = valid_n1 || recent_n1;
+
+    // The count since the last update saturates at 255 rather than at the
+    // tick period, so a new period applies at once whatever the count.
+    assign tick_due = since_update >= tick_copy;
 
     // error age and cycles since the last update
     always_ff @(posedge clk or negedge rst_n) begin
@@ -188,21 +200,21 @@ module timing_loop (
             since_update <= '0;
         end else begin
             if (valid_n0) begin
-                age_n0 <= AGE_START;
-            end else if (age_n0 != 8'd0) begin
-                age_n0 <= age_n0 - 8'd1;
+                age_n0 <= usable_copy;
+            end else if (recent_n0) begin
+                age_n0 <= age_n0 - 9'd1;
             end
 
             if (valid_n1) begin
-                age_n1 <= AGE_START;
-            end else if (age_n1 != 8'd0) begin
-                age_n1 <= age_n1 - 8'd1;
+                age_n1 <= usable_copy;
+            end else if (recent_n1) begin
+                age_n1 <= age_n1 - 9'd1;
             end
 
             if (take_update || take_tick) begin
-                since_update <= 7'd1;
-            end else if (since_update != TICK_DUE) begin
-                since_update <= since_update + 7'd1;
+                since_update <= 8'd1;
+            end else if (since_update != 8'hFF) begin
+                since_update <= since_update + 8'd1;
             end
         end
     end
@@ -222,7 +234,7 @@ module timing_loop (
     end
 
     assign take_update = enabled && (valid_n0 || valid_n1 || pending_n1);
-    assign take_tick   = enabled && !usable_n0 && !usable_n1 && since_update == TICK_DUE;
+    assign take_tick   = enabled && !usable_n0 && !usable_n1 && tick_due;
     assign halve       = usable_n0 && usable_n1;
 
     // The error counts in command steps, 4,096 phase LSBs each.

@@ -51,28 +51,35 @@ int main(int argc, char **argv) {
     dut->rst_n = 1;
     dut->eval();
 
-    // One row of inputs per edge, one row of outputs after it. A new gain or
-    // limit comes with config_load, as the register file sends it after a
-    // write, so that the copies take it at the same edge.
+    // One row of inputs per edge, one row of outputs after it. A new gain,
+    // limit or loop timing comes with config_load, as the register file
+    // sends it after a write, so that the copies take it at the same edge.
     long rows = 0;
-    int enable, kp, ki, limit, valid_n0, value_n0, valid_n1, value_n1;
+    int enable, kp, ki, limit, tick, window, valid_n0, value_n0, valid_n1, value_n1;
     int last_kp = -1;
     int last_ki = -1;
     int last_limit = -1;
-    while (fscanf(input, "%d %d %d %d %d %d %d %d", &enable, &kp, &ki, &limit, &valid_n0, &value_n0,
-                  &valid_n1, &value_n1) == 8) {
-        dut->loop_enable  = enable;
-        dut->kp           = kp;
-        dut->ki           = ki;
-        dut->limit        = limit;
-        dut->config_load  = (kp != last_kp) || (ki != last_ki) || (limit != last_limit);
-        dut->ted_n0_valid = valid_n0;
-        dut->ted_n0_value = value_n0 & 0xFFFF;
-        dut->ted_n1_valid = valid_n1;
-        dut->ted_n1_value = value_n1 & 0xFFFF;
-        last_kp           = kp;
-        last_ki           = ki;
-        last_limit        = limit;
+    int last_tick = -1;
+    int last_window = -1;
+    while (fscanf(input, "%d %d %d %d %d %d %d %d %d %d", &enable, &kp, &ki, &limit, &tick, &window,
+                  &valid_n0, &value_n0, &valid_n1, &value_n1) == 10) {
+        dut->loop_enable   = enable;
+        dut->kp            = kp;
+        dut->ki            = ki;
+        dut->limit         = limit;
+        dut->tick_cycles   = tick;
+        dut->usable_cycles = window;
+        dut->config_load   = (kp != last_kp) || (ki != last_ki) || (limit != last_limit) ||
+                             (tick != last_tick) || (window != last_window);
+        dut->ted_n0_valid  = valid_n0;
+        dut->ted_n0_value  = value_n0 & 0xFFFF;
+        dut->ted_n1_valid  = valid_n1;
+        dut->ted_n1_value  = value_n1 & 0xFFFF;
+        last_kp            = kp;
+        last_ki            = ki;
+        last_limit         = limit;
+        last_tick          = tick;
+        last_window        = window;
         edge(dut.get());
         fprintf(output, "%d %d %d %d\n", dut->phase_valid, dut->phase_cmd, dut->phase, dut->freq);
         rows++;

@@ -86,12 +86,13 @@ def error_value(rng):
 
 
 def stimulus(cycles, seed):
-    """Rows of enable, kp, ki, limit and both pairs' valid and error.
+    """Rows of enable, kp, ki, limit, tick, window and both pairs' valid and error.
 
-    Each segment holds one gain setting and one pattern: both pairs in the
-    same cycle, pair 0 alone, pair 1 alone, both at random, or long gaps
-    that let the local tick run. Half of the gain changes come with the
-    loop on and updates in flight.
+    Each segment holds one gain and LOOP_TIMING setting and one pattern:
+    both pairs in the same cycle, pair 0 alone, pair 1 alone, both at
+    random, or long gaps that let the local tick run. Half of the setting
+    changes come with the loop on and updates in flight. The settings are
+    those of the 140 and 160 MHz grades or drawn at random.
     """
     rng = random.Random(seed)
     rows = []
@@ -99,10 +100,12 @@ def stimulus(cycles, seed):
         kp = rng.choice((0, 1, 2, 3, 3, 4, 6, 10, 14, 20, 31))
         ki = rng.choice((0, 2, 3, 3, 5, 8, 12, 16, 31))
         limit = rng.choice((0, 1, 2, 8, 32, 32, 63))
+        tick, window = rng.choice(((98, 200), (98, 200), (112, 228), (112, 228),
+                                   (rng.randint(0, 255), rng.randint(0, 511))))
         pattern = rng.choice(("both", "n0", "n1", "random", "gaps"))
         length = rng.randint(1500, 5000)
         for _ in range(rng.choice((0, 12))):
-            rows.append([0, kp, ki, limit, 0, 0, 0, 0])
+            rows.append([0, kp, ki, limit, tick, window, 0, 0, 0, 0])
 
         last = [-MIN_SPACING, -MIN_SPACING]
         next_strobe = rng.randint(0, 98)
@@ -115,14 +118,15 @@ def stimulus(cycles, seed):
                 valid = [int(rng.random() < 0.02), int(rng.random() < 0.02)]
             elif pattern == "gaps" and index == next_strobe:
                 valid = [int(rng.random() < 0.6), int(rng.random() < 0.6)]
-                next_strobe += rng.choice((50, 150, 199, 200, 201, 300, 400))
+                next_strobe += rng.choice((50, 150, window - 1, window, window + 1, 300, 400))
             for pair in range(2):
                 if valid[pair] and index - last[pair] < MIN_SPACING:
                     valid[pair] = 0
                 if valid[pair]:
                     last[pair] = index
             enable = int(rng.random() > 0.002) if index > 3 else 1
-            rows.append([enable, kp, ki, limit, valid[0], error_value(rng) if valid[0] else rng.randint(-9, 9),
+            rows.append([enable, kp, ki, limit, tick, window,
+                         valid[0], error_value(rng) if valid[0] else rng.randint(-9, 9),
                          valid[1], error_value(rng) if valid[1] else rng.randint(-9, 9)])
     return rows[:cycles]
 
@@ -144,8 +148,9 @@ def run_model(rows, fault=False):
     events = []
     held = [0, 0]
     pending = False
-    for cycle, (enable, kp, ki, limit, valid_n0, value_n0, valid_n1, value_n1) in enumerate(rows):
+    for cycle, (enable, kp, ki, limit, tick, window, valid_n0, value_n0, valid_n1, value_n1) in enumerate(rows):
         loop.kp, loop.ki, loop.limit = kp, ki, limit
+        loop.tick_cycles, loop.usable_cycles = tick, window
         valid = (valid_n0, valid_n1)
         for pair, value in ((0, value_n0), (1, value_n1)):
             if valid[pair]:
@@ -159,7 +164,7 @@ def run_model(rows, fault=False):
         pending = bool(enable and valid_n0 and valid_n1)
         for pair in range(2):
             if valid[pair]:
-                loop.seen[pair] = cycle
+                loop.see(pair, cycle)
 
         before = loop.phase
         if take is not None:
