@@ -297,7 +297,8 @@ floorplan-check: place-trx
 	    $(if $(wildcard $(TOP_PLACED)),--def $(TOP_PLACED) --lef $(TRX_VIEWS)/trx.lef)
 
 model-test:
-	python3 -m pytest -q tests/model tests/scripts tests/rtl_model tests/mbist tests/eco_flag tests/echo_ports
+	python3 -m pytest -q tests/model tests/scripts tests/rtl_model tests/mbist tests/eco_flag tests/echo_ports \
+	    tests/loop_timing
 
 # Landing checks in their order
 ci:
