@@ -298,7 +298,7 @@ floorplan-check: place-trx
 
 model-test:
 	python3 -m pytest -q tests/model tests/scripts tests/rtl_model tests/mbist tests/eco_flag tests/echo_ports \
-	    tests/loop_timing
+	    tests/loop_timing tests/clock160
 
 # Landing checks in their order
 ci:
