@@ -180,6 +180,8 @@ select 3 reads zero and drops writes with a two-cycle acknowledge.
    0x004    LOOP_PHASE       RO      0x00000000   Phase accumulator, 24 bits
    0x005    LOOP_FREQ        RO      0x00000000   Frequency integrator, 24 bits
    0x006    JB_START         RW      0x00000080   [8:0] jitter buffer start level, words
+   0x007    LOOP_TIMING      RW      0x00C80062   [7:0] tick_cycles, [24:16] usable_cycles
+                                                  (section 3.5)
    0x008+d  FRAME_STATUS[d]  RO/W1C  0x00000000   [0] in_sync, [1] sync_lost (sticky,
                                                   write 1 clears), [15:8] sync losses,
                                                   [31:16] CRC errors
@@ -253,6 +255,61 @@ so it acts in cycle 3. The clear of directions 2 and 3 acts in the request
 cycle itself. Release 1.0 acknowledged every write of 0x008 and 0x009 in one
 cycle. The clock-domain crossing of the register port adds its own cycles on
 both sides, so the host sees a longer handshake than the table gives.
+
+3.5 Loop Timing
+---------------
+
+LOOP_TIMING (release 3.0) holds the two times of the timing loop that are
+counted in core cycles. Its reset values are those of a 140 MHz core clock
+and keep the behaviour of release 2.0.1, so a 140 MHz line card need not
+write it. A 160 MHz line card writes 0x00E40070 before it sets
+``loop_enable``. The fields are given below.
+
+.. table::
+
+   =======  ==============  ====  =====  =======  ================================================
+   Bits     Name            Type  Reset  Release  Function
+   =======  ==============  ====  =====  =======  ================================================
+   [7:0]    tick_cycles     RW    98     3.0      Cycles from the last update to a local tick
+                                                  while no pair is usable
+   [15:8]                   RO    0      3.0      Read as zero
+   [24:16]  usable_cycles   RW    200    3.0      Cycles for which a pair counts as usable,
+                                                  the cycle of its error included
+   [31:25]                  RO    0      3.0      Read as zero
+   =======  ==============  ====  =====  =======  ================================================
+
+The loop uses the fields as the design specification, section 4.1, states.
+The local tick steps the phase by the held frequency term, so it must come
+once a symbol period, and ``tick_cycles`` is the symbol period rounded to
+whole cycles. The window must outlast one missed strobe of a pair, so that
+the other pair's updates keep their division by two, and must close before a
+second missed strobe. A missed strobe puts two symbol periods between a
+pair's errors, and the phase step (32 command steps, at two updates a
+symbol) can stretch each of them by 1.53 cycles at 140 MHz and 1.75 cycles
+at 160 MHz. ``usable_cycles`` is that gap rounded up. It also keeps the local
+tick out of a single symbol with no strobe from either pair. The values for
+each clock are given below, all in core cycles.
+
+.. table::
+
+   =======  =============  ===========  ==========  =============  ===========
+   Clock    Symbol period  tick_cycles  Gap         usable_cycles  LOOP_TIMING
+   =======  =============  ===========  ==========  =============  ===========
+   140 MHz  98.18          98           199.4       200            0x00C80062
+   160 MHz  112.20         112          227.9       228            0x00E40070
+   =======  =============  ===========  ==========  =============  ===========
+
+The symbol period is the core clock over 1,426 kbaud, and the gap of one
+missed strobe is two periods plus two phase steps. The windows are 2.04
+and 2.03 symbol periods. A tick 0.18% shorter than the symbol period makes a
+held offset run 0.18% fast (a held 100 ppm becomes 100.18 ppm) at either
+clock. The reset values at 160 MHz would make it run 14.5% fast, and a pair would stop counting
+after 200 cycles, inside the 224-cycle gap of one missed strobe.
+
+A ``usable_cycles`` of 0 acts as 1, so a pair's own error always counts.
+A write reaches the loop's copy of the fields two cycles after the request
+cycle, as LOOP_GAIN does. The new tick period then applies at once, and a
+new window applies to each pair from its next error.
 
 4. Access Rules
 ===============
