@@ -86,6 +86,8 @@ One layout is to serve a 140 MHz and a 160 MHz grade. What is on the head:
 - `make flat-timing` covers `func160` at the slow and fast corners. The
   hand-off views and their read-back cover `func160`.
 - `make endpoints` groups the failing setup endpoints of a level by cause.
+- The timing loop's tick period and usable window are the new register
+  `LOOP_TIMING` (below).
 
 The figures below come from the development build of the head's layouts
 (commit `c82b506`, flow extraction, not sign-off extraction):
@@ -112,8 +114,13 @@ Open:
 - No sign-off run has been made on these layouts: `func160` is not yet
   judged by the sign-off command, and DRC, LVS, the top's power, the 160 MHz
   drop and the views have not been run for this release.
-- The `LOOP_TIMING` register (0x007) with its unit test and the 160 MHz
-  clock-plan test is not on the head.
+- `LOOP_TIMING` (0x007, reset 0x00C80062; a 160 MHz line card writes
+  0x00E40070, interface specification section 3.5) is on the head with its
+  unit test (tests/loop_timing) and the 160 MHz clock-plan test
+  (tests/clock160). In that test the coefficient-access run stays in as an
+  expected failure: the bench's host-phase window does not hold at 160 MHz.
+  The locked bench passes on the RTL; the netlists at 160 MHz have not been
+  run through it.
 - The specification's list of cycle constants, the synchronizers' MTBF at
   160 MHz, the paths table in the specification, the integration notes and
   the design review rows S1 and S2 are not yet written.
