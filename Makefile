@@ -359,12 +359,16 @@ TOP_POWER_RUN := build/signoff/itacare_power
 
 # The 160 MHz grade's power comes from power-only runs in func160 with the
 # workload at 6.25 ns: the partition's first, then the top's, which counts
-# each partition at the partition's 160 MHz figure. The workload keeps its
+# each partition at the partition's 160 MHz figure. The sign-off takes a
+# partition's power from its report only after a full run, so the top's run
+# reads a configuration written here that gives the figure as macro_mw (a
+# variable can't, since it holds text). The workload keeps its
 # 140 MHz strobe spacing, so both are upper bounds. The flat drop at 160 MHz
 # reads the instance power of both.
 GRADE160_PERIOD  := 6.250
 TRX_POWER160_RUN := build/signoff/trx_power160
 TOP_POWER160_RUN := build/signoff/itacare_power160
+TOP_POWER160_CONFIG := build/signoff/itacare_power160.toml
 POWER160_VARS    := -D power_mode=func160 -D "power_run=+test=workload +period_ns=$(GRADE160_PERIOD)"
 
 STEP_setup         = $(MAKE) -j1 setup
@@ -387,7 +391,11 @@ STEP_top-signoff   = signoff run signoff/itacare.toml -j $(SIGNOFF_CORES) --out 
 STEP_top-power     = signoff run signoff/itacare.toml -j $(SIDE_THREADS) --only power --out $(TOP_POWER_RUN)
 STEP_flat-drop     = $(MAKE) -j1 flat-drop THREADS=$(SIDE_THREADS) DROP_TOP_SIGNOFF=$(TOP_POWER_RUN)
 STEP_trx-power160  = signoff run signoff/trx.toml -j $(SIDE_THREADS) --only power $(POWER160_VARS) --out $(TRX_POWER160_RUN)
-STEP_top-power160  = signoff run signoff/itacare.toml -j $(SIDE_THREADS) --only power $(POWER160_VARS) \
+STEP_top-power160  = trx_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+                         $(TRX_POWER160_RUN)/report.json) && \
+                     printf 'include = "signoff/itacare.toml"\nname = "itacare"\n\n[power]\nmacro_mw.trx = %s\n' \
+                         "$$trx_mw" > $(TOP_POWER160_CONFIG) && \
+                     signoff run $(TOP_POWER160_CONFIG) -j $(SIDE_THREADS) --only power $(POWER160_VARS) \
                          -D trx_power=$(TRX_POWER160_RUN)/report.json --out $(TOP_POWER160_RUN)
 STEP_flat-drop160  = $(MAKE) -j1 flat-drop THREADS=$(SIDE_THREADS) DROP_DIR=build/checks/flat_drop160 \
                          DROP_TOP_SIGNOFF=$(TOP_POWER160_RUN) DROP_PARTITION_SIGNOFF=$(TRX_POWER160_RUN)

@@ -27,8 +27,11 @@ def power(report):
     return figures["power_mw"]
 
 
-# The partitions' rows in the top's instance power
-def counted(report):
+# What the top counted for each partition: its total less every other
+# instance. A partition counted from its own full run has its power in its
+# row, while one given as macro_mw has an empty row and the figure added to
+# the total, so the difference holds both.
+def counted(report, total):
     table = Path(report).parent / "power" / "instances.tsv"
     if not table.is_file():
         fail(f"no instance power beside {report}")
@@ -37,7 +40,8 @@ def counted(report):
     missing = [part for part in PARTS if part not in rows]
     if missing:
         fail(f"{', '.join(missing)} not in {table}")
-    return [rows[part] for part in PARTS]
+    others = sum(power for instance, power in rows.items() if instance not in PARTS)
+    return (total - others) / len(PARTS)
 
 
 def main():
@@ -51,12 +55,11 @@ def main():
     for mode, trx, top in (("func", args.trx, args.itacare), ("func160", args.trx160, args.itacare160)):
         partition = power(trx)
         total = power(top)
-        parts = counted(top)
-        spread = max(abs(part - partition) for part in parts)
+        each = counted(top, total)
         print(f"POWER {mode:8s} trx {partition:7.2f} mW  itacare {total:7.2f} mW  "
-              f"partitions counted at {min(parts):.2f} to {max(parts):.2f} mW")
-        if spread > 0.01 * partition:
-            fail(f"{mode}: the top counts a partition at {spread:.2f} mW from the partition's own run")
+              f"partitions counted at {each:.2f} mW each")
+        if abs(each - partition) > 0.01 * partition:
+            fail(f"{mode}: the top counts a partition at {each:.2f} mW against {partition:.2f} mW from its own run")
 
 
 if __name__ == "__main__":
