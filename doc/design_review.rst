@@ -125,8 +125,8 @@ layout run that covers it. A finding marked open has no passing run yet.
          pitch, and both columns touch their margins, so             southwest region; regions, spares and supply sources  seen to fail on release 2.0's die); drop
          moving a column 11.44 um up to the next pitch               derived again (specification, section 5.2)            checks of run 18
          breaks a margin
-   S4    The release run did not fit a session: run 17     Medium    ``make signoff`` runs independent steps side by side  Run 18 reaching its summary, with the       losed
-         stopped after the top's verdict, before the                 with pinned threads and records each step's time      c step times in its record
+   S4    The release run did not fit a session: run 17     Medium    ``make signoff`` runs independent steps side by side  Run 18 (part c) reaching its summary,       closed
+         stopped after the top's verdict, before the                 with pinned threads and records each step's time      with step times in its record
          four-state check, the flat drop and the views
    ====  ================================================  ========  ====================================================  ==========================================  ======
 
