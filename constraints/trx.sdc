@@ -37,10 +37,11 @@ set core [at_mean_arrival clk_core]
 # Each grade splits its period with the top. At 6.25 ns the register read
 # data leaves the partition straight from registers and the top gives it
 # most of the period for its bus stage, while the reset and the strap fan
-# out over the whole partition, which takes most of theirs. An unknown
-# period stops here.
+# out over the whole partition, which takes most of theirs. The layout is
+# timed at 6.25 ns alone, so at 7.142 ns the reset and strap keep those
+# 3.85 ns and the 0.25 ns setup target on top. An unknown period stops here.
 set budget [dict get {
-    7.142 {afe 3.2 nibble 3.5 reg_in 3.5 reg_out 3.5 ted 3.5 bist 3.5 static 3.5 scan 3.5}
+    7.142 {afe 3.2 nibble 3.5 reg_in 3.5 reg_out 3.5 ted 3.5 bist 3.5 static 3.0 scan 3.5}
     6.250 {afe 3.2 nibble 3.1 reg_in 3.1 reg_out 4.8 ted 3.1 bist 3.1 static 2.4 scan 3.1}
 } $core_period]
 

@@ -51,6 +51,14 @@ output_ns = [0.0, 3.2]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
+# The reset and the strap keep the time that the partition takes at 6.25 ns.
+[[timing.port]]
+name      = ["rst_core_n", "cfg_customer"]
+modes     = ["func"]
+input_ns  = [0.0, 3.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
 # Ports that meet the top's registers split the period with them.
 [[timing.port]]
 name      = ["*"]
