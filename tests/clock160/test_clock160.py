@@ -20,6 +20,7 @@ def load(name, file_name):
 # Loaded under their own names, since other test folders hold a run.py too
 bench = load("clock160_run", "run.py")
 loop = load("clock160_loop", "loop160.py")
+coefficients = load("clock160_coef", "coef160.py")
 
 
 def test_loop_tracks_and_holds_at_160_mhz(tmp_path):
@@ -49,3 +50,10 @@ def test_top_coefficient_access_at_160_mhz():
 
 def test_top_with_140_mhz_timing_fails_at_160_mhz():
     assert bench.main(["--test", "workload", "--no-loop-timing"]) == 1
+
+
+# Host coefficient reads and writes placed at set cycles of the symbol
+# schedule. Its own bench counts each access where it reaches the partition
+# and calibrates every host phase, so no phase is chosen for it.
+def test_coefficient_access_against_symbol_work_at_160_mhz():
+    assert coefficients.main([]) == 0
