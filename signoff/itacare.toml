@@ -163,9 +163,9 @@ reason = "lock-up latches between scan chain segments of different clock trees, 
 
 [[allow]]
 what   = "unread_input"
-names  = ["host_wdata[22]", "host_wdata[23]", "host_wdata[24]", "host_wdata[25]", "host_wdata[26]",
-          "host_wdata[27]", "host_wdata[28]", "host_wdata[29]", "host_wdata[30]", "host_wdata[31]"]
-reason = "no register has a writable field above bit 21 (the loop limit in LOOP_GAIN), so write data bits 31 to 22 reach nothing"
+names  = ["host_wdata[25]", "host_wdata[26]", "host_wdata[27]", "host_wdata[28]", "host_wdata[29]",
+          "host_wdata[30]", "host_wdata[31]"]
+reason = "no register has a writable field above bit 24 (usable_cycles in LOOP_TIMING), so write data bits 31 to 25 reach nothing"
 
 # -----------------------------------------------------------------------------
 # Power
