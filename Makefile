@@ -579,6 +579,19 @@ worst-paths:
 	mkdir -p build/checks
 	python3 scripts/worst_paths.py build/signoff/trx build/signoff/itacare | tee build/checks/worst_paths.txt
 
+# Resolution constant and window of the synchronizer flop, simulated on the
+# kit's cell netlist and models at the slow and typical corners, and the MTBF
+# of every synchronizer at both core clocks with the cells that the routed top
+# has between its stages. It takes about four minutes of circuit simulation,
+# so it stays out of the landing checks.
+SYNC_NETLIST ?= $(call results,itacare)/6_final.v
+
+.PHONY: sync-mtbf
+sync-mtbf:
+	mkdir -p build/checks
+	python3 scripts/sync_mtbf.py --typical --build build/sync_mtbf --jobs $(THREADS) --netlist $(SYNC_NETLIST) \
+	    | tee build/checks/sync_mtbf.txt; exit $${PIPESTATUS[0]}
+
 # Static IR drop of the whole chip's merged grid: the top's routed cells and
 # straps with the routed partition's in each of its four places, the workload's
 # powers of both levels, fed from the top's taps only.
