@@ -11,7 +11,8 @@ Itacare-SRU DSP Core: Design Specification
 
 Itacare-SRU is the DSP core of a two-pair SHDSL regenerator. It sits mid-span
 and regenerates up to 5,696 kb/s of payload per pair in both directions, on
-TC-PAM32 at 1,426 kbaud. It is built in IHP SG13G2 for a 140 MHz core clock.
+TC-PAM32 at 1,426 kbaud. It is built in IHP SG13G2 for a 140 MHz core clock,
+and from release 3.0 one layout serves a 160 MHz grade as well (section 11).
 
 The design has two levels. The transceiver partition ``trx`` is hardened once
 and placed four times: as the network side and the customer side of pair 0
@@ -1495,3 +1496,453 @@ and 18). The partition's are unchanged.
    Flat drop at 1.25 times     0.61%               0.60% and 0.61%
    Spare area, worst distance  2.16%, 123.4 um     2.11%, 126.6 um
    ==========================  ==================  ==================
+
+11. Release 3.0
+===============
+
+11.1 Reason
+-----------
+
+Some line cards derive the core clock from a synthesizer plan that gives
+160 MHz. Release 3.0 is a speed grade of release 2.0.1 for them. One GDS
+serves both grades, with the outline, pins, power grid and function of
+release 2.0.1, so that it drops into the same place in a chip. The locked
+limits and testbench state the 140 MHz specification and bind the mode
+``func`` as before. The 160 MHz grade is the project's own mode ``func160``
+at both levels.
+
+11.2 Modes and Constraints
+--------------------------
+
+``func`` stays the first mode, so the workload's power and the static drop
+of the main sign-off runs stay at 140 MHz. ``func160`` follows it. Its
+constraints are those of ``func`` with ``CORE_PERIOD`` set to 6.250 ns, so
+the uncertainty (0.2 ns setup, 0.05 ns hold), the 5% derate, the corners and
+the top's port budgets in nanoseconds are the same: AFE ports 2.9 ns in and
+out, phase command 3.2 ns, register port 20 ns on the 25 MHz host clock,
+drivers and loads as in ``func``. ``shift`` and ``capture`` are unchanged.
+
+Synthesis and layout are timed at 6.25 ns alone. The partition's port
+budgets are split again for that period, and the 140 MHz split of the reset
+and the strap is set so that the partition keeps the time it takes at
+6.25 ns with the 0.25 ns setup target on top. The table gives the top's
+share of the period at each grade. The partition has the rest.
+
+.. table::
+
+   ==================================  ==========  ==========
+   Partition ports                     7.142 ns    6.250 ns
+   ==================================  ==========  ==========
+   AFE (``afe_*``)                     3.2         3.2
+   Register read data and acknowledge  3.5         4.8
+   Reset and strap (``rst_core_n``,    3.0         2.4
+   ``cfg_customer``)
+   Every other port                    3.5         3.1
+   ==================================  ==========  ==========
+
+The crossing bounds are set again from their schemes. A path that the core
+clock takes (host to core, and the resets, which reach only their
+synchronizers) is bounded by one core period, 6.25 ns at 160 MHz. A path
+that the host clock takes, and the scan ports, keep the 7.0 ns of the
+140 MHz grade, since the host clock is the same in both grades.
+
+The sign-off command judges ``func160`` in its slack, clock and constraint
+checks as it judges the other modes, and ``make flat-timing`` times it at
+the slow and fast corners across both levels.
+
+11.3 Function at 160 MHz
+------------------------
+
+The symbol work counts in cycles from each strobe and is the same at both
+clocks. At 160 MHz a symbol period is 112.2 cycles, the timing loop's phase
+step moves a strobe by up to 1.75 cycles, and a host clock is 6.4 core
+cycles. Two constants of the timing loop stand for times: the local tick of
+holdover, every 98 cycles, and the 200 cycles for which a pair counts as
+usable. At 160 MHz they would make a held frequency run 14.5% fast and
+drop a pair after one missed strobe. Both are fields of the top register
+LOOP_TIMING at 0x007, whose reset values keep release 2.0.1's behaviour.
+A 160 MHz line card writes 0x00E40070, as the interface specification,
+section 3.5, derives. The function, the cycle table, the ports and every
+other register are those of release 2.0.1, so ``symbol_cycles`` stays 95
+and ``loop_latency_cycles`` 16. Section 11.5 lists every other constant in
+cycles with its meaning at both clocks, and none of them needs a register.
+
+The 160 MHz clock-plan test (``tests/clock160``) runs the top's RTL on a
+6.25 ns core clock with strobes 112.2 cycles apart and LOOP_TIMING written.
+Its runs and checks are given in the table below.
+
+.. table::
+
+   =================================  ============================================================
+   Run                                Checks
+   =================================  ============================================================
+   Workload, BIST, core reset         The locked testbench's runs, with the clear pass and BIST;
+                                      it prints ``symbol_cycles`` 95, ``loop_latency_cycles`` 16
+                                      and ``payload_kbps`` 5,696
+   Timing loop in closed loop         The loop's RTL against the model at +100 and -100 ppm,
+                                      with holdover keeping the held frequency, one withheld
+                                      strobe keeping its pair usable and a missed symbol, each
+                                      checked in time
+   Coefficient access                 528 host reads and writes at set cycles of the schedule
+                                      on all four partitions, from five host phases, each
+                                      checked against the model for its value and its host
+                                      slot, with the handshake bounded
+   The same with 140 MHz timing       The workload and the loop fail on LOOP_TIMING's reset
+                                      values, as they must
+   =================================  ============================================================
+
+The locked testbench's own coefficient-access run fails at 6.25 ns and
+stays in the test as an expected failure. It chooses a host edge 1.5 to
+4.5 ns after a core edge, so that a request crosses in the same core cycle
+on every trial, and at 6.25 ns two host phases fall in that window and
+cross one core cycle apart. It fails the same way on release 2.0.1's RTL.
+The coefficient-access run above replaces its check at 160 MHz.
+
+11.4 Where the Time Goes
+------------------------
+
+At 6.25 ns every path loses 0.892 ns against 7.142 ns. The SRAMs bound the
+period. Their clock-to-output at the slow corner is about 5.3 ns (256x32)
+and 5.1 ns (256x16) into one register's load, so after the 5% late derate
+and 0.2 ns of uncertainty a read-data register at the macro's output pins
+keeps about 0.45 ns and 0.65 ns for its wire, its setup and the clock skew
+between the macro and itself. No logic stands between an SRAM output and
+its register.
+
+Before any timing change, release 2.0.1's layouts were timed at 6.25 ns
+and their failing setup endpoints grouped by cause (run 20). The table
+gives the groups with their worst slack after routing, at the slow corner
+with the flow's extraction. At placement the partition had 26 failing
+endpoints (25 SRAM reads, worst -0.037 ns, and one multiplier) and the top
+none.
+
+.. table::
+
+   ==============  ==========  ===================  ==========  ===================
+   Cause           Partition   Worst (ns), example  Top         Worst (ns), example
+   ==============  ==========  ===================  ==========  ===================
+   Multiplier      92          -0.496, echo update  0           --
+                               product
+   SRAM read       115         -0.232, BIST row of  9           -0.201, jitter
+                               the feedback                     buffer 3
+                               coefficients
+   Control fanout  46          -0.194, decoder      0           --
+                               metrics
+   Timing loop     0           --                   1           -0.065, loop phase
+   SRAM input      0           --                   0           --
+   Partition port  0           --                   0           --
+   Crossing        0           --                   0           --
+   ==============  ==========  ===================  ==========  ===================
+
+The logic fits the period at placement. The loss after it comes from the
+flow's steps, which aimed at 7.142 ns: the recovery step resized cells
+down to about 0.55 ns of slack at 7.142 ns, which is -0.34 ns at 6.25 ns,
+and the repairs after the clock tree and after routing stopped at the same
+period. The measures are taken in order, and each is judged at placement
+and after the clock tree at 6.25 ns. The table gives each measure's
+estimated gain.
+
+.. table::
+
+   ==  ===============================================  ==============================
+   #   Measure                                          Estimated gain
+   ==  ===============================================  ==============================
+   1   RTL restructuring inside the cycle: an operand   0.2 to 0.4 ns on the
+       select registered a cycle earlier, high-fanout   multiplier group
+       control registers duplicated at their loads, a
+       multiply and its accumulate balanced across
+       their register boundary
+   2   SRAM stages: read-data registers at the macros'  0.1 to 0.25 ns on SRAM reads
+       output pins, the macro clock early against them
+   3   Clock trees: skew and useful skew from the       Up to 0.1 ns
+       160 MHz paths, hold in ``func`` and ``shift``
+   4   The top: timing loop and partition ports         The loop's -0.065 ns and the
+       budgeted again for 6.25 ns                       partition ports
+   5   Repair and recovery at 6.25 ns, down to the      Up to 0.89 ns where recovery
+       recovery floor of release 2.0                    had resized, at least the
+                                                        0.34 ns that it gave away
+   ==  ===============================================  ==============================
+
+Measures 4 and 5 were made. Synthesis, placement, the clock tree, repair
+and recovery are all timed at 6.25 ns (``CORE_PERIOD`` of the flow), with
+the partition's core held at release 2.0.1's 231 rows of 3,433 sites. Both
+levels then had no failing endpoint at placement or after routing (run 20),
+so measures 1 to 3 were not made, and their gains remain estimates.
+
+11.5 Constants in Cycles
+------------------------
+
+The symbol work is counted in core cycles from each strobe, and most other
+counts in the design are in symbols, nibbles or words, which do not depend
+on the core clock. A symbol period is 701.3 ns at 1,426 kbaud, or 98.18 core
+cycles at 140 MHz (7.142 ns) and 112.2 core cycles at 160 MHz (6.250 ns).
+The host clock is 25 MHz (40 ns) in both grades, which is 5.6 and 6.4 core
+cycles. A constant in cycles depends on the clock when the time that it
+stands for changes with the period.
+
+Only the two fields of LOOP_TIMING fail in their job at 160 MHz with their
+140 MHz values. A 160 MHz line card writes them as the interface
+specification, section 3.5, gives. Every other constant does its job at
+both clocks, and none needs a register of its own.
+
+The constants below stand for a time or a length in cycles. The last column
+says whether the time changes with the clock and whether the constant still
+does its job at 160 MHz.
+
+.. table::
+
+   ======================  =====================  ======  ==========================  ===============  ===============  =========================
+   Unit                    Constant               Cycles  Function                    140 MHz          160 MHz          At 160 MHz
+   ======================  =====================  ======  ==========================  ===============  ===============  =========================
+   ``timing_loop``         ``tick_cycles``        98      Local tick in holdover,     699.9 ns,        612.5 ns,        Depends, fails: held
+                           (LOOP_TIMING[7:0])             once a symbol period        0.998 symbol     0.873 symbol     frequency 14.5% fast.
+                                                                                                                        Written as 112
+                                                                                                                        (700.0 ns)
+   ``timing_loop``         ``usable_cycles``      200     Window in which a pair      1,428 ns,        1,250 ns,        Depends, fails: a pair
+                           (LOOP_TIMING[24:16])           counts as usable, one       2.04 symbols     1.78 symbols     drops after one missed
+                                                          missed strobe                                                 strobe. Written as 228
+                                                                                                                        (1,425 ns)
+   ``timing_loop``         ``since_update``       255     Saturation of the count     1.82 us          1.59 us          Depends, holds: above
+                           saturation                     since the last update                                         the largest tick (112)
+   ``timing_loop``         ``age_n0``,            511     Largest window that the     3.65 us          3.19 us          Depends, holds: 228 fits
+                           ``age_n1`` (9 bits)            age counters hold
+   ``symbol_sequencer``    ``count``              255     Cycles from the strobe to   1.82 us          1.59 us          Depends, holds: above the
+                           saturation                     the end of the work                                           longest strobe interval
+                                                          (``SYMBOL_CYCLES``)                                           (114 cycles)
+   ``symbol_sequencer``,   ``clear_addr``         256     Clear pass, one SRAM word   1.83 us,         1.60 us,         Depends, holds: no time
+   ``jitter_buffer``       to 0xFF                        a cycle                     2.61 symbols     2.28 symbols     is required
+   ``tx_shaping_filter``   ``tap`` 0 to 7 and     12      Next transmit sample        85.7 ns          75.0 ns          Depends, holds: AFE
+                           pipeline                       ready after a request,                                        requests come 24.5
+                                                          so requests at least 12                                       (140 MHz) and 28.05
+                                                          apart                                                         (160 MHz) cycles apart
+   ``trx_mbist``           ENTER and LEAVE        2, 4    Waits around each change    14.3, 28.6 ns    12.5, 25.0 ns    Independent: the macro
+                           waits                          of BIST_EN                                                    rule is one quiet cycle,
+                                                                                                                        not a time
+   ``mbist_ctrl``          ``QUIET_CYCLES``,      3, 4,   Waits around BIST_EN and    21.4, 28.6,      18.8, 25.0,      Independent: cycle rule
+                           LEAVE and CLEAR        3       for the returned clear      21.4 ns          18.8 ns          and register round trip
+                           waits                          flags
+   ``trx_mbist``,          March C- on both       5,400   One BIST run with its       38.6 us,         33.8 us,         Depends, holds: no time
+   ``mbist_ctrl``          ports and the clear    about   waits and clear pass        55 symbols       48 symbols       is required
+   ``sync_cell``           ``stage1``,            2       Core reset release and      14.3 ns          12.5 ns          Depends, holds: the
+   (core clock)            ``stage2``                     request crossing                                              resolution time is given
+                                                                                                                        under Synchronizer MTBF
+   ``sync_cell``           ``stage1``,            2       Host reset release and      80 ns            80 ns            Independent of the core
+   (host clock)            ``stage2``             (host)  acknowledge crossing                                          clock
+   ======================  =====================  ======  ==========================  ===============  ===============  =========================
+
+The positions of the symbol schedule count from the strobe and are the same
+at both clocks (section 3.11). Their margins against the strobe interval
+grow at 160 MHz, as the table below gives. The strobe interval is at least
+the symbol period less one phase step at its limit of 32 command steps,
+which moves a strobe by 1.53 cycles at 140 MHz and 1.75 cycles at 160 MHz.
+
+.. table::
+
+   ==========================================  ============  =============  =============
+   Schedule position                           Cycles        140 MHz        160 MHz
+   ==========================================  ============  =============  =============
+   Work of a symbol (``symbol_cycles``)        95, within    678 ns         594 ns
+                                               96
+   Shortest strobe interval                    96.6, 110.4   690 ns         690 ns
+   Host slot, nominal and shortest             From 95       3.2, 1.6       17.2, 15.4
+                                                             cycles         cycles
+   Nibble request, nibble presented, taken     0, 3, 4       0, 21, 29 ns   0, 19, 25 ns
+   Receive result, ``ted_*`` port register     6, 8          43, 57 ns      38, 50 ns
+   Decoder ``rx_bits_valid``                   59            421 ns         369 ns
+   Echo, precoder and DFE passes               1 to 94       7 to 671 ns    6 to 588 ns
+   Loop delay, measured and budget             16, 30        114, 214 ns    100, 188 ns
+   Partition ``reg_ack`` after ``reg_req``     2 or more     14.3 ns        12.5 ns
+   Loop and buffer copies after a write        2             14.3 ns        12.5 ns
+   ==========================================  ============  =============  =============
+
+The payload word that the frame regenerator fetches one symbol ahead of its
+first nibble returns within a few cycles, so it has the whole symbol of
+margin at both clocks. The phase step limit, the loop gains and the
+frequency term count in command steps, 1/4,096 of a symbol period, and in
+updates, one a strobe, so the loop's figures in section 4.1 hold at both
+clocks in time. A tick of 112 cycles is 0.18% shorter than the symbol period
+at 160 MHz, as 98 cycles is at 140 MHz.
+
+The counts below are in symbols, nibbles, words or events. They do not
+depend on the core clock.
+
+.. table::
+
+   ======================  ==============================  =========  ==============================
+   Unit                    Constant                        Value      Time at 1,426 kbaud
+   ======================  ==============================  =========  ==============================
+   ``echo_canceller``      ``TAPS``                        90         63.1 us of echo span
+   ``ffe``                 ``TAPS``                        16         11.2 us
+   ``feedback_filter``     ``FBF_TAPS``                    80         56.1 us
+   ``trellis_decoder``     ``DEPTH``, first nibble after   32         22.4 us
+                           32 symbols
+   ``rx_front``            ``error_level`` step ``>>> 6``  64         44.9 us averaging time
+   ``tx_symbol_queue``     Entries                         4          2.8 us
+   ``trx_regs``            ``symbol_count`` wraps          65,536     45.96 ms
+   ``frame_regen``         ``FRAME_LAST`` + 1 nibbles      2,852      2 ms frame
+   ``frame_regen``         Sync loss after missed sync     2 frames   4 ms
+                           words
+   ``frame_regen``         ``CANDIDATES``                  16         Candidates at a time in the
+                                                                      hunt
+   ``jitter_buffer``       Depth, words of four nibbles    256        718 us
+   ``jitter_buffer``       ``jb_start`` reset              128 words  359 us
+   ``trx_regs``,           Overrun, CRC error, sync loss,  255 or     Saturating event counts
+   ``frame_regen``,        overflow and underflow counts   65,535
+   ``jitter_buffer``
+   ======================  ==============================  =========  ==============================
+
+The transmit request times of the testbench (cycles 20, 44, 68 and 92 after
+each strobe) stand for an AFE at 140 MHz and are not part of the design.
+The AFE at 160 MHz requests samples 28.05 cycles apart, which the shaping
+filter takes as at 140 MHz.
+
+11.6 Synchronizer MTBF
+----------------------
+
+Five two-stage synchronizers (``sync_cell``) carry every asynchronous event
+into its clock domain. The register port crosses with one request and one
+acknowledge, and the multi-bit command and read data are held stable while
+they are taken, so they need no synchronizer. Each reset is released through
+its own synchronizer with the data input tied high, so only the release of
+the first stage can meet the clock.
+
+.. table::
+
+   ==========================  ============  ========================  =================
+   Synchronizer                Clock         Asynchronous input        Events
+   ==========================  ============  ========================  =================
+   ``u_host.u_sync_req``       ``clk_core``  ``req_cross``             8.33 MHz at most
+   ``u_host.u_sync_ack``       ``clk_host``  ``ack_cross``             8.33 MHz at most
+   ``u_test.u_rst_sw.u_sync``  ``clk_core``  ``rst_core_n`` release    1 a second
+   ``u_rst_ne.u_sync``         ``clk_core``  ``rst_core_n`` release    1 a second
+   ``u_test.u_sync_host``      ``clk_host``  ``rst_host_n`` release    1 a second
+   ==========================  ============  ========================  =================
+
+A register access toggles ``req_cross`` and ``ack_cross`` twice each. Each
+toggle of ``req_cross`` waits until the last toggle of ``ack_cross`` has
+passed the host's synchronizer and one more register, so an access takes at
+least six host cycles (240 ns) at either core clock, which bounds both
+inputs at 8.33 MHz. Reset releases are counted at one a second, far above
+any use of a line card.
+
+Synthesis maps each stage to ``sg13g2_dfrbpq_1`` (``sg13g2_dfrbp_2`` is not
+used), and the scan swap replaces it by its scan twin, so every stage of the
+final netlists is ``sg13g2_sdfrbpq_1``. Hold repair places buffers or delay
+cells between the two stages, and they differ from one layout to the next.
+Release 2.0.1's routed top had a ``sg13g2_dlygate4sd2_1`` in
+``u_host.u_sync_ack`` and a ``sg13g2_dlygate4sd1_1`` in the other four, and
+release 3.0's differs in three of the five. The cells are therefore read
+from the routed netlist of the layout in question.
+
+The flop was characterized with ngspice on the PDK's cell netlist and PSP
+models at the slow corner of the flow's Liberty (``slow_1p08V_125C``: 1.08 V,
+125 C, ``mos_ss``) and at the typical corner (``typ_1p20V_25C``: 1.20 V,
+25 C, ``mos_tt``) for reference. Clock and data edges have 0.15 ns slews
+(20 to 80%), ``SCE`` is low, and ``Q`` drives the input of a
+``sg13g2_dlygate4sd1_1``. The data edge, or the release of ``RESET_B`` with
+``D`` high, is moved against the clock edge and split until the point where
+the flop stops taking it is known within 1e-19 s. The clock-to-Q is then
+measured with the edge 1e-13 to 1e-17 s ahead of that point, in half-decade
+steps, and fitted as ``t = k - tau * ln(d)``. The fit is accepted only when
+the slopes of its outer and inner halves agree within 2% and R2 is at least
+0.9999, which holds on the logarithmic part of the curve alone. The window
+``T0`` follows as ``2 * exp((k - tcq) / tau)``, where ``tcq`` is the nominal
+clock-to-Q, and the factor two takes an equal window on the late side of the
+balance point. The figures below, and all figures that follow, come from
+one run of ``make sync-mtbf THREADS=4`` with ``SYNC_NETLIST`` set to the
+routed top of release 3.0's layouts of run 21 (355 circuit simulations and
+the timing analysis, 5 min 4 s on four threads).
+
+.. table::
+
+   =======  =====================  ========  =============  ========  ==========
+   Corner   Edge                   tau (ps)  T0 (ps)        tcq (ns)  R2
+   =======  =====================  ========  =============  ========  ==========
+   Slow     ``D`` rising           105.8     40.0           0.322     0.99999
+   Slow     ``D`` falling          105.0     64.7           0.296     1.00000
+   Slow     ``RESET_B`` release    105.8     40.0           0.322     0.99999
+   Typical  ``D`` rising           56.9      21.7           0.216     0.99998
+   Typical  ``D`` falling          56.4      37.2           0.206     0.99999
+   =======  =====================  ========  =============  ========  ==========
+
+The release of ``RESET_B`` reaches the same node of the master latch as a
+rising data edge, so its curve is that of the rising edge, shifted by the
+recovery time. For the data synchronizers the larger tau and the mean of the
+rising and falling windows (52.3 ps) are used, and for the reset
+synchronizers the release's own figures.
+
+The resolution time is the clock period less the first stage's clock-to-Q,
+the delay of the cells between the stages, the setup time of the second
+stage and the setup uncertainty of 0.2 ns. ``make sync-mtbf`` finds both
+stages in the routed netlist by instance name (``u_host.u_sync_req.stage1$_DFF_PN0_``
+and its ``stage2`` twin, cell ``sg13g2_sdfrbpq_1``). It then walks back from
+the second stage's ``D`` through cells with one input and one output until it
+reaches the first stage's ``Q``. It fails when a stage is missing, when a
+net on the way has no single driver, or when any other cell drives it. Static
+timing analysis (OpenSTA) on the same netlist, with the slow Liberty of the
+flow and the extracted parasitics, then times ``Q`` to ``D`` for a rising and
+a falling ``Q``. The larger delay is used, and its path must run through the
+cells that were traced. These delays include the wire delay. The analysis
+has no constraints, so every clock pin sees the slew of its own clock buffer.
+
+The routed ``Q`` net loads the first stage more than the simulation did. Its
+extracted load is taken from the same analysis, and the Liberty's clock-to-Q
+at that load, less the one at the simulated load (0.0014 pF), is added to
+the simulated clock-to-Q. The slow Liberty gives a setup of 0.341 ns on ``D``
+of ``sg13g2_sdfrbpq_1`` at 0.15 ns slews.
+
+The chains below were found in the routed top of run 21, built from
+commit ``b081f3b``, with the flow's extracted parasitics beside its
+netlist.
+
+.. table::
+
+   ==========================  =============================  =========  ===========  ========
+   Synchronizer                Cells between the stages       ``Q``      Added        Chain
+                                                              load (pF)  clock-to-Q   (ns)
+                                                                         (ns)
+   ==========================  =============================  =========  ===========  ========
+   ``u_host.u_sync_req``       ``hold5354``                   0.0116     0.049        0.402
+                               (``sg13g2_dlygate4sd2_1``)
+   ``u_host.u_sync_ack``       ``hold6038``                   0.0129     0.055        0.303
+                               (``sg13g2_dlygate4sd1_1``)
+   ``u_test.u_rst_sw.u_sync``  ``hold6842``                   0.0208     0.094        0.263
+                               (``sg13g2_buf_1``)
+   ``u_rst_ne.u_sync``         ``hold5667``                   0.0054     0.019        0.270
+                               (``sg13g2_dlygate4sd1_1``)
+   ``u_test.u_sync_host``      ``hold5807``                   0.0026     0.006        0.271
+                               (``sg13g2_dlygate4sd1_1``)
+   ==========================  =============================  =========  ===========  ========
+
+Each synchronizer has exactly one cell between its stages in this layout.
+The MTBF is ``exp(tr / tau) / (T0 * fc * fd)``, with ``fc`` the clock
+frequency and ``fd`` the rate of events. The table gives the resolution time
+``tr`` and the MTBF at the slow corner for both grades, from the same run.
+
+.. table::
+
+   ==========================  ==========  =========  =============  =========  =============
+   Synchronizer                Events      tr 140     MTBF 140 MHz   tr 160     MTBF 160 MHz
+                                           MHz (ns)   (years)        MHz (ns)   (years)
+   ==========================  ==========  =========  =============  =========  =============
+   ``u_host.u_sync_req``       8.33 MHz    5.828      4.3e11         4.936      8.2e7
+   ``u_host.u_sync_ack``       8.33 MHz    38.779     4e147          38.779     4e147
+   ``u_test.u_rst_sw.u_sync``  1 Hz        5.923      1.1e19         5.031      2.2e15
+   ``u_rst_ne.u_sync``         1 Hz        5.989      2.1e19         5.097      4.1e15
+   ``u_test.u_sync_host``      1 Hz        38.860     9e154          38.860     9e154
+   ==========================  ==========  =========  =============  =========  =============
+
+The 0.892 ns that the 160 MHz grade takes from each core synchronizer cuts
+its MTBF by a factor of about 5,200, since tau is 106 ps at the slow corner.
+The request synchronizer is the weakest and keeps 8.2e7 years. It would fall
+to 1,000 years only at a resolution time of 3.74 ns, so up to 1.2 ns more
+delay between its stages can be taken. The host-clock synchronizers are the
+same in both grades.
+
+The figures assume equal windows on both sides of the balance point. Clock
+skew between the two stages is left out. Both stages of every synchronizer
+are on the same clock leaf net in this netlist, but the wire to each clock
+pin was not timed. No OCV derate was applied to the chain, and the setup is
+taken at 0.15 ns slews rather than at the slew that reaches ``D``. The
+chains hold for this layout alone, and release 2.0.1's routed top was not
+run again. Local variation and the fast corner were not simulated.
