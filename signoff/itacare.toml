@@ -250,7 +250,7 @@ says    = "FLATDROP FAIL"
 # A core clock period cut short makes the flat timing run fail on its slack
 [[fault]]
 name    = "flat_timing_period_cut"
-build   = "sed -i 's/-period  7.142/-period  5.000/' constraints/itacare.sdc"
+build   = "sed -i 's/-period [$]core_period/-period 5.000/' constraints/itacare.sdc"
 command = "make flat-timing"
 says    = "FLAT FAIL negative slack"
 needs   = ["build/flow/trx/results/ihp-sg13g2/trx/base/6_final.spef", "build/flow/trx/results/ihp-sg13g2/trx/base/6_final.v",
