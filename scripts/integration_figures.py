@@ -17,9 +17,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_floorplan  # noqa: E402
 import supply_sources  # noqa: E402
 
-MODES = ["func", "shift", "capture"]
+MODES = ["func", "func160", "shift", "capture"]
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
-PARTITION_MODE = {"func": "func", "shift": "shift", "capture": "func"}
+PARTITION_MODE = {"func": "func", "func160": "func160", "shift": "shift", "capture": "func"}
 PARTITIONS = ["u_trx_n0", "u_trx_n1", "u_trx_c0", "u_trx_c1"]
 SUPPLY_VOLTS = 1.2
 SESSION_TOLERANCE_NS = 0.01
