@@ -114,12 +114,12 @@ layout run that covers it. A finding marked open has no passing run yet.
    P5    Sizing the tree to the setup budget while         Medium    Skew targets from hold in functional mode at the      Sign-off slack in ``func`` and ``shift``    closed
          counting on it to remove hold buffers; new gates            fast corner and in shift mode; a tree change is       at the fast corner at both levels; flat
          make subtrees that the chains cross at 25 MHz               judged by clock and hold-buffer power together        timing
-   S1    A top power run at 160 MHz would count its        High      The partition's 160 MHz power run comes first, and    The 160 MHz power and drop steps of ``make  open
-         partitions at their 140 MHz power, about 12%                the top's counts each partition at that figure; the   signoff`` (not built yet)
-         low, and the flat drop with them                            flat drop is fed with both levels' 160 MHz power
-   S2    Holdover's 98-cycle tick and the 200-cycle        Medium    Both become fields of a new register                  A test at the 160 MHz clock plan (not       open
-         usable window are times written in 140 MHz                  ``LOOP_TIMING``, reset to today's values              built yet); the locked bench on the reset
-         cycles: at 160 MHz the held frequency runs 14.5%                                                                  values
+   S1    A top power run at 160 MHz would count its        High      The partition's 160 MHz power run comes first, and    The 160 MHz power and drop steps of ``make  closed
+         partitions at their 140 MHz power, about 12%                the top's counts each partition at that figure; the   signoff`` and the summary's check of the
+         low, and the flat drop with them                            flat drop is fed with both levels' 160 MHz power      partition figure that the top counted
+   S2    Holdover's 98-cycle tick and the 200-cycle        Medium    Both become fields of a new register                  ``tests/clock160`` and                      closed
+         usable window are times written in 140 MHz                  ``LOOP_TIMING``, reset to today's values              ``tests/loop_timing``; the locked bench on
+         cycles: at 160 MHz the held frequency runs 14.5%                                                                  the reset values at both levels
          fast and one missed strobe drops a pair
    S3    At 3:2 the columns stand 91.70 um off the lane    Medium    The west column moves 91.56 um south, taken from the  Floorplan check (3:2 within the row grid,   closed
          pitch, and both columns touch their margins, so             southwest region; regions, spares and supply sources  seen to fail on release 2.0's die); drop
@@ -140,8 +140,8 @@ unit test ``tests/eco_flag`` of the same commit. E3 stayed open in release
 1.1, its shortfall listed in ``signoff/pending`` of that commit; release 2.0
 places a new spare grid, so the finding no longer applies at the head.
 Findings P1 to P5 rest on runs 15 to 17 of release 2.0, and S3 and S4 on
-run 18 of release 2.0.1. S1 and S2 concern the 160 MHz grade, which is not
-built yet, and stay open.
+run 18 of release 2.0.1. S1 and S2, which concern the 160 MHz grade, rest
+on run 21 of release 3.0 and on the tests named below.
 
 .. table::
 
@@ -253,6 +253,21 @@ built yet, and stay open.
    S4       Run 18 (part c) reached its summary in 125 minutes with every
             step passed; its record gives each step's start and time. The
             views were built and read back on the same build (VIEWS PASS)
+   S1       Run 21: the partition's power run in ``func160`` gave 27.66 mW,
+            and the top's, which reads that figure, 114.51 mW, with each
+            partition counted at 27.66 mW. The flat drop fed with both gave
+            0.69% (VDD) and 0.68% (VSS) at 1.25 times. The first trial (run
+            21, part a) pointed the top at the partition's power-only report,
+            which the sign-off does not count, and the top came out at
+            3.88 mW; the summary's check fails on that case, as its test
+            shows
+   S2       ``tests/loop_timing``: LOOP_TIMING's fields with eleven planted
+            faults, each seen to fail. ``tests/clock160``: the loop in
+            closed loop at +100 and -100 ppm with holdover and one withheld
+            strobe checked in time, and the top at 6.25 ns with strobes
+            112.2 cycles apart, both failing on the reset values. Run 21:
+            the locked testbench passes on the RTL and the final netlists
+            of both levels, which never write LOOP_TIMING
    =======  ==================================================================
 
 An earlier issue of this table cited a bench of the register port alone
