@@ -13,8 +13,9 @@ Itacare-SRU DSP Core: Integration Notes
 partition ``trx`` inside it. It runs on three clocks, is fed at twelve taps
 on TopMetal2 and is tested through 24 scan chains and a memory BIST behind
 its register port. These notes give what the chip needs from the routed
-layouts of release 2.0.1, signed off at both levels in run 18. Their tables of the layout, clocks, supply, scan chains and spare
-cells are printed by ``make integration-figures``, which reads a build
+layouts of release 3.0 (run 21), which serve a 140 MHz and a 160 MHz grade
+(section 11). Their tables of the layout, clocks, supply, scan chains and
+spare cells are printed by ``make integration-figures``, which reads a build
 folder and the sign-off runs of both levels.
 
 The block is delivered as the views below. ``make views`` builds the top
@@ -25,8 +26,9 @@ model is built in a session with one corner loaded, from the functional
 constraints without their driving cells and with that corner's parasitics
 as the top's sign-off run extracted them, so ``make views`` follows
 ``make signoff``.
-The models cover the functional mode only. For the scan modes the netlist is
-read with its parasitics under the shift or capture constraints.
+The models cover the functional modes, whose arcs are the same at both
+grades. For the scan modes the netlist is read with its parasitics under the
+shift or capture constraints.
 
 The constraints are one self-contained SDC for each mode and corner. Each
 port budget counts from the block's mean clock arrival at its registers, and
@@ -48,7 +50,8 @@ timing model and of the netlist to those of the top's sign-off run.
    Parasitics             ``build/views/itacare_{slow,typ,fast}.spef``    Sign-off extraction of each corner
                           ``build/views/itacare.spef``                    The flow's own extraction
    Constraints            ``build/views/itacare_<mode>_<corner>.sdc``     Self-contained, one for each of func,
-                                                                          shift and capture at each corner
+                                                                          func160, shift and capture at each
+                                                                          corner
    Abstract               ``build/views/itacare.lef``                     Outline, pins, obstructions on every layer
    Timing models          ``build/views/itacare_{slow,typ,fast}.lib``     Functional mode, one corner each, built
                                                                           with that corner's parasitics
@@ -117,7 +120,7 @@ routed DEF. The pin list view gives every pin.
 4.1 Clock Entry
 ---------------
 
-``clk_core`` (140 MHz) enters on the north edge, 52.6 um west of the
+``clk_core`` (140 or 160 MHz) enters on the north edge, 52.6 um west of the
 keep-out, where the synthesizer's output meets it. ``clk_host`` (25 MHz,
 asynchronous to ``clk_core``) and ``clk_scan`` (25 MHz) enter on the south
 edge. In test mode (``test_mode`` = 1) ``clk_scan`` drives both trees
@@ -144,7 +147,7 @@ ports 2.9 ns, phase command 3.2 ns, register port 20 ns) counts from that
 mean, so the budgets hold as specified once the chip's launching and
 capturing registers are balanced to it. The spread is that of the arrivals
 at the registers on port paths, which the chip must allow for as skew. The
-arrivals are those that the sign-off timing runs of run 18 measure for the
+arrivals are those that the sign-off timing runs of run 21 measure for the
 port budgets, with the extracted parasitics and without the 5% OCV derates.
 
 .. table::
@@ -152,14 +155,18 @@ port budgets, with the extracted parasitics and without the 5% OCV derates.
    ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
    Clock         Mode     Corner  Registers  Mean (ns)  Port registers  Earliest (ns)  Latest (ns)  Spread (ns)
    ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
-   ``clk_core``  func     slow    2658       3.199      13              3.126          3.130        0.004
-   ``clk_core``  func     fast    2658       1.401      13              1.374          1.377        0.002
-   ``clk_host``  func     slow    118        1.024      73              1.016          1.024        0.009
-   ``clk_host``  func     fast    118        0.421      73              0.414          0.424        0.011
-   ``clk_scan``  shift    slow    2776       4.954      93              4.858          5.459        0.601
-   ``clk_scan``  shift    fast    2776       2.068      93              2.031          2.289        0.257
-   ``clk_scan``  capture  slow    2776       4.954      93              4.858          5.459        0.601
-   ``clk_scan``  capture  fast    2776       2.068      93              2.031          2.289        0.257
+   ``clk_core``  func     slow    2698       3.192      13              3.121          3.148        0.027
+   ``clk_core``  func     fast    2698       1.406      13              1.386          1.392        0.006
+   ``clk_core``  func160  slow    2698       3.192      13              3.121          3.148        0.027
+   ``clk_core``  func160  fast    2698       1.406      13              1.386          1.392        0.006
+   ``clk_host``  func     slow    124        1.067      76              1.065          1.072        0.007
+   ``clk_host``  func     fast    124        0.446      76              0.441          0.447        0.006
+   ``clk_host``  func160  slow    124        1.067      76              1.065          1.072        0.007
+   ``clk_host``  func160  fast    124        0.446      76              0.441          0.447        0.006
+   ``clk_scan``  shift    slow    2822       4.767      97              4.616          5.504        0.888
+   ``clk_scan``  shift    fast    2822       2.040      97              2.002          2.312        0.311
+   ``clk_scan``  capture  slow    2822       4.767      97              4.616          5.504        0.888
+   ``clk_scan``  capture  fast    2822       2.040      97              2.002          2.312        0.311
    ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
 
 In shift and capture the scan clock reaches the host tree through delay
@@ -181,17 +188,19 @@ timing run.
    =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
    Mode     Corner  Clock pins, earliest (ns)  Clock pins, latest (ns)  Inner mean (ns)  AFE registers  Earliest (ns)  Latest (ns)  Spread (ns)  AFE setup slack (ns)  AFE hold slack (ns)
    =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
-   func     slow    1.968                      2.187                    1.458            70             3.372          3.694        0.321        1.184                 0.632
-   func     fast    0.908                      0.943                    0.600            70             1.487          1.578        0.091        2.870                 0.254
-   shift    slow    3.709                      3.928                    1.458            70             5.113          5.434        0.321        26.741                0.483
-   shift    fast    1.569                      1.603                    0.600            70             2.147          2.238        0.091        28.552                0.198
-   capture  slow    3.709                      3.928                    1.458            70             5.113          5.434        0.321        26.741                0.483
-   capture  fast    1.569                      1.603                    0.600            70             2.147          2.238        0.091        28.552                0.198
+   func     slow    1.892                      2.100                    1.677            70             3.507          3.797        0.290        1.267                 0.518
+   func     fast    0.857                      0.914                    0.714            70             1.536          1.640        0.103        2.898                 0.199
+   func160  slow    1.892                      2.100                    1.677            70             3.507          3.797        0.290        0.375                 0.518
+   func160  fast    0.857                      0.914                    0.714            70             1.536          1.640        0.103        2.006                 0.199
+   shift    slow    3.439                      3.646                    1.677            70             5.054          5.344        0.290        26.840                0.392
+   shift    fast    1.480                      1.538                    0.714            70             2.160          2.263        0.103        28.581                0.149
+   capture  slow    3.439                      3.646                    1.677            70             5.054          5.344        0.290        26.840                0.392
+   capture  fast    1.480                      1.538                    0.714            70             2.160          2.263        0.103        28.581                0.149
    =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
 
 ``u_trx_n0`` and ``u_trx_c0`` receive the clock first and ``u_trx_n1`` and
-``u_trx_c1`` last. The AFE registers stand 0.17 to 0.50 ns after the top's
-mean at the slow corner in the functional mode. The partition's timing
+``u_trx_c1`` last. The AFE registers stand 0.32 to 0.61 ns after the top's
+mean at the slow corner in the functional modes. The partition's timing
 model carries that offset, and the AFE budgets are met with it against the
 top's mean, as the slack columns show.
 
@@ -240,7 +249,7 @@ edge rail's span. The table gives the centre of each tap from the routed
 DEF, and the current that it carries at the workload's power.
 
 The currents come from the top's sign-off drop analysis of these layouts
-in run 18, which counts the power of the partitions and of the SRAMs. They
+in run 21, at 140 MHz, which counts the power of the partitions and of the SRAMs. They
 are estimates only in that the SRAMs' power rests on their Liberty models
 and is drawn at their pins, with no internal grid.
 
@@ -249,18 +258,18 @@ and is drawn at their pins, with no internal grid.
    ====  =====  =========  ====================  ============
    Rail  Edge   Layer      Centre (um)           Current (mA)
    ====  =====  =========  ====================  ============
-   VDD   north  TopMetal2  (502.69, 2,266.83)    13.13
-   VDD   north  TopMetal2  (1,508.08, 2,266.83)  11.68
-   VDD   north  TopMetal2  (2,513.47, 2,266.83)  13.71
-   VDD   south  TopMetal2  (569.36, 19.41)       14.30
-   VDD   south  TopMetal2  (1,708.08, 19.41)     14.94
-   VDD   south  TopMetal2  (2,846.80, 19.41)     14.96
-   VSS   north  TopMetal2  (502.69, 2,257.83)    11.30
-   VSS   north  TopMetal2  (1,508.08, 2,257.83)  11.56
-   VSS   north  TopMetal2  (2,513.47, 2,257.83)  14.84
-   VSS   south  TopMetal2  (569.36, 10.41)       14.16
-   VSS   south  TopMetal2  (1,708.08, 10.41)     15.93
-   VSS   south  TopMetal2  (2,846.80, 10.41)     14.93
+   VDD   north  TopMetal2  (502.69, 2,266.83)    13.28
+   VDD   north  TopMetal2  (1,508.08, 2,266.83)  11.81
+   VDD   north  TopMetal2  (2,513.47, 2,266.83)  13.86
+   VDD   south  TopMetal2  (569.36, 19.41)       14.43
+   VDD   south  TopMetal2  (1,708.08, 19.41)     15.09
+   VDD   south  TopMetal2  (2,846.80, 19.41)     15.12
+   VSS   north  TopMetal2  (502.69, 2,257.83)    11.43
+   VSS   north  TopMetal2  (1,508.08, 2,257.83)  11.68
+   VSS   north  TopMetal2  (2,513.47, 2,257.83)  14.99
+   VSS   south  TopMetal2  (569.36, 10.41)       14.31
+   VSS   south  TopMetal2  (1,708.08, 10.41)     16.09
+   VSS   south  TopMetal2  (2,846.80, 10.41)     15.09
    ====  =====  =========  ====================  ============
 
 The workload's power in that run, which the currents add up to, is given
@@ -268,24 +277,24 @@ below.
 
 .. table::
 
-   ==================================  ========
+   ==================================  =========
    Item                                Value
-   ==================================  ========
-   Power at the workload               99.28 mW
-   Current per rail                    82.73 mA
-   Macro power (partitions and SRAMs)  95.85 mW
-   Sign-off static drop, top           0.45%
-   ==================================  ========
+   ==================================  =========
+   Power at the workload               100.32 mW
+   Current per rail                    83.60 mA
+   Macro power (partitions and SRAMs)  96.91 mW
+   Sign-off static drop, top           0.48%
+   ==================================  =========
 
 The static drop limit of 2% at 1.25 times the workload's power is shared
 between the top (1.1%) and the partitions (0.5%) at the workload's power.
-The sign-off analysis of each level holds its own share, with 0.45% at the
-top and 0.056% in the partition. The flat analysis (``make flat-drop``)
+The sign-off analysis of each level holds its own share, with 0.48% at the
+top and 0.037% in the partition. The flat analysis (``make flat-drop``)
 solves the merged grid of the top and the four placed partitions, fed at
 the twelve taps alone. At 1.25 times the workload's power (1.25 x
-99.28 mW) it gives 0.60% on ``VDD`` and 0.61% on ``VSS`` against the 2%
-limit, and 0.48% and 0.49% at the workload's power. The two levels' own
-figures add to 0.50%, above the flat figure, so the split between the
+100.32 mW) it gives 0.61% on ``VDD`` and 0.60% on ``VSS`` against the 2%
+limit, and 0.48% on both at the workload's power. The two levels' own
+figures add to 0.52%, above the flat figure, so the split between the
 levels holds. The worst cells are clock buffers in ``u_trx_c0``. The drops
 by place at 1.25 times the power are given below, where "pins" is the
 partition's supply pins. The SRAMs are taken at their pins, with no
@@ -296,15 +305,15 @@ internal grid, so these figures are estimates too.
    =============  ========  =======  ========  =======
    Where          VDD (mV)  VDD (%)  VSS (mV)  VSS (%)
    =============  ========  =======  ========  =======
-   top            6.71      0.56     6.63      0.55
-   u_trx_c0       7.21      0.60     7.31      0.61
-   u_trx_c0 pins  6.77      0.56     6.79      0.57
-   u_trx_c1       6.25      0.52     6.43      0.54
-   u_trx_c1 pins  6.19      0.52     6.29      0.52
-   u_trx_n0       6.20      0.52     6.65      0.55
-   u_trx_n0 pins  5.94      0.49     6.36      0.53
-   u_trx_n1       6.52      0.54     6.81      0.57
-   u_trx_n1 pins  6.14      0.51     6.49      0.54
+   top            6.77      0.56     6.70      0.56
+   u_trx_c0       7.27      0.61     7.18      0.60
+   u_trx_c0 pins  6.84      0.57     6.87      0.57
+   u_trx_c1       6.40      0.53     6.43      0.54
+   u_trx_c1 pins  6.26      0.52     6.36      0.53
+   u_trx_n0       6.31      0.53     6.71      0.56
+   u_trx_n0 pins  6.01      0.50     6.43      0.54
+   u_trx_n1       6.58      0.55     6.89      0.57
+   u_trx_n1 pins  6.21      0.52     6.56      0.55
    =============  ========  =======  ========  =======
 
 7. Test
@@ -323,7 +332,7 @@ the routed DEF of both levels. ``scan_out[k]`` ends the chain that
    ==================  ==============================  =============================
    Ports               Chains                          Registers, highest port first
    ==================  ==============================  =============================
-   ``scan_in[3:0]``    Top                             693, 694, 694, 694
+   ``scan_in[3:0]``    Top                             703, 706, 706, 706
    ``scan_in[8:4]``    ``u_trx_n0``, ``scan_in[4:0]``  906, 907, 907, 907, 907
    ``scan_in[13:9]``   ``u_trx_n1``, ``scan_in[4:0]``  906, 907, 907, 907, 907
    ``scan_in[18:14]``  ``u_trx_c0``, ``scan_in[4:0]``  906, 907, 907, 907, 907
@@ -359,58 +368,61 @@ own coordinates. They repeat in each of its four placements.
    =========================  ======  =====================================================================================================  =========  ==============================================
    Place                      Groups  Cells                                                                                                  Tie cells  Extent (um)
    =========================  ======  =====================================================================================================  =========  ==============================================
-   Northeast region           14      a21oi_2 14, buf_4 14, inv_4 14, mux2_2 7, nand2_2 14, nor2_2 14, o21ai_1 14, sdfrbpq_1 14              119        x 1,804.80 to 2,936.64, y 1,969.38 to 2,173.50
-   Southwest region           18      a21oi_2 18, buf_4 18, inv_4 18, mux2_2 9, nand2_2 18, nor2_2 18, o21ai_1 18, sdfrbpq_1 18              153        x 105.60 to 1,609.44, y 71.82 to 234.36
-   AFE strip of ``u_trx_c0``  1       a21oi_2 1, buf_4 1, inv_4 1, mux2_2 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                     9          x 3,394.56 to 3,403.20, y 1,357.02 to 1,409.94
-   AFE strip of ``u_trx_c1``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 3,394.56 to 3,402.72, y 427.14 to 480.06
-   AFE strip of ``u_trx_n0``  1       a21oi_2 1, buf_4 1, inv_4 1, mux2_2 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                     9          x 4.80 to 19.68, y 1,666.98 to 1,719.90
-   AFE strip of ``u_trx_n1``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 4.32 to 19.68, y 737.10 to 786.24
-   Each partition             45      a21oi_2 45, buf_4 45, inv_4 45, mux2_2 45, nand2_2 45, nor2_2 45, o21ai_1 45, sdfrbpq_1 45, xor2_1 27  432        x 82.56 to 1,578.72, y 86.94 to 801.36
+   Northeast region           14      a21oi_2 14, buf_4 14, inv_4 14, mux2_2 9, nand2_2 14, nor2_2 14, o21ai_1 14, sdfrbpq_1 14              121        x 1,809.12 to 2,937.12, y 1,969.38 to 2,177.28
+   Southwest region           18      a21oi_2 18, buf_4 18, inv_4 18, mux2_2 12, nand2_2 18, nor2_2 18, o21ai_1 18, sdfrbpq_1 18             156        x 106.56 to 1,607.04, y 71.82 to 234.36
+   AFE strip of ``u_trx_c0``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 3,394.56 to 3,403.20, y 1,357.02 to 1,409.94
+   AFE strip of ``u_trx_c1``  1       a21oi_2 1, buf_4 1, inv_4 1, mux2_2 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                     9          x 3,394.56 to 3,402.72, y 427.14 to 480.06
+   AFE strip of ``u_trx_n0``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 4.80 to 19.68, y 1,666.98 to 1,719.90
+   AFE strip of ``u_trx_n1``  1       a21oi_2 1, buf_4 1, inv_4 1, mux2_2 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                     9          x 4.32 to 19.68, y 737.10 to 786.24
+   Each partition             45      a21oi_2 45, buf_4 45, inv_4 45, mux2_2 45, nand2_2 45, nor2_2 45, o21ai_1 45, sdfrbpq_1 45, xor2_1 30  435        x 79.68 to 1,578.24, y 86.94 to 801.36
    =========================  ======  =====================================================================================================  =========  ==============================================
 
-The spare-distance check of run 18 found every cell within 150 um of a
-spare (worst 126.6 um at the top, 116.8 um in the partition) and every
-spare input tied, with a spare area of 2.11% (7,414 of 352,032 um2) at the
-top and 2.08% (10,467 of 502,527 um2) in the partition.
+The spare-distance check of run 21 found every cell within 150 um of a
+spare (worst 120.5 um at the top, 117.7 um in the partition) and every
+spare input tied, with a spare area of 2.12% (7,550 of 355,927 um2) at the
+top and 2.09% (10,533 of 503,331 um2) in the partition.
 
 9. What Was Run
 ===============
 
 The outline, pin, clock, supply, scan and spare-cell tables were printed by
-``make integration-figures`` from the build of the first release 2.0.1 run
-(run 18, part a, commit ``27d49db``). The pin table adds the column of what
-each group meets. The judged release run (run 18, part c) rebuilt both
-levels from a clean checkout of commit ``8d14c53``, whose layout inputs
-equal those of ``27d49db``; its routed DEFs of both levels are byte for
-byte those of part a, so every figure here holds for the released layouts.
-The runs behind the figures are given below.
+``make integration-figures`` from the build of the first release 3.0 run
+(run 21, part a, commit ``5d65a5a``). The pin table adds the column of what
+each group meets. Part b of run 21 rebuilt both levels from a clean
+checkout of commit ``b081f3b``, and its routed DEFs of both levels are byte
+for byte those of part a, so every figure here holds for its layouts. The
+runs behind the figures are given below.
 
 .. table::
 
    ==============================  ==============================================  ===========================================
    Figures or check                Source                                          Result
    ==============================  ==============================================  ===========================================
-   Outline, pins, scan chains,     Routed DEF of both levels, run 18               As in sections 2, 3, 7 and 8
+   Outline, pins, scan chains,     Routed DEF of both levels, run 21               As in sections 2, 3, 7 and 8
    spare groups
-   Clock arrivals, top             Sign-off timing runs of run 18, every mode,     Section 4.2
+   Clock arrivals, top             Sign-off timing runs of run 21, every mode,     Section 4.2
                                    slow and fast corners
    Clock arrivals, partition pins  A timing session for each mode and corner on    Section 4.2
                                    the routed top with the sign-off parasitics
-   Tap currents, workload power    Top's sign-off power and drop, run 18           Section 6, 99.28 mW at the top,
-                                                                                   23.96 mW a partition
-   Static drop, own level          Sign-off drop of each level, run 18             0.45% (top), 0.056% (partition)
-   Flat drop                       ``make flat-drop`` in ``make signoff``, run 18  0.60% (``VDD``) and 0.61% (``VSS``) at
-                                                                                   1.25 times the power, pass; 0.48% and
-                                                                                   0.49% at the workload's power
-   Hand-off views                  ``make views`` and ``make views-check`` on the  VIEWS PASS, 123 port groups within 2% of
-                                   build of run 18, part c                         the period at three corners
-   Project checks                  ``make signoff``, run 18                        Every step passes (run record 18)
+   Tap currents, workload power    Top's sign-off power and drop, run 21           Section 6, 100.32 mW at the top,
+                                                                                   24.23 mW a partition
+   Static drop, own level          Sign-off drop of each level, run 21             0.48% (top), 0.037% (partition)
+   Flat drop                       ``make flat-drop`` in ``make signoff``, run 21  0.61% (``VDD``) and 0.60% (``VSS``) at
+                                                                                   1.25 times the power, pass; 0.48% at the
+                                                                                   workload's power
+   160 MHz power and drop          The 160 MHz steps of ``make signoff``, run 21   Section 11
+   Project checks                  ``make signoff``, run 21                        Run record 21
    ==============================  ==============================================  ===========================================
 
 The following was not run or is not final:
 
+* The hand-off views of release 3.0 and their read-back (``make views`` and
+  ``make views-check``) have not been run on these layouts. Release 2.0.1's
+  views were read back in run 18.
 * A drop analysis with the SRAMs' internal grids. Every drop figure and the
   tap currents take the SRAMs at their pins, with their Liberty power.
+* The top's own sign-off drop at 160 MHz. The 160 MHz runs check power
+  alone, and the flat drop stands for both levels at that grade.
 
 10. Release 1.1
 ===============
@@ -479,3 +491,51 @@ order; two chains took two flags each, and every chain flushes exactly
 (scan flush of the ECO's netlist). The partitions' chains are unchanged.
 The longest chain is still a partition's (904 registers), so the load time
 of section 7 holds.
+
+11. Speed Grades
+================
+
+One GDS serves two grades of core clock. The outline, pins, supply taps,
+scan chains and function are the same in both, and the host clock is
+25 MHz in both. The grade is chosen by the chip's clock and by one register
+write. The table gives what differs.
+
+.. table::
+
+   ===========================  ====================================  ====================================
+   Item                         140 MHz grade                         160 MHz grade
+   ===========================  ====================================  ====================================
+   ``clk_core`` period          7.142 ns                              6.250 ns
+   Constraints                  ``itacare_func_<corner>.sdc``         ``itacare_func160_<corner>.sdc``
+   Symbol period                98.18 core cycles                     112.2 core cycles
+   LOOP_TIMING (0x007)          0x00C80062, its reset value, need     0x00E40070, written before
+                                not be written                        ``loop_enable`` is set
+   Setup slack, slow corner     Top +0.998 ns, partition +0.622 ns,   Top +0.106 ns, partition +0.183 ns,
+                                flat +1.014 ns                        flat +0.122 ns
+   Hold slack, fast corner      Top +0.156 ns, partition +0.053 ns,   The same
+                                flat +0.092 ns
+   AFE ports, slow corner       Setup +1.267 ns                       Setup +0.375 ns
+   setup slack
+   Phase command, slow corner   Setup +2.035 ns                       Setup +1.143 ns
+   setup slack
+   Power at the workload        Top 100.32 mW, each partition         Top 114.51 mW, each partition
+                                24.23 mW                              27.66 mW (upper bounds)
+   Flat drop at 1.25 times      0.61% (``VDD``), 0.60% (``VSS``)      0.69% (``VDD``), 0.68% (``VSS``)
+   the power
+   ===========================  ====================================  ====================================
+
+The port budgets are the same in nanoseconds at both grades: AFE ports
+2.9 ns in and out, phase command 3.2 ns, register port 20 ns on the host
+clock, each from the block's mean clock arrival, which is the same at both
+grades (section 4.2). The hold slack does not depend on the period. The
+160 MHz power comes from the workload with its strobes 98.18 cycles apart,
+which at 160 MHz is 14% more symbols a second than the line carries, so
+both figures are upper bounds. The register's fields and their derivation
+are in the interface specification, section 3.5.
+
+The figures come from run 21: the sign-off timing of both levels with the
+extracted parasitics, ``make flat-timing``, the sign-off power runs in
+``func`` and in ``func160`` (the top's counting each partition at that
+partition's run), and ``make flat-drop`` fed with each grade's power. The
+partition's setup slack in ``func`` is that of run 21, part b, after the
+reset and strap budget of 3.0 ns; part a gave +0.122 ns with 3.5 ns.
