@@ -87,6 +87,7 @@ set body {}
 # are evaluated in an interpreter of their own, and their values are written
 # in place of each use, so the output names no variable.
 set settings [interp create]
+set interp_variables [$settings eval { info vars }]
 if { [info exists ::env(CORE_PERIOD)] } {
     $settings eval [list set ::env(CORE_PERIOD) $::env(CORE_PERIOD)]
 }
@@ -96,7 +97,7 @@ proc resolve_settings { settings text } {
         set text [string map [list $use [$settings eval [list dict get [$settings eval [list set $variable]] $key]]] $text]
     }
     foreach variable [$settings eval { info vars }] {
-        if { $variable eq "env" } {
+        if { $variable in $::interp_variables } {
             continue
         }
         regsub -all "\\\$$variable\\M" $text [$settings eval [list set $variable]] text
