@@ -411,14 +411,14 @@ runs behind the figures are given below.
                                                                                    1.25 times the power, pass; 0.48% at the
                                                                                    workload's power
    160 MHz power and drop          The 160 MHz steps of ``make signoff``, run 21   Section 11
+   Hand-off views                  ``make views`` and ``make views-check`` on the  VIEWS PASS, 162 port groups within 2% of
+                                   build of run 21, part a, with the writer of     the period at three corners, func160
+                                   commit ``8cd4f0e``                              included
    Project checks                  ``make signoff``, run 21                        Run record 21
    ==============================  ==============================================  ===========================================
 
 The following was not run or is not final:
 
-* The hand-off views of release 3.0 and their read-back (``make views`` and
-  ``make views-check``) have not been run on these layouts. Release 2.0.1's
-  views were read back in run 18.
 * A drop analysis with the SRAMs' internal grids. Every drop figure and the
   tap currents take the SRAMs at their pins, with their Liberty power.
 * The top's own sign-off drop at 160 MHz. The 160 MHz runs check power

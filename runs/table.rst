@@ -44,6 +44,10 @@ and decap.
    18   trx      sign-off       0.379      0.000      0.061     --        0 deck            502,527
    18   itacare  sign-off c     0.687      0.000      0.162     --        0 deck            352,032
    19   itacare  timing check   0.793      0.000      -0.017    3         0 router          344,099
+   20   trx      endpoints      -0.496     --         --        --        --                502,527
+   20   itacare  endpoints      -0.201     --         --        --        --                352,032
+   21   trx      sign-off       0.183      0.000      0.053     --        0 deck            503,331
+   21   itacare  sign-off       0.106      0.000      0.149     --        0 deck            355,927
    ===  =======  =============  =========  =========  ========  ========  ================  ========
 
 Run 01 slack is the synthesis estimate with ideal clocks, and its area
@@ -70,4 +74,9 @@ slack``, layouts A, C and M1 as its record names them; run 16 with
 Run 18 gives the release 2.0.1 run, the top by its part c on the 3:2 die.
 Run 19 gives the sign-off command's slack (``--only timing``) of the top
 rebuilt without its host delay cells, with the flow's overflow, router
-markers and cell area.
+markers and cell area. Run 20 gives the worst failing setup endpoint of release
+2.0.1's routed layouts timed at 6.25 ns with the flow's extraction, with
+release 2.0.1's cell areas. Run 21 gives the sign-off command's slack of
+release 3.0's layouts over every mode, ``func160`` included, whose setup
+slack is the worst (part b for the partition, part a for the top, on the
+same layouts).
