@@ -436,8 +436,9 @@ from `PATH`:
 | `python3` (3.11 or later) | the project's scripts and tests |
 | `make`, `bash`, `time`, `patch`, `timeout`, `sha256sum`, `realpath`, `cmp`, `awk`, `sed`, `grep`, `tee`, `tr`, `cut` | recipes of the `Makefile` and the flow |
 
-The Python packages that the project imports (pytest, NumPy and KLayout's
-module) are pinned in `requirements.txt`. `make setup` looks up every program
+`make sync-mtbf`, which neither runs, also needs `ngspice` and OpenSTA's
+`sta` on `PATH`. The Python packages that the project imports (pytest,
+NumPy and KLayout's module) are pinned in `requirements.txt`. `make setup` looks up every program
 above, names each one that is missing and fails, and then installs the
 packages with pip. `make signoff` and `.ci/run` start with it, so a machine
 on which the landing checks have never run needs nothing more.
@@ -448,7 +449,7 @@ on which the landing checks have never run needs nothing more.
 |---|---|
 | `make setup` | The programs of the table above looked up on `PATH`, then the packages of `requirements.txt` installed with pip; fails naming each missing program |
 | `make ci` | The landing checks: sign-off lock, design, bench and mutants at both levels, the partition placed, equivalence of its placed netlist with the RTL, the top synthesized, early sign-off at both levels, floorplan check, model and script tests (the BIST unit test among them) |
-| `make signoff THREADS=8` | `make setup` and the partition to GDS with its views, then the steps side by side: the partition's `signoff run` and its own checks while the top is laid out and checked (spares, scan flush, four-state reset, floorplan, supply taps, unreset host registers, flat timing), then the top's `signoff run` beside a power-only run of the top and the flat drop. Each step's verdict, start and time go to `build/signoff/steps`, and the summary to `build/signoff/summary.txt`; a step that ends OPEN found a shortfall that `signoff/pending` lists. The two sign-off runs take `SIGNOFF_CORES` (8) cores and the side steps `SIDE_THREADS` (4) threads. `SIGNOFF_FLAGS=--release` or `--record` go to the two sign-off runs, never to the power-only run. The record check holds the figures within 2% of `runs/signoff.csv`, which the recorded runs wrote at eight cores |
+| `make signoff THREADS=8` | `make setup` and the partition to GDS with its views, then the steps side by side: the partition's `signoff run` and its own checks while the top is laid out and checked (spares, scan flush, four-state reset, floorplan, supply taps, unreset host registers, flat timing), then the top's `signoff run` beside a power-only run of the top and the flat drop, and the 160 MHz grade's power-only runs of the partition and then the top (which counts each partition at the partition's 160 MHz figure) and its flat drop. Each step's verdict, start and time go to `build/signoff/steps`, and the summary to `build/signoff/summary.txt`; a step that ends OPEN found a shortfall that `signoff/pending` lists. The two sign-off runs take `SIGNOFF_CORES` (8) cores and the side steps `SIDE_THREADS` (4) threads. `SIGNOFF_FLAGS=--release` or `--record` go to the two sign-off runs, never to the power-only run. The record check holds the figures within 2% of `runs/signoff.csv`, which the recorded runs wrote at eight cores |
 | `make eco-stage ECO_PATCH=... ECO_POINTS=... ECO_REGIONS=...` | A metal-only ECO on the routed top: the patch logic synthesized from spare-cell kinds, mapped onto unused spares, the changed nets rerouted with every other wire held, the changed layers refilled, its own database, netlist, DEF, GDS and pictures of the changed area in `build/eco/stage` |
 | `make mask-diff MASK_BEFORE=... MASK_AFTER=...` | The GDS layers that a metal-only ECO changed against the released top (by default the top's final GDS and the ECO's); fails on a layer outside Metal1 to Metal5, their vias and fill, or a cell added, removed or moved |
 | `make views` | The hand-off views of the top in `build/views`, from its final database and its sign-off parasitics, after `make signoff` |
@@ -459,5 +460,7 @@ on which the landing checks have never run needs nothing more.
 | `make flat-drop` | Static drop of the merged grid of the top and its four partitions, fed at the twelve taps, at 1.25 times the workload's power |
 | `make worst-paths`, `make datapath-timing` | The three worst paths of each level, mode and corner from the sign-off reports; the partition's worst register-to-register and SRAM paths |
 | `make integration-figures` | The tables of the integration notes from a build and its sign-off runs |
+| `make endpoints LEVEL=trx` (or `itacare`) | Every failing setup endpoint of a level at the slow corner at `ENDPOINT_PERIOD` (6.250 ns by default), on its placed DEF or a routed one with `ENDPOINT_SPEF`, grouped by cause (SRAM read, SRAM input, multiplier, timing loop, crossing, partition port, control fanout) |
+| `make sync-mtbf SYNC_NETLIST=...` | Resolution constant and window of the synchronizer flop from circuit simulation at the slow and typical corners, the cells between each synchronizer's stages traced in the routed top and timed, and each synchronizer's MTBF at 7.142 and 6.250 ns (about five minutes) |
 | `make final-itacare` | Both levels to a filled GDS, the top merged with the partition |
 | `make drc-trx lvs-trx` | The kit's DRC and LVS decks on the partition's GDS |
