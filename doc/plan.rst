@@ -1946,3 +1946,65 @@ pin was not timed. No OCV derate was applied to the chain, and the setup is
 taken at 0.15 ns slews rather than at the slew that reaches ``D``. The
 chains hold for this layout alone, and release 2.0.1's routed top was not
 run again. Local variation and the fast corner were not simulated.
+
+11.7 Results
+------------
+
+The release run (run 22) gave ``SIGNOFF PASS`` at both levels in every
+mode, ``func160`` included, with every project check passing. The table
+gives release 3.0's figures at each grade against release 2.0.1's (runs 18
+and 22). Slack is in ns, setup at the slow corner and hold at the fast
+corner, in the grade's functional mode.
+
+.. table::
+
+   ==============================  ===================  ===================  ===================
+   Figure                          Release 2.0.1        Release 3.0,         Release 3.0,
+                                                        140 MHz              160 MHz
+   ==============================  ===================  ===================  ===================
+   Partition setup / hold          +0.379 / +0.061      +0.622 / +0.053      +0.183 / +0.053
+   Top setup / hold                +0.687 / +0.162      +0.998 / +0.156      +0.106 / +0.157
+   Flat setup / hold               +0.396 / +0.099      +1.014 / +0.092      +0.122 / +0.092
+   Partition power                 23.96 mW             24.23 mW             27.66 mW
+   Top power                       99.28 mW             100.32 mW            114.51 mW
+   Flat drop at 1.25 times         0.60% / 0.61%        0.61% / 0.60%        0.69% / 0.68%
+   Partition cell area             502,527 um2          503,331 um2          same
+   Partition utilization           52.3%                52.4%                same
+   Top cell area                   352,032 um2          355,927 um2          same
+   ==============================  ===================  ===================  ===================
+
+Every target of release 2.0.1 holds at 140 MHz: setup above +0.25 ns at
+each level and flat, hold not negative in every mode, 95 cycles a symbol,
+16 cycles of loop delay, 5,696 kb/s, spares of at least 2% within 150 um,
+the drops, DRC and LVS, the scan, reset, floorplan and supply-tap checks,
+memory BIST on the final netlists and the cell ceiling. The 140 MHz power
+is 1.1% above release 2.0.1's at each level, within the 3% bound. The
+160 MHz power is an upper bound, since the workload keeps its strobes
+98.18 cycles apart, 14% more symbols a second than the line carries at
+160 MHz. The outlines and pins are those of release 2.0.1.
+
+11.8 What Was Run
+-----------------
+
+The runs behind this section are given below.
+
+.. table::
+
+   ===  ==========================================================  ========================================
+   Run  What                                                        Result
+   ===  ==========================================================  ========================================
+   20   ``make endpoints`` on release 2.0.1's and release 3.0's     Section 11.4
+        layouts at 6.25 ns, placed and routed
+   21   First sign-off runs of release 3.0: a trial under           Four failures found and mended; figures
+        ``--release``, a recording run and a record of the top      recorded
+   22   ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a     ``SIGNOFF PASS`` at both levels, every
+        clean checkout, then ``make views`` and ``make              step passing
+        views-check``
+   --   ``make sync-mtbf`` on the routed top of run 21              Section 11.6
+   --   ``tests/loop_timing`` and ``tests/clock160`` in the         Section 11.3
+        landing checks
+   ===  ==========================================================  ========================================
+
+The 160 MHz clock-plan test runs on the RTL only. Measures 1 to 3 were not
+built, the top's own static drop at 160 MHz was not run, and the MTBF
+leaves out the parts that section 11.6 names.
