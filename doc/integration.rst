@@ -387,7 +387,8 @@ top and 2.09% (10,533 of 503,331 um2) in the partition.
 
 The outline, pin, clock, supply, scan and spare-cell tables were printed by
 ``make integration-figures`` from the build of the first release 3.0 run
-(run 21, part a, commit ``5d65a5a``). The pin table adds the column of what
+(run 21, part a, commit ``5d65a5a``). The release run (run 22, commit
+``af63831``) rebuilt the same layouts byte for byte and signed them off. The pin table adds the column of what
 each group meets. Part b of run 21 rebuilt both levels from a clean
 checkout of commit ``b081f3b``, and its routed DEFs of both levels are byte
 for byte those of part a, so every figure here holds for its layouts. The
@@ -412,8 +413,8 @@ runs behind the figures are given below.
                                                                                    workload's power
    160 MHz power and drop          The 160 MHz steps of ``make signoff``, run 21   Section 11
    Hand-off views                  ``make views`` and ``make views-check`` on the  VIEWS PASS, 162 port groups within 2% of
-                                   build of run 21, part a, with the writer of     the period at three corners, func160
-                                   commit ``8cd4f0e``                              included
+                                   build of the release run (run 22)               the period at three corners, func160
+                                                                                   included
    Project checks                  ``make signoff``, run 21                        Run record 21
    ==============================  ==============================================  ===========================================
 

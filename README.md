@@ -1,134 +1,124 @@
 # Itacare-SRU DSP core
 
-Itacare-SRU is the DSP core of a two-pair SHDSL regenerator in IHP SG13G2 at
-140 MHz. It regenerates up to 5,696 kb/s of payload per pair in both
-directions on TC-PAM32 at 1,426 kbaud. A transceiver partition (`trx`: echo
-canceller, FFE, DFE and Tomlinson-Harashima precoder, 16-state trellis
-decoder, transmit path) is hardened once and placed four times in the top
-(`itacare`: timing loop, frame regenerators, jitter buffers, memory BIST, test
-control and the host register port).
+Itacare-SRU is the DSP core of a two-pair SHDSL regenerator in IHP SG13G2.
+It regenerates up to 5,696 kb/s of payload per pair in both directions on
+TC-PAM32 at 1,426 kbaud. A transceiver partition (`trx`: echo canceller,
+FFE, DFE and Tomlinson-Harashima precoder, 16-state trellis decoder,
+transmit path) is hardened once and placed four times in the top
+(`itacare`: timing loop, frame regenerators, jitter buffers, memory BIST,
+test control and the host register port). One layout serves a 140 MHz and
+a 160 MHz core clock.
 
-**Release 2.0.1** (commit `8d14c53`) is release 2.0's design with the top's
-die back at the 3:2 outline (3,416.16 x 2,277.24 um) and a release run that
-reaches its summary: `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a
-clean checkout of `8d14c53` with an empty build gave `SIGNOFF PASS` at both
-levels under the release bars, every project check passing, and reached its
-summary in 125 minutes; the hand-off views were built and read back on the
-same build (run 18). **Release 2.0** (commit `a24a3de`) lowered the
-workload's power by 21.3% in the partition and by 24.4% at the top against
-release 1.1; its release run (run 17) was stopped after the top's verdict.
-**Release 1.1** (commit `9632cd1`) added a sticky sync-loss flag by a
-metal-only ECO (run 13). **Release 1.0.1** (commit `822a8ac`) is release 1.0's
-design with `make setup`. **Release 1.0** (commit `5266a89`) is signed off
-at both levels (run 10). Each section below names the run and commit that
-made its figures; how an earlier release is rebuilt is in its section.
+**Release 3.0** (commit `af63831`) adds a 160 MHz speed grade on release
+2.0.1's outline, pins and function. Its release run, `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` on a clean checkout of `af63831` with an empty
+build, gave `SIGNOFF PASS` at both levels in every mode, `func160` included,
+with every project check passing, and reached its summary in 108 minutes;
+the hand-off views were built and read back on the same build (run 22). The
+commits after `af63831` add documents and run records only.
 
-**Release 3.0 is in progress and not signed off.** It adds a 160 MHz speed
-grade on release 2.0.1's outline, pins and function. The head of this
-repository is release 3.0's work, not release 2.0.1: rebuild release 2.0.1
-from its own commit, as its section says. What stands and what is open is
-listed in the section "Release 3.0 (in progress)".
+**Release 2.0.1** (commit `8d14c53`) is release 2.0's
+design with the top's die back at the 3:2 outline (3,416.16 x 2,277.24 um);
+its release run gave `SIGNOFF PASS` at both levels (run 18). **Release
+2.0** (commit `a24a3de`) lowered the workload's power by 21.3% in the
+partition and by 24.4% at the top against release 1.1; its release run
+(run 17) was stopped after the top's verdict. **Release 1.1** (commit
+`9632cd1`) added a sticky sync-loss flag by a metal-only ECO (run 13).
+**Release 1.0.1** (commit `822a8ac`) is release 1.0's design with `make
+setup`. **Release 1.0** (commit `5266a89`) is signed off at both levels
+(run 10). Each section below names the run and commit that made its
+figures; how an earlier release is rebuilt is in its section.
 
-![Top of release 2.0.1 after routing and fill](runs/images/itacare_final_2_0_1.png)
+![Top of release 3.0 after routing and fill](runs/images/itacare_final_3_0.png)
 
 ## Targets and results
 
-The figures below are release 2.0.1's, from its release run (run 18,
-`runs/r18_release.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
-on a clean checkout of commit `8d14c53`, judged by `signoff run` at both
-levels and by the project's own scripts. `runs/signoff.csv` holds the
-figures that the sign-off command recorded, the partition's in run 16 and
-the top's in run 18 (part b), and the record check of the release run
-found both levels within 2% of them.
+The figures below are release 3.0's. They come from its release run (run 22,
+`runs/r22_release_3_0.rst`) and the runs it names. `runs/signoff.csv` holds
+the figures that the sign-off command recorded in run 21 (the partition's in
+part b, the top's in part c, on the same layouts), against which the record
+check of the release run compares. The locked limits state the 140 MHz
+specification and bind the mode `func`. The 160 MHz grade is the mode
+`func160` of the project's own configuration, with the same limits in
+nanoseconds and the partition's budgets split again (specification, section
+11.2).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels | partition: PASS, 31 checks (record 17 of 17); top: PASS, 32 checks (record 18 of 18, DRC 3 of 3); both under `--release`; every project check passes | r18 |
-| Core clock, slow corner | 140 MHz (7.142 ns); functional setup at least +0.25 ns, hold not negative | partition: setup +0.379 ns, hold +0.061 ns; top: setup +0.687 ns, hold +0.162 ns; over every mode and corner with 5% OCV | r18 |
-| Timing across both levels | every mode, slow and fast; setup at least +0.25 ns | functional setup +0.396 ns (slow), hold +0.099 ns (fast); shift and capture hold +0.082 ns (fast) | r18 |
-| Partition outline | at most 1,480,000 um2, 52% utilization | 1,658.40 x 888.30 um, 1,473,157 um2, 52.3% utilized | r18 |
-| Top die | 3:2, at most 7,860,000 um2, 400 um keep-out | 3,416.16 x 2,277.24 um (3:2 within the 0.42 um row grid), 7,779,416 um2; regions 46.2% (northeast) and 50.8% (southwest) utilized | r18 |
-| Symbol work | at most 96 cycles | 95 cycles (`FIGURE symbol_cycles`) | r18 |
-| Timing-loop delay | at most 30 cycles | 16 cycles (`FIGURE loop_latency_cycles`) | r18 |
-| Payload rate | at least 5,696 kb/s | 5,696 kb/s on all four directions, bit-exact (`FIGURE payload_kbps`) | r18 |
-| Power, workload | partition at most 27.39 mW, top at most 117.95 mW | partition 23.96 mW, top 99.28 mW, each partition counted at 23.96 mW | r18 |
-| Partition size | 18,000 cells planned; cell ceiling 36,000 | 20,941 cells synthesized; 502,527 um2 of cells | r18 |
-| Top size | 12,000 cells planned | 11,578 cells synthesized; 352,032 um2 of cells | r18 |
-| Spare cells | 2%, every cell within 150 um, inputs tied | partition 2.08%, 116.8 um worst; top 2.11%, 126.6 um worst; every spare input tied | r18 |
-| Scan chains | at most 1,000 registers, flush | partition 5 x 906 to 907; top 4 x 693 to 694; all flush exactly | r18 |
-| Reset | every output known after reset, four-state | partition 8 and top 32 output groups known after reset in the final netlists | r18 |
-| Static drop, own levels | 1.1% top, 0.5% partition | top 0.45%, with each partition at its own 23.96 mW; partition 0.056% | r18 |
-| Static drop, merged grid | 2% at 1.25 times the workload | 0.60% (VDD) and 0.61% (VSS) at 1.25 times the workload, 0.48% and 0.49% at the workload | r18 |
-| DRC and LVS on the filled GDS | clean | partition: DRC and LVS clean; top: DRC and LVS clean | r18 |
-| Memory BIST | passes on the final netlist | passes on the final netlists of both levels from three random starts and all ones; unit test of both engines with planted SRAM faults and March order, data and idle clock checked | r18 |
-| Coverage | 90% of lines and branches | partition 97.96% and 96.61%; top 98.20% and 96.66% | r18 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 15 of 20; top 28 of 30 and 18 of 20 | r18 |
-| Hand-off views | read back, port slack within 2% of the period | 123 port groups agree at three corners, abstract pins equal the pin list (`make views-check` on the release run's build) | r18 |
+| Target | Specification | 140 MHz (`func`) | 160 MHz (`func160`) | Run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at both levels, every mode | partition: PASS, 31 checks (record 17 of 17); top: PASS, 32 checks (record 18 of 18, DRC 3 of 3); both under `--release`; every project check passes | judged in the same runs, with the slack, clock and constraint checks of `func160` | r22 |
+| Core clock, slow corner | setup at least +0.25 ns (140 MHz) or not negative (160 MHz), hold not negative, 5% OCV | partition: setup +0.622 ns, hold +0.053 ns; top: setup +0.998 ns, hold +0.156 ns | partition: setup +0.183 ns, hold +0.053 ns; top: setup +0.106 ns, hold +0.157 ns | r22 |
+| Timing across both levels | the same, slow and fast corners | setup +1.014 ns (slow), hold +0.092 ns (fast) | setup +0.122 ns (slow), hold +0.092 ns (fast) | r22 |
+| Scan modes | hold not negative | partition +0.053 ns, top +0.149 ns, flat +0.084 ns (shift and capture) | the same | r22 |
+| Partition outline | release 2.0.1's: 1,658.40 x 888.30 um; utilization within half a point of 52.3% | 52.4% utilized | same layout | r22 |
+| Top die | release 2.0.1's: 3,416.16 x 2,277.24 um, 3:2, 400 um keep-out | as released; regions 46.9% (northeast) and 51.1% (southwest) utilized | same layout | r22 |
+| Symbol work | at most 96 cycles | 95 cycles (`FIGURE symbol_cycles`) | 95 cycles (160 MHz clock-plan test) | r22, tests |
+| Timing-loop delay | at most 30 cycles | 16 cycles (`FIGURE loop_latency_cycles`) | 16 cycles (160 MHz clock-plan test) | r22, tests |
+| Payload rate | at least 5,696 kb/s | 5,696 kb/s on all four directions, bit-exact | 5,696 kb/s (160 MHz clock-plan test, RTL) | r22, tests |
+| Power, workload | partition at most 27.39 mW, top at most 117.95 mW; within 3% of release 2.0.1 at 140 MHz | partition 24.23 mW, top 100.32 mW (+1.1% at both) | partition 27.66 mW, top 114.51 mW with each partition counted at 27.66 mW; upper bounds, since the workload keeps 140 MHz strobe spacing | r22 |
+| Static drop, own levels | 1.1% top, 0.5% partition | top 0.48%, partition 0.037% | not run (power-only runs) | r22 |
+| Static drop, merged grid | 2% at 1.25 times the workload | 0.61% (VDD), 0.60% (VSS) | 0.69% (VDD), 0.68% (VSS) | r22 |
+| Partition size | cell ceiling 36,000 | 21,465 cells synthesized; 503,331 um2 of cells | same | r22 |
+| Top size | 12,000 cells planned | 11,676 cells synthesized; 355,927 um2 of cells | same | r22 |
+| Spare cells | 2%, every cell within 150 um, inputs tied | partition 2.09%, 117.7 um worst; top 2.12%, 120.5 um worst; every spare input tied | same | r22 |
+| Scan chains | at most 1,000 registers, flush | partition 5 x 906 to 907; top 4 x 703 to 706; all flush exactly | same | r22 |
+| Reset | every output known after reset, four-state | partition 8 and top 32 output groups known | same | r22 |
+| DRC and LVS on the filled GDS | clean | partition: DRC and LVS clean; top: DRC and LVS clean | same GDS | r22 |
+| Memory BIST | passes on the final netlist | passes on the final netlists of both levels from three random starts and all ones | BIST run of the 160 MHz clock-plan test (RTL) | r22, tests |
+| Coverage | 90% of lines and branches | partition 97.96% and 96.61%; top 98.06% and 96.56% | same RTL | r22 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 15 of 20; top 28 of 30 and 18 of 20 | same RTL | r22 |
+| Synchronizer MTBF | none stated | weakest (register request) 4.3e11 years | weakest 8.2e7 years | sync-mtbf |
+| Hand-off views | read back, port slack within 2% of the period | 162 port groups agree at three corners, abstract pins equal the pin list (`make views-check` on the release run's build) | `func160` constraints in the views, read back alike | r22 |
 
-## Release 3.0 (in progress)
+## Release 3.0
 
-One layout is to serve a 140 MHz and a 160 MHz grade. What is on the head:
+Release 3.0 is a 160 MHz speed grade of release 2.0.1 for line cards whose
+synthesizer gives 160 MHz. The outline, pins, power grid and function are
+release 2.0.1's, so one GDS drops into the same place in a chip at either
+grade (specification, section 11; integration notes, section 11).
 
-- Both levels' constraints take the core period from `CORE_PERIOD`: 7.142 ns
-  by default and 6.250 ns for the 160 MHz grade. At 6.25 ns the partition's
-  port budgets are split again (AFE 3.2 ns, register read data 4.8 ns, reset
-  and strap 2.4 ns, all other ports 3.1 ns), and the crossing bounds are one
-  core period where the core clock takes the data and 7.0 ns where the host
-  clock does.
-- Synthesis and layout are timed at 6.25 ns (`flow/common/grade.mk`). The
-  partition's core is held at release 2.0.1's 231 rows of 3,433 sites.
-- Sign-off has a mode `func160` after `func` at both levels, with the
-  specification's port and clock limits restated in ns for 6.25 ns.
-- `make signoff` has three more steps: the partition's power-only run in
-  `func160` with the workload at 6.25 ns, then the top's, which counts each
-  partition at that figure, then the flat drop fed with both. The workload
-  keeps its 140 MHz strobe spacing, so these figures are upper bounds.
-- `make flat-timing` covers `func160` at the slow and fast corners. The
-  hand-off views and their read-back cover `func160`.
-- `make endpoints` groups the failing setup endpoints of a level by cause.
-- The timing loop's tick period and usable window are the new register
-  `LOOP_TIMING` (below).
+| Change | What changed | Reference |
+|---|---|---|
+| Mode `func160` | Both levels' constraints take the core period from `CORE_PERIOD` (7.142 ns, or 6.250 ns); sign-off judges `func160` after `func` at both levels; crossing bounds set again from their schemes | specification, section 11.2 |
+| Layouts at 6.25 ns | Synthesis, placement, clock tree, repair and recovery timed at 6.25 ns (`flow/common/grade.mk`); the partition's core held at release 2.0.1's rows and sites | specification, section 11.4; run 20 |
+| Partition budgets | Split again for 6.25 ns (AFE 3.2 ns, register read data 4.8 ns, reset and strap 2.4 ns, others 3.1 ns); at 140 MHz the reset and strap take 3.0 ns, so the partition keeps its 6.25 ns time with the +0.25 ns target on top | specification, section 11.2; run 21 |
+| `LOOP_TIMING` | New register at 0x007: holdover tick (reset 98 cycles) and usable window (reset 200 cycles); a 160 MHz line card writes 0x00E40070 | interface specification, section 3.5 |
+| 160 MHz power and drop | Steps of `make signoff`: the partition's power run in `func160`, then the top's, which counts each partition at that figure, then the flat drop fed with both; the summary checks the partition figure that the top counted | run 21; design review S1 |
+| Tests | `tests/loop_timing` (eleven planted faults); `tests/clock160`: workload, BIST, core reset, closed timing loop and 528 timed coefficient accesses at 6.25 ns, each failing on the 140 MHz values or a planted fault | specification, section 11.3 |
+| Constants and MTBF | Every constant in cycles listed with its meaning at both clocks; synchronizer MTBF from circuit simulation of the flop and the routed chains (`make sync-mtbf`) | specification, sections 11.5 and 11.6 |
+| Paths first | Failing endpoints of release 2.0.1's layouts at 6.25 ns grouped by cause (`make endpoints`); measures 4 and 5 made, 1 to 3 not needed | specification, section 11.4; run 20 |
 
-The figures below come from the development build of the head's layouts
-(commit `c82b506`, flow extraction, not sign-off extraction):
+The release run (run 22) took 108 minutes from the start to the summary; its
+steps and their times are in the run record. Its first trials (run 21) found
+five faults, each mended before it: the partition's reset and strap budget
+at 140 MHz, the top's list of unread inputs, a planted fault that no longer
+applied, the top's 160 MHz power, which had counted the partitions at
+nothing, and the views' constraint writer. To rebuild the release, check out
+`af63831` and run `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, then
+`make views` and `make views-check`.
 
-| Check | Partition | Top | Flat |
-| --- | --- | --- | --- |
-| func160 setup, slow corner | +0.181 ns | +0.171 ns | +0.152 ns |
-| func160 hold, fast corner | +0.094 ns | +0.065 ns | +0.094 ns |
-| func setup, slow corner | | | +1.044 ns |
-| Partition utilization | 52.4% (release 2.0.1: 52.3%) | | |
+Open in release 3.0:
 
-The partition's power-only run in `func160` (same build) gave 27.66 mW
-against release 2.0.1's 23.96 mW at 140 MHz.
-
-Release 2.0.1's layouts, timed at 6.25 ns after routing with the same
-scripts, fail in three groups in the partition (multiplier -0.496 ns, control
-fanout -0.194 ns, SRAM read -0.232 ns; 253 endpoints) and in two at the top
-(SRAM read -0.201 ns, timing loop -0.065 ns; 10 endpoints). Laid out at
-6.25 ns, no RTL measure was needed to close either level at the flow's
-extraction.
-
-Open:
-
-- No sign-off run has been made on these layouts: `func160` is not yet
-  judged by the sign-off command, and DRC, LVS, the top's power, the 160 MHz
-  drop and the views have not been run for this release.
-- `LOOP_TIMING` (0x007, reset 0x00C80062; a 160 MHz line card writes
-  0x00E40070, interface specification section 3.5) is on the head with its
-  unit test (tests/loop_timing) and the 160 MHz clock-plan test
-  (tests/clock160). In that test the coefficient-access run stays in as an
-  expected failure: the bench's host-phase window does not hold at 160 MHz.
-  The locked bench passes on the RTL; the netlists at 160 MHz have not been
-  run through it.
-- The specification's list of cycle constants, the synchronizers' MTBF at
-  160 MHz, the paths table in the specification, the integration notes and
-  the design review rows S1 and S2 are not yet written.
+- The locked testbench's coefficient-access run fails at 6.25 ns on its
+  host-phase choice and stays in `tests/clock160` as an expected failure;
+  the directed coefficient-access run of the same test stands in for it.
+- The 160 MHz clock-plan test runs on the RTL only. The final netlists were
+  run through the locked testbench by the sign-off command at 140 MHz.
+- The 160 MHz power figures are upper bounds, since the workload keeps its
+  140 MHz strobe spacing. The top's own static drop at 160 MHz was not run;
+  the flat drop stands for both levels at that grade.
+- Measures 1 to 3 of the specification, section 11.4, were not built, so
+  their gains are estimates.
+- The MTBF leaves out clock skew between the stages, derates and the fast
+  corner (specification, section 11.6).
+- Carried over from release 2.0.1: the host inputs' hold in the scan modes
+  rests on fixed delay cells; the ECO stage was not run again with the
+  mended scripts; mutant survivors in unchanged logic; the testbench takes
+  about 200 s against the 40 s guideline.
 
 ## Release 2.0.1
 
-Release 2.0.1 is commit `8d14c53`; the commits after it add documents and
-run records only. Its RTL, testbench, model, partition layout and flow
+Release 2.0.1 is commit `8d14c53`, and it is rebuilt from that commit; the
+head is release 3.0. Its RTL, testbench, model, partition layout and flow
 settings are release 2.0's. The top is laid out again on a 3:2 die, and
 the release run is complete.
 
@@ -169,6 +159,40 @@ Open in release 2.0.1:
   40 s guideline.
 - The 160 MHz speed grade of the specification (release 3.0) is not part of
   this release.
+
+### Release 2.0.1 targets and results
+
+Release 2.0.1's figures come from its release run (run 18,
+`runs/r18_release.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+on a clean checkout of commit `8d14c53`, judged by `signoff run` at both
+levels and by the project's own scripts. `runs/signoff.csv` holds the
+figures that the sign-off command recorded, the partition's in run 16 and
+the top's in run 18 (part b), and the record check of the release run
+found both levels within 2% of them.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at both levels | partition: PASS, 31 checks (record 17 of 17); top: PASS, 32 checks (record 18 of 18, DRC 3 of 3); both under `--release`; every project check passes | r18 |
+| Core clock, slow corner | 140 MHz (7.142 ns); functional setup at least +0.25 ns, hold not negative | partition: setup +0.379 ns, hold +0.061 ns; top: setup +0.687 ns, hold +0.162 ns; over every mode and corner with 5% OCV | r18 |
+| Timing across both levels | every mode, slow and fast; setup at least +0.25 ns | functional setup +0.396 ns (slow), hold +0.099 ns (fast); shift and capture hold +0.082 ns (fast) | r18 |
+| Partition outline | at most 1,480,000 um2, 52% utilization | 1,658.40 x 888.30 um, 1,473,157 um2, 52.3% utilized | r18 |
+| Top die | 3:2, at most 7,860,000 um2, 400 um keep-out | 3,416.16 x 2,277.24 um (3:2 within the 0.42 um row grid), 7,779,416 um2; regions 46.2% (northeast) and 50.8% (southwest) utilized | r18 |
+| Symbol work | at most 96 cycles | 95 cycles (`FIGURE symbol_cycles`) | r18 |
+| Timing-loop delay | at most 30 cycles | 16 cycles (`FIGURE loop_latency_cycles`) | r18 |
+| Payload rate | at least 5,696 kb/s | 5,696 kb/s on all four directions, bit-exact (`FIGURE payload_kbps`) | r18 |
+| Power, workload | partition at most 27.39 mW, top at most 117.95 mW | partition 23.96 mW, top 99.28 mW, each partition counted at 23.96 mW | r18 |
+| Partition size | 18,000 cells planned; cell ceiling 36,000 | 20,941 cells synthesized; 502,527 um2 of cells | r18 |
+| Top size | 12,000 cells planned | 11,578 cells synthesized; 352,032 um2 of cells | r18 |
+| Spare cells | 2%, every cell within 150 um, inputs tied | partition 2.08%, 116.8 um worst; top 2.11%, 126.6 um worst; every spare input tied | r18 |
+| Scan chains | at most 1,000 registers, flush | partition 5 x 906 to 907; top 4 x 693 to 694; all flush exactly | r18 |
+| Reset | every output known after reset, four-state | partition 8 and top 32 output groups known after reset in the final netlists | r18 |
+| Static drop, own levels | 1.1% top, 0.5% partition | top 0.45%, with each partition at its own 23.96 mW; partition 0.056% | r18 |
+| Static drop, merged grid | 2% at 1.25 times the workload | 0.60% (VDD) and 0.61% (VSS) at 1.25 times the workload, 0.48% and 0.49% at the workload | r18 |
+| DRC and LVS on the filled GDS | clean | partition: DRC and LVS clean; top: DRC and LVS clean | r18 |
+| Memory BIST | passes on the final netlist | passes on the final netlists of both levels from three random starts and all ones; unit test of both engines with planted SRAM faults and March order, data and idle clock checked | r18 |
+| Coverage | 90% of lines and branches | partition 97.96% and 96.61%; top 98.20% and 96.66% | r18 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 15 of 20; top 28 of 30 and 18 of 20 | r18 |
+| Hand-off views | read back, port slack within 2% of the period | 123 port groups agree at three corners, abstract pins equal the pin list (`make views-check` on the release run's build) | r18 |
 
 ## Release 2.0
 
@@ -436,7 +460,7 @@ from `PATH`:
 | `python3` (3.11 or later) | the project's scripts and tests |
 | `make`, `bash`, `time`, `patch`, `timeout`, `sha256sum`, `realpath`, `cmp`, `awk`, `sed`, `grep`, `tee`, `tr`, `cut` | recipes of the `Makefile` and the flow |
 
-`make sync-mtbf`, which neither runs, also needs `ngspice` and OpenSTA's
+`make sync-mtbf`, which neither of them runs, needs `ngspice` and OpenSTA's
 `sta` on `PATH`. The Python packages that the project imports (pytest,
 NumPy and KLayout's module) are pinned in `requirements.txt`. `make setup` looks up every program
 above, names each one that is missing and fails, and then installs the
