@@ -48,6 +48,8 @@ and decap.
    20   itacare  endpoints      -0.201     --         --        --        --                352,032
    21   trx      sign-off       0.183      0.000      0.053     --        0 deck            503,331
    21   itacare  sign-off       0.106      0.000      0.149     --        0 deck            355,927
+   22   trx      sign-off       0.183      0.000      0.053     --        0 deck            503,331
+   22   itacare  sign-off       0.106      0.000      0.149     --        0 deck            355,927
    ===  =======  =============  =========  =========  ========  ========  ================  ========
 
 Run 01 slack is the synthesis estimate with ideal clocks, and its area
@@ -79,4 +81,5 @@ markers and cell area. Run 20 gives the worst failing setup endpoint of release
 release 2.0.1's cell areas. Run 21 gives the sign-off command's slack of
 release 3.0's layouts over every mode, ``func160`` included, whose setup
 slack is the worst (part b for the partition, part a for the top, on the
-same layouts).
+same layouts). Run 22 gives the release 3.0 run under ``--release`` on
+the same layouts.
