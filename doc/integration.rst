@@ -211,10 +211,10 @@ top's mean, as the slack columns show.
 asynchronously and released through a two-stage synchronizer in its own
 domain. The core reset has one synchronizer in each top region
 (``u_test.u_rst_sw`` in the southwest, ``u_rst_ne`` in the northeast), and
-both release in the same ``clk_core`` cycle. The partitions take the
-synchronized reset on their own ``rst_core_n`` pins. The chip may assert and
-release the two resets in any order, and a reset of one domain leaves the
-other running.
+the two release within one ``clk_core`` cycle of each other, in either order.
+The partitions take the synchronized reset on their own ``rst_core_n`` pins.
+The chip may assert and release the two resets in any order, and a reset of
+one domain leaves the other running.
 
 The SRAMs have no reset. After every release of the core reset each level
 clears its SRAMs in a pass of 256 ``clk_core`` cycles, and until that pass

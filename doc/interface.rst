@@ -105,7 +105,8 @@ request before the acknowledge.
 Host addresses select a level by bits [15:12]. Top registers are 32 bits wide.
 Partition registers are 16 bits wide, are reached with ``host_addr[9:0]`` as
 ``reg_addr``, use ``host_wdata[15:0]``, and read back with
-``host_rdata[31:16]`` zero.
+``host_rdata[31:16]`` zero. ``host_addr[11:10]`` are ignored at a partition
+level, so its registers repeat every 0x400 addresses.
 
 .. table::
 
@@ -144,7 +145,9 @@ Within a level, an address without a register reads zero and drops writes.
                                                work; any write clears it
    0x005    OVERRUN          RO/W     0x0000   Count of early strobes, saturating; any
                                                write clears it
-   0x006    LOCK_THRESHOLD   RW       0x0040   Lock while the error magnitude is below it
+   0x006    LOCK_THRESHOLD   RW       0x0040   Lock while the error magnitude is below it,
+                                               compared unsigned, so 0x8000 and above
+                                               always lock
    0x007    ERROR_LEVEL      RO       0x7FFF   Running error magnitude ``m``
    0x008    COEF_SELECT      RW       0x0000   [9:8] memory (0 echo, 1 feedback filter,
                                                2 FFE), [7:0] word
@@ -152,14 +155,27 @@ Within a level, an address without a register reads zero and drops writes.
                                                register, return bits [15:0].
                                                Write: holding bits [15:0]
    0x00A    COEF_HIGH        RW       0x0000   Read: holding bits [31:16].
-                                               Write: store {wdata, holding[15:0]}
+                                               Write: store {wdata, holding[15:0]},
+                                               holding register unchanged
    0x00B    SYMBOL_COUNT     RO       0x0000   Symbols processed, low 16 bits
    0x00C    LAST_ERROR       RO       0x0000   ``e`` of the last symbol
    =======  ===============  =======  =======  ===========================================
 
+Bits outside the listed fields (CONTROL above bit 5, MU bit 15, COEF_SELECT
+above bit 9) read zero and ignore writes.
+
 An FFE word is ``{c_k, 8'h00}``; a write ignores its low 8 bits. Word indexes
-beyond a memory's size read zero and drop writes (FFE above 15), and memory
-select 3 reads zero and drops writes with a two-cycle acknowledge.
+beyond a memory's size read zero and drop writes (FFE above 15), after waiting
+for the host slot like any other access to that memory. Memory select 3 reads
+zero and drops writes with a two-cycle acknowledge, without waiting for the
+host slot.
+
+Around BIST, ``bist_busy`` is set in the cycle after ``mbist_start``,
+``stopped`` is set once the last symbol's work has ended, ``stopped`` clears as
+``clear_busy`` is set at the start of the clear pass, and ``bist_busy`` clears
+one cycle after ``clear_busy``. Register requests wait through the clear pass,
+so a read never returns ``clear_busy`` set, and a read that waited returns
+``bist_busy`` alone.
 
 3.3 Top Registers
 -----------------
@@ -171,11 +187,12 @@ select 3 reads zero and drops writes with a two-cycle acknowledge.
    =======  ===============  ======  ===========  ========================================
    0x000    ID               RO      0x49544131   Top identifier
    0x001    CONTROL          RW      0x00000000   [0] loop_enable, [1] frame_enable
-   0x002    MBIST            RW      0x00000000   Write [0] = 1: start (reads 0).
+   0x002    MBIST            RW      0x00000000   Write [0] = 1: start (reads 0), ignored
+                                                  while busy.
                                                   [1] busy, [2] done, [3] fail,
                                                   [11:4] fail of n0, n1, c0, c1,
                                                   jb0 to jb3
-   0x003    LOOP_GAIN        RW      0x00200063   [4:0] kp, [9:5] ki, [15:10] unused,
+   0x003    LOOP_GAIN        RW      0x00200063   [4:0] kp, [9:5] ki, [15:10] read as 0,
                                                   [21:16] step limit
    0x004    LOOP_PHASE       RO      0x00000000   Phase accumulator, 24 bits
    0x005    LOOP_FREQ        RO      0x00000000   Frequency integrator, 24 bits
@@ -306,7 +323,8 @@ held offset run 0.18% fast (a held 100 ppm becomes 100.18 ppm) at either
 clock. The reset values at 160 MHz would make it run 14.5% fast, and a pair would stop counting
 after 200 cycles, inside the 224-cycle gap of one missed strobe.
 
-A ``usable_cycles`` of 0 acts as 1, so a pair's own error always counts.
+A ``usable_cycles`` of 0 acts as 1, so a pair's own error always counts, and
+a ``tick_cycles`` of 0 also acts as 1.
 A write reaches the loop's copy of the fields two cycles after the request
 cycle, as LOOP_GAIN does. The new tick period then applies at once, and a
 new window applies to each pair from its next error.
@@ -374,25 +392,54 @@ or the crossing.
    Coefficient access during BIST                       Refused: acknowledged, reads zero (and
                                                         loads zero into the holding register),
                                                         write dropped, STATUS refused set. An
-                                                        access already waiting in an engine when
-                                                        BIST starts completes after the clear pass.
-   Host write of SYMBOL_CYCLES or OVERRUN in the        The clear wins over the update.
-   cycle of an update
+                                                        access that waits for the host slot when
+                                                        ``mbist_start`` comes is served in the slot
+                                                        at the symbol boundary, before BIST takes
+                                                        the SRAMs. At the partition's own ports,
+                                                        an access requested in the cycle before
+                                                        ``mbist_start`` with no symbol running
+                                                        completes after the clear pass; the top's
+                                                        register port does not issue that case.
+   Host write of SYMBOL_CYCLES or OVERRUN in the        The clear wins over the update. A write
+   cycle of an update                                   takes effect in the cycle after its
+                                                        ``reg_req``. SYMBOL_CYCLES takes a
+                                                        symbol's count in the second cycle after
+                                                        its last write-back, so a clear requested
+                                                        from the cycle after that write-back on
+                                                        clears that symbol's count and an earlier
+                                                        one leaves it. OVERRUN counts an early
+                                                        strobe in the cycle after the edge that
+                                                        samples its ``afe_rx_valid``.
    Sticky STATUS event in the cycle of a write-one-     The event wins; the bit stays set.
    to-clear
-   Host write of CONTROL in the cycle BIST ends         The BIST's clear of ``enable`` wins.
+   Host write of CONTROL in the cycle BIST ends         The BIST's clear of ``enable`` wins. BIST
+                                                        clears ``enable`` in the cycle before its
+                                                        clear pass starts.
+   CONTROL write during BIST                            A write of ``enable`` while the partition
+                                                        is stopped for BIST leaves the shaping
+                                                        filter stopped, and BIST then clears
+                                                        ``enable``. A CONTROL write that waits
+                                                        through the clear pass is performed after
+                                                        that clear, so its ``enable`` stands.
    Two writes of COEF_LOW before COEF_HIGH              The last low half is stored.
    BIST start during traffic                            The sequencer stops at the next symbol
                                                         boundary; BIST then takes the SRAMs.
                                                         Receive strobes are ignored until the
-                                                        clear pass after BIST ends.
+                                                        clear pass after BIST ends. A captured
+                                                        strobe whose symbol has not started by
+                                                        the cycle of ``mbist_start`` is dropped
+                                                        and stays counted in OVERRUN.
    Jitter buffer write when full                        Dropped, overflow counted.
    Jitter buffer read when empty                        Not started, all-ones nibbles sent,
                                                         underflow counted.
    Jitter buffer write and read of one address          Cannot occur: full and empty use issued
                                                         pointers.
    Strobe before the previous symbol's work ends        Captured, counted in OVERRUN, processed
-                                                        after the previous symbol.
+                                                        after the previous symbol. A further
+                                                        strobe while a captured one still waits
+                                                        is not allowed, because the port carries
+                                                        one strobe a symbol, at least 96 cycles
+                                                        apart.
    ===================================================  ============================================
 
 4.3 Sync-Loss Flag

@@ -86,8 +86,8 @@ and released through a two-stage synchronizer in its own domain. The core
 reset has one synchronizer in each top region (``u_test.u_rst_sw`` in the
 southwest, ``u_rst_ne`` in the northeast), so no reset release crosses the die
 in one cycle. The northeast one resets the pair-0 units, the timing loop and
-``u_trx_n0`` and ``u_trx_c0``; the southwest one the rest. Both release in the
-same cycle, since they sample the same input on the same clock. In test mode
+``u_trx_n0`` and ``u_trx_c0``; the southwest one the rest. The two release
+within one cycle of each other, in either order. In test mode
 both synchronized resets are held inactive, so scan patterns control every
 register.
 
@@ -115,6 +115,11 @@ port B, one word a cycle, addresses 0 to 255. The pass takes 256 cycles. Until
 it ends, no port accepts a transfer: receive strobes are ignored,
 ``afe_tx_data`` is held at zero, ``ted_valid``, ``rx_bits_valid`` and
 ``tx_bits_req`` stay low, and register requests wait.
+
+The clear pass also zeroes the echo canceller's history registers and write
+pointer, the echo replica ``E``, the DFE sum ``B`` and the precoder output
+``v``. The FFE, the error level, the last error and the transmit scrambler
+keep their values; the descrambler restarts as section 3.8 gives.
 
 3. Partition
 ============
@@ -266,7 +271,7 @@ precoder set in words 128 to ``127 + N``.
 A DFE word holds ``b_{j+1}`` in bits [31:6] and a past decision in bits [5:0].
 At the start of symbol ``n`` word ``j`` holds ``d[n-1-j]``, which makes the
 decision history a delay line that moves one place with each pass. Word ``N``
-carries history only.
+carries history only, and its bits [31:6] are kept at write-back.
 
 In activation mode the pass reads and writes back words ``j`` = 0 to ``N``,
 word ``N`` with its history alone:
@@ -385,7 +390,19 @@ takes a phase-3 sample. If the queue is empty then, zero enters and an underrun
 is counted, so an underrun is always counted at enable. A value that finds the
 queue full is dropped. The phase count starts at 0 when the partition is
 enabled. ``afe_tx_data`` is zero while the partition is not enabled, is stopped
-for BIST, or is in the clear pass.
+for BIST, or is in the clear pass. At a stop for BIST it is zero from the cycle
+after STATUS ``stopped`` is set, which in traffic is cycle 98 of the last
+symbol.
+
+``v[n+1]`` is written into the queue at the end of cycle ``N + 6``. A write and
+a phase-3 take in one cycle each see the queue as it was before that cycle.
+From an empty queue zero enters, an underrun is counted and the value waits
+for the next take. Into a full queue the value is dropped.
+
+The shaping filter's delay line starts at zero at each enable. A disable
+empties the transmit queue, drops a captured strobe that still waits and stops
+the shaping filter. The passes in flight complete, the decoder restarts as
+section 3.8 gives, and every other register keeps its value.
 
 3.11 Symbol Schedule
 --------------------
@@ -435,9 +452,11 @@ interval stays at 96 cycles or more.
 The host reaches a coefficient through the partition's 16-bit register bus and
 a 32-bit holding register. A read of the low half loads the whole word into the
 holding register, so a tap that adapts between the two halves is never torn.
-A write of the high half stores the whole word. An access that needs a memory
-or an FFE coefficient waits for the next host slot, or is served at once when
-the partition is idle (not enabled). During BIST a coefficient access is
+A write of the high half stores the whole word. An access that selects the echo
+canceller, the feedback filter or the FFE waits for the next host slot, whatever
+its word, or is served at once when the partition is idle (not enabled, and no
+symbol's passes in flight). After a disable in mid-symbol an access therefore
+waits for the passes in flight. During BIST a coefficient access is
 refused: it is acknowledged at once, a read returns zero, a write is dropped and
 the refusal is flagged in the status register.
 
@@ -509,10 +528,16 @@ range rather than letting it wrap. A pair counts as usable for 200 cycles,
 counting the cycle of its error. The local tick comes when no pair is usable
 and 98 cycles have passed since the last update. Errors of both pairs in one
 cycle are applied ``u_trx_n0`` first, then ``u_trx_n1``, each with its own
-``phase_valid``. Division by ``nu`` = 2 is an arithmetic shift by one.
+``phase_valid``. The update of ``u_trx_n1`` is applied in the next cycle,
+counts the pairs usable in that cycle, and the count since the last update
+starts from it. Division by ``nu`` = 2 is an arithmetic shift by one.
 ``phase_cmd`` is ``phase[23:12]`` and ``phase_valid`` pulses for one cycle with
 each update. An update in flight keeps the gains and limit that it was taken
 with.
+
+The count since the last update and the pairs' usable windows run while the
+loop is disabled. An enable with no usable pair therefore ticks at once when
+the tick period has passed since the last update.
 
 A step at the limit moves ``phase_cmd`` by exactly ``limit`` steps. The default
 of 32 steps, at up to two updates a symbol, moves a strobe by at most 1.53
