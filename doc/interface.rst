@@ -140,8 +140,9 @@ Within a level, an address without a register reads zero and drops writes.
                                                clears)
    0x003    MU               RW       0x18AC   [4:0] mu_ffe, [9:5] mu_echo,
                                                [14:10] mu_fbf
-   0x004    SYMBOL_CYCLES    RO/W     0x0000   Most cycles from a strobe to the end of its
-                                               work; any write clears it
+   0x004    SYMBOL_CYCLES    RO/W     0x0000   Most cycles from the cycle in which a strobe
+                                               is captured to the end of its symbol's work;
+                                               any write clears it
    0x005    OVERRUN          RO/W     0x0000   Count of early strobes, saturating; any
                                                write clears it
    0x006    LOCK_THRESHOLD   RW       0x0040   Lock while the error magnitude is below it
@@ -156,6 +157,11 @@ Within a level, an address without a register reads zero and drops writes.
    0x00B    SYMBOL_COUNT     RO       0x0000   Symbols processed, low 16 bits
    0x00C    LAST_ERROR       RO       0x0000   ``e`` of the last symbol
    =======  ===============  =======  =======  ===========================================
+
+A symbol's passes take the mode bits of CONTROL and the step sizes of MU at
+the symbol's start and keep them to its end (design specification, section
+3.7). SYMBOL_CYCLES includes the wait of a symbol delayed by an early strobe
+(design specification, section 3.11).
 
 An FFE word is ``{c_k, 8'h00}``; a write ignores its low 8 bits. Word indexes
 beyond a memory's size read zero and drop writes (FFE above 15), and memory

@@ -305,9 +305,14 @@ Lock follows a running error magnitude ``m <= m + ((|e| - m) >>> 6)``, updated
 each symbol in cycle 6 (16 bits, reset to ``0x7FFF``, with ``|e|`` and the
 difference taken in 17 bits). Lock holds while ``m`` is below the lock
 threshold register, and ``ted_valid`` of symbol ``n`` uses ``m`` after its
-update with ``e[n]``. The mode bits are taken at the strobe and hold for the
-whole symbol. A receiver that is retraining or has lost its
+update with ``e[n]``. A receiver that is retraining or has lost its
 line therefore stops reporting, and the timing loop stops using it.
+
+The mode bits of CONTROL and the step sizes of MU are taken at the strobe and
+hold for the whole symbol, in the detector, in the FFE, echo and DFE passes
+and in the decoder. A write that lands during a symbol takes effect from the
+next strobe. The symbol of a strobe that was captured early (section 3.11)
+takes both at its start.
 
 3.8 Trellis Decoder
 -------------------
@@ -333,9 +338,13 @@ the spread of the metrics below 512. A tie between the two branches into a
 state selects ``b0 = 0``. Trace-back starts from the state with the smallest
 metric (the lowest index among equals), and the output at symbol ``n`` is the
 nibble of symbol ``n - 32``, so the first output follows the 33rd data-mode
-symbol. The output bits are then descrambled. Path metrics, the symbol count
-and the descrambler restart whenever the partition is not accepting strobes in
-data mode, so each entry into data mode starts afresh.
+symbol. The output bits are then descrambled.
+
+Every interval out of data mode or out of enable, however short, restarts the
+path metrics, the symbol count and the descrambler before the next symbol
+decoded in data mode, and the symbol in flight completes in the mode of its
+strobe, so its nibble is delivered. The clear pass and the stop for BIST
+count as intervals out of enable.
 
 3.9 Scramblers
 --------------
@@ -418,15 +427,19 @@ cycle. The echo canceller keeps tap 0 and the history values ``t[n]``,
 ``t[n-1]`` and ``t[n-2]`` in registers and reads its memories from cycle 1.
 The precoder reads its ``N`` words in cycles 1 to ``N``.
 
-The work of a symbol ends at cycle 94 in every mode, so ``symbol_cycles``, the
-count of cycles from cycle 0 to the last write-back inclusive, is 95. Cycles 95
-onward, until the next strobe, are the host slot: no read-modify-write of any
-coefficient memory is in flight there.
+The work of a symbol ends at cycle 94 in every mode. ``symbol_cycles`` counts
+the cycles from the one in which the symbol's strobe is captured to the last
+write-back inclusive, so it is 95 for a symbol that starts with its strobe.
+Cycles 95 onward, until the next strobe, are the host slot: no
+read-modify-write of any coefficient memory is in flight there.
 
 A strobe in the first cycle after the work has ended (cycle 95) is not an
 overrun, and its symbol starts one cycle later. A strobe that arrives before
-the work of the previous symbol has ended is still captured. It is counted in the overrun register, and its symbol starts when the
-previous one ends. The timing loop limits its phase step so that the strobe
+the work of the previous symbol has ended is still captured. It is counted in
+the overrun register, and its symbol starts in cycle 96 of the previous one.
+The wait is part of ``symbol_cycles``, so a strobe captured in cycle ``k``
+(``k`` <= 95) of the previous symbol gives ``191 - k``, which is 96 at cycle 95
+and 101 at cycle 90. The timing loop limits its phase step so that the strobe
 interval stays at 96 cycles or more.
 
 3.12 Coefficient Access

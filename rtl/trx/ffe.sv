@@ -65,6 +65,29 @@ module ffe (
     assign issue_tap         = 4'(pass_cycle - 5'd2);
     assign update_tap        = 4'(pass_cycle - 5'd4);
 
+    // Mode and step size taken at the strobe
+    logic       adapt_symbol;
+    logic [4:0] mu_symbol;
+    logic       symbol_clk;
+
+    clock_gate u_symbol_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (sym_start),
+        .test_enable (scan_en),
+        .gclk        (symbol_clk)
+    );
+
+    always_ff @(posedge symbol_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            adapt_symbol <= 1'b0;
+            mu_symbol    <= 5'd0;
+        end else begin
+            adapt_symbol <= adapt;
+            mu_symbol    <= mu;
+        end
+    end
+
     // -------------------------------------------------------------------------
     // Sample line xl_0 to xl_16
     // -------------------------------------------------------------------------
@@ -145,12 +168,12 @@ module ffe (
     assign coef_selected = coef[coef_index];
 
     // Delayed LMS step, wrapping in 24 bits
-    assign coef_updated    = coef_selected - 24'(update_product >>> mu);
+    assign coef_updated    = coef_selected - 24'(update_product >>> mu_symbol);
     assign coef_write_data = host_write ? coef_wdata[31:8] : coef_updated;
 
     // A clock gate for each word replaces its hold multiplexer
     for (genvar k = 0; k < TAPS; k++) begin : g_coef
-        assign coef_enable[k] = (host_write | (update_active & adapt)) & (coef_index == 4'(k));
+        assign coef_enable[k] = (host_write | (update_active & adapt_symbol)) & (coef_index == 4'(k));
 
         clock_gate u_coef_gate (
             .clk         (clk),
@@ -251,7 +274,7 @@ module ffe (
             mac_coef   <= 16'd0;
             mac_sample <= 16'd0;
         end else begin
-            mac_coef   <= adapt ? coef_updated[23:8] : coef_selected[23:8];
+            mac_coef   <= adapt_symbol ? coef_updated[23:8] : coef_selected[23:8];
             mac_sample <= sum_samples[update_tap];
         end
     end

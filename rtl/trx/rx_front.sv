@@ -11,7 +11,6 @@ module rx_front (
     input  logic        afe_rx_valid,
 
     input  logic        sym_start,
-    input  logic        accept,
     input  logic        cfg_customer,
     input  logic        data_mode,
     input  logic        ted_enable,
@@ -168,6 +167,7 @@ module rx_front (
 
     logic signed [16:0] echo_difference;
     logic               symbol_data_mode;
+    logic               symbol_ted_enable;
     logic signed [15:0] slice_error;
 
     assign echo_difference = 17'($signed(rx_sample)) - 17'($signed(echo_replica));
@@ -175,9 +175,10 @@ module rx_front (
     // Saturate to 16 bits
     always_ff @(posedge input_clk or negedge rst_n) begin
         if (!rst_n) begin
-            xc               <= 16'd0;
-            symbol_data_mode <= 1'b0;
-            err_prev         <= 16'd0;
+            xc                <= 16'd0;
+            symbol_data_mode  <= 1'b0;
+            symbol_ted_enable <= 1'b0;
+            err_prev          <= 16'd0;
         end else begin
             if (echo_difference > 17'sd32767) begin
                 xc <= 16'h7FFF;
@@ -186,8 +187,9 @@ module rx_front (
             end else begin
                 xc <= echo_difference[15:0];
             end
-            symbol_data_mode <= data_mode;
-            err_prev         <= slice_error;
+            symbol_data_mode  <= data_mode;
+            symbol_ted_enable <= ted_enable;
+            err_prev          <= slice_error;
         end
     end
 
@@ -345,7 +347,9 @@ module rx_front (
 
     assign ted_difference = 23'(ted_product_new) - 23'(ted_product_old);
 
-    assign ted_usable = stage[7] & ~cfg_customer & accept & symbol_data_mode & ted_enable & lock;
+    // A symbol starts only while the partition accepts strobes, so the
+    // enable taken at the strobe needs no register of its own.
+    assign ted_usable = stage[7] & ~cfg_customer & symbol_data_mode & symbol_ted_enable & lock;
 
     always_ff @(posedge ted_clk or negedge rst_n) begin
         if (!rst_n) begin

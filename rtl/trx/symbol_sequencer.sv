@@ -81,6 +81,29 @@ module symbol_sequencer (
     // Cycle count and clear address
     // -------------------------------------------------------------------------
 
+    // Cycles from a waiting strobe to the current one, both included. A
+    // delayed symbol's count starts from it, so the wait is counted.
+    logic [6:0] strobe_age;
+    logic       age_gclk;
+
+    clock_gate u_age_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (rx_strobe | pending),
+        .test_enable (scan_en),
+        .gclk        (age_gclk)
+    );
+
+    always_ff @(posedge age_gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            strobe_age <= 7'd0;
+        end else if (rx_strobe) begin
+            strobe_age <= 7'd2;
+        end else begin
+            strobe_age <= strobe_age + 7'd1;
+        end
+    end
+
     logic count_gclk;
     logic count_enable;
 
@@ -98,7 +121,7 @@ module symbol_sequencer (
         if (!rst_n) begin
             count <= 8'hFF;
         end else if (sym_start) begin
-            count <= 8'd1;
+            count <= pending ? 8'(strobe_age) : 8'd1;
         end else if (count != 8'hFF) begin
             count <= count + 8'd1;
         end

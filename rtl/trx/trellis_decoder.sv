@@ -40,13 +40,17 @@ module trellis_decoder (
     logic       start;
     logic [5:0] cycle;
     logic       restart;
+    logic       exit_held;
+    logic       data_exit;
 
-    // Mode taken at the strobe
+    // Mode taken at the strobe, held until the decoder starts
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             symbol_run <= 1'b0;
         end else if (sym_start) begin
             symbol_run <= data_mode & accept;
+        end else if (y_valid) begin
+            symbol_run <= 1'b0;
         end
     end
 
@@ -79,8 +83,21 @@ module trellis_decoder (
 
     assign busy = cycle != 6'd0;
 
-    // Outside data mode the decoder returns to its initial state
-    assign restart = ~busy & ~(data_mode & accept);
+    // Outside data mode the decoder returns to its initial state. A symbol
+    // taken in data mode completes first, so an exit during its cycles 1 to
+    // 58 is held and acts once the decoder is idle.
+    assign data_exit = ~(data_mode & accept);
+    assign restart   = ~symbol_run & ~busy & (exit_held | data_exit);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            exit_held <= 1'b0;
+        end else if (restart) begin
+            exit_held <= 1'b0;
+        end else if (data_exit) begin
+            exit_held <= 1'b1;
+        end
+    end
 
     logic acs_active;
     logic min_active;

@@ -153,7 +153,6 @@ module trx #(
         .afe_rx_data    (afe_rx_data),
         .afe_rx_valid   (afe_rx_valid),
         .sym_start      (sym_start),
-        .accept         (accept),
         .cfg_customer   (cfg_customer),
         .data_mode      (data_mode),
         .ted_enable     (ted_enable),
