@@ -595,11 +595,29 @@ nibble 2850 of the last received frame.
 
 Each regenerator serves one direction of one pair. Its receive side hunts for
 the sync word at nibble boundaries. Each match opens a candidate, up to 16 at a
-time, and a candidate whose sync word appears again 2,852 nibbles later sets
-the frame in sync. In sync, two missing sync words in a row drop it back to the
-hunt. In sync, the payload nibbles are packed four to a word into the jitter
-buffer and the CRC is checked. A CRC error is counted and sets the section
-error flag in the next frame that the transmit side starts.
+time, and every candidate computes the CRC of the frame that follows its sync
+word. A candidate is judged 2,852 nibbles after it opened. The frame goes in
+sync there if the sync word appears again and the CRC is good, and otherwise
+the candidate is freed. No candidate opens at a nibble where one was judged, so
+a sync word that the payload repeats in every frame holds an entry for one
+frame only and the hunt moves on. With payload words ``0xB1nn`` (``nn`` a
+counter), which carry the sync word at every fourth payload nibble, the hunt
+covers 64 nibbles a frame. For hunts started at every 50th nibble of a frame,
+the model then reaches the true position within 132 frames.
+
+In sync, the payload nibbles are packed four to a word into the jitter buffer
+and the CRC is checked. A CRC error is counted and sets the section error flag
+in the next frame that the transmit side starts. Sync is left, and the hunt
+starts again at the next nibble, after two missing sync words in a row or four
+bad CRCs in a row. Each such loss is counted once. A line cut gives at most two
+bad CRCs before the second missing sync word, so with four a cut that follows a
+frame with a CRC error is still left by its sync words. The CRC rule leaves a
+false position whose sync word keeps appearing, which a candidate reaches when
+its frame passes the CRC by chance (1 in 64).
+
+A CRC error in the frame after the first true sync word frees that candidate
+at the second sync word, which then opens none. Sync is found at the fourth
+sync word instead of the second.
 
 The transmit side answers each ``tx_bits_req`` of its partition with a nibble
 of its own frame, presented from the third cycle after the request until the

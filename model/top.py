@@ -17,6 +17,7 @@ SYNC_HIGH = 0xB
 SYNC_LOW = 0x1
 IDLE_NIBBLE = 0xF
 CANDIDATES = 16
+CRC_FAILURES_TO_LEAVE = 4
 
 
 class FrameTransmitter:
@@ -107,6 +108,7 @@ class FrameReceiver:
         self.position = 0
         self.previous = None
         self.misses = 0
+        self.crc_failures = 0
         self.losses = 0
         self.crc_errors = 0
         self.crc = 0
@@ -127,7 +129,7 @@ class FrameReceiver:
         self.count += 1
 
         if not self.in_sync:
-            self._hunt(match)
+            self._hunt(nibble, match)
             return
 
         self.position += 1
@@ -141,11 +143,7 @@ class FrameReceiver:
             else:
                 self.misses += 1
                 if self.misses == 2:
-                    self.in_sync = False
-                    self.losses += 1
-                    self.sync_lost = 1
-                    self.sync_events.append(("loss", self.count - 1))
-                    self.candidates = []
+                    self._leave()
             return
         if position == 0:
             return
@@ -169,9 +167,21 @@ class FrameReceiver:
 
         self.received_crc |= nibble
         self.pass_through = self.overhead & 1
-        if self.received_crc != self.crc:
-            self.crc_errors += 1
-            self.section_error = 1
+        if self.received_crc == self.crc:
+            self.crc_failures = 0
+            return
+        self.crc_errors += 1
+        self.section_error = 1
+        self.crc_failures += 1
+        if self.crc_failures == CRC_FAILURES_TO_LEAVE:
+            self._leave()
+
+    def _leave(self):
+        self.in_sync = False
+        self.losses += 1
+        self.sync_lost = 1
+        self.sync_events.append(("loss", self.count - 1))
+        self.candidates = []
 
     def clear_sync_lost(self):
         """Host write of FRAME_STATUS with bit 1 set.
@@ -186,28 +196,56 @@ class FrameReceiver:
         self.in_sync = False
         self.candidates = []
         self.misses = 0
+        self.crc_failures = 0
         self.position = 0
 
-    def _hunt(self, match):
+    def _hunt(self, nibble, match):
+        # No candidate opens at a nibble where one was judged, so that sync
+        # words repeated by the payload cannot hold the candidates.
         kept = []
+        judged = False
         confirmed = False
-        for age in self.candidates:
-            age += 1
-            if age == FRAME_NIBBLES:
-                if match:
-                    confirmed = True
+        for candidate in self.candidates:
+            candidate.age += 1
+            if candidate.age == FRAME_NIBBLES:
+                judged = True
+                confirmed = confirmed or (match and candidate.crc_good())
                 continue
-            kept.append(age)
+            candidate.take(nibble)
+            kept.append(candidate)
         if confirmed:
             self.in_sync = True
             self.misses = 0
+            self.crc_failures = 0
             self.position = 1
             self.candidates = []
             self.sync_events.append(("sync", self.count - 1))
             return
         self.candidates = kept
-        if match and len(self.candidates) < CANDIDATES:
-            self.candidates.append(0)
+        if match and not judged and len(self.candidates) < CANDIDATES:
+            self.candidates.append(Candidate())
+
+
+class Candidate:
+    """Frame position opened by a sync word, with the CRC of the frame that follows."""
+
+    def __init__(self):
+        self.age = 0
+        self.crc = 0
+        self.received_crc = 0
+
+    def take(self, nibble):
+        position = self.age + 1
+        if position <= PAYLOAD_LAST:
+            self.crc = crc6_nibble(self.crc, nibble)
+        elif position == PAYLOAD_LAST + 1:
+            self.crc = crc6_nibble(self.crc, nibble >> 2, 2)
+            self.received_crc = (nibble & 0x3) << 4
+        elif position == FRAME_NIBBLES - 1:
+            self.received_crc |= nibble
+
+    def crc_good(self):
+        return self.crc == self.received_crc
 
 
 class FrameRegenerator:

@@ -28,13 +28,19 @@ module frame_regen (
     output logic        sync_lost_flag
 );
 
-    localparam int          CANDIDATES = 16;
-    localparam logic [11:0] FRAME_LAST = 12'd2851;
-    localparam logic [11:0] CRC_HIGH   = 12'd2850;
-    localparam logic [11:0] DATA_LAST  = 12'd2849;
-    localparam logic [11:0] DATA_FIRST = 12'd2;
-    localparam logic [3:0]  SYNC_HIGH  = 4'hB;
-    localparam logic [3:0]  SYNC_LOW   = 4'h1;
+    localparam int          CANDIDATES     = 16;
+    localparam logic [11:0] FRAME_LAST     = 12'd2851;
+    localparam logic [11:0] CRC_HIGH       = 12'd2850;
+    localparam logic [11:0] DATA_LAST      = 12'd2849;
+    localparam logic [11:0] DATA_FIRST     = 12'd2;
+    localparam logic [3:0]  SYNC_HIGH      = 4'hB;
+    localparam logic [3:0]  SYNC_LOW       = 4'h1;
+    localparam logic [1:0]  CRC_RUN_LAST   = 2'd3;
+
+    // A candidate's CRC runs on over the received CRC bits and the high sync
+    // nibble. It then holds crc_nibble(0, 0xB) exactly when the frame's CRC
+    // was good.
+    localparam logic [5:0]  CRC_GOOD_CHECK = 6'h1D;
 
     // CRC-6, x^6 + x + 1, first bit of the nibble first
     function automatic logic [5:0] crc_bit(input logic [5:0] crc, input logic bit_in);
@@ -65,13 +71,19 @@ module frame_regen (
     logic [11:0]                       hunt_phase;
     logic [CANDIDATES-1:0]             candidate_valid;
     logic [CANDIDATES-1:0][11:0]       candidate_phase;
+    logic [CANDIDATES-1:0][5:0]        candidate_crc;
     logic [CANDIDATES-1:0]             candidate_hit;
+    logic [CANDIDATES-1:0]             candidate_good;
     logic [CANDIDATES-1:0]             candidate_open;
+    logic                              candidate_judged;
     logic                              sync_found;
 
     logic [11:0]                       rx_position;
     logic                              sync_missed;
+    logic                              sync_word_lost;
+    logic                              crc_lost;
     logic                              sync_lost;
+    logic [1:0]                        crc_run;
     logic [5:0]                        rx_crc;
     logic [1:0]                        crc_received;
     logic                              crc_error;
@@ -183,16 +195,20 @@ module frame_regen (
     // candidates at the current frame phase
     always_comb begin
         for (int k = 0; k < CANDIDATES; k++) begin
-            candidate_hit[k] = candidate_valid[k] && (candidate_phase[k] == hunt_phase);
+            candidate_hit[k]  = candidate_valid[k] && (candidate_phase[k] == hunt_phase);
+            candidate_good[k] = candidate_crc[k] == CRC_GOOD_CHECK;
         end
     end
 
-    assign sync_found = rx_event && !in_sync && sync_match && (|candidate_hit);
+    assign candidate_judged = |candidate_hit;
+    assign sync_found       = rx_event && !in_sync && sync_match && (|(candidate_hit & candidate_good));
 
-    // new candidate in the lowest free entry
+    // A judged candidate is freed whatever its result, and its nibble opens
+    // no new one. A sync word that the payload repeats every frame then holds
+    // an entry for one frame only, and the hunt moves on to later ones.
     always_comb begin
         candidate_open = '0;
-        if (rx_event && !in_sync && sync_match && !(|candidate_hit)) begin
+        if (rx_event && !in_sync && sync_match && !candidate_judged) begin
             for (int k = CANDIDATES - 1; k >= 0; k--) begin
                 if (!candidate_valid[k]) begin
                     candidate_open    = '0;
@@ -235,20 +251,34 @@ module frame_regen (
         end
     end
 
+    // candidate CRCs
+    always_ff @(posedge gclk_receive or negedge rst_n) begin
+        if (!rst_n) begin
+            candidate_crc <= '0;
+        end else if (rx_event && !in_sync) begin
+            for (int k = 0; k < CANDIDATES; k++) begin
+                candidate_crc[k] <= candidate_open[k] ? 6'd0 : crc_nibble(candidate_crc[k], rx_nibble);
+            end
+        end
+    end
+
     // -------------------------------------------------------------------------
     // Receive frame in sync
     // -------------------------------------------------------------------------
 
-    // sync check, payload and CRC
-    assign sync_lost = rx_event && in_sync && (rx_position == 12'd1) && !sync_match && sync_missed;
-    assign payload   = rx_event && in_sync && (rx_position >= DATA_FIRST) && (rx_position <= DATA_LAST);
-    assign crc_error = rx_event && in_sync && (rx_position == FRAME_LAST) && ({crc_received, rx_nibble} != rx_crc);
+    // sync check, payload and CRC, with sync left at the fourth bad CRC in a row
+    assign sync_word_lost = rx_event && in_sync && (rx_position == 12'd1) && !sync_match && sync_missed;
+    assign payload        = rx_event && in_sync && (rx_position >= DATA_FIRST) && (rx_position <= DATA_LAST);
+    assign crc_error      = rx_event && in_sync && (rx_position == FRAME_LAST) && ({crc_received, rx_nibble} != rx_crc);
+    assign crc_lost       = crc_error && (crc_run == CRC_RUN_LAST);
+    assign sync_lost      = sync_word_lost || crc_lost;
 
     always_ff @(posedge gclk_receive or negedge rst_n) begin
         if (!rst_n) begin
             in_sync           <= 1'b0;
             rx_position       <= '0;
             sync_missed       <= 1'b0;
+            crc_run           <= '0;
             sync_losses       <= '0;
             crc_errors        <= '0;
             rx_crc            <= '0;
@@ -259,10 +289,12 @@ module frame_regen (
             in_sync     <= 1'b0;
             rx_position <= '0;
             sync_missed <= 1'b0;
+            crc_run     <= '0;
         end else if (sync_found) begin
             in_sync     <= 1'b1;
             rx_position <= DATA_FIRST;
             sync_missed <= 1'b0;
+            crc_run     <= '0;
         end else if (rx_event && in_sync) begin
             rx_position <= next_position(rx_position);
 
@@ -289,6 +321,7 @@ module frame_regen (
 
             if (rx_position == FRAME_LAST) begin
                 overhead_pass <= overhead_received;
+                crc_run       <= crc_error ? crc_run + 2'd1 : 2'd0;
             end
 
             if (crc_error && crc_errors != 16'hFFFF) begin

@@ -26,6 +26,7 @@ EXTRA_LOSSES = 6
 
 FRAME = 2852
 FILLER = FRAME - 2
+PAYLOAD = FRAME - 4
 SYNC_HIGH = 0xB
 SYNC_LOW = 0x1
 
@@ -39,6 +40,14 @@ FAULTS = {
                     "end else if (sync_lost_clear) begin sync_lost_flag <= 1'b0; "
                     "end else if (sync_lost) begin sync_lost_flag <= 1'b1;"),
 }
+
+
+def crc6(crc, value, bits):
+    """CRC-6 of the frame, x^6 + x + 1, first bit first."""
+    for shift in range(bits - 1, -1, -1):
+        feedback = ((value >> shift) ^ (crc >> 5)) & 1
+        crc = ((crc << 1) & 0x3F) ^ (0x03 if feedback else 0)
+    return crc
 
 # -----------------------------------------------------------------------------
 # Sources and build
@@ -152,9 +161,16 @@ class Stimulus:
         self.check(held, "flag", 0, "flag after rst_n")
 
     def acquire(self):
+        """A sync word, a frame with a good CRC and the confirming sync word."""
         self.row(SYNC_HIGH)
         self.row(SYNC_LOW)
-        self.filler(FILLER)
+        crc = 0
+        for _ in range(PAYLOAD):
+            self.filler(1)
+            crc = crc6(crc, self.previous, 4)
+        crc = crc6(crc, 0, 2)
+        self.row(crc >> 4)
+        self.row(crc & 0xF)
         self.row(SYNC_HIGH)
         found = self.row(SYNC_LOW)
         self.check(found + 1, "in_sync", 1, "in sync after a confirming sync word")
