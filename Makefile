@@ -282,17 +282,20 @@ pictures: place-trx
 .PHONY: bench early floorplan-check model-test ci clean
 
 # The levels share one testbench; their mutants are drawn apart, so the
-# levels run side by side.
+# levels run side by side. Coverage repeats every run of the testbench in
+# a build of its own, beside the bench and the mutants of the same run.
 .PHONY: bench-trx bench-itacare
+
+BENCH_CHECKS := lock,design,bench,mutants,coverage
 
 bench:
 	$(MAKE) -j2 bench-trx bench-itacare
 
 bench-trx:
-	signoff run signoff/trx.toml --only lock,design,bench,mutants --out build/signoff/trx.bench
+	signoff run signoff/trx.toml --only $(BENCH_CHECKS) --out build/signoff/trx.bench
 
 bench-itacare:
-	signoff run signoff/itacare.toml --only lock,design,bench,mutants --out build/signoff/itacare.bench
+	signoff run signoff/itacare.toml --only $(BENCH_CHECKS) --out build/signoff/itacare.bench
 
 # The top is not placed in these checks, so its early run reads its
 # synthesized netlist and the views of the placed partition.
