@@ -308,9 +308,22 @@ floorplan-check: place-trx
 	python3 scripts/check_floorplan.py --level itacare --config flow/itacare/config.mk \
 	    $(if $(wildcard $(TOP_PLACED)),--def $(TOP_PLACED) --lef $(TRX_VIEWS)/trx.lef)
 
+# The tests of the metal-only ECO scripts stay out of the landing checks,
+# since no layout of this release comes from an ECO; make eco-tests runs
+# them. Runs marked long take several minutes each; make long-tests runs them.
+ECO_TESTS := tests/scripts/test_eco_plan.py tests/scripts/test_eco_layers.py
+
 model-test:
-	python3 -m pytest -q tests/model tests/scripts tests/rtl_model tests/mbist tests/eco_flag tests/echo_ports \
-	    tests/loop_timing tests/clock160
+	python3 -m pytest -q -m "not long" $(foreach test,$(ECO_TESTS),--ignore=$(test)) \
+	    tests/model tests/scripts tests/rtl_model tests/mbist tests/eco_flag tests/echo_ports \
+	    tests/loop_timing tests/clock160 tests/symbol_mode tests/frame_align
+
+.PHONY: eco-tests long-tests
+eco-tests:
+	python3 -m pytest -q $(ECO_TESTS)
+
+long-tests:
+	python3 -m pytest -q -m long tests/frame_align
 
 # Landing checks in their order
 ci:
