@@ -163,6 +163,23 @@ dict for { inst_name pins } $by_macro {
     }
     lassign $best distance leaf_buffer parent
 
+    # An SRAM's read binds the period, and its inputs have time to spare, so
+    # its clock may be taken from SRAM_CLOCK_LEVELS_UP buffers higher up the
+    # tree, where the net has room for one more load.
+    set levels [expr { [info exists ::env(SRAM_CLOCK_LEVELS_UP)] ? $::env(SRAM_CLOCK_LEVELS_UP) : 0 }]
+    for { set level 0 } { $level < $levels } { incr level } {
+        set driver [net_driver $parent]
+        if { $driver eq "" } { break }
+        set upper [$driver getInst]
+        if { ![regexp {^sg13g2_buf_} [[$upper getMaster] getName]] } { break }
+        set input ""
+        foreach iterm [$upper getITerms] {
+            if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } { set input [$iterm getNet] }
+        }
+        if { $input eq "" || [fanout $input] >= 8 } { break }
+        set parent $input
+    }
+
     set master [$leaf_buffer getMaster]
     set buffer [odb::dbInst_create $block $master ${inst_name}_clock_buffer]
     set net    [odb::dbNet_create $block ${inst_name}_clock]
@@ -208,6 +225,31 @@ if { [info exists ::env(FLOW_TEST_SDC_FILE)] } {
 set_propagated_clock [all_clocks]
 if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
     source $::env(CLOCK_BALANCE_TCL)
+}
+
+# Buffer chains left by the repair at placement: a rebuffer cell fed by
+# another one is taken out, and the fanout trees are built again by the
+# design repair before timing repair.
+if { [info exists ::env(REMOVE_REBUFFER_CHAINS)] && $::env(REMOVE_REBUFFER_CHAINS) } {
+    set chained {}
+    foreach inst [$block getInsts] {
+        if { ![string match rebuffer* [$inst getName]] } { continue }
+        if { ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] } { continue }
+        foreach iterm [$inst getITerms] {
+            if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } { continue }
+            set driver [net_driver [$iterm getNet]]
+            if { $driver ne "" && [string match rebuffer* [[$driver getInst] getName]] } {
+                lappend chained [$inst getName]
+            }
+        }
+    }
+    set chained [lsort -unique $chained]
+    puts "Rebuffer chains: [llength $chained] chained buffers removed"
+    if { [llength $chained] > 0 } {
+        remove_buffers {*}$chained
+        estimate_parasitics -placement
+        repair_design_helper
+    }
 }
 
 estimate_parasitics -placement

@@ -117,8 +117,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/clock_tree.tcl
 export RECOVER_SETUP_MARGIN   = 0.55
 
-export SETUP_SLACK_MARGIN     = 0.05
+# The repair after the tree keeps 0.25 ns in hand, since the multiplier
+# and SRAM read paths lost up to 0.21 ns from its estimate to the routed
+# layout at 6.25 ns (run 23). The buffer chains that the repair at placement
+# strings on the error register's fanout are taken out and built again
+# before it, and each SRAM takes its clock one buffer higher up the tree,
+# ahead of its read data registers.
+export SETUP_SLACK_MARGIN     = 0.25
 export HOLD_SLACK_MARGIN      = 0.1
+export REMOVE_REBUFFER_CHAINS = 1
+export SRAM_CLOCK_LEVELS_UP   = 1
 
 # -----------------------------------------------------------------------------
 # Routing
