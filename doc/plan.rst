@@ -1112,8 +1112,8 @@ removes ``eco/``, the ECO level and the targets that applied the patches
 8.7 Tests
 ---------
 
-A loss needs a hunt and two missed sync words, about four frames of
-280,000 core cycles, so 255 losses take about 3 x 10^8 cycles. The
+A loss needs a hunt and two missed sync words (or four bad CRCs), at least
+four frames of 280,000 core cycles, so 255 losses take about 3 x 10^8 cycles. The
 saturated counter and a loss in the clearing cycle are therefore out of
 the top-level testbench's reach, and a unit test covers them. The flag
 phase lengthens ``traffic`` from 3.64 to 6.33 ms of simulated time.
@@ -1764,7 +1764,11 @@ does its job at 160 MHz.
                            ``age_n1`` (9 bits)            age counters hold
    ``symbol_sequencer``    ``count``              255     Cycles from the strobe to   1.82 us          1.59 us          Depends, holds: above the
                            saturation                     the end of the work                                           longest strobe interval
-                                                          (``SYMBOL_CYCLES``)                                           (114 cycles)
+                                                          (``SYMBOL_CYCLES``)                                           (114 cycles) and the
+                                                                                                                        191 of a delayed symbol
+   ``symbol_sequencer``    ``strobe_age``         127     Cycles that a captured      0.91 us          0.79 us          Depends, holds: a
+                           (7 bits)                       strobe waits, counted                                         strobe waits at most 96
+                                                          into ``SYMBOL_CYCLES``                                        cycles
    ``symbol_sequencer``,   ``clear_addr``         256     Clear pass, one SRAM word   1.83 us,         1.60 us,         Depends, holds: no time
    ``jitter_buffer``       to 0xFF                        a cycle                     2.61 symbols     2.28 symbols     is required
    ``tx_shaping_filter``   ``tap`` 0 to 7 and     12      Next transmit sample        85.7 ns          75.0 ns          Depends, holds: AFE
@@ -1838,6 +1842,8 @@ depend on the core clock.
    ``frame_regen``         ``FRAME_LAST`` + 1 nibbles      2,852      2 ms frame
    ``frame_regen``         Sync loss after missed sync     2 frames   4 ms
                            words
+   ``frame_regen``         Sync loss after bad CRCs in a   4 frames   8 ms
+                           row
    ``frame_regen``         ``CANDIDATES``                  16         Candidates at a time in the
                                                                       hunt
    ``jitter_buffer``       Depth, words of four nibbles    256        718 us
