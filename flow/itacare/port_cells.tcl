@@ -5,3 +5,4 @@
 source $::env(FLOW_LEVEL_DIR)/afe_buffers.tcl
 source $::env(FLOW_LEVEL_DIR)/clock_entry.tcl
 source $::env(FLOW_LEVEL_DIR)/host_delays.tcl
+source $::env(FLOW_LEVEL_DIR)/read_data_delays.tcl
