@@ -116,6 +116,10 @@ export CLOCK_BALANCE_TCL      = $(FLOW_LEVEL_DIR)/test_clock_balance.tcl
 # 0.16 ns worse on the host inputs in test mode (run 06).
 export SETUP_SLACK_MARGIN     = 0.05
 export HOLD_SLACK_MARGIN      = 0.25
+# The jitter buffers' SRAM reads bind the 6.25 ns period (+0.021 ns in run
+# 23, trial g), so each SRAM takes its clock one buffer higher up the tree,
+# as in the partition.
+export SRAM_CLOCK_LEVELS_UP   = 1
 
 # -----------------------------------------------------------------------------
 # Routing
