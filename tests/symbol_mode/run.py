@@ -61,6 +61,11 @@ FAULTS = {
     "count_from_start": ("symbol_cycles", [
         ("rtl/trx/symbol_sequencer.sv", r"count <= pending \? 8'\(strobe_age\) : 8'd1;", "count <= 8'd1;"),
     ]),
+    # The sign-off's surviving mutant of the count: bit 1 of its increment
+    # inverted
+    "count_increment_bit1": ("symbol_cycles", [
+        ("rtl/trx/symbol_sequencer.sv", r"count <= count \+ 8'd1;", "count <= (count + 8'd1) ^ 8'd2;"),
+    ]),
 }
 
 # -----------------------------------------------------------------------------
