@@ -50,6 +50,16 @@ and decap.
    21   itacare  sign-off       0.106      0.000      0.149     --        0 deck            355,927
    22   trx      sign-off       0.183      0.000      0.053     --        0 deck            503,331
    22   itacare  sign-off       0.106      0.000      0.149     --        0 deck            355,927
+   23a  trx      slack check    -0.200     -1.663     0.076     --        --                507,237
+   23b  trx      slack check    -0.108     -0.259     0.068     --        --                --
+   23c  trx      slack check    -0.007     -0.018     0.059     --        --                --
+   23d  trx      slack check    0.016      0.000      0.074     --        --                506,564
+   23e  trx      slack check    -0.094     -1.793     0.066     --        --                505,991
+   23f  itacare  slack check    0.116      0.000      -0.207    --        --                406,368
+   23g  itacare  slack check    0.021      0.000      0.103     --        --                --
+   23h  itacare  slack check    0.238      0.000      0.157     --        --                408,944
+   23j  trx      sign-off       0.016      0.000      0.074     --        0 deck            506,564
+   23j  itacare  sign-off       0.238      0.000      0.157     --        0 deck            409,031
    ===  =======  =============  =========  =========  ========  ========  ================  ========
 
 Run 01 slack is the synthesis estimate with ideal clocks, and its area
@@ -82,4 +92,6 @@ release 2.0.1's cell areas. Run 21 gives the sign-off command's slack of
 release 3.0's layouts over every mode, ``func160`` included, whose setup
 slack is the worst (part b for the partition, part a for the top, on the
 same layouts). Run 22 gives the release 3.0 run under ``--release`` on
-the same layouts.
+the same layouts. Run 23 gives the sign-off command's slack check of each
+layout trial after the port fault mends (parts a to h, area after global
+routing where it was kept), and the sign-off run of the head (part j).

@@ -9,13 +9,25 @@ transmit path) is hardened once and placed four times in the top
 test control and the host register port). One layout serves a 140 MHz and
 a 160 MHz core clock.
 
+**The head** is release 3.0 with four faults at its ports
+mended: a frame regenerator kept a false frame position for good when the
+payload repeated the sync word, two units took mode bits or step sizes in
+mid-symbol, a short exit from data mode restarted the decoder or not by the
+cycle in which it fell, and SYMBOL_CYCLES left out the wait of a delayed
+symbol. Both levels are laid out anew from the RTL, with no ECO. Its run,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
+`d12ed5d` with an empty build, gave `SIGNOFF PASS` at both levels in every
+mode with every project check passing, in 74 minutes, and the hand-off
+views were built and read back on its build (run 23, part j). The commits
+after `d12ed5d` change tests and documents only. No run under `--release`
+has been made of the head, so it is not a release.
+
 **Release 3.0** (commit `af63831`) adds a 160 MHz speed grade on release
 2.0.1's outline, pins and function. Its release run, `make signoff THREADS=8
 SIGNOFF_FLAGS=--release` on a clean checkout of `af63831` with an empty
 build, gave `SIGNOFF PASS` at both levels in every mode, `func160` included,
 with every project check passing, and reached its summary in 108 minutes;
-the hand-off views were built and read back on the same build (run 22). The
-commits after `af63831` add documents and run records only.
+the hand-off views were built and read back on the same build (run 22).
 
 **Release 2.0.1** (commit `8d14c53`) is release 2.0's
 design with the top's die back at the 3:2 outline (3,416.16 x 2,277.24 um);
@@ -29,50 +41,105 @@ setup`. **Release 1.0** (commit `5266a89`) is signed off at both levels
 (run 10). Each section below names the run and commit that made its
 figures; how an earlier release is rebuilt is in its section.
 
-![Top of release 3.0 after routing and fill](runs/images/itacare_final_3_0.png)
+![Top of the head after routing and fill (run 23)](runs/images/itacare_final_3_1.png)
 
 ## Targets and results
 
-The figures below are release 3.0's. They come from its release run (run 22,
-`runs/r22_release_3_0.rst`) and the runs it names. `runs/signoff.csv` holds
-the figures that the sign-off command recorded in run 21 (the partition's in
-part b, the top's in part c, on the same layouts), against which the record
-check of the release run compares. The locked limits state the 140 MHz
-specification and bind the mode `func`. The 160 MHz grade is the mode
-`func160` of the project's own configuration, with the same limits in
-nanoseconds and the partition's budgets split again (specification, section
-11.2).
+The figures below are the head's. They come from its sign-off run (run 23,
+part j, `runs/r23_port_faults.rst`) on a clean checkout of `d12ed5d`;
+the commits after it change tests and documents only. `runs/signoff.csv`
+holds the figures that this run recorded at both levels. Release 3.0's
+figures are in its release run's record (run 22). The locked limits state
+the 140 MHz specification and bind the mode `func`. The 160 MHz grade is
+the mode `func160` of the project's own configuration, with the same limits
+in nanoseconds and the partition's budgets split again (specification,
+section 11.2).
 
 | Target | Specification | 140 MHz (`func`) | 160 MHz (`func160`) | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels, every mode | partition: PASS, 31 checks (record 17 of 17); top: PASS, 32 checks (record 18 of 18, DRC 3 of 3); both under `--release`; every project check passes | judged in the same runs, with the slack, clock and constraint checks of `func160` | r22 |
-| Core clock, slow corner | setup at least +0.25 ns (140 MHz) or not negative (160 MHz), hold not negative, 5% OCV | partition: setup +0.622 ns, hold +0.053 ns; top: setup +0.998 ns, hold +0.156 ns | partition: setup +0.183 ns, hold +0.053 ns; top: setup +0.106 ns, hold +0.157 ns | r22 |
-| Timing across both levels | the same, slow and fast corners | setup +1.014 ns (slow), hold +0.092 ns (fast) | setup +0.122 ns (slow), hold +0.092 ns (fast) | r22 |
-| Scan modes | hold not negative | partition +0.053 ns, top +0.149 ns, flat +0.084 ns (shift and capture) | the same | r22 |
-| Partition outline | release 2.0.1's: 1,658.40 x 888.30 um; utilization within half a point of 52.3% | 52.4% utilized | same layout | r22 |
-| Top die | release 2.0.1's: 3,416.16 x 2,277.24 um, 3:2, 400 um keep-out | as released; regions 46.9% (northeast) and 51.1% (southwest) utilized | same layout | r22 |
-| Symbol work | at most 96 cycles | 95 cycles (`FIGURE symbol_cycles`) | 95 cycles (160 MHz clock-plan test) | r22, tests |
-| Timing-loop delay | at most 30 cycles | 16 cycles (`FIGURE loop_latency_cycles`) | 16 cycles (160 MHz clock-plan test) | r22, tests |
-| Payload rate | at least 5,696 kb/s | 5,696 kb/s on all four directions, bit-exact | 5,696 kb/s (160 MHz clock-plan test, RTL) | r22, tests |
-| Power, workload | partition at most 27.39 mW, top at most 117.95 mW; within 3% of release 2.0.1 at 140 MHz | partition 24.23 mW, top 100.32 mW (+1.1% at both) | partition 27.66 mW, top 114.51 mW with each partition counted at 27.66 mW; upper bounds, since the workload keeps 140 MHz strobe spacing | r22 |
-| Static drop, own levels | 1.1% top, 0.5% partition | top 0.48%, partition 0.037% | not run (power-only runs) | r22 |
-| Static drop, merged grid | 2% at 1.25 times the workload | 0.61% (VDD), 0.60% (VSS) | 0.69% (VDD), 0.68% (VSS) | r22 |
-| Partition size | cell ceiling 36,000 | 21,465 cells synthesized; 503,331 um2 of cells | same | r22 |
-| Top size | 12,000 cells planned | 11,676 cells synthesized; 355,927 um2 of cells | same | r22 |
-| Spare cells | 2%, every cell within 150 um, inputs tied | partition 2.09%, 117.7 um worst; top 2.12%, 120.5 um worst; every spare input tied | same | r22 |
-| Scan chains | at most 1,000 registers, flush | partition 5 x 906 to 907; top 4 x 703 to 706; all flush exactly | same | r22 |
-| Reset | every output known after reset, four-state | partition 8 and top 32 output groups known | same | r22 |
-| DRC and LVS on the filled GDS | clean | partition: DRC and LVS clean; top: DRC and LVS clean | same GDS | r22 |
-| Memory BIST | passes on the final netlist | passes on the final netlists of both levels from three random starts and all ones | BIST run of the 160 MHz clock-plan test (RTL) | r22, tests |
-| Coverage | 90% of lines and branches | partition 97.96% and 96.61%; top 98.06% and 96.56% | same RTL | r22 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 15 of 20; top 28 of 30 and 18 of 20 | same RTL | r22 |
-| Synchronizer MTBF | none stated | weakest (register request) 4.3e11 years | weakest 8.2e7 years | sync-mtbf |
-| Hand-off views | read back, port slack within 2% of the period | 162 port groups agree at three corners, abstract pins equal the pin list (`make views-check` on the release run's build) | `func160` constraints in the views, read back alike | r22 |
+| Sign-off verdict | SIGNOFF PASS at both levels, every mode | partition: PASS, 30 checks; top: PASS, 31 checks; both under `--record`; every project check passes | judged in the same runs, with the slack, clock and constraint checks of `func160` | r23 j |
+| Core clock, slow corner | setup at least +0.25 ns (140 MHz) or not negative (160 MHz), hold not negative, 5% OCV | partition: setup +0.539 ns, hold +0.074 ns; top: setup +1.130 ns, hold +0.157 ns | partition: setup +0.016 ns, hold +0.074 ns; top: setup +0.238 ns, hold +0.157 ns | r23 j |
+| Timing across both levels | the same, slow and fast corners | setup +0.925 ns (slow), hold +0.087 ns (fast) | setup +0.033 ns (slow), hold +0.087 ns (fast) | r23 j |
+| Scan modes | hold not negative | partition +0.074 ns, top +0.157 ns, flat +0.079 ns (shift and capture) | the same | r23 j |
+| Partition outline | release 2.0.1's: 1,658.40 x 888.30 um | 21,503 cells synthesized, 506,564 um2 of cells | same layout | r23 j |
+| Top die | release 2.0.1's: 3,416.16 x 2,277.24 um, 3:2, 400 um keep-out | as released; 13,853 cells synthesized, 409,031 um2 of cells | same layout | r23 j |
+| Symbol work | at most 96 cycles | 95 cycles (`FIGURE symbol_cycles`) | 95 cycles (160 MHz clock-plan test) | r23 j, tests |
+| Timing-loop delay | at most 30 cycles | 16 cycles (`FIGURE loop_latency_cycles`) | 16 cycles (160 MHz clock-plan test) | r23 j, tests |
+| Payload rate | at least 5,696 kb/s | 5,696 kb/s on all four directions, bit-exact | 5,696 kb/s (160 MHz clock-plan test, RTL) | r23 j, tests |
+| Frame alignment | sync at the true position for any legal payload | true position in sync from five frame phases of a payload that repeats the sync word, and from random payload; false positions left | RTL only | `tests/frame_align` |
+| Power, workload | partition at most 27.39 mW, top at most 117.95 mW | partition 23.84 mW, top 99.02 mW | partition 27.22 mW, top 113.03 mW with each partition counted at 27.22 mW; upper bounds, since the workload keeps 140 MHz strobe spacing | r23 j |
+| Static drop, own levels | 1.1% top, 0.5% partition | top 0.45%, partition 0.075% | not run (power-only runs) | r23 j |
+| Static drop, merged grid | 2% at 1.25 times the workload | 0.59% (VDD), 0.59% (VSS) | 0.67% (VDD), 0.68% (VSS) | r23 j |
+| Spare cells | 2%, every cell within 150 um, inputs tied | partition 2.09%, 117.2 um worst; top 2.14%, 120.1 um worst; every spare input tied | same | r23 j |
+| Scan chains | at most 1,000 registers, flush | partition 5 x 909 to 910; top 4 x 801 to 804; all flush exactly | same | r23 j |
+| Reset | every output known after reset, four-state | partition 8 and top 32 output groups known | same | r23 j |
+| DRC and LVS on the filled GDS | clean | partition and top: DRC and LVS clean | same GDS | r23 j |
+| Memory BIST | passes on the final netlist | passes on the final netlists of both levels | BIST run of the 160 MHz clock-plan test (RTL) | r23 j, tests |
+| Coverage | 90% of lines and branches | partition 98.00% and 96.69%; top 98.09% and 96.63% | same RTL | r23 j |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 15 of 20; top 28 of 30 and 18 of 20 | same RTL | r23 j |
+| Hand-off views | read back, port slack within 2% of the period | 162 port groups agree at three corners (`make views` and `make views-check` on part j's build: VIEWS PASS) | `func160` constraints in the views | r23 j |
+
+## Port fault mends (the head)
+
+The head mends four faults found at the ports of release 3.0. Each breaks a
+rule of the requirements or of the specification with legal input, and each
+has a test that fails on release 3.0's RTL and passes on the head's.
+
+| Fault | Mend | Test | Reference |
+|---|---|---|---|
+| A payload carrying `0xB1` at a fixed place kept a regenerator at a false frame position for good | Each of the 16 candidates computes the CRC of its frame and sets sync only with a good CRC; no candidate opens at a nibble where one was judged; four bad CRCs in a row leave sync | `tests/frame_align`: the true position in sync from five frame phases of `0xB1nn` payload and from random payload, the payload delivered after it | specification, section 4.3 |
+| `ted_valid` and the FFE followed a CONTROL or MU write in mid-symbol | TED enable, FFE adaptation and the FFE step size registered at the symbol start, like data mode and the other passes' | `tests/symbol_mode`, groups `ted` and `ffe` | specification, section 3.7 |
+| Whether a short exit from data mode restarted the decoder depended on its cycle | An exit is held until the symbol in flight has completed in its strobe's mode, then restarts the path metrics, symbol count and descrambler | `tests/symbol_mode`, group `decoder` | specification, section 3.8 |
+| SYMBOL_CYCLES counted a delayed symbol from its start | A delayed symbol counts from the cycle in which its strobe was captured (101 for strobes 90 cycles apart, 96 for 95) | `tests/symbol_mode`, group `symbol_cycles` | specification, section 3.11; interface specification, section 3.2 |
+| Layout at 6.25 ns | Partition: repair after the tree keeps 0.25 ns in hand, the rebuffer chains of the repair at placement are rebuilt, and each SRAM takes its clock one buffer higher; top: the same SRAM clocks and two delay cells ahead of each `host_rdata` register for scan-mode hold | trials a to h of run 23 | run 23, sections 3 and 4 |
+
+The workload's figures hold: sync at the second true sync word (with the
+frame mend alone, every bench log of the locked testbench equals release
+3.0's, sync at the same strobes), 95 cycles a symbol
+at the nominal strobe interval, 16 cycles of loop delay and 5,696 kb/s. The
+landing checks run the four groups of `tests/symbol_mode`, the five short
+cases of `tests/frame_align` and the old alignment rule as a planted fault;
+`make long-tests` runs the two longest hunts and each half of the new rule
+alone (four runs, 30 minutes, passed on the head). To rebuild the head's
+layouts and sign-off, check out `d12ed5d` and run `make signoff THREADS=8`,
+then `make views` and `make views-check`.
+
+No layout of the head comes from an ECO. The metal-only ECO stage (`make
+eco-stage`, `flow/eco/`, `scripts/eco_plan.py`, `scripts/eco_layers.py`,
+`make mask-diff`) stays in the tree outside the build and the landing
+checks; it ran at release 1.1 (commit `9632cd1`, run 13), and its mended
+scripts have not been run on a layout since. Their tests run with `make
+eco-tests`.
+
+Open at the head:
+
+- No run under `--release` was made, so the head is not a release.
+- With payload words `0xB1nn` the hunt can take many frames: the model's
+  worst over hunts started at every 50th nibble is 132 frames, and the
+  longest test case 99.88 frames. A line error in the first frame after the
+  first true sync word puts sync at the fourth sync word.
+- The top's frame regenerators add about 560 cells each for their CRCs;
+  the top's cell area after routing is 409,031 um2 against release 3.0's
+  355,927 um2, and its cell count (13,853 synthesized) is over the 12,000 of the
+  plan, under the 24,000 ceiling.
+- The partition's setup slack at 6.25 ns is +0.016 ns, against +0.183 ns in
+  release 3.0.
+- STATUS `clear_busy` can never be read as 1, since register requests wait
+  through the clear pass.
+- The mode-hold test reads internal signals of the partition (`sym_start`,
+  the FFE's taps and sample line, the decoder's restart flag), so a rename
+  there breaks it.
+- The integration notes and the specification's results (sections 11.7
+  and 11.8) give release 3.0's figures (run 22), not the head's.
+- The landing checks took 50 minutes on the head against the
+  20-minute aim; the mutants' repeats of the testbench set most of it.
+- Carried over from release 3.0: the items listed below under release 3.0.
 
 ## Release 3.0
 
-Release 3.0 is a 160 MHz speed grade of release 2.0.1 for line cards whose
-synthesizer gives 160 MHz. The outline, pins, power grid and function are
+Release 3.0 is commit `af63831`, and it is rebuilt from that commit; its
+figures are in its release run's record (run 22). It is a 160 MHz speed
+grade of release 2.0.1 for line cards whose synthesizer gives 160 MHz. The outline, pins, power grid and function are
 release 2.0.1's, so one GDS drops into the same place in a chip at either
 grade (specification, section 11; integration notes, section 11).
 
@@ -98,6 +165,7 @@ nothing, and the views' constraint writer. To rebuild the release, check out
 
 Open in release 3.0:
 
+- The four faults at its ports that the head mends (section above).
 - The locked testbench's coefficient-access run fails at 6.25 ns on its
   host-phase choice and stays in `tests/clock160` as an expected failure;
   the directed coefficient-access run of the same test stands in for it.
@@ -472,7 +540,9 @@ on which the landing checks have never run needs nothing more.
 | Command | Does |
 |---|---|
 | `make setup` | The programs of the table above looked up on `PATH`, then the packages of `requirements.txt` installed with pip; fails naming each missing program |
-| `make ci` | The landing checks: sign-off lock, design, bench, mutants and coverage at both levels, the partition placed, equivalence of its placed netlist with the RTL, the top synthesized, early sign-off at both levels, floorplan check, model and script tests (the BIST unit test among them) |
+| `make ci` | The landing checks: sign-off lock, design, bench, mutants and coverage at both levels, the partition placed, equivalence of its placed netlist with the RTL, the top synthesized, early sign-off at both levels, floorplan check, model and script tests (the BIST unit test, the mode-hold test and the short frame alignment cases among them) |
+| `make long-tests` | The runs of the frame alignment test marked long: the two longest hunts and each half of the alignment rule alone as planted faults (about 30 minutes) |
+| `make eco-tests` | The tests of the metal-only ECO scripts (spare mapping and layer comparison), which the landing checks leave out |
 | `make signoff THREADS=8` | `make setup` and the partition to GDS with its views, then the steps side by side: the partition's `signoff run` and its own checks while the top is laid out and checked (spares, scan flush, four-state reset, floorplan, supply taps, unreset host registers, flat timing), then the top's `signoff run` beside a power-only run of the top and the flat drop, and the 160 MHz grade's power-only runs of the partition and then the top (which counts each partition at the partition's 160 MHz figure) and its flat drop. Each step's verdict, start and time go to `build/signoff/steps`, and the summary to `build/signoff/summary.txt`; a step that ends OPEN found a shortfall that `signoff/pending` lists. The two sign-off runs take `SIGNOFF_CORES` (8) cores and the side steps `SIDE_THREADS` (4) threads. `SIGNOFF_FLAGS=--release` or `--record` go to the two sign-off runs, never to the power-only run. The record check holds the figures within 2% of `runs/signoff.csv`, which the recorded runs wrote at eight cores |
 | `make eco-stage ECO_PATCH=... ECO_POINTS=... ECO_REGIONS=...` | A metal-only ECO on the routed top: the patch logic synthesized from spare-cell kinds, mapped onto unused spares, the changed nets rerouted with every other wire held, the changed layers refilled, its own database, netlist, DEF, GDS and pictures of the changed area in `build/eco/stage` |
 | `make mask-diff MASK_BEFORE=... MASK_AFTER=...` | The GDS layers that a metal-only ECO changed against the released top (by default the top's final GDS and the ECO's); fails on a layer outside Metal1 to Metal5, their vias and fill, or a cell added, removed or moved |
