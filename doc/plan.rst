@@ -31,7 +31,8 @@ timing error, and the timing loop at the top turns it into the phase command
 that steers the sampling phase of every AFE.
 
 A symbol period is 98.18 core cycles. Each partition finishes the work of a
-symbol within 96 cycles of its receive strobe.
+symbol within 96 cycles of its receive strobe while strobes come at least
+96 cycles apart, as the timing loop keeps them.
 
 2. Clocks, Resets and Modes
 ===========================
