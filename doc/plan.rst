@@ -650,9 +650,13 @@ in the next frame that the transmit side starts. Sync is left, and the hunt
 starts again at the next nibble, after two missing sync words in a row or four
 bad CRCs in a row. Each such loss is counted once. A line cut gives at most two
 bad CRCs before the second missing sync word, so with four a cut that follows a
-frame with a CRC error is still left by its sync words. The CRC rule leaves a
-false position whose sync word keeps appearing, which a candidate reaches when
-its frame passes the CRC by chance (1 in 64).
+frame with a CRC error is still left by its sync words. A false position is
+kept if its frames all pass the CRC, which payload that repeats every frame
+can give, or if they never fail it four times in a row, which payload that
+repeats every few frames can give. With payload words ``0xB1B1`` throughout
+and both overhead bits 0, for example, the frames seen from every 126th nibble
+pass the CRC like the true ones, and a hunt that meets such a position first
+stays there.
 
 A CRC error in the frame after the first true sync word frees that candidate
 at the second sync word, which then opens none. Sync is found at the fourth

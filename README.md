@@ -11,7 +11,7 @@ a 160 MHz core clock.
 
 **The head** is release 3.0 with four faults at its ports
 mended: a frame regenerator kept a false frame position for good when the
-payload repeated the sync word, two units took mode bits or step sizes in
+payload carried the sync word at a fixed place, two units took mode bits or step sizes in
 mid-symbol, a short exit from data mode restarted the decoder or not by the
 cycle in which it fell, and SYMBOL_CYCLES left out the wait of a delayed
 symbol. Both levels are laid out anew from the RTL, with no ECO. Its run,
@@ -66,7 +66,7 @@ section 11.2).
 | Symbol work | at most 96 cycles | 95 cycles (`FIGURE symbol_cycles`) | 95 cycles (160 MHz clock-plan test) | r23 j, tests |
 | Timing-loop delay | at most 30 cycles | 16 cycles (`FIGURE loop_latency_cycles`) | 16 cycles (160 MHz clock-plan test) | r23 j, tests |
 | Payload rate | at least 5,696 kb/s | 5,696 kb/s on all four directions, bit-exact | 5,696 kb/s (160 MHz clock-plan test, RTL) | r23 j, tests |
-| Frame alignment | sync at the true position for any legal payload | true position in sync from five frame phases of a payload that repeats the sync word, and from random payload; false positions left | RTL only | `tests/frame_align` |
+| Frame alignment | sync at the true position for payload that changes from frame to frame | true position in sync from five frame phases of a payload that repeats the sync word, and from random payload; payload that repeats every frame or every few frames can hold a false position (specification, section 4.3) | RTL only | `tests/frame_align` |
 | Power, workload | partition at most 27.39 mW, top at most 117.95 mW | partition 23.84 mW, top 99.02 mW | partition 27.22 mW, top 113.03 mW with each partition counted at 27.22 mW; upper bounds, since the workload keeps 140 MHz strobe spacing | r23 j |
 | Static drop, own levels | 1.1% top, 0.5% partition | top 0.45%, partition 0.075% | not run (power-only runs) | r23 j |
 | Static drop, merged grid | 2% at 1.25 times the workload | 0.59% (VDD), 0.59% (VSS) | 0.67% (VDD), 0.68% (VSS) | r23 j |
