@@ -13,7 +13,7 @@ Itacare-SRU DSP Core: Integration Notes
 partition ``trx`` inside it. It runs on three clocks, is fed at twelve taps
 on TopMetal2 and is tested through 24 scan chains and a memory BIST behind
 its register port. These notes give what the chip needs from the routed
-layouts of release 3.0 (run 21), which serve a 140 MHz and a 160 MHz grade
+layouts of release 3.1 (run 24), which serve a 140 MHz and a 160 MHz grade
 (section 11). Their tables of the layout, clocks, supply, scan chains and
 spare cells are printed by ``make integration-figures``, which reads a build
 folder and the sign-off runs of both levels.
@@ -133,9 +133,9 @@ routed DEF.
    ============  =====  ======  ====================
    Pin           Edge   Layer   Centre (um)
    ============  =====  ======  ====================
-   ``clk_core``  North  Metal4  (2,963.52, 2,276.88)
-   ``clk_host``  South  Metal4  (1,305.60, 0.36)
-   ``clk_scan``  South  Metal4  (1,519.68, 0.36)
+   ``clk_core``  north  Metal4  (2,963.52, 2,276.88)
+   ``clk_host``  south  Metal4  (1,305.60, 0.36)
+   ``clk_scan``  south  Metal4  (1,519.68, 0.36)
    ============  =====  ======  ====================
 
 4.2 Insertion Delay and Skew
@@ -147,7 +147,7 @@ ports 2.9 ns, phase command 3.2 ns, register port 20 ns) counts from that
 mean, so the budgets hold as specified once the chip's launching and
 capturing registers are balanced to it. The spread is that of the arrivals
 at the registers on port paths, which the chip must allow for as skew. The
-arrivals are those that the sign-off timing runs of run 21 measure for the
+arrivals are those that the sign-off timing runs of run 24 measure for the
 port budgets, with the extracted parasitics and without the 5% OCV derates.
 
 .. table::
@@ -155,18 +155,18 @@ port budgets, with the extracted parasitics and without the 5% OCV derates.
    ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
    Clock         Mode     Corner  Registers  Mean (ns)  Port registers  Earliest (ns)  Latest (ns)  Spread (ns)
    ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
-   ``clk_core``  func     slow    2698       3.192      13              3.121          3.148        0.027
-   ``clk_core``  func     fast    2698       1.406      13              1.386          1.392        0.006
-   ``clk_core``  func160  slow    2698       3.192      13              3.121          3.148        0.027
-   ``clk_core``  func160  fast    2698       1.406      13              1.386          1.392        0.006
-   ``clk_host``  func     slow    124        1.067      76              1.065          1.072        0.007
-   ``clk_host``  func     fast    124        0.446      76              0.441          0.447        0.006
-   ``clk_host``  func160  slow    124        1.067      76              1.065          1.072        0.007
-   ``clk_host``  func160  fast    124        0.446      76              0.441          0.447        0.006
-   ``clk_scan``  shift    slow    2822       4.767      97              4.616          5.504        0.888
-   ``clk_scan``  shift    fast    2822       2.040      97              2.002          2.312        0.311
-   ``clk_scan``  capture  slow    2822       4.767      97              4.616          5.504        0.888
-   ``clk_scan``  capture  fast    2822       2.040      97              2.002          2.312        0.311
+   ``clk_core``  func     slow    3090       3.498      13              3.378          3.411        0.033
+   ``clk_core``  func     fast    3090       1.521      13              1.477          1.483        0.006
+   ``clk_core``  func160  slow    3090       3.498      13              3.378          3.411        0.033
+   ``clk_core``  func160  fast    3090       1.521      13              1.477          1.483        0.006
+   ``clk_host``  func     slow    124        1.132      76              1.123          1.138        0.015
+   ``clk_host``  func     fast    124        0.452      76              0.445          0.455        0.010
+   ``clk_host``  func160  slow    124        1.132      76              1.123          1.138        0.015
+   ``clk_host``  func160  fast    124        0.452      76              0.445          0.455        0.010
+   ``clk_scan``  shift    slow    3214       4.895      97              4.754          5.428        0.674
+   ``clk_scan``  shift    fast    3214       2.083      97              2.031          2.273        0.241
+   ``clk_scan``  capture  slow    3214       4.895      97              4.754          5.428        0.674
+   ``clk_scan``  capture  fast    3214       2.083      97              2.031          2.273        0.241
    ============  =======  ======  =========  =========  ==============  =============  ===========  ===========
 
 In shift and capture the scan clock reaches the host tree through delay
@@ -188,18 +188,18 @@ timing run.
    =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
    Mode     Corner  Clock pins, earliest (ns)  Clock pins, latest (ns)  Inner mean (ns)  AFE registers  Earliest (ns)  Latest (ns)  Spread (ns)  AFE setup slack (ns)  AFE hold slack (ns)
    =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
-   func     slow    1.892                      2.100                    1.677            70             3.507          3.797        0.290        1.267                 0.518
-   func     fast    0.857                      0.914                    0.714            70             1.536          1.640        0.103        2.898                 0.199
-   func160  slow    1.892                      2.100                    1.677            70             3.507          3.797        0.290        0.375                 0.518
-   func160  fast    0.857                      0.914                    0.714            70             1.536          1.640        0.103        2.006                 0.199
-   shift    slow    3.439                      3.646                    1.677            70             5.054          5.344        0.290        26.840                0.392
-   shift    fast    1.480                      1.538                    0.714            70             2.160          2.263        0.103        28.581                0.149
-   capture  slow    3.439                      3.646                    1.677            70             5.054          5.344        0.290        26.840                0.392
-   capture  fast    1.480                      1.538                    0.714            70             2.160          2.263        0.103        28.581                0.149
+   func     slow    2.219                      2.332                    1.563            70             3.723          4.031        0.308        1.232                 0.721
+   func     fast    0.982                      1.010                    0.661            70             1.618          1.708        0.090        2.876                 0.277
+   func160  slow    2.219                      2.332                    1.563            70             3.723          4.031        0.308        0.340                 0.721
+   func160  fast    0.982                      1.010                    0.661            70             1.618          1.708        0.090        1.984                 0.277
+   shift    slow    3.603                      3.716                    1.563            70             5.107          5.415        0.308        26.832                0.603
+   shift    fast    1.540                      1.567                    0.661            70             2.176          2.266        0.090        28.569                0.230
+   capture  slow    3.603                      3.716                    1.563            70             5.107          5.415        0.308        26.832                0.603
+   capture  fast    1.540                      1.567                    0.661            70             2.176          2.266        0.090        28.569                0.230
    =======  ======  =========================  =======================  ===============  =============  =============  ===========  ===========  ====================  ===================
 
 ``u_trx_n0`` and ``u_trx_c0`` receive the clock first and ``u_trx_n1`` and
-``u_trx_c1`` last. The AFE registers stand 0.32 to 0.61 ns after the top's
+``u_trx_c1`` last. The AFE registers stand 0.23 to 0.53 ns after the top's
 mean at the slow corner in the functional modes. The partition's timing
 model carries that offset, and the AFE budgets are met with it against the
 top's mean, as the slack columns show.
@@ -249,7 +249,7 @@ edge rail's span. The table gives the centre of each tap from the routed
 DEF, and the current that it carries at the workload's power.
 
 The currents come from the top's sign-off drop analysis of these layouts
-in run 21, at 140 MHz, which counts the power of the partitions and of the SRAMs. They
+in run 24, at 140 MHz, which counts the power of the partitions and of the SRAMs. They
 are estimates only in that the SRAMs' power rests on their Liberty models
 and is drawn at their pins, with no internal grid.
 
@@ -258,18 +258,18 @@ and is drawn at their pins, with no internal grid.
    ====  =====  =========  ====================  ============
    Rail  Edge   Layer      Centre (um)           Current (mA)
    ====  =====  =========  ====================  ============
-   VDD   north  TopMetal2  (502.69, 2,266.83)    13.28
-   VDD   north  TopMetal2  (1,508.08, 2,266.83)  11.81
-   VDD   north  TopMetal2  (2,513.47, 2,266.83)  13.86
-   VDD   south  TopMetal2  (569.36, 19.41)       14.43
-   VDD   south  TopMetal2  (1,708.08, 19.41)     15.09
-   VDD   south  TopMetal2  (2,846.80, 19.41)     15.12
-   VSS   north  TopMetal2  (502.69, 2,257.83)    11.43
-   VSS   north  TopMetal2  (1,508.08, 2,257.83)  11.68
-   VSS   north  TopMetal2  (2,513.47, 2,257.83)  14.99
-   VSS   south  TopMetal2  (569.36, 10.41)       14.31
-   VSS   south  TopMetal2  (1,708.08, 10.41)     16.09
-   VSS   south  TopMetal2  (2,846.80, 10.41)     15.09
+   VDD   north  TopMetal2  (502.69, 2,266.83)    13.08
+   VDD   north  TopMetal2  (1,508.08, 2,266.83)  11.64
+   VDD   north  TopMetal2  (2,513.47, 2,266.83)  13.68
+   VDD   south  TopMetal2  (569.36, 19.41)       14.31
+   VDD   south  TopMetal2  (1,708.08, 19.41)     14.90
+   VDD   south  TopMetal2  (2,846.80, 19.41)     14.89
+   VSS   north  TopMetal2  (502.69, 2,257.83)    11.26
+   VSS   north  TopMetal2  (1,508.08, 2,257.83)  11.52
+   VSS   north  TopMetal2  (2,513.47, 2,257.83)  14.81
+   VSS   south  TopMetal2  (569.36, 10.41)       14.19
+   VSS   south  TopMetal2  (1,708.08, 10.41)     15.85
+   VSS   south  TopMetal2  (2,846.80, 10.41)     14.86
    ====  =====  =========  ====================  ============
 
 The workload's power in that run, which the currents add up to, is given
@@ -277,23 +277,23 @@ below.
 
 .. table::
 
-   ==================================  =========
+   ==================================  ========
    Item                                Value
-   ==================================  =========
-   Power at the workload               100.32 mW
-   Current per rail                    83.60 mA
-   Macro power (partitions and SRAMs)  96.91 mW
-   Sign-off static drop, top           0.48%
-   ==================================  =========
+   ==================================  ========
+   Power at the workload               99.02 mW
+   Current per rail                    82.52 mA
+   Macro power (partitions and SRAMs)  95.37 mW
+   Sign-off static drop, top           0.45%
+   ==================================  ========
 
 The static drop limit of 2% at 1.25 times the workload's power is shared
 between the top (1.1%) and the partitions (0.5%) at the workload's power.
-The sign-off analysis of each level holds its own share, with 0.48% at the
-top and 0.037% in the partition. The flat analysis (``make flat-drop``)
+The sign-off analysis of each level holds its own share, with 0.45% at the
+top and 0.075% in the partition. The flat analysis (``make flat-drop``)
 solves the merged grid of the top and the four placed partitions, fed at
 the twelve taps alone. At 1.25 times the workload's power (1.25 x
-100.32 mW) it gives 0.61% on ``VDD`` and 0.60% on ``VSS`` against the 2%
-limit, and 0.48% on both at the workload's power. The two levels' own
+99.02 mW) it gives 0.59% on ``VDD`` and on ``VSS`` against the 2%
+limit, and 0.47% on both at the workload's power. The two levels' own
 figures add to 0.52%, above the flat figure, so the split between the
 levels holds. The worst cells are clock buffers in ``u_trx_c0``. The drops
 by place at 1.25 times the power are given below, where "pins" is the
@@ -305,15 +305,15 @@ internal grid, so these figures are estimates too.
    =============  ========  =======  ========  =======
    Where          VDD (mV)  VDD (%)  VSS (mV)  VSS (%)
    =============  ========  =======  ========  =======
-   top            6.77      0.56     6.70      0.56
-   u_trx_c0       7.27      0.61     7.18      0.60
-   u_trx_c0 pins  6.84      0.57     6.87      0.57
-   u_trx_c1       6.40      0.53     6.43      0.54
-   u_trx_c1 pins  6.26      0.52     6.36      0.53
-   u_trx_n0       6.31      0.53     6.71      0.56
-   u_trx_n0 pins  6.01      0.50     6.43      0.54
-   u_trx_n1       6.58      0.55     6.89      0.57
-   u_trx_n1 pins  6.21      0.52     6.56      0.55
+   top            6.70      0.56     6.62      0.55
+   u_trx_c0       7.09      0.59     7.10      0.59
+   u_trx_c0 pins  6.75      0.56     6.77      0.56
+   u_trx_c1       6.24      0.52     6.39      0.53
+   u_trx_c1 pins  6.17      0.51     6.26      0.52
+   u_trx_n0       6.20      0.52     6.64      0.55
+   u_trx_n0 pins  5.92      0.49     6.34      0.53
+   u_trx_n1       6.45      0.54     6.82      0.57
+   u_trx_n1 pins  6.12      0.51     6.47      0.54
    =============  ========  =======  ========  =======
 
 7. Test
@@ -332,16 +332,16 @@ the routed DEF of both levels. ``scan_out[k]`` ends the chain that
    ==================  ==============================  =============================
    Ports               Chains                          Registers, highest port first
    ==================  ==============================  =============================
-   ``scan_in[3:0]``    Top                             703, 706, 706, 706
-   ``scan_in[8:4]``    ``u_trx_n0``, ``scan_in[4:0]``  906, 907, 907, 907, 907
-   ``scan_in[13:9]``   ``u_trx_n1``, ``scan_in[4:0]``  906, 907, 907, 907, 907
-   ``scan_in[18:14]``  ``u_trx_c0``, ``scan_in[4:0]``  906, 907, 907, 907, 907
-   ``scan_in[23:19]``  ``u_trx_c1``, ``scan_in[4:0]``  906, 907, 907, 907, 907
+   ``scan_in[3:0]``    Top                             801, 804, 804, 804
+   ``scan_in[8:4]``    ``u_trx_n0``, ``scan_in[4:0]``  909, 910, 910, 910, 910
+   ``scan_in[13:9]``   ``u_trx_n1``, ``scan_in[4:0]``  909, 910, 910, 910, 910
+   ``scan_in[18:14]``  ``u_trx_c0``, ``scan_in[4:0]``  909, 910, 910, 910, 910
+   ``scan_in[23:19]``  ``u_trx_c1``, ``scan_in[4:0]``  909, 910, 910, 910, 910
    ==================  ==============================  =============================
 
 Shift runs at the ``clk_scan`` period of 40 ns (25 MHz) that the shift
-constraints set and that sign-off timed. The longest chain (907 registers)
-therefore loads one pattern in 36.28 us.
+constraints set and that sign-off timed. The longest chain (910 registers)
+therefore loads one pattern in 36.40 us.
 
 Memory BIST runs in functional mode, on ``clk_core``, and is controlled
 through the top register MBIST (address 0x002). Writing bit 0 as 1 starts
@@ -368,54 +368,53 @@ own coordinates. They repeat in each of its four placements.
    =========================  ======  =====================================================================================================  =========  ==============================================
    Place                      Groups  Cells                                                                                                  Tie cells  Extent (um)
    =========================  ======  =====================================================================================================  =========  ==============================================
-   Northeast region           14      a21oi_2 14, buf_4 14, inv_4 14, mux2_2 9, nand2_2 14, nor2_2 14, o21ai_1 14, sdfrbpq_1 14              121        x 1,809.12 to 2,937.12, y 1,969.38 to 2,177.28
-   Southwest region           18      a21oi_2 18, buf_4 18, inv_4 18, mux2_2 12, nand2_2 18, nor2_2 18, o21ai_1 18, sdfrbpq_1 18             156        x 106.56 to 1,607.04, y 71.82 to 234.36
-   AFE strip of ``u_trx_c0``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 3,394.56 to 3,403.20, y 1,357.02 to 1,409.94
-   AFE strip of ``u_trx_c1``  1       a21oi_2 1, buf_4 1, inv_4 1, mux2_2 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                     9          x 3,394.56 to 3,402.72, y 427.14 to 480.06
-   AFE strip of ``u_trx_n0``  1       a21oi_2 1, buf_4 1, inv_4 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                               8          x 4.80 to 19.68, y 1,666.98 to 1,719.90
-   AFE strip of ``u_trx_n1``  1       a21oi_2 1, buf_4 1, inv_4 1, mux2_2 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1                     9          x 4.32 to 19.68, y 737.10 to 786.24
-   Each partition             45      a21oi_2 45, buf_4 45, inv_4 45, mux2_2 45, nand2_2 45, nor2_2 45, o21ai_1 45, sdfrbpq_1 45, xor2_1 30  435        x 79.68 to 1,578.24, y 86.94 to 801.36
+   Northeast region           14      a21oi_2 14, buf_4 14, inv_4 14, mux2_2 14, nand2_2 16, nor2_2 14, o21ai_1 14, sdfrbpq_1 14, xor2_1 14  142        x 1,808.16 to 2,939.52, y 1,969.38 to 2,181.06
+   Southwest region           18      a21oi_2 18, buf_4 18, inv_4 18, mux2_2 18, nand2_2 20, nor2_2 18, o21ai_1 18, sdfrbpq_1 18, xor2_1 18  182        x 103.68 to 1,606.56, y 71.82 to 238.14
+   AFE strip of ``u_trx_c0``  1       a21oi_2 1, buf_4 1, inv_4 1, mux2_2 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1, xor2_1 1           10         x 3,394.56 to 3,403.20, y 1,357.02 to 1,413.72
+   AFE strip of ``u_trx_c1``  1       a21oi_2 1, buf_4 1, inv_4 1, mux2_2 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1, xor2_1 1           10         x 3,394.56 to 3,402.72, y 427.14 to 480.06
+   AFE strip of ``u_trx_n0``  1       a21oi_2 1, buf_4 1, inv_4 1, mux2_2 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1, xor2_1 1           10         x 4.80 to 19.68, y 1,666.98 to 1,719.90
+   AFE strip of ``u_trx_n1``  1       a21oi_2 1, buf_4 1, inv_4 1, mux2_2 1, nand2_2 1, nor2_2 1, o21ai_1 1, sdfrbpq_1 1, xor2_1 1           10         x 4.32 to 19.68, y 737.10 to 786.24
+   Each partition             45      a21oi_2 45, buf_4 45, inv_4 45, mux2_2 45, nand2_2 45, nor2_2 45, o21ai_1 45, sdfrbpq_1 45, xor2_1 32  437        x 80.64 to 1,582.56, y 86.94 to 801.36
    =========================  ======  =====================================================================================================  =========  ==============================================
 
-The spare-distance check of run 21 found every cell within 150 um of a
-spare (worst 120.5 um at the top, 117.7 um in the partition) and every
-spare input tied, with a spare area of 2.12% (7,550 of 355,927 um2) at the
-top and 2.09% (10,533 of 503,331 um2) in the partition.
+The spare-distance check of run 24 found every cell within 150 um of a
+spare (worst 120.1 um at the top, 117.2 um in the partition) and every
+spare input tied, with a spare area of 2.14% (8,760 of 409,031 um2) at the
+top and 2.09% (10,576 of 506,564 um2) in the partition.
 
 9. What Was Run
 ===============
 
 The outline, pin, clock, supply, scan and spare-cell tables were printed by
-``make integration-figures`` from the build of the first release 3.0 run
-(run 21, part a, commit ``5d65a5a``). The release run (run 22, commit
-``af63831``) rebuilt the same layouts byte for byte and signed them off. The pin table adds the column of what
-each group meets. Part b of run 21 rebuilt both levels from a clean
-checkout of commit ``b081f3b``, and its routed DEFs of both levels are byte
-for byte those of part a, so every figure here holds for its layouts. The
-runs behind the figures are given below.
+``make integration-figures`` from the build of the release 3.1 run (run 24,
+commit ``0aed461``), which signed the layouts off under ``--release``. The
+pin table adds the column of what each group meets. The routed DEFs of both
+levels in run 24 equal by checksum those of run 23's final trials, which
+run 23's recording run also rebuilt. The runs behind the figures are given
+below.
 
 .. table::
 
    ==============================  ==============================================  ===========================================
    Figures or check                Source                                          Result
    ==============================  ==============================================  ===========================================
-   Outline, pins, scan chains,     Routed DEF of both levels, run 21               As in sections 2, 3, 7 and 8
+   Outline, pins, scan chains,     Routed DEF of both levels, run 24               As in sections 2, 3, 7 and 8
    spare groups
-   Clock arrivals, top             Sign-off timing runs of run 21, every mode,     Section 4.2
+   Clock arrivals, top             Sign-off timing runs of run 24, every mode,     Section 4.2
                                    slow and fast corners
    Clock arrivals, partition pins  A timing session for each mode and corner on    Section 4.2
                                    the routed top with the sign-off parasitics
-   Tap currents, workload power    Top's sign-off power and drop, run 21           Section 6, 100.32 mW at the top,
-                                                                                   24.23 mW a partition
-   Static drop, own level          Sign-off drop of each level, run 21             0.48% (top), 0.037% (partition)
-   Flat drop                       ``make flat-drop`` in ``make signoff``, run 21  0.61% (``VDD``) and 0.60% (``VSS``) at
-                                                                                   1.25 times the power, pass; 0.48% at the
+   Tap currents, workload power    Top's sign-off power and drop, run 24           Section 6, 99.02 mW at the top,
+                                                                                   23.84 mW a partition
+   Static drop, own level          Sign-off drop of each level, run 24             0.45% (top), 0.075% (partition)
+   Flat drop                       ``make flat-drop`` in ``make signoff``, run 24  0.59% (``VDD`` and ``VSS``) at 1.25
+                                                                                   times the power, pass; 0.47% at the
                                                                                    workload's power
-   160 MHz power and drop          The 160 MHz steps of ``make signoff``, run 21   Section 11
+   160 MHz power and drop          The 160 MHz steps of ``make signoff``, run 24   Section 11
    Hand-off views                  ``make views`` and ``make views-check`` on the  VIEWS PASS, 162 port groups within 2% of
-                                   build of the release run (run 22)               the period at three corners, func160
+                                   build of run 24                                 the period at three corners, func160
                                                                                    included
-   Project checks                  ``make signoff``, run 21                        Run record 21
+   Project checks                  ``make signoff``, run 24                        Run record 24
    ==============================  ==============================================  ===========================================
 
 The following was not run or is not final:
@@ -511,17 +510,17 @@ write. The table gives what differs.
    Symbol period                98.18 core cycles                     112.2 core cycles
    LOOP_TIMING (0x007)          0x00C80062, its reset value, need     0x00E40070, written before
                                 not be written                        ``loop_enable`` is set
-   Setup slack, slow corner     Top +0.998 ns, partition +0.622 ns,   Top +0.106 ns, partition +0.183 ns,
-                                flat +1.014 ns                        flat +0.122 ns
-   Hold slack, fast corner      Top +0.156 ns, partition +0.053 ns,   The same
-                                flat +0.092 ns
-   AFE ports, slow corner       Setup +1.267 ns                       Setup +0.375 ns
+   Setup slack, slow corner     Top +1.130 ns, partition +0.539 ns,   Top +0.238 ns, partition +0.016 ns,
+                                flat +0.925 ns                        flat +0.033 ns
+   Hold slack, fast corner      Top +0.157 ns, partition +0.074 ns,   The same
+                                flat +0.087 ns
+   AFE ports, slow corner       Setup +1.232 ns                       Setup +0.340 ns
    setup slack
-   Phase command, slow corner   Setup +2.035 ns                       Setup +1.143 ns
+   Phase command, slow corner   Setup +2.325 ns                       Setup +1.433 ns
    setup slack
-   Power at the workload        Top 100.32 mW, each partition         Top 114.51 mW, each partition
-                                24.23 mW                              27.66 mW (upper bounds)
-   Flat drop at 1.25 times      0.61% (``VDD``), 0.60% (``VSS``)      0.69% (``VDD``), 0.68% (``VSS``)
+   Power at the workload        Top 99.02 mW, each partition          Top 113.03 mW, each partition
+                                23.84 mW                              27.22 mW (upper bounds)
+   Flat drop at 1.25 times      0.59% (``VDD``), 0.59% (``VSS``)      0.67% (``VDD``), 0.68% (``VSS``)
    the power
    ===========================  ====================================  ====================================
 
@@ -534,9 +533,26 @@ which at 160 MHz is 14% more symbols a second than the line carries, so
 both figures are upper bounds. The register's fields and their derivation
 are in the interface specification, section 3.5.
 
-The figures come from run 21: the sign-off timing of both levels with the
+The figures come from run 24: the sign-off timing of both levels with the
 extracted parasitics, ``make flat-timing``, the sign-off power runs in
 ``func`` and in ``func160`` (the top's counting each partition at that
-partition's run), and ``make flat-drop`` fed with each grade's power. The
-partition's setup slack in ``func`` is that of run 21, part b, after the
-reset and strap budget of 3.0 ns; part a gave +0.122 ns with 3.5 ns.
+partition's run), and ``make flat-drop`` fed with each grade's power.
+
+12. Release 3.1
+===============
+
+Release 3.1 drops into the place of release 3.0 in a chip. Its die, its
+partition's outline and every pin of both levels equal release 3.0's in the
+routed DEFs (compared pin by pin against a rebuild of release 3.0 on the
+same machine), and the power grid and supply taps are unchanged. The clock
+arrivals of section 4.2 and the timing views are new, since both levels are
+laid out again. A chip that balanced its tree to release 3.0's mean arrival
+at the top's registers (3.192 ns at the slow corner) must balance it again
+to 3.498 ns.
+
+The changes seen at the ports are given in the interface specification and
+in the specification. A CONTROL or MU write takes effect at the next symbol
+start (interface specification, section 3.2). SYMBOL_CYCLES counts a
+delayed symbol from its strobe's capture. A frame regenerator goes in sync
+only at a position whose frame passes the CRC, and leaves sync after four
+bad CRCs in a row (specification, section 4.3).

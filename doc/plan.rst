@@ -2075,3 +2075,99 @@ The runs behind this section are given below.
 The 160 MHz clock-plan test runs on the RTL only. Measures 1 to 3 were not
 built, the top's own static drop at 160 MHz was not run, and the MTBF
 leaves out the parts that section 11.6 names.
+
+12. Release 3.1
+===============
+
+12.1 Reason
+-----------
+
+Release 3.1 mends four faults that legal input showed at the ports of
+release 3.0. A frame regenerator could hold a false frame position for good
+when the payload carried the sync word at a fixed place. The TED and the FFE
+took a CONTROL or MU write in the middle of a symbol. A short exit from data
+mode restarted the decoder or not, depending on its cycle. SYMBOL_CYCLES left
+out the wait of a delayed symbol. The outline, pins, power grid and register
+map are those of release 3.0, and both grades are kept.
+
+12.2 Changes
+------------
+
+Both levels are laid out again from their RTL. The changes are listed below.
+
+.. table::
+
+   ======================  =====================================================  ============
+   Change                  What changed                                           Section
+   ======================  =====================================================  ============
+   Frame alignment         Each candidate checks the CRC of its frame and         4.3
+                           confirms only with a good CRC, no candidate opens at
+                           a nibble where one was judged, and four bad CRCs in
+                           a row leave sync
+   Mode for the symbol     TED enable, FFE adaptation and the FFE's MU are        3.7
+                           registered at the symbol start
+   Decoder restart         An exit from data mode or enable waits for the         3.8
+                           symbol in flight, then restarts the decoder
+   SYMBOL_CYCLES           A delayed symbol counts from its strobe's capture      3.11
+   Partition layout        Repair after the tree keeps 0.25 ns in hand, the       11.4
+                           rebuffer chains of placement repair are rebuilt, and
+                           each SRAM takes its clock one buffer higher
+   Top layout              The same SRAM clocks, and two delay cells ahead of     9.7
+                           each ``host_rdata`` register for hold in the scan
+                           modes
+   ======================  =====================================================  ============
+
+The frame regenerators' CRCs add about 560 cells each, so the top is
+13,853 cells after synthesis against 11,676 in release 3.0. That is above
+the 12,000 that section 1 plans and below the ceiling of 24,000.
+
+12.3 Results
+------------
+
+The release run (run 24) gave ``SIGNOFF PASS`` at both levels in every
+mode under ``--release``, with every project check passing, in 62 minutes
+on a clean checkout. The table gives its figures against release 3.0's
+(run 22). Slack is in ns, setup at the slow corner and hold at the fast
+corner, in the grade's functional mode.
+
+.. table::
+
+   ==========================  ===============  ===============  ===============  ===============
+   Figure                      Release 3.0,     Release 3.1,     Release 3.0,     Release 3.1,
+                               140 MHz          140 MHz          160 MHz          160 MHz
+   ==========================  ===============  ===============  ===============  ===============
+   Partition setup / hold      +0.622 / +0.053  +0.539 / +0.074  +0.183 / +0.053  +0.016 / +0.074
+   Top setup / hold            +0.998 / +0.156  +1.130 / +0.157  +0.106 / +0.157  +0.238 / +0.157
+   Flat setup / hold           +1.014 / +0.092  +0.925 / +0.087  +0.122 / +0.092  +0.033 / +0.087
+   Partition power             24.23 mW         23.84 mW         27.66 mW         27.22 mW
+   Top power                   100.32 mW        99.02 mW         114.51 mW        113.03 mW
+   Flat drop at 1.25 times     0.61% / 0.60%    0.59% / 0.59%    0.69% / 0.68%    0.67% / 0.68%
+   Partition cell area         503,331 um2      506,564 um2      same             same
+   Partition utilization       52.4%            52.6%            same             same
+   Top cell area               355,927 um2      409,031 um2      same             same
+   ==========================  ===============  ===============  ===============  ===============
+
+The partition's setup slack at 6.25 ns is the smallest margin of the
+release (+0.016 ns). Its worst path runs from the FFE's pass counter
+through the operand select into the update multiplier's low product. Every
+other target of release 3.0 holds.
+
+12.4 What Was Run
+-----------------
+
+The runs behind this section are given below.
+
+.. table::
+
+   ===  ==========================================================  ========================================
+   Run  What                                                        Result
+   ===  ==========================================================  ========================================
+   23   Layout trials of both levels with the mended RTL, then      Section 12.2; figures recorded
+        ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+   24   ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a     ``SIGNOFF PASS`` at both levels, every
+        clean checkout, then ``make views``, ``make views-check``   step passing
+        and ``make integration-figures``
+   --   ``tests/symbol_mode`` and ``tests/frame_align``             Sections 3.7, 3.8, 3.11 and 4.3
+   ===  ==========================================================  ========================================
+
+The synchronizer MTBF of section 11.6 was not measured again on the new top.

@@ -60,6 +60,8 @@ and decap.
    23h  itacare  slack check    0.238      0.000      0.157     --        --                408,944
    23j  trx      sign-off       0.016      0.000      0.074     --        0 deck            506,564
    23j  itacare  sign-off       0.238      0.000      0.157     --        0 deck            409,031
+   24   trx      sign-off       0.016      0.000      0.074     --        0 deck            506,564
+   24   itacare  sign-off       0.238      0.000      0.157     --        0 deck            409,031
    ===  =======  =============  =========  =========  ========  ========  ================  ========
 
 Run 01 slack is the synthesis estimate with ideal clocks, and its area
@@ -94,4 +96,5 @@ slack is the worst (part b for the partition, part a for the top, on the
 same layouts). Run 22 gives the release 3.0 run under ``--release`` on
 the same layouts. Run 23 gives the sign-off command's slack check of each
 layout trial after the port fault mends (parts a to h, area after global
-routing where it was kept), and the sign-off run of the head (part j).
+routing where it was kept), and the recording sign-off run (part j). Run 24
+gives the release 3.1 run under ``--release`` on the same layouts.
