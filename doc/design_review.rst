@@ -138,10 +138,10 @@ named in the README. Findings E1 to E5 rest on run 13, the release 1.1 run
 (``make signoff`` on a clean checkout of commit ``f2c0423``), and on the
 unit test ``tests/eco_flag`` of the same commit. E3 stayed open in release
 1.1, its shortfall listed in ``signoff/pending`` of that commit; release 2.0
-places a new spare grid, so the finding no longer applies at the head.
-Findings P1 to P5 rest on runs 15 to 17 of release 2.0, and S3 and S4 on
-run 18 of release 2.0.1. S1 and S2, which concern the 160 MHz grade, rest
-on run 21 of release 3.0 and on the tests named below.
+places a new spare grid, so the finding no longer applies from that release
+on. Findings P1 to P5 rest on runs 15 to 17 of release 2.0, and S3 and S4 on
+run 18 of release 2.0.1. S1 and S2, which concern the 160 MHz grade, rest on
+run 21 of release 3.0 and on the tests named below.
 
 .. table::
 

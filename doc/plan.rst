@@ -1345,14 +1345,15 @@ hold stays above +0.06 ns (run 15). The top keeps 0.15 ns.
 9.5 Repository
 --------------
 
-The head builds release 2.0. The commit that folded release 1.1's patches
-into ``rtl/``, ``tb/`` and ``model/`` removed ``eco/``, ``make
-eco-sources`` and every target that applied the patches, the ECO level's
-configuration, its pending row and its place in ``make signoff`` and the
-landing checks. The general steps of a metal-only ECO stay as ``make
-eco-stage``, which takes the patch logic, its points and its regions as
-settings, and ``make mask-diff``, which compares two GDS files. The unit
-test of the sync-loss flag builds ``rtl/top/frame_regen.sv`` itself.
+From release 2.0 the repository builds its own release only. The commit that
+folded release 1.1's patches into ``rtl/``, ``tb/`` and ``model/`` removed
+``eco/``, ``make eco-sources`` and every target that applied the patches,
+the ECO level's configuration, its pending row and its place in ``make
+signoff`` and the landing checks. The general steps of a metal-only ECO stay
+as ``make eco-stage``, which takes the patch logic, its points and its
+regions as settings, and ``make mask-diff``, which compares two GDS files.
+The unit test of the sync-loss flag builds ``rtl/top/frame_regen.sv``
+itself.
 
 Releases 1.0 and 1.1 are rebuilt from their own commits. Their sign-off
 there differs from their release runs only in the lock check, which
