@@ -55,7 +55,13 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--clear-cycles", type=int, default=300)
     parser.add_argument("--run-cycles", type=int, default=300)
+    parser.add_argument("--core-clock-after-reset", action="store_true",
+                        help="hold clk_core through the power-on reset and start it after the release")
+    parser.add_argument("--threads", type=int, default=4, help="simulation and build threads")
     args = parser.parse_args()
+
+    if args.core_clock_after_reset and args.level != "itacare":
+        parser.error("--core-clock-after-reset needs the top's synchronizers, so it takes --level itacare")
 
     bench = BENCHES[args.level]
     kind = "netlist" if args.netlist else "rtl"
@@ -86,8 +92,11 @@ def main():
 
     # Simulation
     command = ["poppy", "sim", "-f", str(file_list), "--top", bench, "-nospecify",
-               "-G", f"SCAN_WIDTH={width}", "--seed", str(args.seed), "--threads", "4", "--build-threads", "4",
+               "-G", f"SCAN_WIDTH={width}", "--seed", str(args.seed),
+               "--threads", str(args.threads), "--build-threads", str(args.threads),
                f"+clear_cycles={args.clear_cycles}", f"+run_cycles={args.run_cycles}"]
+    if args.core_clock_after_reset:
+        command.append("+core_clock_after_reset")
     log = out / "sim.log"
     with open(log, "w") as handle:
         handle.write(" ".join(command) + "\n")
