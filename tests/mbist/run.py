@@ -198,6 +198,18 @@ FAULTS = {
             ("data_value  <= access_value;", "data_value  <= ~access_value;"),
         ],
     },
+    # Port B write enable of jb3 inverted on its pin register, reset value
+    # included. Each port B read then also writes the value it expects, so
+    # only a fault that port B alone sees shows it.
+    "jb3-port-b-write-inverted": {
+        "rtl/top/jitter_buffer.sv": [
+            ("    logic        bist_b_wen_pin;\n",
+             "    logic        bist_b_wen_pin;\n"
+             "    logic        planted = ($sformatf(\"%m\") == \"mbist_tb.u_jb3.u_buffer\");\n"),
+            ("bist_b_wen_pin   <= 1'b0;", "bist_b_wen_pin   <= planted;"),
+            ("bist_b_wen_pin   <= bist_b_wen;", "bist_b_wen_pin   <= bist_b_wen ^ planted;"),
+        ],
+    },
     # Partition engine clocked in every cycle. Its registers hold their IDLE
     # values, so only the edge count of its gated clock sees it.
     "engine-clock-on": {

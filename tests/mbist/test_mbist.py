@@ -84,3 +84,11 @@ def test_engine_clock_on_is_caught(build_folder):
     assert verdicts == {name: "FAIL" for name in cases}
     assert output.count("engine clock edges while idle is") == 4 * len(cases)
     assert "engine clock edges while busy is" not in output
+
+
+def test_jb3_port_b_write_inverted_is_caught(build_folder):
+    cases = ["none", "jb3-stuck1-a", "jb3-idempotent-rise1-b"]
+    returncode, output, verdicts = planted_run(build_folder, "jb3-port-b-write-inverted", cases)
+    assert returncode == 1
+    assert verdicts == {"none": "pass", "jb3-stuck1-a": "pass", "jb3-idempotent-rise1-b": "FAIL"}
+    assert "jb3 returned no mismatch pulse" in output

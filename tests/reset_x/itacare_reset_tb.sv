@@ -23,7 +23,9 @@ module itacare_reset_tb #(
     logic rst_core_n = 1'b0;
     logic rst_host_n = 1'b0;
 
-    always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+    logic core_clock_on = 1'b1;
+
+    always #(CORE_PERIOD / 2.0) clk_core = core_clock_on ? ~clk_core : 1'b0;
 
     initial begin
         #13.3;
@@ -103,6 +105,12 @@ module itacare_reset_tb #(
     reset_x_probe #(.NAME("afe_c0_tx_data"), .WIDTH(12))  u_tx_c0       (clk_core, checking, afe_tx_data[2]);
     reset_x_probe #(.NAME("afe_c1_tx_data"), .WIDTH(12))  u_tx_c1       (clk_core, checking, afe_tx_data[3]);
     reset_x_probe #(.NAME("scan_out"), .WIDTH(SCAN_WIDTH)) u_scan_out   (clk_core, checking, scan_out);
+
+    // Synchronized core resets at the partition pins
+    reset_x_probe #(.NAME("u_trx_n0.rst_core_n"))     u_n0_rst   (clk_core, checking, dut.u_trx_n0.rst_core_n);
+    reset_x_probe #(.NAME("u_trx_n1.rst_core_n"))     u_n1_rst   (clk_core, checking, dut.u_trx_n1.rst_core_n);
+    reset_x_probe #(.NAME("u_trx_c0.rst_core_n"))     u_c0_rst   (clk_core, checking, dut.u_trx_c0.rst_core_n);
+    reset_x_probe #(.NAME("u_trx_c1.rst_core_n"))     u_c1_rst   (clk_core, checking, dut.u_trx_c1.rst_core_n);
 
     // Partition ports seen from the top
     reset_x_probe #(.NAME("u_trx_n0.ted_valid"))      u_n0_ted   (clk_core, checking, dut.u_trx_n0.ted_valid);
@@ -201,11 +209,24 @@ module itacare_reset_tb #(
         host_addr    = '0;
         host_wdata   = '0;
 
-        repeat (16) @(posedge clk_core);
-        #1.0;
-        rst_core_n = 1'b1;
-        rst_host_n = 1'b1;
-        checking   = 1'b1;
+        // The core reset is asserted asynchronously, so it must also work
+        // when clk_core starts only after the release, as from a synthesizer
+        // that locks late. No edge then reaches the synchronizers in reset.
+        if ($test$plusargs("core_clock_after_reset")) begin
+            core_clock_on = 1'b0;
+            #(16 * CORE_PERIOD);
+            rst_core_n = 1'b1;
+            rst_host_n = 1'b1;
+            checking   = 1'b1;
+            #(CORE_PERIOD);
+            core_clock_on = 1'b1;
+        end else begin
+            repeat (16) @(posedge clk_core);
+            #1.0;
+            rst_core_n = 1'b1;
+            rst_host_n = 1'b1;
+            checking   = 1'b1;
+        end
         $display("RESET_X release at %0.3f ns", $realtime);
 
         repeat (clear_cycles) @(posedge clk_core);
