@@ -205,6 +205,14 @@ FAULTS = {
             (".enable      (mbist_start | bist_busy),", ".enable      (1'b1),"),
         ],
     },
+    # The sign-off's surviving mutant of the read capture: port A reads never
+    # captured, so only port B is compared. Faults of port A's read path go
+    # unflagged, and a cell fault is first seen on port B.
+    "port-a-capture-off": {
+        "rtl/trx/trx_mbist.sv": [
+            ("capture_a     <= men_a & ren;", "capture_a     <= men_a & 1'b0;"),
+        ],
+    },
 }
 
 

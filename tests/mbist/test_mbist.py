@@ -84,3 +84,16 @@ def test_engine_clock_on_is_caught(build_folder):
     assert verdicts == {name: "FAIL" for name in cases}
     assert output.count("engine clock edges while idle is") == 4 * len(cases)
     assert "engine clock edges while busy is" not in output
+
+
+def test_port_a_capture_off_is_caught(build_folder):
+    port_a = ["c0-echo_coef-stuck0-a", "n0-echo_hist-stuck1-a", "n0-fbf_coef-stuck0-a"]
+    cases = ["none", "n1-echo_coef-stuck1-b", "n0-echo_coef-stuck0-cell"] + port_a
+    returncode, output, verdicts = planted_run(build_folder, "port-a-capture-off", cases)
+    assert returncode == 1
+    assert verdicts == {name: "FAIL" if name in port_a or name.endswith("-cell") else "pass"
+                        for name in cases}
+
+    # Port A faults leave the result flag clear, and the cell fault is seen on port B
+    assert output.count("fail is 0, expected 1") == 2 * len(port_a)
+    assert "n0 first mismatch port is b, expected a" in output
