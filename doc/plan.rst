@@ -961,9 +961,10 @@ sign-off list keeps the three runs.
 7.2 Mutants Without a Port Sequence
 -----------------------------------
 
-The mutants below, drawn by the sign-off command at the top, change no
+The mutants below, drawn by the sign-off command at either level, change no
 output under any input sequence that the ports allow, for the reasons
-given. The reasons are argued from this specification, not proved.
+given. The reasons are argued from this specification, not proved. Where a
+test of the project fails on the mutant, the reason names it.
 
 .. table::
 
@@ -985,12 +986,31 @@ given. The reasons are argued from this specification, not proved.
                                                     and then stays idle until a register write enables it.
                                                     A request held across the reset is served one cycle
                                                     earlier, but only through the clock crossing, and no
-                                                    latency of that path is specified.
+                                                    latency of that path is specified. With ``clk_core``
+                                                    started only after the release, the first stage is
+                                                    unknown there, and the four-state reset check's run in
+                                                    that mode fails at the partitions' reset pins.
    ``reg_file``: ``sw_wait`` set instead of         The flag is only read together with an acknowledge of
    cleared                                          ``u_trx_n1`` or ``u_trx_c1``. A partition acknowledges
                                                     only a request of its own, and the register bus carries
                                                     one request at a time, so no acknowledge arrives while
                                                     the flag would differ.
+   ``tx_shaping_filter``: ``run & ~start`` stuck    The products differ only after a disable during a sum,
+   at 1 in ``product_valid``                        whose accumulator is cleared in the next cycle anyway,
+                                                    or after a start that follows an enable within nine
+                                                    cycles. Requests come at least 12 cycles apart and the
+                                                    symbol queue is flushed while ``accept`` is low, so the
+                                                    stale product is zero and the sample it writes is the
+                                                    zero already held.
+   ``trx_mbist``: engine clock gate enable stuck    Every register behind the gate holds its IDLE value
+   at 1                                             while BIST is idle, so a free-running clock changes
+                                                    power only. The planted fault ``engine-clock-on`` of
+                                                    ``tests/mbist`` counts the gated clock's edges and
+                                                    fails on it.
+   ``echo_canceller``: history write enable or      The extra port B writes rewrite a word with the value
+   stream read enable held high                     it holds, and the extra idle reads are replaced before
+                                                    their data is used. ``tests/echo_ports`` checks the
+                                                    SRAM enables in every cycle and fails on both.
    ``feedback_filter``: ``coef_b_addr`` loaded      The address is loaded in every idle cycle and held in
    when no host grant                               the grant cycle. The grant comes at least two cycles
                                                     after ``coef_addr`` is loaded, and at least six idle

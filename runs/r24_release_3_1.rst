@@ -127,10 +127,33 @@ The mutants that survived the sign-off's draw:
     top    108 (control)   trx_mbist.sv:59         engine gate enable stuck at 1
     top    110 (control)   feedback_filter.sv:237  coef_a_men never reset
 
-``tests/symbol_mode`` fails on mutant 97 (run 23). Tests under ``tests/``
-are written for the logic of mutants 3, 26, 103, 108 and 109 of the
-partition (``tests/mbist``, ``tests/echo_ports``, ``tests/rtl_model``); they
-were not run on those mutants here.
+``tests/symbol_mode`` fails on mutant 97 (run 23). After the run, each
+survivor was planted in a test of the project's, on the same RTL:
+
+.. table::
+
+   ===========  ===========================================  ==================================
+   Mutant       Planted fault, test                          Result on the mutant
+   ===========  ===========================================  ==================================
+   trx 3        ``inverted-background``, ``tests/mbist``     fails (pattern errors at the pins)
+   trx 26       ``port-a-capture-off``, ``tests/mbist``      fails (``mbist_fail`` stays clear)
+   trx 103      ``history_write_every_cycle``,               fails (port B enable)
+                ``tests/echo_ports``
+   trx 108      ``stream_read_when_idle``,                   fails (port A enable)
+                ``tests/echo_ports``
+   trx 109      ``rx_bits_every_output_edge``,               fails (``rx_bits`` not held)
+                ``tests/rtl_model``
+   trx 110      none                                         argued equivalent
+   top 13       ``jb3-port-b-write-inverted``,               fails (jb3 coupling case)
+                ``tests/mbist``
+   top 22       unreset first stage of ``u_rst_ne``,         fails with the clock held
+                four-state reset check                       through reset
+   top 108      ``engine-clock-on``, ``tests/mbist``         fails (gated clock edges)
+   top 110      none                                         argued equivalent
+   ===========  ===========================================  ==================================
+
+The arguments for the two equivalent mutants are in the specification,
+section 7.2.
 
 4. Views and Integration Figures
 ================================
@@ -165,5 +188,3 @@ the release run at a lower priority, exited 0 in 53 minutes: 237 passed,
 - ``make long-tests`` was not run on this commit; its RTL is that of run
   23, where the four runs passed.
 - The synchronizer MTBF was not measured again on this top.
-- The planted faults of the partition's unit tests were not run on the
-  surviving mutants.

@@ -16,8 +16,10 @@ the RTL on release 3.0's outline, pins and power grid. Its release run,
 `0aed461` with an empty build, gave `SIGNOFF PASS` at both levels in every
 mode with every project check passing, in 62 minutes, and the hand-off
 views were built and read back on its build (run 24,
-`runs/r24_release_3_1.rst`). The commits after `0aed461` change documents
-only. Earlier releases are listed at the end of this file.
+`runs/r24_release_3_1.rst`). The commits after `0aed461` change documents,
+tests and the four-state reset check, which now also probes the partitions'
+reset pins; no RTL, constraint or layout script. Earlier releases are
+listed at the end of this file.
 
 ![Top of release 3.1 after routing and fill (run 23; run 24's routed DEF is the same)](runs/images/itacare_final_3_1.png)
 
@@ -48,7 +50,7 @@ budgets split again (specification, section 11.2).
 | Static drop, merged grid | 2% at 1.25 times the workload | 0.59% (VDD), 0.59% (VSS) | 0.67% (VDD), 0.68% (VSS) | r24 |
 | Spare cells | 2%, every cell within 150 um, inputs tied | partition 2.09%, 117.2 um worst; top 2.14%, 120.1 um worst; every spare input tied | same | r24 |
 | Scan chains | at most 1,000 registers, flush | partition 5 x 909 to 910; top 4 x 801 to 804; all flush exactly | same | r24 |
-| Reset | every output known after reset, four-state | partition 8 and top 32 output groups known | same | r24 |
+| Reset | every output known after reset, four-state | partition 8 and top 32 output groups known; the top's check now also probes the four partitions' reset pins (36 signals known on run 24's netlists, run by hand) | same | r24 |
 | DRC and LVS on the filled GDS | clean | partition and top: DRC and LVS clean | same GDS | r24 |
 | Memory BIST | passes on the final netlist | passes on the final netlists of both levels | BIST run of the 160 MHz clock-plan test (RTL) | r24, tests |
 | Coverage | 90% of lines and branches | partition 98.00% and 96.69%; top 98.09% and 96.63% | same RTL | r24 |
@@ -121,12 +123,15 @@ SIGNOFF_FLAGS=--release`, then `make views` and `make views-check`.
 - Synthesis infers only 4 clock gates at the top, and the power estimate
   (`make power-estimate`) reads registers 1.6 times low against sign-off.
 - The sign-off's mutant draw leaves 7 survivors in the partition and 4 at
-  the top, within the bars, listed in run 24's record. Tests under `tests/`
-  are written for the logic of six of them; whether each of those tests
-  fails on its mutant was not run again for this release. The other five
-  have no test that fails on them. Survivors at the top with no port
-  sequence that shows them are argued in the specification, section 7.2,
-  not proved.
+  the top, within the bars, listed in run 24's record. Nine of them (all
+  but mutant 110 of each level) are planted faults of a test under
+  `tests/` that fails on them. Only three of the nine (the partition's 26,
+  97 and 109) are seen at a port or register; the others are seen at SRAM
+  pins, in a BIST unit test's SRAM fault model, by a clock gate's edge
+  count or, for the reset synchronizer, with the core clock held through
+  reset. The two left are argued equivalent in the specification, section
+  7.2, not proved; two lemmas of the transmit filter's argument were proved
+  by k-induction outside the repository.
 - The memory BIST unit test lists eight intra-word coupling faults that
   solid-word March C- cannot detect.
 - Design review finding C3 shows in no simulation. A structural check of
