@@ -182,9 +182,12 @@ top pins and 120 partition pins of the routed DEFs are equal.
 the release run at a lower priority, exited 0 in 53 minutes: 237 passed,
 9 expected failures and 4 runs marked long left out.
 
+After the mutant tests were added, ``.ci/run`` on a clean clone of
+``493a924`` with an empty HOME exited 0 in 43 minutes (241 passed, 9
+expected failures, 4 left out), and ``make long-tests`` on the same commit
+passed its 4 runs in 27 minutes.
+
 6. Not Run
 ==========
 
-- ``make long-tests`` was not run on this commit; its RTL is that of run
-  23, where the four runs passed.
 - The synchronizer MTBF was not measured again on this top.

@@ -98,8 +98,8 @@ SIGNOFF_FLAGS=--release`, then `make views` and `make views-check`.
 - The mode-hold test reads internal signals of the partition (`sym_start`,
   the FFE's taps and sample line, the decoder's restart flag), so a rename
   there breaks it.
-- The landing checks took 53 minutes on `0aed461` (beside run 24, at a
-  lower priority) against the 20-minute aim. The mutants' repeats of the
+- The landing checks took 43 minutes on `493a924` alone on the machine
+  (53 minutes on `0aed461` beside run 24) against the 20-minute aim. The mutants' repeats of the
   testbench set most of it, and the testbench takes 82 s (top) and 96 s
   (partition) against the 40 s guideline.
 - The locked testbench's coefficient-access run fails at 6.25 ns on its
