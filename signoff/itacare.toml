@@ -21,6 +21,12 @@ synth = "build/flow/itacare/synth/itacare.v"
 def   = "build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.def"
 gds   = "build/flow/itacare/results/ihp-sg13g2/itacare/base/6_final.gds"
 
+# The kit's deck does not find a short space between two TopMetal2 lines
+# that are both wider than 5 um (rule TM2.bR). This deck of the project's
+# own checks the rule on the whole top, the partitions' layouts included.
+[decks]
+own = ["signoff/topmetal2_wide_space.drc"]
+
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
