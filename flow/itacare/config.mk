@@ -149,4 +149,8 @@ export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
 # included, around the straps and the top's wires.
 export USE_FILL               = 1
 override export FILL_CONFIG   = $(FLOW_LEVEL_DIR)/metal_fill.json
+
+# Before the fill, the edge rail pairs move to 5 um apart on the routed
+# database (rule TM2.bR; the reason is given in pdn.tcl).
+export PRE_DENSITY_FILL_TCL   = $(FLOW_LEVEL_DIR)/rail_gap.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_COMMON_DIR)/final_report.tcl

@@ -45,11 +45,14 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $pair_width -spacing $pair_spa
 
 # Edge rails collect the taps: south along the whole edge, north up to the
 # keep-out. Each pair sits between the die edge and the partitions. The
-# rails are wider than 5 um and run for more than 50 um side by side, so the
-# gap between them is the kit's space for such lines (TM2.bR), 5 um, and not
-# the 2 um of narrower ones.
+# pairs are drawn 2 um apart, the grid on which the top is placed and
+# routed; before metal fill, rail_gap.tcl moves the rails of each pair to
+# 5 um apart on the routed database, the space that rule TM2.bR asks beside
+# lines wider than 5 um. A grid drawn 5 um apart differs at placement only
+# in those rails and their TopVia2 vias, yet it moves the placement's
+# routing estimate enough to place the top anew.
 set rail_width   7.00
-set rail_spacing 5.00
+set rail_spacing 2.00
 set core_top     [expr { [$core yMax] / double($geometry_dbu) }]
 set south_rail   [expr { $edge_y / 2.0 - ($rail_width + $rail_spacing) / 2.0 - $core_bottom }]
 set north_rail   [expr { min($die_height - $edge_y / 2.0, $core_top - $rail_width) - ($rail_width + $rail_spacing) / 2.0 - $core_bottom }]
