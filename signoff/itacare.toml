@@ -188,12 +188,12 @@ workload = "$power_run"
 
 [power.sources]
 VDD = [
-    ["TopMetal2",  502.695, 2268.33], ["TopMetal2", 1508.08, 2268.33], ["TopMetal2", 2513.465, 2268.33],
-    ["TopMetal2",  569.36,    20.91], ["TopMetal2", 1708.08,   20.91], ["TopMetal2", 2846.80,   20.91],
+    ["TopMetal2",  502.695, 2269.83], ["TopMetal2", 1508.08, 2269.83], ["TopMetal2", 2513.465, 2269.83],
+    ["TopMetal2",  569.36,    19.41], ["TopMetal2", 1708.08,   19.41], ["TopMetal2", 2846.80,   19.41],
 ]
 VSS = [
-    ["TopMetal2",  502.695, 2256.33], ["TopMetal2", 1508.08, 2256.33], ["TopMetal2", 2513.465, 2256.33],
-    ["TopMetal2",  569.36,    8.91], ["TopMetal2", 1708.08,   8.91], ["TopMetal2", 2846.80,   8.91],
+    ["TopMetal2",  502.695, 2257.83], ["TopMetal2", 1508.08, 2257.83], ["TopMetal2", 2513.465, 2257.83],
+    ["TopMetal2",  569.36,     7.41], ["TopMetal2", 1708.08,    7.41], ["TopMetal2", 2846.80,    7.41],
 ]
 
 # -----------------------------------------------------------------------------
