@@ -275,6 +275,22 @@ pictures: place-trx
 	$(foreach def,$(TOP_STAGE_DEFS),\
 	    $(call picture,$(BASE_LEFS) $(TRX_VIEWS)/trx.lef,$(def),$(BUILD)/itacare_$(basename $(notdir $(def))).png) > /dev/null;)
 
+# The top's two edge rail pairs with their middle taps, the top metals
+# shown: south around x = 1,708 um and north around x = 1,508 um, from the
+# routed DEF (EDGE_DEF, the top's 6_final.def by default) into EDGE_PREFIX.
+EDGE_DEF    ?= $(call results,itacare)/6_final.def
+EDGE_PREFIX ?= $(BUILD)/itacare_edge
+EDGE_AREAS  := south:1638,0,1778,45 north:1438,2232.24,1578,2277.24
+comma       := ,
+
+.PHONY: edge-pictures
+edge-pictures:
+	$(foreach entry,$(EDGE_AREAS),\
+	    QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(BASE_LEFS) $(TRX_VIEWS)/trx.lef" PICTURE_DEF=$(EDGE_DEF) \
+	    PICTURE_AREA="$(subst $(comma), ,$(lastword $(subst :, ,$(entry))))" PICTURE_WIDTH=1600 \
+	    PICTURE_FILE=$(EDGE_PREFIX)_$(firstword $(subst :, ,$(entry))).png \
+	    $(PICTURE_EXE) -exit -no_init $(PROJECT_DIR)/scripts/edge_picture.tcl > /dev/null;)
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
