@@ -62,6 +62,9 @@ and decap.
    23j  itacare  sign-off       0.238      0.000      0.157     --        0 deck            409,031
    24   trx      sign-off       0.016      0.000      0.074     --        0 deck            506,564
    24   itacare  sign-off       0.238      0.000      0.157     --        0 deck            409,031
+   25a  itacare  sign-off       0.196      0.000      0.067     --        0 deck, 0 own     401,360
+   25b  trx      sign-off       0.016      0.000      0.074     --        0 deck            506,564
+   25b  itacare  sign-off       0.238      0.000      0.157     --        0 deck, 0 own     409,031
    ===  =======  =============  =========  =========  ========  ========  ================  ========
 
 Run 01 slack is the synthesis estimate with ideal clocks, and its area
@@ -97,4 +100,9 @@ same layouts). Run 22 gives the release 3.0 run under ``--release`` on
 the same layouts. Run 23 gives the sign-off command's slack check of each
 layout trial after the port fault mends (parts a to h, area after global
 routing where it was kept), and the recording sign-off run (part j). Run 24
-gives the release 3.1 run under ``--release`` on the same layouts.
+gives the release 3.1 run under ``--release`` on the same layouts. Run 25
+gives the release runs under ``--release`` of the top with its edge rails
+5 um apart: part a with the power grid drawn so (failed its record check
+on a new placement), part b with the rails moved apart on release 3.1's
+routed top (release 3.1.1); "own" counts the markers of the project's own
+deck for TM2.bR.
