@@ -13,7 +13,7 @@ Itacare-SRU DSP Core: Integration Notes
 partition ``trx`` inside it. It runs on three clocks, is fed at twelve taps
 on TopMetal2 and is tested through 24 scan chains and a memory BIST behind
 its register port. These notes give what the chip needs from the routed
-layouts of release 3.1 (run 24), which serve a 140 MHz and a 160 MHz grade
+layouts of release 3.1.1 (run 25), which serve a 140 MHz and a 160 MHz grade
 (section 11). Their tables of the layout, clocks, supply, scan chains and
 spare cells are printed by ``make integration-figures``, which reads a build
 folder and the sign-off runs of both levels.
@@ -147,7 +147,7 @@ ports 2.9 ns, phase command 3.2 ns, register port 20 ns) counts from that
 mean, so the budgets hold as specified once the chip's launching and
 capturing registers are balanced to it. The spread is that of the arrivals
 at the registers on port paths, which the chip must allow for as skew. The
-arrivals are those that the sign-off timing runs of run 24 measure for the
+arrivals are those that the sign-off timing runs of run 25 measure for the
 port budgets, with the extracted parasitics and without the 5% OCV derates.
 
 .. table::
@@ -249,7 +249,7 @@ edge rail's span. The table gives the centre of each tap from the routed
 DEF, and the current that it carries at the workload's power.
 
 The currents come from the top's sign-off drop analysis of these layouts
-in run 24, at 140 MHz, which counts the power of the partitions and of the SRAMs. They
+in run 25, at 140 MHz, which counts the power of the partitions and of the SRAMs. They
 are estimates only in that the SRAMs' power rests on their Liberty models
 and is drawn at their pins, with no internal grid.
 
@@ -258,18 +258,18 @@ and is drawn at their pins, with no internal grid.
    ====  =====  =========  ====================  ============
    Rail  Edge   Layer      Centre (um)           Current (mA)
    ====  =====  =========  ====================  ============
-   VDD   north  TopMetal2  (502.69, 2,266.83)    13.08
-   VDD   north  TopMetal2  (1,508.08, 2,266.83)  11.64
-   VDD   north  TopMetal2  (2,513.47, 2,266.83)  13.68
-   VDD   south  TopMetal2  (569.36, 19.41)       14.31
-   VDD   south  TopMetal2  (1,708.08, 19.41)     14.90
-   VDD   south  TopMetal2  (2,846.80, 19.41)     14.89
-   VSS   north  TopMetal2  (502.69, 2,257.83)    11.26
-   VSS   north  TopMetal2  (1,508.08, 2,257.83)  11.52
-   VSS   north  TopMetal2  (2,513.47, 2,257.83)  14.81
-   VSS   south  TopMetal2  (569.36, 10.41)       14.19
-   VSS   south  TopMetal2  (1,708.08, 10.41)     15.85
-   VSS   south  TopMetal2  (2,846.80, 10.41)     14.86
+   VDD   north  TopMetal2  (502.69, 2,269.83)    13.04
+   VDD   north  TopMetal2  (1,508.08, 2,269.83)  11.62
+   VDD   north  TopMetal2  (2,513.47, 2,269.83)  13.66
+   VDD   south  TopMetal2  (569.36, 19.41)       14.34
+   VDD   south  TopMetal2  (1,708.08, 19.41)     14.92
+   VDD   south  TopMetal2  (2,846.80, 19.41)     14.91
+   VSS   north  TopMetal2  (502.69, 2,257.83)    11.29
+   VSS   north  TopMetal2  (1,508.08, 2,257.83)  11.54
+   VSS   north  TopMetal2  (2,513.47, 2,257.83)  14.84
+   VSS   south  TopMetal2  (569.36, 7.41)        14.19
+   VSS   south  TopMetal2  (1,708.08, 7.41)      15.82
+   VSS   south  TopMetal2  (2,846.80, 7.41)      14.82
    ====  =====  =========  ====================  ============
 
 The workload's power in that run, which the currents add up to, is given
@@ -305,15 +305,15 @@ internal grid, so these figures are estimates too.
    =============  ========  =======  ========  =======
    Where          VDD (mV)  VDD (%)  VSS (mV)  VSS (%)
    =============  ========  =======  ========  =======
-   top            6.70      0.56     6.62      0.55
-   u_trx_c0       7.09      0.59     7.10      0.59
-   u_trx_c0 pins  6.75      0.56     6.77      0.56
-   u_trx_c1       6.24      0.52     6.39      0.53
-   u_trx_c1 pins  6.17      0.51     6.26      0.52
-   u_trx_n0       6.20      0.52     6.64      0.55
-   u_trx_n0 pins  5.92      0.49     6.34      0.53
-   u_trx_n1       6.45      0.54     6.82      0.57
-   u_trx_n1 pins  6.12      0.51     6.47      0.54
+   top            6.71      0.56     6.64      0.55
+   u_trx_c0       7.10      0.59     7.12      0.59
+   u_trx_c0 pins  6.76      0.56     6.79      0.57
+   u_trx_c1       6.25      0.52     6.42      0.54
+   u_trx_c1 pins  6.18      0.51     6.29      0.52
+   u_trx_n0       6.22      0.52     6.66      0.55
+   u_trx_n0 pins  5.93      0.49     6.36      0.53
+   u_trx_n1       6.46      0.54     6.84      0.57
+   u_trx_n1 pins  6.13      0.51     6.49      0.54
    =============  ========  =======  ========  =======
 
 7. Test
@@ -377,7 +377,7 @@ own coordinates. They repeat in each of its four placements.
    Each partition             45      a21oi_2 45, buf_4 45, inv_4 45, mux2_2 45, nand2_2 45, nor2_2 45, o21ai_1 45, sdfrbpq_1 45, xor2_1 32  437        x 80.64 to 1,582.56, y 86.94 to 801.36
    =========================  ======  =====================================================================================================  =========  ==============================================
 
-The spare-distance check of run 24 found every cell within 150 um of a
+The spare-distance check of run 25 found every cell within 150 um of a
 spare (worst 120.1 um at the top, 117.2 um in the partition) and every
 spare input tied, with a spare area of 2.14% (8,760 of 409,031 um2) at the
 top and 2.09% (10,576 of 506,564 um2) in the partition.
@@ -386,35 +386,35 @@ top and 2.09% (10,576 of 506,564 um2) in the partition.
 ===============
 
 The outline, pin, clock, supply, scan and spare-cell tables were printed by
-``make integration-figures`` from the build of the release 3.1 run (run 24,
-commit ``0aed461``), which signed the layouts off under ``--release``. The
-pin table adds the column of what each group meets. The routed DEFs of both
-levels in run 24 equal by checksum those of run 23's final trials, which
-run 23's recording run also rebuilt. The runs behind the figures are given
-below.
+``make integration-figures`` from the build of the release 3.1.1 run (run
+25, part b, commit ``06a0a4b``), which signed the layouts off under
+``--release``. The pin table adds the column of what each group meets. The
+partition's routed DEF equals release 3.1's (run 24) by checksum; the top's
+differs from release 3.1's only in the two outer edge rails, their vias and
+taps (section 13). The runs behind the figures are given below.
 
 .. table::
 
    ==============================  ==============================================  ===========================================
    Figures or check                Source                                          Result
    ==============================  ==============================================  ===========================================
-   Outline, pins, scan chains,     Routed DEF of both levels, run 24               As in sections 2, 3, 7 and 8
+   Outline, pins, scan chains,     Routed DEF of both levels, run 25               As in sections 2, 3, 7 and 8
    spare groups
-   Clock arrivals, top             Sign-off timing runs of run 24, every mode,     Section 4.2
+   Clock arrivals, top             Sign-off timing runs of run 25, every mode,     Section 4.2
                                    slow and fast corners
    Clock arrivals, partition pins  A timing session for each mode and corner on    Section 4.2
                                    the routed top with the sign-off parasitics
-   Tap currents, workload power    Top's sign-off power and drop, run 24           Section 6, 99.02 mW at the top,
+   Tap currents, workload power    Top's sign-off power and drop, run 25           Section 6, 99.02 mW at the top,
                                                                                    23.84 mW a partition
-   Static drop, own level          Sign-off drop of each level, run 24             0.45% (top), 0.075% (partition)
-   Flat drop                       ``make flat-drop`` in ``make signoff``, run 24  0.59% (``VDD`` and ``VSS``) at 1.25
+   Static drop, own level          Sign-off drop of each level, run 25             0.45% (top), 0.075% (partition)
+   Flat drop                       ``make flat-drop`` in ``make signoff``, run 25  0.59% (``VDD`` and ``VSS``) at 1.25
                                                                                    times the power, pass; 0.47% at the
                                                                                    workload's power
-   160 MHz power and drop          The 160 MHz steps of ``make signoff``, run 24   Section 11
+   160 MHz power and drop          The 160 MHz steps of ``make signoff``, run 25   Section 11
    Hand-off views                  ``make views`` and ``make views-check`` on the  VIEWS PASS, 162 port groups within 2% of
-                                   build of run 24                                 the period at three corners, func160
+                                   build of run 25                                 the period at three corners, func160
                                                                                    included
-   Project checks                  ``make signoff``, run 24                        Run record 24
+   Project checks                  ``make signoff``, run 25                        Run record 25
    ==============================  ==============================================  ===========================================
 
 The following was not run or is not final:
@@ -520,7 +520,7 @@ write. The table gives what differs.
    setup slack
    Power at the workload        Top 99.02 mW, each partition          Top 113.03 mW, each partition
                                 23.84 mW                              27.22 mW (upper bounds)
-   Flat drop at 1.25 times      0.59% (``VDD``), 0.59% (``VSS``)      0.67% (``VDD``), 0.68% (``VSS``)
+   Flat drop at 1.25 times      0.59% (``VDD``), 0.59% (``VSS``)      0.68% (``VDD``), 0.68% (``VSS``)
    the power
    ===========================  ====================================  ====================================
 
@@ -533,7 +533,7 @@ which at 160 MHz is 14% more symbols a second than the line carries, so
 both figures are upper bounds. The register's fields and their derivation
 are in the interface specification, section 3.5.
 
-The figures come from run 24: the sign-off timing of both levels with the
+The figures come from run 25: the sign-off timing of both levels with the
 extracted parasitics, ``make flat-timing``, the sign-off power runs in
 ``func`` and in ``func160`` (the top's counting each partition at that
 partition's run), and ``make flat-drop`` fed with each grade's power.
@@ -556,3 +556,16 @@ start (interface specification, section 3.2). SYMBOL_CYCLES counts a
 delayed symbol from its strobe's capture. A frame regenerator goes in sync
 only at a position whose frame passes the CRC, and leaves sync after four
 bad CRCs in a row (specification, section 4.3).
+
+13. Release 3.1.1
+=================
+
+Release 3.1.1 drops into the place of release 3.1 in a chip, with one
+change at its pins: the six supply taps on the outer TopMetal2 edge rails
+stand 3 um nearer the die edge. The south ``VSS`` taps are centred at
+y = 7.41 um (release 3.1: 10.41 um) and the north ``VDD`` taps at
+y = 2,269.83 um (release 3.1: 2,266.83 um); their x and size are
+unchanged, and the south ``VDD`` and north ``VSS`` taps stay where they
+were. A chip whose supply connects to release 3.1's taps must move those
+six connections with them (section 6). The cells, signal wires, signal
+pins and timing are release 3.1's.

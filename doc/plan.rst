@@ -860,7 +860,7 @@ Both rails enter at six taps each on TopMetal2 edge rails, three on the
 north edge (clear of the keep-out) and three on the south edge. North-south
 current flows on TopMetal1, through the partitions' supply straps and the
 top's own straps in the margins, channels and regions. The table below
-gives the grid of the routed layouts of release 2.0.1 (run 18).
+gives the grid of the routed layouts of release 3.1.1 (run 25).
 
 .. table::
 
@@ -877,7 +877,8 @@ gives the grid of the routed layouts of release 2.0.1 (run 18).
    Top          TopMetal1    4 um at a 60 um pitch outside the partitions
    Top          TopMetal2    21 VDD and VSS pairs of 5 um, 3 um apart, at
                              a 103.135 um pitch from 61.49 um, in the
-                             partitions' lanes; edge rails of 7 um
+                             partitions' lanes; edge rails of 7 um,
+                             5 um apart in each pair (section 13)
    ===========  ===========  ============================================
 
 The lanes repeat at a ninth of the partition's height plus one channel, so
@@ -895,10 +896,10 @@ given below. The north rail's span stops at the keep-out.
    ======  ======  ===============================  ========
    Rail    Edge    x (um)                           y (um)
    ======  ======  ===============================  ========
-   VDD     North   502.695, 1,508.080, 2,513.465    2,266.83
+   VDD     North   502.695, 1,508.080, 2,513.465    2,269.83
    VSS     North   502.695, 1,508.080, 2,513.465    2,257.83
    VDD     South   569.360, 1,708.080, 2,846.800    19.41
-   VSS     South   569.360, 1,708.080, 2,846.800    10.41
+   VSS     South   569.360, 1,708.080, 2,846.800    7.41
    ======  ======  ===============================  ========
 
 The static drop limit of 2% at 1.25 times the workload's power is shared as
@@ -2192,3 +2193,95 @@ The runs behind this section are given below.
    ===  ==========================================================  ========================================
 
 The synchronizer MTBF of section 11.6 was not measured again on the new top.
+
+13. Release 3.1.1
+=================
+
+13.1 Reason
+-----------
+
+The top of release 3.1 broke layout rule TM2.bR at its two pairs of
+TopMetal2 edge rails. Each pair ran two rails of 7 um side by side, 2 um
+apart, along the whole south edge (3,416 um) and along the north edge up to
+the keep-out (3,016 um); the rule asks 5 um of space beside a TopMetal2 line
+wider than 5 um over a parallel run of more than 50 um. The kit's KLayout
+deck, which the sign-off runs, does not find this case, and release 3.1's
+sign-off passed. Release 3.1.1 mends the top's layout. The RTL, the
+constraints, the partition's layout and every pin are release 3.1's.
+
+13.2 Changes
+------------
+
+.. table::
+
+   ==============  ==========================================================
+   Change          What changed
+   ==============  ==========================================================
+   Rail gap        Before metal fill, on the routed database, the outer rail
+                   of each pair moves 3 um towards the die edge with its
+                   TopVia2 vias (57 south, 50 north) and its three taps: the
+                   south VSS rail to 3.91 to 10.91 um, the north VDD rail to
+                   2,266.33 to 2,273.33 um. The gap is 5 um. The stage
+                   (``flow/itacare/rail_gap.tcl``) stops if a moved via
+                   would not land on TopMetal1 of its own net.
+   Supply sources  The six taps of the outer rails at their new heights in
+                   the drop analysis (section 6)
+   Own deck        TM2.bR with every edge pair seen
+                   (``signoff/topmetal2_wide_space.drc``), run by the top's
+                   sign-off on the whole top, the partitions' layouts
+                   included
+   ==============  ==========================================================
+
+The power grid still draws each pair 2 um apart, and the top is placed and
+routed on that grid, so that release 3.1's placement and wiring stand. A
+grid drawn 5 um apart differs at placement only in the two rails and their
+TopVia2 vias, yet it moved the placement's routing estimate enough to place
+the top anew: its routed top (run 25, part a) had 8.9% more wire than the
+recorded figure, and its hold slack fell from +0.157 to +0.067 ns at the
+top and from +0.079 to +0.014 ns across both levels in the scan modes. It
+passed every check but the record. The inner rail of each pair stays in
+place, since the TopMetal1 stubs over the partitions end at its far side; a
+move of both rails by 1.5 um left the south VDD rail's vias off those stubs.
+
+The kit's rule measures the space from all TopMetal2 to the part of it
+wider than 5 um with KLayout's default shielding, so the edge of a wide
+line hides the gap to another wide line. The project's deck sees each edge
+pair through whatever lies between. On release 3.1's top it reports the two
+gaps, centred at (1,708.08, 14.91) and (1,508.08, 2,262.33) um, and the
+top's sign-off fails on them (``own/topmetal2_wide_space/TM2.bR``); the
+kit's TopMetal2 table with the recommended rules on reports nothing there,
+in deep mode and in flat mode. ``tests/scripts/test_topmetal2_wide_space.py``
+runs the deck on ten small layouts; five of them fail with the deck's
+transparent option taken out.
+
+13.3 Results
+------------
+
+The release run (run 25, part b) gave ``SIGNOFF PASS`` at both levels in
+every mode under ``--release``, with every project check passing, in 73
+minutes on a clean checkout. The top's DRC check ran the project's deck
+with the kit's (``own/topmetal2_wide_space``: pass). Every figure of
+section 12.3 holds; only the drops moved, the top's own drop staying at
+0.45% and the flat drop at 160 MHz going from 0.67% to 0.68% on ``VDD``.
+The partition's routed DEF is release 3.1's by checksum, and the top's
+cells and signal nets are release 3.1's.
+
+13.4 What Was Run
+-----------------
+
+.. table::
+
+   ======  =======================================================  =======================================
+   Run     What                                                     Result
+   ======  =======================================================  =======================================
+   25      The kit's TopMetal2 table and the project's deck on      Kit: no marker; project's deck: the two
+           release 3.1's top; the top's sign-off DRC check with     gaps, and the sign-off's DRC check fails
+           the project's deck
+   25a     ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a  Every check passes but the top's record
+           clean checkout, the grid drawn 5 um apart                (wire length 8.9% over)
+   25b     ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a  ``SIGNOFF PASS`` at both levels, every
+           clean checkout of ``06a0a4b``, then ``make views``,      step passing; VIEWS PASS
+           ``make views-check`` and ``make integration-figures``
+   --      ``tests/scripts/test_topmetal2_wide_space.py``           Ten cases pass; five fail with the
+                                                                    deck's transparent option taken out
+   ======  =======================================================  =======================================
