@@ -8,8 +8,31 @@ Earlier Releases
 
 Each release below is rebuilt from its own commit. Its changes are in the
 specification's section of that release, and its run records hold its
-figures. The text of each release is that of the project's README before
-release 3.1, moved here.
+figures. The text of each release up to 3.0 is that of the project's
+README before release 3.1, moved here.
+
+Release 3.1
+===========
+
+Release 3.1 is commit ``0aed461``, and it is rebuilt from that commit; its
+figures are in its release run's record (run 24). It mends four faults
+that legal input showed at the ports of release 3.0: a frame regenerator
+held at a false position by payload that carried the sync word at a fixed
+place, the TED and the FFE taking a CONTROL or MU write in mid-symbol, a
+short exit from data mode that restarted the decoder or not by its cycle,
+and SYMBOL_CYCLES counting a delayed symbol from its start. Both levels were
+laid out again on release 3.0's outline, pins and power grid
+(specification, section 12). The release run (run 24) took 62 minutes. To
+rebuild the release, check out ``0aed461`` and run ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release``, then ``make views`` and ``make views-check``.
+
+Open in release 3.1:
+
+- Its top breaks layout rule TM2.bR at the two pairs of TopMetal2 edge
+  rails, 7 um wide and 2 um apart, which release 3.1.1 mends; the kit's
+  deck, and so the sign-off, did not report it.
+- The other open items of release 3.1 stand in release 3.1.1 and are listed
+  in the README.
 
 Release 3.0
 ===========

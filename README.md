@@ -9,25 +9,31 @@ transmit path) is hardened once and placed four times in the top
 test control and the host register port). One layout serves a 140 MHz and
 a 160 MHz core clock.
 
-**Release 3.1** is commit `0aed461`. It mends four faults that legal input
-showed at the ports of release 3.0, and both levels are laid out again from
-the RTL on release 3.0's outline, pins and power grid. Its release run,
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of
-`0aed461` with an empty build, gave `SIGNOFF PASS` at both levels in every
-mode with every project check passing, in 62 minutes, and the hand-off
-views were built and read back on its build (run 24,
-`runs/r24_release_3_1.rst`). The commits after `0aed461` change documents,
-tests and the four-state reset check, which now also probes the partitions'
-reset pins; no RTL, constraint or layout script. Earlier releases are
-listed at the end of this file.
+**Release 3.1.1** is commit `06a0a4b`. It is release 3.1 with the top's
+TopMetal2 edge rails mended: in each pair the outer rail now stands 5 um
+from the inner one, where release 3.1's stood 2 um apart and broke layout
+rule TM2.bR, which the kit's deck does not find between two wide lines. The
+rails are moved on release 3.1's routed top, so its cells, signal wires,
+signal pins and timing are release 3.1's; six supply taps move 3 um towards
+the die edge. Its release run, `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` on a clean checkout of `06a0a4b` with an empty
+build, gave `SIGNOFF PASS` at both levels in every mode with every project
+check passing, in 73 minutes, and the hand-off views were built and read
+back on its build (run 25 part b, `runs/r25_release_3_1_1.rst`). The
+commits after `06a0a4b` change documents and add `make edge-pictures`; no
+RTL, constraint, test or layout script. Earlier releases are listed at the
+end of this file.
 
-![Top of release 3.1 after routing and fill (run 23; run 24's routed DEF is the same)](runs/images/itacare_final_3_1.png)
+![Top of release 3.1 after routing and fill (run 23), which release 3.1.1 keeps; the picture leaves out the top metals](runs/images/itacare_final_3_1.png)
+
+![South edge of release 3.1.1 at x = 1,638 to 1,778 um: TopMetal2 edge rails (pink) 5 um apart over the TopMetal1 straps (cyan), run 25](runs/images/itacare_edge_3_1_1_south.png)
 
 ## Targets and results
 
-The figures below are release 3.1's, from its release run (run 24).
-`runs/signoff.csv` holds the figures that run 23 recorded on the same
-layouts, and run 24's record check found both levels within 2% of them.
+The figures below are release 3.1.1's, from its release run (run 25 part
+b). `runs/signoff.csv` holds the figures that run 23 recorded on release
+3.1's layouts, and run 25's record check found both levels within 2% of
+them; every figure but the drops equals release 3.1's (run 24).
 The locked limits state the 140 MHz specification and bind the mode
 `func`. The 160 MHz grade is the mode `func160` of the project's own
 configuration, with the same limits in nanoseconds and the partition's
@@ -35,27 +41,44 @@ budgets split again (specification, section 11.2).
 
 | Target | Specification | 140 MHz (`func`) | 160 MHz (`func160`) | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels, every mode | partition: PASS, 31 checks (record 17 of 17); top: PASS, 32 checks (record 18 of 18); both under `--release`; every project check passes | judged in the same runs, with the slack, clock and constraint checks of `func160` | r24 |
-| Core clock, slow corner | setup at least +0.25 ns (140 MHz) or not negative (160 MHz), hold not negative, 5% OCV | partition: setup +0.539 ns, hold +0.074 ns; top: setup +1.130 ns, hold +0.157 ns | partition: setup +0.016 ns, hold +0.074 ns; top: setup +0.238 ns, hold +0.157 ns | r24 |
-| Timing across both levels | the same, slow and fast corners | setup +0.925 ns (slow), hold +0.087 ns (fast) | setup +0.033 ns (slow), hold +0.087 ns (fast) | r24 |
-| Scan modes | hold not negative | partition +0.074 ns, top +0.157 ns, flat +0.079 ns (shift and capture) | the same | r24 |
-| Partition outline | release 2.0.1's: 1,658.40 x 888.30 um | 21,503 cells synthesized, 506,564 um2 of cells | same layout | r24 |
-| Top die | release 2.0.1's: 3,416.16 x 2,277.24 um, 3:2, 400 um keep-out | as released; 13,853 cells synthesized, 409,031 um2 of cells | same layout | r24 |
-| Symbol work | at most 96 cycles | 95 cycles (`FIGURE symbol_cycles`) | 95 cycles (160 MHz clock-plan test) | r24, tests |
-| Timing-loop delay | at most 30 cycles | 16 cycles (`FIGURE loop_latency_cycles`) | 16 cycles (160 MHz clock-plan test) | r24, tests |
-| Payload rate | at least 5,696 kb/s | 5,696 kb/s on all four directions, bit-exact | 5,696 kb/s (160 MHz clock-plan test, RTL) | r24, tests |
+| Sign-off verdict | SIGNOFF PASS at both levels, every mode | partition: PASS, 31 checks (record 17 of 17); top: PASS, 32 checks (record 18 of 18); both under `--release`; every project check passes | judged in the same runs, with the slack, clock and constraint checks of `func160` | r25 |
+| Core clock, slow corner | setup at least +0.25 ns (140 MHz) or not negative (160 MHz), hold not negative, 5% OCV | partition: setup +0.539 ns, hold +0.074 ns; top: setup +1.130 ns, hold +0.157 ns | partition: setup +0.016 ns, hold +0.074 ns; top: setup +0.238 ns, hold +0.157 ns | r25 |
+| Timing across both levels | the same, slow and fast corners | setup +0.925 ns (slow), hold +0.087 ns (fast) | setup +0.033 ns (slow), hold +0.087 ns (fast) | r25 |
+| Scan modes | hold not negative | partition +0.074 ns, top +0.157 ns, flat +0.079 ns (shift and capture) | the same | r25 |
+| Partition outline | release 2.0.1's: 1,658.40 x 888.30 um | 21,503 cells synthesized, 506,564 um2 of cells | same layout | r25 |
+| Top die | release 2.0.1's: 3,416.16 x 2,277.24 um, 3:2, 400 um keep-out | as released; 13,853 cells synthesized, 409,031 um2 of cells | same layout | r25 |
+| Symbol work | at most 96 cycles | 95 cycles (`FIGURE symbol_cycles`) | 95 cycles (160 MHz clock-plan test) | r25, tests |
+| Timing-loop delay | at most 30 cycles | 16 cycles (`FIGURE loop_latency_cycles`) | 16 cycles (160 MHz clock-plan test) | r25, tests |
+| Payload rate | at least 5,696 kb/s | 5,696 kb/s on all four directions, bit-exact | 5,696 kb/s (160 MHz clock-plan test, RTL) | r25, tests |
 | Frame alignment | sync at the true position for payload that changes from frame to frame | true position in sync from five frame phases of a payload that repeats the sync word, and from random payload; payload that repeats every frame or every few frames can hold a false position (specification, section 4.3) | RTL only | `tests/frame_align` |
-| Power, workload | partition at most 27.39 mW, top at most 117.95 mW | partition 23.84 mW, top 99.02 mW | partition 27.22 mW, top 113.03 mW with each partition counted at 27.22 mW; upper bounds, since the workload keeps 140 MHz strobe spacing | r24 |
-| Static drop, own levels | 1.1% top, 0.5% partition | top 0.45%, partition 0.075% | not run (power-only runs) | r24 |
-| Static drop, merged grid | 2% at 1.25 times the workload | 0.59% (VDD), 0.59% (VSS) | 0.67% (VDD), 0.68% (VSS) | r24 |
-| Spare cells | 2%, every cell within 150 um, inputs tied | partition 2.09%, 117.2 um worst; top 2.14%, 120.1 um worst; every spare input tied | same | r24 |
-| Scan chains | at most 1,000 registers, flush | partition 5 x 909 to 910; top 4 x 801 to 804; all flush exactly | same | r24 |
-| Reset | every output known after reset, four-state | partition 8 and top 32 output groups known; the top's check now also probes the four partitions' reset pins (36 signals known on run 24's netlists, run by hand) | same | r24 |
-| DRC and LVS on the filled GDS | clean | partition and top: DRC and LVS clean | same GDS | r24 |
-| Memory BIST | passes on the final netlist | passes on the final netlists of both levels | BIST run of the 160 MHz clock-plan test (RTL) | r24, tests |
-| Coverage | 90% of lines and branches | partition 98.00% and 96.69%; top 98.09% and 96.63% | same RTL | r24 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 15 of 20; top 28 of 30 and 18 of 20 | same RTL | r24 |
-| Hand-off views | read back, port slack within 2% of the period | 162 port groups agree at three corners (`make views` and `make views-check` on run 24's build: VIEWS PASS) | `func160` constraints in the views | r24 |
+| Power, workload | partition at most 27.39 mW, top at most 117.95 mW | partition 23.84 mW, top 99.02 mW | partition 27.22 mW, top 113.03 mW with each partition counted at 27.22 mW; upper bounds, since the workload keeps 140 MHz strobe spacing | r25 |
+| Static drop, own levels | 1.1% top, 0.5% partition | top 0.45%, partition 0.075% | not run (power-only runs) | r25 |
+| Static drop, merged grid | 2% at 1.25 times the workload | 0.59% (VDD), 0.59% (VSS) | 0.68% (VDD), 0.68% (VSS) | r25 |
+| Spare cells | 2%, every cell within 150 um, inputs tied | partition 2.09%, 117.2 um worst; top 2.14%, 120.1 um worst; every spare input tied | same | r25 |
+| Scan chains | at most 1,000 registers, flush | partition 5 x 909 to 910; top 4 x 801 to 804; all flush exactly | same | r25 |
+| Reset | every output known after reset, four-state | partition 8 signals and top 36 signals known (the top's 32 output groups and the four partitions' reset pins), in the `top-reset` and `trx-reset` steps | same | r25 |
+| DRC and LVS on the filled GDS | clean | partition and top: DRC and LVS clean; the top's DRC also runs the project's deck for TM2.bR, the space beside TopMetal2 lines wider than 5 um, which the kit's deck misses between two such lines | same GDS | r25 |
+| Memory BIST | passes on the final netlist | passes on the final netlists of both levels | BIST run of the 160 MHz clock-plan test (RTL) | r25, tests |
+| Coverage | 90% of lines and branches | partition 98.00% and 96.69%; top 98.09% and 96.63% | same RTL | r25 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 15 of 20; top 28 of 30 and 18 of 20 | same RTL | r25 |
+| Hand-off views | read back, port slack within 2% of the period | 162 port groups agree at three corners (`make views` and `make views-check` on run 25's build: VIEWS PASS) | `func160` constraints in the views | r25 |
+
+## Changes in release 3.1.1
+
+| Fault | Mend | Check | Reference |
+|---|---|---|---|
+| The top's TopMetal2 edge rails, 7 um wide, ran 2 um apart along the south edge and the north edge up to the keep-out, against the 5 um that rule TM2.bR asks beside lines wider than 5 um over more than 50 um | Before metal fill, on the routed database, the outer rail of each pair moves 3 um towards the die edge with its TopVia2 vias and three taps (`flow/itacare/rail_gap.tcl`); the south `VSS` taps now stand at y = 7.41 um and the north `VDD` taps at y = 2,269.83 um | The top's sign-off runs the project's deck `signoff/topmetal2_wide_space.drc`, which fails it on release 3.1's top at (1,708.08, 14.91) and (1,508.08, 2,262.33) and passes it on release 3.1.1's; `tests/scripts/test_topmetal2_wide_space.py` | specification, section 13; integration notes, section 13 |
+
+The kit's rule measures the space from all TopMetal2 to the part wider than
+5 um with KLayout's default shielding, so a wide line's own edge hides the
+gap to another wide line; on release 3.1's top the kit's TopMetal2 table
+reports nothing in deep or flat mode. The project's deck sees every edge
+pair, and five of its ten test layouts fail with that option taken out. The
+power grid still draws the pairs 2 um apart, the grid on which release 3.1
+was placed and routed: drawn 5 um apart, it placed the top anew with 8.9%
+more wire and the record check failed (run 25 part a). To rebuild the
+release, check out `06a0a4b` and run `make signoff THREADS=8
+SIGNOFF_FLAGS=--release`, then `make views` and `make views-check`.
 
 ## Changes in release 3.1
 
@@ -80,8 +103,16 @@ of the new rule alone (four runs, 30 minutes). To rebuild the release,
 check out `0aed461` and run `make signoff THREADS=8
 SIGNOFF_FLAGS=--release`, then `make views` and `make views-check`.
 
-## Open in release 3.1
+## Open in release 3.1.1
 
+- TM2.bR between two wide TopMetal2 lines is checked by the project's own
+  deck, since the kit's deck misses that case. No other rule of the kit's
+  deck was examined for such a gap.
+- The edge rails reach their 5 um gap only in the stage before metal fill,
+  while the power grid draws them 2 um apart. The top's placement turns on
+  small changes of the grid: drawn 5 um apart, it placed the top anew with
+  8.9% more wire, +0.067 ns of hold at the top and +0.014 ns across both
+  levels in the scan modes (run 25 part a).
 - The partition's setup slack at 6.25 ns is +0.016 ns (release 3.0:
   +0.183 ns).
 - The top is 13,853 cells after synthesis, over the 12,000 of the plan and
@@ -98,10 +129,13 @@ SIGNOFF_FLAGS=--release`, then `make views` and `make views-check`.
 - The mode-hold test reads internal signals of the partition (`sym_start`,
   the FFE's taps and sample line, the decoder's restart flag), so a rename
   there breaks it.
-- The landing checks took 43 minutes on `493a924` alone on the machine
-  (53 minutes on `0aed461` beside run 24) against the 20-minute aim. The mutants' repeats of the
+- The landing checks took 43 minutes on `493a924` alone on the machine,
+  and 58 minutes on `06a0a4b` beside run 25 at a lower priority, against
+  the 20-minute aim. The mutants' repeats of the
   testbench set most of it, and the testbench takes 82 s (top) and 96 s
   (partition) against the 40 s guideline.
+- `make long-tests` last ran on `493a924` (4 runs passed), which has
+  the RTL and tests of release 3.1.1; it was not run on `06a0a4b`.
 - The locked testbench's coefficient-access run fails at 6.25 ns on its
   host-phase choice and stays in `tests/clock160` as an expected failure.
   The directed coefficient-access run of the same test stands in for it.
@@ -123,7 +157,7 @@ SIGNOFF_FLAGS=--release`, then `make views` and `make views-check`.
 - Synthesis infers only 4 clock gates at the top, and the power estimate
   (`make power-estimate`) reads registers 1.6 times low against sign-off.
 - The sign-off's mutant draw leaves 7 survivors in the partition and 4 at
-  the top, within the bars, listed in run 24's record. Nine of them (all
+  the top, within the bars, listed in run 24's record (run 25 left the same ones). Nine of them (all
   but mutant 110 of each level) are planted faults of a test under
   `tests/` that fails on them. Only three of the nine (the partition's 26,
   97 and 109) are seen at a port or register; the others are seen at SRAM
@@ -149,6 +183,7 @@ figures' runs and what was open in it are in `runs/releases.rst`.
 
 | Release | Commit | Release run | What it changed |
 |---|---|---|---|
+| 3.1 | `0aed461` | run 24 | Four port faults mended, both levels laid out again (specification, section 12); its top breaks TM2.bR at the edge rails |
 | 3.0 | `af63831` | run 22 | 160 MHz speed grade on release 2.0.1's outline, pins and function (specification, section 11) |
 | 2.0.1 | `8d14c53` | run 18 | Top's die back at the 3:2 outline (specification, section 10) |
 | 2.0 | `a24a3de` | run 17 | Workload power lowered by 21.3% in the partition and 24.4% at the top (specification, section 9) |
@@ -167,8 +202,8 @@ figures' runs and what was open in it are in `runs/releases.rst`.
 | `tests/` | Vectors, model and timing-loop tests, RTL-to-model comparisons, memory BIST unit test, planted faults, tests of the project's own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Floorplan, power grid, placement, clock tree, routing, fill and view scripts; `flow/eco/` the steps of a metal-only ECO |
-| `signoff/` | Sign-off configuration, locked limits, planted faults and the pending list |
-| `scripts/` | Floorplan, scan, spare-cell, supply-tap and unreset-register checks; timing and drop across both levels; worst paths; views read-back; integration figures; GDS mask comparison |
+| `signoff/` | Sign-off configuration, the project's own DRC deck (TM2.bR), locked limits, planted faults and the pending list |
+| `scripts/` | Floorplan, scan, spare-cell, supply-tap and unreset-register checks; timing and drop across both levels; worst paths; views read-back; integration figures; GDS mask comparison; edge rail pictures |
 | `runs/` | Run table (`table.rst`), run records, earlier releases (`releases.rst`) and the recorded sign-off figures |
 | `tools/` | Tool include, synthesis script, hooks, tool versions and steps |
 
@@ -217,6 +252,7 @@ on which the landing checks have never run needs nothing more.
 | `make flat-drop` | Static drop of the merged grid of the top and its four partitions, fed at the twelve taps, at 1.25 times the workload's power |
 | `make worst-paths`, `make datapath-timing` | The three worst paths of each level, mode and corner from the sign-off reports; the partition's worst register-to-register and SRAM paths |
 | `make integration-figures` | The tables of the integration notes from a build and its sign-off runs |
+| `make edge-pictures` | Pictures of the top's two edge rail pairs around their middle taps, the top metals shown, from the routed DEF (`EDGE_DEF`) into `EDGE_PREFIX` |
 | `make endpoints LEVEL=trx` (or `itacare`) | Every failing setup endpoint of a level at the slow corner at `ENDPOINT_PERIOD` (6.250 ns by default), on its placed DEF or a routed one with `ENDPOINT_SPEF`, grouped by cause (SRAM read, SRAM input, multiplier, timing loop, crossing, partition port, control fanout) |
 | `make sync-mtbf SYNC_NETLIST=...` | Resolution constant and window of the synchronizer flop from circuit simulation at the slow and typical corners, the cells between each synchronizer's stages traced in the routed top and timed, and each synchronizer's MTBF at 7.142 and 6.250 ns (about five minutes) |
 | `make final-itacare` | Both levels to a filled GDS, the top merged with the partition |
