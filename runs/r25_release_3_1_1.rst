@@ -221,6 +221,9 @@ of run 24.
 priority beside part b, exited 0 in 58 minutes: 251 passed, 9 expected
 failures, 4 runs marked long left out. The ten new cases of
 ``tests/scripts/test_topmetal2_wide_space.py`` are among the passes.
+On ``48aabee``, the documents of this release added, ``.ci/run`` on a clean
+clone with an empty HOME, alone on the machine, exited 0 in 37 minutes with
+the same counts.
 
 7. Not Run
 ==========

@@ -129,9 +129,9 @@ SIGNOFF_FLAGS=--release`, then `make views` and `make views-check`.
 - The mode-hold test reads internal signals of the partition (`sym_start`,
   the FFE's taps and sample line, the decoder's restart flag), so a rename
   there breaks it.
-- The landing checks took 43 minutes on `493a924` alone on the machine,
-  and 58 minutes on `06a0a4b` beside run 25 at a lower priority, against
-  the 20-minute aim. The mutants' repeats of the
+- The landing checks took 37 minutes on `48aabee` alone on the machine
+  (251 passed, 9 expected failures), and 58 minutes on `06a0a4b` beside
+  run 25 at a lower priority, against the 20-minute aim. The mutants' repeats of the
   testbench set most of it, and the testbench takes 82 s (top) and 96 s
   (partition) against the 40 s guideline.
 - `make long-tests` last ran on `493a924` (4 runs passed), which has
